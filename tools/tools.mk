@@ -1,1 +1,2 @@
 # Tool commands
+include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))
