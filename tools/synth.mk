@@ -1,0 +1,15 @@
+# Synthesis
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/roller_fqm.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS))
+
+$(SYNTH_DIR)/roller_fqm.v: $(SYNTH_DIR)/inputs.sha
+	THREADS=$(THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
