@@ -1,0 +1,727 @@
+Roller-FQM interface
+====================
+
+``roller_fqm`` takes one descriptor per cell from the classifier, learns the
+flow into its table, and gives the buffer writer an address to write the cell
+to. The scheduler dequeues cells by context and is told when a queue becomes
+non-empty or empty. A register port on its own clock holds the hash seeds, the
+queue limit, the counters and the BIST status. This document says what is seen
+at each port and register, to the cycle where the design fixes it, and what
+happens wherever two requests meet on one address or resource. The design
+behind it is in the Roller-FQM specification.
+
+Conventions
+-----------
+
+* A transfer is *accepted at edge e* when its valid and ready are both 1 at
+  rising edge e of ``clk_core``.
+* An output *at latency L* is sampled high by the receiver at edge e+L for a
+  transfer accepted at edge e. It is driven by a flop that changed at edge
+  e+L-1.
+* The core works in two-cycle *slots*. Each ready (``cls_ready``,
+  ``sch_deq_ready``) is high in at most one cycle of every slot, so it is never
+  high in two consecutive cycles. The phase of the slot is internal, and a
+  testbench must not assume which cycles carry it.
+* Every output is driven by a flop. No ready depends on a valid in the same
+  cycle, and no output depends combinationally on any input.
+* Bits not named in a register read 0, and writes to them are ignored.
+
+Ports
+-----
+
+The budget column gives the specification's external delay. For an input it is
+the time after the clock edge at which the input settles. For an output it is
+the time that the receiver needs before the next edge, so the block has the rest
+of the period. Every port budget assumes an ``sg13g2_buf_2`` driver and a 20 fF
+load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 5 8 9 12 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - core clock, 8.333 ns (120 MHz), 40 ns in scan shift and capture
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     -
+     - register clock, 33.333 ns (30 MHz), asynchronous to ``clk_core``,
+       40 ns in scan shift and capture
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     -
+     - core reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     -
+     - register-port reset, active low
+   * - ``cls_valid``
+     - in
+     - 1
+     - core
+     - in 3.3 ns
+     - descriptor valid
+   * - ``cls_ready``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - descriptor can be accepted
+   * - ``cls_key``
+     - in
+     - 48
+     - core
+     - in 3.3 ns
+     - flow key
+   * - ``cls_sop``
+     - in
+     - 1
+     - core
+     - in 3.3 ns
+     - first cell of a packet
+   * - ``cls_eop``
+     - in
+     - 1
+     - core
+     - in 3.3 ns
+     - last cell of a packet
+   * - ``bw_valid``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - result for one accepted descriptor
+   * - ``bw_cell``
+     - out
+     - 12
+     - core
+     - out 4.6 ns
+     - cell address to write the cell to, 0 when ``bw_drop`` is 1
+   * - ``bw_drop``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - the descriptor was dropped and has no cell
+   * - ``sch_deq_valid``
+     - in
+     - 1
+     - core
+     - in 4.2 ns
+     - dequeue request
+   * - ``sch_deq_ready``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - dequeue request can be accepted
+   * - ``sch_deq_ctx``
+     - in
+     - 9
+     - core
+     - in 4.2 ns
+     - context to dequeue from
+   * - ``sch_cell_valid``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - the dequeue accepted ``L_DQ`` cycles earlier returned a cell
+   * - ``sch_cell``
+     - out
+     - 12
+     - core
+     - out 4.6 ns
+     - address of that cell (the old head)
+   * - ``sch_cell_eop``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - that cell ends its packet
+   * - ``sch_cell_err``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - that cell ends a packet that lost cells
+   * - ``sch_evt_valid``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - queue event
+   * - ``sch_evt_ctx``
+     - out
+     - 9
+     - core
+     - out 4.6 ns
+     - context of the event
+   * - ``sch_evt_nonempty``
+     - out
+     - 1
+     - core
+     - out 4.6 ns
+     - 1 when the queue became non-empty, 0 when it became empty
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - in 15 ns
+     - four-phase request
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - out 15 ns
+     - four-phase acknowledge
+   * - ``reg_we``
+     - in
+     - 1
+     - reg
+     - in 15 ns
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - reg
+     - in 15 ns
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - in 15 ns
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - out 15 ns
+     - read data, valid while ``reg_ack`` is 1 after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - test mode: clock-gate test enable, reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - test
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - test
+     -
+     - scan chain outputs
+   * - ``mbist_en``
+     - in
+     - 1
+     - async
+     -
+     - run the memory BIST
+   * - ``mbist_done``
+     - out
+     - 1
+     - core
+     -
+     - the BIST run finished (level)
+   * - ``mbist_fail``
+     - out
+     - 1
+     - core
+     -
+     - some macro failed in that run (level)
+
+The register port budgets hold in the functional and BIST modes. The test
+ports have no budget in the specification. ``test_mode`` and ``scan_en`` are
+static in each mode, ``mbist_en`` is synchronized, and ``mbist_done`` and
+``mbist_fail`` are levels that change once per BIST run. Seven of the eight
+scan chains are clocked by ``clk_core`` and one by ``clk_reg``. The scan
+outputs are tied low in the RTL and carry the chains once they are stitched.
+
+Fixed latencies and lengths
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - name
+     - value
+     - meaning
+   * - ``L_BW``
+     - at most 11, value to be fixed at RTL freeze
+     - edges from a descriptor's acceptance to its ``bw_valid``
+   * - ``L_DQ``
+     - to be fixed at RTL freeze
+     - edges from a dequeue's acceptance to its response cycle
+   * - ``K_VIS``
+     - to be fixed at RTL freeze
+     - a dequeue accepted at edge d sees the enqueue of a descriptor accepted
+       at edge a exactly when a <= d - ``K_VIS``
+   * - ``INIT_CYCLES``
+     - about 520, to be fixed at RTL freeze
+     - ``clk_core`` cycles of the initialization sweep
+   * - reset minimum
+     - 4 ``clk_reg`` periods (133.4 ns in the functional mode, 160 ns in the
+       test modes)
+     - shortest assertion of ``rst_core_n`` or ``rst_reg_n``
+
+Classifier port
+---------------
+
+A descriptor is accepted at every edge at which ``cls_valid`` and
+``cls_ready`` are both 1, and ``cls_key``, ``cls_sop`` and ``cls_eop`` are
+taken at that edge. The block never requires valid to stay high, so the
+classifier may change or withdraw a descriptor that has not been accepted.
+
+``cls_ready`` is 1 in one cycle of every slot while all of the following hold:
+
+* the core is out of reset and its initialization sweep has ended,
+* the memory BIST is not running (synchronized ``mbist_en`` is 0),
+* ``CONTROL.LOOKUP_EN`` is 1,
+* the insert queue can take every miss that may still be in flight.
+
+In ordinary operation only the last condition can stop a slot, and the
+insert-storm workload must show that it never does. One descriptor per slot is
+60 M descriptors per second against the 58.8 M cells per second of 65-byte
+packets at 20 Gb/s, so every lost slot loses line rate.
+
+Buffer writer port
+------------------
+
+Every accepted descriptor gets exactly one cycle with ``bw_valid`` = 1, at
+latency ``L_BW``, in acceptance order. In that cycle either ``bw_drop`` = 0 and
+``bw_cell`` is the address that the cell must be written to, or ``bw_drop`` = 1
+and ``bw_cell`` = 0. There is no ready. The buffer writer must take every
+result.
+
+A key is looked up in both ways of the table, the stash, the insert queue and
+the entry that the mover carries. A key that is present always hits, also
+while it is being moved. A miss learns the flow only when ``cls_sop`` = 1 and a
+context is free. The new context is the lowest-numbered free context in the
+free map one slot before the allocation, so after reset, with no context freed
+yet, new flows are given contexts 0, 1, 2 and so on in the order in which they
+first miss. The context of a flow is not shown at the classifier or buffer
+writer port. It is seen first in the flow's non-empty event.
+
+Every descriptor that hits or learns context c is queued or dropped by the
+packet rules below. Here ``len`` is the queue length of c, ``free`` the number
+of free cells, ``reserved`` the number of contexts with an open packet, and
+``L`` the value of ``QUEUE_LIMIT``. Each open packet keeps one cell in reserve
+for its last cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - packet state of c and flags
+     - queued when
+     - otherwise
+   * - closed, sop=1, eop=1
+     - ``free`` >= ``reserved`` + 1 and ``len`` + 1 <= ``L``
+     - dropped
+   * - closed, sop=1, eop=0
+     - ``free`` >= ``reserved`` + 2 and ``len`` + 2 <= ``L``, and the packet
+       opens
+     - dropped, and the packet stays closed
+   * - closed, sop=0
+     - never
+     - dropped (continuation without a start)
+   * - open, eop=0
+     - ``free`` >= ``reserved`` + 2 and ``len`` + 2 <= ``L``
+     - dropped, and the packet enters discard
+   * - open and in discard, eop=0
+     - never
+     - dropped
+   * - open, eop=1
+     - always, using the reserved cell
+     - not possible
+
+A cell with ``cls_sop`` = 1 on an open packet is treated as a continuation and
+counted in ``FRAMING_COUNT``. A last cell queued on a packet in discard carries
+the error flag, which the scheduler sees as ``sch_cell_err``, and is counted in
+``ERROR_COUNT``. The last cell closes the packet and ends the discard.
+
+A descriptor is also dropped when it misses with ``cls_sop`` = 0, or misses
+with ``cls_sop`` = 1 while no context is free. Cells are never dropped in the
+middle of a packet without the discard rule above, so the scheduler never sees
+two packets joined or a packet with a hole that is not flagged.
+
+Scheduler port
+--------------
+
+A dequeue is accepted at every edge at which ``sch_deq_valid`` and
+``sch_deq_ready`` are both 1. ``sch_deq_ready`` is 1 in one cycle of every slot
+while the core is out of reset, its initialization sweep has ended and the
+memory BIST is not running. ``CONTROL.LOOKUP_EN`` does not stop dequeues.
+
+Every accepted dequeue of context c has exactly one response cycle, at latency
+``L_DQ``. If the queue holds a cell, ``sch_cell_valid`` = 1 and ``sch_cell``,
+``sch_cell_eop`` and ``sch_cell_err`` give the oldest queued cell, which is
+removed and returned to the free list. If the queue is empty,
+``sch_cell_valid`` = 0 in that cycle and nothing changes. ``sch_cell``,
+``sch_cell_eop`` and ``sch_cell_err`` carry meaning only while
+``sch_cell_valid`` = 1.
+
+The enqueues and dequeues of the block fall into one order, which the queue
+lengths, the drop decisions and the events all follow. An enqueue of a
+descriptor accepted at edge a takes its place just before the dequeues
+accepted at edge a + ``K_VIS``. So a dequeue accepted at edge d sees that
+enqueue when a <= d - ``K_VIS``, and that descriptor's drop decision sees the
+dequeue when d < a + ``K_VIS``.
+
+An event is given for every change of a queue's length from 0 to 1
+(``sch_evt_nonempty`` = 1) and from 1 to 0 (``sch_evt_nonempty`` = 0), in that
+order. For each context the events alternate and start with a non-empty event.
+At most one event is given per cycle. Their latency is not fixed, and a
+dequeue that finds the queue empty costs only its slot, so the scheduler may
+act on an event at once.
+
+A context whose queue is empty and whose packet is closed can be retired by the
+table sweep and then given to a new flow. After a context's empty event the
+scheduler must therefore treat the next non-empty event of that context as
+possibly a new flow. A context is never retired while a packet is open on it,
+so a packet is always dequeued whole from one context, even when the classifier
+pauses in its middle and the queue runs empty.
+
+Register port
+-------------
+
+The port uses a four-phase level handshake on ``clk_reg``.
+
+1. The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req`` at the same edge, and holds the three stable until it lowers
+   ``reg_req``.
+2. The block does the access in the core domain and raises ``reg_ack``. After a
+   read, ``reg_rdata`` holds the data from the first edge at which ``reg_ack``
+   is 1 until ``reg_ack`` falls.
+3. The master lowers ``reg_req`` at any edge after it has seen ``reg_ack`` = 1.
+4. The block lowers ``reg_ack``. The master may raise the next request only
+   after it has seen ``reg_ack`` = 0.
+
+The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers two
+synchronizer stages in each direction and the access, and is longer while the
+core is in reset or in its initialization sweep, because ``reg_ack`` stays 0
+until the access has been done. A master must wait with no time-out shorter
+than the reset minimum plus ``INIT_CYCLES`` core cycles. Every access is done
+exactly once, whole or not at all.
+
+Register map
+------------
+
+All registers are 32 bits and live in the core domain. Addresses are byte
+addresses. Reads of unmapped addresses return 0, and writes to them or to a
+read-only register are ignored and acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 7 13 54
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46514D31
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - [0] ``LOOKUP_EN``, 1 lets descriptors in
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see text
+     - [0] ``INIT_BUSY``, [1] ``TABLE_EMPTY``: 512 contexts free and the
+       stash, insert queue and mover empty
+   * - 0x010
+     - ``SEED0``
+     - RW
+     - 0xFFFFFFFF
+     - way-0 hash seed
+   * - 0x014
+     - ``SEED1``
+     - RW
+     - 0x0000FFFF
+     - way-1 hash seed
+   * - 0x020
+     - ``QUEUE_LIMIT``
+     - RW
+     - 0x00000400
+     - [12:0] most cells in one queue
+   * - 0x100
+     - ``DESC_COUNT``
+     - RW0
+     - 0
+     - descriptors accepted
+   * - 0x104
+     - ``HIT_COUNT``
+     - RW0
+     - 0
+     - lookups that found the flow
+   * - 0x108
+     - ``LEARN_COUNT``
+     - RW0
+     - 0
+     - flows learned
+   * - 0x10C
+     - ``ENQ_COUNT``
+     - RW0
+     - 0
+     - cells queued
+   * - 0x110
+     - ``DROP_COUNT``
+     - RW0
+     - 0
+     - descriptors dropped, by the table side or the queue side
+   * - 0x114
+     - ``DEQ_COUNT``
+     - RW0
+     - 0
+     - dequeues that returned a cell
+   * - 0x118
+     - ``DEQ_EMPTY_COUNT``
+     - RW0
+     - 0
+     - dequeues of an empty queue
+   * - 0x11C
+     - ``MOVE_COUNT``
+     - RW0
+     - 0
+     - cuckoo moves (table writes that evicted an entry)
+   * - 0x120
+     - ``STASH_PUT_COUNT``
+     - RW0
+     - 0
+     - entries put into the stash by a failed path
+   * - 0x124
+     - ``RETIRE_COUNT``
+     - RW0
+     - 0
+     - contexts freed by the sweep
+   * - 0x128
+     - ``ERROR_COUNT``
+     - RW0
+     - 0
+     - packets ended with the error flag
+   * - 0x12C
+     - ``PARITY_COUNT``
+     - RW0
+     - 0
+     - parity errors seen in table entries and link words
+   * - 0x130
+     - ``FRAMING_COUNT``
+     - RW0
+     - 0
+     - cells with ``cls_sop`` = 1 on an open packet
+   * - 0x200
+     - ``FREE_CTX``
+     - RO
+     - 512 after the sweep
+     - free contexts
+   * - 0x204
+     - ``FREE_CELLS``
+     - RO
+     - 4096 after the sweep
+     - free cells
+   * - 0x208
+     - ``STASH_USED``
+     - RO
+     - 0 after the sweep
+     - stash entries in use
+   * - 0x20C
+     - ``IQ_USED``
+     - RO
+     - 0 after the sweep
+     - insert queue entries in use
+   * - 0x210
+     - ``OPEN_PACKETS``
+     - RO
+     - 0 after the sweep
+     - contexts with an open packet
+   * - 0x300
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [13:0] fail per macro, [16] done, [17] running
+
+Access types:
+
+* RO: read only.
+* RW: read and write. A read returns the last value written, or the reset
+  value.
+* RW0: a 32-bit counter that wraps. A write of any value clears it.
+
+Every register is reset by ``rst_core_n`` and by nothing else, so seeds,
+limits and counters keep their values through a ``rst_reg_n`` and through a
+BIST run. The macro numbers of ``BIST_STATUS`` are 0 to 3 for the table banks
+(way 0 bank 0, way 0 bank 1, way 1 bank 0, way 1 bank 1), 4 for the head
+table, 5 for the tail table and 6 to 13 for the link macros 0 to 7.
+
+``STATUS`` can only be read once the initialization sweep has ended, because
+``reg_ack`` waits for it, so it reads 0x00000002 until the first flow is
+learned. Several units may count one event each in the same cycle, and each
+counts 1 (``DROP_COUNT`` takes drops from both sides). A seed write takes
+effect only while ``LOOKUP_EN`` = 0 and ``TABLE_EMPTY`` = 1, and is otherwise
+ignored. The hash that the seeds feed is defined in the Roller-FQM
+specification, section Hash and table entry.
+
+Memory BIST
+-----------
+
+The memory BIST is started by raising ``mbist_en``, which is synchronized into
+``clk_core``. While the synchronized ``mbist_en`` is 1 the datapath is held in
+reset, so ``cls_ready`` and ``sch_deq_ready`` are 0 and every flow, queue and
+cell is lost. The controller then tests all 14 macros in parallel at the core
+clock, sets ``BIST_STATUS``, raises ``mbist_done`` and, if a macro failed,
+``mbist_fail``. ``mbist_en`` must stay 1 until ``mbist_done`` is seen.
+
+When ``mbist_en`` falls, the datapath leaves reset and runs the initialization
+sweep, and ``cls_ready`` and ``sch_deq_ready`` rise again only after it.
+``mbist_done`` and ``mbist_fail`` keep their values until the next run starts
+or ``rst_core_n`` clears them. The register port keeps working during the run,
+and ``BIST_STATUS`` [17] shows it running.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. In ``test_mode`` the synchronizers are bypassed,
+so scan controls reset directly. Both resets may be asserted in any order and
+overlap in any way. Each must stay low for at least the reset minimum above.
+
+``rst_core_n`` alone
+
+* ``cls_ready`` and ``sch_deq_ready`` fall with the assertion, and
+  ``bw_valid``, ``sch_cell_valid``, ``sch_evt_valid`` and ``reg_ack`` are 0
+  while it lasts. Descriptors and dequeues accepted before the assertion that
+  have not had their response get none.
+* Every register, the table, the queues and the BIST status are cleared, and
+  ``mbist_done`` and ``mbist_fail`` fall.
+* The core end of the register handshake is cleared, and so is the
+  ``clk_reg`` end, through a copy of the reset synchronized into ``clk_reg``.
+* After the release, the initialization sweep runs for ``INIT_CYCLES``. In the
+  first cycle after the reset ends no port accepts anything. A descriptor or
+  dequeue held valid from that cycle on is accepted at the first edge at which
+  the ready rises, after the sweep. A register request held from that cycle on
+  is done after the sweep.
+
+``rst_reg_n`` alone
+
+* The access in progress is abandoned on both ends of the handshake, and
+  ``reg_ack`` is 0 while the reset lasts. A write that was in progress has
+  either taken effect whole or not at all.
+* The registers, the datapath and all traffic are unaffected.
+* A request raised in the first ``clk_reg`` cycle after the reset ends, or
+  later, is done normally once the synchronizer has released the handshake.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - enqueue and dequeue of one context in one slot
+     - They follow the order given under Scheduler port. A dequeue that does
+       not yet see the enqueue returns the old head, or an empty response if
+       the queue was empty. Events follow the same order, so a queue holding
+       one cell can give an empty event followed by a non-empty event.
+   * - two dequeues of one context back to back
+     - The second sees the first. They return the two oldest cells in order.
+       If only one cell was queued, the second response is empty.
+   * - dequeue of an empty queue
+     - ``sch_cell_valid`` = 0 at ``L_DQ``, no event, no state change,
+       ``DEQ_EMPTY_COUNT`` counts 1.
+   * - dequeue of a context that is free or was never used
+     - The same as a dequeue of an empty queue.
+   * - dequeue in the middle of a packet
+     - Allowed. The cell comes with ``sch_cell_eop`` = 0, and the context stays
+       the flow's until its last cell has been queued and dequeued.
+   * - descriptors of one new flow back to back
+     - The second finds the first in the insert queue or the table. Both go to
+       the same context and the flow is learned once.
+   * - cell for a context that the sweep is retiring
+     - The sweep frees the context only if no descriptor from the hit decision
+       to its queue decision names it. A descriptor that hits the entry before
+       the invalidation is queued or dropped on the old context. One that
+       looks up after the invalidation misses, and is learned anew if it has
+       ``cls_sop`` = 1 (on any free context) or dropped if not.
+   * - lookup of a flow that is being moved or sits in the stash
+     - Hits, with its context.
+   * - drop of a middle cell of a packet
+     - That cell and the following cells are dropped up to the last cell,
+       which is queued with ``sch_cell_err`` = 1.
+   * - cell after a dropped first cell
+     - The packet was not opened, so later cells of that packet, the last one
+       included, are dropped as continuations without a start. A context that
+       was learned for that first cell holds no cell and no open packet, and is
+       retired by the sweep.
+   * - ``cls_sop`` = 1 on an open packet
+     - Taken as a continuation of the open packet and counted in
+       ``FRAMING_COUNT``.
+   * - counter read in a cycle in which it counts
+     - Returns the value before or after that cycle's increment. The order is
+       free.
+   * - counter write in a cycle in which it counts
+     - The counter reads 0 afterwards. The write wins over the increment.
+   * - seed write while lookups run or flows are held
+     - Acknowledged and ignored. The seed reads back unchanged. Because two
+       register accesses reach the core at least four ``clk_reg`` periods
+       apart, a descriptor accepted before a ``LOOKUP_EN`` = 0 write has left
+       the lookup stages before a following seed write arrives.
+   * - ``QUEUE_LIMIT`` write while cells are queued
+     - Applies to the decisions after the write. Cells already queued stay,
+       even above the new limit.
+   * - ``LOOKUP_EN`` cleared in traffic
+     - No descriptor is accepted after ``reg_ack`` of that write has risen.
+       Descriptors already accepted all get their ``bw_valid``. Dequeues,
+       moves and the sweep go on.
+   * - register access across ``rst_core_n``
+     - The access is not acknowledged while the core is in reset or in its
+       sweep. If ``reg_req`` is still 1 afterwards, the access is done then, on
+       the reset values. ``reg_ack`` may fall during the reset while
+       ``reg_req`` is still 1, and then rises again when the access is done.
+   * - register access across ``rst_reg_n``
+     - Abandoned, as under Resets. The master starts it again.
+   * - register access while BIST is entered or running
+     - Done normally. The datapath gauges (``FREE_CTX`` to ``OPEN_PACKETS``)
+       have no defined value while the datapath is held in reset.
+   * - ``mbist_en`` raised in traffic
+     - As for ``rst_core_n`` on the datapath: transfers without a response
+       get none, and all flows and queues are lost. Registers are kept.
+   * - ``mbist_en`` lowered before ``mbist_done``
+     - The run is abandoned, ``mbist_done`` stays 0, ``BIST_STATUS`` [13:0]
+       has no defined value, and the datapath runs its sweep and opens again.
