@@ -1,0 +1,11 @@
+set constraints [file dirname [file normalize [info script]]]
+set core_period 8.333
+set reg_period 33.333
+source [file join $constraints clocks.sdc]
+
+# MODE
+# Memory BIST runs at the functional clock with the datapath held in reset.
+set_case_analysis 1 [get_ports mbist_en]
+
+source [file join $constraints ports.sdc]
+source [file join $constraints crossings.sdc]
