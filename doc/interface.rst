@@ -418,19 +418,21 @@ The port uses a four-phase level handshake on ``clk_reg``.
 1. The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req`` at the same edge, and holds the three stable until it lowers
    ``reg_req``.
-2. The block does the access in the core domain and raises ``reg_ack``. After a
-   read, ``reg_rdata`` holds the data from the first edge at which ``reg_ack``
-   is 1 until ``reg_ack`` falls.
+2. The block captures the request at the first ``clk_reg`` edge at which it
+   sees ``reg_req`` = 1 with the port open, does the access in the core domain
+   and raises ``reg_ack``. After a read, ``reg_rdata`` holds the data from the
+   first edge at which ``reg_ack`` is 1 until the next read is answered. After
+   a write it keeps the data of the last read.
 3. The master lowers ``reg_req`` at any edge after it has seen ``reg_ack`` = 1.
 4. The block lowers ``reg_ack``. The master may raise the next request only
    after it has seen ``reg_ack`` = 0.
 
 The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers two
-synchronizer stages in each direction and the access, and is longer while the
-core is in reset or in its initialization sweep, because ``reg_ack`` stays 0
-until the access has been done. A master must wait with no time-out shorter
-than the reset minimum plus ``INIT_CYCLES`` core cycles. Every access is done
-exactly once, whole or not at all.
+synchronizer stages in each direction and the access. After ``rst_core_n`` the
+port stays closed until the first initialization sweep has ended, and a request
+waits for that, so a master must wait with no time-out shorter than the reset
+minimum plus ``INIT_CYCLES`` core cycles. Every access is done whole or not at
+all.
 
 Register map
 ------------
@@ -588,13 +590,17 @@ BIST run. The macro numbers of ``BIST_STATUS`` are 0 to 3 for the table banks
 (way 0 bank 0, way 0 bank 1, way 1 bank 0, way 1 bank 1), 4 for the head
 table, 5 for the tail table and 6 to 13 for the link macros 0 to 7.
 
-``STATUS`` can only be read once the initialization sweep has ended, because
-``reg_ack`` waits for it, so it reads 0x00000002 until the first flow is
-learned. Several units may count one event each in the same cycle, and each
-counts 1 (``DROP_COUNT`` takes drops from both sides). A seed write takes
-effect only while ``LOOKUP_EN`` = 0 and ``TABLE_EMPTY`` = 1, and is otherwise
-ignored. The hash that the seeds feed is defined in the Roller-FQM
-specification, section Hash and table entry.
+After ``rst_core_n`` the register port opens only when the first
+initialization sweep has ended, so the first ``STATUS`` read returns
+0x00000002. The port then stays open through every BIST run and the sweep that
+follows it, during which ``INIT_BUSY`` reads 1.
+
+Several units may count one event each in the same cycle, and each counts 1
+(``DROP_COUNT`` takes drops from both sides, ``PARITY_COUNT`` parity errors
+from both). A seed write takes effect only when ``TABLE_EMPTY`` = 1 and
+``LOOKUP_EN`` has been 0 for at least 15 core cycles, and is otherwise ignored.
+The hash that the seeds feed is defined in the Roller-FQM specification,
+section Hash and table entry.
 
 Memory BIST
 -----------
@@ -640,7 +646,7 @@ overlap in any way. Each must stay low for at least the reset minimum above.
 
 * The access in progress is abandoned on both ends of the handshake, and
   ``reg_ack`` is 0 while the reset lasts. A write that was in progress has
-  either taken effect whole or not at all.
+  either taken effect whole or not at all. ``reg_rdata`` is cleared to 0.
 * The registers, the datapath and all traffic are unaffected.
 * A request raised in the first ``clk_reg`` cycle after the reset ends, or
   later, is done normally once the synchronizer has released the handshake.
@@ -698,10 +704,10 @@ Requests that meet
    * - counter write in a cycle in which it counts
      - The counter reads 0 afterwards. The write wins over the increment.
    * - seed write while lookups run or flows are held
-     - Acknowledged and ignored. The seed reads back unchanged. Because two
-       register accesses reach the core at least four ``clk_reg`` periods
-       apart, a descriptor accepted before a ``LOOKUP_EN`` = 0 write has left
-       the lookup stages before a following seed write arrives.
+     - Acknowledged and ignored. The seed reads back unchanged. A seed write
+       is also ignored in the first 15 core cycles after ``LOOKUP_EN`` fell,
+       so no descriptor hashed with the old seed is still in the lookup
+       stages when the seed changes.
    * - ``QUEUE_LIMIT`` write while cells are queued
      - Applies to the decisions after the write. Cells already queued stay,
        even above the new limit.
@@ -710,15 +716,18 @@ Requests that meet
        Descriptors already accepted all get their ``bw_valid``. Dequeues,
        moves and the sweep go on.
    * - register access across ``rst_core_n``
-     - The access is not acknowledged while the core is in reset or in its
-       sweep. If ``reg_req`` is still 1 afterwards, the access is done then, on
-       the reset values. ``reg_ack`` may fall during the reset while
-       ``reg_req`` is still 1, and then rises again when the access is done.
+     - Both ends of the handshake are cleared and ``reg_ack`` falls, also
+       while ``reg_req`` is still 1. If ``reg_req`` is still 1 when the first
+       sweep after the reset has ended, the access is done again then, on the
+       reset values, and ``reg_ack`` rises again. A write that was answered
+       before the reset was undone by it.
    * - register access across ``rst_reg_n``
      - Abandoned, as under Resets. The master starts it again.
-   * - register access while BIST is entered or running
+   * - register access while BIST is entered or running, or in the sweep
+       after it
      - Done normally. The datapath gauges (``FREE_CTX`` to ``OPEN_PACKETS``)
-       have no defined value while the datapath is held in reset.
+       and ``TABLE_EMPTY`` have no defined value while the datapath is held in
+       reset or sweeps.
    * - ``mbist_en`` raised in traffic
      - As for ``rst_core_n`` on the datapath: transfers without a response
        get none, and all flows and queues are lost. Registers are kept.
