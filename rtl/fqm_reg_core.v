@@ -1,0 +1,346 @@
+// Core-clock side of the register port with the register file.
+module fqm_reg_core (
+  input  wire        clk,
+  input  wire        rst_n,            // rst_core_n alone
+  input  wire        handshake_rst_n,  // either reset, released in clk_core
+
+  // FROM AND TO CLK_REG
+  input  wire        req_level,
+  input  wire        req_we,
+  input  wire [9:0]  req_addr,
+  input  wire [31:0] req_wdata,
+  output wire        ack_level,
+  output wire        core_ready,
+  output wire [31:0] rdata,
+
+  // CONFIGURATION
+  output wire [31:0] cfg_seed0,
+  output wire [31:0] cfg_seed1,
+  output wire        cfg_lookup_en,
+  output wire [12:0] cfg_queue_limit,
+
+  // STATUS
+  input  wire        table_init_done,
+  input  wire        queue_init_done,
+  input  wire        tbl_empty,
+  input  wire        bist_holding,
+  input  wire [13:0] bist_fail,
+  input  wire        bist_done,
+  input  wire        bist_running,
+
+  // EVENTS
+  input  wire        ev_desc,
+  input  wire        ev_hit,
+  input  wire        ev_learn,
+  input  wire        ev_drop_tbl,
+  input  wire        ev_move,
+  input  wire        ev_stash_put,
+  input  wire        ev_retire,
+  input  wire        ev_parity_tbl,
+  input  wire        ev_enq,
+  input  wire        ev_drop_q,
+  input  wire        ev_deq,
+  input  wire        ev_deq_empty,
+  input  wire        ev_err_pkt,
+  input  wire        ev_parity_q,
+  input  wire        ev_framing,
+
+  // GAUGES
+  input  wire [9:0]  g_free_ctx,
+  input  wire [5:0]  g_stash_used,
+  input  wire [5:0]  g_iq_used,
+  input  wire [12:0] g_free_cells,
+  input  wire [9:0]  g_open_packets
+);
+
+  // WORD ADDRESSES
+  localparam [9:0] ADDR_ID              = 10'h000;
+  localparam [9:0] ADDR_CONTROL         = 10'h001;
+  localparam [9:0] ADDR_STATUS          = 10'h002;
+  localparam [9:0] ADDR_SEED0           = 10'h004;
+  localparam [9:0] ADDR_SEED1           = 10'h005;
+  localparam [9:0] ADDR_QUEUE_LIMIT     = 10'h008;
+  localparam [9:0] ADDR_DESC_COUNT      = 10'h040;
+  localparam [9:0] ADDR_HIT_COUNT       = 10'h041;
+  localparam [9:0] ADDR_LEARN_COUNT     = 10'h042;
+  localparam [9:0] ADDR_ENQ_COUNT       = 10'h043;
+  localparam [9:0] ADDR_DROP_COUNT      = 10'h044;
+  localparam [9:0] ADDR_DEQ_COUNT       = 10'h045;
+  localparam [9:0] ADDR_DEQ_EMPTY_COUNT = 10'h046;
+  localparam [9:0] ADDR_MOVE_COUNT      = 10'h047;
+  localparam [9:0] ADDR_STASH_PUT_COUNT = 10'h048;
+  localparam [9:0] ADDR_RETIRE_COUNT    = 10'h049;
+  localparam [9:0] ADDR_ERROR_COUNT     = 10'h04A;
+  localparam [9:0] ADDR_PARITY_COUNT    = 10'h04B;
+  localparam [9:0] ADDR_FRAMING_COUNT   = 10'h04C;
+  localparam [9:0] ADDR_FREE_CTX        = 10'h080;
+  localparam [9:0] ADDR_FREE_CELLS      = 10'h081;
+  localparam [9:0] ADDR_STASH_USED      = 10'h082;
+  localparam [9:0] ADDR_IQ_USED         = 10'h083;
+  localparam [9:0] ADDR_OPEN_PACKETS    = 10'h084;
+  localparam [9:0] ADDR_BIST_STATUS     = 10'h0C0;
+
+  localparam [31:0] ID_VALUE = 32'h46514D31;
+
+  // READY AFTER RESET
+  // The port opens once the first initialization sweep after rst_core_n ends, or once the memory BIST holds the datapath.
+  reg ready_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else if (table_init_done & queue_init_done | bist_holding) begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  // HANDSHAKE
+  wire req_sync;
+
+  fqm_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (handshake_rst_n),
+    .d     (req_level),
+    .q     (req_sync)
+  );
+
+  reg access_q;
+  reg ack_q;
+
+  // access_q is cleared by rst_core_n only. The register file then acts on a full-cycle strobe even when rst_reg_n asserts during the access.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+    end else begin
+      access_q <= req_sync & ~ack_q & ~access_q & ready_q;
+    end
+  end
+
+  always @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= access_q | ack_q & req_sync;
+    end
+  end
+
+  wire write = access_q & req_we;
+  wire read = access_q & ~req_we;
+
+  // CONTROL AND CONFIGURATION
+  reg        lookup_en_q;
+  reg [31:0] seed0_q;
+  reg [31:0] seed1_q;
+  reg [12:0] queue_limit_q;
+  reg [3:0]  lookup_idle_q;
+
+  // Seeds change only after lookups have been off for 15 cycles, so no descriptor hashed with the old seed is still in flight.
+  wire seed_write_ok = ~lookup_en_q & tbl_empty & (lookup_idle_q == 4'hF);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_idle_q <= 4'd0;
+    end else if (lookup_en_q) begin
+      lookup_idle_q <= 4'd0;
+    end else if (lookup_idle_q != 4'hF) begin
+      lookup_idle_q <= lookup_idle_q + 4'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_en_q <= 1'b1;
+      seed0_q <= 32'hFFFFFFFF;
+      seed1_q <= 32'h0000FFFF;
+      queue_limit_q <= 13'd1024;
+    end else if (write) begin
+      if (req_addr == ADDR_CONTROL) begin
+        lookup_en_q <= req_wdata[0];
+      end
+      if (req_addr == ADDR_SEED0 && seed_write_ok) begin
+        seed0_q <= req_wdata;
+      end
+      if (req_addr == ADDR_SEED1 && seed_write_ok) begin
+        seed1_q <= req_wdata;
+      end
+      if (req_addr == ADDR_QUEUE_LIMIT) begin
+        queue_limit_q <= req_wdata[12:0];
+      end
+    end
+  end
+
+  // COUNTERS
+  wire [31:0] desc_count;
+  wire [31:0] hit_count;
+  wire [31:0] learn_count;
+  wire [31:0] enq_count;
+  wire [31:0] drop_count;
+  wire [31:0] deq_count;
+  wire [31:0] deq_empty_count;
+  wire [31:0] move_count;
+  wire [31:0] stash_put_count;
+  wire [31:0] retire_count;
+  wire [31:0] error_count;
+  wire [31:0] parity_count;
+  wire [31:0] framing_count;
+
+  fqm_event_counter u_desc_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_DESC_COUNT)),
+    .amount ({1'b0, ev_desc}),
+    .value  (desc_count)
+  );
+
+  fqm_event_counter u_hit_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_HIT_COUNT)),
+    .amount ({1'b0, ev_hit}),
+    .value  (hit_count)
+  );
+
+  fqm_event_counter u_learn_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_LEARN_COUNT)),
+    .amount ({1'b0, ev_learn}),
+    .value  (learn_count)
+  );
+
+  fqm_event_counter u_enq_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_ENQ_COUNT)),
+    .amount ({1'b0, ev_enq}),
+    .value  (enq_count)
+  );
+
+  // both units may drop in one cycle
+  fqm_event_counter u_drop_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_DROP_COUNT)),
+    .amount ({ev_drop_tbl & ev_drop_q, ev_drop_tbl ^ ev_drop_q}),
+    .value  (drop_count)
+  );
+
+  fqm_event_counter u_deq_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_DEQ_COUNT)),
+    .amount ({1'b0, ev_deq}),
+    .value  (deq_count)
+  );
+
+  fqm_event_counter u_deq_empty_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_DEQ_EMPTY_COUNT)),
+    .amount ({1'b0, ev_deq_empty}),
+    .value  (deq_empty_count)
+  );
+
+  fqm_event_counter u_move_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_MOVE_COUNT)),
+    .amount ({1'b0, ev_move}),
+    .value  (move_count)
+  );
+
+  fqm_event_counter u_stash_put_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_STASH_PUT_COUNT)),
+    .amount ({1'b0, ev_stash_put}),
+    .value  (stash_put_count)
+  );
+
+  fqm_event_counter u_retire_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_RETIRE_COUNT)),
+    .amount ({1'b0, ev_retire}),
+    .value  (retire_count)
+  );
+
+  fqm_event_counter u_error_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_ERROR_COUNT)),
+    .amount ({1'b0, ev_err_pkt}),
+    .value  (error_count)
+  );
+
+  // parity errors come from both units
+  fqm_event_counter u_parity_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_PARITY_COUNT)),
+    .amount ({ev_parity_tbl & ev_parity_q, ev_parity_tbl ^ ev_parity_q}),
+    .value  (parity_count)
+  );
+
+  fqm_event_counter u_framing_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (write & (req_addr == ADDR_FRAMING_COUNT)),
+    .amount ({1'b0, ev_framing}),
+    .value  (framing_count)
+  );
+
+  // READ DATA
+  reg [31:0] read_value;
+
+  always @(*) begin
+    case (req_addr)
+      ADDR_ID:              read_value = ID_VALUE;
+      ADDR_CONTROL:         read_value = {31'd0, lookup_en_q};
+      ADDR_STATUS:          read_value = {30'd0, tbl_empty, ~(table_init_done & queue_init_done)};
+      ADDR_SEED0:           read_value = seed0_q;
+      ADDR_SEED1:           read_value = seed1_q;
+      ADDR_QUEUE_LIMIT:     read_value = {19'd0, queue_limit_q};
+      ADDR_DESC_COUNT:      read_value = desc_count;
+      ADDR_HIT_COUNT:       read_value = hit_count;
+      ADDR_LEARN_COUNT:     read_value = learn_count;
+      ADDR_ENQ_COUNT:       read_value = enq_count;
+      ADDR_DROP_COUNT:      read_value = drop_count;
+      ADDR_DEQ_COUNT:       read_value = deq_count;
+      ADDR_DEQ_EMPTY_COUNT: read_value = deq_empty_count;
+      ADDR_MOVE_COUNT:      read_value = move_count;
+      ADDR_STASH_PUT_COUNT: read_value = stash_put_count;
+      ADDR_RETIRE_COUNT:    read_value = retire_count;
+      ADDR_ERROR_COUNT:     read_value = error_count;
+      ADDR_PARITY_COUNT:    read_value = parity_count;
+      ADDR_FRAMING_COUNT:   read_value = framing_count;
+      ADDR_FREE_CTX:        read_value = {22'd0, g_free_ctx};
+      ADDR_FREE_CELLS:      read_value = {19'd0, g_free_cells};
+      ADDR_STASH_USED:      read_value = {26'd0, g_stash_used};
+      ADDR_IQ_USED:         read_value = {26'd0, g_iq_used};
+      ADDR_OPEN_PACKETS:    read_value = {22'd0, g_open_packets};
+      ADDR_BIST_STATUS:     read_value = {14'd0, bist_running, bist_done, 2'd0, bist_fail};
+      default:              read_value = 32'd0;
+    endcase
+  end
+
+  // No reset: clk_reg may be capturing this when rst_core_n asserts, and it is held until the next read.
+  reg [31:0] rdata_q;
+
+  always @(posedge clk) begin
+    if (read) begin
+      rdata_q <= read_value;
+    end
+  end
+
+  assign ack_level = ack_q;
+  assign core_ready = ready_q;
+  assign rdata = rdata_q;
+  assign cfg_seed0 = seed0_q;
+  assign cfg_seed1 = seed1_q;
+  assign cfg_lookup_en = lookup_en_q;
+  assign cfg_queue_limit = queue_limit_q;
+
+endmodule
