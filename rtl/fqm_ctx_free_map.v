@@ -1,0 +1,97 @@
+// Free map of the 512 flow contexts with a registered two-level search for the lowest free one.
+module fqm_ctx_free_map (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       alloc,          // take free_index at this edge
+  input  wire       release_valid,  // return release_ctx at this edge
+  input  wire [8:0] release_ctx,
+  output reg  [8:0] free_index,
+  output reg        free_any,
+  output reg  [9:0] free_count
+);
+
+  // MAP
+  reg  [511:0] free_map;
+  wire [511:0] alloc_mask;
+  wire [511:0] release_mask;
+  wire [511:0] free_map_next;
+
+  assign alloc_mask = {511'd0, alloc} << free_index;
+  assign release_mask = {511'd0, release_valid} << release_ctx;
+  assign free_map_next = (free_map & ~alloc_mask) | release_mask;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= {512{1'b1}};
+    end else begin
+      free_map <= free_map_next;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= 10'd512;
+    end else if (alloc && !release_valid) begin
+      free_count <= free_count - 10'd1;
+    end else if (release_valid && !alloc) begin
+      free_count <= free_count + 10'd1;
+    end
+  end
+
+  // FIRST LEVEL, 16 GROUPS OF 32
+  // It searches the next state of the map, so an allocation is excluded
+  // from the result that the following allocation, two edges later, reads.
+  reg [15:0] group_any;
+  reg [79:0] group_low;
+  reg [15:0] group_any_next;
+  reg [79:0] group_low_next;
+  integer g;
+  integer b;
+
+  always @(*) begin
+    group_any_next = 16'd0;
+    group_low_next = 80'd0;
+    for (g = 0; g < 16; g = g + 1) begin
+      group_any_next[g] = |free_map_next[g*32 +: 32];
+      for (b = 31; b >= 0; b = b - 1) begin
+        if (free_map_next[g*32 + b]) begin
+          group_low_next[g*5 +: 5] = b[4:0];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_any <= {16{1'b1}};
+      group_low <= 80'd0;
+    end else begin
+      group_any <= group_any_next;
+      group_low <= group_low_next;
+    end
+  end
+
+  // SECOND LEVEL
+  reg [8:0] free_index_next;
+  integer k;
+
+  always @(*) begin
+    free_index_next = 9'd0;
+    for (k = 15; k >= 0; k = k - 1) begin
+      if (group_any[k]) begin
+        free_index_next = {k[3:0], group_low[k*5 +: 5]};
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_index <= 9'd0;
+      free_any <= 1'b1;
+    end else begin
+      free_index <= free_index_next;
+      free_any <= |group_any;
+    end
+  end
+
+endmodule

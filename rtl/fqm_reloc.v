@@ -1,0 +1,336 @@
+// Cuckoo mover: places insert-queue and stash entries in the table along a path of at most 16 moves.
+module fqm_reloc #(
+  parameter DEPTH = 16
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [1:0]   frame,
+  input  wire         active,
+
+  // HASH SETTINGS
+  input  wire [5:0]   rotate0,
+  input  wire [5:0]   rotate1,
+  input  wire [8:0]   seed_term0,
+  input  wire [8:0]   seed_term1,
+
+  // INSERT QUEUE HEAD
+  input  wire         iq_head_valid,
+  input  wire [47:0]  iq_head_key,
+  input  wire [8:0]   iq_head_ctx,
+  input  wire [5:0]   iq_used,
+  output wire         iq_take,
+
+  // STASH
+  input  wire         stash_head_valid,
+  input  wire [47:0]  stash_head_key,
+  input  wire [8:0]   stash_head_ctx,
+  input  wire [5:0]   stash_used,
+  output wire         stash_take,
+  output wire         stash_push,
+
+  // CARRIED ENTRY
+  output reg          carry_valid,
+  output reg  [47:0]  carry_key,
+  output reg  [8:0]   carry_ctx,
+  input  wire         carry_kill,
+  input  wire         table_released,  // the sweep emptied a table slot
+
+  // BANK ACCESS, PHASE B
+  output reg  [3:0]   access_men,
+  output reg  [3:0]   access_wen,
+  output reg  [31:0]  access_addr,
+  output wire [63:0]  access_data,
+  output reg  [1:0]   access_write_bank,
+  input  wire [235:0] read_data,
+
+  // READS NOT YET WRITTEN BACK
+  output reg  [1:0]   pending_valid,   // one per way
+  output reg  [1:0]   pending_bank,
+  output reg  [15:0]  pending_row,
+
+  output wire         busy,
+  output reg          ev_move,
+  output reg          ev_stash_put,
+  output reg          ev_parity
+);
+
+  localparam [1:0] IDLE = 2'd0;
+  localparam [1:0] FIRST = 2'd1;
+  localparam [1:0] NEXT = 2'd2;
+
+  localparam [2:0] NONE = 3'd0;
+  localparam [2:0] START_IQ = 3'd1;
+  localparam [2:0] START_STASH = 3'd2;
+  localparam [2:0] PLACE = 3'd3;
+  localparam [2:0] EVICT = 3'd4;
+  localparam [2:0] TO_STASH = 3'd5;
+
+  reg [1:0]  state;
+  reg [2:0]  action;
+  reg        action_way;    // way written by PLACE and EVICT
+  reg [47:0] next_key;      // entry to hash: a new start or the victim
+  reg [8:0]  next_ctx;
+  reg        next_way;      // way of the victim's other bucket, read in NEXT
+  reg [4:0]  moves;
+  reg        retry;         // the current path started from the stash
+  reg [5:0]  budget;        // failed retries left
+
+  wire decide;
+  wire commit;
+
+  assign decide = active && (frame == 2'd2);
+  assign commit = active && (frame == 2'd3);
+  assign busy = (state != IDLE) || (action != NONE);
+
+  // OCCUPANCY OF THE BUCKETS READ
+  wire [58:0] way0_data;
+  wire [58:0] way1_data;
+  wire [56:0] victim_data;
+  wire        way0_used;
+  wire        way1_used;
+  wire        way0_parity_bad;
+  wire        way1_parity_bad;
+
+  assign way0_data = pending_bank[0] ? read_data[59 +: 59] : read_data[0 +: 59];
+  assign way1_data = pending_bank[1] ? read_data[177 +: 59] : read_data[118 +: 59];
+  assign way0_parity_bad = ^way0_data;
+  assign way1_parity_bad = ^way1_data;
+  assign way0_used = way0_data[57] && !way0_parity_bad;
+  assign way1_used = way1_data[57] && !way1_parity_bad;
+
+  // DECISION, THIRD CYCLE OF THE FRAME
+  reg [2:0] action_next;
+  reg       action_way_next;
+  reg       parity_seen;
+  wire      stash_full;
+  wire      iq_empty;
+  wire      retry_allowed;
+
+  assign stash_full = (stash_used == DEPTH);
+  assign iq_empty = (iq_used == 6'd0);
+  assign retry_allowed = stash_head_valid && (budget != 6'd0) && (iq_empty || stash_full);
+  assign victim_data = action_way_next ? way1_data[56:0] : way0_data[56:0];
+
+  always @(*) begin
+    action_next = NONE;
+    action_way_next = 1'b0;
+    parity_seen = 1'b0;
+    case (state)
+      IDLE: begin
+        if (retry_allowed) begin
+          action_next = START_STASH;
+        end else if (iq_head_valid && !stash_full) begin
+          action_next = START_IQ;
+        end
+      end
+      FIRST: begin
+        parity_seen = way0_parity_bad || way1_parity_bad;
+        if (!carry_valid) begin
+          action_next = NONE;
+        end else if (!way0_used) begin
+          action_next = PLACE;
+        end else if (!way1_used) begin
+          action_next = PLACE;
+          action_way_next = 1'b1;
+        end else begin
+          action_next = EVICT;
+        end
+      end
+      NEXT: begin
+        action_way_next = next_way;
+        parity_seen = next_way ? way1_parity_bad : way0_parity_bad;
+        if (!carry_valid) begin
+          action_next = NONE;
+        end else if (!(next_way ? way1_used : way0_used)) begin
+          action_next = PLACE;
+        end else if (moves == 5'd16) begin
+          action_next = TO_STASH;
+        end else begin
+          action_next = EVICT;
+        end
+      end
+      default: begin
+        action_next = NONE;
+      end
+    endcase
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      action <= NONE;
+      action_way <= 1'b0;
+      ev_parity <= 1'b0;
+    end else if (decide) begin
+      action <= action_next;
+      action_way <= action_way_next;
+      ev_parity <= parity_seen;
+    end else begin
+      ev_parity <= 1'b0;
+      if (commit) begin
+        action <= NONE;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (decide) begin
+      if (action_next == START_STASH) begin
+        next_key <= stash_head_key;
+        next_ctx <= stash_head_ctx;
+      end else if (action_next == START_IQ) begin
+        next_key <= iq_head_key;
+        next_ctx <= iq_head_ctx;
+      end else begin
+        next_key <= victim_data[47:0];
+        next_ctx <= victim_data[56:48];
+      end
+    end
+  end
+
+  // HASHES OF THE NEXT ENTRY, FOURTH CYCLE
+  wire [8:0] hash0_raw;
+  wire [8:0] hash1_raw;
+  wire [8:0] hash0;
+  wire [8:0] hash1;
+
+  fqm_hash #(.POLY(32'h04C11DB7)) u_hash0 (
+    .key    (next_key),
+    .rotate (rotate0),
+    .seed   (32'd0),
+    .bucket (hash0_raw)
+  );
+
+  fqm_hash #(.POLY(32'h1EDC6F41)) u_hash1 (
+    .key    (next_key),
+    .rotate (rotate1),
+    .seed   (32'd0),
+    .bucket (hash1_raw)
+  );
+
+  assign hash0 = hash0_raw ^ seed_term0;
+  assign hash1 = hash1_raw ^ seed_term1;
+
+  // BANK REQUEST
+  // The write of the carried entry and the read of the victim's other
+  // bucket go to different ways, so both fit the same phase-B access.
+  wire       do_start;
+  wire       do_write;
+  wire       do_evict;
+  wire [1:0] write_bank;
+  wire [7:0] write_row;
+  wire       parity_bit;
+
+  assign do_start = commit && ((action == START_IQ) || (action == START_STASH));
+  assign do_write = commit && ((action == PLACE) || (action == EVICT));
+  assign do_evict = commit && (action == EVICT);
+  assign write_bank = {action_way, pending_bank[action_way]};
+  assign write_row = action_way ? pending_row[15:8] : pending_row[7:0];
+  assign parity_bit = ^{1'b1, carry_ctx, carry_key};
+  assign access_data = {5'd0, parity_bit, 1'b1, carry_ctx, carry_key};
+
+  always @(*) begin
+    access_men = 4'd0;
+    access_wen = 4'd0;
+    access_addr = 32'd0;
+    access_write_bank = write_bank;
+    if (do_write) begin
+      access_men[write_bank] = 1'b1;
+      access_wen[write_bank] = 1'b1;
+      access_addr[write_bank*8 +: 8] = write_row;
+    end
+    if (do_start || (do_evict && action_way)) begin
+      access_men[{1'b0, hash0[8]}] = 1'b1;
+      access_addr[{1'b0, hash0[8]}*8 +: 8] = hash0[7:0];
+    end
+    if (do_start || (do_evict && !action_way)) begin
+      access_men[{1'b1, hash1[8]}] = 1'b1;
+      access_addr[{1'b1, hash1[8]}*8 +: 8] = hash1[7:0];
+    end
+  end
+
+  // COMMIT, AT THE EDGE THAT LOADS THE BANK REGISTERS
+  assign iq_take = commit && (action == START_IQ);
+  assign stash_take = commit && (action == START_STASH);
+  assign stash_push = commit && (action == TO_STASH);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      carry_valid <= 1'b0;
+      moves <= 5'd0;
+      retry <= 1'b0;
+      next_way <= 1'b0;
+      pending_valid <= 2'b00;
+      pending_bank <= 2'b00;
+      pending_row <= 16'd0;
+      ev_move <= 1'b0;
+      ev_stash_put <= 1'b0;
+    end else begin
+      ev_move <= do_evict;
+      ev_stash_put <= stash_push;
+      if (carry_kill) begin
+        carry_valid <= 1'b0;
+      end
+      if (commit) begin
+        case (action)
+          START_IQ, START_STASH: begin
+            state <= FIRST;
+            carry_valid <= 1'b1;
+            moves <= 5'd0;
+            retry <= (action == START_STASH);
+            pending_valid <= 2'b11;
+            pending_bank <= {hash1[8], hash0[8]};
+            pending_row <= {hash1[7:0], hash0[7:0]};
+          end
+          EVICT: begin
+            state <= NEXT;
+            carry_valid <= 1'b1;
+            moves <= moves + 5'd1;
+            next_way <= !action_way;
+            pending_valid <= action_way ? 2'b01 : 2'b10;
+            if (action_way) begin
+              pending_bank[0] <= hash0[8];
+              pending_row[7:0] <= hash0[7:0];
+            end else begin
+              pending_bank[1] <= hash1[8];
+              pending_row[15:8] <= hash1[7:0];
+            end
+          end
+          PLACE, TO_STASH: begin
+            state <= IDLE;
+            carry_valid <= 1'b0;
+            pending_valid <= 2'b00;
+          end
+          default: begin
+            if (state != IDLE) begin
+              state <= IDLE;
+              pending_valid <= 2'b00;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (do_start || do_evict) begin
+      carry_key <= next_key;
+      carry_ctx <= next_ctx;
+    end
+  end
+
+  // RETRY BUDGET
+  // A retry that fails leaves nothing new to try until a slot is emptied or
+  // a new entry reaches the stash, so the budget stops a retry loop that
+  // cannot succeed from taking every mover slot.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget <= 6'd0;
+    end else if (table_released || (stash_push && !retry)) begin
+      budget <= DEPTH;
+    end else if (stash_push && retry && (budget != 6'd0)) begin
+      budget <= budget - 6'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,504 @@
+// Flow table unit: lookup, hit decision, relocation, sweep, context free map and table initialization.
+module fqm_table #(
+  parameter STASH_DEPTH = 16
+) (
+  input  wire         clk_core,
+  input  wire         rst_func_n,
+
+  // CLASSIFIER
+  input  wire         cls_valid,
+  output wire         cls_ready,
+  input  wire [47:0]  cls_key,
+  input  wire         cls_sop,
+  input  wire         cls_eop,
+
+  // LOOKUP RESULT
+  output wire         lk_valid,
+  output wire         lk_drop,
+  output wire         lk_new,
+  output wire [8:0]   lk_ctx,
+  output wire         lk_sop,
+  output wire         lk_eop,
+
+  // CONTEXT RELEASE
+  output wire         sw_check,
+  output wire [8:0]   sw_check_ctx,
+  input  wire         sw_check_ok,
+  output wire         sw_free,
+  output wire [8:0]   sw_free_ctx,
+
+  // INITIALIZATION
+  input  wire         queue_init_done,
+  output reg          table_init_done,
+
+  // FLOW-TABLE BANKS W0B0, W0B1, W1B0, W1B1
+  output reg  [3:0]   ft_men,
+  output reg  [3:0]   ft_wen,
+  output reg  [3:0]   ft_ren,
+  output reg  [31:0]  ft_addr,
+  output wire [255:0] ft_din,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [255:0] ft_dout,          // bits 63:59 of each bank are always zero
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // CONFIGURATION AND STATUS
+  input  wire [31:0]  cfg_seed0,
+  input  wire [31:0]  cfg_seed1,
+  input  wire         cfg_lookup_en,
+  output reg          tbl_empty,
+
+  // EVENTS AND GAUGES
+  output wire         ev_desc,
+  output wire         ev_hit,
+  output wire         ev_learn,
+  output wire         ev_drop_tbl,
+  output wire         ev_move,
+  output wire         ev_stash_put,
+  output wire         ev_retire,
+  output wire         ev_parity_tbl,
+  output wire [9:0]   g_free_ctx,
+  output wire [5:0]   g_stash_used,
+  output wire [5:0]   g_iq_used
+);
+
+  localparam DEPTH = STASH_DEPTH;
+  localparam HELD = 2 * DEPTH + 1;
+
+  // FRAME OF TWO SLOTS
+  // Phase A (frame 1 and 3 edges load a lookup read) belongs to the lookup,
+  // the mover owns the bank access after frame 3 and the sweep the one after frame 1.
+  reg [1:0] frame;
+
+  always @(posedge clk_core or negedge rst_func_n) begin
+    if (!rst_func_n) begin
+      frame <= 2'd0;
+    end else begin
+      frame <= frame + 2'd1;
+    end
+  end
+
+  // TABLE INITIALIZATION
+  reg       init_busy;
+  reg [7:0] init_row;
+
+  always @(posedge clk_core or negedge rst_func_n) begin
+    if (!rst_func_n) begin
+      init_busy <= 1'b1;
+      init_row <= 8'd0;
+      table_init_done <= 1'b0;
+    end else begin
+      if (init_busy) begin
+        init_row <= init_row + 8'd1;
+        if (init_row == 8'd255) begin
+          init_busy <= 1'b0;
+        end
+      end
+      table_init_done <= !init_busy;
+    end
+  end
+
+  // HASH SETTINGS
+  reg  [5:0] rotate0;
+  reg  [5:0] rotate1;
+  reg  [8:0] seed_term0;
+  reg  [8:0] seed_term1;
+  wire [8:0] seed_hash0;
+  wire [8:0] seed_hash1;
+
+  // The CRC is linear, so the seed's share of the bucket is computed once
+  // and added to a CRC of the key run from zero.
+  fqm_hash #(.POLY(32'h04C11DB7)) u_seed_hash0 (
+    .key    (48'd0),
+    .rotate (6'd0),
+    .seed   (cfg_seed0),
+    .bucket (seed_hash0)
+  );
+
+  fqm_hash #(.POLY(32'h1EDC6F41)) u_seed_hash1 (
+    .key    (48'd0),
+    .rotate (6'd0),
+    .seed   (cfg_seed1),
+    .bucket (seed_hash1)
+  );
+
+  always @(posedge clk_core or negedge rst_func_n) begin
+    if (!rst_func_n) begin
+      rotate0 <= 6'd0;
+      rotate1 <= 6'd0;
+      seed_term0 <= 9'd0;
+      seed_term1 <= 9'd0;
+    end else begin
+      rotate0 <= (cfg_seed0[5:0] >= 6'd48) ? cfg_seed0[5:0] - 6'd48 : cfg_seed0[5:0];
+      rotate1 <= (cfg_seed1[5:0] >= 6'd48) ? cfg_seed1[5:0] - 6'd48 : cfg_seed1[5:0];
+      seed_term0 <= seed_hash0;
+      seed_term1 <= seed_hash1;
+    end
+  end
+
+  // READ REGISTERS AT THE MACRO PINS
+  reg [235:0] read_data;
+  integer r;
+
+  always @(posedge clk_core) begin
+    for (r = 0; r < 4; r = r + 1) begin
+      read_data[r*59 +: 59] <= ft_dout[r*64 +: 59];
+    end
+  end
+
+  // WIRES BETWEEN THE PARTS
+  wire                  active;
+  wire [5:0]            iq_used;
+  wire [5:0]            stash_used;
+  wire [DEPTH-1:0]      iq_valid;
+  wire [DEPTH*48-1:0]   iq_key;
+  wire [DEPTH*9-1:0]    iq_ctx;
+  wire [DEPTH-1:0]      stash_valid;
+  wire [DEPTH*48-1:0]   stash_key;
+  wire [DEPTH*9-1:0]    stash_ctx;
+  wire                  iq_head_valid;
+  wire [47:0]           iq_head_key;
+  wire [8:0]            iq_head_ctx;
+  wire                  stash_head_valid;
+  wire [47:0]           stash_head_key;
+  wire [8:0]            stash_head_ctx;
+  wire                  carry_valid;
+  wire [47:0]           carry_key;
+  wire [8:0]            carry_ctx;
+  wire                  lookup_read;
+  wire [1:0]            lookup_bank;
+  wire [15:0]           lookup_row;
+  wire                  decide_valid;
+  wire [47:0]           decide_key;
+  wire [HELD-1:0]       decide_held_match;
+  wire                  decided_hit;
+  wire [8:0]            decided_ctx;
+  wire                  lookup_busy;
+  wire [8:0]            free_index;
+  wire                  free_any;
+  wire [9:0]            free_count;
+  wire                  alloc;
+  wire                  insert_valid;
+  wire [47:0]           insert_key;
+  wire                  lookup_parity;
+  wire                  mover_parity;
+  wire                  release_valid;
+  wire [8:0]            release_ctx;
+  wire                  table_released;
+  wire [3:0]            mover_men;
+  wire [3:0]            mover_wen;
+  wire [31:0]           mover_addr;
+  wire [63:0]           mover_data;
+  wire [1:0]            mover_write_bank;
+  wire [1:0]            pending_valid;
+  wire [1:0]            pending_bank;
+  wire [15:0]           pending_row;
+  wire                  mover_busy;
+  wire                  iq_take;
+  wire                  stash_take;
+  wire                  stash_push;
+  wire                  carry_kill;
+  wire                  stash_kill;
+  wire                  iq_kill;
+  wire [5:0]            kill_slot;
+  wire [3:0]            sweep_men;
+  wire [3:0]            sweep_wen;
+  wire [31:0]           sweep_addr;
+  wire [1:0]            sweep_write_bank;
+
+  assign active = table_init_done;
+
+  // WRITE HISTORY
+  // The write that the banks make at this edge is kept for one cycle and
+  // forwarded to the lookup that read its bank at the edge before.
+  reg        ft_init;
+  reg [63:0] ft_data;
+  reg [1:0]  ft_write_bank;
+  reg        write_valid;
+  reg [1:0]  write_bank;
+  reg [7:0]  write_row;
+  reg [57:0] write_data;
+
+  always @(posedge clk_core or negedge rst_func_n) begin
+    if (!rst_func_n) begin
+      write_valid <= 1'b0;
+      write_bank <= 2'd0;
+      write_row <= 8'd0;
+      write_data <= 58'd0;
+    end else begin
+      write_valid <= !ft_init && ft_men[ft_write_bank] && ft_wen[ft_write_bank];
+      write_bank <= ft_write_bank;
+      write_row <= ft_addr[ft_write_bank*8 +: 8];
+      write_data <= ft_data[57:0];
+    end
+  end
+
+  // BANK REGISTERS
+  reg [3:0]  men_next;
+  reg [3:0]  wen_next;
+  reg [31:0] addr_next;
+  reg [63:0] data_next;
+  reg [1:0]  write_bank_next;
+
+  always @(*) begin
+    men_next = 4'd0;
+    wen_next = 4'd0;
+    addr_next = 32'd0;
+    data_next = 64'd0;
+    write_bank_next = 2'd0;
+    if (init_busy) begin
+      men_next = 4'b1111;
+      wen_next = 4'b1111;
+      addr_next = {4{init_row}};
+    end else if (!frame[0]) begin
+      if (lookup_read) begin
+        men_next[{1'b0, lookup_bank[0]}] = 1'b1;
+        men_next[{1'b1, lookup_bank[1]}] = 1'b1;
+        addr_next[{1'b0, lookup_bank[0]}*8 +: 8] = lookup_row[7:0];
+        addr_next[{1'b1, lookup_bank[1]}*8 +: 8] = lookup_row[15:8];
+      end
+    end else if (frame == 2'd3) begin
+      men_next = mover_men;
+      wen_next = mover_wen;
+      addr_next = mover_addr;
+      data_next = mover_data;
+      write_bank_next = mover_write_bank;
+    end else begin
+      men_next = sweep_men;
+      wen_next = sweep_wen;
+      addr_next = sweep_addr;
+      write_bank_next = sweep_write_bank;
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_func_n) begin
+    if (!rst_func_n) begin
+      ft_men <= 4'd0;
+      ft_wen <= 4'd0;
+      ft_ren <= 4'd0;
+      ft_addr <= 32'd0;
+      ft_data <= 64'd0;
+      ft_write_bank <= 2'd0;
+      ft_init <= 1'b0;
+    end else begin
+      ft_men <= men_next;
+      ft_wen <= wen_next;
+      ft_ren <= men_next & ~wen_next;
+      ft_addr <= addr_next;
+      ft_data <= data_next;
+      ft_write_bank <= write_bank_next;
+      ft_init <= init_busy;
+    end
+  end
+
+  assign ft_din = {4{ft_data}};
+
+  // LOOKUP PIPELINE
+  wire [HELD-1:0]    held_valid;
+  wire [HELD*48-1:0] held_key;
+  wire [HELD*9-1:0]  held_ctx;
+
+  assign held_valid = {carry_valid, iq_valid, stash_valid};
+  assign held_key = {carry_key, iq_key, stash_key};
+  assign held_ctx = {carry_ctx, iq_ctx, stash_ctx};
+
+  fqm_lookup #(.DEPTH(DEPTH)) u_lookup (
+    .clk               (clk_core),
+    .rst_n             (rst_func_n),
+    .cls_valid         (cls_valid),
+    .cls_ready         (cls_ready),
+    .cls_key           (cls_key),
+    .cls_sop           (cls_sop),
+    .cls_eop           (cls_eop),
+    .ready_slot        (!frame[0]),
+    .lookup_open       (table_init_done && queue_init_done && cfg_lookup_en),
+    .iq_used           (iq_used),
+    .rotate0           (rotate0),
+    .rotate1           (rotate1),
+    .seed_term0        (seed_term0),
+    .seed_term1        (seed_term1),
+    .read_request      (lookup_read),
+    .read_bank         (lookup_bank),
+    .read_row          (lookup_row),
+    .read_data         (read_data),
+    .write_valid       (write_valid),
+    .write_bank        (write_bank),
+    .write_row         (write_row),
+    .write_data        (write_data),
+    .held_valid        (held_valid),
+    .held_key          (held_key),
+    .held_ctx          (held_ctx),
+    .decide_valid      (decide_valid),
+    .decide_key        (decide_key),
+    .decide_held_match (decide_held_match),
+    .decided_hit       (decided_hit),
+    .decided_ctx       (decided_ctx),
+    .busy              (lookup_busy),
+    .free_index        (free_index),
+    .free_any          (free_any),
+    .alloc             (alloc),
+    .insert_valid      (insert_valid),
+    .insert_key        (insert_key),
+    .lk_valid          (lk_valid),
+    .lk_drop           (lk_drop),
+    .lk_new            (lk_new),
+    .lk_ctx            (lk_ctx),
+    .lk_sop            (lk_sop),
+    .lk_eop            (lk_eop),
+    .ev_desc           (ev_desc),
+    .ev_hit            (ev_hit),
+    .ev_learn          (ev_learn),
+    .ev_drop           (ev_drop_tbl),
+    .ev_parity         (lookup_parity)
+  );
+
+  // CONTEXT FREE MAP
+  fqm_ctx_free_map u_free_map (
+    .clk           (clk_core),
+    .rst_n         (rst_func_n),
+    .alloc         (alloc),
+    .release_valid (release_valid),
+    .release_ctx   (release_ctx),
+    .free_index    (free_index),
+    .free_any      (free_any),
+    .free_count    (free_count)
+  );
+
+  // INSERT QUEUE AND STASH
+  fqm_entry_queue #(.DEPTH(DEPTH)) u_insert_queue (
+    .clk         (clk_core),
+    .rst_n       (rst_func_n),
+    .push        (insert_valid),
+    .push_key    (insert_key),
+    .push_ctx    (free_index),
+    .take        (iq_take),
+    .head_valid  (iq_head_valid),
+    .head_key    (iq_head_key),
+    .head_ctx    (iq_head_ctx),
+    .kill        (iq_kill),
+    .kill_slot   (kill_slot),
+    .entry_valid (iq_valid),
+    .entry_key   (iq_key),
+    .entry_ctx   (iq_ctx),
+    .used        (iq_used)
+  );
+
+  fqm_entry_queue #(.DEPTH(DEPTH)) u_stash (
+    .clk         (clk_core),
+    .rst_n       (rst_func_n),
+    .push        (stash_push),
+    .push_key    (carry_key),
+    .push_ctx    (carry_ctx),
+    .take        (stash_take),
+    .head_valid  (stash_head_valid),
+    .head_key    (stash_head_key),
+    .head_ctx    (stash_head_ctx),
+    .kill        (stash_kill),
+    .kill_slot   (kill_slot),
+    .entry_valid (stash_valid),
+    .entry_key   (stash_key),
+    .entry_ctx   (stash_ctx),
+    .used        (stash_used)
+  );
+
+  // CUCKOO MOVER
+  fqm_reloc #(.DEPTH(DEPTH)) u_reloc (
+    .clk               (clk_core),
+    .rst_n             (rst_func_n),
+    .frame             (frame),
+    .active            (active),
+    .rotate0           (rotate0),
+    .rotate1           (rotate1),
+    .seed_term0        (seed_term0),
+    .seed_term1        (seed_term1),
+    .iq_head_valid     (iq_head_valid),
+    .iq_head_key       (iq_head_key),
+    .iq_head_ctx       (iq_head_ctx),
+    .iq_used           (iq_used),
+    .iq_take           (iq_take),
+    .stash_head_valid  (stash_head_valid),
+    .stash_head_key    (stash_head_key),
+    .stash_head_ctx    (stash_head_ctx),
+    .stash_used        (stash_used),
+    .stash_take        (stash_take),
+    .stash_push        (stash_push),
+    .carry_valid       (carry_valid),
+    .carry_key         (carry_key),
+    .carry_ctx         (carry_ctx),
+    .carry_kill        (carry_kill),
+    .table_released    (table_released),
+    .access_men        (mover_men),
+    .access_wen        (mover_wen),
+    .access_addr       (mover_addr),
+    .access_data       (mover_data),
+    .access_write_bank (mover_write_bank),
+    .read_data         (read_data),
+    .pending_valid     (pending_valid),
+    .pending_bank      (pending_bank),
+    .pending_row       (pending_row),
+    .busy              (mover_busy),
+    .ev_move           (ev_move),
+    .ev_stash_put      (ev_stash_put),
+    .ev_parity         (mover_parity)
+  );
+
+  // TABLE SWEEP
+  fqm_sweep #(.DEPTH(DEPTH)) u_sweep (
+    .clk               (clk_core),
+    .rst_n             (rst_func_n),
+    .frame             (frame),
+    .active            (active),
+    .access_men        (sweep_men),
+    .access_wen        (sweep_wen),
+    .access_addr       (sweep_addr),
+    .access_write_bank (sweep_write_bank),
+    .read_data         (read_data),
+    .write_valid       (write_valid),
+    .write_bank        (write_bank),
+    .write_row         (write_row),
+    .pending_valid     (pending_valid),
+    .pending_bank      (pending_bank),
+    .pending_row       (pending_row),
+    .decide_valid      (decide_valid),
+    .decide_key        (decide_key),
+    .decide_held_match (decide_held_match),
+    .decided_hit       (decided_hit),
+    .decided_ctx       (decided_ctx),
+    .result_valid      (lk_valid),
+    .result_drop       (lk_drop),
+    .result_ctx        (lk_ctx),
+    .stash_valid       (stash_valid),
+    .stash_ctx         (stash_ctx),
+    .stash_kill        (stash_kill),
+    .iq_valid          (iq_valid),
+    .iq_ctx            (iq_ctx),
+    .iq_kill           (iq_kill),
+    .kill_slot         (kill_slot),
+    .carry_valid       (carry_valid),
+    .carry_ctx         (carry_ctx),
+    .carry_kill        (carry_kill),
+    .sw_check          (sw_check),
+    .sw_check_ctx      (sw_check_ctx),
+    .sw_check_ok       (sw_check_ok),
+    .sw_free           (sw_free),
+    .sw_free_ctx       (sw_free_ctx),
+    .release_valid     (release_valid),
+    .release_ctx       (release_ctx),
+    .table_released    (table_released),
+    .ev_retire         (ev_retire)
+  );
+
+  // STATUS
+  assign ev_parity_tbl = lookup_parity || mover_parity;
+  assign g_free_ctx = free_count;
+  assign g_stash_used = stash_used;
+  assign g_iq_used = iq_used;
+
+  always @(posedge clk_core or negedge rst_func_n) begin
+    if (!rst_func_n) begin
+      tbl_empty <= 1'b0;
+    end else begin
+      tbl_empty <= (free_count == 10'd512) && (iq_used == 6'd0) && (stash_used == 6'd0) && !carry_valid && !mover_busy && !lookup_busy && !release_valid;
+    end
+  end
+
+endmodule
