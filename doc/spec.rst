@@ -69,7 +69,8 @@ Pipeline
 
 The block works in two-cycle slots. On the flow-table banks the first cycle of
 every slot (phase A) belongs to the lookup, and the second (phase B) to the
-relocation engine and the sweep. On every two-port macro, port A belongs to the
+relocation engine and the sweep. Two slots form a four-cycle frame, in which
+the sweep owns the phase B of the first slot and the mover that of the second. On every two-port macro, port A belongs to the
 enqueue side and port B to the dequeue side, and each port makes at most one
 read and one write per slot. At most one descriptor and one dequeue are
 accepted per slot.
@@ -122,6 +123,12 @@ therefore 2%, so no slot may be lost in ordinary operation. A slot lost to a
 full insert queue counts against the rate, and the insert-storm run measures
 cycles per cell against a limit of 2.0.
 
+Learning is slower than lookup. A new flow needs at least two mover frames
+(eight cycles), so new flows that arrive in every slot fill the insert queue,
+and ``cls_ready`` then waits for it. With ``STASH_DEPTH`` = 16 a burst of about
+20 new flows at full rate is absorbed, which the insert-storm run must
+confirm.
+
 Memory accesses
 ---------------
 
@@ -130,25 +137,26 @@ bucket b[8:0] selects bank b[8] and row b[7:0] of its way.
 
 .. list-table:: Flow-table banks (single port, one access per cycle)
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 19 27 27 27
 
-   * - bank
-     - phase A
-     - phase B
-   * - the bank of each way that the lookup selects
-     - lookup read (C2)
-     - mover write of the carried entry, mover read of its next victim, or a
-       sweep read or invalidation write
-   * - the other bank of each way
-     - idle
-     - the same users as above
-   * - all four, during the initialization sweep
-     - write of row zero
-     - write of row zero
+   * - cycle of the frame
+     - 0 and 2 (phase A)
+     - 1 (phase B, sweep)
+     - 3 (phase B, mover)
+   * - user
+     - lookup read of one bank in each way (C2)
+     - sweep read of the next row, and the invalidation write of the row
+       checked, in another bank
+     - mover write of the carried entry in one way, and read of the next
+       bucket in the other way
+   * - during the initialization sweep
+     - write of row zero in all four banks
+     - the same
+     - the same
 
-In phase B the mover writes the carried entry into one bank of one way and,
-in the same cycle, reads its next victim from one bank of the other way. The
-sweep takes the banks that the mover leaves idle in that phase.
+Each phase B access touches at most two banks, and the two are always
+different, so every bank makes at most one access per cycle. A lookup reads
+the bank of its bucket in each way and leaves the other bank of each way idle.
 
 .. list-table:: Two-port macros (one read and one write per port per slot)
    :header-rows: 1
@@ -279,12 +287,17 @@ Insert
   it full.
 
 Move
-  The mover takes the oldest insert-queue entry as its carried entry. In each
-  phase B it writes the carried entry into its bucket in one way and carries
-  the entry that was there, and in the same cycle reads the victim for the next
-  move from the other way. A path ends when a write finds an empty or invalid
-  slot, or after 16 moves. A path starts only while the stash has a free entry,
-  so a path that fails always has a place for its last carried entry.
+  The mover takes the oldest insert-queue entry as its carried entry and
+  reads both of its buckets. In its next frame it writes the entry into a
+  bucket that is empty (way 0 first), or else evicts the way 0 entry and
+  carries that. Each eviction writes the carried entry into one way and, in
+  the same cycle, reads the evicted entry's bucket in the other way, one move
+  per frame. A path ends when that bucket is empty or invalid, or after 16
+  moves, when the last carried entry goes into the stash. A path starts only
+  while the stash has a free entry, so a path that fails always has a place.
+  A new flow without a collision therefore takes two frames (eight cycles) to
+  enter the table, and the insert queue absorbs a burst of new flows that
+  arrive faster than that.
 
 Stash
   At 512 flows the table is at half load, the limit of two-way cuckoo
@@ -292,16 +305,21 @@ Stash
   entry whenever the insert queue is empty, and also whenever the stash is
   full, even if the insert queue is not empty. A retry takes the entry out of
   the stash as its carried entry, so a path that fails again has a free stash
-  entry to return to.
+  entry to return to. A path is a function of the table's contents, so a
+  retry that failed fails again until a slot is emptied. Failed retries are
+  therefore limited to ``STASH_DEPTH`` in a row, and the budget is renewed
+  when the sweep empties a table slot or a new path ends in the stash.
 
 Sweep
-  The sweep reads table rows in phase B cycles that the mover leaves idle, and
-  checks the stash, the insert queue and the carried entry as well. It
-  invalidates an entry whose context is marked for retirement and frees that
-  context in the same cycle, under the rules of the next section.
-
-The time for one full pass of the sweep (the sweep period) depends on the
-mover's load and is to be fixed at RTL freeze.
+  The sweep visits one place per frame: the 1,024 table entries by row and
+  bank, then the stash entries, the insert-queue entries and the carried
+  entry. It reads a table entry in its phase B, checks it in the next frame
+  and, if it names a marked context, invalidates it and frees the context in
+  the same cycle, under the rules of the next section. A pass visits
+  1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,228
+  cycles (35.2 us) at ``STASH_DEPTH`` = 16. A marked context is normally freed
+  within one pass, and an invalidation that is refused is tried again on the
+  next pass.
 
 Context life
 ------------
@@ -745,6 +763,6 @@ Open values
 -----------
 
 These are fixed at RTL freeze and published then: ``L_BW``, ``L_DQ``,
-``K_VIS``, ``INIT_CYCLES``, the sweep period, the BIST run length, the chosen
-``STASH_DEPTH``, the measured cell area and with it the outline, and the power
-grid's strap widths and pitches.
+``K_VIS``, ``INIT_CYCLES``, the BIST run length, the chosen ``STASH_DEPTH``
+(and with it the sweep period), the measured cell area and with it the
+outline, and the power grid's strap widths and pitches.
