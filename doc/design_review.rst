@@ -246,3 +246,11 @@ Faults found since
        be confirmed in the queue RTL.
      - one-cell queue with enqueue and dequeue overlapped, and the two-writes
        assertion, not yet run
+   * - F7
+     - New flows in consecutive slots. The mover places at most one new flow
+       per two frames, so a burst of more than about 16 new flows fills the
+       insert queue and ``cls_ready`` stalls every flow, hits included.
+     - minor
+     - None yet. The learning rate is the mover's, and the burst length is
+       set by ``STASH_DEPTH``. Open until the insert-storm run measures it.
+     - insert-storm run (cycles per cell), not yet run

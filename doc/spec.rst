@@ -125,9 +125,11 @@ cycles per cell against a limit of 2.0.
 
 Learning is slower than lookup. A new flow needs at least two mover frames
 (eight cycles), so new flows that arrive in every slot fill the insert queue,
-and ``cls_ready`` then waits for it. With ``STASH_DEPTH`` = 16 a burst of about
-20 new flows at full rate is absorbed, which the insert-storm run must
-confirm.
+and ``cls_ready`` then waits for it. Because ``cls_ready`` also keeps room
+for every descriptor in the lookup stages, a burst of about 16 new flows in
+consecutive slots is absorbed at ``STASH_DEPTH`` = 16, and a longer burst
+stalls every flow until the mover catches up. The insert-storm run must show
+how often that happens.
 
 Memory accesses
 ---------------
