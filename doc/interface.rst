@@ -257,12 +257,13 @@ load.
      -
      - some macro failed in that run (level)
 
-The register port budgets hold in the functional and BIST modes. The test
-ports have no budget in the specification. ``test_mode`` and ``scan_en`` are
-static in each mode, ``mbist_en`` is synchronized, and ``mbist_done`` and
-``mbist_fail`` are levels that change once per BIST run. Seven of the eight
-scan chains are clocked by ``clk_core`` and one by ``clk_reg``. The scan
-outputs are tied low in the RTL and carry the chains once they are stitched.
+The register port budgets hold in the functional and BIST modes. The
+specification sets no budget for the test ports, and the constraints give each
+a quarter of its clock's period. ``test_mode`` and ``scan_en`` are static in
+each mode, ``mbist_en`` is synchronized, and ``mbist_done`` and ``mbist_fail``
+are levels that change once per BIST run. Chains 0 to 6 are clocked by
+``clk_core`` and chain 7 by ``clk_reg``. The scan outputs are tied low in the
+RTL and carry the chains once they are stitched.
 
 Fixed latencies and lengths
 ---------------------------
