@@ -1,0 +1,45 @@
+# Layout with OpenROAD-flow-scripts on laypnr, from the synthesized netlist
+
+FLOW_EXE := /usr/local/bin/laypnr
+FLOW_NETLIST ?= $(BUILD)/synth/roller_fqm.v
+FLOW_VARIANT ?= base
+FLOW_WORK := $(abspath $(BUILD)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/roller_fqm/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/roller_fqm/$(FLOW_VARIANT)
+FLOW_DEF := $(FLOW_WORK)/$(FLOW_VARIANT)/roller_fqm_placed.def
+FLOW_CI_DEF := $(FLOW_WORK)/$(FLOW_VARIANT)/roller_fqm_global.def
+
+# The netlist and the layout SDC stand in for synthesis; -o keeps make from redoing it.
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=8 SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-inputs floorplan place place-ci place-def
+
+flow-inputs:
+	test -s $(FLOW_NETLIST)
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/ihp-sg13g2/roller_fqm/$(FLOW_VARIANT)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)/$(FLOW_VARIANT)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/layout.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: flow-inputs
+	$(ORFS_MAKE) floorplan
+
+place: flow-inputs
+	$(ORFS_MAKE) place
+	$(MAKE) --no-print-directory place-def
+
+place-def:
+	echo "read_db $(FLOW_RESULTS)/3_place.odb" > $(FLOW_WORK)/$(FLOW_VARIANT)/write_def.tcl
+	echo "write_def $(FLOW_DEF)" >> $(FLOW_WORK)/$(FLOW_VARIANT)/write_def.tcl
+	$(FLOW_EXE) -no_init -threads 8 -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_def.tcl
+
+# Through global placement, then the checks that CI holds the layout to.
+place-ci: flow-inputs
+	$(ORFS_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+	cd $(FLOW_WORK)/$(FLOW_VARIANT) && LAYOUT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_SDC=$(abspath constraints/layout.sdc) \
+		LAYOUT_DEF=$(FLOW_CI_DEF) $(FLOW_EXE) -no_init -threads 8 -exit $(abspath flow/ci_checks.tcl) \
+		2>&1 | tee $(FLOW_LOGS)/ci_checks.log; test $${PIPESTATUS[0]} -eq 0
