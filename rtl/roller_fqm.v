@@ -57,6 +57,7 @@ module roller_fqm #(
   wire rst_core_reg_n;     // rst_core_n in clk_reg
   wire func_run;
   wire rst_func_n;
+  wire mbist_request;
 
   fqm_reset_sync u_core_reset_sync (
     .clk       (clk_core),
@@ -90,12 +91,11 @@ module roller_fqm #(
   wire handshake_core_rst_n = rst_core_sync_n & rst_reg_core_n;
   wire handshake_reg_rst_n = rst_reg_sync_n & rst_core_reg_n;
 
-  // The datapath is held while the BIST controller owns the macros. In test mode scan controls it through rst_core_n.
-  assign rst_func_n = rst_core_sync_n & (func_run | test_mode);
+  // The datapath is held from the edge at which the synchronized mbist_en rises until the BIST controller has
+  // returned the macros. In test mode scan controls it through rst_core_n.
+  assign rst_func_n = rst_core_sync_n & (func_run & ~mbist_request | test_mode);
 
   // MEMORY BIST REQUEST
-  wire mbist_request;
-
   fqm_sync #(
     .RESET_VALUE (1'b0)
   ) u_mbist_en_sync (
@@ -278,6 +278,7 @@ module roller_fqm #(
     .sw_check_ok      (sw_check_ok),
     .sw_free          (sw_free),
     .sw_free_ctx      (sw_free_ctx),
+    .retire_map       (),
     .queue_init_done  (queue_init_done),
     .cfg_queue_limit  (cfg_queue_limit),
     .bw_valid         (bw_valid),
