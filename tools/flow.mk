@@ -16,7 +16,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=8 SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place place-ci place-def
+.PHONY: flow-inputs floorplan place place-ci place-def place-report
 
 flow-inputs:
 	test -s $(FLOW_NETLIST)
@@ -40,6 +40,10 @@ place-def:
 # Through global placement, then the checks that CI holds the layout to.
 place-ci: flow-inputs
 	$(ORFS_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
-	cd $(FLOW_WORK)/$(FLOW_VARIANT) && LAYOUT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_SDC=$(abspath constraints/layout.sdc) \
-		LAYOUT_DEF=$(FLOW_CI_DEF) $(FLOW_EXE) -no_init -threads 8 -exit $(abspath flow/ci_checks.tcl) \
-		2>&1 | tee $(FLOW_LOGS)/ci_checks.log; test $${PIPESTATUS[0]} -eq 0
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_9_ci_checks \
+		LAYOUT_SDC=$(abspath constraints/layout.sdc) LAYOUT_DEF=$(FLOW_CI_DEF)
+
+# Worst paths of the placed design, for the RTL owners.
+place-report:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_9_place_report \
+		LAYOUT_SDC=$(abspath constraints/layout.sdc)
