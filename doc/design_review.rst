@@ -159,8 +159,9 @@ Second reading of the plan
        dequeue frees write one link word, and a late link write corrupts the
        free list.
      - serious
-     - The enqueue's link write is cancelled and its pointer forwarded, so only
-       the push writes that word. Fixed in the specification.
+     - The dequeue commits first in the common order, so the enqueue finds the
+       queue empty and writes the head instead of that link word. Only the
+       push writes it. Fixed.
      - one-cell queue with enqueue and dequeue overlapped, and the two-writes
        assertion, not yet run
    * - S4
@@ -242,8 +243,8 @@ Faults found since
        dequeue that takes that very cell writes the head on port B, two writes
        of one word.
      - serious
-     - The enqueue's head write is cancelled. Stated in the specification, to
-       be confirmed in the queue RTL.
+     - The head field goes with the dequeue's write on port B, so the row
+       takes one write. Fixed.
      - one-cell queue with enqueue and dequeue overlapped, and the two-writes
        assertion, not yet run
    * - F7

@@ -276,18 +276,20 @@ Fixed latencies and lengths
      - value
      - meaning
    * - ``L_BW``
-     - at most 11, value to be fixed at RTL freeze
-     - edges from a descriptor's acceptance to its ``bw_valid``
+     - 10
+     - edges from a descriptor's acceptance to its ``bw_valid``, for queued
+       and dropped descriptors alike
    * - ``L_DQ``
-     - to be fixed at RTL freeze
+     - 4
      - edges from a dequeue's acceptance to its response cycle
    * - ``K_VIS``
-     - to be fixed at RTL freeze
+     - 7
      - a dequeue accepted at edge d sees the enqueue of a descriptor accepted
-       at edge a exactly when a <= d - ``K_VIS``
+       at edge a exactly when a <= d - 7
    * - ``INIT_CYCLES``
-     - about 520, to be fixed at RTL freeze
-     - ``clk_core`` cycles of the initialization sweep
+     - 512
+     - ``clk_core`` edges of the initialization sweep, counted from the
+       release of the datapath reset
    * - reset minimum
      - 4 ``clk_reg`` periods (133.4 ns in the functional mode, 160 ns in the
        test modes)
@@ -320,7 +322,9 @@ Every accepted descriptor gets exactly one cycle with ``bw_valid`` = 1, at
 latency ``L_BW``, in acceptance order. In that cycle either ``bw_drop`` = 0 and
 ``bw_cell`` is the address that the cell must be written to, or ``bw_drop`` = 1
 and ``bw_cell`` = 0. There is no ready. The buffer writer must take every
-result.
+result. The free list is last in, first out, and holds cells 0, 1, 2 up to
+4095 in that order after the initialization sweep, so the first cell given
+out is 0 and a freed cell is the next one given out.
 
 A key is looked up in both ways of the table, the stash, the insert queue and
 the entry that the mover carries. A key that is present always hits, also
@@ -378,9 +382,9 @@ Scheduler port
 --------------
 
 A dequeue is accepted at every edge at which ``sch_deq_valid`` and
-``sch_deq_ready`` are both 1. ``sch_deq_ready`` is 1 in one cycle of every slot
-while the core is out of reset, its initialization sweep has ended and the
-memory BIST is not running. ``CONTROL.LOOKUP_EN`` does not stop dequeues.
+``sch_deq_ready`` are both 1. ``sch_deq_ready`` is 1 in every second cycle,
+from the cycle after the initialization sweep ends, while the core is out of
+reset and the memory BIST is not running. ``CONTROL.LOOKUP_EN`` does not stop dequeues.
 
 Every accepted dequeue of context c has exactly one response cycle, at latency
 ``L_DQ``. If the queue holds a cell, ``sch_cell_valid`` = 1 and ``sch_cell``,
@@ -391,11 +395,12 @@ removed and returned to the free list. If the queue is empty,
 ``sch_cell_valid`` = 1.
 
 The enqueues and dequeues of the block fall into one order, which the queue
-lengths, the drop decisions and the events all follow. An enqueue of a
-descriptor accepted at edge a takes its place just before the dequeues
-accepted at edge a + ``K_VIS``. So a dequeue accepted at edge d sees that
-enqueue when a <= d - ``K_VIS``, and that descriptor's drop decision sees the
-dequeue when d < a + ``K_VIS``.
+lengths, the drop decisions, the free list, the retire marks and the events all
+follow. The enqueue of a descriptor accepted at edge a commits at edge a + 9,
+and a dequeue accepted at edge d commits at edge d + 3. Where both commit at
+one edge, the dequeue goes first. So a dequeue sees that enqueue when
+a <= d - 7, and that descriptor's drop decision and free-cell count see the
+dequeue when d <= a + 6.
 
 An event is given for every change of a queue's length from 0 to 1
 (``sch_evt_nonempty`` = 1) and from 1 to 0 (``sch_evt_nonempty`` = 0), in that

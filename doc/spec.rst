@@ -94,16 +94,28 @@ accepted per slot.
        entry and forwarded table writes
    * - C5
      - context taken from the free map on a miss, key put into the insert
-       queue, result registered for the queue side
-   * - C6 onward
-     - tail and head reads, packet rule, cell popped from the free list, link
-       write, tail and count update, ``bw_cell`` out
+       queue, result registered for the queue side at edge 5
+   * - C6 and C7
+     - head and tail words of the context read on port A and registered
+   * - C8
+     - newest head, tail, counts and packet state taken from the enqueue and
+       dequeue histories, packet and drop rules, cell popped from the free
+       list, enqueue committed at edge 9
+   * - C9
+     - ``bw_`` outputs registered, tail word and link word written
 
-The latency from acceptance to ``bw_valid`` is at most 11 edges (``L_BW`` in
-the Roller-FQM interface). The dequeue path reads the head and the enqueue
-count on port B, reads the head cell's link word on port B of its link macro,
-writes the new head and dequeue count, pushes the old head onto the free list
-and returns it on ``sch_cell``.
+The buffer writer samples the result at edge 10 (``L_BW`` in the Roller-FQM
+interface), one edge inside the specification's limit of 11. A dequeue
+accepted at edge d reads the head and tail words on port B, then the head
+cell's link word on port B of all eight link macros, decides in its third
+cycle and commits at edge d + 3, when the response flops load, so the
+scheduler samples it at edge d + 4. The head update follows, and the old head
+is pushed onto the free list and returned on ``sch_cell``.
+
+Enqueues commit at edges a + 9 and dequeues at edges d + 3, and where both
+commit at one edge the dequeue goes first. This single order decides every
+queue length, drop, free-list pop and retire mark, and is the order that the
+Roller-FQM interface gives with ``K_VIS``.
 
 Every SRAM output goes straight into a flop beside the macro pins with no logic
 in between, and nothing uses read data in the cycle of the read. The slow
@@ -162,7 +174,7 @@ the bank of its bucket in each way and leaves the other bank of each way idle.
 
 .. list-table:: Two-port macros (one read and one write per port per slot)
    :header-rows: 1
-   :widths: 18 10 36 36
+   :widths: 16 8 38 38
 
    * - macro
      - port
@@ -170,28 +182,32 @@ the bank of its bucket in each way and leaves the other bank of each way idle.
      - write
    * - head table
      - A
-     - dequeue count of the enqueue's context, for its length
-     - head pointer of an enqueue into an empty queue
+     - head word of the enqueue's context (C5), for its dequeue count
+     - head field [14:0] of an enqueue into an empty queue, under the bit
+       mask
    * - head table
      - B
-     - head pointer and dequeue count of the dequeue's context
-     - new head pointer and dequeue count
+     - head word of the dequeue's context, at acceptance
+     - new head and dequeue count, or the count alone when the dequeue
+       empties the queue
    * - tail table
      - A
-     - tail pointer and enqueue count of the enqueue's context
-     - new tail pointer and enqueue count
+     - tail word of the enqueue's context (C5)
+     - new tail word after the enqueue commit
    * - tail table
      - B
-     - enqueue count of the dequeue's context, for emptiness
+     - tail word of the dequeue's context, at acceptance, for the enqueue
+       count and packet state
      - none
-   * - link macro of the cell
+   * - link macros
      - A
-     - free-list pop (link word of the free head)
-     - enqueue link write (old tail's link to the new cell)
-   * - link macro of the cell
+     - free-list refill, one word per slot, in all eight macros because the
+       row is known a cycle before the macro
+     - enqueue link write into the old tail's word, in the macro of that cell
+   * - link macros
      - B
-     - dequeue link read (link word of the head)
-     - free-list push (freed cell's link to the old free head)
+     - head cell's link word for the dequeue, in all eight macros
+     - free-list push into the freed cell's word, in the macro of that cell
 
 The two ports of a macro have no conflict handling. A read and a write of one
 word on the two ports in one cycle return the old word, and the design never
@@ -199,10 +215,34 @@ relies on it, because every such pair is covered by a forwarding rule below.
 Two writes of one word in one cycle must never be issued, and the testbench is
 to hold an assertion on it at every two-port macro.
 
-The initialization sweep writes the head and tail tables to zero and every link
-word to the initial free list (link[c] = c + 1), 512 rows per macro in
-parallel, and the table banks to zero. It lasts ``INIT_CYCLES`` (Roller-FQM
-interface).
+The initialization sweep writes, through port A, the head and tail tables to
+zero and every link word to the initial free list (link[c] = c + 1 modulo
+4,096), 512 rows per macro in parallel, and the table banks to zero in 256
+cycles. It lasts ``INIT_CYCLES`` (Roller-FQM interface).
+
+.. list-table:: Queue-side words
+   :header-rows: 1
+   :widths: 16 84
+
+   * - word
+     - bits
+   * - link (16)
+     - [11:0] next cell, [12] end flag of the next cell, [13] error flag of
+       the next cell, [14] parity of [13:0], [15] zero. A free cell holds the
+       next free cell and no flags.
+   * - head (32)
+     - [11:0] head cell, [12] its end flag, [13] its error flag, [14] parity
+       of [13:0], [27:15] dequeue count modulo 8,192, [28] parity
+       of [27:15], [31:29] zero
+   * - tail (32)
+     - [11:0] tail cell, [24:12] enqueue count modulo 8,192, [25] packet
+       open, [26] discard, [27] parity of [26:0], [31:28] zero
+
+The flags of a cell travel in the link word of the cell before it, or in the
+head word for the head cell, so the dequeue learns a cell's flags with the
+pointer to it. The head word has two parity fields because an enqueue into an
+empty queue writes [14:0] alone under the bit mask. The queue length is the
+enqueue count minus the dequeue count modulo 8,192.
 
 Hash and table entry
 --------------------
@@ -406,14 +446,25 @@ Every case below is an ordinary event in traffic, not an error.
        in the order given by ``K_VIS``. A dequeue that follows an enqueue of
        the only cell takes the new cell as its next pointer.
    * - a dequeue frees the cell whose link an enqueue in flight would write
-     - The enqueue's link write is cancelled and its pointer forwarded to the
-       dequeue, so that only the free-list push writes that word.
-   * - an enqueue into an empty queue and a dequeue that takes that cell
-     - The dequeue's head write is the newer one. The enqueue's head write is
-       cancelled rather than issued in the same cycle.
-   * - a free-list push and pop in one slot
-     - The free-head register is forwarded, and a pop that follows a push takes
-       the pushed cell without reading its link word.
+     - The dequeue commits first in the common order, so the enqueue finds the
+       queue empty and writes the head field instead of that link word. Only
+       the free-list push writes the freed cell's word.
+   * - an enqueue link write is issued in the cycle in which a dequeue reads
+       that link word
+     - The read returns the old word, so the dequeue keeps the written word
+       for its head update.
+   * - an enqueue into an empty queue writes the head field on port A in the
+       cycle in which the dequeue side writes that row on port B
+     - The head field goes with the dequeue's write on port B instead, so the
+       row takes one write.
+   * - a dequeue empties the queue while an enqueue into the empty queue
+       follows
+     - The emptying dequeue writes only the dequeue count, so the head written
+       by the enqueue is kept.
+   * - a free-list push and pop at one edge
+     - The top six free cells are held in registers. The push goes first and
+       the pop takes the pushed cell, and the register stack is refilled from
+       the link memory at one cell per slot.
    * - a counter is written while it counts
      - The write wins and the counter reads 0 afterwards.
 
