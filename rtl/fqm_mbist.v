@@ -37,11 +37,10 @@ module fqm_mbist (
   localparam [2:0] STARTUP = 3'd0;
   localparam [2:0] IDLE    = 3'd1;
   localparam [2:0] QUIESCE = 3'd2;
-  localparam [2:0] ENTER   = 3'd3;
-  localparam [2:0] MARCH   = 3'd4;
-  localparam [2:0] DRAIN   = 3'd5;
-  localparam [2:0] LEAVE   = 3'd6;
-  localparam [2:0] HOLD    = 3'd7;
+  localparam [2:0] MARCH   = 3'd3;
+  localparam [2:0] DRAIN   = 3'd4;
+  localparam [2:0] LEAVE   = 3'd5;
+  localparam [2:0] HOLD    = 3'd6;
 
   reg [2:0]  state_q;
   reg [1:0]  wait_q;
@@ -75,7 +74,7 @@ module fqm_mbist (
   wire [8:0] step_addr = descending ? addr_q - 9'd1 : addr_q + 9'd1;
 
   wire begin_run = (state_q == IDLE || state_q == STARTUP && wait_q == 2'd2) && request;
-  wire abort = (state_q == QUIESCE || state_q == ENTER || state_q == MARCH) && !request;
+  wire abort = (state_q == QUIESCE || state_q == MARCH) && !request;
 
   // SEQUENCER
   always @(posedge clk or negedge rst_n) begin
@@ -113,19 +112,17 @@ module fqm_mbist (
           end
         end
         QUIESCE: begin
-          // datapath enables have been low for two cycles when BIST_EN rises
+          // Datapath enables have been low for two cycles when BIST_EN rises, and the drive registers
+          // keep the BIST enables low for one more edge.
           if (wait_q == 2'd1) begin
-            state_q <= ENTER;
+            state_q <= MARCH;
             bist_en_q <= 1'b1;
+            element_q <= 3'd0;
+            second_q <= 1'b0;
+            addr_q <= 9'd0;
           end else begin
             wait_q <= wait_q + 2'd1;
           end
-        end
-        ENTER: begin
-          state_q <= MARCH;
-          element_q <= 3'd0;
-          second_q <= 1'b0;
-          addr_q <= 9'd0;
         end
         MARCH: begin
           if (!last_op) begin
@@ -320,7 +317,7 @@ module fqm_mbist (
   end
 
   assign func_run = func_run_q;
-  assign holding = state_q >= QUIESCE;
+  assign holding = state_q >= QUIESCE && state_q <= HOLD;
   assign running = state_q >= QUIESCE && state_q <= LEAVE;
   assign done = done_q;
   assign fail = fail_q;
