@@ -9,7 +9,6 @@ module fqm_cell_free_list (
   input  wire         pop,
 
   // LINK MEMORY PORT A
-  input  wire         write_next,     // port A writes in the next cycle
   input  wire [127:0] link_q,         // port A read data of all eight banks
   output wire         chase_next,     // port A reads all banks in the next cycle
   output wire [8:0]   chase_row,      // row of the read issued in this cycle
@@ -37,7 +36,19 @@ module fqm_cell_free_list (
   wire [15:0] arrived_word = link_q[source2*16 +: 16];
   /* verilator lint_on UNUSEDSIGNAL */
   wire [11:0] arrived = arrived_word[11:0];
-  wire [11:0] bottom = entry[count-3'd1];
+  reg  [11:0] bottom;
+
+  always @* begin
+    case (count)
+      3'd2: bottom = entry[1];
+      3'd3: bottom = entry[2];
+      3'd4: bottom = entry[3];
+      3'd5: bottom = entry[4];
+      3'd6: bottom = entry[5];
+      default: bottom = entry[0];
+    endcase
+  end
+
   wire [11:0] chase_cell = chase2 ? arrived : bottom;
 
   assign chase_row = chase_cell[8:0];
@@ -85,9 +96,15 @@ module fqm_cell_free_list (
 
   // REFILL
   // One read is in flight at a time and the next one starts from the arriving
-  // word, so a refill follows the list at one cell per slot.
-  wire [3:0]  pending = {1'b0, next_count} + {3'd0, chase1};
-  assign chase_next = ~chase0 & ~write_next & (pending < REFILL) & ({9'd0, pending} < next_free);
+  // word, so a refill follows the list at one cell per slot. Between a read
+  // and its append at most two pushes arrive, so the list never overflows
+  // while a read is in flight.
+  // The decision uses the registered state only. The list shrinks only by a
+  // pop, so a refill starts in the cycle after a pop and every later read two
+  // cycles after the one before. Pops come at every second edge, so refill
+  // reads fall between the enqueue link writes on port A.
+  wire [3:0]  pending = {1'b0, count} + {3'd0, chase1} + {3'd0, chase2};
+  assign chase_next = ~chase0 & (pending < REFILL) & ({9'd0, pending} < free_total);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

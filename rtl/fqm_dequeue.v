@@ -17,11 +17,13 @@ module fqm_dequeue (
 
   // ENQUEUE HISTORY, AGES 0 TO 2
   input  wire [2:0]   eh_valid,
-  input  wire [26:0]  eh_ctx,
+  input  wire [17:0]  eh_ctx,         // ages 0 and 1
   input  wire [38:0]  eh_count,
   input  wire [2:0]   eh_open,
   input  wire [2:0]   eh_head_write,
   input  wire [44:0]  eh_head_field,
+
+  input  wire [8:0]   eq_ctx,         // enqueue deciding in this cycle
 
   // ENQUEUE LINK WRITE ISSUED IN THIS CYCLE ON PORT A
   input  wire         link_write,
@@ -39,6 +41,7 @@ module fqm_dequeue (
   output wire         dq_valid,
   output wire         dq_commit,
   output wire [8:0]   dq_ctx,
+  output wire [8:0]   dq_next_ctx,
   output wire [11:0]  dq_cell,
   output wire [15:0]  dq_push_word,
   output wire         dq_mark,
@@ -52,7 +55,7 @@ module fqm_dequeue (
 
   // DEQUEUE HISTORY, AGES 0 TO 4
   output wire [4:0]   dh_valid,
-  output wire [44:0]  dh_ctx,
+  output wire [35:0]  dh_ctx,         // ages 0 to 3
   output wire [64:0]  dh_count,
 
   // RESPONSE AND EVENTS
@@ -121,7 +124,9 @@ module fqm_dequeue (
   generate
     for (g = 0; g < 5; g = g + 1) begin : g_hist_out
       assign dh_valid[g] = hist_valid[g];
-      assign dh_ctx[g*9 +: 9] = hist_ctx[g];
+      if (g < 4) begin : g_ctx
+        assign dh_ctx[g*9 +: 9] = hist_ctx[g];
+      end
       assign dh_count[g*13 +: 13] = hist_count[g][12:0];
     end
   endgenerate
@@ -132,7 +137,6 @@ module fqm_dequeue (
   /* verilator lint_on UNUSEDSIGNAL */
   wire [14:0] age_field [0:4];
   wire [4:0]  enq_valid = {2'b00, eh_valid};
-  wire [44:0] enq_ctx = {18'd0, eh_ctx};
   wire [64:0] enq_count = {26'd0, eh_count};
   wire [4:0]  enq_open = {2'b00, eh_open};
   wire [4:0]  enq_head_write = {2'b00, eh_head_write};
@@ -145,6 +149,24 @@ module fqm_dequeue (
   assign age_field[4] = hist_head_field[4];
 
   /* verilator lint_off UNUSEDSIGNAL */
+  // Context compares are made one cycle ahead against D1, because every
+  // history entry moves one age per cycle.
+  reg  [4:0]  dequeue_match;
+  reg  [2:0]  enqueue_match;
+
+  always @(posedge clk) begin
+    dequeue_match[0] <= q2_ctx == q1_ctx;
+    dequeue_match[1] <= hist_ctx[0] == q1_ctx;
+    dequeue_match[2] <= hist_ctx[1] == q1_ctx;
+    dequeue_match[3] <= hist_ctx[2] == q1_ctx;
+    dequeue_match[4] <= hist_ctx[3] == q1_ctx;
+    enqueue_match[0] <= eq_ctx == q1_ctx;
+    enqueue_match[1] <= eh_ctx[0 +: 9] == q1_ctx;
+    enqueue_match[2] <= eh_ctx[9 +: 9] == q1_ctx;
+  end
+
+  wire [4:0]  enq_match = {2'b00, enqueue_match};
+
   reg  [14:0] head_field;
   reg         head_field_forwarded;
   reg  [13:0] head_count;
@@ -163,7 +185,7 @@ module fqm_dequeue (
     tail_open = tail_q[25];
     tail_forwarded = 1'b0;
     for (i = 4; i >= 0; i = i - 1) begin
-      if (hist_valid[i] && (hist_ctx[i] == q2_ctx)) begin
+      if (hist_valid[i] && dequeue_match[i]) begin
         head_count = hist_count[i];
         head_count_forwarded = 1'b1;
         if (hist_head_write[i] && (i != 0)) begin
@@ -171,7 +193,7 @@ module fqm_dequeue (
           head_field_forwarded = 1'b1;
         end
       end
-      if (enq_valid[i] && (enq_ctx[i*9 +: 9] == q2_ctx)) begin
+      if (enq_valid[i] && enq_match[i]) begin
         tail_count = enq_count[i*13 +: 13];
         tail_open = enq_open[i];
         tail_forwarded = 1'b1;
@@ -184,17 +206,19 @@ module fqm_dequeue (
   end
 
   // DECISION IN D2
-  wire [12:0] length = tail_count - head_count[12:0];
-  wire        nonempty = (length != 13'd0);
-  wire        last = (length == 13'd1);
+  // Emptiness and the last cell are equality tests of the two counts, so no
+  // subtraction sits on the decision path.
   wire [11:0] head_cell = head_field[11:0];
   wire [12:0] count_next = head_count[12:0] + 13'd1;
+  wire        nonempty = tail_count != head_count[12:0];
+  wire        last = tail_count == count_next;
   wire [13:0] count_field = {^count_next, count_next};
 
   assign link_row = head_cell[8:0];
   assign dq_valid = q2_valid;
   assign dq_commit = q2_valid & nonempty;
   assign dq_ctx = q2_ctx;
+  assign dq_next_ctx = q1_ctx;
   assign dq_cell = head_cell;
   assign dq_push_word = {1'b0, ^free_top, 2'b00, free_top};
   assign dq_mark = (~nonempty | last) & ~tail_open;

@@ -16,13 +16,14 @@ module fqm_enqueue (
 
   // DEQUEUE HISTORY, AGES 0 TO 4
   input  wire [4:0]   dh_valid,
-  input  wire [44:0]  dh_ctx,
+  input  wire [35:0]  dh_ctx,         // ages 0 to 3
   input  wire [64:0]  dh_count,
 
   // DEQUEUE COMMITTING AT THE SAME EDGE, ORDERED FIRST
   input  wire         dq_commit,
   input  wire [8:0]   dq_ctx,
   input  wire [11:0]  dq_cell,
+  input  wire [8:0]   dq_next_ctx,    // dequeue that decides in the next cycle
 
   // FREE LIST AND LIMIT
   input  wire [11:0]  free_top,
@@ -48,7 +49,7 @@ module fqm_enqueue (
 
   // ENQUEUE HISTORY, AGES 0 TO 2
   output wire [2:0]   eh_valid,
-  output wire [26:0]  eh_ctx,
+  output wire [17:0]  eh_ctx,         // ages 0 and 1
   output wire [38:0]  eh_count,
   output wire [2:0]   eh_open,
   output wire [2:0]   eh_head_write,
@@ -131,13 +132,34 @@ module fqm_enqueue (
   generate
     for (g = 0; g < 3; g = g + 1) begin : g_hist_out
       assign eh_valid[g] = hist_valid[g];
-      assign eh_ctx[g*9 +: 9] = hist_ctx[g];
+      if (g < 2) begin : g_ctx
+        assign eh_ctx[g*9 +: 9] = hist_ctx[g];
+      end
       assign eh_count[g*13 +: 13] = hist_count[g];
       assign eh_open[g] = hist_open[g];
       assign eh_head_write[g] = hist_head_write[g];
       assign eh_head_field[g*15 +: 15] = hist_head_field[g];
     end
   endgenerate
+
+  // CONTEXT MATCHES, ONE CYCLE AHEAD
+  // Each history entry moves one age per cycle, so its compare with the
+  // descriptor in C8 is made a cycle earlier against C7 and registered.
+  reg  [2:0]  tail_match;
+  reg  [4:0]  count_match;
+  reg         same_context;
+
+  always @(posedge clk) begin
+    tail_match[0] <= s8_ctx == s7_ctx;
+    tail_match[1] <= hist_ctx[0] == s7_ctx;
+    tail_match[2] <= hist_ctx[1] == s7_ctx;
+    count_match[0] <= dq_ctx == s7_ctx;
+    count_match[1] <= dh_ctx[0 +: 9] == s7_ctx;
+    count_match[2] <= dh_ctx[9 +: 9] == s7_ctx;
+    count_match[3] <= dh_ctx[18 +: 9] == s7_ctx;
+    count_match[4] <= dh_ctx[27 +: 9] == s7_ctx;
+    same_context <= dq_next_ctx == s7_ctx;
+  end
 
   // NEWEST TAIL WORD
   // The tail read was sampled at C7, so the enqueue committed at the edge
@@ -155,7 +177,7 @@ module fqm_enqueue (
     tail_discard = tail_q[26];
     tail_forwarded = 1'b0;
     for (i = 2; i >= 0; i = i - 1) begin
-      if (hist_valid[i] && (hist_ctx[i] == s8_ctx)) begin
+      if (hist_valid[i] && tail_match[i]) begin
         tail_ptr = hist_ptr[i];
         tail_count = hist_count[i];
         tail_open = hist_open[i];
@@ -175,7 +197,7 @@ module fqm_enqueue (
     head_count = head_q[27:15];
     head_forwarded = 1'b0;
     for (i = 4; i >= 0; i = i - 1) begin
-      if (dh_valid[i] && (dh_ctx[i*9 +: 9] == s8_ctx)) begin
+      if (dh_valid[i] && count_match[i]) begin
         head_count = dh_count[i*13 +: 13];
         head_forwarded = 1'b1;
       end
@@ -183,60 +205,88 @@ module fqm_enqueue (
   end
 
   // PACKET AND DROP RULES
+  // The rules are evaluated twice, without and with a cell dequeued at the
+  // same edge, and the dequeue decision picks one late in the cycle.
+  reg  [9:0]  reserved;
+
+  function automatic [4:0] rule;    // {queue, open, discard, error, empty}
+    input [12:0] length;
+    input [12:0] free;
+    input        sop;
+    input        eop;
+    input        open;
+    input        discard;
+    input [9:0]  reserved_now;
+    input [12:0] limit;
+    reg          room_one;
+    reg          room_two;
+    reg          fits_one;
+    reg          fits_two;
+    reg          queue;
+    reg          open_next;
+    reg          discard_next;
+    reg          error_flag;
+    begin
+      room_one = free >= ({3'd0, reserved_now} + 13'd1);
+      room_two = free >= ({3'd0, reserved_now} + 13'd2);
+      fits_one = ({1'b0, length} + 14'd1) <= {1'b0, limit};
+      fits_two = ({1'b0, length} + 14'd2) <= {1'b0, limit};
+      queue = 1'b0;
+      open_next = open;
+      discard_next = discard;
+      error_flag = 1'b0;
+      if (!open) begin
+        if (sop && eop) begin
+          queue = room_one & fits_one;
+        end else if (sop) begin
+          queue = room_two & fits_two;
+          open_next = queue;
+        end
+      end else if (eop) begin
+        queue = 1'b1;
+        error_flag = discard;
+        open_next = 1'b0;
+        discard_next = 1'b0;
+      end else if (!discard) begin
+        queue = room_two & fits_two;
+        discard_next = ~queue;
+      end
+      rule = {queue, open_next, discard_next, error_flag, length == 13'd0};
+    end
+  endfunction
+
   wire        named = s8_valid & ~s8_drop;
-  wire        same_dequeue = dq_commit & (dq_ctx == s8_ctx);
-  wire [12:0] length = tail_count - head_count - {12'd0, same_dequeue};
-  wire [12:0] free_now = free_cells + {12'd0, dq_commit};
+  wire [12:0] length_alone = tail_count - head_count;
+  wire [12:0] length_after = length_alone - {12'd0, same_context};
+  wire [4:0]  rule_alone = rule(length_alone, free_cells, s8_sop, s8_eop, tail_open, tail_discard, reserved, queue_limit);
+  wire [4:0]  rule_after = rule(length_after, free_cells + 13'd1, s8_sop, s8_eop, tail_open, tail_discard, reserved, queue_limit);
+  wire [4:0]  outcome = dq_commit ? rule_after : rule_alone;
+  wire        queue = outcome[4];
+  wire        open_next = outcome[3];
+  wire        discard_next = outcome[2];
+  wire        error_flag = outcome[1];
+  wire        empty = outcome[0];
   wire [11:0] new_cell = dq_commit ? dq_cell : free_top;
 
-  reg  [9:0]  reserved;
-  wire [12:0] need_one = {3'd0, reserved} + 13'd1;
-  wire [12:0] need_two = {3'd0, reserved} + 13'd2;
-  wire        room_one = free_now >= need_one;
-  wire        room_two = free_now >= need_two;
-  wire        fits_one = ({1'b0, length} + 14'd1) <= {1'b0, queue_limit};
-  wire        fits_two = ({1'b0, length} + 14'd2) <= {1'b0, queue_limit};
-
-  reg         queue;
-  reg         open_next;
-  reg         discard_next;
-  reg         error_flag;
-
-  always @* begin
-    queue = 1'b0;
-    open_next = tail_open;
-    discard_next = tail_discard;
-    error_flag = 1'b0;
-    if (!tail_open) begin
-      if (s8_sop && s8_eop) begin
-        queue = room_one & fits_one;
-      end else if (s8_sop) begin
-        queue = room_two & fits_two;
-        open_next = queue;
-      end
-    end else if (s8_eop) begin
-      queue = 1'b1;
-      error_flag = tail_discard;
-      open_next = 1'b0;
-      discard_next = 1'b0;
-    end else if (!tail_discard) begin
-      queue = room_two & fits_two;
-      discard_next = ~queue;
-    end
-  end
-
   wire        queued = named & queue;
-  wire        empty = (length == 13'd0);
   wire [12:0] count_next = tail_count + {12'd0, queue};
   wire [11:0] ptr_next = queue ? new_cell : tail_ptr;
-  wire [14:0] link_field = {^{error_flag, s8_eop, new_cell}, error_flag, s8_eop, new_cell};
+
+  // Parities are formed from parts known early, so only a few gates follow
+  // the dequeue decision.
+  wire [12:0] count_up = tail_count + 13'd1;
+  wire        cell_parity = dq_commit ? (^dq_cell) : (^free_top);
+  wire        kept_parity = (^tail_count) ^ (^tail_ptr);
+  wire        moved_parity = (^count_up) ^ cell_parity;
+  wire        tail_parity = discard_next ^ open_next ^ (queue ? moved_parity : kept_parity);
+  wire [14:0] link_field = {error_flag ^ s8_eop ^ cell_parity, error_flag, s8_eop, new_cell};
   wire [26:0] tail_body = {discard_next, open_next, count_next, ptr_next};
 
   // COMMIT
   assign cm_valid = named;
   assign cm_ctx = s8_ctx;
   assign cm_pop = queued;
-  assign cm_tail_word = {4'd0, ^tail_body, tail_body};
+  assign cm_tail_word = {4'd0, tail_parity, tail_body};
   assign cm_head_write = queued & empty;
   assign cm_head_field = link_field;
   assign cm_link_write = queued & ~empty;
@@ -246,6 +296,8 @@ module fqm_enqueue (
   assign cm_event = queued & empty;
   assign open_packets = reserved;
 
+  wire [9:0]  reserved_up = reserved + 10'd1;
+  wire [9:0]  reserved_down = reserved - 10'd1;
   wire        opens = queued & ~tail_open & ~s8_eop;
   wire        closes = queued & tail_open & s8_eop;
   wire        parity_bad = named & ((~tail_forwarded & (^tail_q[27:0])) | (~head_forwarded & (^head_q[28:15])));
@@ -265,7 +317,11 @@ module fqm_enqueue (
         hist_valid[i] <= 1'b0;
       end
     end else begin
-      reserved <= reserved + {9'd0, opens} - {9'd0, closes};
+      if (opens) begin
+        reserved <= reserved_up;
+      end else if (closes) begin
+        reserved <= reserved_down;
+      end
       bw_valid <= s8_valid;
       bw_cell <= queued ? new_cell : 12'd0;
       bw_drop <= s8_valid & ~queued;

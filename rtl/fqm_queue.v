@@ -160,13 +160,13 @@ module fqm_queue (
   wire         cm_mark;
   wire         cm_event;
   wire [2:0]   eh_valid;
-  wire [26:0]  eh_ctx;
+  wire [17:0]  eh_ctx;
   wire [38:0]  eh_count;
   wire [2:0]   eh_open;
   wire [2:0]   eh_head_write;
   wire [44:0]  eh_head_field;
   wire [4:0]   dh_valid;
-  wire [44:0]  dh_ctx;
+  wire [35:0]  dh_ctx;
   wire [64:0]  dh_count;
   wire         accept;
   wire         link_read_next;
@@ -174,6 +174,7 @@ module fqm_queue (
   wire         dq_valid;
   wire         dq_commit;
   wire [8:0]   dq_ctx;
+  wire [8:0]   dq_next_ctx;
   wire [11:0]  dq_cell;
   wire [15:0]  dq_push_word;
   wire         dq_mark;
@@ -212,6 +213,7 @@ module fqm_queue (
     .dq_commit     (dq_commit),
     .dq_ctx        (dq_ctx),
     .dq_cell       (dq_cell),
+    .dq_next_ctx   (dq_next_ctx),
     .free_top      (free_top),
     .free_cells    (free_cells),
     .queue_limit   (cfg_queue_limit),
@@ -262,6 +264,7 @@ module fqm_queue (
     .eh_open         (eh_open),
     .eh_head_write   (eh_head_write),
     .eh_head_field   (eh_head_field),
+    .eq_ctx          (cm_ctx),
     .link_write      (link_a_write & ~link_a_init),
     .link_write_cell (link_a_cell),
     .link_write_word (link_a_word),
@@ -271,6 +274,7 @@ module fqm_queue (
     .dq_valid        (dq_valid),
     .dq_commit       (dq_commit),
     .dq_ctx          (dq_ctx),
+    .dq_next_ctx     (dq_next_ctx),
     .dq_cell         (dq_cell),
     .dq_push_word    (dq_push_word),
     .dq_mark         (dq_mark),
@@ -297,7 +301,6 @@ module fqm_queue (
     .push         (dq_commit),
     .push_cell    (dq_cell),
     .pop          (cm_pop),
-    .write_next   (cm_link_write | init_running),
     .link_q       (link_a_q),
     .chase_next   (chase_next),
     .chase_row    (chase_row),

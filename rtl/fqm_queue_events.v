@@ -17,58 +17,58 @@ module fqm_queue_events (
   output reg         evt_nonempty
 );
 
-  localparam [1:0] DEPTH = 2'd3;
-
-  reg  [9:0]  entry [0:2];
-  reg  [1:0]  count;
-  reg  [9:0]  merged [0:4];
-  reg  [2:0]  merged_count;
-  integer     i;
-
-  // Two events can meet at one edge, and at most two arrive in two cycles,
-  // so the backlog stays below two entries.
-  always @* begin
-    for (i = 0; i < 5; i = i + 1) begin
-      merged[i] = 10'd0;
-    end
-    for (i = 0; i < 3; i = i + 1) begin
-      if (i < count) begin
-        merged[i] = entry[i];
-      end
-    end
-    merged_count = {1'b0, count};
-    if (first_valid) begin
-      merged[merged_count] = {first_nonempty, first_ctx};
-      merged_count = merged_count + 3'd1;
-    end
-    if (second_valid) begin
-      merged[merged_count] = {second_nonempty, second_ctx};
-      merged_count = merged_count + 3'd1;
-    end
-  end
+  // INPUT REGISTERS
+  // The decisions arrive late in the cycle, so they are registered before the
+  // queue logic.
+  reg         first_q;
+  reg  [9:0]  first_event;
+  reg         second_q;
+  reg  [9:0]  second_event;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      first_q <= 1'b0;
+      second_q <= 1'b0;
+      first_event <= 10'd0;
+      second_event <= 10'd0;
+    end else begin
+      first_q <= first_valid;
+      second_q <= second_valid;
+      first_event <= {first_nonempty, first_ctx};
+      second_event <= {second_nonempty, second_ctx};
+    end
+  end
+
+  // BACKLOG
+  // At most two events arrive in two cycles and one leaves per cycle, so one
+  // waiting entry is enough.
+  reg         held_valid;
+  reg  [9:0]  held_event;
+
+  wire        take_held = held_valid;
+  wire        take_first = ~held_valid & first_q;
+  wire [9:0]  out_event = held_valid ? held_event : (first_q ? first_event : second_event);
+  wire        out_valid = held_valid | first_q | second_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_event <= 10'd0;
       evt_valid <= 1'b0;
       evt_ctx <= 9'd0;
       evt_nonempty <= 1'b0;
-      for (i = 0; i < 3; i = i + 1) begin
-        entry[i] <= 10'd0;
-      end
     end else begin
-      evt_valid <= merged_count != 3'd0;
-      evt_ctx <= merged[0][8:0];
-      evt_nonempty <= merged[0][9];
-      for (i = 0; i < 3; i = i + 1) begin
-        entry[i] <= merged[i + 1];
-      end
-      if (merged_count == 3'd0) begin
-        count <= 2'd0;
-      end else if (merged_count > {1'b0, DEPTH}) begin
-        count <= DEPTH;
+      evt_valid <= out_valid;
+      evt_ctx <= out_event[8:0];
+      evt_nonempty <= out_event[9];
+      if (take_held) begin
+        held_valid <= first_q | second_q;
+        held_event <= first_q ? first_event : second_event;
+      end else if (take_first) begin
+        held_valid <= second_q;
+        held_event <= second_event;
       end else begin
-        count <= merged_count[1:0] - 2'd1;
+        held_valid <= 1'b0;
       end
     end
   end

@@ -21,7 +21,31 @@ module fqm_retire_map (
 
   integer i;
 
+  // ONE WRITE PER EDGE
+  // A dequeue that meets an enqueue at one edge writes its mark one edge later.
+  // Both sides commit at most every second edge, so that edge is free, and the
+  // late mark can only be a set, which keeps the sweep waiting one more cycle.
+  reg         late_valid;
+  reg  [8:0]  late_ctx;
+  reg         late_mark;
+
+  wire        write_valid = enqueue_valid | dequeue_valid | late_valid;
+  wire [8:0]  write_ctx = enqueue_valid ? enqueue_ctx : (dequeue_valid ? dequeue_ctx : late_ctx);
+  wire        write_mark = enqueue_valid ? enqueue_mark : (dequeue_valid ? dequeue_mark : late_mark);
+
   assign check_mark = marks[check_ctx];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+      late_ctx <= 9'd0;
+      late_mark <= 1'b0;
+    end else begin
+      late_valid <= dequeue_valid & enqueue_valid & (dequeue_ctx != enqueue_ctx);
+      late_ctx <= dequeue_ctx;
+      late_mark <= dequeue_mark;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -30,10 +54,8 @@ module fqm_retire_map (
       for (i = 0; i < 512; i = i + 1) begin
         if (clear && (clear_ctx == i[8:0])) begin
           marks[i] <= 1'b0;
-        end else if (enqueue_valid && (enqueue_ctx == i[8:0])) begin
-          marks[i] <= enqueue_mark;
-        end else if (dequeue_valid && (dequeue_ctx == i[8:0])) begin
-          marks[i] <= dequeue_mark;
+        end else if (write_valid && (write_ctx == i[8:0])) begin
+          marks[i] <= write_mark;
         end
       end
     end

@@ -132,6 +132,31 @@ module tb_queue;
     end
   end
 
+  int          cyc = 0;
+
+  task automatic fail(input string text);
+    $error("cycle %0d: %s", cyc, text);
+    errors = errors + 1;
+  endtask
+
+  // PORT SCHEDULE
+  // Each side keeps its reads and writes in different cycles of its slot, so
+  // the port muxes never drop a read, and the refill never meets a link write.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.cm_head_write && dut.read_a) fail("head port A read and write requested together");
+      if (dut.cm_valid && dut.read_a) fail("tail port A read and write requested together");
+      if (dut.head_write && dut.accept) fail("head port B read and write requested together");
+      if (dut.dq_commit && dut.link_read_next) fail("link port B read and push requested together");
+      if (dut.cm_link_write && dut.chase_next) fail("link port A refill and link write requested together");
+      if (dut.u_events.held_valid && (dut.u_events.first_q || dut.u_events.second_q)) fail("event backlog overflow");
+      if (dut.cm_pop && dut.u_free_list.count == 3'd0 && !dut.u_free_list.chase2 && !dut.dq_commit)
+        fail("pop from an empty free-list cache");
+      if (dut.dq_commit && dut.u_free_list.count == 3'd0 && (dut.u_free_list.chase1 || dut.u_free_list.chase0))
+        fail("push while the free-list top is still being read");
+    end
+  end
+
   // REFERENCE MODEL
   // Commits are ordered by edge: an enqueue commits 4 edges after its lk_ cycle,
   // a dequeue 4 edges after the cycle of its request, and at one edge the
@@ -147,15 +172,13 @@ module tb_queue;
   int          d_edge [$];
   int          d_ctx [$];
   int          evt_expect [$];
-  int          cyc = 0;
   int          clear_pending = -1;
+  int          late_ctx = -1;
+  bit          late_mark;
+  int          d_mark_ctx;
+  bit          d_mark;
   int          stat_enq = 0, stat_drop = 0, stat_deq = 0, stat_empty = 0, stat_err = 0, stat_framing = 0;
   int          stat_checks = 0, stat_frees = 0, stat_refused = 0;
-
-  task automatic fail(input string text);
-    $error("cycle %0d: %s", cyc, text);
-    errors = errors + 1;
-  endtask
 
   // Enqueue rule of one descriptor, in the model's order.
   task automatic model_enqueue(input int info, output bit exp_queue, output int exp_cell,
@@ -253,7 +276,8 @@ module tb_queue;
             evt_expect.push_back(ctx);
           end
         end
-        m_mark[ctx] = (mq[ctx].size() == 0) && !m_open[ctx];
+        d_mark_ctx = ctx;
+        d_mark = (mq[ctx].size() == 0) && !m_open[ctx];
       end
       if (d_here != (sch_cell_valid | ev_deq_empty)) begin
         fail($sformatf("dequeue response present %0d expected %0d", sch_cell_valid | ev_deq_empty, d_here));
@@ -271,6 +295,21 @@ module tb_queue;
       end
       if (d_nonempty) stat_deq++;
       if (d_here && !d_nonempty) stat_empty++;
+
+      // A dequeue mark that meets an enqueue of another context is written one
+      // edge later.
+      if (late_ctx >= 0) begin
+        m_mark[late_ctx] = late_mark;
+        late_ctx = -1;
+      end
+      if (d_here) begin
+        if (e_edge.size() != 0 && e_edge[0] == cyc && !e_info[0][11] && (e_info[0] & 511) != d_mark_ctx) begin
+          late_ctx = d_mark_ctx;
+          late_mark = d_mark;
+        end else begin
+          m_mark[d_mark_ctx] = d_mark;
+        end
+      end
 
       // then the enqueue
       if (e_edge.size() != 0 && e_edge[0] == cyc) begin
@@ -314,7 +353,7 @@ module tb_queue;
           fail($sformatf("retire mark of context %0d is %0d, expected %0d", c, retire_map[c], m_mark[c]));
         end
       end
-      if (ev_parity_q) fail("parity event");
+      if (ev_parity_q && !expect_parity) fail("parity event");
 
       // events in commit order
       if (sch_evt_valid) begin
@@ -527,6 +566,29 @@ module tb_queue;
     cfg_queue_limit = 13'd1024;
   endtask
 
+  // A flipped bit in a stored tail word is reported once as a parity error.
+  // Bit 0 of the tail cell of an empty context is not used, so the queue
+  // goes on as the model says.
+  bit          expect_parity = 1'b0;
+  int          parity_seen = 0;
+
+  always @(negedge clk) begin
+    if (ev_parity_q) parity_seen = parity_seen + 1;
+  end
+
+  task automatic case_parity();
+    drain();
+    expect_parity = 1'b1;
+    parity_seen = 0;
+    u_tail.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[500][0] = ~u_tail.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[500][0];
+    put_desc(500, 1, 1, 0);
+    drain();
+    if (parity_seen != 1) fail($sformatf("parity events %0d, expected 1", parity_seen));
+    expect_parity = 1'b0;
+    put_deq(500);
+    drain();
+  endtask
+
   // RANDOM TRAFFIC
   // A few contexts and short packets, so that enqueues and dequeues of one
   // context meet at every offset.
@@ -589,6 +651,7 @@ module tb_queue;
     case_sweep_in_flight();
     case_open_packet();
     case_limits();
+    case_parity();
     random_traffic(20000, 4, 55);
     random_traffic(20000, 16, 45);
     random_traffic(10000, 2, 70);
