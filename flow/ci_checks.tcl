@@ -15,22 +15,40 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINTS THAT MATCH NOTHING
-# Every object query in the SDC must find something, so the queries are wrapped to fail on
-# an empty result while the SDC is read.
+# Every object query in the SDC must find something, so the queries are wrapped, in the
+# global and the timer's namespace, to fail on an empty result while the SDC is read.
+set wrapped {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $command ::ci_plain_$command
-    proc $command {args} [string map [list COMMAND $command] {
-        set found [::ci_plain_COMMAND {*}$args]
-        if {![llength $found] && [lsearch -exact $args -quiet] < 0} {
-            fail "SDC query matches nothing: COMMAND $args"
-        }
-        return $found
-    }]
+    foreach space {:: ::sta::} {
+        if {[info commands $space$command] eq ""} continue
+        rename $space$command ${space}ci_plain_$command
+        proc $space$command {args} [string map [list PLAIN ${space}ci_plain_$command COMMAND $command] {
+            set flags {}
+            set patterns {}
+            for {set index 0} {$index < [llength $args]} {incr index} {
+                set word [lindex $args $index]
+                if {$word in {-filter -of_objects -hsc}} {
+                    lappend flags $word [lindex $args [incr index]]
+                } elseif {[string match -* $word]} {
+                    lappend flags $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {"-quiet" ni $flags} {
+                foreach pattern $patterns {
+                    if {![llength [PLAIN -quiet {*}$flags $pattern]]} { ::fail "SDC query matches nothing: COMMAND $pattern" }
+                }
+            }
+            return [PLAIN {*}$args]
+        }]
+        lappend wrapped $space $command
+    }
 }
 if {[catch {read_sdc $::env(LAYOUT_SDC)} message]} { fail "SDC does not read: $message" }
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $command {}
-    rename ::ci_plain_$command $command
+foreach {space command} $wrapped {
+    rename $space$command {}
+    rename ${space}ci_plain_$command $space$command
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
@@ -84,9 +102,6 @@ foreach inst [$block getInsts] {
 foreach net_name {VDD VSS} {
     if {[catch {check_power_grid -net $net_name -floorplanning} message]} { fail "supply net $net_name: $message" }
 }
-
-# DEF FOR THE EARLY SIGN-OFF
-write_def $::env(LAYOUT_DEF)
 
 if {[llength $failures]} {
     puts "CI LAYOUT CHECKS: [llength $failures] failed"
