@@ -109,8 +109,8 @@ Review of the plan
        compares only to approach a cell estimate.
      - minor
      - None to the rule, since the requirements set the depth from the cell
-       count. The chosen depth must also meet the decision cycle and lose no
-       slot in the insert storm.
+       count. The first full synthesis chose 8. That depth must also meet the
+       decision cycle and lose no slot in the insert storm (see F7).
      - first synthesis and insert-storm run, not yet run
    * - R11
      - The register port pins sat over the street between LINK1 and LINK2,
@@ -249,8 +249,9 @@ Faults found since
        assertion, not yet run
    * - F7
      - New flows in consecutive slots. The mover places at most one new flow
-       per two frames, so a burst of more than about 16 new flows fills the
-       insert queue and ``cls_ready`` stalls every flow, hits included.
+       per two frames, so a burst of more than about 10 new flows at
+       ``STASH_DEPTH`` = 8 fills the insert queue and ``cls_ready`` stalls
+       every flow, hits included.
      - minor
      - None yet. The learning rate is the mover's, and the burst length is
        set by ``STASH_DEPTH``. Open until the insert-storm run measures it.

@@ -57,12 +57,12 @@ side hands each descriptor to the queue side once, five edges after its
 acceptance, with its context, a drop flag and a flag for a newly learned
 context.
 
-``STASH_DEPTH`` sets both the stash and the insert queue. It is 16 until the
-first synthesis and may be set from 8 to 32 so that the synthesized cell count
-comes nearest 30,000. Every stash and insert-queue entry is compared with the
-key in the decision cycle, so the depth also sets the hit path, and the chosen
-depth must meet that cycle's timing and show no lost slot in the insert-storm
-run.
+``STASH_DEPTH`` sets both the stash and the insert queue. The specification
+allows 8 to 32 and asks for the depth whose synthesized cell count comes
+nearest 30,000. The first full synthesis put depth 8 nearest, so the depth is
+8. Every stash and insert-queue entry is compared with the key in the decision
+cycle, so the depth also sets the hit path, and the chosen depth must meet that
+cycle's timing and show no lost slot in the insert-storm run.
 
 Pipeline
 --------
@@ -138,10 +138,11 @@ cycles per cell against a limit of 2.0.
 Learning is slower than lookup. A new flow needs at least two mover frames
 (eight cycles), so new flows that arrive in every slot fill the insert queue,
 and ``cls_ready`` then waits for it. Because ``cls_ready`` also keeps room
-for every descriptor in the lookup stages, a burst of about 16 new flows in
-consecutive slots is absorbed at ``STASH_DEPTH`` = 16, and a longer burst
-stalls every flow until the mover catches up. The insert-storm run must show
-how often that happens.
+for every descriptor in the lookup stages, a count of cycles under that rule,
+with no collisions, gives about 10 new flows in consecutive slots absorbed at
+``STASH_DEPTH`` = 8 (about 20 at 16). A longer burst stalls every flow until
+the mover catches up, at one new flow per four slots. The insert-storm run must
+show how often that happens.
 
 Memory accesses
 ---------------
@@ -358,8 +359,8 @@ Sweep
   entry. It reads a table entry in its phase B, checks it in the next frame
   and, if it names a marked context, invalidates it and frees the context in
   the same cycle, under the rules of the next section. A pass visits
-  1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,228
-  cycles (35.2 us) at ``STASH_DEPTH`` = 16. A marked context is normally freed
+  1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,164
+  cycles (34.7 us) at ``STASH_DEPTH`` = 8. A marked context is normally freed
   within one pass, and an invalidation that is refused is tried again on the
   next pass.
 
@@ -774,8 +775,8 @@ timing result, and the first placed timing run replaces it.
      - 1.2
    * - wire from the farthest bank, about 1 mm with repeaters
      - 1.0
-   * - OR of the matches and AND-OR of the contexts over 35 sources at
-       ``STASH_DEPTH`` = 16
+   * - OR of the matches and AND-OR of the contexts over 19 sources at
+       ``STASH_DEPTH`` = 8
      - 1.0
    * - 5% late derate on the above
      - 0.18
@@ -788,7 +789,7 @@ timing result, and the first placed timing run replaces it.
 
 The stash and insert-queue compares start from registers beside the decision
 logic and arrive before the bank matches. At ``STASH_DEPTH`` = 32 the select
-spans 67 sources and gains one gate level.
+would span 67 sources and gain one gate level.
 
 Model checking
 --------------
@@ -815,7 +816,6 @@ in the model-checking document.
 Open values
 -----------
 
-These are fixed at RTL freeze and published then: ``L_BW``, ``L_DQ``,
-``K_VIS``, ``INIT_CYCLES``, the BIST run length, the chosen ``STASH_DEPTH``
-(and with it the sweep period), the measured cell area and with it the
-outline, and the power grid's strap widths and pitches.
+These are fixed at RTL freeze and published then: the BIST run length, the
+measured cell area and with it the outline, and the power grid's strap widths
+and pitches.
