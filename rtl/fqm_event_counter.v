@@ -7,19 +7,38 @@ module fqm_event_counter (
   output wire [31:0] value
 );
 
-  reg [31:0] count_q;
+  reg [15:0] low_q;
+  reg [15:0] high_q;
+  reg        low_ones_q;      // low half is 0xFFFF
+  reg        low_top_ones_q;  // low half is 0xFFFE or 0xFFFF
+
+  // The carry into the high half comes from flags kept beside the low half. Synthesis merged an
+  // unregistered carry into one 32-bit ripple chain that missed the clock.
+  wire [15:0] low_next = low_q + {14'd0, amount};
+  wire        carry = amount[1] ? low_top_ones_q : amount[0] & low_ones_q;
 
   // a clear wins over an increment in the same cycle
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q <= 32'd0;
+      low_q <= 16'd0;
+      high_q <= 16'd0;
+      low_ones_q <= 1'b0;
+      low_top_ones_q <= 1'b0;
     end else if (clear) begin
-      count_q <= 32'd0;
+      low_q <= 16'd0;
+      high_q <= 16'd0;
+      low_ones_q <= 1'b0;
+      low_top_ones_q <= 1'b0;
     end else if (amount != 2'd0) begin
-      count_q <= count_q + {30'd0, amount};
+      low_q <= low_next;
+      low_ones_q <= &low_next;
+      low_top_ones_q <= &low_next[15:1];
+      if (carry) begin
+        high_q <= high_q + 16'd1;
+      end
     end
   end
 
-  assign value = count_q;
+  assign value = {high_q, low_q};
 
 endmodule

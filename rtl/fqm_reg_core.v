@@ -171,6 +171,59 @@ module fqm_reg_core (
     end
   end
 
+  // EVENT REGISTERS
+  // The pulses come from all over the datapath, so they are registered here before the 32-bit increments.
+  reg [14:0] event_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_q <= 15'd0;
+    end else begin
+      event_q <= {ev_framing, ev_parity_q, ev_err_pkt, ev_deq_empty, ev_deq, ev_drop_q, ev_enq,
+                  ev_parity_tbl, ev_retire, ev_stash_put, ev_move, ev_drop_tbl, ev_learn, ev_hit, ev_desc};
+    end
+  end
+
+  wire desc_event = event_q[0];
+  wire hit_event = event_q[1];
+  wire learn_event = event_q[2];
+  wire drop_tbl_event = event_q[3];
+  wire move_event = event_q[4];
+  wire stash_put_event = event_q[5];
+  wire retire_event = event_q[6];
+  wire parity_tbl_event = event_q[7];
+  wire enq_event = event_q[8];
+  wire drop_q_event = event_q[9];
+  wire deq_event = event_q[10];
+  wire deq_empty_event = event_q[11];
+  wire err_pkt_event = event_q[12];
+  wire parity_q_event = event_q[13];
+  wire framing_event = event_q[14];
+
+  // COUNTER CLEARS
+  // A clear lands one cycle after the access strobe, so the crossing address only feeds a short decode.
+  reg [12:0] clear_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 13'd0;
+    end else begin
+      clear_q[0] <= write & (req_addr == ADDR_DESC_COUNT);
+      clear_q[1] <= write & (req_addr == ADDR_HIT_COUNT);
+      clear_q[2] <= write & (req_addr == ADDR_LEARN_COUNT);
+      clear_q[3] <= write & (req_addr == ADDR_ENQ_COUNT);
+      clear_q[4] <= write & (req_addr == ADDR_DROP_COUNT);
+      clear_q[5] <= write & (req_addr == ADDR_DEQ_COUNT);
+      clear_q[6] <= write & (req_addr == ADDR_DEQ_EMPTY_COUNT);
+      clear_q[7] <= write & (req_addr == ADDR_MOVE_COUNT);
+      clear_q[8] <= write & (req_addr == ADDR_STASH_PUT_COUNT);
+      clear_q[9] <= write & (req_addr == ADDR_RETIRE_COUNT);
+      clear_q[10] <= write & (req_addr == ADDR_ERROR_COUNT);
+      clear_q[11] <= write & (req_addr == ADDR_PARITY_COUNT);
+      clear_q[12] <= write & (req_addr == ADDR_FRAMING_COUNT);
+    end
+  end
+
   // COUNTERS
   wire [31:0] desc_count;
   wire [31:0] hit_count;
@@ -189,32 +242,32 @@ module fqm_reg_core (
   fqm_event_counter u_desc_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_DESC_COUNT)),
-    .amount ({1'b0, ev_desc}),
+    .clear  (clear_q[0]),
+    .amount ({1'b0, desc_event}),
     .value  (desc_count)
   );
 
   fqm_event_counter u_hit_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_HIT_COUNT)),
-    .amount ({1'b0, ev_hit}),
+    .clear  (clear_q[1]),
+    .amount ({1'b0, hit_event}),
     .value  (hit_count)
   );
 
   fqm_event_counter u_learn_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_LEARN_COUNT)),
-    .amount ({1'b0, ev_learn}),
+    .clear  (clear_q[2]),
+    .amount ({1'b0, learn_event}),
     .value  (learn_count)
   );
 
   fqm_event_counter u_enq_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_ENQ_COUNT)),
-    .amount ({1'b0, ev_enq}),
+    .clear  (clear_q[3]),
+    .amount ({1'b0, enq_event}),
     .value  (enq_count)
   );
 
@@ -222,56 +275,56 @@ module fqm_reg_core (
   fqm_event_counter u_drop_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_DROP_COUNT)),
-    .amount ({ev_drop_tbl & ev_drop_q, ev_drop_tbl ^ ev_drop_q}),
+    .clear  (clear_q[4]),
+    .amount ({drop_tbl_event & drop_q_event, drop_tbl_event ^ drop_q_event}),
     .value  (drop_count)
   );
 
   fqm_event_counter u_deq_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_DEQ_COUNT)),
-    .amount ({1'b0, ev_deq}),
+    .clear  (clear_q[5]),
+    .amount ({1'b0, deq_event}),
     .value  (deq_count)
   );
 
   fqm_event_counter u_deq_empty_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_DEQ_EMPTY_COUNT)),
-    .amount ({1'b0, ev_deq_empty}),
+    .clear  (clear_q[6]),
+    .amount ({1'b0, deq_empty_event}),
     .value  (deq_empty_count)
   );
 
   fqm_event_counter u_move_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_MOVE_COUNT)),
-    .amount ({1'b0, ev_move}),
+    .clear  (clear_q[7]),
+    .amount ({1'b0, move_event}),
     .value  (move_count)
   );
 
   fqm_event_counter u_stash_put_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_STASH_PUT_COUNT)),
-    .amount ({1'b0, ev_stash_put}),
+    .clear  (clear_q[8]),
+    .amount ({1'b0, stash_put_event}),
     .value  (stash_put_count)
   );
 
   fqm_event_counter u_retire_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_RETIRE_COUNT)),
-    .amount ({1'b0, ev_retire}),
+    .clear  (clear_q[9]),
+    .amount ({1'b0, retire_event}),
     .value  (retire_count)
   );
 
   fqm_event_counter u_error_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_ERROR_COUNT)),
-    .amount ({1'b0, ev_err_pkt}),
+    .clear  (clear_q[10]),
+    .amount ({1'b0, err_pkt_event}),
     .value  (error_count)
   );
 
@@ -279,16 +332,16 @@ module fqm_reg_core (
   fqm_event_counter u_parity_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_PARITY_COUNT)),
-    .amount ({ev_parity_tbl & ev_parity_q, ev_parity_tbl ^ ev_parity_q}),
+    .clear  (clear_q[11]),
+    .amount ({parity_tbl_event & parity_q_event, parity_tbl_event ^ parity_q_event}),
     .value  (parity_count)
   );
 
   fqm_event_counter u_framing_count (
     .clk    (clk),
     .rst_n  (rst_n),
-    .clear  (write & (req_addr == ADDR_FRAMING_COUNT)),
-    .amount ({1'b0, ev_framing}),
+    .clear  (clear_q[12]),
+    .amount ({1'b0, framing_event}),
     .value  (framing_count)
   );
 

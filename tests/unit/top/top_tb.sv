@@ -179,6 +179,10 @@ module top_tb;
   reg  [31:0] model_read_high = 32'd0;
   reg         model_read_known = 1'b0;
   integer     clears_with_event = 0;
+  reg  [1:0]  drop_events_q = 2'd0;
+  reg  [1:0]  parity_events_q = 2'd0;
+  reg         drop_clear_q = 1'b0;
+  reg         parity_clear_q = 1'b0;
   integer     executed_count = 0;
   integer     accesses_seen = 0;
 
@@ -210,12 +214,12 @@ module top_tb;
           DROP_COUNT_ADDR: begin
             model_read_known = 1'b1;
             model_read_low = model_drop_count;
-            model_read_high = model_drop_count + dut.ev_drop_tbl + dut.ev_drop_q;
+            model_read_high = drop_clear_q ? 32'd0 : model_drop_count + drop_events_q;
           end
           PARITY_COUNT_ADDR: begin
             model_read_known = 1'b1;
             model_read_low = model_parity_count;
-            model_read_high = model_parity_count + dut.ev_parity_tbl + dut.ev_parity_q;
+            model_read_high = parity_clear_q ? 32'd0 : model_parity_count + parity_events_q;
           end
           default: begin
             model_read_known = 1'b0;
@@ -228,25 +232,37 @@ module top_tb;
     if (dut.u_reg_core.access_q && dut.u_reg_core.req_we && {dut.u_reg_core.req_addr, 2'b00} == QUEUE_LIMIT_ADDR) begin
       model_queue_limit = dut.u_reg_core.req_wdata[12:0];
     end
-    if (dut.u_reg_core.access_q && dut.u_reg_core.req_we && {dut.u_reg_core.req_addr, 2'b00} == DROP_COUNT_ADDR) begin
-      if (dut.ev_drop_tbl || dut.ev_drop_q) begin
+    // Event pulses are registered before they count, and a clear lands one cycle after the access, so the
+    // counter models follow one cycle behind. A clear wins over an increment that lands with it.
+    if (drop_clear_q) begin
+      if (drop_events_q != 2'd0) begin
         clears_with_event = clears_with_event + 1;
       end
       model_drop_count = 32'd0;
     end else begin
-      model_drop_count = model_drop_count + dut.ev_drop_tbl + dut.ev_drop_q;
+      model_drop_count = model_drop_count + drop_events_q;
     end
-    if (dut.u_reg_core.access_q && dut.u_reg_core.req_we && {dut.u_reg_core.req_addr, 2'b00} == PARITY_COUNT_ADDR) begin
+    if (parity_clear_q) begin
       model_parity_count = 32'd0;
     end else begin
-      model_parity_count = model_parity_count + dut.ev_parity_tbl + dut.ev_parity_q;
+      model_parity_count = model_parity_count + parity_events_q;
     end
+    drop_events_q = dut.ev_drop_tbl + dut.ev_drop_q;
+    parity_events_q = dut.ev_parity_tbl + dut.ev_parity_q;
+    drop_clear_q = dut.u_reg_core.access_q && dut.u_reg_core.req_we
+                   && {dut.u_reg_core.req_addr, 2'b00} == DROP_COUNT_ADDR;
+    parity_clear_q = dut.u_reg_core.access_q && dut.u_reg_core.req_we
+                     && {dut.u_reg_core.req_addr, 2'b00} == PARITY_COUNT_ADDR;
   end
 
   always @(negedge rst_core_n) begin
     model_queue_limit = 13'd1024;
     model_drop_count = 32'd0;
     model_parity_count = 32'd0;
+    drop_events_q = 2'd0;
+    parity_events_q = 2'd0;
+    drop_clear_q = 1'b0;
+    parity_clear_q = 1'b0;
     executed_count = 0;
   end
 
