@@ -320,13 +320,13 @@ module fqm_reloc #(
   end
 
   // RETRY BUDGET
-  // A retry that fails leaves nothing new to try until a slot is emptied or
-  // a new entry reaches the stash, so the budget stops a retry loop that
-  // cannot succeed from taking every mover slot.
+  // Once a path has failed, a retry seldom succeeds before the sweep empties
+  // a table slot, so each emptied slot allows one round of retries. This keeps
+  // a stash whose entries cannot be placed from holding the mover for ever.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       budget <= 6'd0;
-    end else if (table_released || (stash_push && !retry)) begin
+    end else if (table_released) begin
       budget <= DEPTH;
     end else if (stash_push && retry && (budget != 6'd0)) begin
       budget <= budget - 6'd1;

@@ -1,0 +1,582 @@
+// Unit testbench of the flow-table unit with the kit's SRAM models.
+`timescale 1ns/1ps
+module tb_fqm_table;
+
+  localparam DEPTH = `TB_DEPTH;
+  localparam [31:0] SEED0 = 32'hFFFFFFFF;
+  localparam [31:0] SEED1 = 32'h0000FFFF;
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  always #4.1665 clk = !clk;
+
+  // DUT
+  reg          cls_valid = 1'b0;
+  wire         cls_ready;
+  reg  [47:0]  cls_key = 48'd0;
+  reg          cls_sop = 1'b0;
+  reg          cls_eop = 1'b0;
+  wire         lk_valid;
+  wire         lk_drop;
+  wire         lk_new;
+  wire [8:0]   lk_ctx;
+  wire         lk_sop;
+  wire         lk_eop;
+  wire         sw_check;
+  wire [8:0]   sw_check_ctx;
+  wire         sw_check_ok;
+  wire         sw_free;
+  wire [8:0]   sw_free_ctx;
+  wire         table_init_done;
+  wire [3:0]   ft_men;
+  wire [3:0]   ft_wen;
+  wire [3:0]   ft_ren;
+  wire [31:0]  ft_addr;
+  wire [255:0] ft_din;
+  wire [255:0] ft_dout;
+  wire         tbl_empty;
+  wire         ev_desc;
+  wire         ev_hit;
+  wire         ev_learn;
+  wire         ev_drop_tbl;
+  wire         ev_move;
+  wire         ev_stash_put;
+  wire         ev_retire;
+  wire         ev_parity_tbl;
+  wire [9:0]   g_free_ctx;
+  wire [5:0]   g_stash_used;
+  wire [5:0]   g_iq_used;
+
+  fqm_table #(.STASH_DEPTH(DEPTH)) dut (
+    .clk (clk), .rst_n (rst_n),
+    .cls_valid (cls_valid), .cls_ready (cls_ready), .cls_key (cls_key), .cls_sop (cls_sop), .cls_eop (cls_eop),
+    .lk_valid (lk_valid), .lk_drop (lk_drop), .lk_new (lk_new), .lk_ctx (lk_ctx), .lk_sop (lk_sop), .lk_eop (lk_eop),
+    .sw_check (sw_check), .sw_check_ctx (sw_check_ctx), .sw_check_ok (sw_check_ok), .sw_free (sw_free), .sw_free_ctx (sw_free_ctx),
+    .queue_init_done (1'b1), .table_init_done (table_init_done),
+    .ft_men (ft_men), .ft_wen (ft_wen), .ft_ren (ft_ren), .ft_addr (ft_addr), .ft_din (ft_din), .ft_dout (ft_dout),
+    .cfg_seed0 (SEED0), .cfg_seed1 (SEED1), .cfg_lookup_en (1'b1), .tbl_empty (tbl_empty),
+    .ev_desc (ev_desc), .ev_hit (ev_hit), .ev_learn (ev_learn), .ev_drop_tbl (ev_drop_tbl), .ev_move (ev_move),
+    .ev_stash_put (ev_stash_put), .ev_retire (ev_retire), .ev_parity_tbl (ev_parity_tbl),
+    .g_free_ctx (g_free_ctx), .g_stash_used (g_stash_used), .g_iq_used (g_iq_used)
+  );
+
+  genvar gb;
+  generate
+    for (gb = 0; gb < 4; gb = gb + 1) begin : g_bank
+      fqm_sram_1p256x64 u_ram (
+        .clk (clk), .men (ft_men[gb]), .wen (ft_wen[gb]), .ren (ft_ren[gb]), .addr (ft_addr[gb*8 +: 8]),
+        .din (ft_din[gb*64 +: 64]), .bm ({64{1'b1}}), .dout (ft_dout[gb*64 +: 64]),
+        .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr (8'd0),
+        .bist_din (64'd0), .bist_bm (64'd0)
+      );
+    end
+  endgenerate
+
+  // HASH FROM THE SPECIFICATION
+  function automatic [8:0] bucket(input [47:0] key, input int way);
+    reg [31:0] crc;
+    reg [31:0] poly;
+    reg [47:0] rotated;
+    int amount;
+    crc = (way == 0) ? SEED0 : SEED1;
+    poly = (way == 0) ? 32'h04C11DB7 : 32'h1EDC6F41;
+    amount = crc[5:0] % 48;
+    rotated = (amount == 0) ? key : ((key << amount) | (key >> (48 - amount)));
+    for (int i = 47; i >= 0; i--) begin
+      if (crc[31] ^ rotated[i]) crc = (crc << 1) ^ poly;
+      else crc = crc << 1;
+    end
+    return crc[8:0];
+  endfunction
+
+  // Keys that share buckets differ by a vector of the null space of the hash's linear part.
+  bit [47:0] null_both [$];
+  bit [47:0] null_way0 [$];
+  bit [47:0] null_way1 [$];
+
+  task automatic build_null(input int ways);
+    bit [17:0] piv_sig [18];
+    bit [47:0] piv_combo [18];
+    bit piv_used [18];
+    bit [17:0] s;
+    bit [47:0] c;
+    bit placed;
+    for (int b = 0; b < 18; b++) piv_used[b] = 0;
+    for (int i = 0; i < 48; i++) begin
+      c = 48'd1 << i;
+      s = {bucket(c, 1) ^ bucket(48'd0, 1), bucket(c, 0) ^ bucket(48'd0, 0)};
+      if (ways == 1) s[17:9] = 0;
+      if (ways == 3) s[8:0] = 0;
+      placed = 0;
+      for (int b = 17; b >= 0 && !placed; b--) begin
+        if (s[b]) begin
+          if (piv_used[b]) begin
+            s ^= piv_sig[b];
+            c ^= piv_combo[b];
+          end else begin
+            piv_used[b] = 1;
+            piv_sig[b] = s;
+            piv_combo[b] = c;
+            placed = 1;
+          end
+        end
+      end
+      if (!placed) begin
+        if (ways == 2) null_both.push_back(c);
+        else if (ways == 1) null_way0.push_back(c);
+        else null_way1.push_back(c);
+      end
+    end
+  endtask
+
+  // QUEUE-SIDE STAND-IN
+  // The mark is set by the test and cleared by a release. Like the queue side,
+  // it refuses a release while the result port or three commit stages name the context.
+  reg  [511:0] mark = 512'd0;
+  reg          hold = 1'b0;
+  reg  [9:0]   q_stage0 = 10'd0;
+  reg  [9:0]   q_stage1 = 10'd0;
+  reg  [9:0]   q_stage2 = 10'd0;
+  wire         queue_names;
+
+  always @(posedge clk) begin
+    if (sw_free) mark[sw_free_ctx] <= 1'b0;
+    q_stage0 <= {lk_valid && !lk_drop, lk_ctx};
+    q_stage1 <= q_stage0;
+    q_stage2 <= q_stage1;
+  end
+
+  assign queue_names = (lk_valid && !lk_drop && lk_ctx == sw_check_ctx) || (q_stage0 == {1'b1, sw_check_ctx}) || (q_stage1 == {1'b1, sw_check_ctx}) || (q_stage2 == {1'b1, sw_check_ctx});
+  assign sw_check_ok = sw_check && mark[sw_check_ctx] && !hold && !queue_names;
+
+  // REFERENCE MODEL AND SCOREBOARD
+  int          ctx_of_key [bit [47:0]];
+  bit [47:0]   key_of_ctx [int];
+  bit [49:0]   sent [$];          // sop, eop, key of accepted descriptors
+  int errors = 0;
+  int lookups = 0;
+  int hits = 0;
+  int learns = 0;
+  int drops = 0;
+  int moves = 0;
+  int stash_puts = 0;
+  int retires = 0;
+  int parity_events = 0;
+  int refused_lookup = 0;
+  int refused_pending = 0;
+  int refused_written = 0;
+  int checks_refused_by_queue = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR %0t: %s", $time, what);
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (lk_valid) begin
+        bit [49:0] d;
+        lookups++;
+        if (sent.size() == 0) fail("result without a descriptor");
+        else begin
+          d = sent.pop_front();
+          if (lk_sop !== d[49] || lk_eop !== d[48]) fail("flags out of order");
+          if (ctx_of_key.exists(d[47:0])) begin
+            if (lk_drop || lk_new) fail($sformatf("present key %h missed", d[47:0]));
+            else if (lk_ctx != ctx_of_key[d[47:0]]) fail($sformatf("key %h hit context %0d, expected %0d", d[47:0], lk_ctx, ctx_of_key[d[47:0]]));
+            else hits++;
+          end else if (d[49] && key_of_ctx.size() < 512) begin
+            if (!lk_new || lk_drop) fail($sformatf("absent key %h not learned", d[47:0]));
+            else if (key_of_ctx.exists(lk_ctx)) fail($sformatf("context %0d given twice", lk_ctx));
+            else begin
+              ctx_of_key[d[47:0]] = lk_ctx;
+              key_of_ctx[lk_ctx] = d[47:0];
+              learns++;
+            end
+          end else begin
+            if (!lk_drop) fail($sformatf("key %h should be dropped", d[47:0]));
+            drops++;
+          end
+        end
+      end
+      if (sw_check && !sw_check_ok) checks_refused_by_queue++;
+      if (sw_free) begin
+        if (!key_of_ctx.exists(sw_free_ctx)) fail($sformatf("free of unused context %0d", sw_free_ctx));
+        else begin
+          ctx_of_key.delete(key_of_ctx[sw_free_ctx]);
+          key_of_ctx.delete(sw_free_ctx);
+        end
+        if (!mark[sw_free_ctx]) fail("free without a mark");
+        retires++;
+      end
+      if (dut.u_sweep.check && dut.u_sweep.cand_valid) begin
+        if (dut.u_sweep.lookup_found) refused_lookup++;
+        if (dut.u_sweep.cand_kind == 0 && dut.u_sweep.row_pending) refused_pending++;
+        if (dut.u_sweep.cand_kind == 0 && dut.u_sweep.row_written) refused_written++;
+      end
+      if (dut.stash_push && dut.u_stash.entry_valid[dut.u_stash.tail[4:0]]) fail("stash push onto a live entry");
+      if (dut.insert_valid && dut.u_insert_queue.entry_valid[dut.u_insert_queue.tail[4:0]]) fail("insert onto a live entry");
+      if (ev_move) moves++;
+      if (ev_stash_put) stash_puts++;
+      if (ev_parity_tbl) parity_events++;
+    end
+  end
+
+  // TRACE
+  bit trace = 0;
+  reg [DEPTH-1:0] last_stash_valid = 0;
+
+  always @(negedge clk) begin
+    if (trace && rst_n) begin
+      if (dut.u_reloc.commit && dut.u_reloc.action != 0)
+        $display("%0t mover action %0d way %0d carry %h next %h", $time, dut.u_reloc.action, dut.u_reloc.action_way, dut.carry_key, dut.u_reloc.next_key);
+      if (dut.u_sweep.check && dut.u_sweep.cand_valid)
+        $display("%0t sweep check kind %0d slot %0d ctx %0d held %0d found %0d check %0d ok %0d mark %0d", $time, dut.u_sweep.cand_kind, dut.u_sweep.cand_slot, dut.u_sweep.cand_ctx, dut.u_sweep.still_held, dut.u_sweep.lookup_found, sw_check, sw_check_ok, mark[dut.u_sweep.cand_ctx]);
+      if (sw_free)
+        $display("%0t sweep frees %0d kind %0d slot %0d bank %0d row %0d", $time, sw_free_ctx, dut.u_sweep.cand_kind, dut.u_sweep.cand_slot, dut.u_sweep.cand_bank, dut.u_sweep.cand_row);
+      if (dut.stash_valid != last_stash_valid) $display("%0t stash valid %b -> %b", $time, last_stash_valid, dut.stash_valid);
+      last_stash_valid = dut.stash_valid;
+      if (lk_valid)
+        $display("%0t result drop %0d new %0d ctx %0d", $time, lk_drop, lk_new, lk_ctx);
+      if (dut.stash_push || dut.stash_take || dut.iq_take || dut.stash_kill || dut.iq_kill || dut.carry_kill) begin
+        $display("%0t push %0d take %0d iq take %0d kills %0d %0d %0d slot %0d", $time, dut.stash_push, dut.stash_take, dut.iq_take, dut.stash_kill, dut.iq_kill, dut.carry_kill, dut.kill_slot);
+        $display("   stash head %0d tail %0d used %0d valid %b", dut.u_stash.head, dut.u_stash.tail, dut.u_stash.used, dut.stash_valid);
+        for (int i = 0; i < DEPTH; i++) $write(" %h", dut.stash_key[i*48 +: 16]);
+        $display("");
+      end
+      if (|(ft_men & ft_wen))
+        $display("%0t write banks %b addr %h data %h", $time, ft_men & ft_wen, ft_addr, ft_din[63:0]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trace && (dut.stash_kill || dut.iq_kill || dut.carry_kill || sw_free))
+      $display("%0t posedge kill %0d %0d %0d free %0d ctx %0d check %0d ok %0d mark %0d", $time, dut.stash_kill, dut.iq_kill, dut.carry_kill, sw_free, sw_free_ctx, sw_check, sw_check_ok, mark[sw_check_ctx]);
+  end
+
+  // DESCRIPTOR DRIVER
+  bit [49:0] to_send [$];
+
+  always @(posedge clk) begin
+    if (cls_valid && cls_ready) begin
+      sent.push_back({cls_sop, cls_eop, cls_key});
+      void'(to_send.pop_front());
+    end
+  end
+
+  always @(negedge clk) begin
+    if (to_send.size() != 0) begin
+      cls_valid <= 1'b1;
+      {cls_sop, cls_eop, cls_key} <= to_send[0];
+    end else begin
+      cls_valid <= 1'b0;
+    end
+  end
+
+  task automatic send(input [47:0] key, input bit sop = 1);
+    to_send.push_back({sop, 1'b1, key});
+  endtask
+
+  task automatic drain(input int extra = 20);
+    while (to_send.size() != 0 || sent.size() != 0) @(posedge clk);
+    repeat (extra) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(input int limit = 20000);
+    int n = 0;
+    drain();
+    while ((g_iq_used != 0 || dut.u_reloc.busy) && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (n >= limit) fail($sformatf("mover did not settle: insert queue %0d, stash %0d, busy %0d, budget %0d", g_iq_used, g_stash_used, dut.u_reloc.busy, dut.u_reloc.budget));
+  endtask
+
+  // Test-side inputs of the unit change at the falling edge only.
+  task automatic retire(input [47:0] key);
+    @(negedge clk);
+    if (!ctx_of_key.exists(key)) fail("retire of an absent key");
+    else mark[ctx_of_key[key]] = 1'b1;
+  endtask
+
+  task automatic wait_retired(input [47:0] key, input int limit = 12000);
+    int n = 0;
+    while (ctx_of_key.exists(key) && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (n >= limit) fail($sformatf("key %h not retired", key));
+  endtask
+
+  // STRUCTURE CHECK
+  // Every flow of the model is held exactly once, with its context, and nothing else is held.
+  task automatic check_structure();
+    int seen [bit [47:0]];
+    bit [63:0] word;
+    for (int b = 0; b < 4; b++) begin
+      for (int r = 0; r < 256; r++) begin
+        case (b)
+          0: word = g_bank[0].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r];
+          1: word = g_bank[1].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r];
+          2: word = g_bank[2].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r];
+          default: word = g_bank[3].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r];
+        endcase
+        if (word[57]) begin
+          if (^word[58:0]) fail("stored parity wrong");
+          if (bucket(word[47:0], b / 2) != {b[0], r[7:0]}) fail($sformatf("key %h in the wrong bucket", word[47:0]));
+          seen[word[47:0]] = seen.exists(word[47:0]) ? seen[word[47:0]] + 1 : 1;
+          if (ctx_of_key.exists(word[47:0]) && ctx_of_key[word[47:0]] != word[56:48]) fail("table context wrong");
+        end
+      end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (dut.stash_valid[i]) seen[dut.stash_key[i*48 +: 48]] = seen.exists(dut.stash_key[i*48 +: 48]) ? seen[dut.stash_key[i*48 +: 48]] + 1 : 1;
+      if (dut.iq_valid[i]) seen[dut.iq_key[i*48 +: 48]] = seen.exists(dut.iq_key[i*48 +: 48]) ? seen[dut.iq_key[i*48 +: 48]] + 1 : 1;
+    end
+    if (dut.carry_valid) seen[dut.carry_key] = seen.exists(dut.carry_key) ? seen[dut.carry_key] + 1 : 1;
+    foreach (seen[k]) begin
+      if (!ctx_of_key.exists(k)) fail($sformatf("key %h held but not live", k));
+      else if (seen[k] != 1) fail($sformatf("key %h held %0d times", k, seen[k]));
+    end
+    foreach (ctx_of_key[k]) if (!seen.exists(k)) fail($sformatf("live key %h not held", k));
+    if (g_free_ctx + key_of_ctx.size() != 512) fail($sformatf("free count %0d with %0d live", g_free_ctx, key_of_ctx.size()));
+    for (int c = 0; c < 512; c++) begin
+      if (dut.u_free_map.free_map[c] == key_of_ctx.exists(c)) fail($sformatf("free map wrong at %0d", c));
+    end
+  endtask
+
+  // Sixteen keys whose buckets fall on four rows of each way, eight slots in all.
+  function automatic bit [47:0] crowded(input bit [47:0] base, input int n);
+    bit [47:0] k = base;
+    if (n[0]) k ^= null_way0[0];
+    if (n[1]) k ^= null_way0[1];
+    if (n[2]) k ^= null_way1[0];
+    if (n[3]) k ^= null_way1[1];
+    return k;
+  endfunction
+
+  // TESTS
+  string test_name;
+  bit [47:0] keys [$];
+  int move_base;
+  int put_base;
+
+  task automatic t_learn();
+    for (int i = 0; i < 200; i++) begin
+      keys.push_back({$urandom, $urandom} & 48'hFFFF_FFFF_FFFF);
+      send(keys[i]);
+    end
+    for (int i = 0; i < 400; i++) send(keys[$urandom % 200]);
+    send(48'h123456789ABC, 0);
+    wait_idle();
+    check_structure();
+    if (hits < 400) fail("too few hits");
+  endtask
+
+  // Keys crowded on few buckets force evictions while all of them are looked up.
+  task automatic t_moves();
+    bit [47:0] base = 48'hA5A5_0000_1234;
+    for (int i = 0; i < 7; i++) keys.push_back(crowded(base, i * 2 + 1));
+    for (int i = 0; i < 7; i++) begin
+      send(keys[i]);
+      for (int n = 0; n < 40; n++) send(keys[$urandom % (i + 1)]);
+    end
+    for (int n = 0; n < 300; n++) send(keys[$urandom % 7]);
+    wait_idle();
+    check_structure();
+    if (moves == 0) fail("no move happened");
+  endtask
+
+  // Three keys with both buckets equal: the third fails after 16 moves.
+  task automatic t_stash();
+    bit [47:0] base = 48'h0F0F_5555_0001;
+    keys.push_back(base);
+    keys.push_back(base ^ null_both[0]);
+    keys.push_back(base ^ null_both[1]);
+    send(keys[0]);
+    send(keys[1]);
+    wait_idle();
+    move_base = moves;
+    send(keys[2]);
+    for (int n = 0; n < 60; n++) send(keys[n % 3]);
+    wait_idle();
+    if (moves - move_base != 16) fail($sformatf("%0d moves, expected 16", moves - move_base));
+    if (stash_puts != 1) fail($sformatf("%0d stash puts, expected 1", stash_puts));
+    if (g_stash_used != 1) fail("stash not holding the failed entry");
+    check_structure();
+    // retire one flow, the stashed entry must return to the table
+    retire(keys[0]);
+    wait_retired(keys[0]);
+    repeat (400) @(posedge clk);
+    if (g_stash_used != 0) fail("stash retry did not place the entry");
+    for (int n = 0; n < 20; n++) send(keys[1 + n % 2]);
+    wait_idle();
+    check_structure();
+  endtask
+
+  // Full stash and a waiting insert: a retry must run although the insert queue is not empty.
+  task automatic t_full_stash();
+    int group_of [bit [47:0]];
+    bit [47:0] base;
+    bit [47:0] head_key;
+    int g = 0;
+    while (g_stash_used != DEPTH && g < 4 * DEPTH) begin
+      base = {16'hC000 + g[15:0], $urandom};
+      for (int k = 0; k < 3 && g_stash_used != DEPTH; k++) begin
+        keys.push_back(base ^ (k == 0 ? 48'd0 : null_both[k - 1]));
+        group_of[keys[$]] = g;
+        send(keys[$]);
+        drain(150);
+      end
+      g++;
+    end
+    if (g_stash_used != DEPTH) fail($sformatf("stash holds %0d, expected %0d", g_stash_used, DEPTH));
+    keys.push_back(48'hBEEF_0000_0001);
+    send(keys[$]);
+    for (int n = 0; n < 50; n++) send(keys[$]);
+    drain(200);
+    if (g_iq_used != 1) fail("new flow should wait in the insert queue");
+    // free a slot in the buckets of the stash head
+    head_key = dut.u_stash.head_key;
+    foreach (keys[i]) begin
+      if (group_of.exists(keys[i]) && group_of[keys[i]] == group_of[head_key] && keys[i] != head_key && ctx_of_key.exists(keys[i]) && !mark[ctx_of_key[keys[i]]]) begin
+        retire(keys[i]);
+        wait_retired(keys[i]);
+        break;
+      end
+    end
+    wait_idle(30000);
+    if (g_iq_used != 0) fail("insert queue still blocked");
+    for (int n = 0; n < 100; n++) send(keys[$urandom % keys.size()]);
+    wait_idle();
+    check_structure();
+  endtask
+
+  // Releases: refused while the queue side holds, then done.
+  task automatic t_release();
+    for (int i = 0; i < 20; i++) begin
+      keys.push_back({16'h7000, $urandom});
+      send(keys[i]);
+    end
+    wait_idle();
+    @(negedge clk);
+    hold = 1'b1;
+    retire(keys[3]);
+    repeat (10000) @(posedge clk);
+    if (!ctx_of_key.exists(keys[3])) fail("released while held");
+    if (checks_refused_by_queue == 0) fail("sweep never asked");
+    @(negedge clk);
+    hold = 1'b0;
+    wait_retired(keys[3]);
+    send(keys[3]);
+    wait_idle();
+    if (!ctx_of_key.exists(keys[3])) fail("retired flow not learned again");
+    check_structure();
+  endtask
+
+  // A marked flow looked up at random gaps: no release while a lookup of it is in flight.
+  task automatic t_inflight();
+    for (int i = 0; i < 8; i++) begin
+      keys.push_back({16'h3300 + i[15:0], $urandom});
+      send(keys[i]);
+    end
+    wait_idle();
+    for (int round = 0; round < 60; round++) begin
+      for (int i = 0; i < 8; i++) if (ctx_of_key.exists(keys[i])) retire(keys[i]);
+      for (int n = 0; n < 400; n++) begin
+        send(keys[$urandom % 8]);
+        repeat ($urandom % 7) @(posedge clk);
+      end
+    end
+    wait_idle();
+    check_structure();
+    if (refused_lookup == 0) fail("no release met a lookup in flight");
+  endtask
+
+  // Moves, retirements and lookups at once, for the mover's prefetched victim.
+  task automatic t_churn();
+    bit [47:0] pool [$];
+    for (int i = 0; i < 16; i++) pool.push_back(crowded(48'h5A5A_0000_0000, i));
+    for (int i = 0; i < 16; i++) pool.push_back(crowded(48'h5A5A_0000_0000 ^ null_both[0], i));
+    for (int i = 0; i < 40; i++) pool.push_back({16'h2200, $urandom});
+    for (int n = 0; n < 12000; n++) begin
+      bit [47:0] k = pool[$urandom % pool.size()];
+      send(k);
+      if ($urandom % 8 == 0) begin
+        bit [47:0] r = pool[$urandom % pool.size()];
+        @(negedge clk);
+        if (ctx_of_key.exists(r)) mark[ctx_of_key[r]] = 1'b1;
+      end
+      if ($urandom % 4 == 0) repeat ($urandom % 5) @(posedge clk);
+    end
+    drain(400);
+    check_structure();
+    @(negedge clk);
+    foreach (key_of_ctx[c]) mark[c] = 1'b1;
+    wait_idle(40000);
+    repeat (2 * 4400) @(posedge clk);
+    check_structure();
+    if (key_of_ctx.size() != 0 || !tbl_empty) fail("table not empty after retiring every flow");
+    $display("churn: refused for a pending mover read %0d, for a written row %0d", refused_pending, refused_written);
+    if (refused_pending == 0) fail("no release met a pending mover read");
+  endtask
+
+  // A corrupted entry is treated as absent and counted.
+  task automatic t_parity();
+    int b;
+    int r;
+    keys.push_back(48'h1111_2222_3333);
+    send(keys[0]);
+    wait_idle();
+    b = {1'b0, bucket(keys[0], 0) >> 8};
+    r = bucket(keys[0], 0) & 8'hFF;
+    if (b == 0) g_bank[0].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r][5] ^= 1'b1;
+    else g_bank[1].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r][5] ^= 1'b1;
+    ctx_of_key.delete(keys[0]);
+    send(keys[0], 0);
+    drain();
+    if (parity_events == 0) fail("parity error not counted");
+  endtask
+
+  initial begin
+    int cycles;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "learn";
+    trace = $test$plusargs("trace");
+    build_null(2);
+    build_null(1);
+    build_null(3);
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    cycles = 0;
+    while (!table_init_done) begin
+      @(posedge clk);
+      cycles++;
+    end
+    $display("table init took %0d cycles", cycles);
+    repeat (4) @(posedge clk);
+    if (!tbl_empty) fail("table not empty after init");
+    case (test_name)
+      "learn": t_learn();
+      "moves": t_moves();
+      "stash": t_stash();
+      "full_stash": t_full_stash();
+      "release": t_release();
+      "inflight": t_inflight();
+      "churn": t_churn();
+      "parity": t_parity();
+      default: fail("unknown test");
+    endcase
+    $display("%s: lookups %0d hits %0d learns %0d drops %0d moves %0d stash puts %0d retires %0d parity %0d refused(lookup) %0d",
+             test_name, lookups, hits, learns, drops, moves, stash_puts, retires, parity_events, refused_lookup);
+    if (errors == 0) $display("TEST PASS");
+    else $display("TEST FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("TEST FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
