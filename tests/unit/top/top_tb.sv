@@ -5,7 +5,7 @@ module top_tb;
 
   localparam real CORE_HALF_NS = 4.1665;
   real reg_half_ns = 16.6665;
-  localparam real RESET_MIN_NS = 134.0;
+  real reset_ns = 134.0;     // the specification's minimum, 4 clk_reg periods
   localparam [11:0] QUEUE_LIMIT_ADDR = 12'h020;
   localparam [11:0] BIST_STATUS_ADDR = 12'h300;
   localparam [11:0] DROP_COUNT_ADDR = 12'h110;
@@ -192,7 +192,9 @@ module top_tb;
       if (dut.u_reg_core.req_we != reg_we
           || {dut.u_reg_core.req_addr, 2'b00} != reg_addr
           || reg_we && dut.u_reg_core.req_wdata != reg_wdata) begin
-        fail_check("core carried out an access that is not the current request");
+        fail_check($sformatf("core carried out %s %h, but the request is %s %h",
+                             dut.u_reg_core.req_we ? "write" : "read", {dut.u_reg_core.req_addr, 2'b00},
+                             reg_we ? "write" : "read", reg_addr));
       end
       executed_count = executed_count + 1;
       if (executed_count > 1) begin
@@ -441,7 +443,7 @@ module top_tb;
     if (kind != 0) begin
       rst_reg_n = 1'b0;
     end
-    #(RESET_MIN_NS - 1.0);
+    #(reset_ns - 1.0);
 
     // the next access is raised at the first clk_reg edge after the reset ends
     if (kind != 0) begin
@@ -551,6 +553,9 @@ module top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "regport";
     end
+    if ($value$plusargs("reset_ns=%f", reset_ns)) begin
+      $display("resets held for %0.1f ns", reset_ns);
+    end
     // The crossing must not rely on the 4:1 ratio of the two clocks, so one run uses a faster clk_reg.
     if (test_name == "regport_fast") begin
       reg_half_ns = 12.5;
@@ -625,7 +630,7 @@ module top_tb;
       // a request withdrawn while the port is still closed after rst_core_n is never carried out
       wait_idle();
       rst_core_n = 1'b0;
-      #(RESET_MIN_NS);
+      #(reset_ns);
       rst_core_n = 1'b1;
       step = accesses_seen;
       command_we <= 1'b1;
