@@ -151,8 +151,9 @@ Second reading of the plan
        stops, and the classifier port stalls for every flow.
      - serious
      - The mover retries the stash while it is full, even with the insert
-       queue not empty. Fixed in the specification. The message model shows
-       the deadlock without it.
+       queue not empty, one round of retries per table slot that the sweep
+       empties. Fixed. A stash full of entries that cannot be placed still
+       holds learning, and with it ``cls_ready``, until a flow retires.
      - full-stash insert-storm case, not yet run, and the message model
    * - S3
      - An enqueue's link write and the free-list push of the cell that a

@@ -291,8 +291,8 @@ Fixed latencies and lengths
      - ``clk_core`` edges of the initialization sweep, counted from the
        release of the datapath reset
    * - reset minimum
-     - 4 ``clk_reg`` periods (133.4 ns in the functional mode, 160 ns in the
-       test modes)
+     - 4 ``clk_reg`` periods, 134 ns in the functional and BIST modes and
+       160 ns in the test modes
      - shortest assertion of ``rst_core_n`` or ``rst_reg_n``
 
 Classifier port
@@ -616,10 +616,13 @@ The memory BIST is started by raising ``mbist_en``, which is synchronized into
 reset, so ``cls_ready`` and ``sch_deq_ready`` are 0 and every flow, queue and
 cell is lost. The controller then tests all 14 macros in parallel at the core
 clock, sets ``BIST_STATUS``, raises ``mbist_done`` and, if a macro failed,
-``mbist_fail``. ``mbist_en`` must stay 1 until ``mbist_done`` is seen.
+``mbist_fail``. ``mbist_done`` rises at the 6,664th ``clk_core`` edge after the
+first edge that samples ``mbist_en`` = 1, about 55.5 us. ``mbist_en`` must
+stay 1 until ``mbist_done`` is seen.
 
-When ``mbist_en`` falls, the datapath leaves reset and runs the initialization
-sweep, and ``cls_ready`` and ``sch_deq_ready`` rise again only after it.
+When ``mbist_en`` falls, the datapath leaves reset three edges after the pin
+and runs the initialization sweep, and ``cls_ready`` and ``sch_deq_ready`` rise
+again only after it.
 ``mbist_done`` and ``mbist_fail`` keep their values until the next run starts
 or ``rst_core_n`` clears them. The register port keeps working during the run,
 and ``BIST_STATUS`` [17] shows it running.
@@ -704,11 +707,13 @@ Requests that meet
    * - ``cls_sop`` = 1 on an open packet
      - Taken as a continuation of the open packet and counted in
        ``FRAMING_COUNT``.
-   * - counter read in a cycle in which it counts
-     - Returns the value before or after that cycle's increment. The order is
-       free.
-   * - counter write in a cycle in which it counts
-     - The counter reads 0 afterwards. The write wins over the increment.
+   * - counter read while it counts
+     - Returns the value before or after each event that falls within a few
+       cycles of the read. The order is free.
+   * - counter write while it counts
+     - The counter is cleared. Each event is counted either before the clear,
+       and so cleared with it, or after it. For an event within a few cycles
+       of the write the order is free, and no event is counted twice.
    * - seed write while lookups run or flows are held
      - Acknowledged and ignored. The seed reads back unchanged. A seed write
        is also ignored in the first 15 core cycles after ``LOOKUP_EN`` fell,

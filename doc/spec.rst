@@ -348,10 +348,10 @@ Stash
   entry whenever the insert queue is empty, and also whenever the stash is
   full, even if the insert queue is not empty. A retry takes the entry out of
   the stash as its carried entry, so a path that fails again has a free stash
-  entry to return to. A path is a function of the table's contents, so a
-  retry that failed fails again until a slot is emptied. Failed retries are
-  therefore limited to ``STASH_DEPTH`` in a row, and the budget is renewed
-  when the sweep empties a table slot or a new path ends in the stash.
+  entry to return to. Once a path has failed, a retry seldom succeeds before
+  the sweep empties a table slot, so each emptied slot allows one round of
+  ``STASH_DEPTH`` retries. A stash full of entries that cannot be placed thus
+  holds the mover only until a flow retires.
 
 Sweep
   The sweep visits one place per frame: the 1,024 table entries by row and
@@ -485,10 +485,13 @@ synchronized ``rst_core_n`` only, so seeds, limits and counters survive
 ``rst_reg_n`` and every BIST run.
 
 The minimum length of either reset is four ``clk_reg`` periods (Roller-FQM
-interface). Assertion clears every flop without a clock edge. The length covers
-the two synchronizer stages of the slower clock in both domains with two
-periods to spare, so every reset, however it falls against either clock, ends
-in one full release sequence in each domain.
+interface). Every flop that a reset clears is cleared asynchronously, and every
+release passes through a two-flop synchronizer. The logic itself needs a
+little more than one ``clk_core`` period, because a register write strobed in
+the cycle of the assertion lands in the next cycle. The four periods cover the two
+synchronizer stages of the slower clock in both domains with margin, so every
+reset, however it falls against either clock, ends in one full release
+sequence in each domain.
 
 ``rst_core_n`` alone
   The table, queues, free map, free list, registers and BIST status are
@@ -534,8 +537,10 @@ high it runs this sequence:
    data.
 
 If ``mbist_en`` falls during steps 1 to 3, the run is abandoned through the
-same drain and ``BIST_EN`` fall, and ``mbist_done`` stays 0. The length of a
-run is to be fixed at RTL freeze.
+same drain and ``BIST_EN`` fall, and ``mbist_done`` stays 0. A run takes
+6,664 core cycles from the first sample of ``mbist_en``: one synchronizer
+stage, one start cycle, two quiet cycles, 6,656 March steps, three drain cycles
+and one to set the result. ``BIST_EN`` is high for 6,659 of them.
 
 Clocks and crossings
 --------------------
@@ -816,6 +821,5 @@ in the model-checking document.
 Open values
 -----------
 
-These are fixed at RTL freeze and published then: the BIST run length, the
-measured cell area and with it the outline, and the power grid's strap widths
-and pitches.
+These are fixed at RTL freeze and published then: the measured cell area and
+with it the outline, and the power grid's strap widths and pitches.
