@@ -298,14 +298,14 @@ module top_tb;
   end
 
   // CLOSED REGISTER PORT
-  // reg_ack must not rise from a core reset until the first sweep after it has ended
+  // reg_ack must not rise from a core reset until the first sweep after it has ended, or a BIST run holds the datapath
   reg core_open = 1'b0;
   reg last_reg_ack = 1'b0;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_open <= 1'b0;
-    end else if (dut.table_init_done && dut.queue_init_done) begin
+    end else if (dut.table_init_done && dut.queue_init_done || dut.bist_holding) begin
       core_open <= 1'b1;
     end
   end
@@ -673,6 +673,35 @@ module top_tb;
       reg_read(BIST_STATUS_ADDR, value);
       if (value[17:16] != 2'b00) begin
         fail_check($sformatf("BIST_STATUS %h after an abandoned run", value));
+      end
+
+      // BIST requested through rst_core_n: the datapath stays held and the register port opens for the run
+      wait_idle();
+      rst_core_n = 1'b0;
+      mbist_en = 1'b1;
+      #(reset_ns);
+      rst_core_n = 1'b1;
+      repeat (60) @(posedge clk_reg);
+      reg_read(BIST_STATUS_ADDR, value);
+      if (value[17:16] != 2'b10) begin
+        fail_check($sformatf("BIST_STATUS %h in a run started from reset", value));
+      end
+      step = 0;
+      while (!mbist_done && step < 20000) begin
+        @(posedge clk_core);
+        step = step + 1;
+      end
+      if (!mbist_done || mbist_fail) begin
+        fail_check("run started from reset did not pass");
+      end
+      mbist_en = 1'b0;
+      step = 0;
+      while (!cls_ready && step < 3000) begin
+        @(posedge clk_core);
+        step = step + 1;
+      end
+      if (!cls_ready) begin
+        fail_check("classifier port did not open after a run started from reset");
       end
     end else if (test_name == "bist_fail") begin
       // stuck read bits: way 1 bank 0 port A, tail table port B only, link 3 port A
