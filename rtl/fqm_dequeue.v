@@ -114,7 +114,8 @@ module fqm_dequeue (
   reg  [8:0]  hist_ctx [0:4];
   reg  [13:0] hist_count [0:4];
   reg         hist_head_write [0:4];
-  reg  [14:0] hist_head_field [2:4];
+  reg  [14:0] head_field_age2;
+  reg  [14:0] hist_head_field;       // head of the dequeue at age 3
 
   wire [15:0] link_word = link_q[q4_cell*16 +: 16];
   /* verilator lint_off UNUSEDSIGNAL */
@@ -132,46 +133,27 @@ module fqm_dequeue (
   endgenerate
 
   // NEWEST HEAD, DEQUEUE COUNT, ENQUEUE COUNT AND PACKET STATE
-  // Ages run from old to new, and at one age the enqueue comes after the
-  // dequeue, so the last match is the newest value.
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [14:0] age_field [0:4];
-  wire [4:0]  enq_valid = {2'b00, eh_valid};
-  wire [64:0] enq_count = {26'd0, eh_count};
-  wire [4:0]  enq_open = {2'b00, eh_open};
-  wire [4:0]  enq_head_write = {2'b00, eh_head_write};
-  wire [74:0] enq_head_field = {30'd0, eh_head_field};
-
-  assign age_field[0] = 15'd0;
-  assign age_field[1] = next_word[14:0];
-  assign age_field[2] = hist_head_field[2];
-  assign age_field[3] = hist_head_field[3];
-  assign age_field[4] = hist_head_field[4];
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Context compares are made one cycle ahead against D1, because every
-  // history entry moves one age per cycle.
-  reg  [4:0]  dequeue_match;
+  // Dequeues commit at every second edge, so in D2 the two dequeues before
+  // this one stand at ages 1 and 3, and the one at age 1 is in D4 with its new
+  // head arriving now. Enqueues can stand at any age from 0 to 2. At one age
+  // the enqueue comes after the dequeue, so the last match below is the newest.
+  // Context compares are made one cycle ahead against D1 and registered.
+  reg         dequeue_match_1;
+  reg         dequeue_match_3;
   reg  [2:0]  enqueue_match;
 
   always @(posedge clk) begin
-    dequeue_match[0] <= q2_ctx == q1_ctx;
-    dequeue_match[1] <= hist_ctx[0] == q1_ctx;
-    dequeue_match[2] <= hist_ctx[1] == q1_ctx;
-    dequeue_match[3] <= hist_ctx[2] == q1_ctx;
-    dequeue_match[4] <= hist_ctx[3] == q1_ctx;
+    dequeue_match_1 <= hist_ctx[0] == q1_ctx;
+    dequeue_match_3 <= hist_ctx[2] == q1_ctx;
     enqueue_match[0] <= eq_ctx == q1_ctx;
     enqueue_match[1] <= eh_ctx[0 +: 9] == q1_ctx;
     enqueue_match[2] <= eh_ctx[9 +: 9] == q1_ctx;
   end
 
-  wire [4:0]  enq_match = {2'b00, enqueue_match};
-
   reg  [14:0] head_field;
   reg         head_field_forwarded;
   reg  [13:0] head_count;
   reg         head_count_forwarded;
-  /* verilator lint_on UNUSEDSIGNAL */
   reg  [12:0] tail_count;
   reg         tail_open;
   reg         tail_forwarded;
@@ -184,21 +166,29 @@ module fqm_dequeue (
     tail_count = tail_q[24:12];
     tail_open = tail_q[25];
     tail_forwarded = 1'b0;
-    for (i = 4; i >= 0; i = i - 1) begin
-      if (hist_valid[i] && dequeue_match[i]) begin
-        head_count = hist_count[i];
+    if (hist_valid[3] && dequeue_match_3) begin
+      head_count = hist_count[3];
+      head_count_forwarded = 1'b1;
+      if (hist_head_write[3]) begin
+        head_field = hist_head_field;
+        head_field_forwarded = 1'b1;
+      end
+    end
+    for (i = 2; i >= 0; i = i - 1) begin
+      if ((i == 1) && hist_valid[1] && dequeue_match_1) begin
+        head_count = hist_count[1];
         head_count_forwarded = 1'b1;
-        if (hist_head_write[i] && (i != 0)) begin
-          head_field = age_field[i];
+        if (hist_head_write[1]) begin
+          head_field = next_word[14:0];
           head_field_forwarded = 1'b1;
         end
       end
-      if (enq_valid[i] && enq_match[i]) begin
-        tail_count = enq_count[i*13 +: 13];
-        tail_open = enq_open[i];
+      if (eh_valid[i] && enqueue_match[i]) begin
+        tail_count = eh_count[i*13 +: 13];
+        tail_open = eh_open[i];
         tail_forwarded = 1'b1;
-        if (enq_head_write[i]) begin
-          head_field = enq_head_field[i*15 +: 15];
+        if (eh_head_write[i]) begin
+          head_field = eh_head_field[i*15 +: 15];
           head_field_forwarded = 1'b1;
         end
       end
@@ -297,14 +287,12 @@ module fqm_dequeue (
     hist_ctx[0] <= q2_ctx;
     hist_count[0] <= count_field;
     hist_head_write[0] <= ~last;
-    hist_head_field[2] <= next_word[14:0];
+    head_field_age2 <= next_word[14:0];
+    hist_head_field <= head_field_age2;
     for (i = 1; i < 5; i = i + 1) begin
       hist_ctx[i] <= hist_ctx[i-1];
       hist_count[i] <= hist_count[i-1];
       hist_head_write[i] <= hist_head_write[i-1];
-    end
-    for (i = 3; i < 5; i = i + 1) begin
-      hist_head_field[i] <= hist_head_field[i-1];
     end
   end
 

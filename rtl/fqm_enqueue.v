@@ -120,11 +120,11 @@ module fqm_enqueue (
 
   // ENQUEUE HISTORY
   reg         hist_valid [0:2];
-  reg  [8:0]  hist_ctx [0:2];
-  reg  [11:0] hist_ptr [0:2];
+  reg  [8:0]  hist_ctx [0:1];
+  reg  [11:0] hist_ptr [0:1];
   reg  [12:0] hist_count [0:2];
   reg         hist_open [0:2];
-  reg         hist_discard [0:2];
+  reg         hist_discard [0:1];
   reg         hist_head_write [0:2];
   reg  [14:0] hist_head_field [0:2];
 
@@ -145,14 +145,12 @@ module fqm_enqueue (
   // CONTEXT MATCHES, ONE CYCLE AHEAD
   // Each history entry moves one age per cycle, so its compare with the
   // descriptor in C8 is made a cycle earlier against C7 and registered.
-  reg  [2:0]  tail_match;
+  reg         tail_match;
   reg  [4:0]  count_match;
   reg         same_context;
 
   always @(posedge clk) begin
-    tail_match[0] <= s8_ctx == s7_ctx;
-    tail_match[1] <= hist_ctx[0] == s7_ctx;
-    tail_match[2] <= hist_ctx[1] == s7_ctx;
+    tail_match <= hist_ctx[0] == s7_ctx;
     count_match[0] <= dq_ctx == s7_ctx;
     count_match[1] <= dh_ctx[0 +: 9] == s7_ctx;
     count_match[2] <= dh_ctx[9 +: 9] == s7_ctx;
@@ -163,29 +161,13 @@ module fqm_enqueue (
 
   // NEWEST TAIL WORD
   // The tail read was sampled at C7, so the enqueue committed at the edge
-  // before this cycle has not reached it yet. History ages 0 to 2 cover it.
-  reg  [11:0] tail_ptr;
-  reg  [12:0] tail_count;
-  reg         tail_open;
-  reg         tail_discard;
-  reg         tail_forwarded;
-
-  always @* begin
-    tail_ptr = tail_q[11:0];
-    tail_count = tail_q[24:12];
-    tail_open = tail_q[25];
-    tail_discard = tail_q[26];
-    tail_forwarded = 1'b0;
-    for (i = 2; i >= 0; i = i - 1) begin
-      if (hist_valid[i] && tail_match[i]) begin
-        tail_ptr = hist_ptr[i];
-        tail_count = hist_count[i];
-        tail_open = hist_open[i];
-        tail_discard = hist_discard[i];
-        tail_forwarded = 1'b1;
-      end
-    end
-  end
+  // before this cycle has not reached it. Enqueues commit at every second edge,
+  // so that one stands at age 1 and the one before it is already in the table.
+  wire        tail_forwarded = hist_valid[1] & tail_match;
+  wire [11:0] tail_ptr = tail_forwarded ? hist_ptr[1] : tail_q[11:0];
+  wire [12:0] tail_count = tail_forwarded ? hist_count[1] : tail_q[24:12];
+  wire        tail_open = tail_forwarded ? hist_open[1] : tail_q[25];
+  wire        tail_discard = tail_forwarded ? hist_discard[1] : tail_q[26];
 
   // NEWEST DEQUEUE COUNT
   // Dequeue counts are written two edges after their commit, so every dequeue
@@ -342,14 +324,14 @@ module fqm_enqueue (
     hist_count[0] <= count_next;
     hist_open[0] <= open_next;
     hist_discard[0] <= discard_next;
+    hist_ctx[1] <= hist_ctx[0];
+    hist_ptr[1] <= hist_ptr[0];
+    hist_discard[1] <= hist_discard[0];
     hist_head_write[0] <= queued & empty;
     hist_head_field[0] <= link_field;
     for (i = 1; i < 3; i = i + 1) begin
-      hist_ctx[i] <= hist_ctx[i-1];
-      hist_ptr[i] <= hist_ptr[i-1];
       hist_count[i] <= hist_count[i-1];
       hist_open[i] <= hist_open[i-1];
-      hist_discard[i] <= hist_discard[i-1];
       hist_head_write[i] <= hist_head_write[i-1];
       hist_head_field[i] <= hist_head_field[i-1];
     end

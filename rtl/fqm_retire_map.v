@@ -19,8 +19,6 @@ module fqm_retire_map (
   output reg  [511:0] marks
 );
 
-  integer i;
-
   // ONE WRITE PER EDGE
   // A dequeue that meets an enqueue at one edge writes its mark one edge later.
   // Both sides commit at most every second edge, so that edge is free, and the
@@ -47,18 +45,32 @@ module fqm_retire_map (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      marks <= 512'd0;
-    end else begin
-      for (i = 0; i < 512; i = i + 1) begin
-        if (clear && (clear_ctx == i[8:0])) begin
-          marks[i] <= 1'b0;
-        end else if (write_valid && (write_ctx == i[8:0])) begin
-          marks[i] <= write_mark;
+  // DECODE
+  // Each address is split into three one-hot groups of eight, so a mark needs
+  // only two small AND gates and a mux.
+  wire [7:0]  write_low = 8'd1 << write_ctx[2:0];
+  wire [7:0]  write_mid = 8'd1 << write_ctx[5:3];
+  wire [7:0]  write_high = write_valid ? (8'd1 << write_ctx[8:6]) : 8'd0;
+  wire [7:0]  clear_low = 8'd1 << clear_ctx[2:0];
+  wire [7:0]  clear_mid = 8'd1 << clear_ctx[5:3];
+  wire [7:0]  clear_high = clear ? (8'd1 << clear_ctx[8:6]) : 8'd0;
+
+  genvar g;
+  generate
+    for (g = 0; g < 512; g = g + 1) begin : g_mark
+      wire hit_write = write_high[g/64] & write_mid[(g/8)%8] & write_low[g%8];
+      wire hit_clear = clear_high[g/64] & clear_mid[(g/8)%8] & clear_low[g%8];
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          marks[g] <= 1'b0;
+        end else if (hit_clear) begin
+          marks[g] <= 1'b0;
+        end else if (hit_write) begin
+          marks[g] <= write_mark;
         end
       end
     end
-  end
+  endgenerate
 
 endmodule
