@@ -4,39 +4,54 @@ module fqm_hash #(
 ) (
   input  wire [47:0] key,
   input  wire [5:0]  rotate,     // already reduced modulo 48
-  input  wire [31:0] seed,
+  input  wire [8:0]  seed_term,  // bucket bits of the seed alone
   output wire [8:0]  bucket
 );
 
+  // CRC COLUMNS
+  // Bit j of a CRC run from zero is the parity of the key bits in mask j, so
+  // each bucket bit becomes one balanced XOR tree instead of 48 serial steps.
+  function [47:0] crc_mask;
+    input [3:0] bit_index;
+    reg [31:0] crc;
+    integer i;
+    integer j;
+    begin
+      for (i = 0; i < 48; i = i + 1) begin
+        crc = 32'd0;
+        for (j = 47; j >= 0; j = j - 1) begin
+          if (crc[31] ^ (j == i)) begin
+            crc = {crc[30:0], 1'b0} ^ POLY;
+          end else begin
+            crc = {crc[30:0], 1'b0};
+          end
+        end
+        crc_mask[i] = crc[{1'b0, bit_index}];
+      end
+    end
+  endfunction
+
   // ROTATE LEFT
   reg [47:0] rotated;
-  integer i;
+  integer s;
 
   always @(*) begin
     rotated = key;
-    for (i = 0; i < 6; i = i + 1) begin
-      if (rotate[i]) begin
-        rotated = (rotated << (1 << i)) | (rotated >> (48 - (1 << i)));
+    for (s = 0; s < 6; s = s + 1) begin
+      if (rotate[s]) begin
+        rotated = (rotated << (1 << s)) | (rotated >> (48 - (1 << s)));
       end
     end
   end
 
-  // CRC, MSB FIRST
-  reg [31:0] crc;
-  reg        feedback;
-  integer    j;
+  // BUCKET
+  genvar b;
 
-  always @(*) begin
-    crc = seed;
-    for (j = 47; j >= 0; j = j - 1) begin
-      feedback = crc[31] ^ rotated[j];
-      crc = {crc[30:0], 1'b0};
-      if (feedback) begin
-        crc = crc ^ POLY;
-      end
+  generate
+    for (b = 0; b < 9; b = b + 1) begin : g_bit
+      localparam [47:0] MASK = crc_mask(b);
+      assign bucket[b] = (^(rotated & MASK)) ^ seed_term[b];
     end
-  end
-
-  assign bucket = crc[8:0];
+  endgenerate
 
 endmodule

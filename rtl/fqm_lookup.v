@@ -16,12 +16,11 @@ module fqm_lookup #(
   input  wire                ready_slot,     // cls_ready may rise at the coming edge
   input  wire                lookup_open,
   input  wire [5:0]          iq_used,
-  input  wire [5:0]          rotate0,
-  input  wire [5:0]          rotate1,
-  input  wire [8:0]          seed_term0,
-  input  wire [8:0]          seed_term1,
 
   // BANK READ REQUEST, C1
+  output wire [47:0]         hash_key,
+  input  wire [8:0]          hash0,
+  input  wire [8:0]          hash1,
   output wire                read_request,
   output wire [1:0]          read_bank,      // bank bit of way 0 and way 1
   output wire [15:0]         read_row,
@@ -89,27 +88,8 @@ module fqm_lookup #(
   end
 
   // C1 HASHES
-  wire [8:0] hash0_raw;
-  wire [8:0] hash1_raw;
-  wire [8:0] hash0;
-  wire [8:0] hash1;
-
-  fqm_hash #(.POLY(32'h04C11DB7)) u_hash0 (
-    .key    (c0_key),
-    .rotate (rotate0),
-    .seed   (32'd0),
-    .bucket (hash0_raw)
-  );
-
-  fqm_hash #(.POLY(32'h1EDC6F41)) u_hash1 (
-    .key    (c0_key),
-    .rotate (rotate1),
-    .seed   (32'd0),
-    .bucket (hash1_raw)
-  );
-
-  assign hash0 = hash0_raw ^ seed_term0;
-  assign hash1 = hash1_raw ^ seed_term1;
+  // The hash units are shared with the mover, which uses them in the other cycles.
+  assign hash_key = c0_key;
   assign read_request = c0_valid;
   assign read_bank = {hash1[8], hash0[8]};
   assign read_row = {hash1[7:0], hash0[7:0]};

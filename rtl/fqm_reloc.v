@@ -7,11 +7,10 @@ module fqm_reloc #(
   input  wire [1:0]   frame,
   input  wire         active,
 
-  // HASH SETTINGS
-  input  wire [5:0]   rotate0,
-  input  wire [5:0]   rotate1,
-  input  wire [8:0]   seed_term0,
-  input  wire [8:0]   seed_term1,
+  // HASH OF THE NEXT ENTRY, IN THE COMMIT CYCLE
+  output wire [47:0]  hash_key,
+  input  wire [8:0]   hash0,
+  input  wire [8:0]   hash1,
 
   // INSERT QUEUE HEAD
   input  wire         iq_head_valid,
@@ -187,28 +186,7 @@ module fqm_reloc #(
     end
   end
 
-  // HASHES OF THE NEXT ENTRY, FOURTH CYCLE
-  wire [8:0] hash0_raw;
-  wire [8:0] hash1_raw;
-  wire [8:0] hash0;
-  wire [8:0] hash1;
-
-  fqm_hash #(.POLY(32'h04C11DB7)) u_hash0 (
-    .key    (next_key),
-    .rotate (rotate0),
-    .seed   (32'd0),
-    .bucket (hash0_raw)
-  );
-
-  fqm_hash #(.POLY(32'h1EDC6F41)) u_hash1 (
-    .key    (next_key),
-    .rotate (rotate1),
-    .seed   (32'd0),
-    .bucket (hash1_raw)
-  );
-
-  assign hash0 = hash0_raw ^ seed_term0;
-  assign hash1 = hash1_raw ^ seed_term1;
+  assign hash_key = next_key;
 
   // BANK REQUEST
   // The write of the carried entry and the read of the victim's other
@@ -228,23 +206,31 @@ module fqm_reloc #(
   assign parity_bit = ^{1'b1, carry_ctx, carry_key};
   assign access_data = {5'd0, parity_bit, 1'b1, carry_ctx, carry_key};
 
+  // Both banks of a way take the same row, so the row needs no bank select.
+  wire       read_way0;
+  wire       read_way1;
+  wire [7:0] way0_row;
+  wire [7:0] way1_row;
+
+  assign read_way0 = do_start || (do_evict && action_way);
+  assign read_way1 = do_start || (do_evict && !action_way);
+  assign way0_row = (do_write && !action_way) ? write_row : hash0[7:0];
+  assign way1_row = (do_write && action_way) ? write_row : hash1[7:0];
+
   always @(*) begin
     access_men = 4'd0;
     access_wen = 4'd0;
-    access_addr = 32'd0;
     access_write_bank = write_bank;
+    access_addr = {way1_row, way1_row, way0_row, way0_row};
     if (do_write) begin
       access_men[write_bank] = 1'b1;
       access_wen[write_bank] = 1'b1;
-      access_addr[write_bank*8 +: 8] = write_row;
     end
-    if (do_start || (do_evict && action_way)) begin
+    if (read_way0) begin
       access_men[{1'b0, hash0[8]}] = 1'b1;
-      access_addr[{1'b0, hash0[8]}*8 +: 8] = hash0[7:0];
     end
-    if (do_start || (do_evict && !action_way)) begin
+    if (read_way1) begin
       access_men[{1'b1, hash1[8]}] = 1'b1;
-      access_addr[{1'b1, hash1[8]}*8 +: 8] = hash1[7:0];
     end
   end
 

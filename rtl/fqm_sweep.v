@@ -138,6 +138,18 @@ module fqm_sweep #(
   reg  [7:0]  cand_row;
   reg  [47:0] cand_key;
   reg  [8:0]  cand_ctx;
+  reg  [2*DEPTH:0] cand_held;    // one-hot place of a held candidate
+  reg  [2*DEPTH:0] held_select;
+  integer k;
+
+  always @(*) begin
+    held_select = {(2*DEPTH+1){1'b0}};
+    held_select[2*DEPTH] = (kind == KIND_CARRY);
+    for (k = 0; k < DEPTH; k = k + 1) begin
+      held_select[k] = (kind == KIND_STASH) && (slot == k[5:0]);
+      held_select[DEPTH + k] = (kind == KIND_IQ) && (slot == k[5:0]);
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,6 +169,7 @@ module fqm_sweep #(
       cand_row <= read_item[9:2];
       cand_key <= bank_data[47:0];
       cand_ctx <= found_ctx;
+      cand_held <= held_select;
     end
   end
 
@@ -167,37 +180,19 @@ module fqm_sweep #(
   // its own stages through sw_check_ok.
   wire row_written;
   wire row_pending;
-  wire lookup_found;
   wire still_held;
-  reg  held_lookup_match;
-  reg  held_present;
-  integer j;
+  wire lookup_found;
 
   assign row_written = write_valid && (write_bank == cand_bank) && (write_row == cand_row);
   assign row_pending = (pending_valid[0] && ({1'b0, pending_bank[0]} == cand_bank) && (pending_row[7:0] == cand_row)) || (pending_valid[1] && ({1'b1, pending_bank[1]} == cand_bank) && (pending_row[15:8] == cand_row));
+  assign still_held = (cand_kind == KIND_TABLE) ? !row_written && !row_pending : |({carry_valid, iq_valid, stash_valid} & cand_held);
 
-  always @(*) begin
-    held_lookup_match = decide_held_match[2*DEPTH] && (cand_kind == KIND_CARRY);
-    held_present = carry_valid;
-    for (j = 0; j < DEPTH; j = j + 1) begin
-      if (cand_slot == j[5:0]) begin
-        if (cand_kind == KIND_STASH) begin
-          held_lookup_match = decide_held_match[j];
-          held_present = stash_valid[j];
-        end
-        if (cand_kind == KIND_IQ) begin
-          held_lookup_match = decide_held_match[DEPTH + j];
-          held_present = iq_valid[j];
-        end
-      end
-    end
-  end
-
-  assign still_held = (cand_kind == KIND_TABLE) ? !row_written && !row_pending : held_present;
-  assign lookup_found = (decide_valid && (((cand_kind == KIND_TABLE) && (decide_key == cand_key)) || held_lookup_match)) || (decided_hit && (decided_ctx == cand_ctx)) || (result_valid && !result_drop && (result_ctx == cand_ctx));
-  assign sw_check = check && cand_valid && still_held && !lookup_found;
+  // The hit decision in this cycle is late, so it gates only the commit and
+  // not the question to the queue side.
+  assign lookup_found = (decide_valid && (((cand_kind == KIND_TABLE) && (decide_key == cand_key)) || |(decide_held_match & cand_held))) || (decided_hit && (decided_ctx == cand_ctx)) || (result_valid && !result_drop && (result_ctx == cand_ctx));
+  assign sw_check = check && cand_valid && still_held;
   assign sw_check_ctx = cand_ctx;
-  assign sw_free = sw_check && sw_check_ok;
+  assign sw_free = sw_check && sw_check_ok && !lookup_found;
   assign sw_free_ctx = cand_ctx;
   assign stash_kill = sw_free && (cand_kind == KIND_STASH);
   assign iq_kill = sw_free && (cand_kind == KIND_IQ);

@@ -2,8 +2,8 @@
 module fqm_table #(
   parameter STASH_DEPTH = 16
 ) (
-  input  wire         clk_core,
-  input  wire         rst_func_n,
+  input  wire         clk,
+  input  wire         rst_n,
 
   // CLASSIFIER
   input  wire         cls_valid,
@@ -69,8 +69,8 @@ module fqm_table #(
   // the mover owns the bank access after frame 3 and the sweep the one after frame 1.
   reg [1:0] frame;
 
-  always @(posedge clk_core or negedge rst_func_n) begin
-    if (!rst_func_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame <= 2'd0;
     end else begin
       frame <= frame + 2'd1;
@@ -81,8 +81,8 @@ module fqm_table #(
   reg       init_busy;
   reg [7:0] init_row;
 
-  always @(posedge clk_core or negedge rst_func_n) begin
-    if (!rst_func_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       init_busy <= 1'b1;
       init_row <= 8'd0;
       table_init_done <= 1'b0;
@@ -98,31 +98,26 @@ module fqm_table #(
   end
 
   // HASH SETTINGS
+  // Seeds change only while lookups are off and the table is empty.
   reg  [5:0] rotate0;
   reg  [5:0] rotate1;
   reg  [8:0] seed_term0;
   reg  [8:0] seed_term1;
-  wire [8:0] seed_hash0;
-  wire [8:0] seed_hash1;
+  wire [8:0] seed_bucket0;
+  wire [8:0] seed_bucket1;
 
-  // The CRC is linear, so the seed's share of the bucket is computed once
-  // and added to a CRC of the key run from zero.
-  fqm_hash #(.POLY(32'h04C11DB7)) u_seed_hash0 (
-    .key    (48'd0),
-    .rotate (6'd0),
-    .seed   (cfg_seed0),
-    .bucket (seed_hash0)
+  fqm_hash_seed #(.POLY(32'h04C11DB7)) u_seed_hash0 (
+    .seed      (cfg_seed0),
+    .seed_term (seed_bucket0)
   );
 
-  fqm_hash #(.POLY(32'h1EDC6F41)) u_seed_hash1 (
-    .key    (48'd0),
-    .rotate (6'd0),
-    .seed   (cfg_seed1),
-    .bucket (seed_hash1)
+  fqm_hash_seed #(.POLY(32'h1EDC6F41)) u_seed_hash1 (
+    .seed      (cfg_seed1),
+    .seed_term (seed_bucket1)
   );
 
-  always @(posedge clk_core or negedge rst_func_n) begin
-    if (!rst_func_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rotate0 <= 6'd0;
       rotate1 <= 6'd0;
       seed_term0 <= 9'd0;
@@ -130,16 +125,40 @@ module fqm_table #(
     end else begin
       rotate0 <= (cfg_seed0[5:0] >= 6'd48) ? cfg_seed0[5:0] - 6'd48 : cfg_seed0[5:0];
       rotate1 <= (cfg_seed1[5:0] >= 6'd48) ? cfg_seed1[5:0] - 6'd48 : cfg_seed1[5:0];
-      seed_term0 <= seed_hash0;
-      seed_term1 <= seed_hash1;
+      seed_term0 <= seed_bucket0;
+      seed_term1 <= seed_bucket1;
     end
   end
+
+  // BUCKET HASHES
+  // The lookup hashes in the cycles after frames 0 and 2, the mover after frame 3.
+  wire [47:0] lookup_hash_key;
+  wire [47:0] mover_hash_key;
+  wire [47:0] hash_key;
+  wire [8:0]  hash0;
+  wire [8:0]  hash1;
+
+  assign hash_key = frame[0] ? mover_hash_key : lookup_hash_key;
+
+  fqm_hash #(.POLY(32'h04C11DB7)) u_hash0 (
+    .key       (hash_key),
+    .rotate    (rotate0),
+    .seed_term (seed_term0),
+    .bucket    (hash0)
+  );
+
+  fqm_hash #(.POLY(32'h1EDC6F41)) u_hash1 (
+    .key       (hash_key),
+    .rotate    (rotate1),
+    .seed_term (seed_term1),
+    .bucket    (hash1)
+  );
 
   // READ REGISTERS AT THE MACRO PINS
   reg [235:0] read_data;
   integer r;
 
-  always @(posedge clk_core) begin
+  always @(posedge clk) begin
     for (r = 0; r < 4; r = r + 1) begin
       read_data[r*59 +: 59] <= ft_dout[r*64 +: 59];
     end
@@ -218,8 +237,8 @@ module fqm_table #(
   reg [7:0]  write_row;
   reg [57:0] write_data;
 
-  always @(posedge clk_core or negedge rst_func_n) begin
-    if (!rst_func_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_valid <= 1'b0;
       write_bank <= 2'd0;
       write_row <= 8'd0;
@@ -239,6 +258,7 @@ module fqm_table #(
   reg [63:0] data_next;
   reg [1:0]  write_bank_next;
 
+  // The lookup's hash arrives late in its cycle, so its request is selected last.
   always @(*) begin
     men_next = 4'd0;
     wen_next = 4'd0;
@@ -249,29 +269,26 @@ module fqm_table #(
       men_next = 4'b1111;
       wen_next = 4'b1111;
       addr_next = {4{init_row}};
-    end else if (!frame[0]) begin
-      if (lookup_read) begin
-        men_next[{1'b0, lookup_bank[0]}] = 1'b1;
-        men_next[{1'b1, lookup_bank[1]}] = 1'b1;
-        addr_next[{1'b0, lookup_bank[0]}*8 +: 8] = lookup_row[7:0];
-        addr_next[{1'b1, lookup_bank[1]}*8 +: 8] = lookup_row[15:8];
-      end
     end else if (frame == 2'd3) begin
       men_next = mover_men;
       wen_next = mover_wen;
       addr_next = mover_addr;
       data_next = mover_data;
       write_bank_next = mover_write_bank;
-    end else begin
+    end else if (frame == 2'd1) begin
       men_next = sweep_men;
       wen_next = sweep_wen;
       addr_next = sweep_addr;
       write_bank_next = sweep_write_bank;
     end
+    if (!init_busy && !frame[0]) begin
+      men_next = {lookup_read && lookup_bank[1], lookup_read && !lookup_bank[1], lookup_read && lookup_bank[0], lookup_read && !lookup_bank[0]};
+      addr_next = {lookup_row[15:8], lookup_row[15:8], lookup_row[7:0], lookup_row[7:0]};
+    end
   end
 
-  always @(posedge clk_core or negedge rst_func_n) begin
-    if (!rst_func_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ft_men <= 4'd0;
       ft_wen <= 4'd0;
       ft_ren <= 4'd0;
@@ -302,8 +319,8 @@ module fqm_table #(
   assign held_ctx = {carry_ctx, iq_ctx, stash_ctx};
 
   fqm_lookup #(.DEPTH(DEPTH)) u_lookup (
-    .clk               (clk_core),
-    .rst_n             (rst_func_n),
+    .clk               (clk),
+    .rst_n             (rst_n),
     .cls_valid         (cls_valid),
     .cls_ready         (cls_ready),
     .cls_key           (cls_key),
@@ -312,10 +329,9 @@ module fqm_table #(
     .ready_slot        (!frame[0]),
     .lookup_open       (table_init_done && queue_init_done && cfg_lookup_en),
     .iq_used           (iq_used),
-    .rotate0           (rotate0),
-    .rotate1           (rotate1),
-    .seed_term0        (seed_term0),
-    .seed_term1        (seed_term1),
+    .hash_key          (lookup_hash_key),
+    .hash0             (hash0),
+    .hash1             (hash1),
     .read_request      (lookup_read),
     .read_bank         (lookup_bank),
     .read_row          (lookup_row),
@@ -353,8 +369,8 @@ module fqm_table #(
 
   // CONTEXT FREE MAP
   fqm_ctx_free_map u_free_map (
-    .clk           (clk_core),
-    .rst_n         (rst_func_n),
+    .clk           (clk),
+    .rst_n         (rst_n),
     .alloc         (alloc),
     .release_valid (release_valid),
     .release_ctx   (release_ctx),
@@ -365,8 +381,8 @@ module fqm_table #(
 
   // INSERT QUEUE AND STASH
   fqm_entry_queue #(.DEPTH(DEPTH)) u_insert_queue (
-    .clk         (clk_core),
-    .rst_n       (rst_func_n),
+    .clk         (clk),
+    .rst_n       (rst_n),
     .push        (insert_valid),
     .push_key    (insert_key),
     .push_ctx    (free_index),
@@ -383,8 +399,8 @@ module fqm_table #(
   );
 
   fqm_entry_queue #(.DEPTH(DEPTH)) u_stash (
-    .clk         (clk_core),
-    .rst_n       (rst_func_n),
+    .clk         (clk),
+    .rst_n       (rst_n),
     .push        (stash_push),
     .push_key    (carry_key),
     .push_ctx    (carry_ctx),
@@ -402,14 +418,13 @@ module fqm_table #(
 
   // CUCKOO MOVER
   fqm_reloc #(.DEPTH(DEPTH)) u_reloc (
-    .clk               (clk_core),
-    .rst_n             (rst_func_n),
+    .clk               (clk),
+    .rst_n             (rst_n),
     .frame             (frame),
     .active            (active),
-    .rotate0           (rotate0),
-    .rotate1           (rotate1),
-    .seed_term0        (seed_term0),
-    .seed_term1        (seed_term1),
+    .hash_key          (mover_hash_key),
+    .hash0             (hash0),
+    .hash1             (hash1),
     .iq_head_valid     (iq_head_valid),
     .iq_head_key       (iq_head_key),
     .iq_head_ctx       (iq_head_ctx),
@@ -443,8 +458,8 @@ module fqm_table #(
 
   // TABLE SWEEP
   fqm_sweep #(.DEPTH(DEPTH)) u_sweep (
-    .clk               (clk_core),
-    .rst_n             (rst_func_n),
+    .clk               (clk),
+    .rst_n             (rst_n),
     .frame             (frame),
     .active            (active),
     .access_men        (sweep_men),
@@ -493,8 +508,8 @@ module fqm_table #(
   assign g_stash_used = stash_used;
   assign g_iq_used = iq_used;
 
-  always @(posedge clk_core or negedge rst_func_n) begin
-    if (!rst_func_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tbl_empty <= 1'b0;
     end else begin
       tbl_empty <= (free_count == 10'd512) && (iq_used == 6'd0) && (stash_used == 6'd0) && !carry_valid && !mover_busy && !lookup_busy && !release_valid;

@@ -9,7 +9,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -D
   --top-module tb_fqm_table -Mdir "$out" \
   -y "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog" \
   "$root"/tests/unit/table/tb_fqm_table.sv "$root"/rtl/fqm_sram_1p256x64.v \
-  "$root"/rtl/fqm_table.v "$root"/rtl/fqm_lookup.v "$root"/rtl/fqm_hit_decision.v "$root"/rtl/fqm_hash.v \
+  "$root"/rtl/fqm_table.v "$root"/rtl/fqm_lookup.v "$root"/rtl/fqm_hit_decision.v "$root"/rtl/fqm_hash.v "$root"/rtl/fqm_hash_seed.v \
   "$root"/rtl/fqm_ctx_free_map.v "$root"/rtl/fqm_entry_queue.v "$root"/rtl/fqm_reloc.v "$root"/rtl/fqm_sweep.v \
   "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 status=0
