@@ -25,9 +25,6 @@ export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# The clock gate with a test enable is the one the RTL instantiates, so it is allowed here.
-export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-
 # FLOORPLAN
 export PLACE_SITE = CoreSite
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -51,12 +48,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_taps.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export TIE_SEPARATION = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_trees.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAINS_REG = 1
-export TIE_SEPARATION = 20
+export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_trees.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
@@ -64,9 +61,6 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-
-# ROUTING
-export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
