@@ -32,8 +32,8 @@ module top_tb;
   end
 
   // DUT
-  reg         rst_core_n = 1'b0;
-  reg         rst_reg_n = 1'b0;
+  reg         rst_core_n = 1'b1;
+  reg         rst_reg_n = 1'b1;
   reg         cls_valid = 1'b1;
   wire        cls_ready;
   reg         sch_deq_valid = 1'b1;
@@ -98,6 +98,19 @@ module top_tb;
   );
 
   integer errors = 0;
+
+  // no output is judged before the first reset has acted
+  reg reset_done = 1'b0;
+
+  reg reg_reset_done = 1'b0;
+
+  always @(posedge rst_core_n) begin
+    reset_done = 1'b1;
+  end
+
+  always @(posedge rst_reg_n) begin
+    reg_reset_done = 1'b1;
+  end
 
   task automatic fail_check(input string what);
     errors = errors + 1;
@@ -187,7 +200,7 @@ module top_tb;
   integer     accesses_seen = 0;
 
   always @(posedge clk_core) begin
-    if (dut.u_reg_core.access_q) begin
+    if (reset_done && dut.u_reg_core.access_q) begin
       accesses_seen = accesses_seen + 1;
       if (dut.u_reg_core.req_we != reg_we
           || {dut.u_reg_core.req_addr, 2'b00} != reg_addr
@@ -230,31 +243,41 @@ module top_tb;
       end
     end
 
-    // register models; a write wins over an increment in the same cycle
-    if (dut.u_reg_core.access_q && dut.u_reg_core.req_we && {dut.u_reg_core.req_addr, 2'b00} == QUEUE_LIMIT_ADDR) begin
-      model_queue_limit = dut.u_reg_core.req_wdata[12:0];
-    end
-    // Event pulses are registered before they count, and a clear lands one cycle after the access, so the
-    // counter models follow one cycle behind. A clear wins over an increment that lands with it.
-    if (drop_clear_q) begin
-      if (drop_events_q != 2'd0) begin
-        clears_with_event = clears_with_event + 1;
-      end
+    // register models, held at their reset values while the core is in reset
+    if (!reset_done || !rst_core_n) begin
+      model_queue_limit = 13'd1024;
       model_drop_count = 32'd0;
-    end else begin
-      model_drop_count = model_drop_count + drop_events_q;
-    end
-    if (parity_clear_q) begin
       model_parity_count = 32'd0;
+      drop_events_q = 2'd0;
+      parity_events_q = 2'd0;
+      drop_clear_q = 1'b0;
+      parity_clear_q = 1'b0;
     end else begin
-      model_parity_count = model_parity_count + parity_events_q;
+      if (dut.u_reg_core.access_q && dut.u_reg_core.req_we && {dut.u_reg_core.req_addr, 2'b00} == QUEUE_LIMIT_ADDR) begin
+        model_queue_limit = dut.u_reg_core.req_wdata[12:0];
+      end
+      // Event pulses are registered before they count, and a clear lands one cycle after the access, so the
+      // counter models follow one cycle behind. A clear wins over an increment that lands with it.
+      if (drop_clear_q) begin
+        if (drop_events_q != 2'd0) begin
+          clears_with_event = clears_with_event + 1;
+        end
+        model_drop_count = 32'd0;
+      end else begin
+        model_drop_count = model_drop_count + drop_events_q;
+      end
+      if (parity_clear_q) begin
+        model_parity_count = 32'd0;
+      end else begin
+        model_parity_count = model_parity_count + parity_events_q;
+      end
+      drop_events_q = dut.ev_drop_tbl + dut.ev_drop_q;
+      parity_events_q = dut.ev_parity_tbl + dut.ev_parity_q;
+      drop_clear_q = dut.u_reg_core.access_q && dut.u_reg_core.req_we
+                     && {dut.u_reg_core.req_addr, 2'b00} == DROP_COUNT_ADDR;
+      parity_clear_q = dut.u_reg_core.access_q && dut.u_reg_core.req_we
+                       && {dut.u_reg_core.req_addr, 2'b00} == PARITY_COUNT_ADDR;
     end
-    drop_events_q = dut.ev_drop_tbl + dut.ev_drop_q;
-    parity_events_q = dut.ev_parity_tbl + dut.ev_parity_q;
-    drop_clear_q = dut.u_reg_core.access_q && dut.u_reg_core.req_we
-                   && {dut.u_reg_core.req_addr, 2'b00} == DROP_COUNT_ADDR;
-    parity_clear_q = dut.u_reg_core.access_q && dut.u_reg_core.req_we
-                     && {dut.u_reg_core.req_addr, 2'b00} == PARITY_COUNT_ADDR;
   end
 
   always @(negedge rst_core_n) begin
@@ -292,7 +315,7 @@ module top_tb;
   end
 
   always @(posedge clk_core) begin
-    if (dut.u_reg_core.access_q && !reg_req && $realtime - request_fall_ns > 75.0) begin
+    if (reset_done && dut.u_reg_core.access_q && !reg_req && $realtime - request_fall_ns > 75.0) begin
       fail_check("core carried out an access after the master had lowered its request");
     end
   end
@@ -311,7 +334,7 @@ module top_tb;
   end
 
   always @(posedge clk_reg) begin
-    if (reg_ack && !last_reg_ack && (!core_open || !rst_core_n)) begin
+    if (reset_done && reg_reset_done && reg_ack && !last_reg_ack && (!core_open || !rst_core_n)) begin
       fail_check("reg_ack rose while the core was in reset or in its first sweep");
     end
     last_reg_ack <= reg_ack;
@@ -362,7 +385,7 @@ module top_tb;
   // CLOSED PORTS
   // While the synchronized mbist_en is high, the classifier and scheduler ports stay closed.
   always @(posedge clk_core) begin
-    if (dut.mbist_request && (cls_ready || sch_deq_ready)) begin
+    if (reset_done && dut.mbist_request && (cls_ready || sch_deq_ready)) begin
       fail_check("a datapath port is open during BIST");
     end
   end
@@ -407,7 +430,7 @@ module top_tb;
   // RESET SWEEP
   // Phase reached by the handshake when each reset asserted: clk_reg side {request, acknowledge}
   // and the core access strobe.
-  integer phase_hits [0:2][0:4];
+  integer phase_hits [0:3][0:4];
 
   task automatic note_phase(input integer kind);
     integer phase;
@@ -418,7 +441,8 @@ module top_tb;
     end
   endtask
 
-  // kind 0: rst_core_n alone, 1: rst_reg_n alone, 2: both, rst_reg_n a little later
+  // kind 0: rst_core_n alone, 1: rst_reg_n alone, 2: both, rst_reg_n asserted later,
+  // 3: both, rst_core_n asserted later; in both cases rst_core_n is released first
   task automatic reset_during_access(input integer kind, input real offset_ns, input [12:0] tag);
     reg [31:0] value;
     integer guard;
@@ -434,14 +458,18 @@ module top_tb;
     @(posedge reg_req);
     #(offset_ns);
     note_phase(kind);
-    if (kind != 1) begin
+    if (kind == 0 || kind == 2) begin
+      rst_core_n = 1'b0;
+    end
+    if (kind != 0) begin
+      rst_reg_n = 1'b0;
+    end
+    if (kind == 3) begin
+      #(offset_ns / 8.0);
       rst_core_n = 1'b0;
     end
     if (kind == 2) begin
       #(offset_ns / 8.0);
-    end
-    if (kind != 0) begin
-      rst_reg_n = 1'b0;
     end
     #(reset_ns - 1.0);
 
@@ -457,7 +485,7 @@ module top_tb;
     if (kind != 1) begin
       rst_core_n = 1'b1;
     end
-    if (kind == 2) begin
+    if (kind >= 2) begin
       #(offset_ns / 8.0);
     end
     if (kind != 0) begin
@@ -476,7 +504,7 @@ module top_tb;
     reg_read(QUEUE_LIMIT_ADDR, value);
     reg_read(ID_ADDR, value);
     reg_read(QUEUE_LIMIT_ADDR, value);
-    if (kind == 2 && value[12:0] != 13'd1024) begin
+    if (kind >= 2 && value[12:0] != 13'd1024) begin
       fail_check($sformatf("QUEUE_LIMIT %h after both resets", value));
     end
     if (kind == 0 && value[12:0] != tag && value[12:0] != 13'd1024) begin
@@ -545,7 +573,7 @@ module top_tb;
   reg [31:0] first_count;
 
   initial begin
-    for (kind = 0; kind < 3; kind = kind + 1) begin
+    for (kind = 0; kind < 4; kind = kind + 1) begin
       for (step = 0; step < 5; step = step + 1) begin
         phase_hits[kind][step] = 0;
       end
@@ -561,7 +589,11 @@ module top_tb;
       reg_half_ns = 12.5;
       test_name = "regport";
     end
-    #($urandom_range(1, 30));
+    // both resets fall after time 0, so that the flops see an edge from any start state
+    #1;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(reset_ns + $urandom_range(0, 30));
     rst_core_n = 1'b1;
     #($urandom_range(1, 30));
     rst_reg_n = 1'b1;
@@ -610,12 +642,12 @@ module top_tb;
       reg_write(CONTROL_ADDR, 32'd1);
 
       // each reset at its minimum length, started at every phase of an access
-      for (kind = 0; kind < 3; kind = kind + 1) begin
+      for (kind = 0; kind < 4; kind = kind + 1) begin
         for (step = 0; step < 150; step = step + 1) begin
           reset_during_access(kind, 0.5 + step * 2.9, 13'(100 + step));
         end
       end
-      for (kind = 0; kind < 3; kind = kind + 1) begin
+      for (kind = 0; kind < 4; kind = kind + 1) begin
         $display("reset kind %0d at handshake phase idle %0d, requested %0d, answered %0d, releasing %0d, core access %0d",
                  kind, phase_hits[kind][0], phase_hits[kind][2], phase_hits[kind][3], phase_hits[kind][1],
                  phase_hits[kind][4]);
