@@ -6,8 +6,6 @@ set register_chains $::env(SCAN_CHAINS_REG)
 set band [expr {round(60.0 * $dbu)}]
 
 # FLOPS BY CLOCK
-# A synchronizer's first stage may sit in a chain but must not end one: its output would
-# then reach a port without the second stage behind it.
 proc scan_flops {clock} {
     set flops {}
     foreach cell [all_registers -clock $clock -cells] {
@@ -45,6 +43,8 @@ proc serpentine {flops band} {
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
+# A synchronizer's first stage may sit in a chain but must not end one, or its possibly
+# metastable output would reach a scan output with no second stage behind it.
 proc split_chains {flops count} {
     set chains {}
     set total [llength $flops]
@@ -85,6 +85,30 @@ proc port_net {name} {
     return $net
 }
 
+# A driver that only held the net constant is removed, with the buffers and ties behind it
+# that then drive nothing.
+proc remove_constant_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![regexp {^sg13g2_(tie|buf|inv)} [[$driver getMaster] getName]]} {
+            utl::error FLW 935 "Scan: [$net getName] is driven by [$driver getName], not by a constant"
+        }
+        set inputs {}
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend inputs [$term getNet] }
+        }
+        odb::dbInst_destroy $driver
+        foreach input $inputs {
+            set loads [llength [lmap term [$input getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
+            if {$loads == 0 && ![llength [$input getBTerms]]} {
+                remove_constant_driver $input
+                odb::dbNet_destroy $input
+            }
+        }
+    }
+}
+
 set buffer_master [$db findMaster sg13g2_buf_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set index 0
@@ -97,18 +121,10 @@ foreach chain $chains {
         set previous [output_net [$inst findITerm Q] "[$inst getName]_scan"]
     }
 
-    # The scan output was tied low in the netlist: its tie cell goes, and a buffer from the
-    # last flop drives the port's net.
+    # The scan output was tied low in the netlist: its tie cell and any buffer behind it go,
+    # and a buffer from the last flop drives the port's net.
     set out_net [port_net "scan_out\[$index\]"]
-    foreach iterm [$out_net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]] && ![llength [lmap term [$driver getITerms] {
-                expr {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL" ? $term : [continue]}}]]} {
-            odb::dbInst_destroy $driver
-        }
-    }
+    remove_constant_driver $out_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out_net
