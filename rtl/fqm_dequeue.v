@@ -109,17 +109,18 @@ module fqm_dequeue (
 
   // DEQUEUE HISTORY
   // Age 1 is the dequeue in D4, whose new head comes from the link word that
-  // arrives in this cycle. Age 0 never carries a head for a lookup.
+  // arrives in this cycle. The enqueue side reads the counts of all ages.
   reg         hist_valid [0:4];
-  reg  [8:0]  hist_ctx [0:4];
+  reg  [8:0]  hist_ctx [0:3];
   reg  [13:0] hist_count [0:4];
-  reg         hist_head_write [0:4];
+  reg         hist_head_write [0:3];
   reg  [14:0] head_field_age2;
   reg  [14:0] hist_head_field;       // head of the dequeue at age 3
 
   wire [15:0] link_word = link_q[q4_cell*16 +: 16];
   /* verilator lint_off UNUSEDSIGNAL */
   wire [15:0] next_word = q4_forward ? q4_forward_word : link_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   genvar g;
   generate
@@ -150,9 +151,11 @@ module fqm_dequeue (
     enqueue_match[2] <= eh_ctx[9 +: 9] == q1_ctx;
   end
 
-  reg  [14:0] head_field;
+  /* verilator lint_off UNUSEDSIGNAL */
+  reg  [14:0] head_field;             // parity bit checked at the table only
+  /* verilator lint_on UNUSEDSIGNAL */
   reg         head_field_forwarded;
-  reg  [13:0] head_count;
+  reg  [12:0] head_count;
   reg         head_count_forwarded;
   reg  [12:0] tail_count;
   reg         tail_open;
@@ -161,13 +164,13 @@ module fqm_dequeue (
   always @* begin
     head_field = head_q[14:0];
     head_field_forwarded = 1'b0;
-    head_count = head_q[28:15];
+    head_count = head_q[27:15];
     head_count_forwarded = 1'b0;
     tail_count = tail_q[24:12];
     tail_open = tail_q[25];
     tail_forwarded = 1'b0;
     if (hist_valid[3] && dequeue_match_3) begin
-      head_count = hist_count[3];
+      head_count = hist_count[3][12:0];
       head_count_forwarded = 1'b1;
       if (hist_head_write[3]) begin
         head_field = hist_head_field;
@@ -176,7 +179,7 @@ module fqm_dequeue (
     end
     for (i = 2; i >= 0; i = i - 1) begin
       if ((i == 1) && hist_valid[1] && dequeue_match_1) begin
-        head_count = hist_count[1];
+        head_count = hist_count[1][12:0];
         head_count_forwarded = 1'b1;
         if (hist_head_write[1]) begin
           head_field = next_word[14:0];
@@ -199,8 +202,8 @@ module fqm_dequeue (
   // Emptiness and the last cell are equality tests of the two counts, so no
   // subtraction sits on the decision path.
   wire [11:0] head_cell = head_field[11:0];
-  wire [12:0] count_next = head_count[12:0] + 13'd1;
-  wire        nonempty = tail_count != head_count[12:0];
+  wire [12:0] count_next = head_count + 13'd1;
+  wire        nonempty = tail_count != head_count;
   wire        last = tail_count == count_next;
   wire [13:0] count_field = {^count_next, count_next};
 
@@ -290,8 +293,10 @@ module fqm_dequeue (
     head_field_age2 <= next_word[14:0];
     hist_head_field <= head_field_age2;
     for (i = 1; i < 5; i = i + 1) begin
-      hist_ctx[i] <= hist_ctx[i-1];
       hist_count[i] <= hist_count[i-1];
+    end
+    for (i = 1; i < 4; i = i + 1) begin
+      hist_ctx[i] <= hist_ctx[i-1];
       hist_head_write[i] <= hist_head_write[i-1];
     end
   end
