@@ -141,7 +141,7 @@ module fqm_mbist (
           end
         end
         DRAIN: begin
-          // enables are already low; the last compare lands before BIST_EN falls
+          // enables are already low, and the last compare lands before BIST_EN falls
           if (wait_q == 2'd2) begin
             state_q <= LEAVE;
             bist_en_q <= 1'b0;
