@@ -67,19 +67,28 @@ cycle's timing and show no lost slot in the insert-storm run.
 Pipeline
 --------
 
-The block works in two-cycle slots. On the flow-table banks the first cycle of
-every slot (phase A) belongs to the lookup, and the second (phase B) to the
-relocation engine and the sweep. Two slots form a four-cycle frame, in which
-the sweep owns the phase B of the first slot and the mover that of the second. On every two-port macro, port A belongs to the
-enqueue side and port B to the dequeue side, and each port makes at most one
-read and one write per slot. At most one descriptor and one dequeue are
-accepted per slot.
+The block works in two-cycle slots, and at most one descriptor and one dequeue
+are accepted per slot. On the flow-table banks the first cycle of every slot
+(phase A) belongs to the lookup and the second (phase B) to the relocation
+engine and the sweep. Two slots form a four-cycle frame, in which the sweep
+owns the phase B of the first slot and the mover that of the second. On every
+two-port macro, port A belongs to the enqueue side and port B to the dequeue
+side, and each port makes at most one read and one write per slot.
 
-.. list-table:: Lookup and enqueue of a descriptor accepted at edge 0
+Descriptors reach the queue side in cycles of one parity, set by the table
+side's frame counter, and dequeues are accepted in cycles of one parity, set by
+``sch_deq_ready``. The two parities may be equal or opposite, and each port
+keeps its reads and its writes on different cycles of its own slot in both
+cases.
+
+Cycle Cn below starts at edge n, edge 0 being the acceptance of the
+descriptor.
+
+.. list-table:: Lookup and enqueue
    :header-rows: 1
-   :widths: 12 88
+   :widths: 14 86
 
-   * - stage
+   * - cycle
      - work
    * - C0
      - descriptor registered
@@ -94,35 +103,66 @@ accepted per slot.
        entry and forwarded table writes
    * - C5
      - context taken from the free map on a miss, key put into the insert
-       queue, result registered for the queue side at edge 5
-   * - C6 and C7
-     - head and tail words of the context read on port A and registered
+       queue, lookup result registered for the queue side at edge 5
+   * - C6
+     - port A reads the head and tail words of the context
+   * - C7
+     - read in flight, history compares for C8 made
    * - C8
-     - newest head, tail, counts and packet state taken from the enqueue and
-       dequeue histories, packet and drop rules, cell popped from the free
-       list, enqueue committed at edge 9
+     - newest tail word and dequeue count from the histories, packet and drop
+       rules, cell taken from the free list, commit at edge 9
    * - C9
-     - ``bw_`` outputs registered, tail word and link word written
+     - port A writes the tail word and either the head field (empty queue) or
+       the old tail cell's link word
+   * - edge 10
+     - ``bw_valid``, ``bw_cell`` and ``bw_drop`` sampled
 
-The buffer writer samples the result at edge 10 (``L_BW`` in the Roller-FQM
-interface), one edge inside the specification's limit of 11. A dequeue
-accepted at edge d reads the head and tail words on port B, then the head
-cell's link word on port B of all eight link macros, decides in its third
-cycle and commits at edge d + 3, when the response flops load, so the
-scheduler samples it at edge d + 4. The head update follows, and the old head
-is pushed onto the free list and returned on ``sch_cell``.
+A descriptor that the table side drops goes down the same stages without a
+context, so its ``bw_drop`` comes at the same latency. ``L_BW`` (Roller-FQM
+interface) is one edge inside the specification's limit of 11.
+
+.. list-table:: Dequeue, accepted at edge 0
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - work
+   * - D0
+     - port B reads the head and tail words of the context
+   * - D1
+     - read in flight, history compares for D2 made
+   * - D2
+     - newest head, counts and packet state, emptiness, port B reads the head
+       cell's link word in all eight link macros, commit at edge 3
+   * - D3
+     - port B writes the freed cell's link word (the old free top)
+   * - D4
+     - link data registered, new head and its flags known
+   * - edge 4
+     - ``sch_cell_valid``, ``sch_cell``, ``sch_cell_eop`` and
+       ``sch_cell_err`` sampled
+   * - D5
+     - port B writes the head row: the new count, and the new head unless the
+       queue became empty
+
+A dequeue of an empty queue passes the same stages and writes nothing. The link
+read of D2 enables all eight macros, because its row is the head found in that
+cycle, which for a second dequeue of one context is the link word arriving in
+that cycle, and every macro enable must come from a register.
 
 Enqueues commit at edges a + 9 and dequeues at edges d + 3, and where both
 commit at one edge the dequeue goes first. This single order decides every
-queue length, drop, free-list pop and retire mark, and is the order that the
-Roller-FQM interface gives with ``K_VIS``.
+queue length, drop, free-list pop, retire mark and event, and is the order that
+the Roller-FQM interface gives with ``K_VIS``.
 
-Every SRAM output goes straight into a flop beside the macro pins with no logic
-in between, and nothing uses read data in the cycle of the read. The slow
-Liberty gives up to 5.5 ns from clock to data for the single-port 256x64 macro
-and up to 6.9 ns for the two-port macros, before the 5% derate and 0.25 ns of
-uncertainty. The macros receive about 0.5 ns of early clock from the clock
-tree to keep the two-port read inside the period.
+Every SRAM output goes into a flop at the macro pins with no logic in between,
+and nothing uses read data in the cycle of the read. The slow Liberty gives up
+to 5.5 ns from clock to data for the single-port 256x64 macro and up to 6.9 ns
+for the two-port macros, before the 5% derate and 0.25 ns of uncertainty. The
+macros receive about 0.5 ns of early clock from the clock tree to keep the
+two-port read inside the period. Each output of the link and context macros
+also feeds a BIST capture flop, so it drives two flops, which placement may
+pull apart.
 
 Rate
 ~~~~
@@ -148,7 +188,8 @@ Memory accesses
 ---------------
 
 Each cell address c[11:0] selects link macro c[11:9] and row c[8:0]. A table
-bucket b[8:0] selects bank b[8] and row b[7:0] of its way.
+bucket b[8:0] selects bank b[8] and row b[7:0] of its way. During a BIST run
+the controller owns every macro through its BIST pins.
 
 .. list-table:: Flow-table banks (single port, one access per cycle)
    :header-rows: 1
@@ -173,48 +214,69 @@ Each phase B access touches at most two banks, and the two are always
 different, so every bank makes at most one access per cycle. A lookup reads
 the bank of its bucket in each way and leaves the other bank of each way idle.
 
-.. list-table:: Two-port macros (one read and one write per port per slot)
+.. list-table:: Two-port macros
    :header-rows: 1
-   :widths: 16 8 38 38
+   :widths: 14 7 57 22
 
    * - macro
      - port
-     - read
-     - write
+     - access
+     - cycle
    * - head table
      - A
-     - head word of the enqueue's context (C5), for its dequeue count
-     - head field [14:0] of an enqueue into an empty queue, under the bit
-       mask
+     - read, row of the enqueue's context
+     - C6
+   * - head table
+     - A
+     - write of [14:0] under the bit mask, enqueue into an empty queue
+     - C9
    * - head table
      - B
-     - head word of the dequeue's context, at acceptance
-     - new head and dequeue count, or the count alone when the dequeue
-       empties the queue
+     - read, row of the dequeue's context
+     - D0
+   * - head table
+     - B
+     - write of the count [28:15], or of every bit when a head follows
+     - D5
    * - tail table
      - A
-     - tail word of the enqueue's context (C5)
-     - new tail word after the enqueue commit
+     - read, row of the enqueue's context
+     - C6
+   * - tail table
+     - A
+     - write, for every enqueue or drop that names a context
+     - C9
    * - tail table
      - B
-     - tail word of the dequeue's context, at acceptance, for the enqueue
-       count and packet state
-     - none
-   * - link macros
+     - read, row of the dequeue's context
+     - D0
+   * - link 0 to 7
      - A
-     - free-list refill, one word per slot, in all eight macros because the
-       row is known a cycle before the macro
-     - enqueue link write into the old tail's word, in the macro of that cell
-   * - link macros
+     - write of the old tail cell's link word, in one macro
+     - C9
+   * - link 0 to 7
+     - A
+     - free-list refill read, in all macros
+     - the cycle after a pop, then every second cycle
+   * - link 0 to 7
      - B
-     - head cell's link word for the dequeue, in all eight macros
-     - free-list push into the freed cell's word, in the macro of that cell
+     - read of the head cell's link word, in all macros
+     - D2
+   * - link 0 to 7
+     - B
+     - write of the freed cell's link word, in one macro
+     - D3
+   * - all ten
+     - A
+     - initialization writes, one row per cycle
+     - the first 512 cycles after the datapath reset releases
 
 The two ports of a macro have no conflict handling. A read and a write of one
 word on the two ports in one cycle return the old word, and the design never
 relies on it, because every such pair is covered by a forwarding rule below.
-Two writes of one word in one cycle must never be issued, and the testbench is
-to hold an assertion on it at every two-port macro.
+Two writes of one word in one cycle must never be issued, and the queue unit's
+testbench holds an assertion on it at the head table and every link macro (the
+tail table's port B never writes).
 
 The initialization sweep writes, through port A, the head and tail tables to
 zero and every link word to the initial free list (link[c] = c + 1 modulo
@@ -242,8 +304,9 @@ cycles. It lasts ``INIT_CYCLES`` (Roller-FQM interface).
 The flags of a cell travel in the link word of the cell before it, or in the
 head word for the head cell, so the dequeue learns a cell's flags with the
 pointer to it. The head word has two parity fields because an enqueue into an
-empty queue writes [14:0] alone under the bit mask. The queue length is the
-enqueue count minus the dequeue count modulo 8,192.
+empty queue writes [14:0] alone under the bit mask while the dequeue side owns
+the count. The queue length is the enqueue count minus the dequeue count modulo
+8,192, and it never exceeds 4,096, so the difference is exact.
 
 Hash and table entry
 --------------------
@@ -377,18 +440,25 @@ state (open, and within open, discard) and a retire mark.
 * The sweep invalidates an entry whose context is marked and frees the context
   in the same cycle, but only if all of these still hold in its write cycle:
 
-  - the place was not written since the sweep read it, where taking an entry
-    out of the insert queue or the stash into the carry counts as a write,
-  - the mover has not read that row as its next victim without writing it yet,
+  - the place was not written since the sweep read it, counting the edge of
+    the read itself, and taking an entry out of the insert queue or the stash
+    into the carry counts as a write,
+  - the mover does not change the place in the write cycle itself,
+  - the mover holds no copy of that row, read at the start of a path or as
+    the next victim, that it has not yet written back,
   - the mark is still set,
   - no descriptor between the hit decision (C4) and its enqueue or drop
     decision names that context.
 
   Otherwise the invalidation is dropped and retried on a later pass.
-* The table side refuses the invalidation if its own C4 or C5 names the
-  context. The queue side answers, in the same cycle, whether the mark is set
-  and whether any of its stages up to the enqueue decision names it. Only when
-  both agree is the context freed, and the queue side clears the mark.
+* The table side refuses the invalidation if a lookup in C3 carries the
+  entry's key, or one in C4 or C5 names the context. The queue side answers,
+  in the same cycle, whether the mark is set and whether any of its stages
+  from the lookup result to the enqueue commit names the context. Only when
+  both agree is the context freed. The queue side clears the mark, and that
+  clear wins over a mark written at the same edge.
+* The sweep writes only in phase B, when C4 is empty and the lookup in C3 sees
+  the invalidation by forwarding, so these stages are the complete set.
 
 A context is never free while an entry names it, a cell is queued on it or a
 packet is open on it. A packet therefore stays in one context up to its last
@@ -418,17 +488,22 @@ Every case below is an ordinary event in traffic, not an error.
    * - hazard
      - rule
    * - a table write lands in a row that a lookup read between C2 and C4
-     - Every table write is compared by bank and row with the lookups between
-       C2 and C4, and its data replaces their read data.
+     - Every table write, the sweep's invalidations and the last write of a
+       path included, is compared by bank and row with the lookup in C3, and
+       its data replaces that lookup's read data. No other cycle writes the
+       table between a lookup's read and its decision.
    * - a lookup meets the entry that the mover carries
      - The carried entry is compared with the key like a stash entry.
    * - two descriptors of one new flow in consecutive slots
-     - The first's insert-queue entry is compared in the second's C4, so the
-       second hits the same context.
-   * - the sweep reads a row and the row is written before the invalidation
+     - The first's insert-queue entry is written at the end of its C5 and
+       compared in the second's C4, so the second hits the same context.
+   * - two new flows in consecutive slots
+     - The free map searches its next state, which excludes the context
+       allocated at that edge, so the two flows get different contexts.
+   * - the sweep reads a place and the place is written, or its entry taken
+       into the carry, before or in the invalidation's cycle
      - The invalidation is dropped (see Context life).
-   * - the sweep invalidates a row that the mover has read as its next
-       victim
+   * - the sweep invalidates a row of which the mover holds a copy
      - The invalidation is dropped while the mover's copy is outstanding.
    * - a descriptor that hit context c is between C4 and its enqueue while the
        sweep would free c
@@ -439,17 +514,24 @@ Every case below is an ordinary event in traffic, not an error.
      - Each dequeue compares its context with the dequeues in flight and takes
        the newest head and dequeue count.
    * - back-to-back enqueues of one context
-     - Each enqueue compares its context with the enqueues in flight and takes
-       the newest tail, enqueue count and packet state.
+     - The second takes the first's tail word from the enqueue history at age
+       1, because its C6 read misses the first's C9 write.
+   * - an enqueue after a dequeue of its context
+     - The enqueue takes the dequeue count from the dequeue history (ages 0 to
+       4) and from a dequeue committing at the same edge, which comes first.
+       The packet and drop rules are evaluated for both outcomes of that
+       dequeue, and its decision picks one late in the cycle.
    * - an enqueue and a dequeue of one context in flight together
      - Contexts are compared across the two sides, and head, tail, counts and
        the link word are forwarded. Emptiness is decided once from both counts,
        in the order given by ``K_VIS``. A dequeue that follows an enqueue of
        the only cell takes the new cell as its next pointer.
    * - a dequeue frees the cell whose link an enqueue in flight would write
-     - The dequeue commits first in the common order, so the enqueue finds the
-       queue empty and writes the head field instead of that link word. Only
-       the free-list push writes the freed cell's word.
+     - Either order is safe. A dequeue ordered first leaves the queue empty,
+       and the enqueue writes the head field instead of that link word. An
+       enqueue ordered first writes the link word in its own commit cycle,
+       before any dequeue can free that cell, so the push writes later. No
+       write is cancelled.
    * - an enqueue link write is issued in the cycle in which a dequeue reads
        that link word
      - The read returns the old word, so the dequeue keeps the written word
@@ -466,81 +548,142 @@ Every case below is an ordinary event in traffic, not an error.
      - The top six free cells are held in registers. The push goes first and
        the pop takes the pushed cell, and the register stack is refilled from
        the link memory at one cell per slot.
+   * - a dequeue's retire mark and an enqueue at one edge
+     - The dequeue's mark is written one edge later. That edge has no commit,
+       and the late mark can only be a set, which delays the sweep by a cycle.
    * - a counter is written while it counts
-     - The write wins and the counter reads 0 afterwards.
+     - Event pulses are registered before they count and the clear lands one
+       cycle after the access, and a clear wins over an increment in the same
+       cycle.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
-through a two-flop synchronizer in their own domain. Each is also synchronized
-into the other domain, where it clears that end of the register handshake. In
-``test_mode`` the synchronizers pass the raw reset, so that scan controls
-reset.
+through a two-flop reset synchronizer in their own domain. Each is also
+synchronized into the other domain, and each end of the register handshake is
+reset by both resets as seen in its domain. In ``test_mode`` the synchronizers
+pass the pins through, so that scan controls every reset.
 
-The datapath reset is the synchronized ``rst_core_n`` and the BIST
-controller's hold together, so the datapath is in reset while either is
-active. The register file and the BIST controller are reset by the
-synchronized ``rst_core_n`` only, so seeds, limits and counters survive
-``rst_reg_n`` and every BIST run.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - reset
+     - domain
+     - clears
+   * - ``rst_core_sync_n``
+     - ``clk_core``
+     - register file, counters, BIST controller and status, ``mbist_en``
+       synchronizer, core end of the register handshake
+   * - ``rst_reg_core_n``
+     - ``clk_core``
+     - core end of the register handshake
+   * - ``rst_reg_sync_n``
+     - ``clk_reg``
+     - register end of the handshake and ``reg_rdata``
+   * - ``rst_core_reg_n``
+     - ``clk_reg``
+     - register end of the handshake
+   * - ``rst_func_n``
+     - ``clk_core``
+     - table side and queue side
+
+``rst_func_n`` is the AND of ``rst_core_sync_n``, the BIST controller's run
+flag and the inverse of the synchronized ``mbist_en``. All three are flops of
+``clk_core`` that never move in opposite directions at one edge, so the
+product cannot glitch. The register file is reset by ``rst_core_sync_n`` only,
+so seeds, limits and counters survive ``rst_reg_n`` and every BIST run. The
+captured request on the ``clk_reg`` side and the core's read data register have
+no reset, because the other domain may be sampling them when a reset asserts,
+and clearing them then could tear a write or a read.
 
 The minimum length of either reset is four ``clk_reg`` periods (Roller-FQM
-interface). Every flop that a reset clears is cleared asynchronously, and every
-release passes through a two-flop synchronizer. The logic itself needs a
-little more than one ``clk_core`` period, because a register write strobed in
-the cycle of the assertion lands in the next cycle. The four periods cover the two
-synchronizer stages of the slower clock in both domains with margin, so every
-reset, however it falls against either clock, ends in one full release
-sequence in each domain.
+interface). Every flop that a reset clears is cleared by the assertion without
+a clock, and every release passes through a synchronizer, so a reset of any
+length gives each domain at least two cycles of reset after it ends. The only
+clocked event that a reset has to outlast is a register access already strobed
+in the core when it asserts, which lands one ``clk_core`` edge later. The logic
+therefore needs a little more than one ``clk_core`` period, and the four
+``clk_reg`` periods hold that with a wide margin in every mode.
 
 ``rst_core_n`` alone
-  The table, queues, free map, free list, registers and BIST status are
-  cleared. Descriptors and dequeues in flight are lost. Both ends of the
-  register handshake are cleared, and a request still held is done after the
-  first initialization sweep. The SRAM contents are not reset but rewritten by
-  the sweep.
+  The table, queues, free map, free list, registers, counters and BIST status
+  are cleared, and descriptors and dequeues in flight are lost. Both ends of
+  the register handshake are cleared, and ``reg_ack`` falls at once. The core
+  ready flag is cleared, and the ``clk_reg`` end takes no request until that
+  flag has been set again and has crossed. A request still held is then done
+  on the reset values. The SRAM contents are not reset but rewritten by the
+  initialization sweep.
 
 ``rst_reg_n`` alone
-  Only the register handshake is cleared. The core end acts on a full-cycle
-  access strobe, so a write that has reached the core is done whole even when
-  ``rst_reg_n`` asserts during it, and one that has not is not done. Traffic
-  and the register file are unaffected.
+  The ``clk_reg`` end is cleared and ``reg_rdata`` goes to 0. The core end
+  clears its request synchronizer and acknowledge, but not its access strobe,
+  so an access strobed in the cycle of the assertion is done whole at the
+  next edge and no other access starts. The register file, traffic and the
+  BIST are not touched.
 
 First cycle after the release
-  After ``rst_core_n`` the synchronizer releases at the second ``clk_core``
-  edge and the BIST controller lets the datapath run after three more cycles,
-  once it has a real sample of ``mbist_en``. The initialization sweep then
-  starts. No port accepts anything before the sweep ends, and the register
-  port opens with it. After ``rst_reg_n`` the register side releases at the
-  second ``clk_reg`` edge and takes a request held from the first cycle on.
+  ``rst_core_sync_n`` rises at the second ``clk_core`` edge after the pin. The
+  BIST controller then waits for its first real sample of ``mbist_en`` and,
+  if it is 0, releases ``rst_func_n`` three edges later. The initialization
+  sweep runs, and no port accepts anything before it ends. The register port
+  opens when both sides have finished the sweep, or at once when a BIST run
+  holds the datapath straight out of reset. After ``rst_reg_n`` the
+  ``clk_reg`` end leaves reset at the second ``clk_reg`` edge after the pin.
+  Its acknowledge synchronizer resets to 1 and its ready synchronizer to 0, so
+  a request raised in the first cycle after the release is taken once both
+  have crossed, at the fifth ``clk_reg`` edge after the pin, and is then done
+  normally.
+
+The level handshake cannot take a reset for an answer or a request. After
+either reset both ends hold 0. The ``clk_reg`` end raises a request only while
+its synchronized acknowledge is 0 and the core is ready, and answers only when
+the synchronized acknowledge is 1 while its own request is 1. The core starts
+an access only on a synchronized request with its acknowledge low, and either
+reset clears its request synchronizer.
 
 Memory BIST
 -----------
 
-``mbist_en`` is synchronized into ``clk_core``. When the controller sees it
-high it runs this sequence:
+``mbist_en`` is synchronized into ``clk_core``. The controller drives all 14
+macros at once through the wrappers' BIST pins, with one 9-bit address and one
+data bit replicated over the word. The table banks share the port A write and
+read enables with the two-port macros and have their own memory enable. Edges
+are counted from the one at which the second synchronizer stage first shows
+``mbist_en`` = 1.
 
-1. The datapath is held in reset, which closes ``cls_ready`` and
-   ``sch_deq_ready`` and drives every functional macro enable low.
-2. After two cycles with every enable low, ``BIST_EN`` rises on all 14 macros,
-   and one idle cycle follows, as the macro datasheet requires around a
-   ``BIST_EN`` change.
-3. March C- runs on all macros in parallel at the core clock: up w0, up r0 w1,
-   up r1 w0, down r0 w1, down r1 w0, up r0 through port A, then on the
-   two-port macros up rB0 wA1 and up rB1, which test port B. The table banks
-   take part only at their 256 rows.
-4. The enables stay low while the last compare lands, then ``BIST_EN`` falls,
-   and ``mbist_done``, ``mbist_fail`` and the per-macro fail bits of
-   ``BIST_STATUS`` are set.
-5. When ``mbist_en`` falls the datapath leaves reset and runs the
-   initialization sweep, because the March test leaves the macros full of test
-   data.
+1. Edge 0: ``rst_func_n`` falls, which clears every functional macro enable
+   and closes ``cls_ready`` and ``sch_deq_ready``.
+2. Edge 1: the run starts. The fail bits, ``mbist_done`` and ``mbist_fail``
+   are cleared and ``BIST_STATUS`` shows the run.
+3. Edge 3: ``BIST_EN`` rises on every macro. The macros see no access at
+   edges 1 to 4, which gives the idle cycle that the macro datasheet requires
+   on each side of a ``BIST_EN`` change.
+4. Edges 5 to 6,660: the March operations reach the macros. The elements are
+   up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0 on port A of
+   every macro, then up r0 on port B with w1 on port A, and up r1 on port B,
+   on the two-port macros. The table banks take part only while address bit 8
+   is 0, so each element covers their 256 rows once. The march takes 6,656
+   cycles.
+5. Read data goes straight into a capture flop and is compared one cycle
+   later. A mismatch sets the macro's fail bit.
+6. Edge 6,662: ``BIST_EN`` falls, after two edges with every enable low and the
+   last compare done.
+7. Edge 6,663: ``mbist_done`` rises, with ``mbist_fail`` if a fail bit is set.
+8. When the synchronized ``mbist_en`` falls, ``rst_func_n`` releases at the
+   next edge and the initialization sweep runs, because the March test leaves
+   the macros full of test data. ``cls_ready`` and ``sch_deq_ready`` open
+   again after it.
 
-If ``mbist_en`` falls during steps 1 to 3, the run is abandoned through the
-same drain and ``BIST_EN`` fall, and ``mbist_done`` stays 0. A run takes
-6,664 core cycles from the first sample of ``mbist_en``: one synchronizer
-stage, one start cycle, two quiet cycles, 6,656 March steps, three drain cycles
-and one to set the result. ``BIST_EN`` is high for 6,659 of them.
+If ``mbist_en`` falls before the end, the run is abandoned through the same
+drain and ``BIST_EN`` fall. ``mbist_done`` and ``mbist_fail`` stay 0 and the
+fail bits keep what they collected. If ``mbist_en`` is high when
+``rst_core_n`` releases, the run starts straight out of reset and the datapath
+is not released until it ends and ``mbist_en`` falls. A ``rst_core_n`` during
+a run drops ``BIST_EN`` and the BIST enables at once, so a macro may see an
+access at the edge before ``BIST_EN`` falls. Its contents are rewritten by the
+sweep after the reset, so nothing depends on them.
 
 Clocks and crossings
 --------------------
@@ -574,9 +717,41 @@ with its hold check removed. The resets and ``mbist_en`` enter each domain
 through synchronizers under the same bound.
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``test_mode`` on the
-test enable. Scan flops are swapped in after the floorplan and stitched by
-location after global placement, seven chains on ``clk_core`` and one on
-``clk_reg``, and no chain ends on a synchronizer's first stage.
+test enable. Only the 640 BIST capture flops are gated, behind two gates that
+open in the cycle after a BIST read.
+
+The register port crossing carries these signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - path
+     - kind
+     - held or used
+   * - ``clk_reg`` request level to the core
+     - two-flop synchronizer
+     - request
+   * - core acknowledge level to ``clk_reg``
+     - two-flop synchronizer, reset value 1
+     - acknowledge
+   * - core ready flag to ``clk_reg``
+     - two-flop synchronizer
+     - core out of reset and past its first sweep
+   * - captured write flag, address and write data to the core
+     - qualified hold
+     - stable from one ``clk_reg`` edge before the request rises until the
+       acknowledge has fallen
+   * - core read data to ``clk_reg``
+     - qualified hold
+     - loaded one ``clk_core`` edge before the acknowledge rises, held until
+       the next read
+
+A held bus is sampled no earlier than two edges of the receiving clock after
+its qualifying level changed, so the 8 ns bound leaves more than one period of
+margin. The top unit bench measures ``reg_ack`` high four ``clk_reg`` edges
+after the block first samples ``reg_req`` at 1, and low four edges after it
+samples 0, at 120 MHz and 30 MHz.
 
 Floorplan
 ---------
@@ -609,127 +784,239 @@ The macro areas come from the kit's datasheets:
      - 1.382
 
 The specification's utilization is 56% of the core, counting cells and
-macros, with a 1.6:1 outline. With the plan's 0.70 mm2 of cells the core is
-(1.382 + 0.70) / 0.56 = 3.72 mm2, which at 1.6:1 is 2,439 x 1,524 um. We round
-it to 2,450 x 1,530 um (3.75 mm2, 55.5%). That outline holds up to 0.717 mm2 of
-cells at 56%. The measured cell area after the first synthesis replaces the
-estimate, and the outline is fixed at RTL freeze.
+macros, with a 1.6:1 outline. The core area is therefore (cell area + 1.382
+mm2) / 0.56, its width the square root of 1.6 times that area, rounded to the
+0.48 um site, and its height the area over the width, rounded to the 3.78 um
+row. Flops are counted at the area of their scan twin (63.5 um2 for
+``sg13g2_sdfrbpq_1`` against 49.0 um2 for ``sg13g2_dfrbpq_1``), because they
+are swapped before placement. The floorplan script computes the outline from
+the netlist at every run. With the plan's estimate of 0.70 mm2 of cells the
+core is 3.72 mm2, about 2,439 x 1,524 um. The trial netlist of the RTL at
+commit af4e13e (34,378 cells) gave a core of 2,429.28 x 1,519.56 um at 56.0%.
+The outline is fixed at RTL freeze from the netlist of that commit.
 
-Data flows from west to east. The macros stay in R0 or MX, because their
-supply pins run upright on Metal4 and are crossed by Metal5 straps, and each
-macro's pin edge faces a logic channel.
+The die adds a margin of 22.68 um (six rows) at the north and south edges and
+36.48 um at the east and west edges, so that it keeps the core's 1.6:1 and the
+core origin lies on the 0.48 x 0.42 um track grid. The TopMetal2 tap segments
+of the supply sit in the north and south margins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - band, north to south
-     - west part
-     - east part
-   * - north row (R0, pins down)
-     - LINK0 to LINK2
-     - CTX head
-   * - north link channel
-     - link registers, free list, register port in the street between LINK1
-       and LINK2
-     - context logic
-   * - upper table row (R0, pins down)
-     - table way 0, banks 0 and 1
-     - LINK6
-   * - lookup band
-     - hashes, per-bank compare, stash, insert queue, hit decision
-     - enqueue and dequeue control, ``bw_`` and ``sch_`` ports
-   * - lower table row (MX, pins up)
-     - table way 1, banks 0 and 1
-     - LINK7
-   * - south link channel
-     - link registers, BIST controller
-     - context logic
-   * - south row (MX, pins up)
-     - LINK3 to LINK5
-     - CTX tail
-
-Every macro keeps a 40 um halo. The rows fit the 2,450 um width with room for
-streets:
+Data flows from west to east. The memories have their pins on the bottom edge
+of their views, so R0 faces the pins south and MX north. The macros stay in R0
+or MX, because their supply pins run upright on Metal4 and are crossed by
+Metal5 straps, and each macro's pin edge faces a logic channel.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 23 23 24
+   :widths: 28 8 36 28
 
-   * - row
-     - macro width (um)
-     - with halos (um)
-     - left for streets (um)
-   * - north and south
-     - 1,893
-     - 2,213
-     - 237
-   * - upper and lower table
-     - 1,972
-     - 2,212
-     - 238
+   * - row, north to south
+     - orient
+     - macros, west to east
+     - pins face
+   * - north row
+     - R0
+     - u_link0, u_link1, u_link2, u_ctx_head
+     - north link channel
+   * - upper table row
+     - R0
+     - u_ft_w0b0, u_ft_w0b1, u_link6
+     - lookup band
+   * - lower table row
+     - MX
+     - u_ft_w1b0, u_ft_w1b1, u_link7
+     - lookup band
+   * - south row
+     - MX
+     - u_link3, u_link4, u_link5, u_ctx_tail
+     - south link channel
 
-In height the four rows take 677 um of macros, or 997 um with their halos, so
-533 um are left for the two link channels and the lookup band, about 178 um
-each. Classifier pins sit on the west edge at the lookup band, buffer writer and
-scheduler pins on the east edge, register port pins on the north edge over the
-street between LINK1 and LINK2, and clock, reset and test pins on the south
-edge. Only horizontal Metal5 crosses a macro, so vertical routes use the
-streets.
+Between the rows lie three logic bands:
+
+* the north link channel, with the link registers, the free list and the
+  context logic,
+* the lookup band, with the hashes, the per-bank compares, the stash, the
+  insert queue and the hit decision in the west, and the enqueue and dequeue
+  control and the ``bw_`` and ``sch_`` ports in the east,
+* the south link channel, with the link registers, the BIST controller and
+  the context logic.
+
+Sizes:
+
+* The north and south rows sit flush with the core edge, and the outer macros
+  of each row flush with the west and east edges. Every position is rounded to
+  the site and the row.
+* Each macro keeps a 40 um halo, set on the instance and enforced by a
+  placement blockage of the same size.
+* The link channels are 200 um high, 120 um of rows between two halos. The
+  lookup band takes the rest, 1,519.56 - 2 x (219.77 + 200 + 118.78) = 442 um
+  at the trial outline.
+* In the north and south rows the street between the second and third macro is
+  240 um wide. The north one holds the register port logic and its pins, and
+  the south one the clock, reset and test pins. The two other gaps share the
+  rest, (2,429.28 - 3 x 402.61 - 685.49 - 240) / 2 = 148 um at the trial
+  outline, which leaves 68 um between halos.
+* The table rows leave two gaps of (2,429.28 - 2 x 784.48 - 402.61) / 2 =
+  229 um, which carry the vertical routes between the lookup band and the link
+  channels, since only horizontal Metal5 crosses a macro.
+* ``u_link6`` and ``u_link7`` are twice as tall as the table banks and aligned
+  on their pin edge, so the link channel beside them is only about 100 um high
+  (21 um of rows). The context logic there must sit beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - ports
+     - edge
+     - span
+   * - ``cls_``
+     - west
+     - lookup band, 40 um inside each table row
+   * - ``bw_``, ``sch_``
+     - east
+     - lookup band, as ``cls_``
+   * - ``reg_``
+     - north
+     - register street, 20 um inside each macro
+   * - clocks, resets, ``test_mode``, ``scan_``, ``mbist_``
+     - south
+     - street between u_link4 and u_link5
+
+Pins are spread evenly over their span, on Metal3 at the west and east edges
+and on Metal2 at the north and south edges.
 
 Power grid
 ----------
 
-* Metal1 rails follow the rows. TopMetal1 carries vertical straps and
-  TopMetal2 horizontal straps over the whole core, and TopMetal2 carries
-  nothing else.
-* Each macro gets Metal5 straps across its Metal4 supply pins, with enough vias
-  for its current at the derated limit. These straps take Metal5 tracks over
-  the macros, so their pitch is set by the current and no wider.
-* The supply enters at five taps per rail on TopMetal2 along the north and
-  south edges: VDD, VSS, VDD, VSS, VDD on the north edge and VSS, VDD, VSS,
-  VDD, VSS on the south edge. A full-length edge strap would belong to one net
-  and cut off the other rail's taps, so the strap along each edge is split into
-  five segments of alternating nets, each joined to its own TopMetal1 straps by
-  TopVia2 arrays and sized for its tap's current.
+The grid is sized for the insert-storm workload, whose power is estimated
+until the sign-off power run measures it. The memories, with each port
+accessed in every cycle at the typical Liberty energies, take 95 mW, and the
+logic and clock 35 to 45 mW (placer's power report of a trial netlist at a
+switching activity of 0.15, without a clock tree). The total of about 135 mW is
+112 mA from 1.2 V, or 141 mA at 1.25 times that power, and every supply wire is
+sized for 150 mA on each rail.
 
-The specification allows a static drop of 2% per rail at 1.25 times the power
-of the insert-storm workload. Static drop is linear in current, so this is
+The specification allows a static drop of 2% per rail at 1.25 times the
+workload's power. Static drop is linear in current, so this is
 2% / 1.25 = 1.6% at the workload's own power, which is the limit that sign-off
 holds. The block is one level, so it takes this whole share.
 
 Every supply wire and via must stay under 70% of the technology LEF's DC limit
-derated by 0.6, at 1.25 times the workload power. At the workload's own power
+derated by 0.6, at 1.25 times the workload's power. At the workload's own power
 that is 0.6 x 0.7 / 1.25 = 0.336 of the LEF value.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 26 26 26
 
    * - layer
-     - LEF limit (mA/um)
-     - derated, x 0.6
+     - LEF limit
+     - at 1.25x power, x 0.42
      - at workload power, x 0.336
    * - Metal1
-     - 1
-     - 0.6
-     - 0.336
+     - 1 mA/um
+     - 0.42 mA/um
+     - 0.336 mA/um
    * - Metal2 to Metal5
-     - 2
-     - 1.2
-     - 0.672
+     - 2 mA/um
+     - 0.84 mA/um
+     - 0.672 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - 0.168 mA
+     - 0.134 mA
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.588 mA
+     - 0.470 mA
    * - TopMetal1
-     - 15
-     - 9.0
-     - 5.04
+     - 15 mA/um
+     - 6.3 mA/um
+     - 5.04 mA/um
+   * - TopVia2
+     - 10 mA per cut
+     - 4.2 mA
+     - 3.36 mA
    * - TopMetal2
-     - 16
-     - 9.6
-     - 5.38
+     - 16 mA/um
+     - 6.72 mA/um
+     - 5.38 mA/um
 
-Via layers take the same factor on their own LEF values. The strap widths and
-pitches follow from the workload current, which comes from the insert-storm
-run, and are to be fixed at RTL freeze.
+Taps and edge segments
+  Each rail enters at five taps on TopMetal2: VDD, VSS, VDD, VSS, VDD along
+  the north edge and VSS, VDD, VSS, VDD, VSS along the south edge. A
+  full-length edge strap would belong to one net and cut off the other rail's
+  taps, so the strap along each edge is cut into five segments of alternating
+  nets, 16 um wide with 6 um between them, in the die margin. Each tap sits at
+  the centre of its segment. If one tap carries 40% of its rail, 60 mA, each
+  half of its segment carries 30 mA, which needs 30 / 6.72 = 4.5 um of
+  TopMetal2. A segment crosses about three TopMetal1 straps of its net, and
+  each crossing holds 3 x 8 TopVia2 cuts, or 100 mA. The ten taps are the
+  only supply pins and the sign-off run's power sources.
+
+Core straps
+  TopMetal1 runs vertical straps 6 um wide, a VDD and VSS pair every 160 um
+  (15 straps per rail), through the die margin to the edge segments. One
+  strap carries 6 x 6.3 = 37.8 mA. TopMetal2 runs horizontal straps of the
+  same width and pitch, power only, joined to TopMetal1 at every crossing by
+  3 x 3 TopVia2 cuts. Metal1 rails of 0.44 um follow the rows and reach
+  TopMetal1 by via stacks at each crossing. A row carries at most 0.15 mA of
+  logic current, far under the Via1 limit.
+
+Memory straps
+  Metal5 straps cross the upright Metal4 supply pins of every memory. VDD
+  reaches only the periphery band at the pin edge, VDDARRAY the array above
+  it, and VSS runs the full height, so the pitch and offset put a VDD and a
+  VSS strap into the periphery band at either end of the macro, and R0 and MX
+  both connect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 14 14 14 12
+
+   * - memory
+     - current at 1.25x
+     - Metal5 width
+     - pitch (pair)
+     - straps per net
+     - worst per strap
+     - limit
+   * - 1P 256x64
+     - 7.9 mA
+     - 3.0 um
+     - 28 um
+     - 4
+     - 2.0 mA
+     - 2.5 mA
+   * - 2P 512x32
+     - 10.6 mA
+     - 3.0 um
+     - 44 um
+     - 5
+     - 2.1 mA
+     - 2.5 mA
+   * - 2P 512x16
+     - 5.9 mA
+     - 2.0 um
+     - 44 um
+     - 5
+     - 1.2 mA
+     - 1.7 mA
+
+The worst strap current assumes that each strap is fed from one end, and every
+strap crosses at least two TopMetal1 straps of its net, so the real figure is
+lower. The straps take 15% to 26% of the Metal5 tracks over the memories.
+
+The static drop in the TopMetal1 straps, fed from both edges, is
+I R H / (8 N w) = 0.141 A x 0.021 ohm x 1,546 um / (8 x 15 x 6 um) = 6.4 mV
+at 1.25 times the power, or 0.53% of 1.2 V, against the 2% limit. The spread
+along the edge segments and the TopMetal2 mesh adds a few millivolts. These are
+estimates, and the sign-off run gives the real figure.
+
+The straps fill 7.5% of TopMetal1 and TopMetal2, against a minimum density of
+25% in the technology LEF. Metal fill or wider straps are needed before the
+density rules pass. Wider TopMetal1 straps also widen their via stacks, which
+block Metal2 to Metal5, so fill is the first choice. This is open.
 
 Clock distribution
 ------------------
@@ -755,7 +1042,23 @@ minimum width and spacing. Leaf nets use the normal rules.
      - 0.40
      - 0.42
 
-The widths are read back from the routed database by a project script.
+The widths are read back from the routed database by a project script. The
+macros take about 0.5 ns of early clock, which keeps the two-port reads inside
+the period and covers the wire from each macro output to its capture flops.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan, with its scan
+enable on ``scan_en``. After global placement the flops of each clock are
+walked in 60 um bands, alternately east and west, and the walk is cut into
+chains of equal length, seven on ``clk_core`` and one on ``clk_reg``. A chain
+never ends on a synchronizer's first stage, and such a flop is moved one place
+up its chain. Each scan output is driven by a buffer from the last flop of its
+chain. The trial netlist gave 928 or 929 flops on each ``clk_core`` chain and 85
+on the ``clk_reg`` chain. ``scan_en``, with about 6,600 loads, gets a balanced
+tree of ``sg13g2_buf_4`` (1,024 buffers in five levels) before repair, which
+would otherwise string the loads on chains of buffers.
 
 Decision cycle
 --------------
@@ -796,30 +1099,46 @@ The stash and insert-queue compares start from registers beside the decision
 logic and arrive before the bank matches. At ``STASH_DEPTH`` = 32 the select
 would span 67 sources and gain one gate level.
 
+The trial placement of commit af4e13e (slow corner, scan flops in, ideal
+clocks, setup repaired after detailed placement) met setup with a worst slack
+of +0.305 ns, and no decision path was among its worst. Its worst paths run
+from the link and context macro outputs into their two capture flops, with 13%
+to 34% of the delay in wire. The macros' early clock comes with the clock tree,
+which that run did not build, so these figures are estimates.
+
 Model checking
 --------------
 
 The table protocol (lookups, inserts, moves, the stash and the sweep against
-the retire marks) is model-checked in a message model before the relocation
-RTL is written, and a cycle-level model of the lookup and relocation pipeline
-follows it. The message model fails when any one of these rules is removed:
+the retire marks) is model-checked in two models: one of the messages, with any
+timing, and one of the lookup and relocation pipeline, cycle by cycle. The
+models fail when any one of these rules is removed:
 
+* every table write of a phase B cycle, the last write of a path and the
+  sweep's invalidation included, replaces the read data of the lookup in C3,
+* the free-map search excludes the context allocated at the same edge,
+* C4 compares both ways, the stash, every insert-queue entry and the carried
+  entry, and a new flow's insert-queue entry is written by the end of its C5,
 * the sweep's invalidation is dropped when its place was written since the
-  read, including an entry taken from the insert queue or stash into the carry,
-* the invalidation is refused while a descriptor between C4 and its queue
-  decision names the context, also when it hit the carried entry,
-* the invalidation is refused for a row that the mover has read as its next
-  victim,
+  read, the read's own edge included, or its entry taken into the carry,
+* the invalidation is dropped when the mover changes the place in the write
+  cycle itself,
+* the invalidation is refused for a row of which the mover holds a copy,
+* the invalidation is refused while a descriptor between C5 and its commit
+  names the context, also when it hit the carried entry,
 * the retire mark needs the packet closed as well as the queue empty,
 * the mover retries the stash when the insert queue is empty, and the sweep
   checks the stash, insert queue and carried entry,
 * the mover retries the stash while the stash is full.
 
-What the models cover and leave out, their sizes and their results are given
-in the model-checking document.
+Each counterexample has become a testbench case (Roller-FQM design review).
+What the models cover and leave out, their sizes and their results are given in
+the model-checking document.
 
 Open values
 -----------
 
-These are fixed at RTL freeze and published then: the measured cell area and
-with it the outline, and the power grid's strap widths and pitches.
+These are fixed at RTL freeze: the cell area of the frozen netlist and with it
+the outline. The workload's power comes from the sign-off power run and
+replaces the grid's estimate. The metal density of TopMetal1 and TopMetal2 is
+open.
