@@ -228,10 +228,11 @@ module fqm_dequeue (
 
   // HEAD WRITE IN D4
   // A dequeue that empties the queue writes only the count, so a later head
-  // written by an enqueue into the empty queue is kept.
+  // written by an enqueue into the empty queue is kept. The parity of the new
+  // head is formed again, so a link word error is counted once.
   assign head_write = q4_commit;
   assign head_write_ctx = q4_ctx;
-  assign head_write_word = {3'd0, q4_count, next_word[14:0]};
+  assign head_write_word = {3'd0, q4_count, ^next_word[13:0], next_word[13:0]};
   assign head_write_full = ~q4_last;
 
   always @(posedge clk or negedge rst_n) begin

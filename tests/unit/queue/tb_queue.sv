@@ -178,7 +178,7 @@ module tb_queue;
   int          d_mark_ctx;
   bit          d_mark;
   int          stat_enq = 0, stat_drop = 0, stat_deq = 0, stat_empty = 0, stat_err = 0, stat_framing = 0;
-  int          stat_checks = 0, stat_frees = 0, stat_refused = 0;
+  int          stat_checks = 0, stat_frees = 0, stat_refused = 0, stat_resets = 0;
 
   // Enqueue rule of one descriptor, in the model's order.
   task automatic model_enqueue(input int info, output bit exp_queue, output int exp_cell,
@@ -576,17 +576,119 @@ module tb_queue;
     if (ev_parity_q) parity_seen = parity_seen + 1;
   end
 
+  // Flip one parity bit of a stored word whose other bits the unit uses, so
+  // that only the parity event changes.
+  task automatic flip_link(input int cell_index, input int bit_index);
+    int row;
+    row = cell_index & 511;
+    case (cell_index >> 9)
+      0: g_link[0].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+      1: g_link[1].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+      2: g_link[2].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+      3: g_link[3].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+      4: g_link[4].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+      5: g_link[5].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+      6: g_link[6].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+      default: g_link[7].u_link.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row][bit_index] ^= 1'b1;
+    endcase
+  endtask
+
+  task automatic expect_one_parity(input string where);
+    drain();
+    if (parity_seen != 1) fail($sformatf("%s: parity events %0d, expected 1", where, parity_seen));
+    parity_seen = 0;
+  endtask
+
   task automatic case_parity();
     drain();
     expect_parity = 1'b1;
     parity_seen = 0;
-    u_tail.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[500][0] = ~u_tail.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[500][0];
+
+    // tail cell bit 0 of an empty context, read by the next enqueue
+    u_tail.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[500][0] ^= 1'b1;
     put_desc(500, 1, 1, 0);
+    expect_one_parity("tail word");
+
+    // head parity bit of a queued cell, read by the dequeue
+    put_desc(502, 1, 1, 0);
     drain();
-    if (parity_seen != 1) fail($sformatf("parity events %0d, expected 1", parity_seen));
+    u_head.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[502][14] ^= 1'b1;
+    put_deq(502);
+    expect_one_parity("head word");
+
+    // link parity bit of a queued cell, read when its successor becomes head
+    put_desc(501, 1, 1, 0);
+    put_desc(501, 1, 1, 0);
+    drain();
+    flip_link(mq[501][0] & 4095, 14);
+    put_deq(501);
+    expect_one_parity("link word");
+
     expect_parity = 1'b0;
     put_deq(500);
+    put_deq(501);
     drain();
+  endtask
+
+  // Reset in mid-traffic: descriptors and dequeues in flight are lost, the
+  // sweep runs again, and the first descriptor and dequeue after it are served.
+  task automatic case_reset();
+    int first_ready;
+    put_desc(30, 1, 1, 0);
+    put_desc(31, 1, 0, 0);
+    put_deq(30);
+    put_desc(31, 0, 1, 0);
+    put_deq(31);
+    idle(1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    e_edge.delete();
+    e_info.delete();
+    d_edge.delete();
+    d_ctx.delete();
+    evt_expect.delete();
+    m_free.delete();
+    for (int c = 0; c < 4096; c = c + 1) m_free.push_back(c);
+    for (int c = 0; c < 512; c = c + 1) begin
+      mq[c].delete();
+      m_open[c] = 1'b0;
+      m_discard[c] = 1'b0;
+      m_mark[c] = 1'b0;
+    end
+    for (int c = 0; c < 16; c = c + 1) pkt_left[c] = 0;
+    m_reserved = 0;
+    late_ctx = -1;
+    clear_pending = -1;
+    idle(4);
+    rst_n = 1'b1;
+    first_ready = 0;
+    while (!queue_init_done) @(negedge clk);
+    put_desc(30, 1, 1, 0);
+    while (!sch_deq_ready) begin
+      first_ready = first_ready + 1;
+      @(negedge clk);
+    end
+    put_deq(30);
+    put_deq(30);
+    drain();
+    if (stat_resets == 0 && first_ready > 2) fail("no dequeue slot right after the sweep");
+    stat_resets++;
+  endtask
+
+  // A lower limit than a queue's length drops every descriptor of that queue
+  // until it drains below the limit.
+  task automatic case_limit_change();
+    for (int i = 0; i < 6; i = i + 1) put_desc(40, 1, 1, 0);
+    drain();
+    cfg_queue_limit = 13'd2;
+    put_desc(40, 1, 1, 0);
+    for (int i = 0; i < 5; i = i + 1) put_deq(40);
+    put_desc(40, 1, 1, 0);
+    put_desc(40, 1, 0, 0);
+    put_desc(40, 0, 1, 0);
+    drain();
+    cfg_queue_limit = 13'd1024;
+    empty_all();
   endtask
 
   // RANDOM TRAFFIC
@@ -652,13 +754,17 @@ module tb_queue;
     case_open_packet();
     case_limits();
     case_parity();
+    case_limit_change();
+    case_reset();
     random_traffic(20000, 4, 55);
     random_traffic(20000, 16, 45);
     random_traffic(10000, 2, 70);
+    case_reset();
+    random_traffic(4000, 4, 50);
     empty_all();
     $display("enqueued %0d dropped %0d dequeued %0d empty %0d error-ended %0d framing %0d", stat_enq, stat_drop,
              stat_deq, stat_empty, stat_err, stat_framing);
-    $display("sweep checks %0d freed %0d refused %0d", stat_checks, stat_frees, stat_refused);
+    $display("sweep checks %0d freed %0d refused %0d, resets %0d", stat_checks, stat_frees, stat_refused, stat_resets);
     if (errors == 0) $display("QUEUE UNIT PASS");
     else $display("QUEUE UNIT FAIL (%0d errors)", errors);
     $finish;
