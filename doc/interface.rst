@@ -434,11 +434,16 @@ The port uses a four-phase level handshake on ``clk_reg``.
    after it has seen ``reg_ack`` = 0.
 
 The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers two
-synchronizer stages in each direction and the access. After ``rst_core_n`` the
-port stays closed until the first initialization sweep has ended, and a request
-waits for that, so a master must wait with no time-out shorter than the reset
-minimum plus ``INIT_CYCLES`` core cycles. Every access is done whole or not at
-all.
+synchronizer stages in each direction and the access. At 120 MHz and 30 MHz the
+top unit bench sees ``reg_ack`` rise four ``clk_reg`` edges after the block
+first samples ``reg_req`` at 1, and fall four edges after it first samples 0,
+so a master that answers each change at its next edge completes one access
+every ten ``clk_reg`` cycles (333 ns). After ``rst_core_n`` the port stays
+closed until the first initialization sweep has ended, and a request waits for
+that, so a master must wait with no time-out shorter than the reset minimum
+plus ``INIT_CYCLES`` core cycles. Every access is done whole or not at all. A
+request withdrawn before the block has taken it, against the protocol, is
+never done.
 
 Register map
 ------------
@@ -596,10 +601,12 @@ BIST run. The macro numbers of ``BIST_STATUS`` are 0 to 3 for the table banks
 (way 0 bank 0, way 0 bank 1, way 1 bank 0, way 1 bank 1), 4 for the head
 table, 5 for the tail table and 6 to 13 for the link macros 0 to 7.
 
-After ``rst_core_n`` the register port opens only when the first
-initialization sweep has ended, so the first ``STATUS`` read returns
-0x00000002. The port then stays open through every BIST run and the sweep that
-follows it, during which ``INIT_BUSY`` reads 1.
+After ``rst_core_n`` the register port opens when the first initialization
+sweep has ended, so the first ``STATUS`` read returns 0x00000002, or at once
+if ``mbist_en`` is 1 when the reset ends and a BIST run holds the datapath.
+The port then stays open through every BIST run and the sweep that follows it,
+during which ``INIT_BUSY`` reads 1. Address bits 11:2 are decoded in full, so
+no register has an alias.
 
 Several units may count one event each in the same cycle, and each counts 1
 (``DROP_COUNT`` takes drops from both sides, ``PARITY_COUNT`` parity errors
@@ -645,11 +652,13 @@ overlap in any way. Each must stay low for at least the reset minimum above.
   ``mbist_done`` and ``mbist_fail`` fall.
 * The core end of the register handshake is cleared, and so is the
   ``clk_reg`` end, through a copy of the reset synchronized into ``clk_reg``.
-* After the release, the initialization sweep runs for ``INIT_CYCLES``. In the
-  first cycle after the reset ends no port accepts anything. A descriptor or
-  dequeue held valid from that cycle on is accepted at the first edge at which
-  the ready rises, after the sweep. A register request held from that cycle on
-  is done after the sweep.
+* The datapath reset releases five ``clk_core`` edges after the pin, and the
+  initialization sweep then runs for ``INIT_CYCLES``. In the first cycle after
+  the reset ends no port accepts anything. A descriptor or dequeue held valid
+  from that cycle on is accepted at the first edge at which its ready rises,
+  after the sweep. A register request held from that cycle on is done after
+  the sweep.
+* ``reg_rdata`` keeps its value.
 
 ``rst_reg_n`` alone
 
@@ -658,7 +667,8 @@ overlap in any way. Each must stay low for at least the reset minimum above.
   either taken effect whole or not at all. ``reg_rdata`` is cleared to 0.
 * The registers, the datapath and all traffic are unaffected.
 * A request raised in the first ``clk_reg`` cycle after the reset ends, or
-  later, is done normally once the synchronizer has released the handshake.
+  later, is taken at the fifth ``clk_reg`` edge after the pin rises at the
+  earliest, and is then done normally.
 
 Requests that meet
 ------------------
@@ -709,7 +719,8 @@ Requests that meet
        ``FRAMING_COUNT``.
    * - counter read while it counts
      - Returns the value before or after each event that falls within a few
-       cycles of the read. The order is free.
+       cycles of the read. The order is free, because events are counted one
+       cycle after they occur.
    * - counter write while it counts
      - The counter is cleared. Each event is counted either before the clear,
        and so cleared with it, or after it. For an event within a few cycles
@@ -733,7 +744,9 @@ Requests that meet
        reset values, and ``reg_ack`` rises again. A write that was answered
        before the reset was undone by it.
    * - register access across ``rst_reg_n``
-     - Abandoned, as under Resets. The master starts it again.
+     - Abandoned, as under Resets. The master starts it again. A master that
+       is not reset and keeps ``reg_req`` at 1 through the reset has the
+       access done a second time after it.
    * - register access while BIST is entered or running, or in the sweep
        after it
      - Done normally. The datapath gauges (``FREE_CTX`` to ``OPEN_PACKETS``)
@@ -743,5 +756,13 @@ Requests that meet
      - As for ``rst_core_n`` on the datapath: transfers without a response
        get none, and all flows and queues are lost. Registers are kept.
    * - ``mbist_en`` lowered before ``mbist_done``
-     - The run is abandoned, ``mbist_done`` stays 0, ``BIST_STATUS`` [13:0]
-       has no defined value, and the datapath runs its sweep and opens again.
+     - The run is abandoned, ``mbist_done`` and ``mbist_fail`` stay 0,
+       ``BIST_STATUS`` [13:0] keeps the fails found so far, and the datapath
+       runs its sweep and opens again.
+   * - ``mbist_en`` at 1 when ``rst_core_n`` ends
+     - The run starts straight out of reset, the register port opens, and the
+       datapath stays in reset until the run has ended and ``mbist_en`` has
+       fallen.
+   * - ``rst_core_n`` during a BIST run
+     - The run stops at once and its status is cleared. The datapath sweeps
+       after the reset as after any ``rst_core_n``.
