@@ -64,9 +64,10 @@ module fqm_cell_free_list (
   reg  [11:0] next_entry [0:DEPTH-1];
   reg  [2:0]  next_count;
   reg  [12:0] next_free;
-  integer     i;
 
-  always @* begin
+  always @* begin : next_list
+    integer i;
+
     for (i = 0; i < 8; i = i + 1) begin
       merged[i] = 12'd0;
     end
@@ -106,7 +107,9 @@ module fqm_cell_free_list (
   wire [3:0]  pending = {1'b0, count} + {3'd0, chase1} + {3'd0, chase2};
   assign chase_next = ~chase0 & (pending < REFILL) & ({9'd0, pending} < free_total);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin : list_registers
+    integer i;
+
     if (!rst_n) begin
       for (i = 0; i < DEPTH; i = i + 1) begin
         entry[i] <= i[11:0];

@@ -68,8 +68,6 @@ module fqm_dequeue (
   output reg          ev_parity
 );
 
-  integer i;
-
   // ACCEPTANCE
   // Requests are taken in every second cycle, so dequeues commit only at edges
   // of one parity and a dequeue never sees another one at age 0 or 2.
@@ -161,7 +159,9 @@ module fqm_dequeue (
   reg         tail_open;
   reg         tail_forwarded;
 
-  always @* begin
+  always @* begin : head_lookup
+    integer i;
+
     head_field = head_q[14:0];
     head_field_forwarded = 1'b0;
     head_count = head_q[27:15];
@@ -235,7 +235,9 @@ module fqm_dequeue (
   assign head_write_word = {3'd0, q4_count, ^next_word[13:0], next_word[13:0]};
   assign head_write_full = ~q4_last;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin : control_registers
+    integer i;
+
     if (!rst_n) begin
       q0_valid <= 1'b0;
       q1_valid <= 1'b0;
@@ -272,7 +274,9 @@ module fqm_dequeue (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : data_registers
+    integer i;
+
     q0_ctx <= sch_deq_ctx;
     q1_ctx <= q0_ctx;
     q2_ctx <= q1_ctx;

@@ -67,8 +67,6 @@ module fqm_enqueue (
   output wire [9:0]   open_packets
 );
 
-  integer i;
-
   // PIPELINE C6 TO C8
   reg         s6_valid;
   reg         s6_drop;
@@ -175,7 +173,9 @@ module fqm_enqueue (
   reg  [12:0] head_count;
   reg         head_forwarded;
 
-  always @* begin
+  always @* begin : count_lookup
+    integer i;
+
     head_count = head_q[27:15];
     head_forwarded = 1'b0;
     for (i = 4; i >= 0; i = i - 1) begin
@@ -284,7 +284,9 @@ module fqm_enqueue (
   wire        closes = queued & tail_open & s8_eop;
   wire        parity_bad = named & ((~tail_forwarded & (^tail_q[27:0])) | (~head_forwarded & (^head_q[28:15])));
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin : control_registers
+    integer i;
+
     if (!rst_n) begin
       reserved <= 10'd0;
       bw_valid <= 1'b0;
@@ -318,7 +320,9 @@ module fqm_enqueue (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : history_registers
+    integer i;
+
     hist_ctx[0] <= s8_ctx;
     hist_ptr[0] <= ptr_next;
     hist_count[0] <= count_next;
