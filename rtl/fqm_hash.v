@@ -2,8 +2,7 @@
 module fqm_hash #(
   parameter [31:0] POLY = 32'h04C11DB7
 ) (
-  input  wire [47:0] key,
-  input  wire [5:0]  rotate,     // already reduced modulo 48
+  input  wire [47:0] rotated,    // key rotated by the seed
   input  wire [8:0]  seed_term,  // bucket bits of the seed alone
   output wire [8:0]  bucket
 );
@@ -30,19 +29,6 @@ module fqm_hash #(
       end
     end
   endfunction
-
-  // ROTATE LEFT
-  reg [47:0] rotated;
-  integer s;
-
-  always @(*) begin
-    rotated = key;
-    for (s = 0; s < 6; s = s + 1) begin
-      if (rotate[s]) begin
-        rotated = (rotated << (1 << s)) | (rotated >> (48 - (1 << s)));
-      end
-    end
-  end
 
   // BUCKET
   genvar b;

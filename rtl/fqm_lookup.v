@@ -18,7 +18,12 @@ module fqm_lookup #(
   input  wire [5:0]          iq_used,
 
   // BANK READ REQUEST, C1
-  output wire [47:0]         hash_key,
+  input  wire                mover_hash,     // the next edge loads the mover's key for hashing
+  input  wire [47:0]         mover_key,
+  input  wire [5:0]          rotate0,
+  input  wire [5:0]          rotate1,
+  output reg  [47:0]         hash_key0,      // key rotated for way 0
+  output reg  [47:0]         hash_key1,
   input  wire [8:0]          hash0,
   input  wire [8:0]          hash1,
   output wire                read_request,
@@ -81,15 +86,36 @@ module fqm_lookup #(
     end
   end
 
+  // The key registers also hold the mover's key in the cycle after frame 3,
+  // which no lookup uses, so the shared hash units need no input mux. The
+  // seed rotation is done before the registers to keep it out of the hash cycle.
+  wire [47:0] load_key;
+  wire [47:0] load_key0;
+  wire [47:0] load_key1;
+
+  assign load_key = mover_hash ? mover_key : cls_key;
+
+  fqm_key_rotate u_rotate0 (
+    .key     (load_key),
+    .rotate  (rotate0),
+    .rotated (load_key0)
+  );
+
+  fqm_key_rotate u_rotate1 (
+    .key     (load_key),
+    .rotate  (rotate1),
+    .rotated (load_key1)
+  );
+
   always @(posedge clk) begin
-    c0_key <= cls_key;
+    hash_key0 <= load_key0;
+    hash_key1 <= load_key1;
+    c0_key <= load_key;
     c0_sop <= cls_sop;
     c0_eop <= cls_eop;
   end
 
   // C1 HASHES
-  // The hash units are shared with the mover, which uses them in the other cycles.
-  assign hash_key = c0_key;
   assign read_request = c0_valid;
   assign read_bank = {hash1[8], hash0[8]};
   assign read_row = {hash1[7:0], hash0[7:0]};

@@ -8,7 +8,7 @@ module fqm_reloc #(
   input  wire         active,
 
   // HASH OF THE NEXT ENTRY, IN THE COMMIT CYCLE
-  output wire [47:0]  hash_key,
+  output reg  [47:0]  hash_key_next,   // loaded into the shared hash register at the decision edge
   input  wire [8:0]   hash0,
   input  wire [8:0]   hash1,
 
@@ -108,7 +108,9 @@ module fqm_reloc #(
   assign stash_full = (stash_used == DEPTH);
   assign iq_empty = (iq_used == 6'd0);
   assign retry_allowed = stash_head_valid && (budget != 6'd0) && (iq_empty || stash_full);
-  assign victim_data = action_way_next ? way1_data[56:0] : way0_data[56:0];
+  // The victim is known before the buckets are judged: way 0 on the first
+  // move of a path, the way just read on every later one.
+  assign victim_data = ((state == NEXT) && next_way) ? way1_data[56:0] : way0_data[56:0];
 
   always @(*) begin
     action_next = NONE;
@@ -171,22 +173,29 @@ module fqm_reloc #(
     end
   end
 
-  always @(posedge clk) begin
-    if (decide) begin
-      if (action_next == START_STASH) begin
-        next_key <= stash_head_key;
-        next_ctx <= stash_head_ctx;
-      end else if (action_next == START_IQ) begin
-        next_key <= iq_head_key;
-        next_ctx <= iq_head_ctx;
-      end else begin
-        next_key <= victim_data[47:0];
-        next_ctx <= victim_data[56:48];
-      end
+  // Only the source of a start is chosen here, so the head muxes do not wait for the decision.
+  always @(*) begin
+    if (state != IDLE) begin
+      hash_key_next = victim_data[47:0];
+    end else if ((budget != 6'd0) && (iq_empty || stash_full)) begin
+      hash_key_next = stash_head_key;
+    end else begin
+      hash_key_next = iq_head_key;
     end
   end
 
-  assign hash_key = next_key;
+  always @(posedge clk) begin
+    if (decide) begin
+      next_key <= hash_key_next;
+      if (state != IDLE) begin
+        next_ctx <= victim_data[56:48];
+      end else if ((budget != 6'd0) && (iq_empty || stash_full)) begin
+        next_ctx <= stash_head_ctx;
+      end else begin
+        next_ctx <= iq_head_ctx;
+      end
+    end
+  end
 
   // BANK REQUEST
   // The write of the carried entry and the read of the victim's other

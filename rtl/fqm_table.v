@@ -132,24 +132,20 @@ module fqm_table #(
 
   // BUCKET HASHES
   // The lookup hashes in the cycles after frames 0 and 2, the mover after frame 3.
-  wire [47:0] lookup_hash_key;
-  wire [47:0] mover_hash_key;
-  wire [47:0] hash_key;
+  wire [47:0] hash_key0;
+  wire [47:0] hash_key1;
+  wire [47:0] mover_key;
   wire [8:0]  hash0;
   wire [8:0]  hash1;
 
-  assign hash_key = frame[0] ? mover_hash_key : lookup_hash_key;
-
   fqm_hash #(.POLY(32'h04C11DB7)) u_hash0 (
-    .key       (hash_key),
-    .rotate    (rotate0),
+    .rotated   (hash_key0),
     .seed_term (seed_term0),
     .bucket    (hash0)
   );
 
   fqm_hash #(.POLY(32'h1EDC6F41)) u_hash1 (
-    .key       (hash_key),
-    .rotate    (rotate1),
+    .rotated   (hash_key1),
     .seed_term (seed_term1),
     .bucket    (hash1)
   );
@@ -329,7 +325,12 @@ module fqm_table #(
     .ready_slot        (!frame[0]),
     .lookup_open       (table_init_done && queue_init_done && cfg_lookup_en),
     .iq_used           (iq_used),
-    .hash_key          (lookup_hash_key),
+    .mover_hash        (frame == 2'd2),
+    .mover_key         (mover_key),
+    .rotate0           (rotate0),
+    .rotate1           (rotate1),
+    .hash_key0         (hash_key0),
+    .hash_key1         (hash_key1),
     .hash0             (hash0),
     .hash1             (hash1),
     .read_request      (lookup_read),
@@ -422,7 +423,7 @@ module fqm_table #(
     .rst_n             (rst_n),
     .frame             (frame),
     .active            (active),
-    .hash_key          (mover_hash_key),
+    .hash_key_next     (mover_key),
     .hash0             (hash0),
     .hash1             (hash1),
     .iq_head_valid     (iq_head_valid),

@@ -9,13 +9,15 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -D
   --top-module tb_fqm_table -Mdir "$out" \
   -y "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog" \
   "$root"/tests/unit/table/tb_fqm_table.sv "$root"/rtl/fqm_sram_1p256x64.v \
-  "$root"/rtl/fqm_table.v "$root"/rtl/fqm_lookup.v "$root"/rtl/fqm_hit_decision.v "$root"/rtl/fqm_hash.v "$root"/rtl/fqm_hash_seed.v \
+  "$root"/rtl/fqm_table.v "$root"/rtl/fqm_lookup.v "$root"/rtl/fqm_hit_decision.v "$root"/rtl/fqm_hash.v "$root"/rtl/fqm_hash_seed.v "$root"/rtl/fqm_key_rotate.v \
   "$root"/rtl/fqm_ctx_free_map.v "$root"/rtl/fqm_entry_queue.v "$root"/rtl/fqm_reloc.v "$root"/rtl/fqm_sweep.v \
   "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 status=0
-for test in ${TESTS:-learn moves stash full_stash release inflight churn parity}; do
-  "$out/Vtb_fqm_table" +test=$test > "$out/$test.log" 2>&1 || true
-  echo "$test: $(grep -E 'TEST (PASS|FAIL)' "$out/$test.log" || echo 'no verdict')"
-  grep -q "TEST PASS" "$out/$test.log" || status=1
+for run in ${RUNS:-learn moves stash full_stash release inflight churn parity reset learn,+seed0=12345660,+seed1=00000030}; do
+  test=${run//,/ }
+  name=${run//[,+=]/_}
+  "$out/Vtb_fqm_table" +test=$test > "$out/$name.log" 2>&1 || true
+  echo "$run: $(grep -E 'TEST (PASS|FAIL)' "$out/$name.log" || echo 'no verdict')"
+  grep -q "TEST PASS" "$out/$name.log" || status=1
 done
 exit $status

@@ -3,8 +3,8 @@
 module tb_fqm_table;
 
   localparam DEPTH = `TB_DEPTH;
-  localparam [31:0] SEED0 = 32'hFFFFFFFF;
-  localparam [31:0] SEED1 = 32'h0000FFFF;
+  bit [31:0] seed0 = 32'hFFFFFFFF;
+  bit [31:0] seed1 = 32'h0000FFFF;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -54,7 +54,7 @@ module tb_fqm_table;
     .sw_check (sw_check), .sw_check_ctx (sw_check_ctx), .sw_check_ok (sw_check_ok), .sw_free (sw_free), .sw_free_ctx (sw_free_ctx),
     .queue_init_done (1'b1), .table_init_done (table_init_done),
     .ft_men (ft_men), .ft_wen (ft_wen), .ft_ren (ft_ren), .ft_addr (ft_addr), .ft_din (ft_din), .ft_dout (ft_dout),
-    .cfg_seed0 (SEED0), .cfg_seed1 (SEED1), .cfg_lookup_en (1'b1), .tbl_empty (tbl_empty),
+    .cfg_seed0 (seed0), .cfg_seed1 (seed1), .cfg_lookup_en (1'b1), .tbl_empty (tbl_empty),
     .ev_desc (ev_desc), .ev_hit (ev_hit), .ev_learn (ev_learn), .ev_drop_tbl (ev_drop_tbl), .ev_move (ev_move),
     .ev_stash_put (ev_stash_put), .ev_retire (ev_retire), .ev_parity_tbl (ev_parity_tbl),
     .g_free_ctx (g_free_ctx), .g_stash_used (g_stash_used), .g_iq_used (g_iq_used)
@@ -78,7 +78,7 @@ module tb_fqm_table;
     reg [31:0] poly;
     reg [47:0] rotated;
     int amount;
-    crc = (way == 0) ? SEED0 : SEED1;
+    crc = (way == 0) ? seed0 : seed1;
     poly = (way == 0) ? 32'h04C11DB7 : 32'h1EDC6F41;
     amount = crc[5:0] % 48;
     rotated = (amount == 0) ? key : ((key << amount) | (key >> (48 - amount)));
@@ -153,6 +153,10 @@ module tb_fqm_table;
   int          ctx_of_key [bit [47:0]];
   bit [47:0]   key_of_ctx [int];
   bit [49:0]   sent [$];          // sop, eop, key of accepted descriptors
+  longint      sent_edge [$];
+  longint      edge_count = 0;
+
+  always @(posedge clk) edge_count <= edge_count + 1;
   int errors = 0;
   int lookups = 0;
   int hits = 0;
@@ -180,6 +184,7 @@ module tb_fqm_table;
         if (sent.size() == 0) fail("result without a descriptor");
         else begin
           d = sent.pop_front();
+          if (edge_count - sent_edge.pop_front() != 6) fail("result not registered at edge 5 after acceptance");
           if (lk_sop !== d[49] || lk_eop !== d[48]) fail("flags out of order");
           if (ctx_of_key.exists(d[47:0])) begin
             if (lk_drop || lk_new) fail($sformatf("present key %h missed", d[47:0]));
@@ -260,6 +265,7 @@ module tb_fqm_table;
   always @(posedge clk) begin
     if (cls_valid && cls_ready) begin
       sent.push_back({cls_sop, cls_eop, cls_key});
+      sent_edge.push_back(edge_count);
       void'(to_send.pop_front());
     end
   end
@@ -543,8 +549,38 @@ module tb_fqm_table;
     if (parity_events == 0) fail("parity error not counted");
   endtask
 
+  // Reset in mid-traffic clears every flow, and the unit learns again after its initialization.
+  task automatic t_reset();
+    for (int i = 0; i < 64; i++) begin
+      keys.push_back({16'h7777, $urandom});
+      send(keys[i]);
+    end
+    repeat (150) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    to_send.delete();
+    repeat (4) @(negedge clk);
+    if (cls_ready || lk_valid || ft_men != 0) fail("outputs active in reset");
+    sent.delete();
+    sent_edge.delete();
+    ctx_of_key.delete();
+    key_of_ctx.delete();
+    mark = 512'd0;
+    rst_n = 1'b1;
+    while (!table_init_done) @(posedge clk);
+    repeat (4) @(posedge clk);
+    if (!tbl_empty) fail("table not empty after reset");
+    check_structure();
+    for (int i = 0; i < 64; i++) send(keys[i]);
+    for (int i = 0; i < 64; i++) send(keys[i]);
+    wait_idle();
+    check_structure();
+  endtask
+
   initial begin
     int cycles;
+    void'($value$plusargs("seed0=%h", seed0));
+    void'($value$plusargs("seed1=%h", seed1));
     if (!$value$plusargs("test=%s", test_name)) test_name = "learn";
     trace = $test$plusargs("trace");
     build_null(2);
@@ -569,6 +605,7 @@ module tb_fqm_table;
       "inflight": t_inflight();
       "churn": t_churn();
       "parity": t_parity();
+      "reset": t_reset();
       default: fail("unknown test");
     endcase
     $display("%s: lookups %0d hits %0d learns %0d drops %0d moves %0d stash puts %0d retires %0d parity %0d refused(lookup) %0d",
