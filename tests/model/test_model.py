@@ -259,6 +259,24 @@ def test_retire_mark_and_sweep():
     assert model.flow_context[3] == 0
 
 
+def test_open_packet_keeps_its_context():
+    model = fresh_model()
+    model.desc(1, 1, 0)
+    assert model.deq(0).value == 1 << 14
+    assert model.pending() == []
+    model.reg_write(fqm.REG_QUEUE_LIMIT, 1)
+    assert cell_of(model.desc(1, 0, 0)) is None
+    assert model.pending() == []
+    model.reg_write(fqm.REG_QUEUE_LIMIT, 1024)
+    model.idle(fqm.SWEEP_PERIOD)
+    assert model.flow_context == {1: 0}
+    assert cell_of(model.desc(2, 1, 1)) == 0
+    assert model.flow_context[2] == 1
+    assert cell_of(model.desc(1, 0, 1)) == 1
+    assert model.deq(0).value == (1 << 14) | (1 << 13) | (1 << 12) | 1
+    assert model.pending() == [0]
+
+
 def test_allocation_above_a_pending_context_does_not_depend():
     model = fresh_model()
     for key in (1, 2, 3):
