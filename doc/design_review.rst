@@ -4,21 +4,32 @@ Roller-FQM design review
 The plan was broken by working concrete cases through it against the
 requirements: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second reading of the plan found six more cases, and later work
-found further faults. Each fault below is fixed in the Roller-FQM
-specification or the Roller-FQM interface unless the table says otherwise.
+hazards. A second reading of the plan found six more cases, and the model
+checking, the unit benches, trial synthesis and trial placement found further
+faults. Each fault below is fixed in the Roller-FQM specification or the
+Roller-FQM interface unless the table says otherwise.
 
-The last column names the testbench case or run that must show each serious
-fault cannot happen. No testbench case or layout run named here has been run
-yet, and each entry says so until its run exists. Where the message model is
-named, its result is the one recorded in the model-checking document.
+The last column names the test or run that must show that each serious fault
+cannot happen. Its status is given plainly:
+
+* A unit bench case marked "passes" passed on its unit at commit 6aa6556: the
+  table unit bench at ``STASH_DEPTH`` = 8, the queue unit bench with the
+  enqueue and dequeue slots in phase and out of phase, and the top unit bench,
+  which runs the top with short stand-ins for the table and queue sides.
+* No run of the top-level testbench has been made yet. Its runs (``workload``,
+  ``model``, ``random``, ``registers``, ``queue``, ``limits``, ``table``,
+  ``resets``, ``reset_sweep``, ``mbist``) and the ``tb_model_`` cases taken
+  from the model checking are all not yet run.
+* Sign-off runs (timing, static IR, electromigration, DRC) are not yet run.
+* Where the message or pipeline model is named, its result is the one given in
+  the model-checking document.
 
 Review of the plan
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 9 28 21
+   :widths: 6 34 9 26 25
 
    * - id
      - failing case
@@ -31,107 +42,115 @@ Review of the plan
        later dequeues hand out free cells. A dequeue of an empty queue did
        the same.
      - serious
-     - Dequeues compare contexts with the dequeues in flight and take the
-       newest head and count. A dequeue reads both counts, and one of an empty
-       queue returns no cell and changes nothing.
-     - back-to-back dequeue case and empty-dequeue case, not yet run
+     - The second dequeue takes the newest head and count from the dequeue
+       history. A dequeue reads both counts, and one of an empty queue
+       returns no cell and changes nothing.
+     - queue unit ``case_back_to_back``, passes. Bench run ``queue``, not yet
+       run.
    * - R2
      - An enqueue and a dequeue of a one-cell queue overlap. The dequeue reads
        a stale link word, reports empty and marks the context while a cell is
        queued, and the sweep frees a context that holds a cell.
      - serious
-     - Contexts are compared across the two sides and head, tail, counts and
-       link word forwarded. Emptiness is decided once from both counts, and
-       the mark needs length zero after every decision.
-     - same-slot enqueue and dequeue case, not yet run
+     - One commit order for both sides, with head, tail, counts and the link
+       word forwarded by history. Emptiness is decided once, and the mark is
+       rewritten after every decision.
+     - queue unit ``case_one_cell_offsets`` (offsets -8 to 8 cycles),
+       passes. Bench run ``queue``, not yet run.
    * - R3
      - Nothing leaves the stash. At half load stash entries are routine, and a
-       stashed flow that ends is never freed, so after 16 such flows no insert
-       can start.
+       stashed flow that ends is never freed, so after a stash-full of such
+       flows no insert can start.
      - serious
      - The mover retries the oldest stash entry when the insert queue is
        empty. The sweep checks the stash, insert queue and carried entry.
-     - stash retirement case, not yet run, and the message model
+     - table unit ``stash``, passes. ``tb_model_stash_retire``, not yet run.
+       Both models.
    * - R4
      - The sweep reads a retiring entry, the mover writes a new key into that
-       row, and the invalidation then removes the new flow and frees a context
+       place, and the invalidation removes the new flow and frees a context
        still in use.
      - serious
-     - Every table write is compared with the sweep's pending place, and mark
-       and length are checked again in the write cycle. On any change the
-       invalidation and the free are both dropped.
-     - sweep-against-move case, not yet run, and the message model
+     - Every write to the sweep's pending place, a move out of the insert
+       queue or stash included, drops the invalidation, and the mark is
+       checked again in the write cycle.
+     - table unit ``churn``, passes. ``tb_model_sweep_vs_queue_move``, not
+       yet run. Both models.
    * - R5
      - A register write is in flight when ``rst_core_n`` alone asserts. With
-       toggle signalling the register side sees an answer and acknowledges a
-       write that was never done. ``rst_reg_n`` alone made the core run an
-       access that nobody issued.
+       toggle signalling the register side acknowledges a write that was never
+       done. ``rst_reg_n`` alone made the core run an access that nobody
+       issued.
      - serious
      - Four-phase level handshake. Each reset clears both ends, and the port
-       stays closed until the first sweep after ``rst_core_n`` has ended.
-     - register access across each reset, in each cycle of the handshake, not
-       yet run
+       opens only after the first sweep after ``rst_core_n``.
+     - top unit ``regport`` and ``regport_fast`` (each reset at 150 offsets
+       across an access, and an access in the first cycle after it), pass.
+       Bench run ``resets``, not yet run.
    * - R6
      - ``mbist_en`` rises in traffic. The macros are accessed around the
        ``BIST_EN`` change, which the datasheet forbids, and afterwards the free
        map and free list no longer match the memories.
      - serious
-     - The datapath is held in reset while BIST runs. Every enable is low
-       for two cycles before ``BIST_EN`` rises, one cycle after, and around
-       its fall. The initialization sweep runs before the ports open again.
-     - BIST entered in mid-traffic, and the BIST simulation on the final
-       netlist, not yet run
+     - The datapath is held in reset from the edge at which the synchronized
+       ``mbist_en`` rises. Every enable is low around each ``BIST_EN``
+       change, and the initialization sweep runs before the ports open again.
+     - top unit ``bist`` and ``bist_fail``, pass. Bench run ``mbist``, and
+       the BIST simulation on the final netlist, not yet run.
    * - R7
      - The enqueue's tail read fell in the dequeue's phase, so the head table
        and link macros needed three accesses on two ports in one cycle.
      - serious
      - Port A of every two-port macro serves the enqueue side and port B the
-       dequeue side, one read and one write per port per slot, given in the
-       specification's table by macro, port and phase.
-     - insert-storm run with the two-writes assertion on every two-port
-       macro, not yet run
+       dequeue side, one read and one write per port per slot, given by
+       macro, port and cycle in the specification.
+     - queue unit assertions on the port schedule and on two writes of one
+       word, pass. Bench run ``workload``, not yet run.
    * - R8
      - With alternating taps, the TopMetal2 strap along each edge is one net,
        so the other rail's taps on that edge are cut off.
      - serious
-     - The edge strap is split into five segments of alternating nets, each
+     - The edge strap is cut into five segments of alternating nets, each
        joined to its own TopMetal1 straps.
-     - sign-off power grid and static IR run, not yet run
+     - sign-off static IR run, not yet run.
    * - R9
      - The rate margin is 2%, not 2x: 58.8 M cells/s of 65-byte packets
        against 60 M slots/s.
      - minor
      - The figure is corrected, no stall is allowed in ordinary operation,
        and the workload includes 65-byte packets.
-     - insert-storm run (cycles per cell), not yet run
+     - bench run ``workload`` (cycles per cell), not yet run.
    * - R10
      - ``STASH_DEPTH`` at 32 adds about 0.155 mm2 and doubles the decision
        compares only to approach a cell estimate.
      - minor
      - None to the rule, since the requirements set the depth from the cell
-       count. The first full synthesis chose 8. That depth must also meet the
-       decision cycle and lose no slot in the insert storm (see F7).
-     - first synthesis and insert-storm run, not yet run
+       count. The first full synthesis chose 8, which must also lose no slot
+       in the insert storm (F7).
+     - bench run ``workload``, not yet run.
    * - R11
      - The register port pins sat over the street between LINK1 and LINK2,
        but its logic was placed about 500 um away.
      - minor
-     - The register port logic sits in that street.
-     - floorplan check of the placed design, not yet run
+     - The register port logic and pins sit in a 240 um street between
+       u_link1 and u_link2.
+     - layout rules check (pin sides), not yet run on the design's netlist.
+       The logic's position is not checked by a script.
    * - R12
      - The plan quoted SRAM access times below the slow Liberty (5.5 ns for
        the 256x64 macro, 6.9 ns for the two-port macros).
      - minor
      - The Liberty maxima are quoted. A read still goes straight into a flop
        and fits the period with the macros' early clock.
-     - slow-corner timing of the placed design, not yet run
+     - sign-off timing, not yet run. The trial placement meets with ideal
+       clocks.
 
 Second reading of the plan
 --------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 9 28 21
+   :widths: 6 34 9 26 25
 
    * - id
      - failing case
@@ -143,56 +162,60 @@ Second reading of the plan
        it and that cell's count update, because the mark, row and length are
        all unchanged, and the cell is queued on a free context.
      - serious
-     - The invalidation is refused while any descriptor from C4 to its queue
-       decision names the context. Fixed.
-     - retire-during-hit case, not yet run, and the message model
+     - The invalidation is refused while any descriptor from C3 to its commit
+       names the context. Fixed.
+     - table unit ``inflight`` and queue unit ``case_sweep_in_flight``, pass.
+       ``tb_model_sweep_vs_hit_in_flight``, not yet run. Both models.
    * - S2
      - A full stash and a non-empty insert queue block each other, the mover
        stops, and the classifier port stalls for every flow.
      - serious
-     - The mover retries the stash while it is full, even with the insert
-       queue not empty, one round of retries per table slot that the sweep
-       empties. Fixed. A stash full of entries that cannot be placed still
-       holds learning, and with it ``cls_ready``, until a flow retires.
-     - full-stash insert-storm case, not yet run, and the message model
+     - The mover retries the stash while it is full, one round per table slot
+       that the sweep empties. Fixed. A stash full of entries that cannot be
+       placed still holds learning, and with it ``cls_ready``, until a flow
+       retires.
+     - table unit ``full_stash``, passes. ``tb_model_stash_full_free_row``,
+       not yet run. Both models.
    * - S3
      - An enqueue's link write and the free-list push of the cell that a
        dequeue frees write one link word, and a late link write corrupts the
        free list.
      - serious
-     - The dequeue commits first in the common order, so the enqueue finds the
-       queue empty and writes the head instead of that link word. Only the
-       push writes it. Fixed.
-     - one-cell queue with enqueue and dequeue overlapped, and the two-writes
-       assertion, not yet run
+     - The commit order makes it safe. A dequeue ordered first leaves the
+       queue empty, so the enqueue writes the head instead. An enqueue ordered
+       first writes the link word in its commit cycle, before the cell can be
+       freed. Fixed.
+     - queue unit ``case_one_cell_offsets`` with the two-writes assertion,
+       passes.
    * - S4
      - The mover carries a stale copy of a row that the sweep invalidated after
        the mover had read it, and puts back an entry whose context was freed.
      - serious
-     - The invalidation is refused for a row that the mover has read as its
-       next victim and not yet written. Fixed.
-     - sweep-against-prefetch case, not yet run, and the message model
+     - The invalidation is refused for a row of which the mover holds a copy.
+       Fixed.
+     - table unit ``churn``, passes. ``tb_model_sweep_vs_mover_readahead``,
+       not yet run. Both models.
    * - S5
      - A context is retired and given to another flow in the middle of a
        packet, when the classifier pauses and the queue runs empty.
      - serious
-     - The mark needs the packet closed as well as the queue empty, so no
-       context is freed with a packet open. Fixed.
-     - paused-packet case, not yet run
+     - The mark needs the packet closed as well as the queue empty. Fixed.
+     - queue unit ``case_open_packet``, passes.
+       ``tb_model_open_packet_retire``, not yet run. Message model.
    * - S6
      - A cell dropped in the middle of a packet joins two packets in the queue,
        or leaves a hole that nothing flags.
      - serious
      - One cell is reserved per open packet. A later drop puts the packet in
        discard, and its last cell is queued with the error flag. Fixed.
-     - mid-packet drop and cell-exhaustion cases, not yet run
+     - queue unit ``case_limits``, passes. Bench run ``limits``, not yet run.
 
 Faults found since
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 9 28 21
+   :widths: 6 34 9 26 25
 
    * - id
      - failing case
@@ -206,54 +229,120 @@ Faults found since
      - serious
      - The mark is set after every enqueue, drop and dequeue decision, so the
        drop marks the new context and the sweep frees it.
-     - dropped-first-cell case, not yet run
+     - bench run ``limits``, not yet run.
    * - F2
      - A seed used only as the CRC start value adds a constant to every
        bucket, so it permutes buckets and never changes which keys collide.
      - serious
-     - The key is rotated by the seed before the CRC. The rotation gives 48
-       collision patterns per way.
-     - hash vectors of the specification in the reference model and the
-       testbench, not yet run
+     - The key is rotated by the seed before the CRC, which gives 48 collision
+       patterns per way.
+     - the specification's hash vectors, which the RTL hash units at commit
+       6aa6556 reproduce. Bench run ``table`` with a seed change, not yet
+       run.
    * - F3
-     - The sweep reads an insert-queue entry, the mover takes it into the
-       carry, and the sweep frees its context while it is carried.
+     - The sweep reads an insert-queue or stash entry, the mover takes it into
+       the carry, and the sweep frees its context while it is carried.
      - serious
-     - Taking an entry out of the insert queue or stash counts as a write to
-       that place, so the invalidation is dropped.
-     - sweep-against-insert case, not yet run, and the message model
+     - Taking an entry out of a place counts as a write to that place, so the
+       invalidation is dropped.
+     - ``tb_model_sweep_vs_queue_move``, not yet run. Both models.
    * - F4
      - A seed write lands while a descriptor hashed with the old seed is still
        in the lookup stages, so its flow is learned under the old hash and
        later held twice.
      - serious
-     - A seed write is ignored unless lookups have been off for 15 cycles and
-       the table is empty.
-     - seed-change case, not yet run
+     - A seed write is ignored unless the table is empty and lookups have been
+       off for 15 cycles.
+     - top unit ``regport`` (seed rule), passes. Bench run ``registers``, not
+       yet run.
    * - F5
      - A table entry with a parity error is treated as absent. Its context is
        never named again by an entry, so the sweep cannot free it, and the
        flow's next packet learns a second context while cells may still wait
        in the first.
      - minor
-     - None yet. It needs a soft error in the table and loses one context
-       per error. Open.
-     - none
+     - None. It needs a soft error in the table and costs one context per
+       error. Open.
+     - table unit ``parity`` shows the entry treated as absent, passes.
    * - F6
-     - An enqueue into an empty queue writes the head on port A while a
-       dequeue that takes that very cell writes the head on port B, two writes
-       of one word.
+     - An enqueue into an empty queue writes the head on port A in the cycle
+       in which a dequeue writes the same row on port B.
      - serious
-     - The head field goes with the dequeue's write on port B, so the row
-       takes one write. Fixed.
-     - one-cell queue with enqueue and dequeue overlapped, and the two-writes
-       assertion, not yet run
+     - The enqueue's head field goes with the dequeue's write on port B, so
+       the row takes one write. Fixed.
+     - queue unit ``case_one_cell_offsets`` with the two-writes assertion,
+       passes.
    * - F7
-     - New flows in consecutive slots. The mover places at most one new flow
-       per two frames, so a burst of more than about 10 new flows at
-       ``STASH_DEPTH`` = 8 fills the insert queue and ``cls_ready`` stalls
+     - New flows in consecutive slots. The mover places one new flow per two
+       frames, so a burst of more than about 10 new flows at
+       ``STASH_DEPTH`` = 8 fills the insert queue, and ``cls_ready`` stalls
        every flow, hits included.
      - minor
-     - None yet. The learning rate is the mover's, and the burst length is
-       set by ``STASH_DEPTH``. Open until the insert-storm run measures it.
-     - insert-storm run (cycles per cell), not yet run
+     - None yet. The burst length is set by ``STASH_DEPTH``. Open until the
+       workload run measures it.
+     - bench run ``workload`` (cycles per cell), not yet run.
+   * - F8
+     - The free-map search read one slot earlier gives the same context to two
+       new flows in consecutive slots.
+     - serious
+     - The search runs on the map's next state, which excludes the context
+       allocated at that edge.
+     - table unit ``learn``, passes. ``tb_model_learn_consecutive_slots``,
+       not yet run. Pipeline model.
+   * - F9
+     - The last write of a path (carried entry into an empty row) lands while
+       a lookup of that key is in C3. Its read shows the row empty and the
+       carry is gone, so the flow is learned twice.
+     - serious
+     - Every table write of a phase B cycle, the last write of a path and the
+       sweep's invalidations included, replaces the read data of the lookup
+       in C3.
+     - table unit ``moves``, passes. ``tb_model_learn_back_to_back``, not yet
+       run. Pipeline model.
+   * - F10
+     - The sweep invalidates the carried entry in the very cycle in which the
+       path's last write moves it into a row, so the context is freed while
+       the flow lives in the row.
+     - serious
+     - The invalidation is dropped when the mover changes the place in the
+       write cycle itself.
+     - ``tb_model_sweep_vs_path_end``, not yet run. Message model.
+   * - F11
+     - Trial synthesis put the seed rotation, both CRC trees and the bank
+       select in one cycle, 0.47 to 0.95 ns short of the period.
+     - serious
+     - The hash is built as balanced XOR trees of precomputed CRC columns,
+       with the seed's share computed once. The trial placement of commit
+       af4e13e meets setup with +0.305 ns (ideal clocks).
+     - sign-off timing, not yet run.
+   * - F12
+     - Each output of the link and context macros drives a functional capture
+       flop and a BIST capture flop, which placement pulls apart, so 13% to 34%
+       of those paths is wire.
+     - minor
+     - None yet. The macros' early clock should cover it, and one capture flop
+       per output bit shared with the BIST compare would keep the flop at the
+       pins. Open.
+     - sign-off timing after the clock tree, not yet run.
+   * - F13
+     - The supply straps fill 7.5% of TopMetal1 and TopMetal2, against the
+       technology LEF's minimum density of 25%.
+     - serious
+     - None yet. Metal fill is the first choice, since wider TopMetal1 straps
+       widen via stacks that block Metal2 to Metal5. Open.
+     - sign-off DRC, not yet run.
+   * - F14
+     - A ``rst_core_n`` during a BIST run drops ``BIST_EN`` and the BIST
+       enables together, so a macro may see an access at the edge before
+       ``BIST_EN`` falls.
+     - minor
+     - None. The memories are rewritten by the sweep after the reset.
+     - none.
+   * - F15
+     - The queue side places its port A reads and writes by the parity of the
+       cycles in which descriptors arrive. A descriptor arriving in the other
+       parity would put a read and a write on one port in one cycle.
+     - minor
+     - None. The table side's frame counter, reset with the queue side, gives
+       one parity. The unit does not check its input.
+     - queue unit port-schedule assertion, passes.
