@@ -1,0 +1,424 @@
+Model checking of the table protocol
+====================================
+
+The table side keeps its own protocol between the hit decision, the insert
+queue, the mover, the stash, the retire marks, the sweep and the free map. A
+flow must hit while it moves, a key must never be held twice, and a context
+must never be freed while an entry names it or a cell is queued on it. We check
+this protocol in two small Murphi models, written before the relocation RTL,
+at the smallest size at which requests collide:
+
+* ``model/murphi/table_messages.m`` is the message model. Each unit is a state
+  machine and every step between units may interleave with any other.
+* ``model/murphi/table_pipeline.m`` is the pipeline model. It steps the lookup,
+  relocation and sweep pipeline one clock cycle at a time in the four-cycle
+  frame of the Roller-FQM specification (section Pipeline), with all of its
+  tables and only the forwarding that the specification states.
+
+Both models carry one switch per fix (``FIX_*`` constants at the top of each
+file). Each fix was removed once, and the model then produced a counterexample.
+Those traces are the findings below, and each becomes a testbench case.
+
+Running the models
+------------------
+
+The checker is the Debian package ``rumur`` (installed with
+``apt-get install -y rumur``, version 2025.02.02 on this machine). The make
+target is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - action
+   * - ``make model``
+     - generates each verifier with ``rumur --threads 4 --deadlock-detection
+       stuck``, compiles it with ``cc -std=c11 -O2 -mcx16 ... -lpthread`` into
+       ``build/model/``, and runs it under a 300 s limit. It fails on any
+       error, on a cover statement that is never hit, and on a time-out.
+   * - ``make model-faults``
+     - copies each model with one fix (or a named pair) switched off, runs
+       it the same way, and fails unless the verifier stops with an error
+       trace. The trace is kept in ``build/model/<model>-<fix>.log``.
+
+The verifiers keep idle fields undefined (an empty entry has no key or
+context, a stage without a descriptor has no fields, the mover and sweep drop
+their copies when idle), because every defined idle value would multiply the
+states.
+
+Sizes
+-----
+
+Every key hashes to the same bucket in each way, so every pair of keys
+collides and a third key must move or go to the stash. A failed path needs two
+live flows in the table and one carried, so three keys and three contexts are
+the least that exercise the stash. The pipeline model needs a fourth flow to
+reach a full stash with an insert waiting behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - message model
+     - pipeline model
+   * - keys (scalarset)
+     - 3
+     - 4
+   * - contexts
+     - 3 (scalarset)
+     - 4 (scalarset, see the free map below)
+   * - table
+     - 1 bucket per way, 2 entries
+     - 1 bucket per way, 2 entries
+   * - stash, insert queue
+     - 1, 1
+     - 1, 2
+   * - move limit
+     - 2
+     - 2
+   * - descriptors between decision and commit
+     - 2
+     - C5 to C8, up to 2
+   * - queue length limit
+     - 1 (length 0 to 2)
+     - 1 (length 0 to 1)
+   * - packets
+     - one or two cells
+     - one cell
+   * - retry budget
+     - 0 or 1
+     - 0 or 1
+
+The insert queue of the pipeline model holds two entries so that new flows can
+arrive in consecutive slots, which is where the free map and the insert-queue
+compare meet. The stash and the insert queue therefore differ in size here,
+although ``STASH_DEPTH`` sets both in the RTL.
+
+Results
+-------
+
+The figures are from ``make model`` on this machine, four threads each, with no
+other model running. The time includes the second pass for the liveness
+property.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 14 30
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - message model
+     - 2,678,134
+     - 15,310,793
+     - 71 s
+     - no error, all 8 covers hit
+   * - pipeline model
+     - 175,383
+     - 1,718,612
+     - 38 s
+     - no error, all 13 covers hit
+
+A state takes 111 bits in the message model and 345 bits in the pipeline
+model. An earlier pipeline model with two-cell packets and contexts as a range
+type did not finish within five minutes (over 59 million states), so packets
+are single cells there and contexts are symmetric.
+
+Properties
+----------
+
+Both models check the same properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - kind
+     - property
+   * - ownership
+     - No key is held twice among both ways, the stash, the insert queue and
+       the carried entry. A flow that is present (learned and not yet
+       retired) is held exactly once.
+   * - data
+     - Every held entry names a context that is allocated to that key. A hit
+       returns the flow's own context, never a free one, and never hits a
+       retired flow. A present flow never misses.
+   * - context life
+     - No context is free while an entry names it, a descriptor between the
+       hit decision and its commit names it, a cell is queued on it or a
+       packet is open on it. Every allocation takes a free context, and every
+       enqueue commit names an allocated one.
+   * - deadlock
+     - No state is without a successor. The mover never stays idle while the
+       insert queue or the stash holds an entry and a table row is free. From
+       every state the table can drain until every context is free
+       (liveness).
+
+Cover statements show that the interesting steps happen in the passing runs:
+hits on the stash, the insert queue and the carried entry, failed paths,
+stash retries with an insert queued, every reason for a dropped invalidation,
+the sweep freeing table, queued and stashed flows, forwarded table writes, and
+allocations in consecutive slots.
+
+The message model
+-----------------
+
+Each step is one message or one unit's action, and any enabled step may come
+next. The hit decision is one step that compares both ways, the stash, the
+insert queue and the carried entry. The pipeline model shows that the
+forwarding of the specification makes the decision behave so.
+
+* Classifier: a lookup of a present key (first, last or only cell) enters
+  the list of descriptors in flight with its context. A miss with a first
+  cell takes any free context and puts the key into the insert queue.
+  Lookups wait while the insert queue is full.
+* Queue side: the oldest descriptor in flight commits (enqueue or drop by the
+  packet rules), and a dequeue of a non-empty queue may happen at any time.
+  Both set the retire mark to length zero and packet closed.
+* Mover: it starts from the insert queue while the stash has room, or
+  retries the stash. Each move reads its victim in one step and writes in a
+  later step, so any other unit may act between the read and the write.
+* Sweep: it reads a place whose context is marked (either row, the stash,
+  the insert queue, the carried entry) and later invalidates it and frees the
+  context, or drops the invalidation.
+* Retry budget: it is empty after reset, refilled to the stash depth by every
+  table entry that the sweep frees, and reduced by every failed retry, as in
+  the relocation engine.
+
+An unexpected message is an error, written as an assertion: a commit on a
+free context, a failed path that finds the stash full, a key found twice by
+the decision, or a hit on a retired flow.
+
+The pipeline model
+------------------
+
+Each rule is one clock cycle. The frame is the specification's: cycles 0 and
+2 are phase A (lookup bank reads and hit decision), the sweep owns cycle 1
+and the mover cycle 3. Stages C0 and C1 are merged into the acceptance, so a
+descriptor accepted in a phase A cycle reads both rows at once (C2).
+
+* C3 registers the read data. Every table write of that phase B cycle, by
+  the mover or the sweep, replaces the read data of its row.
+* C4 decides from the read data, the stash, both insert-queue entries and
+  the carried entry.
+* C5 allocates a context for a miss with a first cell, takes it from the
+  next-free register, and writes the insert queue at its end. The search
+  loads the register at every phase B edge from the free map as it stood in
+  that cycle, and leaves out the context allocated at the same edge. It may
+  return any free context, which keeps contexts symmetric in place of the
+  lowest-numbered rule.
+* C6 to C8 carry the context to the queue side, which commits at the end of
+  C8. A dequeue may happen in any phase B cycle.
+* The mover starts in cycle 3 by taking the insert-queue head or a stash
+  entry and reading both rows. At each later cycle 3 it writes the carried
+  entry into a row and reads the other row for the next move.
+* The sweep, in cycle 1, checks and then invalidates or drops the place it
+  read one frame earlier, and may read any valid place for the next frame.
+  Any order of places is allowed, which covers the row-by-row walk.
+
+Acceptance follows the specification's rule for ``cls_ready``: a descriptor
+is accepted only if the insert queue has room for it and for the descriptor
+in C4.
+
+What the models leave out
+-------------------------
+
+* One bucket per way. Paths therefore alternate between the same two rows,
+  and no key has a bucket of its own. Faults that need two bucket pairs are
+  not covered (see the weaknesses below).
+* A move limit of 2 instead of 16, and a stash of one entry.
+* C0 and C1, the hashes, the bank select and parity. Seeds never change.
+* The queue side beyond counts, packet state and retire marks: no cell
+  lists, free list, link words, drops for lack of cells or discard state.
+  The forwarding between enqueue and dequeue is checked by the queue-side
+  testbench, not here.
+* Multi-cell packets in the pipeline model. Open packets are checked in the
+  message model only.
+* Initialization, resets, BIST and the register port.
+* The order in which the sweep walks places. Both models let it pick any
+  place, which is a superset of the walk.
+
+Decisions the writer had to make
+--------------------------------
+
+* What counts as a write to a place that the sweep has read. The models count
+  every change, including an entry taken out of the insert queue or the
+  stash into the carry and the shift of the insert queue.
+* When the mover's read-ahead copy of a row is live: from the read at the
+  start of a path or of a move until the write of that row.
+* The free-map search of one slot ahead must not offer the context allocated
+  at the same edge. The models search the free map of the current cycle and
+  mask that allocation.
+* Where the hit decision sees a newly learned flow: the insert queue is
+  written at the end of C5, so the same key in the next slot finds it at C4.
+* What an empty dequeue does: nothing, also to the retire mark.
+* How the retry budget meets a path in flight. The relocation engine counts
+  every failed retry against the current budget, also one that started
+  before the refill. The models exempt such a path (``FIX_REFILL``), because
+  otherwise the round after a release is one retry short.
+
+Findings
+--------
+
+Every run below is a ``make model-faults`` run with one fix switched off. The
+trace is the one that our run printed. The search runs on four threads and
+does not promise the shortest trace, so another run may print a different one. K0 to K3 are keys, c0 to c3 contexts, and W0 and W1 the rows of way 0
+and way 1. Pipeline cycles count from reset, and cycle 0 is the first of a
+frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 30
+
+   * - fix switched off
+     - model
+     - property that failed
+     - testbench case
+   * - ``FIX_FORWARD``
+     - pipeline
+     - present flow missed
+     - tb_model_learn_back_to_back
+   * - ``FIX_ALLOC_MASK``
+     - pipeline
+     - allocated context is not free
+     - tb_model_learn_consecutive_slots
+   * - ``FIX_R4``
+     - both
+     - a held flow names its own context
+     - tb_model_sweep_vs_queue_move
+   * - ``FIX_IN_FLIGHT``
+     - both
+     - no context is free while in use
+     - tb_model_sweep_vs_hit_in_flight
+   * - ``FIX_PREFETCH``
+     - both
+     - a held flow names its own context (message), no key is held twice
+       (pipeline)
+     - tb_model_sweep_vs_mover_readahead
+   * - ``FIX_OPEN``
+     - message
+     - no context is free while in use
+     - tb_model_open_packet_retire
+   * - ``FIX_R3`` with ``FIX_STASH_FULL``
+     - both
+     - the mover never waits with work queued and a row free
+     - tb_model_stash_retire
+   * - ``FIX_STASH_FULL``
+     - both
+     - the mover never waits with work queued and a row free
+     - tb_model_stash_full_free_row
+   * - ``FIX_REFILL``
+     - message
+     - the mover never waits with work queued and a row free
+     - tb_model_retry_refill_in_flight
+
+The R3 run switches the stash-full retry off as well, because with a stash
+of one entry that retry alone would empty the stash.
+
+Lookup during the last write of a path (``FIX_FORWARD``)
+  K2 is a new flow, accepted in cycles 2, 4, 8 and 10. The first descriptor
+  learns c0 in cycle 5, and the mover takes K2 into the carry in cycle 7. The
+  descriptor accepted in cycle 10 reads both rows empty. In cycle 11 the mover
+  writes K2 into W0 and empties the carry, while that descriptor is in C3. At
+  C4 in cycle 12 its read data still shows W0 empty and the carry is gone, so
+  K2 misses and would be learned a second time. This is the final write of a
+  path into an empty row, not an eviction, so any new flow sent back to back
+  can meet it.
+
+Two allocations in consecutive slots (``FIX_ALLOC_MASK``)
+  K2 and K1 are new flows accepted in cycles 0 and 2. K2 takes c0 in cycle 3.
+  The register for the next slot was loaded at that edge from the free map
+  that still showed c0 free, so K1 also takes c0 in cycle 5.
+
+Sweep against a move out of its place (``FIX_R4``)
+  In the message model K1 learns c1 and the mover takes it into the carry.
+  Its cell is dequeued, so c1 is marked. The sweep reads the carried K1, the
+  mover writes K1 into W0, and the sweep frees c1 while K1 lives in W0. An
+  earlier run printed the same fault with K1 read in the insert queue and
+  then taken into the carry. In the pipeline model K2 learns c0 and its
+  cell is dequeued in cycle 7. The sweep reads the carried K2 in cycle 9, the
+  mover writes K2 into W0 in cycle 11, and in cycle 13 the sweep frees c0
+  while K2 lives in W0. A new key written into a row that the sweep has read,
+  as in the design review's item R4, fails in the same way.
+
+Sweep against a hit in flight (``FIX_IN_FLIGHT``)
+  K2 holds W0 with c0. The sweep reads W0 in cycle 13, while c0 is marked.
+  Cells of K2 accepted in cycles 12, 14 and 16 hit c0, and the queue runs
+  empty again in cycle 15, so the mark is set. In cycle 17 the sweep frees c0
+  while two of those cells are in C6 and C8, before their commit. In the
+  message model the hit is on the carried entry.
+
+Sweep against the mover's read-ahead (``FIX_PREFETCH``)
+  K2 holds W0 with c0 and K3 holds W1. c0 is marked, and the sweep reads W0
+  in cycle 21. The mover starts the insert of K0 in cycle 23 and reads both
+  rows. In cycle 25 the sweep invalidates W0 and frees c0. K2's next cell,
+  accepted in cycle 24, misses at C4 in cycle 26 and learns c2. In cycle 27
+  the mover writes K0 into W0 and carries its stale copy of K2 with c0, so K2
+  is held twice and one copy names a free context.
+
+Retirement in the middle of a packet (``FIX_OPEN``)
+  K1 sends a first cell without the last-cell flag. The cell is committed and
+  dequeued, the length is zero and the mark is set. The sweep frees c1 with
+  the packet open.
+
+Nothing leaves the stash (``FIX_R3`` with ``FIX_STASH_FULL``)
+  Three flows collide and the third path fails into the stash. One table flow
+  retires and leaves a row free, but no rule moves the stashed entry back, and
+  the sweep no longer visits the stash, so a stashed flow that ends would
+  never be freed either.
+
+Full stash against a waiting insert (``FIX_STASH_FULL``)
+  In the pipeline model K2 holds W0 and K3 holds W1. K1 is inserted from
+  cycle 23, and its only cell is dequeued at once. In cycle 27 K1 goes into
+  W0 and evicts K2, and in cycle 31 K2 goes into W1 and evicts K3, which goes
+  into the stash as the path fails. In that cycle the new flow K0 enters the
+  insert queue. The sweep, which read W0 in cycle 29, frees it and K1's
+  context in cycle 33. A row is now free, the stash is full and the insert
+  queue is not empty, so neither an insert nor a retry may start, and
+  ``cls_ready`` stays low for every flow.
+
+Retry budget refilled during a failing retry (``FIX_REFILL``)
+  A retry of the stashed K0 writes K0 into W0 and carries K2. The sweep then
+  frees W0 (K0's queue is empty) and refills the budget. The path goes on,
+  K2 goes into W1, K1 is evicted and the path fails into the stash, which
+  uses up the refilled budget. W0 is free, the stash is full and no retry may
+  start until the next release. With a stash of eight entries the round after
+  a release is one retry short, so the one entry that fits the freed row may
+  be the one that is not retried. The pipeline model cannot reach this trace,
+  because with one bucket per way every row that a path wrote is read again
+  one frame later, just when the sweep's write would come. In the full table
+  any release anywhere refills the budget, so the message model's trace
+  stands.
+
+Weaknesses not shown by a model
+-------------------------------
+
+These were found by reasoning about the models' limits. No model at the
+sizes above can show them.
+
+* With the stash full no insert can start, and a stash retry only helps if
+  the freed row lies on a stashed entry's path. A new flow whose own bucket
+  is empty therefore waits, with ``cls_ready`` low for every flow, until a
+  stashed flow retires or a release happens to suit a stashed entry, not
+  until any flow retires. Showing it needs two bucket pairs. One remedy is to
+  let the insert-queue head start a path of length zero while the stash is
+  full: it is placed if one of its own buckets is empty and otherwise stays
+  queued.
+* The retry budget is empty after reset, so no stash entry is retried before
+  the first release, even with the insert queue empty. This is safe in both
+  models but differs from a plain reading of the stash rule.
+* The sweep never frees the carried entry. Under the frame the carry changes
+  at every mover cycle while a path runs, so the check one frame after the
+  read always finds it written. The pipeline model confirms that no
+  invalidation of the carry ever succeeds (the message model, with any
+  timing, frees carried flows). The visit costs one frame per pass.
+* Because the sweep and the mover own different cycles of the frame, the
+  mover never changes a place in the sweep's write cycle, and the two never
+  use one bank together. An earlier pipeline model that let them share a
+  phase B cycle found a counterexample for exactly that case. If the frame
+  ever changes, the check for a written place must include the write cycle
+  itself.
