@@ -16,8 +16,8 @@ const
   FIX_PREFETCH: true; -- sweep refuses a row that the mover has read and not yet written
   FIX_OPEN: true;     -- an open packet keeps its context unmarked
 
--- The specification limits failed retries to one round per table entry that the
--- sweep empties (budget of one stash depth, empty after reset).
+-- Failed retries are limited to one round per table entry that the sweep empties
+-- (a budget of one stash depth, empty after reset).
 const
   RETRY_BUDGET: true;
   FIX_REFILL: true;   -- a refill also exempts the retry in flight from the count

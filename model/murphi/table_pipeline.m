@@ -4,7 +4,7 @@ const
   CONTEXTS: 4;
   MOVE_LIMIT: 2;
   QUEUE_LIMIT: 1;
-  MULTI_CELL_PACKETS: false;  -- open packets are checked in the messages model
+  MULTI_CELL_PACKETS: false;  -- open packets are checked in the message model
 
 -- FIXES
 -- Each switch is set to false by the fault runs of the make target, one at a time.
@@ -17,8 +17,8 @@ const
   FIX_STASH_FULL: true;  -- mover retries the stash while it is full, even with a queued insert
   FIX_PREFETCH: true;    -- sweep refuses a row that the mover has read and not yet written
 
--- The specification limits failed retries to one round per table entry that the
--- sweep empties (budget of one stash depth, empty after reset).
+-- Failed retries are limited to one round per table entry that the sweep empties
+-- (a budget of one stash depth, empty after reset).
 const
   RETRY_BUDGET: true;
   FIX_REFILL: true;      -- a refill also exempts the retry in flight from the count
