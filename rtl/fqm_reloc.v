@@ -101,16 +101,34 @@ module fqm_reloc #(
   reg [2:0] action_next;
   reg       action_way_next;
   reg       parity_seen;
+  reg [2:0] start_next;
+  reg       chain_next;
   wire      stash_full;
   wire      iq_empty;
-  wire      retry_allowed;
+  wire      from_stash;
+  wire      victim_fast;
 
   assign stash_full = (stash_used == DEPTH);
   assign iq_empty = (iq_used == 6'd0);
-  assign retry_allowed = stash_head_valid && (budget != 6'd0) && (iq_empty || stash_full);
+  assign from_stash = (budget != 6'd0) && (iq_empty || stash_full);
+
   // The victim is known before the buckets are judged: way 0 on the first
   // move of a path, the way just read on every later one.
   assign victim_data = ((state == NEXT) && next_way) ? way1_data[56:0] : way0_data[56:0];
+
+  // A guess from the valid bits alone, without parity, of whether the path
+  // goes on. It only chooses which key is hashed next, so a wrong guess
+  // merely keeps a new path from starting in the same access.
+  assign victim_fast = (state == FIRST) ? (way0_data[57] && way1_data[57]) : (next_way ? way1_data[57] : way0_data[57]);
+
+  always @(*) begin
+    start_next = NONE;
+    if (from_stash && stash_head_valid) begin
+      start_next = START_STASH;
+    end else if (!from_stash && iq_head_valid && !stash_full) begin
+      start_next = START_IQ;
+    end
+  end
 
   always @(*) begin
     action_next = NONE;
@@ -118,11 +136,7 @@ module fqm_reloc #(
     parity_seen = 1'b0;
     case (state)
       IDLE: begin
-        if (retry_allowed) begin
-          action_next = START_STASH;
-        end else if (iq_head_valid && !stash_full) begin
-          action_next = START_IQ;
-        end
+        action_next = start_next;
       end
       FIRST: begin
         parity_seen = way0_parity_bad || way1_parity_bad;
@@ -154,30 +168,40 @@ module fqm_reloc #(
         action_next = NONE;
       end
     endcase
+    chain_next = (action_next == PLACE) && !victim_fast && (start_next != NONE);
   end
+
+  // A path's last write can carry the start of the next path in the same
+  // access, when the new path reads no bank that the write uses.
+  reg chain;
+  reg chain_stash;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       action <= NONE;
       action_way <= 1'b0;
+      chain <= 1'b0;
+      chain_stash <= 1'b0;
       ev_parity <= 1'b0;
     end else if (decide) begin
       action <= action_next;
       action_way <= action_way_next;
+      chain <= chain_next;
+      chain_stash <= (start_next == START_STASH);
       ev_parity <= parity_seen;
     end else begin
       ev_parity <= 1'b0;
       if (commit) begin
         action <= NONE;
+        chain <= 1'b0;
       end
     end
   end
 
-  // Only the source of a start is chosen here, so the head muxes do not wait for the decision.
   always @(*) begin
-    if (state != IDLE) begin
+    if ((state != IDLE) && victim_fast) begin
       hash_key_next = victim_data[47:0];
-    end else if ((budget != 6'd0) && (iq_empty || stash_full)) begin
+    end else if (from_stash) begin
       hash_key_next = stash_head_key;
     end else begin
       hash_key_next = iq_head_key;
@@ -187,9 +211,9 @@ module fqm_reloc #(
   always @(posedge clk) begin
     if (decide) begin
       next_key <= hash_key_next;
-      if (state != IDLE) begin
+      if ((state != IDLE) && victim_fast) begin
         next_ctx <= victim_data[56:48];
-      end else if ((budget != 6'd0) && (iq_empty || stash_full)) begin
+      end else if (from_stash) begin
         next_ctx <= stash_head_ctx;
       end else begin
         next_ctx <= iq_head_ctx;
@@ -200,40 +224,46 @@ module fqm_reloc #(
   // BANK REQUEST
   // The write of the carried entry and the read of the victim's other
   // bucket go to different ways, so both fit the same phase-B access.
-  wire       do_start;
   wire       do_write;
   wire       do_evict;
+  wire       chain_clear;
+  wire       do_start;
+  wire       start_stash;
   wire [1:0] write_bank;
   wire [7:0] write_row;
   wire       parity_bit;
 
-  assign do_start = commit && ((action == START_IQ) || (action == START_STASH));
   assign do_write = commit && ((action == PLACE) || (action == EVICT));
   assign do_evict = commit && (action == EVICT);
   assign write_bank = {action_way, pending_bank[action_way]};
   assign write_row = action_way ? pending_row[15:8] : pending_row[7:0];
+  assign chain_clear = action_way ? (pending_bank[1] != hash1[8]) : (pending_bank[0] != hash0[8]);
+  assign do_start = commit && ((action == START_IQ) || (action == START_STASH) || ((action == PLACE) && chain && chain_clear));
+  assign start_stash = (action == START_STASH) || ((action == PLACE) && chain_stash);
   assign parity_bit = ^{1'b1, carry_ctx, carry_key};
   assign access_data = {5'd0, parity_bit, 1'b1, carry_ctx, carry_key};
 
-  // Both banks of a way take the same row, so the row needs no bank select.
-  wire       read_way0;
-  wire       read_way1;
-  wire [7:0] way0_row;
-  wire [7:0] way1_row;
+  wire read_way0;
+  wire read_way1;
 
   assign read_way0 = do_start || (do_evict && action_way);
   assign read_way1 = do_start || (do_evict && !action_way);
-  assign way0_row = (do_write && !action_way) ? write_row : hash0[7:0];
-  assign way1_row = (do_write && action_way) ? write_row : hash1[7:0];
+
+  integer b;
 
   always @(*) begin
     access_men = 4'd0;
     access_wen = 4'd0;
     access_write_bank = write_bank;
-    access_addr = {way1_row, way1_row, way0_row, way0_row};
+    access_addr = {hash1[7:0], hash1[7:0], hash0[7:0], hash0[7:0]};
     if (do_write) begin
       access_men[write_bank] = 1'b1;
       access_wen[write_bank] = 1'b1;
+      for (b = 0; b < 4; b = b + 1) begin
+        if (write_bank == b[1:0]) begin
+          access_addr[b*8 +: 8] = write_row;
+        end
+      end
     end
     if (read_way0) begin
       access_men[{1'b0, hash0[8]}] = 1'b1;
@@ -244,8 +274,8 @@ module fqm_reloc #(
   end
 
   // COMMIT, AT THE EDGE THAT LOADS THE BANK REGISTERS
-  assign iq_take = commit && (action == START_IQ);
-  assign stash_take = commit && (action == START_STASH);
+  assign iq_take = do_start && !start_stash;
+  assign stash_take = do_start && start_stash;
   assign stash_push = commit && (action == TO_STASH);
 
   always @(posedge clk or negedge rst_n) begin
@@ -266,17 +296,16 @@ module fqm_reloc #(
       if (carry_kill) begin
         carry_valid <= 1'b0;
       end
-      if (commit) begin
+      if (do_start) begin
+        state <= FIRST;
+        carry_valid <= 1'b1;
+        moves <= 5'd0;
+        retry <= start_stash;
+        pending_valid <= 2'b11;
+        pending_bank <= {hash1[8], hash0[8]};
+        pending_row <= {hash1[7:0], hash0[7:0]};
+      end else if (commit) begin
         case (action)
-          START_IQ, START_STASH: begin
-            state <= FIRST;
-            carry_valid <= 1'b1;
-            moves <= 5'd0;
-            retry <= (action == START_STASH);
-            pending_valid <= 2'b11;
-            pending_bank <= {hash1[8], hash0[8]};
-            pending_row <= {hash1[7:0], hash0[7:0]};
-          end
           EVICT: begin
             state <= NEXT;
             carry_valid <= 1'b1;

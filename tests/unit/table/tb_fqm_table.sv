@@ -318,6 +318,11 @@ module tb_fqm_table;
   task automatic check_structure();
     int seen [bit [47:0]];
     bit [63:0] word;
+    // at the falling edge a write still in the bank registers counts as held
+    @(negedge clk);
+    for (int b = 0; b < 4; b++) begin
+      if (ft_men[b] && ft_wen[b] && ft_din[b*64 + 57]) seen[ft_din[b*64 +: 48]] = seen.exists(ft_din[b*64 +: 48]) ? seen[ft_din[b*64 +: 48]] + 1 : 1;
+    end
     for (int b = 0; b < 4; b++) begin
       for (int r = 0; r < 256; r++) begin
         case (b)
@@ -326,6 +331,7 @@ module tb_fqm_table;
           2: word = g_bank[2].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r];
           default: word = g_bank[3].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[r];
         endcase
+        if (ft_men[b] && ft_wen[b] && ft_addr[b*8 +: 8] == r[7:0]) word = 64'd0;
         if (word[57]) begin
           if (^word[58:0]) fail("stored parity wrong");
           if (bucket(word[47:0], b / 2) != {b[0], r[7:0]}) fail($sformatf("key %h in the wrong bucket", word[47:0]));
@@ -549,6 +555,40 @@ module tb_fqm_table;
     if (parity_events == 0) fail("parity error not counted");
   endtask
 
+  // New flows of two packets of two cells each, at the full slot rate, must not lower cls_ready.
+  task automatic t_storm();
+    longint start;
+    int slots_lost = 0;
+    int accepted = 0;
+    for (int i = 0; i < 240; i++) begin
+      keys.push_back({16'h5100, $urandom});
+      for (int p = 0; p < 2; p++) begin
+        to_send.push_back({1'b1, 1'b0, keys[i]});
+        to_send.push_back({1'b0, 1'b1, keys[i]});
+      end
+    end
+    @(posedge clk);
+    start = edge_count;
+    while (to_send.size() != 0) begin
+      @(posedge clk);
+      if (cls_valid && cls_ready) accepted++;
+      if (cls_valid && !cls_ready && dut.frame[0]) slots_lost++;
+    end
+    $display("storm: %0d descriptors in %0d cycles, %0d slots without ready", accepted, edge_count - start, slots_lost);
+    wait_idle();
+    check_structure();
+    if (slots_lost != 0) fail("classifier stalled by learning");
+    // single-cell new flows at full rate exceed the mover's rate and are throttled;
+    // a path's last write and the next start share an access about half the time
+    for (int i = 0; i < 100; i++) send({16'h5200, $urandom});
+    start = edge_count;
+    drain(0);
+    $display("storm: 100 single-cell new flows in %0d cycles", edge_count - start);
+    if (edge_count - start > 650) fail("inserts slower than 6.5 cycles each");
+    wait_idle();
+    check_structure();
+  endtask
+
   // Reset in mid-traffic clears every flow, and the unit learns again after its initialization.
   task automatic t_reset();
     for (int i = 0; i < 64; i++) begin
@@ -606,6 +646,7 @@ module tb_fqm_table;
       "churn": t_churn();
       "parity": t_parity();
       "reset": t_reset();
+      "storm": t_storm();
       default: fail("unknown test");
     endcase
     $display("%s: lookups %0d hits %0d learns %0d drops %0d moves %0d stash puts %0d retires %0d parity %0d refused(lookup) %0d",
