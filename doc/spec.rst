@@ -70,8 +70,8 @@ Pipeline
 The block works in two-cycle slots, and at most one descriptor and one dequeue
 are accepted per slot. On the flow-table banks the first cycle of every slot
 (phase A) belongs to the lookup and the second (phase B) to the relocation
-engine and the sweep. Two slots form a four-cycle frame, in which the sweep
-owns the phase B of the first slot and the mover that of the second. On every
+engine and the sweep. Two slots form a four-cycle frame, in which the mover
+owns the phase B of the first slot and the sweep that of the second. On every
 two-port macro, port A belongs to the enqueue side and port B to the dequeue
 side, and each port makes at most one read and one write per slot.
 
@@ -91,9 +91,11 @@ descriptor.
    * - cycle
      - work
    * - C0
-     - descriptor registered
+     - key rotated by each way's seed in front of the registers, descriptor
+       registered
    * - C1
-     - both CRC bucket hashes, bank select and row registered
+     - CRC bucket of each way as one XOR tree per bucket bit, bank enables
+       and rows loaded into the bank registers
    * - C2
      - one bank of each way read (phase A)
    * - C3
@@ -175,14 +177,16 @@ therefore 2%, so no slot may be lost in ordinary operation. A slot lost to a
 full insert queue counts against the rate, and the insert-storm run measures
 cycles per cell against a limit of 2.0.
 
-Learning is slower than lookup. A new flow needs at least two mover frames
-(eight cycles), so new flows that arrive in every slot fill the insert queue,
-and ``cls_ready`` then waits for it. Because ``cls_ready`` also keeps room
-for every descriptor in the lookup stages, a count of cycles under that rule,
-with no collisions, gives about 10 new flows in consecutive slots absorbed at
-``STASH_DEPTH`` = 8 (about 20 at 16). A longer burst stalls every flow until
-the mover catches up, at one new flow per four slots. The insert-storm run must
-show how often that happens.
+Learning is slower than lookup. A new flow without a collision takes two mover
+frames, or one when its start shares the previous path's last access, so
+new flows that arrive in every slot fill the insert queue, and ``cls_ready``
+then waits for it. Because ``cls_ready`` also keeps room for every descriptor
+in the lookup stages, a stall holds hits as well. The table unit bench's run
+``storm`` takes 575 cycles for 100 single-cell new flows sent back to back, at
+``STASH_DEPTH`` = 8 and 16, against 200 cycles at the slot rate. A long run of
+new flows therefore proceeds at about a third of the slot rate, and the
+insert-storm workload must show that such runs are rare enough to keep the
+rate.
 
 Memory accesses
 ---------------
@@ -195,20 +199,26 @@ the controller owns every macro through its BIST pins.
    :header-rows: 1
    :widths: 19 27 27 27
 
-   * - cycle of the frame
+   * - macro edge of the frame
      - 0 and 2 (phase A)
-     - 1 (phase B, sweep)
-     - 3 (phase B, mover)
-   * - user
+     - 1 (phase B, mover)
+     - 3 (phase B, sweep)
+   * - access
      - lookup read of one bank in each way (C2)
-     - sweep read of the next row, and the invalidation write of the row
-       checked, in another bank
-     - mover write of the carried entry in one way, and read of the next
-       bucket in the other way
+     - write of the carried entry into one bank, and read of one bank in the
+       other way (of both ways when a path starts)
+     - invalidation write of one bank, and read of the next bank in sweep
+       order
    * - during the initialization sweep
      - write of row zero in all four banks
      - the same
      - the same
+
+Every bank access is set up in a register at one edge and made by the macro at
+the next, so the owner of each access is fixed by the frame edge at which the
+macro clocks it. Every write falls on a phase B edge, one bank per edge, and
+exactly one table write, that of edge 3, falls between a lookup's read at edge
+2 and its decision.
 
 Each phase B access touches at most two banks, and the two are always
 different, so every bank makes at most one access per cycle. A lookup reads
@@ -373,7 +383,11 @@ A table entry is one 64-bit word:
      - zero
 
 An entry with bad parity is treated as absent and counted in
-``PARITY_COUNT``. The context and valid bits sit next to the key so that the
+``PARITY_COUNT``, once per lookup even when both ways show it. The sweep does
+not scrub the row, and the mover overwrites it when a path needs the slot. No
+entry names the entry's context any more, so that context stays allocated
+until the next reset. We accept this leak of one context per soft error in the
+table. The context and valid bits sit next to the key so that the
 per-bank compare and context lie together beside the read register.
 
 Insert, move, stash and sweep
@@ -393,17 +407,17 @@ Insert
   it full.
 
 Move
-  The mover takes the oldest insert-queue entry as its carried entry and
-  reads both of its buckets. In its next frame it writes the entry into a
-  bucket that is empty (way 0 first), or else evicts the way 0 entry and
-  carries that. Each eviction writes the carried entry into one way and, in
-  the same cycle, reads the evicted entry's bucket in the other way, one move
-  per frame. A path ends when that bucket is empty or invalid, or after 16
-  moves, when the last carried entry goes into the stash. A path starts only
-  while the stash has a free entry, so a path that fails always has a place.
-  A new flow without a collision therefore takes two frames (eight cycles) to
-  enter the table, and the insert queue absorbs a burst of new flows that
-  arrive faster than that.
+  The mover works one step per frame. It takes the oldest insert-queue entry
+  as its carried entry and reads both of its buckets. In its next frame it
+  writes the entry into a bucket that is empty or holds an entry with bad
+  parity (way 0 first), or else evicts the way 0 entry and carries that. Each
+  eviction writes the carried entry into one way and, in the same access,
+  reads the evicted entry's bucket in the other way. A path ends when that
+  bucket is empty, or after 16 evictions, when the last carried entry goes
+  into the stash. A path starts only while the stash has a free entry, so a
+  path that fails always has a place. When a path ends with a write and the
+  next start reads no bank that the write uses, the start shares that
+  access.
 
 Stash
   At 512 flows the table is at half load, the limit of two-way cuckoo
@@ -412,16 +426,29 @@ Stash
   full, even if the insert queue is not empty. A retry takes the entry out of
   the stash as its carried entry, so a path that fails again has a free stash
   entry to return to. Once a path has failed, a retry seldom succeeds before
-  the sweep empties a table slot, so each emptied slot allows one round of
-  ``STASH_DEPTH`` retries. A stash full of entries that cannot be placed thus
-  holds the mover only until a flow retires.
+  the sweep empties a table slot, so retries are limited by a budget. Each
+  table entry that the sweep removes reloads it to ``STASH_DEPTH``, and each
+  failed retry takes one. The budget is empty after reset, so no stash entry
+  is retried before the first removal.
+
+  While the stash is full no insert can start, and a retry helps only if a
+  freed row lies on a stashed entry's path. A new flow whose own bucket is
+  empty therefore waits, with ``cls_ready`` low for every flow, until a
+  stashed flow retires or a removal suits a stashed entry. A removal during a
+  failing retry also refills the budget that the failure then uses up, so that
+  round is one retry short. Both are open (Roller-FQM design review).
 
 Sweep
   The sweep visits one place per frame: the 1,024 table entries by row and
   bank, then the stash entries, the insert-queue entries and the carried
-  entry. It reads a table entry in its phase B, checks it in the next frame
-  and, if it names a marked context, invalidates it and frees the context in
-  the same cycle, under the rules of the next section. A pass visits
+  entry. It reads a table entry at edge 3, takes it as its candidate at edge
+  1, asks the queue side in the cycle after edge 1 and, if the entry names a
+  marked context and every rule of the next section holds, commits at edge 2.
+  The row is written with zeros at edge 3, or the held entry is removed at
+  edge 2, and the context is freed. Because the carried entry changes at every
+  mover step while a path runs, the check one frame after its read always
+  finds it written, so the sweep never frees a carried flow. Such a flow is
+  freed once it lands in a row or the stash. A pass visits
   1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,164
   cycles (34.7 us) at ``STASH_DEPTH`` = 8. A marked context is normally freed
   within one pass, and an invalidation that is refused is tried again on the
@@ -1109,31 +1136,47 @@ which that run did not build, so these figures are estimates.
 Model checking
 --------------
 
-The table protocol (lookups, inserts, moves, the stash and the sweep against
-the retire marks) is model-checked in two models: one of the messages, with any
-timing, and one of the lookup and relocation pipeline, cycle by cycle. The
-models fail when any one of these rules is removed:
+The table protocol (lookups, inserts, moves, the stash, the retire marks, the
+sweep and the free map) is model-checked in two Murphi models, one of the
+messages with any timing and one of the lookup and relocation pipeline cycle
+by cycle. Their sizes, runs, results and counterexamples are given in Model
+checking of the table protocol. The models fail when any one of these rules is
+removed:
 
-* every table write of a phase B cycle, the last write of a path and the
-  sweep's invalidation included, replaces the read data of the lookup in C3,
+* every table write of a phase B edge, the last write of a path and the
+  sweep's invalidation included, replaces the read data of the lookup whose
+  decision follows,
 * the free-map search excludes the context allocated at the same edge,
 * C4 compares both ways, the stash, every insert-queue entry and the carried
   entry, and a new flow's insert-queue entry is written by the end of its C5,
 * the sweep's invalidation is dropped when its place was written since the
   read, the read's own edge included, or its entry taken into the carry,
-* the invalidation is dropped when the mover changes the place in the write
-  cycle itself,
 * the invalidation is refused for a row of which the mover holds a copy,
-* the invalidation is refused while a descriptor between C5 and its commit
+* the invalidation is refused while a descriptor between C4 and its commit
   names the context, also when it hit the carried entry,
 * the retire mark needs the packet closed as well as the queue empty,
 * the mover retries the stash when the insert queue is empty, and the sweep
   checks the stash, insert queue and carried entry,
 * the mover retries the stash while the stash is full.
 
-Each counterexample has become a testbench case (Roller-FQM design review).
-What the models cover and leave out, their sizes and their results are given in
-the model-checking document.
+The models settle these points, which the plan left open:
+
+* Every change of a place counts as a write for the sweep, including an entry
+  taken out of the insert queue or stash into the carry and the shift of the
+  insert queue.
+* The mover's copy of a row is live from its read, at the start of a path or
+  of a move, until the write of that row.
+* An empty dequeue changes nothing, the retire mark included.
+* The retry budget counts every failed retry, also one that started before a
+  refill. The message model shows that this leaves the round after a removal
+  one retry short, which the design review lists as open.
+
+The models leave out the hashes, parity, seeds, the cell lists and free list,
+multi-cell packets in the pipeline model, resets, BIST and the register port,
+and they use one bucket per way, a move limit of 2 and a stash of one entry.
+The faults that need two bucket pairs, such as the full stash holding back a
+new flow with an empty bucket, were found by reasoning and are listed in the
+design review.
 
 Open values
 -----------
