@@ -124,9 +124,10 @@ property.
      - no error, all 13 covers hit
 
 A state takes 111 bits in the message model and 345 bits in the pipeline
-model. An earlier pipeline model with two-cell packets and contexts as a range
-type did not finish within five minutes (over 59 million states), so packets
-are single cells there and contexts are symmetric.
+model. Earlier pipeline models with two-cell packets did not finish within five
+minutes: 59 million states were explored with contexts as a range type and 6
+million with symmetric contexts. Packets are therefore single cells in the
+pipeline model.
 
 Properties
 ----------
