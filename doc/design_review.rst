@@ -12,14 +12,14 @@ Roller-FQM interface unless the table says otherwise.
 The last column names the test or run that must show that each serious fault
 cannot happen. Its status is given plainly:
 
-* A unit bench case marked "passes" passed on its unit at commit 6aa6556: the
+* A unit bench case marked "passes" passed on its unit at commit 9743d06: the
   table unit bench at ``STASH_DEPTH`` = 8, the queue unit bench with the
   enqueue and dequeue slots in phase and out of phase, and the top unit bench,
   which runs the top with short stand-ins for the table and queue sides.
-* No run of the top-level testbench has been made yet. Its runs (``workload``,
-  ``model``, ``random``, ``registers``, ``queue``, ``limits``, ``table``,
-  ``resets``, ``reset_sweep``, ``mbist``) and the ``tb_model_`` cases taken
-  from the model checking are all not yet run.
+* No run of the top-level testbench has been made yet. The directed cases
+  generated from the reference model (``basic_fifo`` to ``stash_full``), the
+  ``tb_model_`` cases taken from the model checking and the bench's other runs
+  are all not yet run.
 * Sign-off runs (timing, static IR, electromigration, DRC) are not yet run.
 * Where the message or pipeline model is named, its result is the one given in
   the model-checking document.
@@ -45,8 +45,8 @@ Review of the plan
      - The second dequeue takes the newest head and count from the dequeue
        history. A dequeue reads both counts, and one of an empty queue
        returns no cell and changes nothing.
-     - queue unit ``case_back_to_back``, passes. Bench run ``queue``, not yet
-       run.
+     - queue unit ``case_back_to_back``, passes. Cases ``back_to_back`` and
+       ``dequeue_empty``, not yet run.
    * - R2
      - An enqueue and a dequeue of a one-cell queue overlap. The dequeue reads
        a stale link word, reports empty and marks the context while a cell is
@@ -56,7 +56,7 @@ Review of the plan
        word forwarded by history. Emptiness is decided once, and the mark is
        rewritten after every decision.
      - queue unit ``case_one_cell_offsets`` (offsets -8 to 8 cycles),
-       passes. Bench run ``queue``, not yet run.
+       passes. Case ``same_slot``, not yet run.
    * - R3
      - Nothing leaves the stash. At half load stash entries are routine, and a
        stashed flow that ends is never freed, so after a stash-full of such
@@ -64,8 +64,8 @@ Review of the plan
      - serious
      - The mover retries the oldest stash entry when the insert queue is
        empty. The sweep checks the stash, insert queue and carried entry.
-     - table unit ``stash``, passes. ``tb_model_stash_retire``, not yet run.
-       Both models.
+     - table unit ``stash``, passes. Cases ``stash_three`` and
+       ``tb_model_stash_retire``, not yet run. Both models.
    * - R4
      - The sweep reads a retiring entry, the mover writes a new key into that
        place, and the invalidation removes the new flow and frees a context
@@ -86,7 +86,7 @@ Review of the plan
        opens only after the first sweep after ``rst_core_n``.
      - top unit ``regport`` and ``regport_fast`` (each reset at 150 offsets
        across an access, and an access in the first cycle after it), pass.
-       Bench run ``resets``, not yet run.
+       Top-level reset runs, not yet run.
    * - R6
      - ``mbist_en`` rises in traffic. The macros are accessed around the
        ``BIST_EN`` change, which the datasheet forbids, and afterwards the free
@@ -95,8 +95,8 @@ Review of the plan
      - The datapath is held in reset from the edge at which the synchronized
        ``mbist_en`` rises. Every enable is low around each ``BIST_EN``
        change, and the initialization sweep runs before the ports open again.
-     - top unit ``bist`` and ``bist_fail``, pass. Bench run ``mbist``, and
-       the BIST simulation on the final netlist, not yet run.
+     - top unit ``bist`` and ``bist_fail``, pass. Top-level BIST run in
+       traffic, and the BIST simulation on the final netlist, not yet run.
    * - R7
      - The enqueue's tail read fell in the dequeue's phase, so the head table
        and link macros needed three accesses on two ports in one cycle.
@@ -105,7 +105,7 @@ Review of the plan
        dequeue side, one read and one write per port per slot, given by
        macro, port and cycle in the specification.
      - queue unit assertions on the port schedule and on two writes of one
-       word, pass. Bench run ``workload``, not yet run.
+       word, pass. Top-level workload run, not yet run.
    * - R8
      - With alternating taps, the TopMetal2 strap along each edge is one net,
        so the other rail's taps on that edge are cut off.
@@ -119,7 +119,7 @@ Review of the plan
      - minor
      - The figure is corrected, no stall is allowed in ordinary operation,
        and the workload includes 65-byte packets.
-     - bench run ``workload`` (cycles per cell), not yet run.
+     - top-level workload run (cycles per cell), not yet run.
    * - R10
      - ``STASH_DEPTH`` at 32 adds about 0.155 mm2 and doubles the decision
        compares only to approach a cell estimate.
@@ -127,7 +127,7 @@ Review of the plan
      - None to the rule, since the requirements set the depth from the cell
        count. The first full synthesis chose 8, which must also lose no slot
        in the insert storm (F7).
-     - bench run ``workload``, not yet run.
+     - top-level workload run, not yet run.
    * - R11
      - The register port pins sat over the street between LINK1 and LINK2,
        but its logic was placed about 500 um away.
@@ -165,17 +165,18 @@ Second reading of the plan
      - The invalidation is refused while any descriptor from C3 to its commit
        names the context. Fixed.
      - table unit ``inflight`` and queue unit ``case_sweep_in_flight``, pass.
-       ``tb_model_sweep_vs_hit_in_flight``, not yet run. Both models.
+       Cases ``retire_race`` and ``tb_model_sweep_vs_hit_in_flight``, not yet
+       run. Both models.
    * - S2
      - A full stash and a non-empty insert queue block each other, the mover
        stops, and the classifier port stalls for every flow.
      - serious
-     - The mover retries the stash while it is full, one round per table slot
-       that the sweep empties. Fixed. A stash full of entries that cannot be
-       placed still holds learning, and with it ``cls_ready``, until a flow
-       retires.
-     - table unit ``full_stash``, passes. ``tb_model_stash_full_free_row``,
-       not yet run. Both models.
+     - The mover retries the stash while it is full, one round per table
+       entry that the sweep removes. Fixed for this case. With the stash full a
+       new flow whose own bucket is empty still waits, with ``cls_ready`` low,
+       until a stashed flow retires or a removal suits a stashed entry (F16).
+     - table unit ``full_stash``, passes. Cases ``stash_full`` and
+       ``tb_model_stash_full_free_row``, not yet run. Both models.
    * - S3
      - An enqueue's link write and the free-list push of the cell that a
        dequeue frees write one link word, and a late link write corrupts the
@@ -186,7 +187,7 @@ Second reading of the plan
        first writes the link word in its commit cycle, before the cell can be
        freed. Fixed.
      - queue unit ``case_one_cell_offsets`` with the two-writes assertion,
-       passes.
+       passes. Case ``link_overlap``, not yet run.
    * - S4
      - The mover carries a stale copy of a row that the sweep invalidated after
        the mover had read it, and puts back an entry whose context was freed.
@@ -200,7 +201,7 @@ Second reading of the plan
        packet, when the classifier pauses and the queue runs empty.
      - serious
      - The mark needs the packet closed as well as the queue empty. Fixed.
-     - queue unit ``case_open_packet``, passes.
+     - queue unit ``case_open_packet``, passes. Cases ``retire_reuse`` and
        ``tb_model_open_packet_retire``, not yet run. Message model.
    * - S6
      - A cell dropped in the middle of a packet joins two packets in the queue,
@@ -208,7 +209,8 @@ Second reading of the plan
      - serious
      - One cell is reserved per open packet. A later drop puts the packet in
        discard, and its last cell is queued with the error flag. Fixed.
-     - queue unit ``case_limits``, passes. Bench run ``limits``, not yet run.
+     - queue unit ``case_limits``, passes. Cases ``multi_cell``,
+       ``queue_limit`` and ``cell_exhaust``, not yet run.
 
 Faults found since
 ------------------
@@ -229,16 +231,16 @@ Faults found since
      - serious
      - The mark is set after every enqueue, drop and dequeue decision, so the
        drop marks the new context and the sweep frees it.
-     - bench run ``limits``, not yet run.
+     - cases ``queue_limit`` and ``context_exhaust``, not yet run.
    * - F2
      - A seed used only as the CRC start value adds a constant to every
        bucket, so it permutes buckets and never changes which keys collide.
      - serious
      - The key is rotated by the seed before the CRC, which gives 48 collision
        patterns per way.
-     - the specification's hash vectors, which the RTL hash units at commit
-       6aa6556 reproduce. Bench run ``table`` with a seed change, not yet
-       run.
+     - the specification's hash vectors, which the RTL's rotation and hash
+       units at commit 9743d06 reproduce. Cases ``hash_check`` and
+       ``seed_change``, not yet run.
    * - F3
      - The sweep reads an insert-queue or stash entry, the mover takes it into
        the carry, and the sweep frees its context while it is carried.
@@ -253,8 +255,8 @@ Faults found since
      - serious
      - A seed write is ignored unless the table is empty and lookups have been
        off for 15 cycles.
-     - top unit ``regport`` (seed rule), passes. Bench run ``registers``, not
-       yet run.
+     - top unit ``regport`` (seed rule), passes. Cases ``reg_write`` and
+       ``seed_change``, not yet run.
    * - F5
      - A table entry with a parity error is treated as absent. Its context is
        never named again by an entry, so the sweep cannot free it, and the
@@ -271,24 +273,26 @@ Faults found since
      - The enqueue's head field goes with the dequeue's write on port B, so
        the row takes one write. Fixed.
      - queue unit ``case_one_cell_offsets`` with the two-writes assertion,
-       passes.
+       passes. Case ``link_overlap``, not yet run.
    * - F7
-     - New flows in consecutive slots. The mover places one new flow per two
-       frames, so a burst of more than about 10 new flows at
-       ``STASH_DEPTH`` = 8 fills the insert queue, and ``cls_ready`` stalls
-       every flow, hits included.
+     - New flows in consecutive slots. The mover places a new flow in one or
+       two frames, so a long run of new flows fills the insert queue, and
+       ``cls_ready`` stalls every flow, hits included. 100 single-cell new
+       flows sent back to back take 575 cycles instead of 200.
      - minor
-     - None yet. The burst length is set by ``STASH_DEPTH``. Open until the
-       workload run measures it.
-     - bench run ``workload`` (cycles per cell), not yet run.
+     - None yet. Mixed traffic keeps the rate: the table unit's ``storm`` run
+       takes 960 descriptors, 340 of them learns, in 1,920 cycles with no slot
+       lost. Open until the top-level workload run measures it.
+     - table unit ``storm``, passes. Top-level workload run (cycles per
+       cell), not yet run.
    * - F8
      - The free-map search read one slot earlier gives the same context to two
        new flows in consecutive slots.
      - serious
      - The search runs on the map's next state, which excludes the context
        allocated at that edge.
-     - table unit ``learn``, passes. ``tb_model_learn_consecutive_slots``,
-       not yet run. Pipeline model.
+     - table unit ``learn``, passes. Cases ``back_to_back`` and
+       ``tb_model_learn_consecutive_slots``, not yet run. Pipeline model.
    * - F9
      - The last write of a path (carried entry into an empty row) lands while
        a lookup of that key is in C3. Its read shows the row empty and the
@@ -297,8 +301,8 @@ Faults found since
      - Every table write of a phase B cycle, the last write of a path and the
        sweep's invalidations included, replaces the read data of the lookup
        in C3.
-     - table unit ``moves``, passes. ``tb_model_learn_back_to_back``, not yet
-       run. Pipeline model.
+     - table unit ``moves``, passes. Cases ``back_to_back`` and
+       ``tb_model_learn_back_to_back``, not yet run. Pipeline model.
    * - F10
      - The sweep invalidates the carried entry in the very cycle in which the
        path's last write moves it into a row, so the context is freed while
@@ -306,7 +310,7 @@ Faults found since
      - serious
      - The invalidation is dropped when the mover changes the place in the
        write cycle itself.
-     - ``tb_model_sweep_vs_path_end``, not yet run. Message model.
+     - ``tb_model_sweep_vs_queue_move``, not yet run. Both models.
    * - F11
      - Trial synthesis put the seed rotation, both CRC trees and the bank
        select in one cycle, 0.47 to 0.95 ns short of the period.
@@ -346,3 +350,31 @@ Faults found since
      - None. The table side's frame counter, reset with the queue side, gives
        one parity. The unit does not check its input.
      - queue unit port-schedule assertion, passes.
+   * - F16
+     - With the stash full no insert can start, and a stash retry helps only
+       if a freed row lies on a stashed entry's path. A new flow whose own
+       bucket is empty waits, with ``cls_ready`` low for every flow, until a
+       stashed flow retires or a removal suits a stashed entry.
+     - minor
+     - None yet. One remedy is a path of length zero for the insert-queue
+       head while the stash is full, placed only if one of its own buckets
+       is empty. Open. It needs two bucket pairs, which the models do not
+       have.
+     - none yet.
+   * - F17
+     - A table entry removed during a failing stash retry refills the retry
+       budget, and the retry's failure then uses the refill, so the round
+       after that removal is one retry short and the freed row may stay unused
+       with the stash full.
+     - minor
+     - None yet. Exempting the retry in flight from the count would fix it.
+       Open.
+     - ``tb_model_retry_refill_in_flight``, not yet run. Message model.
+   * - F18
+     - The retry budget is empty after reset, so no stash entry is retried
+       before the first table entry is removed, even with the insert queue
+       empty.
+     - minor
+     - None. Retries start after the first removal, and both models hold
+       their properties with that rule.
+     - both models.
