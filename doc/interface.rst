@@ -475,8 +475,9 @@ read-only register are ignored and acknowledged.
      - ``STATUS``
      - RO
      - see text
-     - [0] ``INIT_BUSY``, [1] ``TABLE_EMPTY``: 512 contexts free and the
-       stash, insert queue and mover empty
+     - [0] ``INIT_BUSY``, [1] ``TABLE_EMPTY``: 512 contexts free, the
+       stash, insert queue and mover empty, and no descriptor in the lookup
+       stages
    * - 0x010
      - ``SEED0``
      - RW
@@ -551,7 +552,9 @@ read-only register are ignored and acknowledged.
      - ``PARITY_COUNT``
      - RW0
      - 0
-     - parity errors seen in table entries and link words
+     - parity errors seen, at most one per cycle from the table (a lookup
+       that finds bad parity in both ways counts 1) and one from the queue
+       side
    * - 0x130
      - ``FRAMING_COUNT``
      - RW0
