@@ -134,16 +134,17 @@ Review of the plan
      - minor
      - The register port logic and pins sit in a 240 um street between
        u_link1 and u_link2.
-     - layout rules check (pin sides), not yet run on the design's netlist.
-       The logic's position is not checked by a script.
+     - layout rules check (pin sides and halos), passes on the trial
+       placement of commit bfab8eb. The logic's position is not checked by a
+       script.
    * - R12
      - The plan quoted SRAM access times below the slow Liberty (5.5 ns for
        the 256x64 macro, 6.9 ns for the two-port macros).
      - minor
      - The Liberty maxima are quoted. A read still goes straight into a flop
        and fits the period with the macros' early clock.
-     - sign-off timing, not yet run. The trial placement meets with ideal
-       clocks.
+     - sign-off timing, not yet run. The trial placement of commit bfab8eb
+       meets with ideal clocks (+0.251 ns).
 
 Second reading of the plan
 --------------------------
@@ -316,8 +317,9 @@ Faults found since
        select in one cycle, 0.47 to 0.95 ns short of the period.
      - serious
      - The hash is built as balanced XOR trees of precomputed CRC columns,
-       with the seed's share computed once. The trial placement of commit
-       af4e13e meets setup with +0.305 ns (ideal clocks).
+       with the seed's share computed once, and the key is rotated in front of
+       the C0 registers. The trial placement of commit bfab8eb meets setup
+       with +0.251 ns (ideal clocks).
      - sign-off timing, not yet run.
    * - F12
      - Each output of the link and context macros drives a functional capture
@@ -378,3 +380,11 @@ Faults found since
      - None. Retries start after the first removal, and both models hold
        their properties with that rule.
      - both models.
+   * - F19
+     - The memory BIST mode left ``test_mode`` free, so timing saw the reset
+       bypass path into every reset pin at the functional clock, 1.77 ns short
+       of recovery in the trial placement.
+     - minor
+     - The BIST mode holds ``test_mode`` at 0, as in the functional mode. The
+       same placement then meets with +0.228 ns.
+     - sign-off timing in the BIST mode, not yet run.

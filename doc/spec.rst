@@ -732,7 +732,7 @@ Clocks and crossings
      - ``test_mode`` = 1, ``scan_en`` = 0
      - both 40 ns
    * - mbist
-     - ``mbist_en`` = 1
+     - ``test_mode`` = 0, ``mbist_en`` = 1
      - as func
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode, with
@@ -818,9 +818,11 @@ row. Flops are counted at the area of their scan twin (63.5 um2 for
 ``sg13g2_sdfrbpq_1`` against 49.0 um2 for ``sg13g2_dfrbpq_1``), because they
 are swapped before placement. The floorplan script computes the outline from
 the netlist at every run. With the plan's estimate of 0.70 mm2 of cells the
-core is 3.72 mm2, about 2,439 x 1,524 um. The trial netlist of the RTL at
-commit af4e13e (34,378 cells) gave a core of 2,429.28 x 1,519.56 um at 56.0%.
-The outline is fixed at RTL freeze from the netlist of that commit.
+core is 3.72 mm2, about 2,439 x 1,524 um. The trial netlist of commit bfab8eb
+from the synthesis script (35,447 cells) gave a core of 2,446.56 x 1,530.90 um
+at 55.9%, and 59.2% after detailed placement with port buffers, ties, the
+``scan_en`` tree and setup repair. The outline is fixed at RTL freeze from the
+netlist of that commit.
 
 The die adds a margin of 22.68 um (six rows) at the north and south edges and
 36.48 um at the east and west edges, so that it keeps the core's 1.6:1 and the
@@ -875,15 +877,15 @@ Sizes:
 * Each macro keeps a 40 um halo, set on the instance and enforced by a
   placement blockage of the same size.
 * The link channels are 200 um high, 120 um of rows between two halos. The
-  lookup band takes the rest, 1,519.56 - 2 x (219.77 + 200 + 118.78) = 442 um
+  lookup band takes the rest, 1,530.90 - 2 x (219.77 + 200 + 118.78) = 454 um
   at the trial outline.
 * In the north and south rows the street between the second and third macro is
   240 um wide. The north one holds the register port logic and its pins, and
   the south one the clock, reset and test pins. The two other gaps share the
-  rest, (2,429.28 - 3 x 402.61 - 685.49 - 240) / 2 = 148 um at the trial
-  outline, which leaves 68 um between halos.
-* The table rows leave two gaps of (2,429.28 - 2 x 784.48 - 402.61) / 2 =
-  229 um, which carry the vertical routes between the lookup band and the link
+  rest, (2,446.56 - 3 x 402.61 - 685.49 - 240) / 2 = 157 um at the trial
+  outline, which leaves 77 um between halos.
+* The table rows leave two gaps of (2,446.56 - 2 x 784.48 - 402.61) / 2 =
+  237 um, which carry the vertical routes between the lookup band and the link
   channels, since only horizontal Metal5 crosses a macro.
 * ``u_link6`` and ``u_link7`` are twice as tall as the table banks and aligned
   on their pin edge, so the link channel beside them is only about 100 um high
@@ -911,6 +913,11 @@ Sizes:
 
 Pins are spread evenly over their span, on Metal3 at the west and east edges
 and on Metal2 at the north and south edges.
+
+The streets carry the vertical traffic. A first global route of an earlier
+trial layout (commit af4e13e) found 1,459 of its 1,617 congested gcells on
+Metal2 in the streets between macros, and left an overflow of 158 on 4 nets
+after repair. Routing has not been judged further.
 
 Power grid
 ----------
@@ -1126,11 +1133,11 @@ The stash and insert-queue compares start from registers beside the decision
 logic and arrive before the bank matches. At ``STASH_DEPTH`` = 32 the select
 would span 67 sources and gain one gate level.
 
-The trial placement of commit af4e13e (slow corner, scan flops in, ideal
+The trial placement of commit bfab8eb (slow corner, scan flops in, ideal
 clocks, setup repaired after detailed placement) met setup with a worst slack
-of +0.305 ns, and no decision path was among its worst. Its worst paths run
-from the link and context macro outputs into their two capture flops, with 13%
-to 34% of the delay in wire. The macros' early clock comes with the clock tree,
+of +0.251 ns, and no decision path was among its worst. Its worst paths run
+from the link and context macro outputs into their two capture flops, with 21%
+to 35% of the delay in wire. The macros' early clock comes with the clock tree,
 which that run did not build, so these figures are estimates.
 
 Model checking
