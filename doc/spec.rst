@@ -91,8 +91,8 @@ descriptor.
    * - cycle
      - work
    * - C0
-     - key rotated by each way's seed in front of the registers, descriptor
-       registered
+     - descriptor registered at the acceptance edge, its key already rotated
+       by each way's seed in front of the registers
    * - C1
      - CRC bucket of each way as one XOR tree per bucket bit, bank enables
        and rows loaded into the bank registers
@@ -184,9 +184,10 @@ then waits for it. Because ``cls_ready`` also keeps room for every descriptor
 in the lookup stages, a stall holds hits as well. The table unit bench's run
 ``storm`` takes 575 cycles for 100 single-cell new flows sent back to back, at
 ``STASH_DEPTH`` = 8 and 16, against 200 cycles at the slot rate. A long run of
-new flows therefore proceeds at about a third of the slot rate, and the
-insert-storm workload must show that such runs are rare enough to keep the
-rate.
+new flows therefore proceeds at about a third of the slot rate. In the same
+run, mixed traffic of 960 descriptors, 340 of them learns, takes 1,920 cycles
+without a lost slot. The insert-storm workload must show that long runs of new
+flows are rare enough to keep the rate.
 
 Memory accesses
 ---------------
@@ -382,13 +383,15 @@ A table entry is one 64-bit word:
    * - [63:59]
      - zero
 
+The context and valid bits sit next to the key, so that the per-bank compare
+and the context lie together beside the read register.
+
 An entry with bad parity is treated as absent and counted in
 ``PARITY_COUNT``, once per lookup even when both ways show it. The sweep does
-not scrub the row, and the mover overwrites it when a path needs the slot. No
-entry names the entry's context any more, so that context stays allocated
-until the next reset. We accept this leak of one context per soft error in the
-table. The context and valid bits sit next to the key so that the
-per-bank compare and context lie together beside the read register.
+not scrub the row, and the mover overwrites it when a path needs the slot.
+Since no valid entry names that entry's context any more, the sweep never
+frees it, and it stays allocated until the next reset. We accept this leak of
+one context per soft error in the table.
 
 Insert, move, stash and sweep
 -----------------------------
@@ -484,8 +487,9 @@ state (open, and within open, discard) and a retire mark.
   from the lookup result to the enqueue commit names the context. Only when
   both agree is the context freed. The queue side clears the mark, and that
   clear wins over a mark written at the same edge.
-* The sweep writes only in phase B, when C4 is empty and the lookup in C3 sees
-  the invalidation by forwarding, so these stages are the complete set.
+* A lookup that read the row before the invalidation and decides after it
+  sees the invalidation by forwarding, so the stages above are the complete
+  set.
 
 A context is never free while an entry names it, a cell is queued on it or a
 packet is open on it. A packet therefore stays in one context up to its last
@@ -536,10 +540,11 @@ Every case below is an ordinary event in traffic, not an error.
        sweep would free c
      - The invalidation is refused.
    * - full stash and non-empty insert queue
-     - The mover retries the stash while it is full.
+     - The mover retries the stash while it is full, within its retry budget.
    * - two dequeues of one context in consecutive slots
-     - Each dequeue compares its context with the dequeues in flight and takes
-       the newest head and dequeue count.
+     - The second takes the count and head from the dequeue history at age 1.
+       That head is the link word that the first receives in the same cycle,
+       and it goes straight into the second's link read row.
    * - back-to-back enqueues of one context
      - The second takes the first's tail word from the enqueue history at age
        1, because its C6 read misses the first's C9 write.
@@ -548,11 +553,12 @@ Every case below is an ordinary event in traffic, not an error.
        4) and from a dequeue committing at the same edge, which comes first.
        The packet and drop rules are evaluated for both outcomes of that
        dequeue, and its decision picks one late in the cycle.
-   * - an enqueue and a dequeue of one context in flight together
-     - Contexts are compared across the two sides, and head, tail, counts and
-       the link word are forwarded. Emptiness is decided once from both counts,
-       in the order given by ``K_VIS``. A dequeue that follows an enqueue of
-       the only cell takes the new cell as its next pointer.
+   * - a dequeue after an enqueue of its context
+     - The dequeue takes the enqueue count, the packet state and, for an
+       enqueue into an empty queue, the head from the enqueue history (ages 0
+       to 2). Emptiness is decided once, in D2, from the newest counts. A
+       dequeue that follows an enqueue into an empty queue takes the new cell
+       as its head.
    * - a dequeue frees the cell whose link an enqueue in flight would write
      - Either order is safe. A dequeue ordered first leaves the queue empty,
        and the enqueue writes the head field instead of that link word. An
