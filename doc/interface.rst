@@ -308,7 +308,9 @@ classifier may change or withdraw a descriptor that has not been accepted.
 * the core is out of reset and its initialization sweep has ended,
 * the memory BIST is not running (synchronized ``mbist_en`` is 0),
 * ``CONTROL.LOOKUP_EN`` is 1,
-* the insert queue can take every miss that may still be in flight.
+* the insert queue can take every miss that may still be in flight, that is
+  ``IQ_USED`` plus the descriptors accepted and not yet past the hit
+  decision, plus one, is at most ``STASH_DEPTH`` (8).
 
 In ordinary operation only the last condition can stop a slot, and the
 insert-storm workload must show that it never does. One descriptor per slot is
@@ -329,10 +331,11 @@ out is 0 and a freed cell is the next one given out.
 A key is looked up in both ways of the table, the stash, the insert queue and
 the entry that the mover carries. A key that is present always hits, also
 while it is being moved. A miss learns the flow only when ``cls_sop`` = 1 and a
-context is free. The new context is the lowest-numbered free context in the
-free map one slot before the allocation, so after reset, with no context freed
-yet, new flows are given contexts 0, 1, 2 and so on in the order in which they
-first miss. The context of a flow is not shown at the classifier or buffer
+context is free. The new context is the lowest-numbered free context, found
+one slot ahead by a search that already leaves out every context given out
+before. A context freed by the sweep can be given out again from the
+allocation after next. After reset, with no context freed yet, new flows are
+given contexts 0, 1, 2 and so on in the order in which they first miss. The context of a flow is not shown at the classifier or buffer
 writer port. It is seen first in the flow's non-empty event.
 
 Every descriptor that hits or learns context c is queued or dropped by the
