@@ -2,7 +2,6 @@ set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-set stash_depth [expr {[info exists ::env(STASH_DEPTH)] ? $::env(STASH_DEPTH) : 16}]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -29,7 +28,12 @@ set_design_rules -same_polarity
 set_layout_estimate -figures {wires 1.5 wire_lag 0.7 latency_buffers 2.6 latency_growth 0.3}
 
 # DESIGN
-read_rtl -top roller_fqm -parameter STASH_DEPTH=$stash_depth {*}$rtl_files
+# STASH_DEPTH in the environment overrides the RTL's value, for trial builds only
+if {[info exists ::env(STASH_DEPTH)]} {
+  read_rtl -top roller_fqm -parameter STASH_DEPTH=$::env(STASH_DEPTH) {*}$rtl_files
+} else {
+  read_rtl -top roller_fqm {*}$rtl_files
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
