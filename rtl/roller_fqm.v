@@ -91,9 +91,20 @@ module roller_fqm #(
   wire handshake_core_rst_n = rst_core_sync_n & rst_reg_core_n;
   wire handshake_reg_rst_n = rst_reg_sync_n & rst_core_reg_n;
 
-  // The datapath is held from the edge at which the synchronized mbist_en rises until the BIST controller has
-  // returned the macros. In test mode scan controls it through rst_core_n.
-  assign rst_func_n = rst_core_sync_n & (func_run & ~mbist_request | test_mode);
+  // The datapath reset comes from one flop, because an AND of the BIST request and the controller's run flag
+  // can glitch when both change at one edge. The datapath is held from the edge after the synchronized mbist_en
+  // rises until the BIST controller has returned the macros. In test mode scan controls it through rst_core_n.
+  reg func_release;
+
+  always @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      func_release <= 1'b0;
+    end else begin
+      func_release <= func_run & ~mbist_request;
+    end
+  end
+
+  assign rst_func_n = rst_core_sync_n & (func_release | test_mode);
 
   // MEMORY BIST REQUEST
   fqm_sync #(

@@ -383,9 +383,15 @@ module top_tb;
   end
 
   // CLOSED PORTS
-  // While the synchronized mbist_en is high, the classifier and scheduler ports stay closed.
+  // From the edge after the synchronized mbist_en rises, the classifier and scheduler ports stay closed.
+  reg request_held;
+
   always @(posedge clk_core) begin
-    if (reset_done && dut.mbist_request && (cls_ready || sch_deq_ready)) begin
+    request_held <= dut.mbist_request;
+  end
+
+  always @(posedge clk_core) begin
+    if (reset_done && dut.mbist_request && request_held && (cls_ready || sch_deq_ready)) begin
       fail_check("a datapath port is open during BIST");
     end
   end
