@@ -1,4 +1,4 @@
-// Cuckoo mover: places insert-queue and stash entries in the table along a path of at most 16 moves.
+// Cuckoo mover that places insert-queue and stash entries along paths of at most 16 moves.
 module fqm_reloc #(
   parameter DEPTH = 16
 ) (

@@ -1,4 +1,4 @@
-// Flow table unit: lookup, hit decision, relocation, sweep, context free map and table initialization.
+// Flow-table unit of the queue manager.
 module fqm_table #(
   parameter STASH_DEPTH = 16
 ) (
@@ -65,8 +65,8 @@ module fqm_table #(
   localparam HELD = 2 * DEPTH + 1;
 
   // FRAME OF TWO SLOTS
-  // Phase A (frame 1 and 3 edges load a lookup read) belongs to the lookup,
-  // the mover owns the bank access after frame 3 and the sweep the one after frame 1.
+  // The banks make lookup reads at frame edges 0 and 2 (phase A), the mover's
+  // access at edge 1 and the sweep's at edge 3 (phase B).
   reg [1:0] frame;
 
   always @(posedge clk or negedge rst_n) begin
