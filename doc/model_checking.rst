@@ -115,12 +115,12 @@ property.
    * - message model
      - 2,678,134
      - 15,310,793
-     - 71 s
+     - 67 s
      - no error, all 8 covers hit
    * - pipeline model
      - 175,383
      - 1,718,612
-     - 38 s
+     - 39 s
      - no error, all 13 covers hit
 
 A state takes 111 bits in the message model and 345 bits in the pipeline
@@ -197,9 +197,10 @@ the decision, or a hit on a retired flow.
 The pipeline model
 ------------------
 
-Each rule is one clock cycle. The frame is the specification's: cycles 0 and
-2 are phase A (lookup bank reads and hit decision), the sweep owns cycle 1
-and the mover cycle 3. Stages C0 and C1 are merged into the acceptance, so a
+Each rule is one clock cycle, and its updates take effect at the edge that
+ends it. The frame is the specification's: cycles 0 and 2 are phase A
+(lookup bank reads and hit decision), the mover owns cycle 1 and the sweep
+cycle 3. Stages C0 and C1 are merged into the acceptance, so a
 descriptor accepted in a phase A cycle reads both rows at once (C2).
 
 * C3 registers the read data. Every table write of that phase B cycle, by
@@ -214,10 +215,10 @@ descriptor accepted in a phase A cycle reads both rows at once (C2).
   lowest-numbered rule.
 * C6 to C8 carry the context to the queue side, which commits at the end of
   C8. A dequeue may happen in any phase B cycle.
-* The mover starts in cycle 3 by taking the insert-queue head or a stash
-  entry and reading both rows. At each later cycle 3 it writes the carried
+* The mover starts in cycle 1 by taking the insert-queue head or a stash
+  entry and reading both rows. At each later cycle 1 it writes the carried
   entry into a row and reads the other row for the next move.
-* The sweep, in cycle 1, checks and then invalidates or drops the place it
+* The sweep, in cycle 3, checks and then invalidates or drops the place it
   read one frame earlier, and may read any valid place for the next frame.
   Any order of places is allowed, which covers the row-by-row walk.
 
@@ -242,6 +243,15 @@ What the models leave out
 * Initialization, resets, BIST and the register port.
 * The order in which the sweep walks places. Both models let it pick any
   place, which is a superset of the walk.
+* The split of the sweep's work in the relocation engine, which commits the
+  free at the phase A edge before the sweep's cycle and writes the row with
+  zeros one cycle later. The model decides and writes at one edge. In the
+  cycle between, no decision is taken and the mover does not act, and the
+  only lookup that reads the row is the one that reads at that phase A edge,
+  which the forwarding of the zero write covers. This is argued, not checked.
+* A path start that shares the last write of the previous path. It needs
+  the two paths to use different banks, which never happens with one bucket
+  per way.
 
 Decisions the writer had to make
 --------------------------------
@@ -297,8 +307,8 @@ frame.
      - tb_model_sweep_vs_hit_in_flight
    * - ``FIX_PREFETCH``
      - both
-     - a held flow names its own context (message), no key is held twice
-       (pipeline)
+     - a held flow names its own context, or no key is held twice in the
+       pipeline model, whichever the run meets first
      - tb_model_sweep_vs_mover_readahead
    * - ``FIX_OPEN``
      - message
@@ -321,11 +331,11 @@ The R3 run switches the stash-full retry off as well, because with a stash
 of one entry that retry alone would empty the stash.
 
 Lookup during the last write of a path (``FIX_FORWARD``)
-  K2 is a new flow, accepted in cycles 2, 4, 8 and 10. The first descriptor
-  learns c0 in cycle 5, and the mover takes K2 into the carry in cycle 7. The
-  descriptor accepted in cycle 10 reads both rows empty. In cycle 11 the mover
+  K2 is a new flow, accepted in cycles 0, 2, 6, 8 and 10. The first descriptor
+  learns c0 in cycle 3, and the mover takes K2 into the carry in cycle 5. The
+  descriptor accepted in cycle 8 reads both rows empty. In cycle 9 the mover
   writes K2 into W0 and empties the carry, while that descriptor is in C3. At
-  C4 in cycle 12 its read data still shows W0 empty and the carry is gone, so
+  C4 in cycle 10 its read data still shows W0 empty and the carry is gone, so
   K2 misses and would be learned a second time. This is the final write of a
   path into an empty row, not an eviction, so any new flow sent back to back
   can meet it.
@@ -338,28 +348,27 @@ Two allocations in consecutive slots (``FIX_ALLOC_MASK``)
 Sweep against a move out of its place (``FIX_R4``)
   In the message model K1 learns c1 and the mover takes it into the carry.
   Its cell is dequeued, so c1 is marked. The sweep reads the carried K1, the
-  mover writes K1 into W0, and the sweep frees c1 while K1 lives in W0. An
-  earlier run printed the same fault with K1 read in the insert queue and
-  then taken into the carry. In the pipeline model K2 learns c0 and its
-  cell is dequeued in cycle 7. The sweep reads the carried K2 in cycle 9, the
-  mover writes K2 into W0 in cycle 11, and in cycle 13 the sweep frees c0
-  while K2 lives in W0. A new key written into a row that the sweep has read,
-  as in the design review's item R4, fails in the same way.
+  mover writes K1 into W0, and the sweep frees c1 while K1 lives in W0. In the
+  pipeline model K1 learns c3 and waits in the insert queue, and its queue
+  runs empty in cycle 13. The sweep reads K1 in the insert queue in cycle 11,
+  the mover takes K1 into the carry in cycle 13, and in cycle 15 the sweep
+  frees c3 while K1 is carried. A new key written into a row that the sweep
+  has read, as in the design review's item R4, fails in the same way.
 
 Sweep against a hit in flight (``FIX_IN_FLIGHT``)
-  K2 holds W0 with c0. The sweep reads W0 in cycle 13, while c0 is marked.
-  Cells of K2 accepted in cycles 12, 14 and 16 hit c0, and the queue runs
-  empty again in cycle 15, so the mark is set. In cycle 17 the sweep frees c0
-  while two of those cells are in C6 and C8, before their commit. In the
-  message model the hit is on the carried entry.
+  K2 holds W0 with c0, and the sweep reads W0 in cycle 11. Cells of K2
+  accepted in cycles 10 and 12 hit c0, and the queue runs empty again in
+  cycle 13, so c0 is marked. In cycle 15 the sweep frees c0 while those two
+  cells are in C7 and C5, before their commit. In the message model the hit
+  is on the carried entry.
 
 Sweep against the mover's read-ahead (``FIX_PREFETCH``)
-  K2 holds W0 with c0 and K3 holds W1. c0 is marked, and the sweep reads W0
-  in cycle 21. The mover starts the insert of K0 in cycle 23 and reads both
-  rows. In cycle 25 the sweep invalidates W0 and frees c0. K2's next cell,
-  accepted in cycle 24, misses at C4 in cycle 26 and learns c2. In cycle 27
-  the mover writes K0 into W0 and carries its stale copy of K2 with c0, so K2
-  is held twice and one copy names a free context.
+  K2 holds W0 with c0 and K3 holds W1. c0 is marked in cycle 17, and the
+  sweep reads W0 in cycle 19. The mover starts the insert of K0 in cycle 21
+  and reads both rows. In cycle 23 the sweep invalidates W0 and frees c0. In
+  cycle 25 the mover writes K0 into W0 and carries its stale copy of K2, which
+  names the free c0. A cell of K2 would then hit that context, and the next
+  flow to learn c0 would share its queue.
 
 Retirement in the middle of a packet (``FIX_OPEN``)
   K1 sends a first cell without the last-cell flag. The cell is committed and
@@ -373,13 +382,13 @@ Nothing leaves the stash (``FIX_R3`` with ``FIX_STASH_FULL``)
   never be freed either.
 
 Full stash against a waiting insert (``FIX_STASH_FULL``)
-  In the pipeline model K2 holds W0 and K3 holds W1. K1 is inserted from
-  cycle 23, and its only cell is dequeued at once. In cycle 27 K1 goes into
-  W0 and evicts K2, and in cycle 31 K2 goes into W1 and evicts K3, which goes
-  into the stash as the path fails. In that cycle the new flow K0 enters the
-  insert queue. The sweep, which read W0 in cycle 29, frees it and K1's
-  context in cycle 33. A row is now free, the stash is full and the insert
-  queue is not empty, so neither an insert nor a retry may start, and
+  In the pipeline model K2 holds W0 and K3 holds W1. K0 is inserted from
+  cycle 21, and its queue runs empty in cycle 25. In cycle 25 K0 goes into W0
+  and evicts K2, and in cycle 29 K2 goes into W1 and evicts K3, which goes
+  into the stash as the path fails. The sweep, which read W0 in cycle 27,
+  frees it and K0's context in cycle 31, and in the same cycle the new flow
+  K1 enters the insert queue. A row is now free, the stash is full and the
+  insert queue is not empty, so neither an insert nor a retry may start, and
   ``cls_ready`` stays low for every flow.
 
 Retry budget refilled during a failing retry (``FIX_REFILL``)
@@ -416,7 +425,9 @@ sizes above can show them.
   at every mover cycle while a path runs, so the check one frame after the
   read always finds it written. The pipeline model confirms that no
   invalidation of the carry ever succeeds (the message model, with any
-  timing, frees carried flows). The visit costs one frame per pass.
+  timing, frees carried flows). We checked this with a copy of the pipeline
+  model that adds a cover statement for it, which is never hit. The visit
+  costs one frame per pass.
 * Because the sweep and the mover own different cycles of the frame, the
   mover never changes a place in the sweep's write cycle, and the two never
   use one bank together. An earlier pipeline model that let them share a

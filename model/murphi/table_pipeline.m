@@ -321,7 +321,7 @@ begin
 end;
 
 -- PHASE B: sweep or mover, allocation, dequeue
--- The frame is four cycles: 0 and 2 are phase A, the sweep owns cycle 1 and the mover cycle 3.
+-- The frame is four cycles: 0 and 2 are phase A, the mover owns cycle 1 and the sweep cycle 3.
 function allocating(): boolean;
 begin
   if !c5.valid then return false; endif;
@@ -347,7 +347,7 @@ end;
 
 function sweep_read_allowed(target: place_t): boolean;
 begin
-  if frame = 3 then return false; endif;
+  if frame = 1 then return false; endif;
   if !place[target].valid then return false; endif;
   if !FIX_R3 & target != WAY0 & target != WAY1 then return false; endif;
   return !sweep.busy | sweep.target != target;
@@ -520,7 +520,7 @@ begin
   search_valid := search_ok(search);
   for x: way_t do written[x] := false; endfor;
 
-  if frame = 3 then
+  if frame = 1 then
     mover_cycle(written);
   else
     sweep_cycle(read, target, written);
