@@ -92,8 +92,8 @@ Review of the plan
        ``BIST_EN`` change, which the datasheet forbids, and afterwards the free
        map and free list no longer match the memories.
      - serious
-     - The datapath is held in reset from the edge at which the synchronized
-       ``mbist_en`` rises. Every enable is low around each ``BIST_EN``
+     - The datapath is held in reset, through a single release flop, from
+       the edge after the synchronized ``mbist_en`` rises. Every enable is low around each ``BIST_EN``
        change, and the initialization sweep runs before the ports open again.
      - top unit ``bist`` and ``bist_fail``, pass. Top-level BIST run in
        traffic, and the BIST simulation on the final netlist, not yet run.

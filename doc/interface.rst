@@ -633,7 +633,7 @@ clock, sets ``BIST_STATUS``, raises ``mbist_done`` and, if a macro failed,
 first edge that samples ``mbist_en`` = 1, about 55.5 us. ``mbist_en`` must
 stay 1 until ``mbist_done`` is seen.
 
-When ``mbist_en`` falls, the datapath leaves reset three edges after the pin
+When ``mbist_en`` falls, the datapath leaves reset four edges after the pin
 and runs the initialization sweep, and ``cls_ready`` and ``sch_deq_ready`` rise
 again only after it.
 ``mbist_done`` and ``mbist_fail`` keep their values until the next run starts
@@ -658,7 +658,7 @@ overlap in any way. Each must stay low for at least the reset minimum above.
   ``mbist_done`` and ``mbist_fail`` fall.
 * The core end of the register handshake is cleared, and so is the
   ``clk_reg`` end, through a copy of the reset synchronized into ``clk_reg``.
-* The datapath reset releases five ``clk_core`` edges after the pin, and the
+* The datapath reset releases six ``clk_core`` edges after the pin, and the
   initialization sweep then runs for ``INIT_CYCLES``. In the first cycle after
   the reset ends no port accepts anything. A descriptor or dequeue held valid
   from that cycle on is accepted at the first edge at which its ready rises,

@@ -622,10 +622,11 @@ pass the pins through, so that scan controls every reset.
      - ``clk_core``
      - table side and queue side
 
-``rst_func_n`` is the AND of ``rst_core_sync_n``, the BIST controller's run
-flag and the inverse of the synchronized ``mbist_en``. All three are flops of
-``clk_core`` that never move in opposite directions at one edge, so the
-product cannot glitch. The register file is reset by ``rst_core_sync_n`` only,
+``rst_func_n`` is ``rst_core_sync_n`` AND one release flop, which loads the
+BIST controller's run flag AND NOT the synchronized ``mbist_en`` at every
+edge. The flop is needed because the run flag and the synchronized request can
+both change at one edge, when a request arrives just as the controller leaves
+its start-up wait, and their plain AND could then glitch. The register file is reset by ``rst_core_sync_n`` only,
 so seeds, limits and counters survive ``rst_reg_n`` and every BIST run. The
 captured request on the ``clk_reg`` side and the core's read data register have
 no reset, because the other domain may be sampling them when a reset asserts,
@@ -659,7 +660,8 @@ therefore needs a little more than one ``clk_core`` period, and the four
 First cycle after the release
   ``rst_core_sync_n`` rises at the second ``clk_core`` edge after the pin. The
   BIST controller then waits for its first real sample of ``mbist_en`` and,
-  if it is 0, releases ``rst_func_n`` three edges later. The initialization
+  if it is 0, sets its run flag three edges later, and the release flop
+  releases ``rst_func_n`` one edge after that, six edges after the pin. The initialization
   sweep runs, and no port accepts anything before it ends. The register port
   opens when both sides have finished the sweep, or at once when a BIST run
   holds the datapath straight out of reset. After ``rst_reg_n`` the
@@ -686,26 +688,26 @@ read enables with the two-port macros and have their own memory enable. Edges
 are counted from the one at which the second synchronizer stage first shows
 ``mbist_en`` = 1.
 
-1. Edge 0: ``rst_func_n`` falls, which clears every functional macro enable
-   and closes ``cls_ready`` and ``sch_deq_ready``.
-2. Edge 1: the run starts. The fail bits, ``mbist_done`` and ``mbist_fail``
-   are cleared and ``BIST_STATUS`` shows the run.
-3. Edge 3: ``BIST_EN`` rises on every macro. The macros see no access at
-   edges 1 to 4, which gives the idle cycle that the macro datasheet requires
+1. Edge 1: ``rst_func_n`` falls, which clears every functional macro enable
+   and closes ``cls_ready`` and ``sch_deq_ready``. The run starts at the same
+   edge. The fail bits, ``mbist_done`` and ``mbist_fail`` are cleared and
+   ``BIST_STATUS`` shows the run.
+2. Edge 3: ``BIST_EN`` rises on every macro. The macros see no access at
+   edges 2 to 4, which gives the idle cycle that the macro datasheet requires
    on each side of a ``BIST_EN`` change.
-4. Edges 5 to 6,660: the March operations reach the macros. The elements are
+3. Edges 5 to 6,660: the March operations reach the macros. The elements are
    up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0 on port A of
    every macro, then up r0 on port B with w1 on port A, and up r1 on port B,
    on the two-port macros. The table banks take part only while address bit 8
    is 0, so each element covers their 256 rows once. The march takes 6,656
    cycles.
-5. Read data goes straight into a capture flop and is compared one cycle
+4. Read data goes straight into a capture flop and is compared one cycle
    later. A mismatch sets the macro's fail bit.
-6. Edge 6,662: ``BIST_EN`` falls, after two edges with every enable low and the
+5. Edge 6,662: ``BIST_EN`` falls, after two edges with every enable low and the
    last compare done.
-7. Edge 6,663: ``mbist_done`` rises, with ``mbist_fail`` if a fail bit is set.
-8. When the synchronized ``mbist_en`` falls, ``rst_func_n`` releases at the
-   next edge and the initialization sweep runs, because the March test leaves
+6. Edge 6,663: ``mbist_done`` rises, with ``mbist_fail`` if a fail bit is set.
+7. When the synchronized ``mbist_en`` falls, ``rst_func_n`` releases two
+   edges later and the initialization sweep runs, because the March test leaves
    the macros full of test data. ``cls_ready`` and ``sch_deq_ready`` open
    again after it.
 
