@@ -1191,7 +1191,14 @@ multi-cell packets in the pipeline model, resets, BIST and the register port,
 and they use one bucket per way, a move limit of 2 and a stash of one entry.
 The faults that need two bucket pairs, such as the full stash holding back a
 new flow with an empty bucket, were found by reasoning and are listed in the
-design review.
+design review. Two details of the RTL are argued and not checked: the sweep
+frees the context at edge 2 and zeroes the row at edge 3, where the model does
+both at one edge, and a path start may share the previous path's last write,
+which needs two banks that one bucket per way never gives. Because the frame
+gives the mover and the sweep different cycles, a write in the sweep's own
+cycle and a bank conflict between them cannot occur. If the frame changes,
+the rule that the place was not written since the read must also cover the
+write cycle itself.
 
 Open values
 -----------
