@@ -48,6 +48,7 @@ module fqm_reloc #(
   output reg  [15:0]  pending_row,
 
   output wire         busy,
+  output wire         retry_carried,   // the carried entry came from the stash and is not placed yet
   output reg          ev_move,
   output reg          ev_stash_put,
   output reg          ev_parity
@@ -80,6 +81,7 @@ module fqm_reloc #(
   assign decide = active && (frame == 2'd2);
   assign commit = active && (frame == 2'd3);
   assign busy = (state != IDLE) || (action != NONE);
+  assign retry_carried = retry && carry_valid;
 
   // OCCUPANCY OF THE BUCKETS READ
   wire [58:0] way0_data;

@@ -208,6 +208,7 @@ module fqm_table #(
   wire [1:0]            pending_bank;
   wire [15:0]           pending_row;
   wire                  mover_busy;
+  wire                  retry_carried;
   wire                  iq_take;
   wire                  stash_take;
   wire                  stash_push;
@@ -452,6 +453,7 @@ module fqm_table #(
     .pending_bank      (pending_bank),
     .pending_row       (pending_row),
     .busy              (mover_busy),
+    .retry_carried     (retry_carried),
     .ev_move           (ev_move),
     .ev_stash_put      (ev_stash_put),
     .ev_parity         (mover_parity)
@@ -506,7 +508,9 @@ module fqm_table #(
   // STATUS
   assign ev_parity_tbl = lookup_parity || mover_parity;
   assign g_free_ctx = free_count;
-  assign g_stash_used = stash_used;
+  // An entry that a retry is placing still counts as a stash entry, so the
+  // gauge does not dip while a retry that will fail is under way.
+  assign g_stash_used = stash_used + {5'd0, retry_carried};
   assign g_iq_used = iq_used;
 
   always @(posedge clk or negedge rst_n) begin

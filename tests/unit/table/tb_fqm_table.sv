@@ -415,7 +415,19 @@ module tb_fqm_table;
     if (stash_puts != 1) fail($sformatf("%0d stash puts, expected 1", stash_puts));
     if (g_stash_used != 1) fail("stash not holding the failed entry");
     check_structure();
-    // retire one flow, the stashed entry must return to the table
+    // an unrelated retirement starts retries that must fail, and the gauge holds meanwhile
+    keys.push_back(48'h0F0F_AAAA_0002);
+    send(keys[3]);
+    wait_idle();
+    retire(keys[3]);
+    wait_retired(keys[3]);
+    move_base = moves;
+    for (int n = 0; n < 1500; n++) begin
+      @(posedge clk);
+      if (g_stash_used != 1) fail("stash gauge left 1 during failing retries");
+    end
+    if (moves == move_base) fail("no retry after a retirement");
+    // retire one of the three, the stashed entry must return to the table
     retire(keys[0]);
     wait_retired(keys[0]);
     repeat (400) @(posedge clk);
