@@ -577,12 +577,12 @@ read-only register are ignored and acknowledged.
      - ``STASH_USED``
      - RO
      - 0 after the sweep
-     - stash entries in use
+     - stash entries in use, counting the entry that a stash retry carries
    * - 0x20C
      - ``IQ_USED``
      - RO
      - 0 after the sweep
-     - insert queue entries in use
+     - insert-queue entries in use, not counting the insert being placed
    * - 0x210
      - ``OPEN_PACKETS``
      - RO
@@ -603,7 +603,9 @@ Access types:
 
 Every register is reset by ``rst_core_n`` and by nothing else, so seeds,
 limits and counters keep their values through a ``rst_reg_n`` and through a
-BIST run. The macro numbers of ``BIST_STATUS`` are 0 to 3 for the table banks
+BIST run. A BIST run frees every context without a retirement, so after a run,
+as after a counter clear, ``LEARN_COUNT`` minus ``RETIRE_COUNT`` no longer
+gives the number of live flows. The macro numbers of ``BIST_STATUS`` are 0 to 3 for the table banks
 (way 0 bank 0, way 0 bank 1, way 1 bank 0, way 1 bank 1), 4 for the head
 table, 5 for the tail table and 6 to 13 for the link macros 0 to 7.
 
