@@ -135,7 +135,7 @@ Review of the plan
      - The register port logic and pins sit in a 240 um street between
        u_link1 and u_link2.
      - layout rules check (pin sides and halos), passes on the trial
-       placement of commit bfab8eb. The logic's position is not checked by a
+       placement of commit 7a98e20. The logic's position is not checked by a
        script.
    * - R12
      - The plan quoted SRAM access times below the slow Liberty (5.5 ns for
@@ -143,8 +143,8 @@ Review of the plan
      - minor
      - The Liberty maxima are quoted. A read still goes straight into a flop
        and fits the period with the macros' early clock.
-     - sign-off timing, not yet run. The trial placement of commit bfab8eb
-       meets with ideal clocks (+0.251 ns).
+     - sign-off timing, not yet run. The trial placement of commit 7a98e20
+       meets with ideal clocks (+0.118 ns).
 
 Second reading of the plan
 --------------------------
@@ -318,13 +318,14 @@ Faults found since
      - serious
      - The hash is built as balanced XOR trees of precomputed CRC columns,
        with the seed's share computed once, and the key is rotated in front of
-       the C0 registers. The trial placement of commit bfab8eb meets setup
-       with +0.251 ns (ideal clocks).
+       the C0 registers. The trial placement of commit 7a98e20 meets setup
+       with +0.118 ns (ideal clocks), and no hash path is among its worst.
      - sign-off timing, not yet run.
    * - F12
      - Each output of the link and context macros drives a functional capture
-       flop and a BIST capture flop, which placement pulls apart, so 13% to 34%
-       of those paths is wire.
+       flop and a BIST capture flop, which placement pulls apart. These paths
+       set the clock in the trial placement of commit 7a98e20 (+0.118 ns with
+       ideal clocks, a quarter of it wire).
      - minor
      - None yet. The macros' early clock should cover it, and one capture flop
        per output bit shared with the BIST compare would keep the flop at the
