@@ -82,27 +82,28 @@ module fqm_entry_queue #(
   end
 
   // ENTRIES
-  integer i;
+  integer v;
+  integer e;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= {DEPTH{1'b0}};
     end else begin
-      for (i = 0; i < DEPTH; i = i + 1) begin
-        if (push && (tail == i[5:0])) begin
-          entry_valid[i] <= 1'b1;
-        end else if ((take && (head == i[5:0])) || (kill && (kill_slot == i[5:0]))) begin
-          entry_valid[i] <= 1'b0;
+      for (v = 0; v < DEPTH; v = v + 1) begin
+        if (push && (tail == v[5:0])) begin
+          entry_valid[v] <= 1'b1;
+        end else if ((take && (head == v[5:0])) || (kill && (kill_slot == v[5:0]))) begin
+          entry_valid[v] <= 1'b0;
         end
       end
     end
   end
 
   always @(posedge clk) begin
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      if (push && (tail == i[5:0])) begin
-        key_q[i] <= push_key;
-        ctx_q[i] <= push_ctx;
+    for (e = 0; e < DEPTH; e = e + 1) begin
+      if (push && (tail == e[5:0])) begin
+        key_q[e] <= push_key;
+        ctx_q[e] <= push_ctx;
       end
     end
   end
