@@ -112,7 +112,20 @@ module fqm_reloc #(
 
   assign stash_full = (stash_used == DEPTH);
   assign iq_empty = (iq_used == 6'd0);
-  assign from_stash = (budget != 6'd0) && (iq_empty || stash_full);
+  // The choice between stash and insert queue is registered one cycle ahead,
+  // off the path through the head muxes. A queue level that changes in between
+  // only delays a retry or an insert by one frame.
+  reg from_stash_ahead;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_stash_ahead <= 1'b0;
+    end else begin
+      from_stash_ahead <= (budget != 6'd0) && (iq_empty || stash_full);
+    end
+  end
+
+  assign from_stash = from_stash_ahead;
 
   // The victim is known before the buckets are judged: way 0 on the first
   // move of a path, the way just read on every later one.
