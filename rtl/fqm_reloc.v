@@ -112,6 +112,7 @@ module fqm_reloc #(
 
   assign stash_full = (stash_used == DEPTH);
   assign iq_empty = (iq_used == 6'd0);
+
   // The choice between stash and insert queue is registered one cycle ahead,
   // off the path through the head muxes. A queue level that changes in between
   // only delays a retry or an insert by one frame.
