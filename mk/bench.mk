@@ -51,7 +51,8 @@ bench-build: $(BENCH_DIR)/$(BENCH_TOP)
 
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_HEADERS) $(BENCH_RTL) $(BENCH_MODELS)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique \
 	  --top-module $(BENCH_TOP) $(BENCH_INCLUDES) --build-jobs 4 \
 	  --Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
