@@ -590,8 +590,8 @@ def case_retire_race():
     case.desc(holder)
     context = case.context_of(flow)
     case.deq(context)
-    for index in range(160):
-        case.idle(case.rng.randrange(1, 24))
+    for index in range(600):
+        case.idle(case.rng.randrange(1, 40))
         case.desc(flow, 1, 0, race=True)
         case.desc(flow, 0, 1, lead=2)
         case.deq(context, lead=K_VIS)
