@@ -31,7 +31,7 @@ class Case:
 
     def __init__(self, name):
         self.name = name
-        self.model = fqm.RollerFqmModel(STASH_DEPTH)
+        self.model = fqm.RollerFqmModel()
         self.rng = random.Random(name)
         self.ops = []
         self.expected = []

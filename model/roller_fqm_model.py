@@ -8,7 +8,6 @@ KEY_MASK = (1 << KEY_BITS) - 1
 CONTEXTS = 512
 CELLS = 4096
 BUCKET_BITS = 9
-STASH_DEPTH = 16
 SWEEP_PERIOD = 6000
 
 # HASH
@@ -125,8 +124,7 @@ def bw_drop():
 
 class RollerFqmModel:
 
-    def __init__(self, stash_depth=STASH_DEPTH):
-        self.stash_depth = stash_depth
+    def __init__(self):
         self.reset()
 
     def reset(self):

@@ -402,6 +402,22 @@ def test_placement_reads_are_masked_after_a_collision():
     assert model.reg_read(fqm.REG_IQ_USED).mask == fqm.MASK_ALL
 
 
+def test_stash_read_is_exact_again_once_two_keys_remain():
+    model = fresh_model()
+    keys = find_keys.colliding_keys(3, find_keys.seeded_pair(model.seeds), random.Random(8))
+    for key in keys:
+        model.desc(key, 1, 1)
+    assert not model.components_small()
+    model.deq(model.flow_context[keys[0]])
+    model.idle(fqm.SWEEP_PERIOD)
+    assert model.reg_read(fqm.REG_STASH_USED).mask == 0
+    model.idle(2 * fqm.SWEEP_PERIOD)
+    assert model.components_small()
+    assert model.reg_read(fqm.REG_STASH_USED).mask == fqm.MASK_ALL
+    model.desc(keys[0], 1, 1)
+    assert model.reg_read(fqm.REG_STASH_USED).mask == 0
+
+
 # GENERATED CASES
 
 def test_every_case_builds_and_fits():
