@@ -158,6 +158,13 @@ module tb_fqm_table;
 
   always @(posedge clk) edge_count <= edge_count + 1;
   int errors = 0;
+  bit last_ready = 0;
+  longint last_result_edge = -1;
+
+  always @(posedge clk) begin
+    last_ready <= cls_ready;
+    if (lk_valid) last_result_edge <= edge_count;
+  end
   int lookups = 0;
   int hits = 0;
   int learns = 0;
@@ -221,6 +228,8 @@ module tb_fqm_table;
       end
       if (dut.stash_push && dut.u_stash.entry_valid[dut.u_stash.tail[4:0]]) fail("stash push onto a live entry");
       if (dut.insert_valid && dut.u_insert_queue.entry_valid[dut.u_insert_queue.tail[4:0]]) fail("insert onto a live entry");
+      if (cls_ready && last_ready) fail("cls_ready high in two cycles in a row");
+      if (lk_valid && last_result_edge >= 0 && (edge_count - last_result_edge) % 2 != 0) fail("results at edges of both parities");
       if (ev_move) moves++;
       if (ev_stash_put) stash_puts++;
       if (ev_parity_tbl) parity_events++;
@@ -490,7 +499,8 @@ module tb_fqm_table;
     if (checks_refused_by_queue == 0) fail("sweep never asked");
     @(negedge clk);
     hold = 1'b0;
-    wait_retired(keys[3]);
+    // within one sweep pass of 4 x (1024 + 2 x depth + 1) cycles
+    wait_retired(keys[3], 4 * (1024 + 2 * DEPTH + 1) + 16);
     send(keys[3]);
     wait_idle();
     if (!ctx_of_key.exists(keys[3])) fail("retired flow not learned again");
