@@ -54,7 +54,7 @@ module fqm_dequeue (
   output wire         head_write_full,
 
   // DEQUEUE HISTORY, AGES 0 TO 4
-  output wire [4:0]   dh_valid,
+  output wire [3:0]   dh_valid,       // ages 0 to 3
   output wire [35:0]  dh_ctx,         // ages 0 to 3
   output wire [64:0]  dh_count,
 
@@ -108,7 +108,7 @@ module fqm_dequeue (
   // DEQUEUE HISTORY
   // Age 1 is the dequeue in D4, whose new head comes from the link word that
   // arrives in this cycle. The enqueue side reads the counts of all ages.
-  reg         hist_valid [0:4];
+  reg         hist_valid [0:3];
   reg  [8:0]  hist_ctx [0:3];
   reg  [13:0] hist_count [0:4];
   reg         hist_head_write [0:3];
@@ -123,8 +123,8 @@ module fqm_dequeue (
   genvar g;
   generate
     for (g = 0; g < 5; g = g + 1) begin : g_hist_out
-      assign dh_valid[g] = hist_valid[g];
       if (g < 4) begin : g_ctx
+        assign dh_valid[g] = hist_valid[g];
         assign dh_ctx[g*9 +: 9] = hist_ctx[g];
       end
       assign dh_count[g*13 +: 13] = hist_count[g][12:0];
@@ -251,7 +251,7 @@ module fqm_dequeue (
       ev_deq <= 1'b0;
       ev_deq_empty <= 1'b0;
       ev_parity <= 1'b0;
-      for (i = 0; i < 5; i = i + 1) begin
+      for (i = 0; i < 4; i = i + 1) begin
         hist_valid[i] <= 1'b0;
       end
     end else begin
@@ -268,7 +268,7 @@ module fqm_dequeue (
       ev_deq_empty <= q2_valid & ~nonempty;
       ev_parity <= parity_table | parity_link;
       hist_valid[0] <= q2_valid & nonempty;
-      for (i = 1; i < 5; i = i + 1) begin
+      for (i = 1; i < 4; i = i + 1) begin
         hist_valid[i] <= hist_valid[i-1];
       end
     end

@@ -15,7 +15,7 @@ module fqm_enqueue (
   input  wire [27:0]  tail_q,
 
   // DEQUEUE HISTORY, AGES 0 TO 4
-  input  wire [4:0]   dh_valid,
+  input  wire [3:0]   dh_valid,       // ages 0 to 3
   input  wire [35:0]  dh_ctx,         // ages 0 to 3
   input  wire [64:0]  dh_count,
 
@@ -142,18 +142,32 @@ module fqm_enqueue (
 
   // CONTEXT MATCHES, ONE CYCLE AHEAD
   // Each history entry moves one age per cycle, so its compare with the
-  // descriptor in C8 is made a cycle earlier against C7 and registered.
-  reg         tail_match;
-  reg  [4:0]  count_match;
+  // descriptor in C8 is made a cycle earlier against C7, and the newest match
+  // is registered as a one-hot select.
+  reg         tail_select;
+  reg  [4:0]  count_select;
   reg         same_context;
+  reg  [4:0]  count_match_next;
+  reg  [4:0]  count_select_next;
+
+  always @* begin : count_priority
+    integer i;
+    reg     newer;
+
+    count_match_next[0] = dq_commit & (dq_ctx == s7_ctx);
+    for (i = 1; i < 5; i = i + 1) begin
+      count_match_next[i] = dh_valid[i-1] & (dh_ctx[(i-1)*9 +: 9] == s7_ctx);
+    end
+    newer = 1'b0;
+    for (i = 0; i < 5; i = i + 1) begin
+      count_select_next[i] = count_match_next[i] & ~newer;
+      newer = newer | count_match_next[i];
+    end
+  end
 
   always @(posedge clk) begin
-    tail_match <= hist_ctx[0] == s7_ctx;
-    count_match[0] <= dq_ctx == s7_ctx;
-    count_match[1] <= dh_ctx[0 +: 9] == s7_ctx;
-    count_match[2] <= dh_ctx[9 +: 9] == s7_ctx;
-    count_match[3] <= dh_ctx[18 +: 9] == s7_ctx;
-    count_match[4] <= dh_ctx[27 +: 9] == s7_ctx;
+    tail_select <= hist_valid[0] & (hist_ctx[0] == s7_ctx);
+    count_select <= count_select_next;
     same_context <= dq_next_ctx == s7_ctx;
   end
 
@@ -161,7 +175,7 @@ module fqm_enqueue (
   // The tail read was sampled at C7, so the enqueue committed at the edge
   // before this cycle has not reached it. Enqueues commit at every second edge,
   // so that one stands at age 1 and the one before it is already in the table.
-  wire        tail_forwarded = hist_valid[1] & tail_match;
+  wire        tail_forwarded = tail_select;
   wire [11:0] tail_ptr = tail_forwarded ? hist_ptr[1] : tail_q[11:0];
   wire [12:0] tail_count = tail_forwarded ? hist_count[1] : tail_q[24:12];
   wire        tail_open = tail_forwarded ? hist_open[1] : tail_q[25];
@@ -171,18 +185,14 @@ module fqm_enqueue (
   // Dequeue counts are written two edges after their commit, so every dequeue
   // committed in the last five edges is taken from the history.
   reg  [12:0] head_count;
-  reg         head_forwarded;
+  wire        head_forwarded = |count_select;
 
   always @* begin : count_lookup
     integer i;
 
-    head_count = head_q[27:15];
-    head_forwarded = 1'b0;
-    for (i = 4; i >= 0; i = i - 1) begin
-      if (dh_valid[i] && count_match[i]) begin
-        head_count = dh_count[i*13 +: 13];
-        head_forwarded = 1'b1;
-      end
+    head_count = head_forwarded ? 13'd0 : head_q[27:15];
+    for (i = 0; i < 5; i = i + 1) begin
+      head_count = head_count | ({13{count_select[i]}} & dh_count[i*13 +: 13]);
     end
   end
 
@@ -251,12 +261,12 @@ module fqm_enqueue (
   wire [11:0] new_cell = dq_commit ? dq_cell : free_top;
 
   wire        queued = named & queue;
-  wire [12:0] count_next = tail_count + {12'd0, queue};
+  wire [12:0] count_up = tail_count + 13'd1;
+  wire [12:0] count_next = queue ? count_up : tail_count;
   wire [11:0] ptr_next = queue ? new_cell : tail_ptr;
 
   // Parities are formed from parts known early, so only a few gates follow
   // the dequeue decision.
-  wire [12:0] count_up = tail_count + 13'd1;
   wire        cell_parity = dq_commit ? (^dq_cell) : (^free_top);
   wire        kept_parity = (^tail_count) ^ (^tail_ptr);
   wire        moved_parity = (^count_up) ^ cell_parity;

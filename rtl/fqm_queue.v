@@ -165,7 +165,7 @@ module fqm_queue (
   wire [2:0]   eh_open;
   wire [2:0]   eh_head_write;
   wire [44:0]  eh_head_field;
-  wire [4:0]   dh_valid;
+  wire [3:0]   dh_valid;
   wire [35:0]  dh_ctx;
   wire [64:0]  dh_count;
   wire         accept;
