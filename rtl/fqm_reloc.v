@@ -74,6 +74,7 @@ module fqm_reloc #(
   reg [4:0]  moves;
   reg        retry;         // the current path started from the stash
   reg [5:0]  budget;        // failed retries left
+  reg        retry_charged; // the current retry counts against the budget
 
   wire decide;
   wire commit;
@@ -363,12 +364,25 @@ module fqm_reloc #(
   // Once a path has failed, a retry seldom succeeds before the sweep empties
   // a table slot, so each emptied slot allows one round of retries. This keeps
   // a stash whose entries cannot be placed from holding the mover for ever.
+  // A retry already under way when a slot is emptied may have passed that
+  // slot, so its failure is not charged to the new round; otherwise the round
+  // is one retry short and the entry that fits the slot may never be tried.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_charged <= 1'b0;
+    end else if (do_start) begin
+      retry_charged <= start_stash;
+    end else if (table_released) begin
+      retry_charged <= 1'b0;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       budget <= 6'd0;
     end else if (table_released) begin
       budget <= DEPTH;
-    end else if (stash_push && retry && (budget != 6'd0)) begin
+    end else if (stash_push && retry_charged && (budget != 6'd0)) begin
       budget <= budget - 6'd1;
     end
   end

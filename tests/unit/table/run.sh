@@ -3,7 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 depth=${DEPTH:-16}
-out=$root/build/table/unit_$depth
+out=${OUT:-$root/build/table/unit_$depth}
 mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DTB_DEPTH=$depth \
   --top-module tb_fqm_table -Mdir "$out" \
