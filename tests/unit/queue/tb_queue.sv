@@ -464,7 +464,7 @@ module tb_queue;
     drain();
   endtask
 
-  // Back-to-back dequeues of one context (R1), with enqueues interleaved.
+  // Back-to-back dequeues of one context, with enqueues interleaved.
   task automatic case_back_to_back();
     for (int i = 0; i < 4; i = i + 1) put_desc(5, 1, 1, 0);
     idle(10);
@@ -480,7 +480,8 @@ module tb_queue;
     empty_all();
   endtask
 
-  // One-cell queue met by an enqueue and a dequeue at every offset (R2, case 3).
+  // One-cell queue met by an enqueue and a dequeue at every offset, so that
+  // the link write of the enqueue and the push of the dequeue meet on one word.
   task automatic case_one_cell_offsets();
     for (int offset = -8; offset <= 8; offset = offset + 1) begin
       put_desc(7, 1, 1, 0);
@@ -502,7 +503,7 @@ module tb_queue;
     end
   endtask
 
-  // Sweep refused while a descriptor for the context is in flight (case 1).
+  // Sweep refused while a descriptor for the context is in flight.
   task automatic case_sweep_in_flight();
     put_desc(9, 1, 1, 0);
     put_deq(9);
@@ -523,7 +524,7 @@ module tb_queue;
     drain();
   endtask
 
-  // Packet left open while its queue drains is never marked (case 5).
+  // Packet left open while its queue drains is never marked.
   task automatic case_open_packet();
     put_desc(11, 1, 0, 0);
     put_deq(11);
@@ -541,7 +542,7 @@ module tb_queue;
   endtask
 
   // Queue limit and running out of cells: whole packets are refused at their
-  // start, and a cut packet ends with the error flag (case 6).
+  // start, and a cut packet ends with the error flag.
   task automatic case_limits();
     cfg_queue_limit = 13'd5;
     for (int i = 0; i < 3; i = i + 1) begin
