@@ -12,14 +12,15 @@ Roller-FQM interface unless the table says otherwise.
 The last column names the test or run that must show that each serious fault
 cannot happen. Its status is given plainly:
 
-* A unit bench case marked "passes" passed on its unit at commit 9743d06: the
-  table unit bench at ``STASH_DEPTH`` = 8, the queue unit bench with the
-  enqueue and dequeue slots in phase and out of phase, and the top unit bench,
-  which runs the top with short stand-ins for the table and queue sides.
-* No run of the top-level testbench has been made yet. The directed cases
-  generated from the reference model (``basic_fifo`` to ``stash_full``), the
-  ``tb_model_`` cases taken from the model checking and the bench's other runs
-  are all not yet run.
+* Every case and run marked "passes" passed at commit 192c4f3. The unit
+  benches ran on their units: the table unit bench at ``STASH_DEPTH`` = 8, the
+  queue unit bench with the enqueue and dequeue slots in phase and out of
+  phase, and the top unit bench, which runs the top with short stand-ins for
+  the table and queue sides. The top-level testbench ran its eleven runs on the
+  whole RTL, and its run ``model`` compares the 17 directed cases generated
+  from the reference model (``reg_reset`` to ``stash_full``).
+* The ``tb_model_`` cases taken from the model checking are not in the
+  top-level testbench yet, and are not yet run.
 * Sign-off runs (timing, static IR, electromigration, DRC) are not yet run.
 * Where the message or pipeline model is named, its result is the one given in
   the model-checking document.
@@ -46,7 +47,7 @@ Review of the plan
        history. A dequeue reads both counts, and one of an empty queue
        returns no cell and changes nothing.
      - queue unit ``case_back_to_back``, passes. Cases ``back_to_back`` and
-       ``dequeue_empty``, not yet run.
+       ``dequeue_empty``, pass.
    * - R2
      - An enqueue and a dequeue of a one-cell queue overlap. The dequeue reads
        a stale link word, reports empty and marks the context while a cell is
@@ -56,7 +57,7 @@ Review of the plan
        word forwarded by history. Emptiness is decided once, and the mark is
        rewritten after every decision.
      - queue unit ``case_one_cell_offsets`` (offsets -8 to 8 cycles),
-       passes. Case ``same_slot``, not yet run.
+       passes. Case ``same_slot``, passes.
    * - R3
      - Nothing leaves the stash. At half load stash entries are routine, and a
        stashed flow that ends is never freed, so after a stash-full of such
@@ -64,8 +65,8 @@ Review of the plan
      - serious
      - The mover retries the oldest stash entry when the insert queue is
        empty. The sweep checks the stash, insert queue and carried entry.
-     - table unit ``stash``, passes. Cases ``stash_three`` and
-       ``tb_model_stash_retire``, not yet run. Both models.
+     - table unit ``stash``, passes. Case ``stash_three``,
+       passes. ``tb_model_stash_retire``, not yet run. Both models.
    * - R4
      - The sweep reads a retiring entry, the mover writes a new key into that
        place, and the invalidation removes the new flow and frees a context
@@ -86,7 +87,7 @@ Review of the plan
        opens only after the first sweep after ``rst_core_n``.
      - top unit ``regport`` and ``regport_fast`` (each reset at 150 offsets
        across an access, and an access in the first cycle after it), pass.
-       Top-level reset runs, not yet run.
+       Top-level runs ``resets`` and ``reset_sweep``, pass.
    * - R6
      - ``mbist_en`` rises in traffic. The macros are accessed around the
        ``BIST_EN`` change, which the datasheet forbids, and afterwards the free
@@ -95,8 +96,9 @@ Review of the plan
      - The datapath is held in reset, through a single release flop, from
        the edge after the synchronized ``mbist_en`` rises. Every enable is low around each ``BIST_EN``
        change, and the initialization sweep runs before the ports open again.
-     - top unit ``bist`` and ``bist_fail``, pass. Top-level BIST run in
-       traffic, and the BIST simulation on the final netlist, not yet run.
+     - top unit ``bist`` and ``bist_fail``, pass. Top-level run ``mbist``
+       (BIST entered in traffic), passes. The BIST simulation on the final
+       netlist is not yet run.
    * - R7
      - The enqueue's tail read fell in the dequeue's phase, so the head table
        and link macros needed three accesses on two ports in one cycle.
@@ -105,7 +107,7 @@ Review of the plan
        dequeue side, one read and one write per port per slot, given by
        macro, port and cycle in the specification.
      - queue unit assertions on the port schedule and on two writes of one
-       word, pass. Top-level workload run, not yet run.
+       word, pass. Top-level run ``workload``, passes.
    * - R8
      - With alternating taps, the TopMetal2 strap along each edge is one net,
        so the other rail's taps on that edge are cut off.
@@ -119,7 +121,8 @@ Review of the plan
      - minor
      - The figure is corrected, no stall is allowed in ordinary operation,
        and the workload includes 65-byte packets.
-     - top-level workload run (cycles per cell), not yet run.
+     - top-level run ``workload``: 2.000 cycles per cell in its measured
+       window. See F7 for heavier relocation.
    * - R10
      - ``STASH_DEPTH`` at 32 adds about 0.155 mm2 and doubles the decision
        compares only to approach a cell estimate.
@@ -127,7 +130,7 @@ Review of the plan
      - None to the rule, since the requirements set the depth from the cell
        count. The first full synthesis chose 8, which must also lose no slot
        in the insert storm (F7).
-     - top-level workload run, not yet run.
+     - top-level run ``workload`` (F7).
    * - R11
      - The register port pins sat over the street between LINK1 and LINK2,
        but its logic was placed about 500 um away.
@@ -166,8 +169,8 @@ Second reading of the plan
      - The invalidation is refused while any descriptor from C3 to its commit
        names the context. Fixed.
      - table unit ``inflight`` and queue unit ``case_sweep_in_flight``, pass.
-       Cases ``retire_race`` and ``tb_model_sweep_vs_hit_in_flight``, not yet
-       run. Both models.
+       Case ``retire_race``, passes.
+       ``tb_model_sweep_vs_hit_in_flight``, not yet run. Both models.
    * - S2
      - A full stash and a non-empty insert queue block each other, the mover
        stops, and the classifier port stalls for every flow.
@@ -176,7 +179,7 @@ Second reading of the plan
        entry that the sweep removes. Fixed for this case. With the stash full a
        new flow whose own bucket is empty still waits, with ``cls_ready`` low,
        until a stashed flow retires or a removal suits a stashed entry (F16).
-     - table unit ``full_stash``, passes. Cases ``stash_full`` and
+     - table unit ``full_stash``, passes. Case ``stash_full``, passes.
        ``tb_model_stash_full_free_row``, not yet run. Both models.
    * - S3
      - An enqueue's link write and the free-list push of the cell that a
@@ -188,7 +191,7 @@ Second reading of the plan
        first writes the link word in its commit cycle, before the cell can be
        freed. Fixed.
      - queue unit ``case_one_cell_offsets`` with the two-writes assertion,
-       passes. Case ``link_overlap``, not yet run.
+       passes. Case ``link_overlap``, passes.
    * - S4
      - The mover carries a stale copy of a row that the sweep invalidated after
        the mover had read it, and puts back an entry whose context was freed.
@@ -202,8 +205,8 @@ Second reading of the plan
        packet, when the classifier pauses and the queue runs empty.
      - serious
      - The mark needs the packet closed as well as the queue empty. Fixed.
-     - queue unit ``case_open_packet``, passes. Cases ``retire_reuse`` and
-       ``tb_model_open_packet_retire``, not yet run. Message model.
+     - queue unit ``case_open_packet``, passes. Case ``retire_reuse``,
+       passes. ``tb_model_open_packet_retire``, not yet run. Message model.
    * - S6
      - A cell dropped in the middle of a packet joins two packets in the queue,
        or leaves a hole that nothing flags.
@@ -211,7 +214,7 @@ Second reading of the plan
      - One cell is reserved per open packet. A later drop puts the packet in
        discard, and its last cell is queued with the error flag. Fixed.
      - queue unit ``case_limits``, passes. Cases ``multi_cell``,
-       ``queue_limit`` and ``cell_exhaust``, not yet run.
+       ``queue_limit`` and ``cell_exhaust``, pass.
 
 Faults found since
 ------------------
@@ -232,7 +235,7 @@ Faults found since
      - serious
      - The mark is set after every enqueue, drop and dequeue decision, so the
        drop marks the new context and the sweep frees it.
-     - cases ``queue_limit`` and ``context_exhaust``, not yet run.
+     - cases ``queue_limit`` and ``context_exhaust``, pass.
    * - F2
      - A seed used only as the CRC start value adds a constant to every
        bucket, so it permutes buckets and never changes which keys collide.
@@ -241,7 +244,7 @@ Faults found since
        patterns per way.
      - the specification's hash vectors, which the RTL's rotation and hash
        units at commit 9743d06 reproduce. Cases ``hash_check`` and
-       ``seed_change``, not yet run.
+       ``seed_change``, pass.
    * - F3
      - The sweep reads an insert-queue or stash entry, the mover takes it into
        the carry, and the sweep frees its context while it is carried.
@@ -257,7 +260,7 @@ Faults found since
      - A seed write is ignored unless the table is empty and lookups have been
        off for 15 cycles.
      - top unit ``regport`` (seed rule), passes. Cases ``reg_write`` and
-       ``seed_change``, not yet run.
+       ``seed_change``, pass.
    * - F5
      - A table entry with a parity error is treated as absent. Its context is
        never named again by an entry, so the sweep cannot free it, and the
@@ -274,26 +277,30 @@ Faults found since
      - The enqueue's head field goes with the dequeue's write on port B, so
        the row takes one write. Fixed.
      - queue unit ``case_one_cell_offsets`` with the two-writes assertion,
-       passes. Case ``link_overlap``, not yet run.
+       passes. Case ``link_overlap``, passes.
    * - F7
-     - New flows in consecutive slots. The mover places a new flow in one or
-       two frames, so a long run of new flows fills the insert queue, and
-       ``cls_ready`` stalls every flow, hits included. 100 single-cell new
-       flows sent back to back take 575 cycles instead of 200.
-     - minor
-     - None yet. Mixed traffic keeps the rate: the table unit's ``storm`` run
-       takes 960 descriptors, 340 of them learns, in 1,920 cycles with no slot
-       lost. Open until the top-level workload run measures it.
-     - table unit ``storm``, passes. Top-level workload run (cycles per
-       cell), not yet run.
+     - The rate falls under heavy relocation. The mover places a new flow in
+       one or two frames and moves one entry per frame, so when inserts need
+       many moves the insert queue fills and ``cls_ready`` stalls every flow,
+       hits included. In run ``workload``, a window with keys confined to six
+       of eight rows (280 learned, 518 moves, 22 stash puts in 4,000 edges)
+       took 2.323 cycles per cell, above the specification's 2.0. The measured
+       window (243 learned, 21 moves) took 2.000.
+     - serious
+     - None yet. Open, and a miss against the rate of the specification
+       whenever relocation runs this hard. The figure that sign-off reads
+       comes from the lighter window. 100 single-cell new flows sent back to
+       back take 575 cycles instead of 200 (table unit ``storm``).
+     - top-level run ``workload`` prints both figures. Table unit ``storm``,
+       passes.
    * - F8
      - The free-map search read one slot earlier gives the same context to two
        new flows in consecutive slots.
      - serious
      - The search runs on the map's next state, which excludes the context
        allocated at that edge.
-     - table unit ``learn``, passes. Cases ``back_to_back`` and
-       ``tb_model_learn_consecutive_slots``, not yet run. Pipeline model.
+     - table unit ``learn``, passes. Case ``back_to_back``,
+       passes. ``tb_model_learn_consecutive_slots``, not yet run. Pipeline model.
    * - F9
      - The last write of a path (carried entry into an empty row) lands while
        a lookup of that key is in C3. Its read shows the row empty and the
@@ -302,8 +309,8 @@ Faults found since
      - Every table write of a phase B cycle, the last write of a path and the
        sweep's invalidations included, replaces the read data of the lookup
        in C3.
-     - table unit ``moves``, passes. Cases ``back_to_back`` and
-       ``tb_model_learn_back_to_back``, not yet run. Pipeline model.
+     - table unit ``moves``, passes. Case ``back_to_back``,
+       passes. ``tb_model_learn_back_to_back``, not yet run. Pipeline model.
    * - F10
      - The sweep invalidates the carried entry in the very cycle in which the
        path's last write moves it into a row, so the context is freed while

@@ -186,8 +186,15 @@ in the lookup stages, a stall holds hits as well. The table unit bench's run
 ``STASH_DEPTH`` = 8 and 16, against 200 cycles at the slot rate. A long run of
 new flows therefore proceeds at about a third of the slot rate. In the same
 run, mixed traffic of 960 descriptors, 340 of them learns, takes 1,920 cycles
-without a lost slot. The insert-storm workload must show that long runs of new
-flows are rare enough to keep the rate.
+without a lost slot.
+
+The top-level testbench's run ``workload`` at commit 192c4f3 measured 2.000
+cycles per cell and a latency of 10 cycles in its window of 4,000 edges, with
+243 flows learned and 21 moves. A second window with the keys confined to six
+of eight rows, so that 280 learns took 518 moves and 22 stash puts, gave 2.323
+cycles per cell. The block therefore keeps the specification's rate only while
+relocation stays light, and this is listed as open in the Roller-FQM design
+review.
 
 Memory accesses
 ---------------
