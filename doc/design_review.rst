@@ -377,8 +377,8 @@ Faults found since
        after that removal is one retry short and the freed row may stay unused
        with the stash full.
      - minor
-     - None yet. Exempting the retry in flight from the count would fix it.
-       Open.
+     - A retry under way when the budget is reloaded is not charged to the
+       new round. Fixed.
      - ``tb_model_retry_refill_in_flight``, not yet run. Message model.
    * - F18
      - The retry budget is empty after reset, so no stash entry is retried

@@ -444,9 +444,10 @@ Stash
   While the stash is full no insert can start, and a retry helps only if a
   freed row lies on a stashed entry's path. A new flow whose own bucket is
   empty therefore waits, with ``cls_ready`` low for every flow, until a
-  stashed flow retires or a removal suits a stashed entry. A removal during a
-  failing retry also refills the budget that the failure then uses up, so that
-  round is one retry short. Both are open (Roller-FQM design review).
+  stashed flow retires or a removal suits a stashed entry. This is open
+  (Roller-FQM design review). A retry already under way when a removal
+  reloads the budget may have passed the freed slot, so its failure is not
+  charged to the new round.
 
 Sweep
   The sweep visits one place per frame: the 1,024 table entries by row and
@@ -1193,9 +1194,9 @@ The models settle these points, which the plan left open:
 * The mover's copy of a row is live from its read, at the start of a path or
   of a move, until the write of that row.
 * An empty dequeue changes nothing, the retire mark included.
-* The retry budget counts every failed retry, also one that started before a
-  refill. The message model shows that this leaves the round after a removal
-  one retry short, which the design review lists as open.
+* A failed retry that started before the budget was reloaded is not charged
+  to the new round. The message model shows that charging it leaves that
+  round one retry short.
 
 The models leave out the hashes, parity, seeds, the cell lists and free list,
 multi-cell packets in the pipeline model, resets, BIST and the register port,
