@@ -22,7 +22,7 @@ module tb_queue;
   reg  [8:0]  sch_deq_ctx = 9'd0;
 
   wire         sw_check_ok;
-  wire [511:0] retire_map;
+  wire [511:0] retire_map = dut.u_retire_map.marks;
   wire         queue_init_done;
   wire         bw_valid;
   wire [11:0]  bw_cell;
@@ -59,7 +59,7 @@ module tb_queue;
     .clk (clk), .rst_n (rst_n),
     .lk_valid (lk_valid), .lk_drop (lk_drop), .lk_new (1'b0), .lk_ctx (lk_ctx), .lk_sop (lk_sop), .lk_eop (lk_eop),
     .sw_check (sw_check), .sw_check_ctx (sw_check_ctx), .sw_check_ok (sw_check_ok),
-    .sw_free (sw_free), .sw_free_ctx (sw_free_ctx), .retire_map (retire_map),
+    .sw_free (sw_free), .sw_free_ctx (sw_free_ctx),
     .queue_init_done (queue_init_done), .cfg_queue_limit (cfg_queue_limit),
     .bw_valid (bw_valid), .bw_cell (bw_cell), .bw_drop (bw_drop),
     .sch_deq_valid (sch_deq_valid), .sch_deq_ready (sch_deq_ready), .sch_deq_ctx (sch_deq_ctx),
