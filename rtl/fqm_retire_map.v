@@ -15,10 +15,9 @@ module fqm_retire_map (
 
   // SWEEP
   input  wire [8:0]   check_ctx,
-  output wire         check_mark
+  output wire         check_mark,
+  output reg  [511:0] marks
 );
-
-  reg  [511:0] marks;
 
   // ONE WRITE PER EDGE
   // A dequeue that meets an enqueue at one edge writes its mark one edge later.
