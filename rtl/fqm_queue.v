@@ -19,7 +19,6 @@ module fqm_queue (
   output wire         sw_check_ok,
   input  wire         sw_free,
   input  wire [8:0]   sw_free_ctx,
-  output wire [511:0] retire_map,
 
   // CONTROL
   output reg          queue_init_done,
@@ -322,7 +321,7 @@ module fqm_queue (
     .clear_ctx     (sw_free_ctx),
     .check_ctx     (sw_check_ctx),
     .check_mark    (check_mark),
-    .marks         (retire_map)
+    .marks         ()
   );
 
   fqm_queue_events u_events (

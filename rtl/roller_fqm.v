@@ -289,7 +289,6 @@ module roller_fqm #(
     .sw_check_ok      (sw_check_ok),
     .sw_free          (sw_free),
     .sw_free_ctx      (sw_free_ctx),
-    .retire_map       (),
     .queue_init_done  (queue_init_done),
     .cfg_queue_limit  (cfg_queue_limit),
     .bw_valid         (bw_valid),
