@@ -78,3 +78,52 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide and addressed by byte, so the two low address bits carry no information"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "memory BIST request from a test controller, asynchronous to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request_q", "u_reg_core.ready_q", "u_reg_core.ack_q"]
+reason = "four-phase register handshake: request, core-ready and acknowledge levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.addr_q", "u_reg_if.we_q", "u_reg_if.wdata_q"]
+reason = "captured request held stable while the request level is high; the core samples it only after the request synchronizer has seen that level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata_q"]
+reason = "read data held stable while the acknowledge level is high; the register side captures it only after the acknowledge synchronizer has seen that level"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_core_n", "rst_reg_n"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in each clock domain that it clears"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_core_n", "rst_reg_n"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester drives every reset pin directly; scan patterns hold the resets static while clocks run"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement; the RTL has the scan ports with their outputs tied low"
