@@ -137,8 +137,8 @@ Review of the plan
      - minor
      - The register port logic and pins sit in a 240 um street between
        u_link1 and u_link2.
-     - layout rules check (pin sides and halos), passes on the trial
-       placement of commit 7a98e20. The logic's position is not checked by a
+     - layout rules check (all eight rules), passes on the placement of the
+       first netlist. The logic's position is not checked by a
        script.
    * - R12
      - The plan quoted SRAM access times below the slow Liberty (5.5 ns for
@@ -146,8 +146,8 @@ Review of the plan
      - minor
      - The Liberty maxima are quoted. A read still goes straight into a flop
        and fits the period with the macros' early clock.
-     - sign-off timing, not yet run. The trial placement of commit 7a98e20
-       meets with ideal clocks (+0.118 ns).
+     - sign-off timing, not yet run. The placement of the first netlist meets
+       with ideal clocks (+0.394 ns).
 
 Second reading of the plan
 --------------------------
@@ -325,14 +325,14 @@ Faults found since
      - serious
      - The hash is built as balanced XOR trees of precomputed CRC columns,
        with the seed's share computed once, and the key is rotated in front of
-       the C0 registers. The trial placement of commit 7a98e20 meets setup
-       with +0.118 ns (ideal clocks), and no hash path is among its worst.
+       the C0 registers. The placement of the first netlist meets setup with
+       +0.394 ns (ideal clocks), and no hash path is among its worst.
      - sign-off timing, not yet run.
    * - F12
      - Each output of the link and context macros drives a functional capture
        flop and a BIST capture flop, which placement pulls apart. These paths
-       set the clock in the trial placement of commit 7a98e20 (+0.118 ns with
-       ideal clocks, a quarter of it wire).
+       set the clock in the placement of the first netlist (+0.394 ns with
+       ideal clocks, up to 35% of it wire).
      - minor
      - None yet. The macros' early clock should cover it, and one capture flop
        per output bit shared with the BIST compare would keep the flop at the

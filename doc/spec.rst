@@ -834,16 +834,18 @@ row. Flops are counted at the area of their scan twin (63.5 um2 for
 ``sg13g2_sdfrbpq_1`` against 49.0 um2 for ``sg13g2_dfrbpq_1``), because they
 are swapped before placement. The floorplan script computes the outline from
 the netlist at every run. With the plan's estimate of 0.70 mm2 of cells the
-core is 3.72 mm2, about 2,439 x 1,524 um. The trial netlist of commit 7a98e20
-from the synthesis script, at ``STASH_DEPTH`` = 8 (29,439 cells, 5,969
-registers), gave a core of 2,382.24 x 1,489.32 um at 56.0%, and 58.9% after
-detailed placement with port buffers, ties, the ``scan_en`` tree and setup
-repair. The outline is fixed at RTL freeze from the
-netlist of that commit.
+core would be 3.72 mm2, about 2,439 x 1,524 um. The first netlist of the
+project's synthesis flow (29,477 cells, 5,970 registers, ``STASH_DEPTH`` = 8)
+has 0.603 mm2 of cells with scan flops counted, so the core is
+(0.603 + 1.382) / 0.56 = 3.544 mm2, 2,381.28 um wide and 1,489.32 um (394
+rows) high. Detailed placement, with port buffers, ties, the ``scan_en`` tree
+and setup repair, brings the utilization to 59.1%. The outline is fixed at
+RTL freeze from the netlist of that commit.
 
 The die adds a margin of 22.68 um (six rows) at the north and south edges and
 36.48 um at the east and west edges, so that it keeps the core's 1.6:1 and the
-core origin lies on the 0.48 x 0.42 um track grid. The TopMetal2 tap segments
+core origin lies on the 0.48 x 0.42 um track grid. The die is then 2,454.24 x
+1,534.68 um. The TopMetal2 tap segments
 of the supply sit in the north and south margins.
 
 Data flows from west to east. The memories have their pins on the bottom edge
@@ -894,14 +896,13 @@ Sizes:
 * Each macro keeps a 40 um halo, set on the instance and enforced by a
   placement blockage of the same size.
 * The link channels are 200 um high, 120 um of rows between two halos. The
-  lookup band takes the rest, 1,489.32 - 2 x (219.77 + 200 + 118.78) = 412 um
-  at the trial outline.
+  lookup band takes the rest, 1,489.32 - 2 x (219.77 + 200 + 118.78) = 412 um.
 * In the north and south rows the street between the second and third macro is
   240 um wide. The north one holds the register port logic and its pins, and
   the south one the clock, reset and test pins. The two other gaps share the
-  rest, (2,382.24 - 3 x 402.61 - 685.49 - 240) / 2 = 124 um at the trial
-  outline, which leaves 44 um between halos.
-* The table rows leave two gaps of (2,382.24 - 2 x 784.48 - 402.61) / 2 =
+  rest, (2,381.28 - 3 x 402.61 - 685.49 - 240) / 2 = 124 um, which leaves
+  44 um of rows between the halos.
+* The table rows leave two gaps of (2,381.28 - 2 x 784.48 - 402.61) / 2 =
   205 um, which carry the vertical routes between the lookup band and the link
   channels, since only horizontal Metal5 crosses a macro.
 * ``u_link6`` and ``u_link7`` are twice as tall as the table banks and aligned
@@ -934,7 +935,9 @@ and on Metal2 at the north and south edges.
 The streets carry the vertical traffic. A first global route of an earlier
 trial layout (commit af4e13e) found 1,459 of its 1,617 congested gcells on
 Metal2 in the streets between macros, and left an overflow of 158 on 4 nets
-after repair. Routing has not been judged further.
+after repair. Routing has not been judged further. The placement of the first netlist
+leaves the west and east ends of both link channels almost empty and packs the
+lookup band and the central streets.
 
 Power grid
 ----------
@@ -1106,11 +1109,10 @@ walked in 60 um bands, alternately east and west, and the walk is cut into
 chains of equal length, seven on ``clk_core`` and one on ``clk_reg``. A chain
 never ends on a synchronizer's first stage, and such a flop is moved one place
 up its chain. Each scan output is driven by a buffer from the last flop of its
-chain. An early trial netlist (41,139 cells) gave 928 or 929 flops on each
-``clk_core`` chain and 85 on the ``clk_reg`` chain. ``scan_en`` gets a
-balanced tree of ``sg13g2_buf_4`` before repair, which would otherwise string
-its loads on chains of buffers. The trial netlist of commit 7a98e20 needed 878
-buffers for its 5,969 loads.
+chain. The first netlist gives 840 or 841 flops on each ``clk_core`` chain and
+85 on the ``clk_reg`` chain. ``scan_en`` gets a balanced tree of
+``sg13g2_buf_4`` before repair, which would otherwise string its loads on
+chains of buffers, 878 buffers for the first netlist's 5,970 loads.
 
 Decision cycle
 --------------
@@ -1151,13 +1153,14 @@ The stash and insert-queue compares start from registers beside the decision
 logic and arrive before the bank matches. At ``STASH_DEPTH`` = 32 the select
 would span 67 sources and gain one gate level.
 
-The trial placement of commit 7a98e20 (slow corner, scan flops in, ideal
-clocks, setup repaired after detailed placement) met setup with a worst slack
-of +0.118 ns, and no decision path was among its worst. Its worst paths run
-from the link and context macro outputs into their capture flops, about 7.3 ns
-of the slow Liberty's clock-to-output with the derate, and 24% to 26% of the
-rest in wire, so the halo and the second capture flop take most of what is
-left. The macros' early clock comes with the clock tree,
+The placement of the first netlist (slow corner, scan flops in, ideal clocks,
+setup repaired after detailed placement) met setup with a worst slack of
++0.394 ns, and no decision path was among its worst. Its worst paths run from
+the link and context macro outputs into their capture flops, one to four cells
+with 12% to 35% of the delay in wire, after about 7.3 ns of the slow Liberty's
+clock-to-output with the derate. The halo and the second capture flop take
+most of what is left. The worst hold before the clock tree was -0.618 ns at
+the fast corner, which the tree and hold repair must mend. The macros' early clock comes with the clock tree,
 which that run did not build, so these figures are estimates.
 
 Model checking
