@@ -840,7 +840,7 @@ has 0.603 mm2 of cells with scan flops counted, so the core is
 (0.603 + 1.382) / 0.56 = 3.544 mm2, 2,381.28 um wide and 1,489.32 um (394
 rows) high. Detailed placement, with port buffers, ties, the ``scan_en`` tree
 and setup repair, brings the utilization to 59.1%. The outline is fixed at
-RTL freeze from the netlist of that commit.
+RTL freeze from the netlist of the frozen RTL.
 
 The die adds a margin of 22.68 um (six rows) at the north and south edges and
 36.48 um at the east and west edges, so that it keeps the core's 1.6:1 and the
