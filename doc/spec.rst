@@ -1062,8 +1062,8 @@ strap crosses at least two TopMetal1 straps of its net, so the real figure is
 lower. The straps take 15% to 26% of the Metal5 tracks over the memories.
 
 The static drop in the TopMetal1 straps, fed from both edges, is
-I R H / (8 N w) = 0.141 A x 0.021 ohm x 1,546 um / (8 x 15 x 6 um) = 6.4 mV
-at 1.25 times the power, or 0.53% of 1.2 V, against the 2% limit. The spread
+I R H / (8 N w) = 0.141 A x 0.021 ohm x 1,489 um / (8 x 15 x 6 um) = 6.1 mV
+at 1.25 times the power, or 0.51% of 1.2 V, against the 2% limit. The spread
 along the edge segments and the TopMetal2 mesh adds a few millivolts. These are
 estimates, and the sign-off run gives the real figure.
 
