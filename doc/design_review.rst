@@ -396,3 +396,12 @@ Faults found since
      - The BIST mode holds ``test_mode`` at 0, as in the functional mode. The
        same placement then meets with +0.228 ns.
      - sign-off timing in the BIST mode, not yet run.
+   * - F20
+     - A parity error in a link, head or tail word is counted, but the queue
+       goes on with the pointer as read, so a soft error in the queue memories
+       can lose cells or hand one cell to two queues.
+     - minor
+     - None. The error is counted in ``PARITY_COUNT`` for software to act on,
+       and a reset clears it. Open.
+     - queue unit ``case_parity`` (errors in head and link words counted
+       once), passes.

@@ -515,6 +515,11 @@ discard. The following cells are dropped, and its last cell is queued with the
 error flag, so two packets are never joined and a packet with a hole is always
 flagged.
 
+Parity is checked on every head, tail and link word that a decision uses and
+formed again on every write, so one stored error counts once in
+``PARITY_COUNT``. An error in a pointer is counted but not corrected, and the
+queue goes on with the word as read.
+
 Hazards and forwarding
 ----------------------
 
