@@ -739,8 +739,13 @@ Requests that meet
        so no descriptor hashed with the old seed is still in the lookup
        stages when the seed changes.
    * - ``QUEUE_LIMIT`` write while cells are queued
-     - Applies to the decisions after the write. Cells already queued stay,
-       even above the new limit.
+     - Applies to the decisions after the write, and a decision in the cycle
+       in which the write lands may use either value. Cells already queued
+       stay, even above the new limit, and a last cell is still queued above
+       it.
+   * - gauge read (``FREE_CTX`` to ``OPEN_PACKETS``) in traffic
+     - Returns the value at the core edge of the access. Against the ports
+       the order is free, because the crossing delay is not fixed.
    * - ``LOOKUP_EN`` cleared in traffic
      - No descriptor is accepted after ``reg_ack`` of that write has risen.
        Descriptors already accepted all get their ``bw_valid``. Dequeues,
