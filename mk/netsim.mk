@@ -1,0 +1,137 @@
+# Gate-level checks of the layout netlist: scan shift, memory BIST and unknown state after reset
+NETSIM_DIR = $(BUILD)/netsim
+NETSIM_DB ?= $(FLOW_RESULTS)/6_final.odb
+NETSIM_NETLIST = $(NETSIM_DIR)/netlist.v
+NETSIM_CHAINS = $(NETSIM_DIR)/chains.svh
+NETSIM_BROKEN = $(NETSIM_DIR)/broken_chain.v
+NETSIM_TIMEOUT_S = 900
+
+# Interface, section Memory BIST: mbist_done rises at this clk_core edge, counted
+# from the first edge that samples mbist_en = 1 as edge 0.
+MBIST_CYCLES = 6664
+# Macro 9 (u_link3) gets the stuck read bit in the run that must fail.
+MBIST_STUCK_MACRO = 9
+
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
+MACRO_MODELS = $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+                 RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
+
+# The kit's flops and latches switch Q with no delay, so a flop behind a clock gate or a
+# clock-tree buffer sees its clock after the flop that feeds it has already changed. A
+# copy with 0.1 ns on every Q and Q_N keeps each edge sampling the old value.
+NETSIM_CELLS = $(NETSIM_DIR)/sg13g2_stdcell_qdelay.v
+
+$(NETSIM_CELLS): $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(NETSIM_DIR)
+	sed -e 's/^\(\s*\)buf (\(Q\|Q_N\), /\1buf #(0.1) (\2, /' $< > $@
+	test $$(grep -c 'buf #(0.1) (Q' $@) -gt 0
+
+# Chain lengths come from the netlist itself: each scan output is traced back to its
+# scan input. The broken copy bypasses one flop of chain 3, so one chain is one short.
+$(NETSIM_CHAINS): $(NETSIM_NETLIST) tests/netlist/scan_chains.py
+	python3 tests/netlist/scan_chains.py $(NETSIM_NETLIST) --chains 8 --header $@ --broken $(NETSIM_BROKEN) \
+	  | tee $(NETSIM_DIR)/chains.log
+
+# The RTL copy for the unknown-state check's own failure run has the reset taken off
+# the register port's acknowledge flop.
+NETSIM_MUTANT_RTL = $(patsubst rtl/%,$(NETSIM_DIR)/mutant/rtl/%,$(RTL_FILES))
+
+$(NETSIM_DIR)/mutant/stamp: $(RTL_FILES) tests/netlist/x_reset_mutant.patch
+	rm -rf $(NETSIM_DIR)/mutant && mkdir -p $(NETSIM_DIR)/mutant
+	cp -r rtl $(NETSIM_DIR)/mutant/
+	patch -d $(NETSIM_DIR)/mutant -p1 --no-backup-if-mismatch < tests/netlist/x_reset_mutant.patch
+	touch $@
+
+# $(call netsim_list,FILE,SOURCES)
+define netsim_list
+	mkdir -p $(dir $(1))
+	printf '%s\n' $(2) > $(1)
+endef
+
+$(NETSIM_DIR)/scan.f: $(NETSIM_CHAINS) $(NETSIM_CELLS) FORCE
+	$(call netsim_list,$@,-I$(NETSIM_DIR) $(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_NETLIST) tests/netlist/scan_shift_tb.sv)
+
+$(NETSIM_DIR)/scan_broken.f: $(NETSIM_CHAINS) $(NETSIM_CELLS) FORCE
+	$(call netsim_list,$@,-I$(NETSIM_DIR) $(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_BROKEN) tests/netlist/scan_shift_tb.sv)
+
+$(NETSIM_DIR)/mbist.f: $(NETSIM_NETLIST) $(NETSIM_CELLS) FORCE
+	$(call netsim_list,$@,$(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_NETLIST) tests/netlist/mbist_tb.sv)
+
+$(NETSIM_DIR)/x_netlist.f: $(NETSIM_NETLIST) $(NETSIM_CELLS) FORCE
+	$(call netsim_list,$@,$(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_NETLIST) tests/netlist/x_reset_tb.sv)
+
+$(NETSIM_DIR)/x_rtl.f: FORCE
+	$(call netsim_list,$@,$(CELL_MODELS) $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(MACRO_MODELS) $(RTL_FILES) tests/netlist/x_reset_tb.sv)
+
+$(NETSIM_DIR)/x_mutant.f: $(NETSIM_DIR)/mutant/stamp FORCE
+	$(call netsim_list,$@,$(CELL_MODELS) $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(MACRO_MODELS) $(NETSIM_MUTANT_RTL) tests/netlist/x_reset_tb.sv)
+
+# NETLIST
+# Written again at every check, so it always follows NETSIM_DB.
+.PHONY: netsim-netlist scan-sim mbist-sim x-check
+
+$(NETSIM_NETLIST): FORCE
+	@test -s $(NETSIM_DB) || { echo "NETSIM FAIL: no database $(NETSIM_DB)"; exit 1; }
+	mkdir -p $(NETSIM_DIR)
+	$(call netsim_write_netlist,$(NETSIM_DB),$@)
+	test -s $@
+	echo "$(NETSIM_DB) sha256 $$(sha256sum < $(NETSIM_DB) | cut -c1-16) written $$(date -u -r $(NETSIM_DB) +%FT%TZ)" \
+	  | tee $(NETSIM_DIR)/netlist.source
+
+netsim-netlist: $(NETSIM_NETLIST)
+
+# RUNS
+# $(call netsim_run,RUN,LIST,TOP,PLUSARGS)
+# A run that hits the time limit exits 124 and never counts as the expected failure.
+define netsim_run
+	@start=$$(date +%s); \
+	timeout $(NETSIM_TIMEOUT_S) $(NETSIM_SIM) -f $(2) --top $(3) $(4) > $(NETSIM_DIR)/$(1).log 2>&1; \
+	status=$$?; echo $$status > $(NETSIM_DIR)/$(1).status; \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, $$(grep -h -E '(PASS|FAIL):' $(NETSIM_DIR)/$(1).log | head -1)"
+endef
+
+# $(call netsim_expect,RUN,pass|fail,PATTERN)
+define netsim_expect
+status=$$(cat $(NETSIM_DIR)/$(1).status); \
+if [ "$(2)" = pass ]; then test "$$status" = 0 && grep -q -E "$(3)" $(NETSIM_DIR)/$(1).log; \
+else test "$$status" != 0 && test "$$status" != 124 && grep -q -E "$(3)" $(NETSIM_DIR)/$(1).log; fi
+endef
+
+scan-sim: $(NETSIM_DIR)/scan.f $(NETSIM_DIR)/scan_broken.f
+	$(call netsim_run,scan,$(NETSIM_DIR)/scan.f,scan_shift_tb,)
+	$(call netsim_run,scan_broken,$(NETSIM_DIR)/scan_broken.f,scan_shift_tb,)
+	@if ! { $(call netsim_expect,scan,pass,^SCAN SHIFT PASS); }; then \
+	  echo "SCAN SIM FAIL: see $(NETSIM_DIR)/scan.log"; exit 1; \
+	elif ! { $(call netsim_expect,scan_broken,fail,load: chain 3 .* [1-9][0-9]* mismatches); }; then \
+	  echo "SCAN SIM FAIL: the copy with a broken chain was not caught, see $(NETSIM_DIR)/scan_broken.log"; exit 1; \
+	else \
+	  echo "SCAN SIM PASS: $$(grep -c '^chain' $(NETSIM_DIR)/chains.log) chains shift, capture and unload; the broken chain fails"; \
+	fi
+
+mbist-sim: $(NETSIM_DIR)/mbist.f
+	$(call netsim_run,mbist,$(NETSIM_DIR)/mbist.f,mbist_tb,+mbist_cycles=$(MBIST_CYCLES))
+	$(call netsim_run,mbist_stuck,$(NETSIM_DIR)/mbist.f,mbist_tb,+mbist_cycles=$(MBIST_CYCLES) +stuck_macro=$(MBIST_STUCK_MACRO))
+	@if ! { $(call netsim_expect,mbist,pass,^MBIST PASS); }; then \
+	  echo "MBIST SIM FAIL: see $(NETSIM_DIR)/mbist.log"; exit 1; \
+	elif ! { $(call netsim_expect,mbist_stuck,fail,macro $(MBIST_STUCK_MACRO) failed) \
+	         && ! grep -q -E "macro ([0-9]|1[0-3]) failed" <(grep -v "macro $(MBIST_STUCK_MACRO) failed" $(NETSIM_DIR)/mbist_stuck.log); }; then \
+	  echo "MBIST SIM FAIL: the stuck bit in macro $(MBIST_STUCK_MACRO) was not reported alone, see $(NETSIM_DIR)/mbist_stuck.log"; exit 1; \
+	else \
+	  echo "MBIST SIM PASS: done at edge $(MBIST_CYCLES) with every macro passing; a stuck bit in macro $(MBIST_STUCK_MACRO) raises mbist_fail"; \
+	fi
+
+x-check: $(NETSIM_DIR)/x_rtl.f $(NETSIM_DIR)/x_netlist.f $(NETSIM_DIR)/x_mutant.f
+	$(call netsim_run,x_rtl,$(NETSIM_DIR)/x_rtl.f,x_reset_tb,)
+	$(call netsim_run,x_netlist,$(NETSIM_DIR)/x_netlist.f,x_reset_tb,)
+	$(call netsim_run,x_mutant,$(NETSIM_DIR)/x_mutant.f,x_reset_tb,)
+	@if ! { $(call netsim_expect,x_rtl,pass,^X CHECK PASS); }; then \
+	  echo "X CHECK FAIL: RTL, see $(NETSIM_DIR)/x_rtl.log"; exit 1; \
+	elif ! { $(call netsim_expect,x_netlist,pass,^X CHECK PASS); }; then \
+	  echo "X CHECK FAIL: netlist, see $(NETSIM_DIR)/x_netlist.log"; exit 1; \
+	elif ! { $(call netsim_expect,x_mutant,fail,reg_ack is x); }; then \
+	  echo "X CHECK FAIL: the RTL without the acknowledge reset was not caught, see $(NETSIM_DIR)/x_mutant.log"; exit 1; \
+	else \
+	  echo "X CHECK PASS: control outputs known after reset in the RTL and the netlist; the missing reset is caught"; \
+	fi
