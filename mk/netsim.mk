@@ -9,8 +9,6 @@ NETSIM_TIMEOUT_S = 900
 # Interface, section Memory BIST: mbist_done rises at this clk_core edge, counted
 # from the first edge that samples mbist_en = 1 as edge 0.
 MBIST_CYCLES = 6664
-# Macro 9 (u_link3) gets the stuck read bit in the run that must fail.
-MBIST_STUCK_MACRO = 9
 
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -18,9 +16,10 @@ MACRO_MODELS = $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512
                  RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
                  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
 
-# The kit's flops and latches switch Q with no delay, so a flop behind a clock gate or a
-# clock-tree buffer sees its clock after the flop that feeds it has already changed. A
-# copy with 0.1 ns on every Q and Q_N keeps each edge sampling the old value.
+# The kit's flops and latches switch Q with no delay, so whether a flop behind a clock
+# gate or clock-tree buffer samples its driver's old or new value rests on the order in
+# which a simulator takes zero-delay events. A copy with 0.1 ns on every Q and Q_N takes
+# that order out of the result.
 NETSIM_CELLS = $(NETSIM_DIR)/sg13g2_stdcell_qdelay.v
 
 $(NETSIM_CELLS): $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -110,16 +109,31 @@ scan-sim: $(NETSIM_DIR)/scan.f $(NETSIM_DIR)/scan_broken.f
 	  echo "SCAN SIM PASS: $$(grep -c '^chain' $(NETSIM_DIR)/chains.log) chains shift, capture and unload; the broken chain fails"; \
 	fi
 
+# Every macro gets one run with a stuck read bit on port A, and every two-port macro one
+# on port B. Each must fail and name that macro alone.
+MBIST_STUCK_RUNS = $(foreach macro,0 1 2 3 4 5 6 7 8 9 10 11 12 13,a$(macro)) \
+                   $(foreach macro,4 5 6 7 8 9 10 11 12 13,b$(macro))
+
 mbist-sim: $(NETSIM_DIR)/mbist.f
 	$(call netsim_run,mbist,$(NETSIM_DIR)/mbist.f,mbist_tb,+mbist_cycles=$(MBIST_CYCLES))
-	$(call netsim_run,mbist_stuck,$(NETSIM_DIR)/mbist.f,mbist_tb,+mbist_cycles=$(MBIST_CYCLES) +stuck_macro=$(MBIST_STUCK_MACRO))
+	@start=$$(date +%s); missed=""; \
+	for run in $(MBIST_STUCK_RUNS); do \
+	  macro=$${run#?}; log=$(NETSIM_DIR)/mbist_stuck_$$run.log; \
+	  args="+mbist_cycles=$(MBIST_CYCLES) +stuck_macro=$$macro"; \
+	  if [ $${run:0:1} = b ]; then args="$$args +stuck_port_b"; fi; \
+	  timeout $(NETSIM_TIMEOUT_S) $(NETSIM_SIM) -f $(NETSIM_DIR)/mbist.f --top mbist_tb $$args > $$log 2>&1; status=$$?; \
+	  if [ $$status = 0 ] || [ $$status = 124 ] || ! grep -q "MBIST FAIL:" $$log \
+	     || [ "$$(grep -E 'macro [0-9]+ failed' $$log)" != "$$(grep -E "macro $$macro failed" $$log)" ] \
+	     || ! grep -q "macro $$macro failed" $$log; then missed="$$missed $$run"; fi; \
+	done; \
+	echo "mbist_stuck: $(words $(MBIST_STUCK_RUNS)) runs after $$(( $$(date +%s) - start )) s, not caught:$${missed:- none}"; \
+	echo "$$missed" > $(NETSIM_DIR)/mbist_stuck.missed
 	@if ! { $(call netsim_expect,mbist,pass,^MBIST PASS); }; then \
 	  echo "MBIST SIM FAIL: see $(NETSIM_DIR)/mbist.log"; exit 1; \
-	elif ! { $(call netsim_expect,mbist_stuck,fail,macro $(MBIST_STUCK_MACRO) failed) \
-	         && ! grep -q -E "macro ([0-9]|1[0-3]) failed" <(grep -v "macro $(MBIST_STUCK_MACRO) failed" $(NETSIM_DIR)/mbist_stuck.log); }; then \
-	  echo "MBIST SIM FAIL: the stuck bit in macro $(MBIST_STUCK_MACRO) was not reported alone, see $(NETSIM_DIR)/mbist_stuck.log"; exit 1; \
+	elif [ -n "$$(cat $(NETSIM_DIR)/mbist_stuck.missed)" ]; then \
+	  echo "MBIST SIM FAIL: stuck bits not reported as their own macro:$$(cat $(NETSIM_DIR)/mbist_stuck.missed)"; exit 1; \
 	else \
-	  echo "MBIST SIM PASS: done at edge $(MBIST_CYCLES) with every macro passing; a stuck bit in macro $(MBIST_STUCK_MACRO) raises mbist_fail"; \
+	  echo "MBIST SIM PASS: done at edge $(MBIST_CYCLES) with every macro passing; a stuck read bit in each macro and port raises mbist_fail for that macro alone"; \
 	fi
 
 x-check: $(NETSIM_DIR)/x_rtl.f $(NETSIM_DIR)/x_netlist.f $(NETSIM_DIR)/x_mutant.f

@@ -79,38 +79,57 @@ module mbist_tb;
   int errors = 0;
 
   function automatic void fail(string message);
-    $display("error at %0t ns: %s", $time, message);
+    $display("error at %0.3f ns: %s", $realtime, message);
     errors++;
   endfunction
 
   // STUCK BIT
-  // +stuck_macro=N holds read data bit STUCK_BIT of macro N (BIST_STATUS numbering)
-  // at 0 on port A, where the March elements read.
+  // +stuck_macro=N holds read data bit STUCK_BIT of macro N (BIST_STATUS numbering) at 0,
+  // on port A, or with +stuck_port_b on port B of a two-port macro.
   localparam int STUCK_BIT = 3;
   int stuck_macro = -1;
+  bit stuck_port_b = 0;
 
   initial begin
     void'($value$plusargs("stuck_macro=%d", stuck_macro));
-    case (stuck_macro)
-      -1: ;
-      0:  force dut.\u_ft_w0b0.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      1:  force dut.\u_ft_w0b1.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      2:  force dut.\u_ft_w1b0.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      3:  force dut.\u_ft_w1b1.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      4:  force dut.\u_ctx_head.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      5:  force dut.\u_ctx_tail.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      6:  force dut.\u_link0.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      7:  force dut.\u_link1.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      8:  force dut.\u_link2.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      9:  force dut.\u_link3.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      10: force dut.\u_link4.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      11: force dut.\u_link5.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      12: force dut.\u_link6.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      13: force dut.\u_link7.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
-      default: $fatal(1, "MBIST FAIL: no macro %0d", stuck_macro);
-    endcase
+    stuck_port_b = $test$plusargs("stuck_port_b");
+    if (!stuck_port_b) begin
+      case (stuck_macro)
+        -1: ;
+        0:  force dut.\u_ft_w0b0.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        1:  force dut.\u_ft_w0b1.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        2:  force dut.\u_ft_w1b0.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        3:  force dut.\u_ft_w1b1.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        4:  force dut.\u_ctx_head.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        5:  force dut.\u_ctx_tail.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        6:  force dut.\u_link0.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        7:  force dut.\u_link1.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        8:  force dut.\u_link2.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        9:  force dut.\u_link3.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        10: force dut.\u_link4.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        11: force dut.\u_link5.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        12: force dut.\u_link6.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        13: force dut.\u_link7.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+        default: $fatal(1, "MBIST FAIL: no macro %0d", stuck_macro);
+      endcase
+    end
+    else begin
+      case (stuck_macro)
+        4:  force dut.\u_ctx_head.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        5:  force dut.\u_ctx_tail.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        6:  force dut.\u_link0.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        7:  force dut.\u_link1.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        8:  force dut.\u_link2.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        9:  force dut.\u_link3.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        10: force dut.\u_link4.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        11: force dut.\u_link5.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        12: force dut.\u_link6.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        13: force dut.\u_link7.u_macro .B_DOUT[STUCK_BIT] = 1'b0;
+        default: $fatal(1, "MBIST FAIL: macro %0d has no port B", stuck_macro);
+      endcase
+    end
     if (stuck_macro >= 0)
-      $display("read data bit %0d of macro %0d held at 0", STUCK_BIT, stuck_macro);
+      $display("read data bit %0d of macro %0d held at 0 on port %s", STUCK_BIT, stuck_macro, stuck_port_b ? "B" : "A");
   end
 
   // REGISTER READ
@@ -166,6 +185,7 @@ module mbist_tb;
   // RUN
   int mbist_cycles;
   logic [31:0] status;
+  logic fail_at_done;
 
   initial begin
     if (!$value$plusargs("mbist_cycles=%d", mbist_cycles))
@@ -190,6 +210,7 @@ module mbist_tb;
       fail($sformatf("mbist_done rose at edge %0d, published at %0d", done_edge, mbist_cycles));
     else
       $display("mbist_done rose at edge %0d", done_edge);
+    fail_at_done = mbist_fail;
     if (mbist_fail !== 1'b0)
       fail($sformatf("mbist_fail %b at the end", mbist_fail));
 
@@ -207,7 +228,7 @@ module mbist_tb;
     @(negedge clk_core);
     mbist_en = 0;
     repeat (20) @(negedge clk_core);
-    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+    if (mbist_done !== 1'b1 || mbist_fail !== fail_at_done)
       fail("result not kept after mbist_en fell");
 
     if (errors != 0)
