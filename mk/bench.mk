@@ -26,7 +26,8 @@ BENCH_RUNS = test=workload \
              test=table \
              test=resets \
              test=reset_sweep \
-             test=mbist
+             test=mbist \
+             test=mc_cases
 
 comma := ,
 
