@@ -104,10 +104,15 @@ module x_reset_tb;
     end
   endtask
 
+  int written_cells = 0;
+  int dequeued_cells = 0;
+
   always @(posedge clk_core) begin
     if (checking) begin
       core_edges++;
       check_controls("clk_core");
+      written_cells += bw_valid === 1'b1;
+      dequeued_cells += sch_cell_valid === 1'b1;
     end
   end
 
@@ -217,9 +222,16 @@ module x_reset_tb;
     reg_access(0, 12'h10C, 32'h0, value);
     $display("ENQ_COUNT %0d", value);
 
+    // Ten descriptors give ten bw_valid. Contexts 0 to 5 are learned in order, so the
+    // two rounds return two cells of context 0 and one of each other, and 300 is empty.
     repeat (IDLE_TAIL) @(posedge clk_core);
+    $display("bw_valid %0d times, sch_cell_valid %0d times", written_cells, dequeued_cells);
+    if (written_cells != 10 || dequeued_cells != 7) begin
+      $display("traffic did not pass: expected 10 and 7");
+      errors++;
+    end
     if (errors != 0)
-      $fatal(1, "X CHECK FAIL: %0d unknown control outputs", errors);
+      $fatal(1, "X CHECK FAIL: %0d errors", errors);
     $display("X CHECK PASS: 9 control outputs known at %0d clk_core and %0d clk_reg edges", core_edges, reg_edges);
     $finish;
   end
