@@ -6,10 +6,11 @@ NETSIM_CHAINS = $(NETSIM_DIR)/chains.svh
 NETSIM_BROKEN = $(NETSIM_DIR)/broken_chain.v
 NETSIM_TIMEOUT_S = 900
 
-# Interface, section Memory BIST: mbist_done rises at this clk_core edge, counted
-# from the first edge that samples mbist_en = 1 as edge 0.
+# Roller-FQM interface, section Memory BIST: mbist_done rises at this clk_core edge,
+# counted from the first edge that samples mbist_en = 1 as edge 0.
 MBIST_CYCLES = 6664
 
+# MODELS
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
 MACRO_MODELS = $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
@@ -27,12 +28,14 @@ $(NETSIM_CELLS): $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	sed -e 's/^\(\s*\)buf (\(Q\|Q_N\), /\1buf #(0.1) (\2, /' $< > $@
 	test $$(grep -c 'buf #(0.1) (Q' $@) -gt 0
 
+# SCAN CHAINS
 # Chain lengths come from the netlist itself: each scan output is traced back to its
 # scan input. The broken copy bypasses one flop of chain 3, so one chain is one short.
 $(NETSIM_CHAINS): $(NETSIM_NETLIST) tests/netlist/scan_chains.py
 	python3 tests/netlist/scan_chains.py $(NETSIM_NETLIST) --chains 8 --header $@ --broken $(NETSIM_BROKEN) \
 	  | tee $(NETSIM_DIR)/chains.log
 
+# MUTANT
 # The RTL copy for the unknown-state check's own failure run has the reset taken off
 # the register port's acknowledge flop.
 NETSIM_MUTANT_RTL = $(patsubst rtl/%,$(NETSIM_DIR)/mutant/rtl/%,$(RTL_FILES))
@@ -43,6 +46,7 @@ $(NETSIM_DIR)/mutant/stamp: $(RTL_FILES) tests/netlist/x_reset_mutant.patch
 	patch -d $(NETSIM_DIR)/mutant -p1 --no-backup-if-mismatch < tests/netlist/x_reset_mutant.patch
 	touch $@
 
+# FILE LISTS
 # $(call netsim_list,FILE,SOURCES)
 define netsim_list
 	mkdir -p $(dir $(1))
