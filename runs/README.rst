@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+with 5% OCV and 0.25 ns setup uncertainty; hold is at the fast corner.
+Figures before the clock tree use ideal clocks.
+
+===============================  ========  ===============  ========  ========  ========  ========  =====  ============  ================================
+run                              commit    stage reached    WNS ns    TNS ns    hold ns   overflow  DRC    cell area     record
+===============================  ========  ===============  ========  ========  ========  ========  =====  ============  ================================
+first synthesis, depth 16        c809203   synthesis        -0.75     n/a       n/a       n/a       n/a    0.684 mm2 [1]  synth-01-cell-count.rst
+placement, trial RTL 03:45       (none)    placement        -0.947    -44.4     -0.586    n/a       n/a    n/a           place-01-hash-path.rst
+placement, depth 16              bfab8eb   placement        +0.251    0         n/a       n/a       n/a    n/a           place-01-hash-path.rst
+memory BIST mode, trial          (none)    placement        -1.773    -344.7    n/a       n/a       n/a    n/a           place-02-bist-test-mode.rst
+placement, depth 8               4394a41   placement        +0.394    0         -0.618    n/a       n/a    59.1% [2]     place-01-hash-path.rst
+===============================  ========  ===============  ========  ========  ========  ========  =====  ============  ================================
+
+[1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
+before placement.
+[2] cell and memory area over the core after detailed placement.
+
+Runs marked "(none)" used a private synthesis of the working RTL before it
+was committed; they are kept because they decided a change.
