@@ -46,6 +46,11 @@ $(NETSIM_DIR)/mutant/stamp: $(RTL_FILES) tests/netlist/x_reset_mutant.patch
 	patch -d $(NETSIM_DIR)/mutant -p1 --no-backup-if-mismatch < tests/netlist/x_reset_mutant.patch
 	touch $@
 
+define newline
+
+
+endef
+
 # FILE LISTS
 # $(call netsim_list,FILE,SOURCES)
 define netsim_list
@@ -140,16 +145,21 @@ mbist-sim: $(NETSIM_DIR)/mbist.f
 	  echo "MBIST SIM PASS: done at edge $(MBIST_CYCLES) with every macro passing; a stuck read bit in each macro and port raises mbist_fail for that macro alone"; \
 	fi
 
+# The RTL and the netlist each run with both resets released together, and with each
+# one released 500 ns before the other.
+X_CHECK_RUNS = $(foreach design,rtl netlist,$(foreach order,both core reg,x_$(design)_$(order)))
+
 x-check: $(NETSIM_DIR)/x_rtl.f $(NETSIM_DIR)/x_netlist.f $(NETSIM_DIR)/x_mutant.f
-	$(call netsim_run,x_rtl,$(NETSIM_DIR)/x_rtl.f,x_reset_tb,)
-	$(call netsim_run,x_netlist,$(NETSIM_DIR)/x_netlist.f,x_reset_tb,)
+	$(foreach run,$(X_CHECK_RUNS),$(call netsim_run,$(run),$(NETSIM_DIR)/x_$(word 2,$(subst _, ,$(run))).f,x_reset_tb,+release_order=$(lastword $(subst _, ,$(run))))$(newline))
 	$(call netsim_run,x_mutant,$(NETSIM_DIR)/x_mutant.f,x_reset_tb,)
-	@if ! { $(call netsim_expect,x_rtl,pass,^X CHECK PASS); }; then \
-	  echo "X CHECK FAIL: RTL, see $(NETSIM_DIR)/x_rtl.log"; exit 1; \
-	elif ! { $(call netsim_expect,x_netlist,pass,^X CHECK PASS); }; then \
-	  echo "X CHECK FAIL: netlist, see $(NETSIM_DIR)/x_netlist.log"; exit 1; \
+	@missed=""; \
+	for run in $(X_CHECK_RUNS); do \
+	  if ! { $(call netsim_expect,$$run,pass,^X CHECK PASS); }; then missed="$$missed $$run"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then \
+	  echo "X CHECK FAIL:$$missed, see $(NETSIM_DIR)/x_*.log"; exit 1; \
 	elif ! { $(call netsim_expect,x_mutant,fail,reg_ack is x); }; then \
 	  echo "X CHECK FAIL: the RTL without the acknowledge reset was not caught, see $(NETSIM_DIR)/x_mutant.log"; exit 1; \
 	else \
-	  echo "X CHECK PASS: control outputs known after reset in the RTL and the netlist; the missing reset is caught"; \
+	  echo "X CHECK PASS: control outputs known after reset in the RTL and the netlist, for three release orders; the missing reset is caught"; \
 	fi

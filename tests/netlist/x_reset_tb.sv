@@ -186,9 +186,25 @@ module x_reset_tb;
   initial begin
     logic [31:0] value;
     automatic int waited = 0;
+    string release_order;
 
-    // Reset from time 0, longer than four clk_reg periods.
+    // Reset from time 0, longer than four clk_reg periods. +release_order=core or reg
+    // lets that reset go 500 ns before the other.
+    if (!$value$plusargs("release_order=%s", release_order))
+      release_order = "both";
     #200;
+    case (release_order)
+      "both": ;
+      "core": begin
+        rst_core_n = 1;
+        #500;
+      end
+      "reg": begin
+        rst_reg_n = 1;
+        #500;
+      end
+      default: $fatal(1, "X CHECK FAIL: release order %s", release_order);
+    endcase
     rst_reg_n = 1;
     rst_core_n = 1;
     repeat (SETTLE_EDGES) @(posedge clk_core);
@@ -232,7 +248,8 @@ module x_reset_tb;
     end
     if (errors != 0)
       $fatal(1, "X CHECK FAIL: %0d errors", errors);
-    $display("X CHECK PASS: 9 control outputs known at %0d clk_core and %0d clk_reg edges", core_edges, reg_edges);
+    $display("X CHECK PASS: 9 control outputs known at %0d clk_core and %0d clk_reg edges, release order %s",
+             core_edges, reg_edges, release_order);
     $finish;
   end
 
