@@ -1,5 +1,7 @@
 # ROUTING LAYERS
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets above the last buffer level run on Metal5 branches and a TopMetal1 spine, the
+# only signal use of TopMetal1; leaf nets are routed as signals.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 
 # LAYER ADJUSTMENTS
 # Capacity is held back most where the pins and the rails crowd the low layers, which

@@ -16,7 +16,10 @@ set segment_gap [expr {round(6.0 * $dbu)}]
 set edges [list \
     north [expr {([$core yMax] + [$die yMax]) / 2}] {VDD VSS VDD VSS VDD} \
     south [expr {([$die yMin] + [$core yMin]) / 2}] {VSS VDD VSS VDD VSS}]
-set span [expr {([$core dx] - 4 * $segment_gap) / 5}]
+# Segment lengths are held to twice the manufacturing grid, so that both ends and the tap at
+# the centre lie on it.
+set grid [expr {2 * [$tech getManufacturingGrid]}]
+set span [expr {([$core dx] - 4 * $segment_gap) / 5 / $grid * $grid}]
 
 # TopVia2 arrays are built as block vias, one for each size of crossing.
 set cut [expr {round(0.9 * $dbu)}]

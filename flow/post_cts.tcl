@@ -1,9 +1,166 @@
-# TIMING AFTER THE TREE
-# Port budgets count from the mean clock arrival, which exists only now, so the SDC is read
-# again with the tree marked as built before setup and hold are repaired.
+set block [ord::get_db_block]
+set skew_buffer sg13g2_buf_4
+
+# The flow sources this file inside a procedure, so what the procedures below read is global.
+proc pin_arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+
+# Nets of a clock from its port down, each with the tree cells it drives: buffers, inverters
+# and clock gates pass the clock on, anything else is a sink.
+proc tree_cell {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { return 0 }
+    regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [$master getName]
+}
+proc clock_nets {block port} {
+    set nets {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![tree_cell $iterm]} { set trunk 0; continue }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+        lappend nets $net $trunk
+    }
+    return $nets
+}
+
+# CLOCK PORTS WITHOUT A TREE
+# The tree builder may leave a small clock unbuffered, with its registers on the port net.
+foreach clock {clk_core clk_reg} {
+    set net [[$block findBTerm $clock] getNet]
+    if {[llength [clock_sinks $net]] == 0} continue
+    insert_buffer -net $clock -buffer_cell sg13g2_buf_8 -buffer_name ${clock}_root -net_name ${clock}_root
+    utl::info FLW 961 "Clock $clock had registers on its port net; a root buffer was inserted"
+}
+
+# PORT BUFFERS
+# The scan chains are stitched onto the scan inputs after the ports were buffered, so those
+# inputs reach their first flop directly. Every input that drives a cell other than a buffer
+# gets one, kept through the repairs below.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {!$direct} continue
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ stem
+    lappend port_buffers [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+        -buffer_name port_${stem} -net_name port_${stem}]
+}
+if {[llength $port_buffers]} { set_dont_touch $port_buffers }
+utl::info FLW 965 "Port buffers added: [llength $port_buffers]"
+
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# USEFUL SKEW AT THE MEMORIES
+# The memory reads take most of the period, so every memory clock pin is moved ahead of the
+# mean register arrival by about half a nanosecond. Each memory's clock pins are taken off
+# their leaf nets and hung, through one buffer beside the memory, on the tree net whose
+# arrival leaves room for that buffer. Buffers before the pins then pad the arrival up to
+# the aim, because a tree level is coarser than the aim.
+set early_clock 0.5
+set register_arrivals {}
+set memory_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set instance [get_property $pin instance]
+    if {[string match RM_IHPSG13_* [get_property $instance ref_name]]} {
+        dict lappend memory_pins [get_full_name $instance] [get_property $pin name]
+    } else {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set aim [expr {$mean_arrival - $early_clock}]
+utl::info FLW 962 [format "clk_core: mean register arrival %.3f ns, memory clock aim %.3f ns" $mean_arrival $aim]
+
+set padding 0.2
+dict for {memory pins} $memory_pins {
+    set instance [$block findInst $memory]
+    set iterms [lmap pin $pins { $instance findITerm $pin }]
+
+    set net [[lindex $iterms 0] getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set source [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        if {[pin_arrival $source] <= $aim - $padding} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set box [$instance getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMin] / 1000.0}]]
+    if {[$instance getOrient] eq "MX"} { lset location 1 [expr {[$box yMax] / 1000.0}] }
+    set load_pins [lmap pin $pins { get_pins $memory/$pin }]
+    set stem [regsub -all {[^A-Za-z0-9_]} $memory _]
+    set buffers {}
+    lappend buffers [insert_buffer -buffer_cell $skew_buffer -load_pins $load_pins -location $location \
+        -buffer_name skew_${stem} -net_name skew_${stem}]
+
+    estimate_parasitics -placement
+    set arrival [pin_arrival $memory/[lindex $pins 0]]
+    while {$arrival < $aim - 0.1 && [llength $buffers] < 6} {
+        lappend buffers [insert_buffer -buffer_cell $skew_buffer -load_pins $load_pins -location $location \
+            -buffer_name skew_${stem} -net_name skew_${stem}]
+        estimate_parasitics -placement
+        set arrival [pin_arrival $memory/[lindex $pins 0]]
+    }
+    set_dont_touch $buffers
+    utl::info FLW 963 [format "%s: clock at %.3f ns through %d buffers from %s" $memory $arrival [llength $buffers] [$net getName]]
+}
+
+# TRUNK RULE
+# Every clk_core net from the root to the last buffer level gets twice the minimum width and
+# spacing on the layers it may use. Nets that reach a register or memory pin keep the normal
+# rules.
+create_ndr -name clock_trunk -width {Metal1:TopMetal1 *2} -spacing {Metal1:TopMetal1 *2}
+set trunk_nets 0
+foreach {net trunk} [clock_nets $block clk_core] {
+    if {!$trunk} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+}
+utl::info FLW 964 "Clock trunk rule on $trunk_nets nets"
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean clock arrival, which exists only now, so the SDC was read
+# again above with the tree marked as built before setup and hold are repaired.
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
