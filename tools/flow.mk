@@ -51,3 +51,69 @@ layout-rules:
 place-report:
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_9_place_report \
 		LAYOUT_SDC=$(abspath constraints/layout.sdc)
+
+# Clock tree, global and detailed route, filler cells, ECO and finishing, each stage from the
+# saved database of the one before. A stage reruns when that database is newer or when the
+# content of its own hook scripts changed (stamps in the variant's folder), so a change to a
+# later stage never redoes an earlier one.
+FLOW_STAMPS := $(FLOW_WORK)/$(FLOW_VARIANT)/stamps
+FLOW_FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FLOW_GDS := $(FLOW_RESULTS)/6_final.gds
+FLOW_PICTURE := $(FLOW_WORK)/$(FLOW_VARIANT)/layout.png
+
+.PHONY: cts grt route eco finish final-def picture
+
+$(FLOW_RESULTS)/3_place.odb:
+	@echo "No placed database in $(FLOW_RESULTS): run make place FLOW_VARIANT=$(FLOW_VARIANT) first"; exit 1
+
+$(FLOW_STAMPS)/cts.sha: FORCE
+	$(call content_stamp,$@,flow/post_cts.tcl)
+$(FLOW_STAMPS)/grt.sha: FORCE
+	$(call content_stamp,$@,flow/fastroute.tcl flow/antennas.tcl)
+$(FLOW_STAMPS)/eco.sha: FORCE
+	$(call content_stamp,$@,flow/eco.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(ORFS_MAKE) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
+	$(ORFS_MAKE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+
+# The ECO script reads the routed database with its filler cells and writes the one that
+# finishing starts from.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		LAYOUT_SDC=$(abspath constraints/layout.sdc)
+	test $@ -nt $<
+
+eco: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_FINAL_DEF): $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	echo "read_db $(FLOW_RESULTS)/6_final.odb" > $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
+	echo "write_def $@" >> $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
+	$(FLOW_EXE) -no_init -threads 8 -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
+
+$(FLOW_GDS): $(FLOW_FINAL_DEF)
+	$(ORFS_MAKE) do-gds
+
+final-def: $(FLOW_FINAL_DEF)
+finish: $(FLOW_GDS)
+
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,1P_256x64 2P_512x32 2P_512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
+
+# Layout picture from the final DEF, drawn by OpenROAD's own viewer without a display.
+$(FLOW_PICTURE): $(FLOW_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PICTURE=$@ \
+		PICTURE_LEFS="$(PICTURE_LEFS)" \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+
+picture: $(FLOW_PICTURE)
