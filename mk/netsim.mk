@@ -11,11 +11,11 @@ NETSIM_TIMEOUT_S = 900
 MBIST_CYCLES = 6664
 
 # MODELS
-KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v
-MACRO_MODELS = $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+NETSIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETSIM_UDP = $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+NETSIM_MACROS = $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
                  RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
-                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
+                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(NETSIM_KIT)/sg13g2_sram/verilog/$(model).v)
 
 # The kit's flops and latches switch Q with no delay, so whether a flop behind a clock
 # gate or clock-tree buffer samples its driver's old or new value rests on the order in
@@ -23,7 +23,7 @@ MACRO_MODELS = $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512
 # that order out of the result.
 NETSIM_CELLS = $(NETSIM_DIR)/sg13g2_stdcell_qdelay.v
 
-$(NETSIM_CELLS): $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$(NETSIM_CELLS): $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	mkdir -p $(NETSIM_DIR)
 	sed -e 's/^\(\s*\)buf (\(Q\|Q_N\), /\1buf #(0.1) (\2, /' $< > $@
 	test $$(grep -c 'buf #(0.1) (Q' $@) -gt 0
@@ -46,7 +46,7 @@ $(NETSIM_DIR)/mutant/stamp: $(RTL_FILES) tests/netlist/x_reset_mutant.patch
 	patch -d $(NETSIM_DIR)/mutant -p1 --no-backup-if-mismatch < tests/netlist/x_reset_mutant.patch
 	touch $@
 
-define newline
+define netsim_newline
 
 
 endef
@@ -59,22 +59,22 @@ define netsim_list
 endef
 
 $(NETSIM_DIR)/scan.f: $(NETSIM_CHAINS) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,-I$(NETSIM_DIR) $(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_NETLIST) tests/netlist/scan_shift_tb.sv)
+	$(call netsim_list,$@,-I$(NETSIM_DIR) $(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) tests/netlist/scan_shift_tb.sv)
 
 $(NETSIM_DIR)/scan_broken.f: $(NETSIM_CHAINS) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,-I$(NETSIM_DIR) $(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_BROKEN) tests/netlist/scan_shift_tb.sv)
+	$(call netsim_list,$@,-I$(NETSIM_DIR) $(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_BROKEN) tests/netlist/scan_shift_tb.sv)
 
 $(NETSIM_DIR)/mbist.f: $(NETSIM_NETLIST) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,$(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_NETLIST) tests/netlist/mbist_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) tests/netlist/mbist_tb.sv)
 
 $(NETSIM_DIR)/x_netlist.f: $(NETSIM_NETLIST) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,$(CELL_MODELS) $(NETSIM_CELLS) $(MACRO_MODELS) $(NETSIM_NETLIST) tests/netlist/x_reset_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) tests/netlist/x_reset_tb.sv)
 
 $(NETSIM_DIR)/x_rtl.f: FORCE
-	$(call netsim_list,$@,$(CELL_MODELS) $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(MACRO_MODELS) $(RTL_FILES) tests/netlist/x_reset_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_MACROS) $(RTL_FILES) tests/netlist/x_reset_tb.sv)
 
 $(NETSIM_DIR)/x_mutant.f: $(NETSIM_DIR)/mutant/stamp FORCE
-	$(call netsim_list,$@,$(CELL_MODELS) $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(MACRO_MODELS) $(NETSIM_MUTANT_RTL) tests/netlist/x_reset_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_MACROS) $(NETSIM_MUTANT_RTL) tests/netlist/x_reset_tb.sv)
 
 # NETLIST
 # Written again at every check, so it always follows NETSIM_DB.
@@ -150,7 +150,7 @@ mbist-sim: $(NETSIM_DIR)/mbist.f
 X_CHECK_RUNS = $(foreach design,rtl netlist,$(foreach order,both core reg,x_$(design)_$(order)))
 
 x-check: $(NETSIM_DIR)/x_rtl.f $(NETSIM_DIR)/x_netlist.f $(NETSIM_DIR)/x_mutant.f
-	$(foreach run,$(X_CHECK_RUNS),$(call netsim_run,$(run),$(NETSIM_DIR)/x_$(word 2,$(subst _, ,$(run))).f,x_reset_tb,+release_order=$(lastword $(subst _, ,$(run))))$(newline))
+	$(foreach run,$(X_CHECK_RUNS),$(call netsim_run,$(run),$(NETSIM_DIR)/x_$(word 2,$(subst _, ,$(run))).f,x_reset_tb,+release_order=$(lastword $(subst _, ,$(run))))$(netsim_newline))
 	$(call netsim_run,x_mutant,$(NETSIM_DIR)/x_mutant.f,x_reset_tb,)
 	@missed=""; \
 	for run in $(X_CHECK_RUNS); do \
