@@ -1,6 +1,6 @@
 # Checks that CI runs on every landing
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-function ci-model-tests ci-synth ci-place ci-early ci-equiv
+CI_STEPS = ci-function ci-model-tests ci-synth ci-place ci-early ci-equiv ci-netsim
 CI_JOBS ?= 8
 
 .PHONY: ci $(CI_STEPS)
@@ -37,3 +37,7 @@ ci-early: ci-place
 
 ci-equiv: ci-place
 	$(MAKE) --no-print-directory equiv-place
+
+# Scan shift, memory BIST and unknown state on the placed netlist
+ci-netsim: ci-place
+	$(MAKE) --no-print-directory scan-sim mbist-sim x-check NETSIM_DB=$(FLOW_RESULTS)/3_place.odb
