@@ -12,15 +12,17 @@ Roller-FQM interface unless the table says otherwise.
 The last column names the test or run that must show that each serious fault
 cannot happen. Its status is given plainly:
 
-* Every case and run marked "passes" passed at commit 192c4f3. The unit
-  benches ran on their units: the table unit bench at ``STASH_DEPTH`` = 8, the
-  queue unit bench with the enqueue and dequeue slots in phase and out of
-  phase, and the top unit bench, which runs the top with short stand-ins for
-  the table and queue sides. The top-level testbench ran its eleven runs on the
-  whole RTL, and its run ``model`` compares the 17 directed cases generated
-  from the reference model (``reg_reset`` to ``stash_full``).
-* The ``tb_model_`` cases taken from the model checking are not in the
-  top-level testbench yet, and are not yet run.
+* Every case and run marked "passes" or "fails" was run at commit 5bdbc8f.
+  The unit benches ran on their units: the table unit bench at
+  ``STASH_DEPTH`` = 8, the queue unit bench with the enqueue and dequeue slots
+  in phase and out of phase, and the top unit bench, which runs the top with
+  short stand-ins for the table and queue sides. The top-level testbench ran
+  its twelve runs on the whole RTL in the two-state simulator. Eleven pass.
+  Its run ``model`` compares the 17 directed cases generated from the
+  reference model (``reg_reset`` to ``stash_full``), and its run
+  ``mc_cases`` replays the nine counterexamples of the model checking
+  (``tb_model_`` cases), of which one fails (S2).
+* Of the four-state runs, only ``limits`` was run here, and it fails (F21).
 * Sign-off runs (timing, static IR, electromigration, DRC) are not yet run.
 * Where the message or pipeline model is named, its result is the one given in
   the model-checking document.
@@ -66,7 +68,7 @@ Review of the plan
      - The mover retries the oldest stash entry when the insert queue is
        empty. The sweep checks the stash, insert queue and carried entry.
      - table unit ``stash``, passes. Case ``stash_three``,
-       passes. ``tb_model_stash_retire``, not yet run. Both models.
+       passes. ``tb_model_stash_retire``, passes. Both models.
    * - R4
      - The sweep reads a retiring entry, the mover writes a new key into that
        place, and the invalidation removes the new flow and frees a context
@@ -75,8 +77,8 @@ Review of the plan
      - Every write to the sweep's pending place, a move out of the insert
        queue or stash included, drops the invalidation, and the mark is
        checked again in the write cycle.
-     - table unit ``churn``, passes. ``tb_model_sweep_vs_queue_move``, not
-       yet run. Both models.
+     - table unit ``churn``, passes. ``tb_model_sweep_vs_queue_move``,
+       passes. Both models.
    * - R5
      - A register write is in flight when ``rst_core_n`` alone asserts. With
        toggle signalling the register side acknowledges a write that was never
@@ -170,17 +172,20 @@ Second reading of the plan
        names the context. Fixed.
      - table unit ``inflight`` and queue unit ``case_sweep_in_flight``, pass.
        Case ``retire_race``, passes.
-       ``tb_model_sweep_vs_hit_in_flight``, not yet run. Both models.
+       ``tb_model_sweep_vs_hit_in_flight``, passes. Both models.
    * - S2
      - A full stash and a non-empty insert queue block each other, the mover
        stops, and the classifier port stalls for every flow.
      - serious
      - The mover retries the stash while it is full, one round per table
-       entry that the sweep removes. Fixed for this case. With the stash full a
-       new flow whose own bucket is empty still waits, with ``cls_ready`` low,
-       until a stashed flow retires or a removal suits a stashed entry (F16).
-     - table unit ``full_stash``, passes. Case ``stash_full``, passes.
-       ``tb_model_stash_full_free_row``, not yet run. Both models.
+       entry that the sweep removes. Fixed in the specification, open in the
+       RTL: when the retired flow sat in a table row, no stash entry is
+       retried and the new key stays in the insert queue. With the stash full
+       a new flow whose own bucket is empty also waits until a stashed flow
+       retires or a removal suits a stashed entry (F16).
+     - ``tb_model_stash_full_free_row`` fails on its first pick (no retry,
+       ``IQ_USED`` stays 1), passes on the other two. Table unit
+       ``full_stash`` and case ``stash_full``, pass. Both models.
    * - S3
      - An enqueue's link write and the free-list push of the cell that a
        dequeue frees write one link word, and a late link write corrupts the
@@ -199,14 +204,14 @@ Second reading of the plan
      - The invalidation is refused for a row of which the mover holds a copy.
        Fixed.
      - table unit ``churn``, passes. ``tb_model_sweep_vs_mover_readahead``,
-       not yet run. Both models.
+       passes. Both models.
    * - S5
      - A context is retired and given to another flow in the middle of a
        packet, when the classifier pauses and the queue runs empty.
      - serious
      - The mark needs the packet closed as well as the queue empty. Fixed.
      - queue unit ``case_open_packet``, passes. Case ``retire_reuse``,
-       passes. ``tb_model_open_packet_retire``, not yet run. Message model.
+       passes. ``tb_model_open_packet_retire``, passes. Message model.
    * - S6
      - A cell dropped in the middle of a packet joins two packets in the queue,
        or leaves a hole that nothing flags.
@@ -251,7 +256,7 @@ Faults found since
      - serious
      - Taking an entry out of a place counts as a write to that place, so the
        invalidation is dropped.
-     - ``tb_model_sweep_vs_queue_move``, not yet run. Both models.
+     - ``tb_model_sweep_vs_queue_move``, passes. Both models.
    * - F4
      - A seed write lands while a descriptor hashed with the old seed is still
        in the lookup stages, so its flow is learned under the old hash and
@@ -300,7 +305,7 @@ Faults found since
      - The search runs on the map's next state, which excludes the context
        allocated at that edge.
      - table unit ``learn``, passes. Case ``back_to_back``,
-       passes. ``tb_model_learn_consecutive_slots``, not yet run. Pipeline model.
+       passes. ``tb_model_learn_consecutive_slots``, passes. Pipeline model.
    * - F9
      - The last write of a path (carried entry into an empty row) lands while
        a lookup of that key is in C3. Its read shows the row empty and the
@@ -310,7 +315,7 @@ Faults found since
        sweep's invalidations included, replaces the read data of the lookup
        in C3.
      - table unit ``moves``, passes. Case ``back_to_back``,
-       passes. ``tb_model_learn_back_to_back``, not yet run. Pipeline model.
+       passes. ``tb_model_learn_back_to_back``, passes. Pipeline model.
    * - F10
      - The sweep invalidates the carried entry in the very cycle in which the
        path's last write moves it into a row, so the context is freed while
@@ -318,7 +323,7 @@ Faults found since
      - serious
      - The invalidation is dropped when the mover changes the place in the
        write cycle itself.
-     - ``tb_model_sweep_vs_queue_move``, not yet run. Both models.
+     - ``tb_model_sweep_vs_path_end``, passes. Both models.
    * - F11
      - Trial synthesis put the seed rotation, both CRC trees and the bank
        select in one cycle, 0.47 to 0.95 ns short of the period.
@@ -379,7 +384,8 @@ Faults found since
      - minor
      - A retry under way when the budget is reloaded is not charged to the
        new round. Fixed.
-     - ``tb_model_retry_refill_in_flight``, not yet run. Message model.
+     - message model. ``tb_model_retry_refill_in_flight`` is not replayed by
+       the testbench yet.
    * - F18
      - The retry budget is empty after reset, so no stash entry is retried
        before the first table entry is removed, even with the insert queue
@@ -405,3 +411,12 @@ Faults found since
        and a reset clears it. Open.
      - queue unit ``case_parity`` (errors in head and link words counted
        once), passes.
+   * - F21
+     - A new flow that misses while no context is free. In the four-state
+       simulator ``bw_drop`` and ``bw_cell`` are unknown in its result cycle,
+       the descriptor is taken as queued on cell 0, and a control output turns
+       unknown a cycle later. The two-state runs hide it.
+     - serious
+     - None yet. The drop must not depend on the free-map result when no
+       context is free. Open.
+     - four-state run ``limits`` (``no_free_context``), fails.

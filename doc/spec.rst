@@ -188,7 +188,7 @@ new flows therefore proceeds at about a third of the slot rate. In the same
 run, mixed traffic of 960 descriptors, 340 of them learns, takes 1,920 cycles
 without a lost slot.
 
-The top-level testbench's run ``workload`` at commit 192c4f3 measured 2.000
+The top-level testbench's run ``workload`` at commit 5bdbc8f measured 2.000
 cycles per cell and a latency of 10 cycles in its window of 4,000 edges, with
 243 flows learned and 21 moves. A second window with the keys confined to six
 of eight rows, so that 280 learns took 518 moves and 22 stash puts, gave 2.323
