@@ -3,8 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/synth/roller_fqm.v"
-def = "build/flow/results/ihp-sg13g2/roller_fqm/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/roller_fqm/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.gds"
+
+# POWER
+# The supply enters only at the five TopMetal2 edge taps of each rail, written by the grid step
+# of the flow (power_sources.toml of the layout); the insert storm gives the activity.
+[power]
+workload = "+test=workload"
+sources.VDD = [["TopMetal2", 272.350, 1523.340], ["TopMetal2", 1227.830, 1523.340], ["TopMetal2", 2183.310, 1523.340], ["TopMetal2", 750.090, 11.340], ["TopMetal2", 1705.570, 11.340]]
+sources.VSS = [["TopMetal2", 750.090, 1523.340], ["TopMetal2", 1705.570, 1523.340], ["TopMetal2", 272.350, 11.340], ["TopMetal2", 1227.830, 11.340], ["TopMetal2", 2183.310, 11.340]]
 
 # MODES
 
