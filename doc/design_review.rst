@@ -99,8 +99,9 @@ Review of the plan
        the edge after the synchronized ``mbist_en`` rises. Every enable is low around each ``BIST_EN``
        change, and the initialization sweep runs before the ports open again.
      - top unit ``bist`` and ``bist_fail``, pass. Top-level run ``mbist``
-       (BIST entered in traffic), passes. The BIST simulation on the final
-       netlist is not yet run.
+       (BIST entered in traffic), passes. The gate-level BIST check passes on
+       the first routed netlist, done at edge 6,664, with every one of 24
+       stuck-bit runs caught. The final netlist is not yet run.
    * - R7
      - The enqueue's tail read fell in the dequeue's phase, so the head table
        and link macros needed three accesses on two ports in one cycle.
@@ -132,7 +133,8 @@ Review of the plan
      - None to the rule, since the requirements set the depth from the cell
        count. The first full synthesis chose 8, which must also lose no slot
        in the insert storm (F7).
-     - top-level run ``workload`` (F7).
+     - top-level run ``workload`` (F7), and the run record Synthesis 01: cell
+       count and stash depth.
    * - R11
      - The register port pins sat over the street between LINK1 and LINK2,
        but its logic was placed about 500 um away.
@@ -149,7 +151,8 @@ Review of the plan
      - The Liberty maxima are quoted. A read still goes straight into a flop
        and fits the period with the macros' early clock.
      - sign-off timing, not yet run. The placement of the first netlist meets
-       with ideal clocks (+0.394 ns).
+       with ideal clocks (+0.394 ns), and the first routed layout (commit
+       38d8bd8) with +0.41 ns setup and +0.06 ns hold.
 
 Second reading of the plan
 --------------------------
@@ -332,7 +335,8 @@ Faults found since
        with the seed's share computed once, and the key is rotated in front of
        the C0 registers. The placement of the first netlist meets setup with
        +0.394 ns (ideal clocks), and no hash path is among its worst.
-     - sign-off timing, not yet run.
+     - run record Placement 01: hash path and first placed timing. Sign-off
+       timing, not yet run.
    * - F12
      - Each output of the link and context macros drives a functional capture
        flop and a BIST capture flop, which placement pulls apart. These paths
@@ -401,7 +405,8 @@ Faults found since
      - minor
      - The BIST mode holds ``test_mode`` at 0, as in the functional mode. The
        same placement then meets with +0.228 ns.
-     - sign-off timing in the BIST mode, not yet run.
+     - run record Placement 02: test_mode in the memory BIST mode. Sign-off
+       timing in the BIST mode, not yet run.
    * - F20
      - A parity error in a link, head or tail word is counted, but the queue
        goes on with the pointer as read, so a soft error in the queue memories

@@ -1165,7 +1165,10 @@ the link and context macro outputs into their capture flops, one to four cells
 with 12% to 35% of the delay in wire, after about 7.3 ns of the slow Liberty's
 clock-to-output with the derate. The halo and the second capture flop take
 most of what is left. The worst hold before the clock tree was -0.618 ns at
-the fast corner, which the tree and hold repair must mend. The macros' early clock comes with the clock tree,
+the fast corner, which the tree and hold repair must mend. The first routed
+layout (commit 38d8bd8), with the doubled trunk rule and early memory clocks,
+met setup with +0.41 ns and hold with +0.06 ns, before sign-off's own
+extraction and checks. The macros' early clock comes with the clock tree,
 which that run did not build, so these figures are estimates.
 
 Model checking
