@@ -12,17 +12,19 @@ Roller-FQM interface unless the table says otherwise.
 The last column names the test or run that must show that each serious fault
 cannot happen. Its status is given plainly:
 
-* Every case and run marked "passes" or "fails" was run at commit 5bdbc8f.
-  The unit benches ran on their units: the table unit bench at
+* Every testbench case and run marked "passes" or "fails" was run at commit
+  5bdbc8f. The unit benches ran on their units: the table unit bench at
   ``STASH_DEPTH`` = 8, the queue unit bench with the enqueue and dequeue slots
   in phase and out of phase, and the top unit bench, which runs the top with
   short stand-ins for the table and queue sides. The top-level testbench ran
-  its twelve runs on the whole RTL in the two-state simulator. Eleven pass.
-  Its run ``model`` compares the 17 directed cases generated from the
+  its twelve runs on the whole RTL in the two-state simulator, and eleven
+  pass. Its run ``model`` compares the 17 directed cases generated from the
   reference model (``reg_reset`` to ``stash_full``), and its run
-  ``mc_cases`` replays the nine counterexamples of the model checking
-  (``tb_model_`` cases), of which one fails (S2).
-* Of the four-state runs, only ``limits`` was run here, and it fails (F21).
+  ``mc_cases`` replays nine sequences (``tb_model_`` cases) built from the
+  model checking's counterexamples, of which one fails (S2).
+* In the four-state simulator the runs ``limits`` and ``model`` fail (F21).
+  The other four-state runs are not recorded here.
+* Layout checks name the layout that they ran on.
 * Sign-off runs (timing, static IR, electromigration, DRC) are not yet run.
 * Where the message or pipeline model is named, its result is the one given in
   the model-checking document.
