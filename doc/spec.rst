@@ -840,7 +840,8 @@ row. Flops are counted at the area of their scan twin (63.5 um2 for
 are swapped before placement. The floorplan script computes the outline from
 the netlist at every run. With the plan's estimate of 0.70 mm2 of cells the
 core would be 3.72 mm2, about 2,439 x 1,524 um. The first netlist of the
-project's synthesis flow (29,477 cells, 5,970 registers, ``STASH_DEPTH`` = 8)
+project's synthesis flow (commit 4394a41, 29,477 cells, 5,970 registers,
+``STASH_DEPTH`` = 8)
 has 0.603 mm2 of cells with scan flops counted, so the core is
 (0.603 + 1.382) / 0.56 = 3.544 mm2, 2,381.28 um wide and 1,489.32 um (394
 rows) high. Detailed placement, with port buffers, ties, the ``scan_en`` tree
