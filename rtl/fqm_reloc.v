@@ -24,6 +24,7 @@ module fqm_reloc #(
   input  wire [47:0]  stash_head_key,
   input  wire [8:0]   stash_head_ctx,
   input  wire [5:0]   stash_used,
+  input  wire         stash_all_live,  // no slot between head and tail was emptied by the sweep
   output wire         stash_take,
   output wire         stash_push,
 
@@ -117,13 +118,21 @@ module fqm_reloc #(
   // The choice between stash and insert queue is registered one cycle ahead,
   // off the path through the head muxes. A queue level that changes in between
   // only delays a retry or an insert by one frame.
-  reg from_stash_ahead;
+  // A stash entry removed by the sweep leaves a hole that counts as used until
+  // the head passes it, and only retries move the head. A full stash with a
+  // hole is therefore retried without budget, or no insert could ever start.
+  // Each retry brings the hole one entry nearer the head, so at most
+  // DEPTH - 1 of them are needed.
+  reg  from_stash_ahead;
+  wire stash_hole;
+
+  assign stash_hole = stash_full && !stash_all_live;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       from_stash_ahead <= 1'b0;
     end else begin
-      from_stash_ahead <= (budget != 6'd0) && (iq_empty || stash_full);
+      from_stash_ahead <= ((budget != 6'd0) && (iq_empty || stash_full)) || stash_hole;
     end
   end
 

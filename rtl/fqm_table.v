@@ -436,6 +436,7 @@ module fqm_table #(
     .stash_head_key    (stash_head_key),
     .stash_head_ctx    (stash_head_ctx),
     .stash_used        (stash_used),
+    .stash_all_live    (&stash_valid),
     .stash_take        (stash_take),
     .stash_push        (stash_push),
     .carry_valid       (carry_valid),

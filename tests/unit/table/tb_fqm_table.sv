@@ -484,6 +484,86 @@ module tb_fqm_table;
     check_structure();
   endtask
 
+  // Stash filled by failed insert paths, one group of three keys per bucket pair
+  bit [47:0] group_stashed;
+  bit [47:0] group_in_table;
+
+  task automatic fill_stash_by_groups();
+    bit [47:0] group [$][3];
+    int in_stash;
+    bit used_bucket [2][512];
+    bit [47:0] base;
+    foreach (used_bucket[w, b]) used_bucket[w][b] = 0;
+    for (int g = 0; g < DEPTH; g++) begin
+      // every group on buckets of its own in both ways
+      do base = {16'hD000 + g[15:0], $urandom};
+      while (used_bucket[0][bucket(base, 0)] || used_bucket[1][bucket(base, 1)]);
+      used_bucket[0][bucket(base, 0)] = 1;
+      used_bucket[1][bucket(base, 1)] = 1;
+      group.push_back('{base, base ^ null_both[0], base ^ null_both[1]});
+      for (int k = 0; k < 3; k++) begin
+        keys.push_back(group[g][k]);
+        send(group[g][k]);
+      end
+    end
+    wait_idle();
+    repeat (4) @(posedge clk);
+    if (g_stash_used != DEPTH) fail($sformatf("stash holds %0d, expected %0d", g_stash_used, DEPTH));
+    if (stash_puts != DEPTH || moves != 16 * DEPTH) fail($sformatf("%0d stash puts and %0d moves after the fill", stash_puts, moves));
+    if (dut.u_reloc.budget != 0) fail("retry budget not empty after the fill");
+    check_structure();
+    // the second group, behind the stash head, has one key stashed and two in table rows
+    group_stashed = 48'd0;
+    group_in_table = 48'd0;
+    for (int k = 0; k < 3; k++) begin
+      in_stash = 0;
+      for (int i = 0; i < DEPTH; i++) if (dut.stash_valid[i] && dut.stash_key[i*48 +: 48] == group[1][k]) in_stash = 1;
+      if (in_stash) group_stashed = group[1][k];
+      else if (group_in_table == 48'd0) group_in_table = group[1][k];
+    end
+    if (group_stashed == 48'd0 || group_in_table == 48'd0) fail("second group not split between table and stash");
+    if (dut.u_stash.head_key == group_stashed) fail("second group's entry at the stash head");
+    move_base = moves;
+    put_base = stash_puts;
+  endtask
+
+  // A new flow after the release must be inserted, so the insert queue empties.
+  task automatic insert_after_release(input int stash_expected);
+    int live = 0;
+    keys.push_back({16'hBEEF, $urandom});
+    send(keys[$]);
+    for (int n = 0; n < 20; n++) send(keys[$]);
+    wait_idle(30000);
+    repeat (4) @(posedge clk);
+    if (g_iq_used != 0) fail($sformatf("insert queue still holds %0d", g_iq_used));
+    for (int i = 0; i < DEPTH; i++) live += dut.stash_valid[i];
+    if (live != stash_expected) fail($sformatf("stash holds %0d live entries, expected %0d", live, stash_expected));
+    check_structure();
+  endtask
+
+  // Full stash, then a table entry of the second group retired: that group's
+  // stashed entry must be retried into the freed row.
+  task automatic t_full_free_row();
+    fill_stash_by_groups();
+    retire(group_in_table);
+    wait_retired(group_in_table);
+    repeat (2000) @(posedge clk);
+    if (moves == move_base) fail("no stash retry after a table row was freed");
+    if (g_stash_used != DEPTH - 1) fail($sformatf("stash holds %0d after the release, expected %0d", g_stash_used, DEPTH - 1));
+    insert_after_release(DEPTH - 1);
+  endtask
+
+  // Full stash, then the stashed entry of the second group retired: the hole
+  // that it leaves behind the head must not keep the stash full for ever.
+  task automatic t_full_stash_hole();
+    fill_stash_by_groups();
+    retire(group_stashed);
+    wait_retired(group_stashed);
+    insert_after_release(DEPTH - 1);
+    if (moves == move_base) fail("the stash head never moved past the hole");
+    if (stash_puts - put_base > DEPTH - 1) fail($sformatf("%0d failed retries to pass one hole", stash_puts - put_base));
+  endtask
+
   // Releases: refused while the queue side holds, then done.
   task automatic t_release();
     for (int i = 0; i < 20; i++) begin
@@ -663,6 +743,8 @@ module tb_fqm_table;
       "moves": t_moves();
       "stash": t_stash();
       "full_stash": t_full_stash();
+      "full_free_row": t_full_free_row();
+      "full_stash_hole": t_full_stash_hole();
       "release": t_release();
       "inflight": t_inflight();
       "churn": t_churn();
