@@ -439,7 +439,11 @@ Stash
   the sweep empties a table slot, so retries are limited by a budget. Each
   table entry that the sweep removes reloads it to ``STASH_DEPTH``, and each
   failed retry takes one. The budget is empty after reset, so no stash entry
-  is retried before the first removal.
+  is retried before the first removal. The sweep removes a stashed entry by
+  clearing its slot, and the stash counts that hole as used until its head
+  passes it. A full stash that holds such a hole is therefore retried without
+  the budget, at most ``STASH_DEPTH`` - 1 times, until the hole reaches the
+  head and frees a slot for inserts.
 
   While the stash is full no insert can start, and a retry helps only if a
   freed row lies on a stashed entry's path. A new flow whose own bucket is
