@@ -4,11 +4,17 @@ set reg_period 33.333
 source [file join $constraints clocks.sdc]
 
 # MODE
-# The layout is built at the functional clocks with scan_en and mbist_en free, so that the
-# shift and memory BIST paths are timed and hold-repaired too. Sign-off reads each mode apart.
-# test_mode is held off because its reset bypass and clock-gate enables are static test
-# controls, timed in the scan modes at 40 ns.
-set_case_analysis 0 [get_ports test_mode]
+# The layout is built at the functional clocks with scan_en, mbist_en and test_mode free, so
+# that the shift and memory BIST paths are timed and hold-repaired too. Sign-off reads each
+# mode apart.
 
 source [file join $constraints ports.sdc]
 source [file join $constraints crossings.sdc]
+
+# TEST MODE
+# With test_mode free, the reset bypass of the scan modes (rst_core_n and rst_reg_n through the
+# synchronizers' bypass muxes into every reset pin) is held to the 8 ns bound of the
+# asynchronous inputs, as the scan modes time it. test_mode itself is a static control that
+# every sign-off mode sets by case analysis, so its own paths into the reset pins are not timed
+# here. Its paths into the clock gates' test enables keep the functional bound.
+set_false_path -from [get_ports test_mode] -to [get_pins -hierarchical */RESET_B]

@@ -61,6 +61,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
