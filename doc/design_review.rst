@@ -183,14 +183,17 @@ Second reading of the plan
        stops, and the classifier port stalls for every flow.
      - serious
      - The mover retries the stash while it is full, one round per table
-       entry that the sweep removes. Fixed in the specification, open in the
-       RTL: when the retired flow sat in a table row, no stash entry is
-       retried and the new key stays in the insert queue. With the stash full
-       a new flow whose own bucket is empty also waits until a stashed flow
-       retires or a removal suits a stashed entry (F16).
-     - ``tb_model_stash_full_free_row`` fails on its first pick (no retry,
-       ``IQ_USED`` stays 1), passes on the other two. Table unit
-       ``full_stash`` and case ``stash_full``, pass. Both models.
+       entry that the sweep removes. At commit 5bdbc8f a stashed flow retired
+       by the sweep left a hole that the full stash counted as used, and with
+       the budget empty no retry ever moved it, so inserts stopped. Commit
+       c513dc6 retries a full stash that holds a hole without the budget.
+       Fixed. With the stash full a new flow whose own bucket is empty still
+       waits until a stashed flow retires or a removal suits a stashed entry
+       (F16).
+     - ``tb_model_stash_full_free_row`` fails at commit 5bdbc8f on its first
+       pick (``IQ_USED`` stays 1) and is not yet rerun here on commit
+       c513dc6. Table unit ``full_stash`` and case ``stash_full``, pass. Both
+       models.
    * - S3
      - An enqueue's link write and the free-list push of the cell that a
        dequeue frees write one link word, and a late link write corrupts the
