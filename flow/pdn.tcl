@@ -15,7 +15,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins {}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 160.0 -spacing 74.0 -offset 40.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 160.0 -spacing 74.0 -offset 40.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A full-width stack at every rail crossing would take all Metal2 and Metal4 tracks of its
+# 6 um column, which left the last global-route overflow at the mouths of the streets between
+# the flow-table banks. Four cuts carry far more than a rail draws between two straps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MEMORY GRIDS

@@ -101,6 +101,7 @@ set aim [expr {$mean_arrival - $early_clock}]
 utl::info FLW 962 [format "clk_core: mean register arrival %.3f ns, memory clock aim %.3f ns" $mean_arrival $aim]
 
 set padding 0.2
+set left_nets {}
 dict for {memory pins} $memory_pins {
     set instance [$block findInst $memory]
     set iterms [lmap pin $pins { $instance findITerm $pin }]
@@ -117,12 +118,14 @@ dict for {memory pins} $memory_pins {
     }
 
     foreach iterm $iterms {
+        lappend left_nets [$iterm getNet]
         $iterm disconnect
         $iterm connect $net
     }
     set box [$instance getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMin] / 1000.0}]]
-    if {[$instance getOrient] eq "MX"} { lset location 1 [expr {[$box yMax] / 1000.0}] }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    if {[$instance getOrient] eq "MX"} { lset location 1 [expr {double([$box yMax]) / $dbu}] }
     set load_pins [lmap pin $pins { get_pins $memory/$pin }]
     set stem [regsub -all {[^A-Za-z0-9_]} $memory _]
     set buffers {}
@@ -131,6 +134,22 @@ dict for {memory pins} $memory_pins {
 
     estimate_parasitics -placement
     set arrival [pin_arrival $memory/[lindex $pins 0]]
+
+    # A far memory pays for the wire to it: its buffer then moves one level up the tree.
+    set feed [[[$block findInst [get_full_name [lindex $buffers 0]]] findITerm A] getNet]
+    while {$arrival > $aim + 0.1} {
+        set driver [net_driver $feed]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set input [[$block findInst [get_full_name [lindex $buffers 0]]] findITerm A]
+        $input disconnect
+        $input connect $parent
+        set feed $parent
+        set net $parent
+        estimate_parasitics -placement
+        set arrival [pin_arrival $memory/[lindex $pins 0]]
+    }
+
     while {$arrival < $aim - 0.1 && [llength $buffers] < 6} {
         lappend buffers [insert_buffer -buffer_cell $skew_buffer -load_pins $load_pins -location $location \
             -buffer_name skew_${stem} -net_name skew_${stem}]
@@ -140,6 +159,23 @@ dict for {memory pins} $memory_pins {
     set_dont_touch $buffers
     utl::info FLW 963 [format "%s: clock at %.3f ns through %d buffers from %s" $memory $arrival [llength $buffers] [$net getName]]
 }
+
+# Leaf buffers that drove only memory pins now drive nothing, and go with their nets.
+set removed 0
+foreach net [lsort -unique $left_nets] {
+    while {[llength [$net getITerms]] == 1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input eq "NULL"} break
+        set net $input
+    }
+}
+utl::info FLW 966 "Clock buffers left without loads and removed: $removed"
 
 # TRUNK RULE
 # Every clk_core net from the root to the last buffer level gets twice the minimum width and
