@@ -21,7 +21,8 @@ cannot happen. Its status is given plainly:
   pass. Its run ``model`` compares the 17 directed cases generated from the
   reference model (``reg_reset`` to ``stash_full``), and its run
   ``mc_cases`` replays nine sequences (``tb_model_`` cases) built from the
-  model checking's counterexamples, of which one fails (S2).
+  model checking's counterexamples, of which one fails (S2). Runs
+  ``mc_cases`` and ``table`` were also run at commit c513dc6, and pass.
 * In the four-state simulator the runs ``limits`` and ``model`` fail (F21).
   The other four-state runs are not recorded here.
 * Layout checks name the layout that they ran on.
@@ -191,9 +192,9 @@ Second reading of the plan
        waits until a stashed flow retires or a removal suits a stashed entry
        (F16).
      - ``tb_model_stash_full_free_row`` fails at commit 5bdbc8f on its first
-       pick (``IQ_USED`` stays 1) and is not yet rerun here on commit
-       c513dc6. Table unit ``full_stash`` and case ``stash_full``, pass. Both
-       models.
+       pick (``IQ_USED`` stays 1), and passes all three picks at commit
+       c513dc6 (run ``mc_cases``, with run ``table``). Table unit
+       ``full_stash`` and case ``stash_full``, pass. Both models.
    * - S3
      - An enqueue's link write and the free-list push of the cell that a
        dequeue frees write one link word, and a late link write corrupts the
