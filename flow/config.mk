@@ -60,6 +60,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 
@@ -68,3 +70,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Metal fill on TopMetal1 and TopMetal2 only, which the straps leave at 9% against the
+# 25% minimum density; the platform's own rules would also fill the signal layers.
+export USE_FILL = 1
+override export FILL_CONFIG = $(FLOW_DIR)/fill.json

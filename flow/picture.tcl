@@ -2,7 +2,7 @@ foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(FLOW_DEF)
 
 # Macros, cells, supply and clock wires: the signal wires would hide the floorplan at this size.
-save_image -width 900 \
+save_image -width 640 \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Power true} \
     -display_option {Nets/Ground true} \
