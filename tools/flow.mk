@@ -72,6 +72,8 @@ $(FLOW_STAMPS)/grt.sha: FORCE
 	$(call content_stamp,$@,flow/fastroute.tcl flow/antennas.tcl)
 $(FLOW_STAMPS)/eco.sha: FORCE
 	$(call content_stamp,$@,flow/eco.tcl)
+$(FLOW_STAMPS)/finish.sha: FORCE
+	$(call content_stamp,$@,flow/fill.json)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS_MAKE) do-4_1_cts do-4_cts
@@ -95,7 +97,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 
 eco: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_FINAL_DEF): $(FLOW_RESULTS)/5_route.odb
+$(FLOW_FINAL_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
 	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	echo "read_db $(FLOW_RESULTS)/6_final.odb" > $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
 	echo "write_def $@" >> $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
