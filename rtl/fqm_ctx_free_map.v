@@ -16,8 +16,18 @@ module fqm_ctx_free_map (
   wire [511:0] release_mask;
   wire [511:0] free_map_next;
 
-  assign alloc_mask = {511'd0, alloc} << free_index;
-  assign release_mask = {511'd0, release_valid} << release_ctx;
+  // Each mask bit is decoded from its strobe and an index compare, not by a
+  // shift. release_ctx is unknown while no release is made (it can come from a
+  // stash slot never written), and a shift by an unknown amount makes the whole
+  // mask unknown in four-state simulation.
+  genvar m;
+  generate
+    for (m = 0; m < 512; m = m + 1) begin : g_mask
+      assign alloc_mask[m] = alloc && (free_index == m);
+      assign release_mask[m] = release_valid && (release_ctx == m);
+    end
+  endgenerate
+
   assign free_map_next = (free_map & ~alloc_mask) | release_mask;
 
   always @(posedge clk or negedge rst_n) begin
