@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
-set skew_buffer sg13g2_buf_4
+set dbu [$block getDbUnitsPerMicron]
 
-# The flow sources this file inside a procedure, so what the procedures below read is global.
+# TREE QUERIES
 proc pin_arrival {name} {
     get_property [get_pins $name] arrival_max_rise
 }
@@ -100,6 +100,7 @@ set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $regis
 set aim [expr {$mean_arrival - $early_clock}]
 utl::info FLW 962 [format "clk_core: mean register arrival %.3f ns, memory clock aim %.3f ns" $mean_arrival $aim]
 
+set skew_buffer sg13g2_buf_4
 set padding 0.2
 set left_nets {}
 dict for {memory pins} $memory_pins {
@@ -123,7 +124,6 @@ dict for {memory pins} $memory_pins {
         $iterm connect $net
     }
     set box [$instance getBBox]
-    set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     if {[$instance getOrient] eq "MX"} { lset location 1 [expr {double([$box yMax]) / $dbu}] }
     set load_pins [lmap pin $pins { get_pins $memory/$pin }]
