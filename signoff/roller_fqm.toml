@@ -11,8 +11,8 @@ gds = "build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.gds"
 # of the flow (power_sources.toml of the layout); the insert storm gives the activity.
 [power]
 workload = "+test=workload"
-sources.VDD = [["TopMetal2", 272.350, 1523.340], ["TopMetal2", 1227.830, 1523.340], ["TopMetal2", 2183.310, 1523.340], ["TopMetal2", 750.090, 11.340], ["TopMetal2", 1705.570, 11.340]]
-sources.VSS = [["TopMetal2", 750.090, 1523.340], ["TopMetal2", 1705.570, 1523.340], ["TopMetal2", 272.350, 11.340], ["TopMetal2", 1227.830, 11.340], ["TopMetal2", 2183.310, 11.340]]
+sources.VDD = [["TopMetal2", 272.300, 1523.340], ["TopMetal2", 1227.580, 1523.340], ["TopMetal2", 2182.860, 1523.340], ["TopMetal2", 749.940, 11.340], ["TopMetal2", 1705.220, 11.340]]
+sources.VSS = [["TopMetal2", 749.940, 1523.340], ["TopMetal2", 1705.220, 1523.340], ["TopMetal2", 272.300, 11.340], ["TopMetal2", 1227.580, 11.340], ["TopMetal2", 2182.860, 11.340]]
 
 # MODES
 
