@@ -112,3 +112,33 @@ foreach net_name {VDD VSS} {
 }
 close $sources
 puts "Supply taps: [llength [dict get $taps VDD]] on VDD, [llength [dict get $taps VSS]] on VSS"
+
+# TRUNK DROPS AT THE MEMORY PIN EDGES
+# Between a memory's edge strap and its pin edge lies a Metal5 gap of about 1.3 um. A clock
+# trunk that drops through TopVia1 into that gap cannot keep its doubled spacing to the strap,
+# so the gap is closed to routing on Metal5.
+set metal5 [$tech findLayer Metal5]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pins_up [expr {[$inst getOrient] eq "MX"}]
+    set edge {}
+    foreach net_name {VDD VSS} {
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach strap [$wire getWires] {
+                if {[$strap isVia] || [$strap getTechLayer] ne $metal5} continue
+                if {[$strap xMax] < [$box xMin] || [$strap xMin] > [$box xMax]} continue
+                if {[$strap yMin] < [$box yMin] || [$strap yMax] > [$box yMax]} continue
+                set gap [expr {$pins_up ? [$box yMax] - [$strap yMax] : [$strap yMin] - [$box yMin]}]
+                if {$edge eq {} || $gap < [lindex $edge 0]} { set edge [list $gap [$strap xMin] [$strap xMax] [$strap yMin] [$strap yMax]] }
+            }
+        }
+    }
+    if {$edge eq {} || [lindex $edge 0] <= 0} continue
+    lassign $edge gap x_low x_high strap_low strap_high
+    if {$pins_up} {
+        odb::dbObstruction_create $block $metal5 [$box xMin] $strap_high [$box xMax] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] $strap_low
+    }
+}
