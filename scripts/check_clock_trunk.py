@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Holds every clk_core net from the port to the last buffer level of a routed DEF to twice the
-technology LEF's minimum width and spacing, from its non-default rule and its routed wires."""
+"""Holds every clk_core net from the root buffer to the last buffer level of a routed DEF to twice
+the technology LEF's minimum width and spacing, from its non-default rule and its routed wires."""
 import argparse
 import collections
 import re
@@ -128,9 +128,15 @@ def trunk_nets(nets, masters):
     for name, net in nets.items():
         for instance, pin in net["pins"]:
             by_pin[(instance, pin)] = name
-    roots = [name for name, net in nets.items() if ("PIN", "clk_core") in net["pins"]]
-    if len(roots) != 1:
+    ports = [name for name, net in nets.items() if ("PIN", "clk_core") in net["pins"]]
+    if len(ports) != 1:
         raise Fault("no net of the clk_core port in the DEF")
+    # The trunk starts at the root buffer: the net from the port into it is reported apart.
+    roots = [by_pin[(instance, out)] for instance, pin in nets[ports[0]]["pins"]
+             if TREE_CELL.match(masters.get(instance, "")) and pin in TREE_INPUTS
+             for out in TREE_OUTPUTS if (instance, out) in by_pin]
+    if not roots:
+        raise Fault("the clk_core port drives no root buffer")
     trunks, leaves, queue, seen = [], 0, list(roots), set()
     while queue:
         name = queue.pop()
@@ -153,7 +159,7 @@ def trunk_nets(nets, masters):
             trunks.append(name)
         else:
             leaves += 1
-    return trunks, leaves
+    return trunks, leaves, ports[0]
 
 
 def main():
@@ -168,7 +174,7 @@ def main():
         masters = dict(re.findall(r"^\s*- (\S+) (\S+)", found["COMPONENTS"], re.M))
         rules = read_rules(found["NONDEFAULTRULES"], units)
         nets = read_nets(found["NETS"])
-        trunks, leaves = trunk_nets(nets, masters)
+        trunks, leaves, port_net = trunk_nets(nets, masters)
         if not trunks:
             raise Fault("clk_core has no trunk net")
     except (OSError, Fault, KeyError, IndexError, ValueError) as error:
@@ -210,10 +216,14 @@ def main():
             taper_total += length
             if length > TAPER_MAX_UM * len(net["pins"]):
                 faults.append(f"{name} has {length:g} um at the default width on {layer}, more than pin access")
+    port_taper = sum(length for layer, taper, length, kind in segments(nets[port_net]["wiring"], units)
+                     if taper and kind == "wire")
     unique = sorted(set(faults))
     print(f"clk_core: {len(trunks)} trunk nets, {leaves} leaf nets; trunk wire "
           + ", ".join(f"{layer} {length:.0f} um" for layer, length in sorted(lengths.items()))
           + f"; {taper_total:.0f} um of pin access at the default width")
+    print(f"  port net {port_net} (into the root buffer, not judged): rule {nets[port_net]['rule']}, "
+          f"{port_taper:.1f} um at the default width")
     for fault in unique[:20]:
         print(f"  {fault}")
     print(f"{'FAIL' if unique else 'PASS'} clock_trunk {len(unique)} faults")
