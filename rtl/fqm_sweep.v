@@ -207,18 +207,25 @@ module fqm_sweep #(
   assign table_write = sw_free && (cand_kind == KIND_TABLE);
   assign access_write_bank = cand_bank;
 
+  // Each bank is selected by a compare, not by a part-select with a variable
+  // base. Synthesis writes that part-select as a select at a negative offset,
+  // which a simulator was seen to read as offset zero for banks 1 to 3.
+  integer n;
+
   always @(*) begin
     access_men = 4'd0;
     access_wen = 4'd0;
     access_addr = 32'd0;
-    if (table_write) begin
-      access_men[cand_bank] = 1'b1;
-      access_wen[cand_bank] = 1'b1;
-      access_addr[cand_bank*8 +: 8] = cand_row;
-    end
-    if (check && item_in_table) begin
-      access_men[item[1:0]] = 1'b1;
-      access_addr[item[1:0]*8 +: 8] = item[9:2];
+    for (n = 0; n < 4; n = n + 1) begin
+      if (table_write && (cand_bank == n[1:0])) begin
+        access_men[n] = 1'b1;
+        access_wen[n] = 1'b1;
+        access_addr[n*8 +: 8] = cand_row;
+      end
+      if (check && item_in_table && (item[1:0] == n[1:0])) begin
+        access_men[n] = 1'b1;
+        access_addr[n*8 +: 8] = item[9:2];
+      end
     end
   end
 
