@@ -1,0 +1,22 @@
+# Every stage from a clean checkout to GDS, then the sign-off run and the project's own checks
+SIGNOFF_VARIANT = route
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-run signoff-checks
+
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory place FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) --no-print-directory finish picture FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)
+
+signoff-run:
+	signoff run signoff/roller_fqm.toml -j $(SIGNOFF_JOBS)
+
+# The checks that the sign-off command does not make: clock trunk, electromigration,
+# gate-level scan shift, memory BIST and unknown state on the final netlist.
+signoff-checks:
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory scan-sim mbist-sim x-check FLOW_VARIANT=$(SIGNOFF_VARIANT)
