@@ -21,7 +21,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/roller_fqm.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/signoff-function
+	signoff run signoff/roller_fqm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function
 
 ci-model-tests:
 	$(MAKE) --no-print-directory model-test
