@@ -79,7 +79,8 @@
       "+test=table",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mc_cases"
     ]
   },
   "spec": "doc/spec.rst",

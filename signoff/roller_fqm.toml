@@ -11,6 +11,8 @@ gds = "build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.gds"
 # of the flow (power_sources.toml of the layout); the insert storm gives the activity.
 [power]
 workload = "+test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [["TopMetal2", 272.300, 1523.340], ["TopMetal2", 1227.580, 1523.340], ["TopMetal2", 2182.860, 1523.340], ["TopMetal2", 749.940, 11.340], ["TopMetal2", 1705.220, 11.340]]
 sources.VSS = [["TopMetal2", 749.940, 1523.340], ["TopMetal2", 1705.220, 1523.340], ["TopMetal2", 272.300, 11.340], ["TopMetal2", 1227.580, 11.340], ["TopMetal2", 2182.860, 11.340]]
 
