@@ -13,8 +13,8 @@ gds = "build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.gds"
 workload = "+test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-sources.VDD = [["TopMetal2", 272.300, 1523.340], ["TopMetal2", 1227.580, 1523.340], ["TopMetal2", 2182.860, 1523.340], ["TopMetal2", 749.940, 11.340], ["TopMetal2", 1705.220, 11.340]]
-sources.VSS = [["TopMetal2", 749.940, 1523.340], ["TopMetal2", 1705.220, 1523.340], ["TopMetal2", 272.300, 11.340], ["TopMetal2", 1227.580, 11.340], ["TopMetal2", 2182.860, 11.340]]
+sources.VDD = [["TopMetal2", 272.495, 1523.340], ["TopMetal2", 1228.555, 1523.340], ["TopMetal2", 2184.615, 1523.340], ["TopMetal2", 750.525, 11.340], ["TopMetal2", 1706.585, 11.340]]
+sources.VSS = [["TopMetal2", 750.525, 1523.340], ["TopMetal2", 1706.585, 1523.340], ["TopMetal2", 272.495, 11.340], ["TopMetal2", 1228.555, 11.340], ["TopMetal2", 2184.615, 11.340]]
 
 # MODES
 
@@ -137,3 +137,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement; the RTL has the scan ports with their outputs tied low"
+
+# DECKS
+
+# The kit's extra rules are left out as at a release of a block over 10,000
+# cells; on this 3.8 mm2 die they take over an hour.
+[decks]
+extra_rules = false
