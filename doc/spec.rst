@@ -64,6 +64,12 @@ nearest 30,000. The first full synthesis put depth 8 nearest, so the depth is
 cycle, so the depth also sets the hit path, and the chosen depth must meet that
 cycle's timing and show no lost slot in the insert-storm run.
 
+After the hash and forwarding rework the count was taken again. Depth 11 now
+comes nearest (30,144 logic cells, against 28,231 at depth 8), but at depth 11
+the testbench's reset run and its full-stash case fail, so the depth stays 8
+until those are understood. The counts by depth are in the run record of the
+cell count.
+
 Pipeline
 --------
 
