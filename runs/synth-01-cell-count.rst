@@ -47,3 +47,26 @@ Depth 11 now comes nearest 30,000. The flow-table unit bench passes at 8, 11,
 12, 16 and 32. The sign-off size check read 28,020 logic cells for depth 8 on
 the placed netlist of commit 4394a41 (a note of the check, not a limit: the
 ceiling is 60,000).
+
+Third count
+-----------
+
+At commit 6ddd626, after the free-map and retry fixes, the count was taken once
+more (slow corner, estimate met at every depth).
+
+==========  ===========  ===========  ==========
+depth       all cells    logic cells  registers
+==========  ===========  ===========  ==========
+8           29,666       28,231       5,970
+10          31,038       29,496       6,206
+11          31,863       30,144       6,324
+12          32,178       30,417       6,442
+==========  ===========  ===========  ==========
+
+Depth 11 comes nearest 30,000. A trial at depth 11 (the RTL default, the case
+generator and the testbench changed together, not committed) failed two of
+the twelve testbench runs: the reset run ("descriptor waiting over the core
+reset not taken in the first open slot") and the full-stash case of the
+model-checking run (the insert queue stays at one entry after a table
+release). The depth therefore stays 8, 1,769 logic cells under the estimate,
+and the two failures at depth 11 are open.
