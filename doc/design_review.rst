@@ -12,21 +12,19 @@ Roller-FQM interface unless the table says otherwise.
 The last column names the test or run that must show that each serious fault
 cannot happen. Its status is given plainly:
 
-* Every testbench case and run marked "passes" or "fails" was run at commit
-  5bdbc8f. The unit benches ran on their units: the table unit bench at
-  ``STASH_DEPTH`` = 8, the queue unit bench with the enqueue and dequeue slots
-  in phase and out of phase, and the top unit bench, which runs the top with
-  short stand-ins for the table and queue sides. The top-level testbench ran
-  its twelve runs on the whole RTL in the two-state simulator, and eleven
-  pass. Its run ``model`` compares the 17 directed cases generated from the
-  reference model (``reg_reset`` to ``stash_full``), and its run
-  ``mc_cases`` replays nine sequences (``tb_model_`` cases) built from the
-  model checking's counterexamples, of which one fails (S2). Runs
-  ``mc_cases`` and ``table`` were also run at commit c513dc6, and pass.
-* In the four-state simulator the runs ``limits`` and ``model`` fail (F21).
-  The other four-state runs are not recorded here.
-* Layout checks name the layout that they ran on.
-* Sign-off runs (timing, static IR, electromigration, DRC) are not yet run.
+* The top-level testbench runs its twelve runs on the whole RTL in the
+  two-state simulator, and at commit 93b5ab8 all twelve pass, in the sign-off
+  command's whole run as well as in our own. Its run ``model`` compares the
+  17 directed cases generated from the reference model (``reg_reset`` to
+  ``stash_full``), and its run ``mc_cases`` replays nine sequences
+  (``tb_model_`` cases) built from the model checking's counterexamples.
+* The unit benches ran on their units: the table unit bench at
+  ``STASH_DEPTH`` = 8 and 16, the queue unit bench with the enqueue and
+  dequeue slots in phase and out of phase, and the top unit bench, which runs
+  the top with short stand-ins for the table and queue sides.
+* The four-state runs of the testbench pass at commit 61816e8 (F21).
+* Layout checks name the layout that they ran on. The whole sign-off run of
+  the final layout is recorded in the run record of the first sign-off.
 * Where the message or pipeline model is named, its result is the one given in
   the model-checking document.
 
@@ -428,6 +426,44 @@ Faults found since
        the descriptor is taken as queued on cell 0, and a control output turns
        unknown a cycle later. The two-state runs hide it.
      - serious
-     - None yet. The drop must not depend on the free-map result when no
-       context is free. Open.
-     - four-state run ``limits`` (``no_free_context``), fails.
+     - The free map built its release mask by shifting a one by the sweep's
+       candidate context, which is unwritten for an empty stash slot, so an
+       unknown amount made the whole mask unknown with the strobe low. Each
+       mask bit is now its strobe and an index compare (commit 61816e8). In
+       silicon the old form gave a zero mask with the strobe low, so only the
+       simulation was affected. Fixed.
+     - four-state runs ``limits`` and ``model``, pass at commit 61816e8.
+   * - F22
+     - The sweep wrote its bank request with a variable-base part-select on
+       the left side. The open synthesis front end writes that as a select at
+       a negative offset, which the two-state simulator reads as offset zero,
+       so on the netlist that the mutant check builds the sweep never reached
+       banks 1 to 3 and contexts were never freed. The RTL itself was right.
+     - serious
+     - Each bank is selected by compare with constant part-selects (commit
+       8bd17d6); an equivalence proof of the old against the new sweep
+       passed. Fixed. A future variable-base left-side part-select would
+       meet the same fault.
+     - the testbench on the front end's netlist, all runs pass; the sign-off
+       mutant check runs past its unmutated runs.
+   * - F23
+     - At ``STASH_DEPTH`` = 11, the depth that now comes nearest 30,000 logic
+       cells, the testbench's reset run and the full-stash case of run
+       ``mc_cases`` fail (a trial with the RTL default, the case generator
+       and the testbench changed together).
+     - serious
+     - None yet. The depth stays 8, which passes every run. Open.
+     - runs ``resets`` and ``mc_cases`` at depth 11, fail; run record of the
+       cell count.
+   * - F24
+     - Mutants that survive the testbench: a free-list cache refill bit
+       (cell_free_list), an inverted hash output bit (a bijection on buckets,
+       likely invisible at the ports, not proved), a register-side reset
+       synchronizer stage without reset, the sweep candidate's reset value,
+       three BIST controller terms and the parity counter's bit 30.
+     - minor
+     - The checks added at commit 93b5ab8 (counter bounds, 65,600 drops, all
+       512 contexts retired) catch five former survivors. The bars are met,
+       the one over all modules with no margin (26 of 30). Open for the rest.
+     - sign-off mutant check: 26 of 30 over all modules, 16 of 20 in control
+       logic.

@@ -76,7 +76,11 @@ def read_def(path, order, lef_vias, sizes):
                 low: (-half_x - enclosure[0], -half_y - enclosure[1], half_x + enclosure[0], half_y + enclosure[1]),
                 high: (-half_x - enclosure[2], -half_y - enclosure[3], half_x + enclosure[2], half_y + enclosure[3])}}
         else:
-            vias[name] = via_from_rects(re.findall(r"\+ RECT (\S+) (\([^)]*\) \([^)]*\))", body), 1)
+            rects = [(layer, "RECT " + box) for layer, box in re.findall(r"\+ RECT (\S+) (\([^)]*\) \([^)]*\))", body)]
+            via = via_from_rects(rects, 1)
+            # A via of drawn rectangles lists its metal enclosures beside its cuts.
+            vias[name] = {"cuts": {layer: count for layer, count in via["cuts"].items() if layer in cut_layers},
+                          "boxes": {layer: box for layer, box in via["boxes"].items() if layer not in cut_layers}}
         if not set(vias[name]["cuts"]) <= set(cut_layers):
             raise Fault(f"via {name} is not read")
 
