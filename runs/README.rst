@@ -13,6 +13,9 @@ placement, trial RTL 03:45       (none)    placement        -0.947    -44.4     
 placement, depth 16              bfab8eb   placement        +0.251    0         n/a       n/a       n/a    n/a           place-01-hash-path.rst
 memory BIST mode, trial          (none)    placement        -1.773    -344.7    n/a       n/a       n/a    n/a           place-02-bist-test-mode.rst
 placement, depth 8               4394a41   placement        +0.394    0         -0.618    n/a       n/a    59.1% [2]     place-01-hash-path.rst
+route, first routed layout       (none)    GDS              +0.505    0         +0.069    20        32     59%           route-01-first-routed.rst
+route, 0.2 ns setup margin       6ddd626   GDS              +0.562    0         +0.060    7         0      59%           route-01-first-routed.rst
+whole sign-off, final layout     93b5ab8   sign-off         +0.251    0         +0.051    1         0      59.5%         signoff-01-first.rst
 ===============================  ========  ===============  ========  ========  ========  ========  =====  ============  ================================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
