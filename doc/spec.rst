@@ -1081,12 +1081,15 @@ The static drop in the TopMetal1 straps, fed from both edges, is
 I R H / (8 N w) = 0.141 A x 0.021 ohm x 1,489 um / (8 x 15 x 6 um) = 6.1 mV
 at 1.25 times the power, or 0.51% of 1.2 V, against the 2% limit. The spread
 along the edge segments and the TopMetal2 mesh adds a few millivolts. These are
-estimates, and the sign-off run gives the real figure.
+estimates. The first whole sign-off run (run record of the first sign-off)
+measured 0.643% (7.7 mV) at the workload's power of 73.0 mW, against the
+specification's 1.6%, and the electromigration check on its currents found
+the worst wire at 62.3% of 0.6 x 0.7 of the LEF limit (a Metal5 strap).
 
 The straps fill 7.5% of TopMetal1 and TopMetal2, against a minimum density of
-25% in the technology LEF. Metal fill or wider straps are needed before the
-density rules pass. Wider TopMetal1 straps also widen their via stacks, which
-block Metal2 to Metal5, so fill is the first choice. This is open.
+25% in the technology LEF. Fill shapes on the two top metals bring them to
+about 42% and 45%. Metal1 to Metal5 stay under their 35% minimum with no
+fill, which is open.
 
 Clock distribution
 ------------------
