@@ -12,7 +12,7 @@ FLOW_DEF := $(FLOW_WORK)/$(FLOW_VARIANT)/roller_fqm_placed.def
 # The netlist and the layout SDC stand in for synthesis; -o keeps make from redoing it.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-	OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=8 SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	OPENROAD_EXE=$(FLOW_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-inputs floorplan place place-ci place-def place-report layout-rules
@@ -34,7 +34,7 @@ place: flow-inputs
 place-def:
 	echo "read_db $(FLOW_RESULTS)/3_place.odb" > $(FLOW_WORK)/$(FLOW_VARIANT)/write_def.tcl
 	echo "write_def $(FLOW_DEF)" >> $(FLOW_WORK)/$(FLOW_VARIANT)/write_def.tcl
-	$(FLOW_EXE) -no_init -threads 8 -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_def.tcl
+	$(FLOW_EXE) -no_init -threads $(THREADS) -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_def.tcl
 
 # Through detailed placement, with the CI checks on the globally placed database and the
 # layout rules on the DEF of the placed one.
@@ -101,7 +101,7 @@ $(FLOW_FINAL_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
 	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	echo "read_db $(FLOW_RESULTS)/6_final.odb" > $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
 	echo "write_def $@" >> $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
-	$(FLOW_EXE) -no_init -threads 8 -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
+	$(FLOW_EXE) -no_init -threads $(THREADS) -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
 
 $(FLOW_GDS): $(FLOW_FINAL_DEF)
 	$(ORFS_MAKE) do-gds
