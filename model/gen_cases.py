@@ -8,7 +8,8 @@ from find_keys import BucketSolver, colliding_keys, seeded_pair, spread, spread_
 
 # TIMING PARAMETERS
 # K_VIS and STASH_DEPTH must match the design under test. A sweep pass takes
-# 4 x (1,024 + 2 x STASH_DEPTH + 1) cycles, so 6,000 leaves a margin at depth 8.
+# 4 x (1,024 + 2 x STASH_DEPTH + 1) cycles, at most 4,356 at depth 32, so 6,000
+# leaves a margin at every allowed depth.
 SWEEP_PERIOD = 6000
 K_VIS = 7
 STASH_DEPTH = 8
@@ -859,9 +860,13 @@ CASES = (
 
 
 def main():
+    global STASH_DEPTH
     parser = argparse.ArgumentParser(description="Write the directed cases for the testbench.")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--stash-depth", type=int, default=STASH_DEPTH, choices=range(8, 33), metavar="8..32",
+                        help="stash and insert-queue depth of the design under test")
     arguments = parser.parse_args()
+    STASH_DEPTH = arguments.stash_depth
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     for stale in out.glob("*.hex"):
