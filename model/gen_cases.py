@@ -12,7 +12,7 @@ from find_keys import BucketSolver, colliding_keys, seeded_pair, spread, spread_
 # leaves a margin at every allowed depth.
 SWEEP_PERIOD = 6000
 K_VIS = 7
-STASH_DEPTH = 8
+STASH_DEPTH = 11
 
 OP_DESC = 1
 OP_DEQ = 2

@@ -1,6 +1,6 @@
 // Per-flow queue manager with a cuckoo-hash flow table.
 module roller_fqm #(
-  parameter STASH_DEPTH = 8,
+  parameter STASH_DEPTH = 11,
   parameter SCAN_CHAINS = 8
 ) (
   input  wire                   clk_core,
