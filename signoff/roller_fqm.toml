@@ -13,8 +13,8 @@ gds = "build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.gds"
 workload = "+test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-sources.VDD = [["TopMetal2", 272.495, 1523.340], ["TopMetal2", 1228.555, 1523.340], ["TopMetal2", 2184.615, 1523.340], ["TopMetal2", 750.525, 11.340], ["TopMetal2", 1706.585, 11.340]]
-sources.VSS = [["TopMetal2", 750.525, 1523.340], ["TopMetal2", 1706.585, 1523.340], ["TopMetal2", 272.495, 11.340], ["TopMetal2", 1228.555, 11.340], ["TopMetal2", 2184.615, 11.340]]
+sources.VDD = [["TopMetal2", 274.990, 1538.460], ["TopMetal2", 1241.030, 1538.460], ["TopMetal2", 2207.070, 1538.460], ["TopMetal2", 758.010, 11.340], ["TopMetal2", 1724.050, 11.340]]
+sources.VSS = [["TopMetal2", 758.010, 1538.460], ["TopMetal2", 1724.050, 1538.460], ["TopMetal2", 274.990, 11.340], ["TopMetal2", 1241.030, 11.340], ["TopMetal2", 2207.070, 11.340]]
 
 # MODES
 
