@@ -310,7 +310,7 @@ classifier may change or withdraw a descriptor that has not been accepted.
 * ``CONTROL.LOOKUP_EN`` is 1,
 * the insert queue can take every miss that may still be in flight, that is
   ``IQ_USED`` plus the descriptors accepted and not yet past the hit
-  decision, plus one, is at most ``STASH_DEPTH`` (8).
+  decision, plus one, is at most ``STASH_DEPTH`` (11).
 
 In ordinary operation only the last condition can stop a slot, and the
 insert-storm workload must show that it never does. One descriptor per slot is

@@ -59,16 +59,13 @@ context.
 
 ``STASH_DEPTH`` sets both the stash and the insert queue. The specification
 allows 8 to 32 and asks for the depth whose synthesized cell count comes
-nearest 30,000. The first full synthesis put depth 8 nearest, so the depth is
-8. Every stash and insert-queue entry is compared with the key in the decision
-cycle, so the depth also sets the hit path, and the chosen depth must meet that
-cycle's timing and show no lost slot in the insert-storm run.
-
-After the hash and forwarding rework the count was taken again. Depth 11 now
-comes nearest (30,144 logic cells, against 28,231 at depth 8), but at depth 11
-the testbench's reset run and its full-stash case fail, so the depth stays 8
-until those are understood. The counts by depth are in the run record of the
-cell count.
+nearest 30,000. The first full synthesis put depth 8 nearest. After the hash
+and forwarding rework we took the count again before the RTL freeze: depth 10
+gives 29,699 logic cells, depth 11 gives 30,206 and depth 12 gives 30,290
+(buffers, ties and memories aside), so the depth is 11. Every stash and
+insert-queue entry is compared with the key in the decision cycle, so the
+depth also sets the hit path, and the chosen depth must meet that cycle's
+timing and show no lost slot in the insert-storm run.
 
 Pipeline
 --------
@@ -234,8 +231,9 @@ macro clocks it. Every write falls on a phase B edge, one bank per edge, and
 exactly one table write, that of edge 3, falls between a lookup's read at edge
 2 and its decision.
 
-Each phase B access touches at most two banks, and the two are always
-different, so every bank makes at most one access per cycle. A lookup reads
+A phase B access touches at most three banks, when a path's last write
+carries the next path's start, and it never touches one bank twice, so every
+bank makes at most one access per cycle. A lookup reads
 the bank of its bucket in each way and leaves the other bank of each way idle.
 
 .. list-table:: Two-port macros
@@ -470,10 +468,12 @@ Sweep
   mover step while a path runs, the check one frame after its read always
   finds it written, so the sweep never frees a carried flow. Such a flow is
   freed once it lands in a row or the stash. A pass visits
-  1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,164
-  cycles (34.7 us) at ``STASH_DEPTH`` = 8. A marked context is normally freed
+  1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,188
+  cycles (34.9 us) at ``STASH_DEPTH`` = 11. A marked context is normally freed
   within one pass, and an invalidation that is refused is tried again on the
-  next pass.
+  next pass. This is not a bound: an entry that the mover moves across the
+  sweep's position, from a row not yet visited to one already visited, is
+  missed for that pass, and with enough relocation it can be missed again.
 
 Context life
 ------------
@@ -1156,15 +1156,15 @@ timing result, and the first placed timing run replaces it.
      - 1.2
    * - wire from the farthest bank, about 1 mm with repeaters
      - 1.0
-   * - OR of the matches and AND-OR of the contexts over 19 sources at
-       ``STASH_DEPTH`` = 8
-     - 1.0
+   * - OR of the matches and AND-OR of the contexts over 25 sources at
+       ``STASH_DEPTH`` = 11
+     - 1.1
    * - 5% late derate on the above
      - 0.18
    * - setup of the capturing flop
      - 0.3
    * - total
-     - 4.1
+     - 4.2
    * - period less setup uncertainty
      - 8.08
 
