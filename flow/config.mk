@@ -56,6 +56,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/buffer_trees.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_spine.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -67,6 +68,7 @@ export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_preroute.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

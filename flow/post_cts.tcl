@@ -77,14 +77,20 @@ utl::info FLW 965 "Port buffers added: [llength $port_buffers]"
 
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+
+# CLOCK WIRE ESTIMATE
+# The clock trunk runs on Metal5 and TopMetal1 at twice the minimum width, far below the
+# platform's clock wire values, which would put every memory behind its aim. Clock wire is
+# estimated with Metal5's values instead.
+set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
 # USEFUL SKEW AT THE MEMORIES
-# The memory reads take most of the period, so every memory clock pin is moved ahead of the
-# mean register arrival by about half a nanosecond. Each memory's clock pins are taken off
-# their leaf nets and hung, through one buffer beside the memory, on the tree net whose
-# arrival leaves room for that buffer. Buffers before the pins then pad the arrival up to
-# the aim, because a tree level is coarser than the aim.
+# The memory reads take most of the period, so every memory clock pin is aimed about half a
+# nanosecond ahead of the mean register arrival. Each memory has its own buffer on its
+# column's feed run, two levels above the taps. Buffers inserted beside it, before the
+# memory's pins, pad an arrival that is too early up to the aim, because a tree level is
+# coarser than the aim.
 set early_clock 0.5
 set register_arrivals {}
 set memory_pins {}
@@ -101,81 +107,27 @@ set aim [expr {$mean_arrival - $early_clock}]
 utl::info FLW 962 [format "clk_core: mean register arrival %.3f ns, memory clock aim %.3f ns" $mean_arrival $aim]
 
 set skew_buffer sg13g2_buf_4
-set padding 0.2
-set left_nets {}
 dict for {memory pins} $memory_pins {
     set instance [$block findInst $memory]
-    set iterms [lmap pin $pins { $instance findITerm $pin }]
-
-    set net [[lindex $iterms 0] getNet]
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} break
-        set source [[$driver getInst] getName]/[[$driver getMTerm] getName]
-        if {[pin_arrival $source] <= $aim - $padding} break
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set net [$input getNet]
-    }
-
-    foreach iterm $iterms {
-        lappend left_nets [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    set box [$instance getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    if {[$instance getOrient] eq "MX"} { lset location 1 [expr {double([$box yMax]) / $dbu}] }
     set load_pins [lmap pin $pins { get_pins $memory/$pin }]
+    set feeder [[net_driver [[$instance findITerm [lindex $pins 0]] getNet]] getInst]
+    set box [$feeder getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set stem [regsub -all {[^A-Za-z0-9_]} $memory _]
     set buffers {}
-    lappend buffers [insert_buffer -buffer_cell $skew_buffer -load_pins $load_pins -location $location \
-        -buffer_name skew_${stem} -net_name skew_${stem}]
-
-    estimate_parasitics -placement
     set arrival [pin_arrival $memory/[lindex $pins 0]]
-
-    # A far memory pays for the wire to it: its buffer then moves one level up the tree.
-    set feed [[[$block findInst [get_full_name [lindex $buffers 0]]] findITerm A] getNet]
-    while {$arrival > $aim + 0.1} {
-        set driver [net_driver $feed]
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
-        set parent [[[$driver getInst] findITerm A] getNet]
-        set input [[$block findInst [get_full_name [lindex $buffers 0]]] findITerm A]
-        $input disconnect
-        $input connect $parent
-        set feed $parent
-        set net $parent
-        estimate_parasitics -placement
-        set arrival [pin_arrival $memory/[lindex $pins 0]]
-    }
-
     while {$arrival < $aim - 0.1 && [llength $buffers] < 6} {
         lappend buffers [insert_buffer -buffer_cell $skew_buffer -load_pins $load_pins -location $location \
             -buffer_name skew_${stem} -net_name skew_${stem}]
         estimate_parasitics -placement
         set arrival [pin_arrival $memory/[lindex $pins 0]]
     }
-    set_dont_touch $buffers
-    utl::info FLW 963 [format "%s: clock at %.3f ns through %d buffers from %s" $memory $arrival [llength $buffers] [$net getName]]
-}
-
-# Leaf buffers that drove only memory pins now drive nothing, and go with their nets.
-set removed 0
-foreach net [lsort -unique $left_nets] {
-    while {[llength [$net getITerms]] == 1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} break
-        set buffer [$driver getInst]
-        set input [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        incr removed
-        if {$input eq "NULL"} break
-        set net $input
+    if {[llength $buffers]} { set_dont_touch $buffers }
+    if {$arrival > $aim + 0.1} {
+        utl::warn FLW 967 [format "%s: clock at %.3f ns, later than the aim, from %s" $memory $arrival [$feeder getName]]
     }
+    utl::info FLW 963 [format "%s: clock at %.3f ns through %d buffers after %s" $memory $arrival [llength $buffers] [$feeder getName]]
 }
-utl::info FLW 966 "Clock buffers left without loads and removed: $removed"
 
 # TRUNK RULE
 # Every clk_core net from the root to the last buffer level gets twice the minimum width and
