@@ -38,36 +38,26 @@ proc pin_point {iterm x} {
     lmap value $best { expr {$value / $grid * $grid} }
 }
 
-# KEEP-OUTS AT THE SUPPLY
-# A clock wire that the router lays on TopMetal1 beside a supply strap or its end drops to the
-# default width there. Every TopMetal1 supply shape is therefore ringed by a keep-out of the
-# rule's spacing, and the router stays clear of it.
-set keep [expr {2 * [$top_layer getSpacing]}]
-set keepouts 0
-foreach net_name {VDD VSS} {
-    foreach wire [[$block findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $top_layer} continue
-            odb::dbObstruction_create $block $top_layer [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
-                [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]
-            incr keepouts
-        }
-    }
+# TOPMETAL1 FENCE
+# The fence that kept global routing off TopMetal1 goes here, before the trunk runs are
+# drawn on it.
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $top_layer} { odb::dbObstruction_destroy $obstruction }
 }
-utl::info FLW 993 "TopMetal1 keep-outs around the supply: $keepouts"
 
 # TRUNK WIRES
-# The root, column and spine nets are drawn here: one TopMetal1 run on the track of the
-# driver's output, a Metal5 spur at each pin over to it, and a via stack down into the pin.
-# The detailed router keeps wires that it finds sound and routes everything else around them.
+# The root, column, spine and gated nets are drawn here: one TopMetal1 run on the track of
+# the driver's output, a Metal5 spur at each pin over to it, and a via stack down into the
+# pin. The detailed router keeps wires that it finds sound and routes everything else around
+# them; left to itself it takes vertical clock wire down to Metal4 whatever the guides say.
 set drawn 0
 set spurs {}
 foreach net [$block getNets] {
-    if {![regexp {^clk_core_(trunk|column_[0-9]+|spine_[0-9]+_[0-9]+)$} [$net getName]]} continue
+    if {![regexp {^clk_core_(trunk|column_[0-9]+|spine_[0-9]+_[0-9]+|gate_[0-9]+|gated_[0-9]+_[0-9]+)$} [$net getName]]} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 
-    # Antenna diodes that global routing gave these nets go, since the drawn wire replaces
-    # that route and the driver's own diffusion protects the whole net.
+    # Antenna diodes that global routing gave these nets go with the route they were for.
+    # The antenna repair after detailed routing adds those that the drawn wire needs.
     foreach iterm [$net getITerms] {
         if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
     }
@@ -137,6 +127,7 @@ foreach net [$block getNets] {
         foreach level $levels { $encoder addPoint $track [lindex $level 0] }
     }
     $encoder end
+
     incr drawn
 }
 # Drawn Metal5 of two nets must not come within a via pad and the rule's spacing of each
@@ -147,7 +138,7 @@ foreach first $spurs {
         if {[lindex $first 0] >= [lindex $second 0]} continue
         if {abs([lindex $first 1] - [lindex $second 1]) >= $reach} continue
         if {[lindex $first 3] + $reach <= [lindex $second 2] || [lindex $second 3] + $reach <= [lindex $first 2]} continue
-        utl::warn FLW 992 "Drawn Metal5 of [lindex $first 0] and [lindex $second 0] meet at y = [expr {[lindex $first 1] / 1000.0}] um"
+        utl::warn FLW 992 "Drawn Metal5 of [lindex $first 0] and [lindex $second 0] meet at y = [expr {double([lindex $first 1]) / $dbu}] um"
     }
 }
 utl::info FLW 990 "Clock trunk nets drawn on TopMetal1 and Metal5: $drawn"

@@ -34,6 +34,30 @@ proc bisect {sinks count} {
     concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $low] [bisect [lrange $sorted $split end] [expr {$count - $low}]]
 }
 
+# Splits sinks into at most most groups: the widest group is halved while it is wider than
+# span or larger than size, so that a group spans one memory's registers rather than two.
+proc compact_groups {sinks span size most} {
+    set groups [list $sinks]
+    while {[llength $groups] < $most} {
+        set widest -1
+        set width 0
+        set index 0
+        foreach group $groups {
+            set xs [lmap sink $group { lindex $sink 0 }]
+            set ys [lmap sink $group { lindex $sink 1 }]
+            set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+            if {[llength $group] > 1 && ($extent > $span || [llength $group] > $size) && $extent >= $width} {
+                set widest $index
+                set width $extent
+            }
+            incr index
+        }
+        if {$widest < 0} break
+        set groups [concat [lreplace $groups $widest $widest] [bisect [lindex $groups $widest] 2]]
+    }
+    return $groups
+}
+
 # SINKS
 # Every load of the clock port before the tree, each at its own pin. Memory clock pins are
 # kept apart, one group per memory, and so are the clock gates.
@@ -77,10 +101,9 @@ foreach middle $row_middles {
 lappend edges [micron [$core yMax]]
 
 # SPINE TRACKS
-# The trunk nets above the branch rows are drawn before detailed routing, because the
-# router otherwise takes vertical trunk wire down to Metal4. Their TopMetal1 tracks keep the
-# rule's spacing from the keep-outs that ring the supply straps, and the trunk cells are
-# placed with their pins on their track.
+# The trunk nets above the branch rows are drawn before detailed routing. Their TopMetal1
+# tracks keep twice the rule's spacing from the supply straps, and the trunk cells are placed
+# with their pins on their track.
 set top_layer [$tech findLayer TopMetal1]
 set rule_width [expr {2 * [micron [$top_layer getWidth]]}]
 set rule_spacing [expr {2 * [micron [$top_layer getSpacing]]}]
@@ -102,14 +125,24 @@ foreach track [[$block findTrackGrid $top_layer] getGridX] {
     }
     if {$clear} { lappend spine_tracks $track }
 }
+# Nearest free track to x, within the given bounds. A track that is taken keeps the next
+# two on either side free as well, so that two drawn runs stay a rule's width and spacing apart.
+set taken_tracks {}
 proc spine_track {x {least {}} {most {}}} {
-    upvar spine_tracks spine_tracks
+    upvar spine_tracks spine_tracks taken_tracks taken_tracks
     set best {}
     foreach track $spine_tracks {
         if {$least ne {} && $track < $least} continue
         if {$most ne {} && $track > $most} continue
+        set free 1
+        foreach taken $taken_tracks {
+            if {abs($track - $taken) < 13.0} { set free 0 }
+        }
+        if {!$free} continue
         if {$best eq {} || abs($track - $x) < abs($best - $x)} { set best $track }
     }
+    if {$best eq {}} { utl::error FLW 981 [format "No free TopMetal1 track for the clock trunk near x = %.2f um" $x] }
+    lappend taken_tracks $best
     return $best
 }
 
@@ -171,7 +204,7 @@ set tap_cell sg13g2_buf_8
 set site_width [micron [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [micron [[[lindex [$block getRows] 0] getSite] getHeight]]
 set trunk_cells {}
-set used_rows {}
+set used_rows [dict create]
 
 # Places a new buffer with the given pin centred on x, in the row nearest y, and returns it.
 # A buffer that carries drawn trunk wire is placed firm in the row's own orientation, so that
@@ -210,31 +243,42 @@ proc new_net {name driver} {
     [$driver findITerm X] connect $net
     return $net
 }
-# Rows that hold drawn Metal5 wire are kept apart, one use per row, so that no two drawn
-# wires meet. A row already taken, or one that does not reach under every given x, moves the
-# use to the next row in the given direction, and then to the other side.
-proc free_row {y direction xs} {
+# Rows that hold drawn Metal5 wire are shared out by stretches, so that no two drawn wires
+# meet: a use takes the stretch between the given x bounds, or the whole row. A row whose
+# stretch is taken, or that does not reach a given distance to both sides of every given x,
+# moves the use to the next row in the given direction, and then to the other side.
+proc free_row {y direction xs {reach 15} {stretch {}}} {
     upvar used_rows used_rows row_height row_height core core
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set origin_y [micron [$core yMin]]
+    if {$stretch eq {}} { set stretch {-1e9 1e9} }
+    lassign $stretch low high
     set start [expr {round(($y - $origin_y) / $row_height)}]
-    foreach step [concat [lmap k {0 1 2 3 4 5 6 7 8 9 10} { expr {$k * $direction} }] \
-            [lmap k {1 2 3 4 5 6 7 8 9 10} { expr {-$k * $direction} }]] {
+    set steps {}
+    for {set k 0} {$k <= 20} {incr k} { lappend steps [expr {$k * $direction}] }
+    for {set k 1} {$k <= 20} {incr k} { lappend steps [expr {-$k * $direction}] }
+    foreach step $steps {
         set row [expr {$start + $step}]
-        if {[lsearch -exact $used_rows $row] >= 0} continue
+        set free 1
+        if {[dict exists $used_rows $row]} {
+            foreach {taken_low taken_high} [dict get $used_rows $row] {
+                if {$low < $taken_high + 2 && $high > $taken_low - 2} { set free 0 }
+            }
+        }
+        if {!$free} continue
         set bottom [expr {round(($origin_y + $row * $row_height) * $dbu)}]
         set covered 1
         foreach x $xs {
             set found 0
             foreach site_row [$block getRows] {
                 set extent [$site_row getBBox]
-                if {[$extent yMin] == $bottom && [$extent xMin] <= round(($x - 15) * $dbu) && [$extent xMax] >= round(($x + 15) * $dbu)} { set found 1 }
+                if {[$extent yMin] == $bottom && [$extent xMin] <= round(($x - $reach) * $dbu) && [$extent xMax] >= round(($x + $reach) * $dbu)} { set found 1 }
             }
             if {!$found} { set covered 0 }
         }
         if {!$covered} continue
-        lappend used_rows $row
+        dict lappend used_rows $row $low $high
         return [expr {$origin_y + $row * $row_height}]
     }
     utl::error FLW 988 [format "No free row for the clock trunk near y = %.2f um" $y]
@@ -322,10 +366,12 @@ dict for {memory pins} $memories {
     set box [$instance getBBox]
     set halo_box [$instance getHalo]
     set halo [micron [tcl::mathfunc::max [$halo_box xMin] [$halo_box yMin] [$halo_box xMax] [$halo_box yMax]]]
+    set track [lindex $columns [spine_of $x] 2]
+    set stretch [list [expr {min($x, $track) - 15}] [expr {max($x, $track) + 15}]]
     if {$y > [micron [expr {([$box yMin] + [$box yMax]) / 2}]]} {
-        set feed_y [free_row [expr {[micron [$box yMax]] + $halo + $row_height}] 1 [list $x]]
+        set feed_y [free_row [expr {[micron [$box yMax]] + $halo + $row_height}] 1 [list $x] 15 $stretch]
     } else {
-        set feed_y [free_row [expr {[micron [$box yMin]] - $halo - 2 * $row_height}] -1 [list $x]]
+        set feed_y [free_row [expr {[micron [$box yMin]] - $halo - 2 * $row_height}] -1 [list $x] 15 $stretch]
     }
     set stem [regsub -all {[^A-Za-z0-9_]} [lindex [split $memory .] 0] _]
     set buffer [new_buffer clk_core_memory_$stem $tap_cell A $x $feed_y]
@@ -334,73 +380,102 @@ dict for {memory pins} $memories {
     foreach pin $pins { [lindex $pin 2] connect $memory_net }
 }
 
-# Hangs sinks on a net through taps of about the given size, at compact groups of them, with
-# a level of buffers between where one level of eight taps is not enough. Returns the tap count.
-proc distribute {stem net sinks size} {
-    upvar tap_nets tap_nets trunk_cells trunk_cells core core site_width site_width row_height row_height
-    upvar trunk_cell trunk_cell tap_cell tap_cell
-    set count [expr {max(1, int(round(double([llength $sinks]) / $size)))}]
-    if {$count <= 8} {
-        set index 0
-        foreach cluster [bisect $sinks $count] {
-            set tap [new_buffer ${stem}_tap_$index $tap_cell X [median [lmap sink $cluster { lindex $sink 0 }]] \
-                [median [lmap sink $cluster { lindex $sink 1 }]] 0]
-            [$tap findITerm A] connect $net
-            set tap_net [new_net ${stem}_tap_$index $tap]
-            foreach sink $cluster { [lindex $sink 2] connect $tap_net }
-            lappend tap_nets $tap_net
-            incr index
-        }
-        return $count
-    }
-    set total 0
-    set index 0
-    foreach cluster [bisect $sinks [expr {min(8, int(ceil($count / 8.0)))}]] {
-        set buffer [new_buffer ${stem}_$index $trunk_cell X [median [lmap sink $cluster { lindex $sink 0 }]] \
-            [median [lmap sink $cluster { lindex $sink 1 }]] 0]
-        [$buffer findITerm A] connect $net
-        incr total [distribute ${stem}_$index [new_net ${stem}_$index $buffer] $cluster $size]
-        incr index
-    }
-    return $total
-}
-
 # CLOCK GATES
 # A gate's registers lie all over the core, near the memories they capture, so a tree built
 # from the gate alone runs deep and late. Each gate hangs straight on the root net instead,
-# moved to a row of its own for its spur, and drives one buffer beside it. That buffer feeds
-# gated taps at compact groups of about twenty of the gate's registers, through a level of
-# buffers where eight taps are not enough, and the tree builder builds below those taps as
-# below the others. The gate and its buffer stand in for the column and spine levels, so
-# gated and other registers see about the same clock.
-set gated_sinks_per_tap 20
+# moved onto the root's track in a row of its own, and its clock is carried like the main
+# one. A buffer beside the gate drives two gated drivers per spine column, one for the
+# registers of each half of the core, and each of those a TopMetal1 run of its own in the
+# column with up to eight gated taps on Metal5 spurs. A tap takes up to eight registers
+# within 100 um and drives them itself; only a larger group gets a tree below it. The gate,
+# its buffer and the gated driver stand in for the column, spine and branch levels, so gated
+# and other registers see about the same clock.
+set gated_span 100.0
 set gate_index 0
+set gated_nets {}
 foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     lassign [sink_of $clock_pin] x y
-    set part [expr {$y > $middle_y}]
-    set gate_y [free_row $y [expr {$part ? 1 : -1}] [list $x]]
-    lassign [$gate getLocation] left
-    place_inst -name [$gate getName] -location [list [micron $left] $gate_y] \
+    set direction [expr {$y > $middle_y ? 1 : -1}]
+    set gate_y [free_row $y $direction [list $root_track] 15 [list [expr {$root_track - 15}] [expr {$root_track + 15}]]]
+    set pin_box [[$clock_pin getMTerm] getBBox]
+    set left [expr {$root_track - [micron [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
+    set left [expr {[micron [$core xMin]] + round(($left - [micron [$core xMin]]) / $site_width) * $site_width}]
+    place_inst -name [$gate getName] -location [list $left $gate_y] \
         -orientation [expr {round(($gate_y - [micron [$core yMin]]) / $row_height) % 2 ? "MX" : "R0"}] -status FIRM
     $clock_pin connect $root_net
 
     set gated_net [[$gate findITerm GCLK] getNet]
-    set gated {}
+    set gated [lrepeat [expr {2 * $spine_count}] {}]
     foreach iterm [$gated_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend gated [sink_of $iterm] }
+        if {![$iterm isInputSignal]} continue
+        set sink [sink_of $iterm]
+        set part [expr {2 * [spine_of [lindex $sink 0]] + ([lindex $sink 1] > $middle_y)}]
+        lset gated $part [linsert [lindex $gated $part] end $sink]
+        $iterm disconnect
     }
-    foreach sink $gated { [lindex $sink 2] disconnect }
+
+    # Gate 0 runs east of each column's lower spine, gate 1 west of its feed run.
+    set gated_tracks {}
+    foreach column $columns {
+        if {$gate_index % 2} {
+            set first [spine_track [expr {[lindex $column 0] - 26.0}] {} [expr {[lindex $column 0] - 25.5}]]
+            set second [spine_track [expr {$first - 13.0}] {} [expr {$first - 12.5}]]
+        } else {
+            set first [spine_track [expr {[lindex $column 0] + 26.0}] [expr {[lindex $column 0] + 25.5}]]
+            set second [spine_track [expr {$first + 13.0}] [expr {$first + 12.5}]]
+        }
+        lappend gated_tracks $first $second
+    }
+
     set name clk_core_gate_$gate_index
-    set driver [new_buffer $name $trunk_cell A $x [expr {$gate_y + ($part ? 1 : -1) * $row_height}] 0]
+    set driver_track [spine_track $root_track]
+    set driver [new_buffer $name $trunk_cell X $driver_track [free_row $gate_y $direction [list $driver_track] 15 \
+        [list [expr {$driver_track - 15}] [expr {$driver_track + 15}]]]]
     [$driver findITerm A] connect $gated_net
     set driver_net [new_net $name $driver]
-    set count [distribute clk_core_gated_$gate_index $driver_net $gated $gated_sinks_per_tap]
-    utl::info FLW 986 [format "Clock gate %s: %d registers on %d gated taps" [$gate getName] [llength $gated] $count]
+    lappend gated_nets $driver_net
+    set gated_y [free_row $gate_y $direction $gated_tracks]
+
+    set total 0
+    foreach members $gated track $gated_tracks part [lsearch -all $gated *] {
+        if {![llength $members]} continue
+        set name clk_core_gated_${gate_index}_$part
+        set run_driver [new_buffer $name $trunk_cell X $track $gated_y]
+        [$run_driver findITerm A] connect $driver_net
+        set run_net [new_net $name $run_driver]
+        lappend gated_nets $run_net
+
+        # Each tap stands at the register nearest the middle of its group, so that it lies
+        # in a row of cells, and takes a stretch of a row of its own for its spur.
+        set groups [compact_groups $members $gated_span 8 8]
+        set tap 0
+        foreach cluster $groups {
+            set group_x [median [lmap sink $cluster { lindex $sink 0 }]]
+            set group_y [median [lmap sink $cluster { lindex $sink 1 }]]
+            set nearest [lindex $cluster 0]
+            foreach sink $cluster {
+                if {abs([lindex $sink 0] - $group_x) + abs([lindex $sink 1] - $group_y) <
+                    abs([lindex $nearest 0] - $group_x) + abs([lindex $nearest 1] - $group_y)} { set nearest $sink }
+            }
+            lassign $nearest tap_x tap_y
+            set tap_name ${name}_tap_$tap
+            set stretch [list [expr {min($tap_x, $track) - 10}] [expr {max($tap_x, $track) + 10}]]
+            set tap_inst [new_buffer $tap_name $tap_cell A $tap_x [free_row $tap_y 1 [list $tap_x] 8 $stretch]]
+            [$tap_inst findITerm A] connect $run_net
+            set tap_net [new_net $tap_name $tap_inst]
+            foreach sink $cluster { [lindex $sink 2] connect $tap_net }
+            if {[llength $cluster] > 8} { lappend tap_nets $tap_net }
+            incr tap
+        }
+        incr total [llength $groups]
+    }
+    utl::info FLW 986 [format "Clock gate %s: %d registers on %d gated taps" [$gate getName] \
+        [llength [concat {*}$gated]] $total]
     incr gate_index
 }
 
-foreach net [concat [list $root_net] $column_nets {*}$spine_nets] {
+foreach net [concat [list $root_net] $column_nets {*}$spine_nets $gated_nets] {
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$loads > 8} { utl::error FLW 985 "Clock net [$net getName] drives $loads loads, over the fanout limit" }
 }

@@ -67,6 +67,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_fence.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_preroute.tcl
 
