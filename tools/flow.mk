@@ -103,8 +103,14 @@ $(FLOW_FINAL_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
 	echo "write_def $@" >> $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
 	$(FLOW_EXE) -no_init -threads $(THREADS) -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_final_def.tcl
 
-$(FLOW_GDS): $(FLOW_FINAL_DEF)
+$(FLOW_STAMPS)/gds.sha: FORCE
+	$(call content_stamp,$@,scripts/fill_density.py)
+
+# The merged GDS gets the project's Activ and signal metal fill (mk/fill.mk) on its way to
+# 6_final.gds, which is written after the merge, so the stock copy rule never redoes it.
+$(FLOW_GDS): $(FLOW_FINAL_DEF) $(FLOW_STAMPS)/gds.sha
 	$(ORFS_MAKE) do-gds
+	$(MAKE) --no-print-directory density-fill
 
 final-def: $(FLOW_FINAL_DEF)
 finish: $(FLOW_GDS)
