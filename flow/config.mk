@@ -71,7 +71,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Metal fill on TopMetal1 and TopMetal2 only, which the straps leave at 9% against the
-# 25% minimum density; the platform's own rules would also fill the signal layers.
+# The router's density fill covers TopMetal1 and TopMetal2 only, which the straps leave at 9%
+# against the 25% minimum density. Activ and Metal1 to Metal5 are filled in the merged GDS
+# alone (scripts/fill_density.py), keeping off the cells, the memories and the clock trunk, so
+# the DEF that extraction reads has none of that fill.
 export USE_FILL = 1
 override export FILL_CONFIG = $(FLOW_DIR)/fill.json
