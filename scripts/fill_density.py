@@ -8,25 +8,27 @@ import time
 import klayout.db as db
 
 # FILL SHAPES
-# Squares on grids fixed to the die origin: a tile decides every square whose lower left
-# corner it owns, and neighbouring tiles agree on the squares between them. Large squares go
-# first and small ones into what is left. Sizes and pitches are in microns. Space is kept to
-# every drawn shape of the layer.
+# Fill is cut from the free space of each layer by a grid of cells fixed to the die origin:
+# a tile decides the cells whose lower left corner it owns, so neighbouring tiles agree, and
+# the gap between cells keeps the pieces apart. An open cell gives a full square, and a cell
+# that meets a keep-out gives what is left of it at the kit's minimum width. Cell size, pitch
+# and the space to every drawn shape of the layer are in microns.
 METAL_FILL = {
-    "Metal1": {"layer": 8,  "large": (4.5, 5.0), "small": (1.2, 1.8), "space": 1.0},
-    "Metal2": {"layer": 10, "large": (4.5, 5.0), "small": (1.2, 1.8), "space": 0.7},
-    "Metal3": {"layer": 30, "large": (4.5, 5.0), "small": (1.2, 1.8), "space": 1.0},
-    "Metal4": {"layer": 50, "large": (4.5, 5.0), "small": (1.2, 1.8), "space": 1.0},
-    "Metal5": {"layer": 67, "large": (4.0, 5.0), "small": (1.2, 1.8), "space": 1.0},
+    "Metal1": {"layer": 8,  "cell": (4.5, 5.0), "space": 1.0},
+    "Metal2": {"layer": 10, "cell": (4.5, 5.0), "space": 1.0},
+    "Metal3": {"layer": 30, "cell": (4.5, 5.0), "space": 1.0},
+    "Metal4": {"layer": 50, "cell": (4.5, 5.0), "space": 1.0},
+    "Metal5": {"layer": 67, "cell": (4.0, 5.0), "space": 1.0},
 }
-ACTIV_FILL = {"layer": 1, "large": (3.4, 5.0), "small": (1.6, 2.2)}
+ACTIV_FILL = {"layer": 1, "cell": (3.4, 5.0)}
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 SLIT_DATATYPE = 24
 NO_METAL_FILL = (160, 0)
 
-# Between squares of the two passes (MFil.b and AFil.b are 0.42).
-FILL_SPACE = 0.5
+# Minimum width and space of a fill piece (MFil.a1 and AFil.a1 1.0, MFil.b and AFil.b 0.42).
+FILL_WIDTH = 1.0
+FILL_SPACE = 0.42
 # Fill stays inside the die by this much, so that a block abutting this one sees none at its edge.
 EDGE_SPACE = 1.0
 # Metal1 to Metal4 stay out of the memories, whose own layout sets those layers. Metal5 runs
@@ -142,11 +144,13 @@ def trunk_wires(def_path):
             if len(points) > 1:
                 wires.setdefault(layer, []).append(
                     db.DPath(points, width, width / 2, width / 2))
+    if not count:
+        raise SystemExit(f"{def_path}: no net with a non-default rule, so no clock trunk to keep off")
     return wires, count
 
 
 def trunk_keepouts(wires):
-    names = list(METAL_FILL)
+    names = list(METAL_FILL) + ["TopMetal1"]
     keepouts = {name: db.Region() for name in names}
     for position, name in enumerate(names):
         own = db.Region()
@@ -156,7 +160,7 @@ def trunk_keepouts(wires):
         for other in (position - 1, position + 1):
             if 0 <= other < len(names):
                 keepouts[names[other]] += own.sized(um(TRUNK_SHADOW))
-    return {name: region.merged() for name, region in keepouts.items()}
+    return {name: keepouts[name].merged() for name in METAL_FILL}
 
 
 def squares(area, size, pitch):
@@ -171,12 +175,14 @@ def squares(area, size, pitch):
     return region
 
 
-def place(setting, allowed, window, tile):
-    large, small = setting["large"], setting["small"]
-    near = window.enlarged(-um(large[1]), -um(large[1]))
-    large_near = squares(near, *large).inside(allowed)
-    rest = allowed - large_near.sized(um(FILL_SPACE))
-    return squares(tile, *large).inside(allowed) + squares(tile, *small).inside(rest)
+def place(setting, allowed, tile):
+    half = um(FILL_WIDTH / 2)
+    pieces = (allowed & squares(tile, *setting["cell"])).sized(-half).sized(half)
+
+    # A cell can keep two pieces that face each other across a narrow neck of the keep-out.
+    # Both are dropped rather than trimmed.
+    close = pieces.space_check(um(FILL_SPACE)).polygons()
+    return pieces.not_interacting(close)
 
 
 def fill_tile(box):
@@ -196,7 +202,7 @@ def fill_tile(box):
         blocked += layer_shapes(NO_METAL_FILL[0], [NO_METAL_FILL[1]], window)
         if name not in OVER_MACROS:
             blocked += state["macros"].sized(um(MACRO_SPACE)) & window_region
-        result[name] = place(setting, usable - blocked, window, tile)
+        result[name] = place(setting, usable - blocked, tile)
 
     # ACTIV
     blocked = state["outlines"] & window_region
@@ -206,10 +212,12 @@ def fill_tile(box):
         shapes = layer_shapes(number, [datatype], window, depth=0).merged()
         blocked += shapes.sized(um(space)) - shapes.sized(-um(space))
     blocked += layer_shapes(1, [NOFILL_DATATYPE], window)
-    result["Activ"] = place(ACTIV_FILL, usable - blocked, window, tile)
+    result["Activ"] = place(ACTIV_FILL, usable - blocked, tile)
 
-    return {name: [(shape.bbox().left, shape.bbox().bottom, shape.bbox().right,
-                    shape.bbox().top) for shape in region.each()]
+    return {name: [[[(point.x, point.y) for point in polygon.each_point_hull()]] +
+                   [[(point.x, point.y) for point in polygon.each_point_hole(hole)]
+                    for hole in range(polygon.holes())]
+                   for polygon in region.each()]
             for name, region in result.items()}
 
 
@@ -280,17 +288,18 @@ def main():
         drawn[name] = region.area()
 
     # OUTPUT
-    fill_cell = layout.create_cell(f"{top.name}_DENSITY_FILL")
+    # Straight into the top cell: sign-off holds every cell instance to the database.
     fill_area, fill_count = {}, {}
     for boxes in filled:
         for name, shapes in boxes.items():
             index = layout.layer(FILLED[name], FILL_DATATYPE)
-            for shape in shapes:
-                fill_cell.shapes(index).insert(db.Box(*shape))
-                fill_area[name] = fill_area.get(name, 0) + \
-                    (shape[2] - shape[0]) * (shape[3] - shape[1])
+            for contours in shapes:
+                polygon = db.Polygon([db.Point(*point) for point in contours[0]])
+                for hole in contours[1:]:
+                    polygon.insert_hole([db.Point(*point) for point in hole])
+                top.shapes(index).insert(polygon)
+                fill_area[name] = fill_area.get(name, 0) + polygon.area()
             fill_count[name] = fill_count.get(name, 0) + len(shapes)
-    top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans()))
     layout.write(args.out)
     print(f"wrote {args.out} in {time.time() - start:.0f} s")
 
