@@ -8,11 +8,9 @@ import time
 import klayout.db as db
 
 # FILL SHAPES
-# Fill is cut from the free space of each layer by a grid of cells fixed to the die origin:
-# a tile decides the cells whose lower left corner it owns, so neighbouring tiles agree, and
-# the gap between cells keeps the pieces apart. An open cell gives a full square, and a cell
-# that meets a keep-out gives what is left of it at the kit's minimum width. Cell size, pitch
-# and the space to every drawn shape of the layer are in microns.
+# Fill is what a fixed grid of cells leaves of the free space, opened to the minimum width.
+# The grid is tied to the die origin and each tile keeps the cells whose corner it owns, so
+# tiles agree along their edges without seeing each other. Sizes are in microns.
 METAL_FILL = {
     "Metal1": {"layer": 8,  "cell": (4.5, 5.0), "space": 1.0},
     "Metal2": {"layer": 10, "cell": (4.5, 5.0), "space": 1.0},
@@ -25,36 +23,29 @@ FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 SLIT_DATATYPE = 24
 NO_METAL_FILL = (160, 0)
-
-# Minimum width and space of a fill piece (MFil.a1 and AFil.a1 1.0, MFil.b and AFil.b 0.42).
 FILL_WIDTH = 1.0
 FILL_SPACE = 0.42
-# Fill stays inside the die by this much, so that a block abutting this one sees none at its edge.
+
+# KEEP-OUTS
+# Metal1 to Metal4 stay off the memories, whose own layout sets their density there.
 EDGE_SPACE = 1.0
-# Metal1 to Metal4 stay out of the memories, whose own layout sets those layers. Metal5 runs
-# over them, as the straps and signals do.
 MACRO_SPACE = 1.0
 OVER_MACROS = {"Metal5"}
 
-# CLOCK TRUNK
-# Fill keeps this far from the wires of every net with a non-default rule on their own layer,
-# and from their outline on the layers just above and below.
+# Nets with a non-default rule are the clock trunk. Fill keeps off them on their own layer and
+# off their outline on the layers above and below.
 TRUNK_SPACE = 2.0
 TRUNK_SHADOW = 1.0
 
-# ACTIV
 # Activ fill goes only where there is no cell and no memory. Every shape of a cell lies inside
-# its outline, so 1.5 um from the outlines keeps every space that the kit asks of Activ fill
-# (the largest is AFil.i, 1.5 to PWell:block). Shapes of the top cell itself keep their own
-# spaces: Activ 0.42 (AFil.c1), Cont and GatPoly 1.1 (AFil.c), TRANS 1.0 (AFil.e), and NWell,
-# nBuLay and PWell:block edges 1.0 or 1.5 on either side (AFil.d, AFil.i).
+# its outline, so 1.5 um from it (AFil.i, the largest Activ fill space) keeps every space to
+# the cell. Shapes of the top cell itself keep their own spaces.
 CELL_SPACE = 1.5
 ACTIV_KEEPOUTS = [((1, 0), 0.42), ((1, 20), 0.42), ((6, 0), 1.1), ((5, 0), 1.1),
                   ((26, 0), 1.0)]
 ACTIV_EDGE_KEEPOUTS = [((31, 0), 1.0), ((32, 0), 1.0), ((46, 21), 1.5)]
 
 # DENSITY LIMITS
-# Global minimum and maximum of the kit's density deck (AFil.g and g1, GFil.g, M1.j to M5.k).
 LIMITS = {"Activ": (0.35, 0.55), "GatPoly": (0.15, None), "Metal1": (0.35, 0.60),
           "Metal2": (0.35, 0.60), "Metal3": (0.35, 0.60), "Metal4": (0.35, 0.60),
           "Metal5": (0.35, 0.60)}
@@ -92,7 +83,6 @@ def layer_shapes(number, datatypes, window, depth=None, macros=False):
 
 
 # DEF READER
-# Wires of the nets that carry a non-default rule, by layer, as paths of the rule's width.
 def trunk_wires(def_path):
     with open(def_path) as stream:
         text = stream.read()
@@ -116,7 +106,7 @@ def trunk_wires(def_path):
             raise SystemExit(f"{def_path}: non-default rule {rule.group(1)} is not defined")
         count += 1
         widths = rules[rule.group(1)]
-        for piece in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+        for piece in re.split(r"\+ (?:ROUTED|FIXED|COVER)|\bNEW\b", statement)[1:]:
             words = piece.replace("(", " ( ").replace(")", " ) ").split()
             layer = words[0]
             if layer not in widths:
@@ -145,7 +135,7 @@ def trunk_wires(def_path):
                 wires.setdefault(layer, []).append(
                     db.DPath(points, width, width / 2, width / 2))
     if not count:
-        raise SystemExit(f"{def_path}: no net with a non-default rule, so no clock trunk to keep off")
+        raise SystemExit(f"{def_path}: no net with a non-default rule, so no clock trunk")
     return wires, count
 
 
@@ -179,8 +169,8 @@ def place(setting, allowed, tile):
     half = um(FILL_WIDTH / 2)
     pieces = (allowed & squares(tile, *setting["cell"])).sized(-half).sized(half)
 
-    # A cell can keep two pieces that face each other across a narrow neck of the keep-out.
-    # Both are dropped rather than trimmed.
+    # A cell may keep two pieces that face each other across the narrow neck of a keep-out.
+    # Both go.
     close = pieces.space_check(um(FILL_SPACE)).polygons()
     return pieces.not_interacting(close)
 
@@ -275,7 +265,7 @@ def main():
     print(f"filled {len(tiles)} tiles of {TILE:.0f} um in {time.time() - start:.0f} s")
 
     # DRAWN AREA
-    # Taken before the fill goes in, hierarchically as the density deck takes it.
+    # Hierarchical, as the density deck takes it, and before the fill goes in.
     store = db.DeepShapeStore()
     store.threads = args.threads
     drawn = {}
@@ -288,7 +278,7 @@ def main():
         drawn[name] = region.area()
 
     # OUTPUT
-    # Straight into the top cell: sign-off holds every cell instance to the database.
+    # Into the top cell itself, because sign-off holds every cell instance to the database.
     fill_area, fill_count = {}, {}
     for boxes in filled:
         for name, shapes in boxes.items():
