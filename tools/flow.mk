@@ -67,9 +67,11 @@ $(FLOW_RESULTS)/3_place.odb:
 	@echo "No placed database in $(FLOW_RESULTS): run make place FLOW_VARIANT=$(FLOW_VARIANT) first"; exit 1
 
 $(FLOW_STAMPS)/cts.sha: FORCE
-	$(call content_stamp,$@,flow/post_cts.tcl)
+	$(call content_stamp,$@,flow/clock_spine.tcl flow/post_cts.tcl)
 $(FLOW_STAMPS)/grt.sha: FORCE
-	$(call content_stamp,$@,flow/fastroute.tcl flow/antennas.tcl)
+	$(call content_stamp,$@,flow/fastroute.tcl flow/clock_fence.tcl flow/antennas.tcl)
+$(FLOW_STAMPS)/route.sha: FORCE
+	$(call content_stamp,$@,flow/clock_preroute.tcl)
 $(FLOW_STAMPS)/eco.sha: FORCE
 	$(call content_stamp,$@,flow/eco.tcl)
 $(FLOW_STAMPS)/finish.sha: FORCE
@@ -81,7 +83,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS_MAKE) do-5_1_grt
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell
 
 cts: $(FLOW_RESULTS)/4_cts.odb
