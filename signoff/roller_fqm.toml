@@ -143,4 +143,5 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 # The kit's extra rules are left out as at a release of a block over 10,000
 # cells; on this 3.8 mm2 die they take over an hour.
 [decks]
+density = true
 extra_rules = false
