@@ -9,7 +9,7 @@
 SHELL := /bin/bash
 BUILD := build
 TOP := roller_fqm
-THREADS ?= 8
+THREADS ?= 6
 
 .PHONY: all
 all: synth
