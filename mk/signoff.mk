@@ -1,6 +1,8 @@
 # Every stage from a clean checkout to GDS, then the sign-off run and the project's own checks
 SIGNOFF_VARIANT = route
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run signoff-checks
 
@@ -13,7 +15,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(SIGNOFF_VARIANT)
 
 signoff-run:
-	signoff run signoff/roller_fqm.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/roller_fqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The checks that the sign-off command does not make: clock trunk, electromigration,
 # gate-level scan shift, memory BIST and unknown state on the final netlist.
