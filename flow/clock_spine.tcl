@@ -209,6 +209,7 @@ set used_rows [dict create]
 # Places a new buffer with the given pin centred on x, in the row nearest y, and returns it.
 # A buffer that carries drawn trunk wire is placed firm in the row's own orientation, so that
 # legalizing moves the other cells instead; that row must then exist under it.
+# The cell takes a suffix, since a Verilog netlist cannot give a net and an instance one name.
 proc new_buffer {name cell pin x y {firm 1}} {
     upvar trunk_cells trunk_cells core core site_width site_width row_height row_height
     set block [ord::get_db_block]
@@ -221,7 +222,7 @@ proc new_buffer {name cell pin x y {firm 1}} {
     set left [expr {$origin_x + round(($x - $offset - $origin_x) / $site_width) * $site_width}]
     set bottom [expr {$origin_y + round(($y - $origin_y) / $row_height) * $row_height}]
     if {!$firm} {
-        place_inst -name $name -cell $cell -location [list $left $bottom]
+        place_inst -name ${name}_buf -cell $cell -location [list $left $bottom]
     } else {
         set orient {}
         foreach row [$block getRows] {
@@ -231,9 +232,9 @@ proc new_buffer {name cell pin x y {firm 1}} {
             set orient [$row getOrient]
         }
         if {$orient eq {}} { utl::error FLW 987 [format "No row holds clock trunk cell %s at (%.2f, %.2f) um" $name $left $bottom] }
-        place_inst -name $name -cell $cell -location [list $left $bottom] -orientation $orient -status FIRM
+        place_inst -name ${name}_buf -cell $cell -location [list $left $bottom] -orientation $orient -status FIRM
     }
-    set inst [$block findInst $name]
+    set inst [$block findInst ${name}_buf]
     lappend trunk_cells $inst
     return $inst
 }
