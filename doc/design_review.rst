@@ -299,10 +299,14 @@ Faults found since
        took 2.323 cycles per cell, above the specification's 2.0. The measured
        window (243 learned, 21 moves) took 2.000.
      - serious
-     - None yet. Open, and a miss against the rate of the specification
-       whenever relocation runs this hard. The figure that sign-off reads
-       comes from the lighter window. 100 single-cell new flows sent back to
-       back take 575 cycles instead of 200 (table unit ``storm``).
+     - Open. The crowded window loads the table past the two-way limit, so
+       the stash fills and inserts wait. A second mover lane (2.259 at depth
+       8) and depths up to 16 (2.000 to 2.222 over three seeds) did not hold
+       2.0 there; at the frozen depth of 11 the window gives 2.169 to 2.278
+       (run record Rate 01). The figure that sign-off reads comes from the
+       random-key window, 2.000 at every seed tried. 100 single-cell new
+       flows sent back to back take 575 cycles instead of 200 (table unit
+       ``storm``).
      - top-level run ``workload`` prints both figures. Table unit ``storm``,
        passes.
    * - F8
@@ -452,9 +456,11 @@ Faults found since
        ``mc_cases`` fail (a trial with the RTL default, the case generator
        and the testbench changed together).
      - serious
-     - None yet. The depth stays 8, which passes every run. Open.
-     - runs ``resets`` and ``mc_cases`` at depth 11, fail; run record of the
-       cell count.
+     - Both failures were testbench faults that also fail at depth 8 with
+       other seeds: a random transfer offered over the reset, colliding groups
+       that shared a bucket, and a context balance read while the sweep
+       retired (commit 2406223). The depth is now 11. Fixed.
+     - every run at depth 11, seeds 1 to 8, passes in both simulators.
    * - F24
      - Mutants that survive the testbench: a free-list cache refill bit
        (cell_free_list), an inverted hash output bit (a bijection on buckets,
@@ -467,3 +473,23 @@ Faults found since
        the one over all modules with no margin (26 of 30). Open for the rest.
      - sign-off mutant check: 26 of 30 over all modules, 16 of 20 in control
        logic.
+   * - F25
+     - A second mover lane, tried for F7, lets the sweep free the flow that
+       lane A carries in mid-path, and its sweep credit caps lane B at half
+       of its accesses, so relocation peaks at 1.5 steps per frame and not
+       one per slot.
+     - serious
+     - Not taken. The lane design gained 3% in the crowded window and lost
+       contexts at depth 11, so the single-lane mover stays.
+     - review of the lane schedule by reading; lane model of the pipeline
+       (did not finish in five minutes); run record Rate 01.
+   * - F26
+     - The specification said that a phase B access touches at most two
+       banks, but a path's last write carrying the next start touches three,
+       and that a marked context is freed within one sweep pass, but an entry
+       that the mover carries across the sweep's position is missed for that
+       pass.
+     - minor
+     - Text corrected. No bank is accessed twice, so the hardware is
+       unchanged. The reclaim time has no bound.
+     - reading of the specification only.

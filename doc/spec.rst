@@ -191,13 +191,18 @@ new flows therefore proceeds at about a third of the slot rate. In the same
 run, mixed traffic of 960 descriptors, 340 of them learns, takes 1,920 cycles
 without a lost slot.
 
-The top-level testbench's run ``workload`` at commit 5bdbc8f measured 2.000
-cycles per cell and a latency of 10 cycles in its window of 4,000 edges, with
-243 flows learned and 21 moves. A second window with the keys confined to six
-of eight rows, so that 280 learns took 518 moves and 22 stash puts, gave 2.323
-cycles per cell. The block therefore keeps the specification's rate only while
-relocation stays light, and this is listed as open in the Roller-FQM design
-review.
+The top-level testbench's run ``workload`` at commit 969ffc1
+(``STASH_DEPTH`` = 11) measured 2.000 cycles per cell and a latency of 10
+cycles in its window of 4,000 edges, with 222 flows learned and 21 moves, and
+2.000 again at seeds 2 and 3. A second window confines the keys to six of
+eight rows, which puts up to 512 live flows on 768 reachable entries, past the
+half load at which a two-way table with one entry per bucket still places keys
+on short paths. There 287 learns took 512 moves and 18 stash puts, and the
+rate fell to 2.278 cycles per cell (2.169 and 2.211 at seeds 2 and 3), because
+the stash fills and no insert can start. A second mover lane and depths up to
+16 did not hold 2.0 in that window (run record Rate 01). The block therefore
+keeps the specification's rate at the table's design load, and the miss under
+crowded keys is open in the Roller-FQM design review.
 
 Memory accesses
 ---------------
@@ -1088,8 +1093,12 @@ the worst wire at 62.3% of 0.6 x 0.7 of the LEF limit (a Metal5 strap).
 
 The straps fill 7.5% of TopMetal1 and TopMetal2, against a minimum density of
 25% in the technology LEF. Fill shapes on the two top metals bring them to
-about 42% and 45%. Metal1 to Metal5 stay under their 35% minimum with no
-fill, which is open.
+about 42% and 45%. Metal1 to Metal5 and Activ are filled in the merged GDS
+by a script of our own, in tiles cut from the free space, 1 um off every
+drawn shape, off the memories below Metal5 and 2 um off the clock trunk. This
+brings them from 9 to 28% to 38 to 48% against the kit's 35% minimum (run
+record Fill 01). The fill is in the GDS only, so the extracted timing does
+not include its capacitance.
 
 Clock distribution
 ------------------
@@ -1097,6 +1106,18 @@ Clock distribution
 The ``clk_core`` trunk runs from the root buffer up a TopMetal1 spine and along
 Metal5 branches to the last buffer level, under a non-default rule of twice the
 minimum width and spacing. Leaf nets use the normal rules.
+
+The trunk is built by the flow before the tree builder runs. The root buffer
+sits at the ``clk_core`` pin on the south edge. Four spine columns stand at the
+middles of four slices of equal sink count, each with a column driver and a
+lower and an upper spine. Metal5 branch rows, placed by sink count in the
+cell bands, carry branch buffers that drive taps at groups of about 48
+registers, and the tree builder builds only the leaf trees below the taps.
+Each memory hangs on its own buffer two levels above the taps, which gives
+it its early clock without padding. Root, column, spine and gated nets are
+drawn on TopMetal1 with Metal5 spurs before detailed routing, because the
+detailed router does not keep to the guide layers. Branch and tap nets are
+left to the router, which still lays part of them on Metal4 (open).
 
 .. list-table::
    :header-rows: 1
@@ -1237,10 +1258,30 @@ cycle and a bank conflict between them cannot occur. If the frame changes,
 the rule that the place was not written since the read must also cover the
 write cycle itself.
 
-Open values
------------
+RTL freeze and outline
+----------------------
 
-These are fixed at RTL freeze: the cell area of the frozen netlist and with it
-the outline. The workload's power comes from the sign-off power run and
-replaces the grid's estimate. The metal density of TopMetal1 and TopMetal2 is
-open.
+The RTL is frozen at commit 969ffc1, which sets ``STASH_DEPTH`` to 11. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
+
+The frozen netlist fixes the outline. Its cells take 0.648 mm2 with scan
+flops counted, which with the memories' 1.382 mm2 at 56% and 1.6:1 gives the
+outline below. The floorplan script computes the same figures from the
+frozen netlist at every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width x height (um)
+     - origin (um)
+   * - die
+     - 2,482.08 x 1,549.80
+     - 0, 0
+   * - core
+     - 2,409.12 x 1,504.44
+     - 36.48, 22.68
+
+The workload's power comes from the sign-off power run and replaces the
+grid's estimate.
