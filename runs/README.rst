@@ -5,22 +5,22 @@ One row for each run that decided something. Timing is at the slow corner
 with 5% OCV and 0.25 ns setup uncertainty; hold is at the fast corner.
 Figures before the clock tree use ideal clocks.
 
-===============================  ========  ===============  ========  ========  ========  ========  =====  ============  ================================
-run                              commit    stage reached    WNS ns    TNS ns    hold ns   overflow  DRC    cell area     record
-===============================  ========  ===============  ========  ========  ========  ========  =====  ============  ================================
-first synthesis, depth 16        c809203   synthesis        -0.75     n/a       n/a       n/a       n/a    0.684 mm2 [1]  synth-01-cell-count.rst
-placement, trial RTL 03:45       (none)    placement        -0.947    -44.4     -0.586    n/a       n/a    n/a           place-01-hash-path.rst
-placement, depth 16              bfab8eb   placement        +0.251    0         n/a       n/a       n/a    n/a           place-01-hash-path.rst
-memory BIST mode, trial          (none)    placement        -1.773    -344.7    n/a       n/a       n/a    n/a           place-02-bist-test-mode.rst
-placement, depth 8               4394a41   placement        +0.394    0         -0.618    n/a       n/a    59.1% [2]     place-01-hash-path.rst
-route, first routed layout       (none)    GDS              +0.505    0         +0.069    20        32     59%           route-01-first-routed.rst
-route, 0.2 ns setup margin       6ddd626   GDS              +0.562    0         +0.060    7         0      59%           route-01-first-routed.rst
-whole sign-off, final layout     93b5ab8   sign-off         +0.251    0         +0.051    1         0      59.5%         signoff-01-first.rst
-route, depth 11, stock tree      969ffc1   GDS              +0.297    0         +0.072    2         0      60%           signoff-02-frozen.rst
-clock spine, depth 8             9f1ce46   GDS              +0.262    0         +0.019    1         0      59%           route-02-clock-spine.rst
-density fill, depth 8            c2f75e9   GDS              n/a       n/a       n/a       n/a       0      59%           fill-01-density.rst
-frozen RTL, clean checkout       818643e   sign-off         +0.533    0         +0.084    2         0      60%           signoff-02-frozen.rst
-===============================  ========  ===============  ========  ========  ========  ========  =====  ============  ================================
+============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
+run                           commit   stage reached  WNS ns  TNS ns  hold ns  overflow  DRC  cell area      record
+============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
+first synthesis, depth 16     c809203  synthesis      -0.75   n/a     n/a      n/a       n/a  0.684 mm2 [1]  synth-01-cell-count.rst
+placement, trial RTL 03:45    (none)   placement      -0.947  -44.4   -0.586   n/a       n/a  n/a            place-01-hash-path.rst
+placement, depth 16           bfab8eb  placement      +0.251  0       n/a      n/a       n/a  n/a            place-01-hash-path.rst
+memory BIST mode, trial       (none)   placement      -1.773  -344.7  n/a      n/a       n/a  n/a            place-02-bist-test-mode.rst
+placement, depth 8            4394a41  placement      +0.394  0       -0.618   n/a       n/a  59.1% [2]      place-01-hash-path.rst
+route, first routed layout    (none)   GDS            +0.505  0       +0.069   20        32   59%            route-01-first-routed.rst
+route, 0.2 ns setup margin    6ddd626  GDS            +0.562  0       +0.060   7         0    59%            route-01-first-routed.rst
+whole sign-off, final layout  93b5ab8  sign-off       +0.251  0       +0.051   1         0    59.5%          signoff-01-first.rst
+route, depth 11, stock tree   969ffc1  GDS            +0.297  0       +0.072   2         0    60%            signoff-02-frozen.rst
+clock spine, depth 8          9f1ce46  GDS            +0.262  0       +0.019   1         0    59%            route-02-clock-spine.rst
+density fill, depth 8         c2f75e9  GDS            n/a     n/a     n/a      n/a       0    59%            fill-01-density.rst
+frozen RTL, clean checkout    818643e  sign-off       +0.533  0       +0.084   2         0    60%            signoff-02-frozen.rst
+============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
 before placement.
