@@ -466,13 +466,20 @@ Faults found since
        (cell_free_list), an inverted hash output bit (a bijection on buckets,
        likely invisible at the ports, not proved), a register-side reset
        synchronizer stage without reset, the sweep candidate's reset value,
-       three BIST controller terms and the parity counter's bit 30.
+       three BIST controller terms, the parity counter's bit 30 and the
+       retire counter's low-half carry flag.
      - minor
      - The checks added at commit 93b5ab8 (counter bounds, 65,600 drops, all
-       512 contexts retired) catch five former survivors. The bars are met,
-       the one over all modules with no margin (26 of 30). Open for the rest.
-     - sign-off mutant check: 26 of 30 over all modules, 16 of 20 in control
-       logic.
+       512 contexts retired) catch five former survivors, and the even and
+       odd halves of run ``limits`` (commit 702dd9c) catch a retire-map
+       group bit. A check of the first retirement after a ``RETIRE_COUNT``
+       clear was added for the carry flag but does not catch the mutant that
+       sign-off draws. The refill bit looks unreachable in legal traffic by a
+       state model, not by proof. The bars are met, the one over all modules
+       with no margin (26 of 30, and 15 of 20 in control logic). Open for the
+       rest.
+     - sign-off mutant check in CI at commit 4a44a27: 26 of 30 over all
+       modules, 15 of 20 in control logic.
    * - F25
      - A second mover lane, tried for F7, lets the sweep free the flow that
        lane A carries in mid-path, and its sweep credit caps lane B at half

@@ -72,8 +72,12 @@ Closed:
   equivalence, RTL match, gate-level runs, coverage, mutants, power, static
   IR drop, DRC with density, and LVS.
 
-Weaknesses that stay listed in the design review: the mutant bars are met
-with no margin, table parity errors leak a context until reset, the sweep's
+After that run the testbench gained two checks in run `limits` (commit
+702dd9c); CI at commit 4a44a27 passed with them, and its mutant check caught
+26 of 30 mutants over all modules and 15 of 20 in control logic.
+
+Weaknesses that stay listed in the design review: the mutant bar over all
+modules is met with no margin, table parity errors leak a context until reset, the sweep's
 reclaim time has no bound, and the fill is not in the extracted timing. The
 flow is flat, so flat timing across a hierarchy does not apply.
 
