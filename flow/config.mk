@@ -29,6 +29,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export PLACE_SITE = CoreSite
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 0.56
+# Frozen outline: 56% of the frozen netlist's cells (scan flops counted) and memories at 1.6:1
+export FROZEN_CORE_SIZE = 2409.12 1504.44
 export CORE_ASPECT_TARGET = 1.6
 export DIE_MARGIN_Y = 22.68
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

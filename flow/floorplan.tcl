@@ -22,17 +22,12 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
+# The core is fixed at the RTL freeze, so a later netlist moves the utilization
+# and never the die, the pin sides or the supply taps.
 set site_width 0.48
 set row_height 3.78
 set aspect $::env(CORE_ASPECT_TARGET)
-if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne ""} {
-    lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
-    puts "Floorplan: core size given as $core_width x $core_height um"
-} else {
-    set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION_TARGET)}]
-    set core_width [expr {sqrt($core_area * $aspect)}]
-    set core_height [expr {$core_area / $core_width}]
-}
+lassign $::env(FROZEN_CORE_SIZE) core_width core_height
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
@@ -47,6 +42,7 @@ set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 $die_width $die_height]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 puts [format "Floorplan: cells %.0f um2 (scan flops counted), macros %.0f um2" $cell_area $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um, utilization %.3f, aspect %.3f" $core_width $core_height \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
+puts [format "Floorplan: core %.2f x %.2f um, utilization %.3f against %.2f, aspect %.3f" $core_width $core_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION_TARGET) \
+    [expr {$core_width / $core_height}]]
 puts "Floorplan: die area $::env(DIE_AREA), core area $::env(CORE_AREA)"

@@ -27,6 +27,7 @@ if {[catch {
     read_def $::env(LAYOUT_DEF)
     set utilization_target [setting $config CORE_UTILIZATION_TARGET]
     set aspect_target [setting $config CORE_ASPECT_TARGET]
+    set frozen_core [setting $config FROZEN_CORE_SIZE]
     set halo_um [lindex [setting $config MACRO_PLACE_HALO] 0]
     set chain_count [setting $config SCAN_CHAINS]
     set register_chains [setting $config SCAN_CHAINS_REG]
@@ -65,6 +66,12 @@ foreach inst [concat $macros $cells] { set used [expr {$used + [area $inst]}] }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 rule utilization [expr {$utilization >= $utilization_target - 0.01 && $utilization <= $utilization_target + 0.06}] \
     [format "%.3f of the core (target %.2f, cells and macros)" $utilization $utilization_target]
+lassign $frozen_core frozen_width frozen_height
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+rule frozen_outline [expr {abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005}] \
+    [format "core %.2f x %.2f um, die %.2f x %.2f um (frozen core %.2f x %.2f um)" $core_width $core_height \
+        [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $frozen_width $frozen_height]
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
 set core_aspect [expr {double([$core dx]) / [$core dy]}]
 rule aspect_ratio [expr {abs($die_aspect / $aspect_target - 1) <= 0.01 && abs($core_aspect / $aspect_target - 1) <= 0.01}] \

@@ -10,9 +10,11 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file
 CHECK = os.path.join(PROJECT, "scripts", "check_layout_rules.tcl")
 
 
-def run_check(def_path):
-    result = subprocess.run(["openroad", "-no_init", "-exit", CHECK], env=dict(os.environ, LAYOUT_DEF=def_path),
-                            capture_output=True, text=True)
+def run_check(def_path, config_path=None):
+    env = dict(os.environ, LAYOUT_DEF=def_path)
+    if config_path:
+        env["FLOW_CONFIG"] = config_path
+    result = subprocess.run(["openroad", "-no_init", "-exit", CHECK], env=env, capture_output=True, text=True)
     failed = set(re.findall(r"^FAIL (\S+)", result.stdout, re.M))
     return result.returncode, failed
 
@@ -34,22 +36,37 @@ def rotate_macro(text, name):
     return spoiled
 
 
+def change_frozen_core(config_text):
+    """Gives the settings a frozen core that the layout does not have."""
+    spoiled, count = re.subn(r"^export FROZEN_CORE_SIZE = .*$", "export FROZEN_CORE_SIZE = 2400.00 1500.00", config_text, 1, re.M)
+    assert count == 1
+    return spoiled
+
+
 def main():
     placed = sys.argv[1]
     with open(placed) as handle:
         text = handle.read()
+    with open(os.path.join(PROJECT, "flow", "config.mk")) as handle:
+        config = handle.read()
     cases = [
-        ("placed layout", text, set()),
-        ("classifier pin on the east edge", move_pin(text, "cls_valid"), {"pin_sides"}),
-        ("flow-table bank turned by 180 degrees", rotate_macro(text, "u_ft_w0b0.u_macro"), {"macro_orientation"}),
+        ("placed layout", text, None, set()),
+        ("classifier pin on the east edge", move_pin(text, "cls_valid"), None, {"pin_sides"}),
+        ("flow-table bank turned by 180 degrees", rotate_macro(text, "u_ft_w0b0.u_macro"), None, {"macro_orientation"}),
+        ("frozen core changed in the settings", text, change_frozen_core(config), {"frozen_outline"}),
     ]
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for title, content, expected in cases:
+        for title, content, config_text, expected in cases:
             path = os.path.join(folder, "case.def")
             with open(path, "w") as handle:
                 handle.write(content)
-            code, rules = run_check(path)
+            config_path = None
+            if config_text is not None:
+                config_path = os.path.join(folder, "config.mk")
+                with open(config_path, "w") as handle:
+                    handle.write(config_text)
+            code, rules = run_check(path, config_path)
             good = rules == expected and (code != 0) == bool(expected)
             print("%s: %s (exit %d, failed rules: %s)" % ("ok" if good else "WRONG", title, code, ", ".join(sorted(rules)) or "none"))
             passed += good
