@@ -307,15 +307,14 @@ classifier may change or withdraw a descriptor that has not been accepted.
 
 * the core is out of reset and its initialization sweep has ended,
 * the memory BIST is not running (synchronized ``mbist_en`` is 0),
-* ``CONTROL.LOOKUP_EN`` is 1,
-* the insert queue can take every miss that may still be in flight, that is
-  ``IQ_USED`` plus the descriptors accepted and not yet past the hit
-  decision, plus one, is at most ``STASH_DEPTH`` (11).
+* ``CONTROL.LOOKUP_EN`` is 1.
 
-In ordinary operation only the last condition can stop a slot, and the
-insert-storm workload must show that it never does. One descriptor per slot is
-60 M descriptors per second against the 58.8 M cells per second of 65-byte
-packets at 20 Gb/s, so every lost slot loses line rate.
+The flow table never stops ``cls_ready``. When the table cannot take a new
+flow, the new flow is dropped (see the learning rules below), so the flows
+already learned keep the slot rate under any load of the table. One
+descriptor per slot is 60 M descriptors per second against the 58.8 M cells
+per second of 65-byte packets at 20 Gb/s, so every lost slot loses line
+rate.
 
 Buffer writer port
 ------------------
@@ -330,8 +329,12 @@ out is 0 and a freed cell is the next one given out.
 
 A key is looked up in both ways of the table, the stash, the insert queue and
 the entry that the mover carries. A key that is present always hits, also
-while it is being moved. A miss learns the flow only when ``cls_sop`` = 1 and a
-context is free. The new context is the lowest-numbered free context, found
+while it is being moved. A miss learns the flow only when ``cls_sop`` = 1, a
+context is free and the insert queue has a free entry at the learn. A miss with
+``cls_sop`` = 1 that finds the insert queue full is dropped, takes no context
+and is counted in ``LEARN_DROP_COUNT`` as well as ``DROP_COUNT``. The later
+cells of its packet miss and are dropped as continuations without a start, so
+the whole packet is dropped. The new context is the lowest-numbered free context, found
 one slot ahead by a search that already leaves out every context given out
 before. A context freed by the sweep can be given out again from the
 allocation after next. After reset, with no context freed yet, new flows are
@@ -377,7 +380,7 @@ the error flag, which the scheduler sees as ``sch_cell_err``, and is counted in
 ``ERROR_COUNT``. The last cell closes the packet and ends the discard.
 
 A descriptor is also dropped when it misses with ``cls_sop`` = 0, or misses
-with ``cls_sop`` = 1 while no context is free. Cells are never dropped in the
+with ``cls_sop`` = 1 while no context is free or the insert queue is full. Cells are never dropped in the
 middle of a packet without the discard rule above, so the scheduler never sees
 two packets joined or a packet with a hole that is not flagged.
 
@@ -563,6 +566,11 @@ read-only register are ignored and acknowledged.
      - RW0
      - 0
      - cells with ``cls_sop`` = 1 on an open packet
+   * - 0x134
+     - ``LEARN_DROP_COUNT``
+     - RW0
+     - 0
+     - misses with ``cls_sop`` = 1 dropped because the insert queue was full
    * - 0x200
      - ``FREE_CTX``
      - RO
