@@ -1127,7 +1127,40 @@ Each memory hangs on its own buffer two levels above the taps, which gives
 it its early clock without padding. Root, column, spine and gated nets are
 drawn on TopMetal1 with Metal5 spurs before detailed routing, because the
 detailed router does not keep to the guide layers. Branch and tap nets are
-left to the router, which still lays part of them on Metal4 (open).
+left to the router.
+
+The trunk is a fishbone. TopMetal1 is a vertical layer that the power grid
+shares, so it carries the spines, and the horizontal Metal5 rows carry the
+branches. A drop from a branch row to a tap buffer in the cell rows must pass
+the lower layers, and the router lays those drops mostly on Metal4, under the
+same doubled rule. This meets the specification's layer targets: signals on
+Metal1 to Metal5, TopMetal1 for the grid and the clock trunks, and twice the
+minimum width and spacing from the root to the last buffer level. The trunk
+wire of the frozen design's sign-off run (commit 818643e) by layer, read by
+the trunk check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layer
+     - trunk wire (mm)
+     - use
+   * - TopMetal1
+     - 14.7
+     - root, columns, spines
+   * - Metal5
+     - 46.1
+     - branch rows, spurs
+   * - Metal4
+     - 13.2
+     - drops to the taps
+   * - Metal2 and Metal3
+     - 2.4
+     - pin access of buffers
+
+The same check finds every trunk net at the doubled width and spacing (0
+faults over 254 trunk nets), and 929 leaf nets at the normal rules.
 
 .. list-table::
    :header-rows: 1
