@@ -480,8 +480,8 @@ Sweep
   finds it written, so the sweep never frees a carried flow. Such a flow is
   freed once it lands in a row or the stash. A pass visits
   1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,188
-  cycles (34.9 us) at ``STASH_DEPTH`` = 11. A marked context is normally freed
-  within one pass, and an invalidation that is refused is tried again on the
+  cycles (34.9 us) at ``STASH_DEPTH`` = 11. A marked context is normally aged at
+  the first visit and freed at the next, within two passes, and an invalidation that is refused is tried again on the
   next pass. This is not a bound: an entry that the mover moves across the
   sweep's position, from a row not yet visited to one already visited, is
   missed for that pass, and with enough relocation it can be missed again.
@@ -490,12 +490,22 @@ Context life
 ------------
 
 Each context has a queue length (enqueue count minus dequeue count), a packet
-state (open, and within open, discard) and a retire mark.
+state (open, and within open, discard), a retire mark and an age bit.
 
 * After every enqueue, drop and dequeue decision that names context c, the
-  mark is set to (length = 0 and packet closed). A first cell that is dropped
-  on a newly learned context therefore leaves it marked, and the sweep frees
-  it.
+  mark is set to (length = 0 and packet closed) and the age bit is cleared. A
+  first cell that is dropped on a newly learned context therefore leaves it
+  marked, and the sweep frees it.
+* A sweep visit that finds the context marked and its age bit clear only sets
+  the age bit. The context is freed at a later visit that finds it marked and
+  aged, so it must stay idle, with no decision naming it, from one visit to
+  the next. A flow whose packets come closer than one sweep pass (34.9 us)
+  therefore keeps its context and its table entry between packets. Without
+  the age bit, a flow that sends one two-cell packet every 17.4 us (512 flows
+  at 29.4 M packets per second) has an empty queue at most sweep visits, and
+  nearly every active flow would be freed and learned again once per pass,
+  about one learn every 8.2 cycles, which is faster than the mover places new
+  flows (Roller-FQM design review, O2).
 * The sweep invalidates an entry whose context is marked and frees the context
   in the same cycle, but only if all of these still hold in its write cycle:
 
@@ -505,7 +515,7 @@ state (open, and within open, discard) and a retire mark.
   - the mover does not change the place in the write cycle itself,
   - the mover holds no copy of that row, read at the start of a path or as
     the next victim, that it has not yet written back,
-  - the mark is still set,
+  - the mark and the age bit are still set,
   - no descriptor between the hit decision (C4) and its enqueue or drop
     decision names that context.
 

@@ -319,6 +319,7 @@ module fqm_queue (
     .enqueue_mark  (cm_mark),
     .clear         (sw_free),
     .clear_ctx     (sw_free_ctx),
+    .check         (sw_check),
     .check_ctx     (sw_check_ctx),
     .check_mark    (check_mark),
     .marks         ()

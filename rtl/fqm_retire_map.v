@@ -1,4 +1,4 @@
-// Retire marks of the 512 contexts, one flop each.
+// Retire marks and idle ages of the 512 contexts.
 module fqm_retire_map (
   input  wire         clk,
   input  wire         rst_n,
@@ -14,8 +14,9 @@ module fqm_retire_map (
   input  wire [8:0]   clear_ctx,
 
   // SWEEP
+  input  wire         check,
   input  wire [8:0]   check_ctx,
-  output wire         check_mark,
+  output wire         check_mark,      // marked, and already marked at an earlier sweep visit
   output reg  [511:0] marks
 );
 
@@ -31,7 +32,14 @@ module fqm_retire_map (
   wire [8:0]  write_ctx = enqueue_valid ? enqueue_ctx : (dequeue_valid ? dequeue_ctx : late_ctx);
   wire        write_mark = enqueue_valid ? enqueue_mark : (dequeue_valid ? dequeue_mark : late_mark);
 
-  assign check_mark = marks[check_ctx];
+  // IDLE AGE
+  // A context is released only at the second sweep visit that finds it marked
+  // with no enqueue, drop or dequeue decision between, so a flow that pauses
+  // between packets for less than a pass keeps its context. The first visit
+  // only sets the age bit, and every mark write or release clears it.
+  reg  [511:0] aged;
+
+  assign check_mark = marks[check_ctx] & aged[check_ctx];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,12 +62,16 @@ module fqm_retire_map (
   wire [7:0]  clear_low = 8'd1 << clear_ctx[2:0];
   wire [7:0]  clear_mid = 8'd1 << clear_ctx[5:3];
   wire [7:0]  clear_high = clear ? (8'd1 << clear_ctx[8:6]) : 8'd0;
+  wire [7:0]  check_low = 8'd1 << check_ctx[2:0];
+  wire [7:0]  check_mid = 8'd1 << check_ctx[5:3];
+  wire [7:0]  check_high = check ? (8'd1 << check_ctx[8:6]) : 8'd0;
 
   genvar g;
   generate
     for (g = 0; g < 512; g = g + 1) begin : g_mark
       wire hit_write = write_high[g/64] & write_mid[(g/8)%8] & write_low[g%8];
       wire hit_clear = clear_high[g/64] & clear_mid[(g/8)%8] & clear_low[g%8];
+      wire hit_check = check_high[g/64] & check_mid[(g/8)%8] & check_low[g%8];
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -68,6 +80,16 @@ module fqm_retire_map (
           marks[g] <= 1'b0;
         end else if (hit_write) begin
           marks[g] <= write_mark;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          aged[g] <= 1'b0;
+        end else if (hit_clear || hit_write) begin
+          aged[g] <= 1'b0;
+        end else if (hit_check && marks[g]) begin
+          aged[g] <= 1'b1;
         end
       end
     end
