@@ -505,7 +505,7 @@ state (open, and within open, discard), a retire mark and an age bit.
   at 29.4 M packets per second) has an empty queue at most sweep visits, and
   nearly every active flow would be freed and learned again once per pass,
   about one learn every 8.2 cycles, which is faster than the mover places new
-  flows (Roller-FQM design review, O2).
+  flows (Roller-FQM design review, F28).
 * The sweep invalidates an entry whose context is marked and frees the context
   in the same cycle, but only if all of these still hold in its write cycle:
 
