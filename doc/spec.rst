@@ -480,11 +480,28 @@ Sweep
   finds it written, so the sweep never frees a carried flow. Such a flow is
   freed once it lands in a row or the stash. A pass visits
   1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,188
-  cycles (34.9 us) at ``STASH_DEPTH`` = 11. A marked context is normally freed
-  within one pass, and an invalidation that is refused is tried again on the
-  next pass. This is not a bound: an entry that the mover moves across the
+  cycles (34.9 us) at ``STASH_DEPTH`` = 11. An invalidation that is refused
+  is tried again on the next pass. An entry that the mover moves across the
   sweep's position, from a row not yet visited to one already visited, is
-  missed for that pass, and with enough relocation it can be missed again.
+  missed for that pass, so the time from the mark alone has no bound.
+
+  The bound is counted from the later of two events: the last enqueue, drop
+  or dequeue decision that names the context, which sets its mark, and the
+  last mover access to the place that holds its entry (a write, a read at
+  the start of a path or as the next victim, a shift of the insert queue, or
+  a stash retry). After that time the entry stays in one place and no lookup
+  names the context. A mover copy of the row taken at that time is dropped
+  at the next mover step, so only a sweep read made within one frame after
+  that time can still be refused. The sweep reads every place once in each
+  pass, so its next read comes at most one pass after the refused one, and
+  the context is freed three cycles after that read. The release reaches
+  ``FREE_CTX`` and ``RETIRE_COUNT`` within five more cycles. A marked context
+  is therefore freed at most 4 x (1,024 + 2 x ``STASH_DEPTH`` + 1) + 12 cycles
+  after the later of the two events, 4,200 cycles at depth 11. A flow
+  whose entry is carried across the sweep is freed within one pass after it
+  lands, and a flow whose entry keeps being moved is not freed until the
+  moves stop. The testbench holds this bound in run ``table``, with a flow
+  carried across the sweep and after its random traffic.
 
 Context life
 ------------
