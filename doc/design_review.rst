@@ -463,23 +463,34 @@ Faults found since
      - every run at depth 11, seeds 1 to 8, passes in both simulators.
    * - F24
      - Mutants that survive the testbench: a free-list cache refill bit
-       (cell_free_list), an inverted hash output bit (a bijection on buckets,
-       likely invisible at the ports, not proved), a register-side reset
-       synchronizer stage without reset, the sweep candidate's reset value,
-       three BIST controller terms, the parity counter's bit 30 and the
-       retire counter's low-half carry flag.
+       (cell_free_list), an inverted hash output bit, a register-side reset
+       synchronizer stage without reset, the sweep candidate's prefilter
+       value, three BIST controller terms, the parity counter's high half
+       and the retire counter's low-half carry flag.
      - minor
      - The checks added at commit 93b5ab8 (counter bounds, 65,600 drops, all
        512 contexts retired) catch five former survivors, and the even and
        odd halves of run ``limits`` (commit 702dd9c) catch a retire-map
-       group bit. A check of the first retirement after a ``RETIRE_COUNT``
-       clear was added for the carry flag but does not catch the mutant that
-       sign-off draws. The refill bit looks unreachable in legal traffic by a
-       state model, not by proof. The bars are met, the one over all modules
-       with no margin (26 of 30, and 15 of 20 in control logic). Open for the
-       rest.
-     - sign-off mutant check in CI at commit 4a44a27: 26 of 30 over all
-       modules, 15 of 20 in control logic.
+       group bit. The inverted way-1 bucket bit is a bijection on buckets,
+       so it changes no collision, but it moves an entry to another row and
+       so changes when the sweep reaches it. The carried-flow case of run
+       ``table`` (commit 935be22) places its rows by the specification's
+       hash and catches it. A BIST started straight out of ``rst_core_n``
+       in run ``mbist`` (commit 5a33212) catches the stuck hold term. Still
+       surviving: the refill bit (unreachable in legal traffic by a state
+       model, not by proof), the reset synchronizer stage (it delays the
+       core end's reset by one core edge, which the interface's rule that an
+       access across ``rst_reg_n`` is done whole or not at all does not
+       separate), the running flag in the two-cycle quiesce state (a
+       register read cannot be placed on a given core edge), the BIST issue
+       term and the parity counter's high half (both need a faulty memory,
+       and no port injects one), the retire counter's carry flag (it needs
+       65,536 retirements) and the sweep's prefilter value. No equivalence
+       proof was made, because each of these changes a macro pin or an
+       output that a faulty or different memory content would show.
+     - sign-off mutant check at the default seed on commit 5a33212: 27 of 30
+       over all modules and 16 of 20 in control logic, against 26 of 30 and
+       15 of 20 on commit 1481811 (the same draw).
    * - F25
      - A second mover lane, tried for F7, lets the sweep free the flow that
        lane A carries in mid-path, and its sweep credit caps lane B at half
@@ -498,5 +509,13 @@ Faults found since
        pass.
      - minor
      - Text corrected. No bank is accessed twice, so the hardware is
-       unchanged. The reclaim time has no bound.
-     - reading of the specification only.
+       unchanged. The reclaim time is now bounded from the later of the mark
+       and the last mover access to the entry, at one pass and three frames
+       (4,200 cycles at depth 11), and derived in the specification's Sweep
+       paragraph (commit 935be22).
+     - run ``table`` (commit 935be22): a marked flow is carried across the
+       sweep's position, must stay allocated for that pass and be freed
+       within the bound after the move, and every context must be freed
+       within the bound after the churn traffic. Passes; with the bound set
+       to 3,800 cycles the run fails. Not checked in runs ``random`` and
+       ``workload``, where the time of each entry's last move is not seen.
