@@ -512,10 +512,12 @@ Faults found since
        unchanged. The reclaim time is now bounded from the later of the mark
        and the last mover access to the entry, at one pass and three frames
        (4,200 cycles at depth 11), and derived in the specification's Sweep
-       paragraph (commit 935be22).
+       paragraph (commit 935be22). With the age bit of F28 a context needs
+       a second visit, and the bound is two passes and three frames (8,388
+       cycles).
      - run ``table`` (commit 935be22): a marked flow is carried across the
        sweep's position, must stay allocated for that pass and be freed
        within the bound after the move, and every context must be freed
-       within the bound after the churn traffic. Passes; with the bound set
-       to 3,800 cycles the run fails. Not checked in runs ``random`` and
+       within the bound after the churn traffic. Passes at commit 935be22,
+       before the age bit; with the bound set to 3,800 cycles the run fails. Not checked in runs ``random`` and
        ``workload``, where the time of each entry's last move is not seen.
