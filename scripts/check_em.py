@@ -141,6 +141,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--cell-lef", action="append", default=[], help="LEF of cells and memories whose own pins carry current")
+    parser.add_argument("--report", help="tab-separated worst wire or via of each net and layer")
     parser.add_argument("currents", nargs="+", help="NET.current.csv files")
     args = parser.parse_args()
     try:
@@ -156,11 +157,14 @@ def main():
     step = 20 * units
     cells = Index(instances, step)
     faults, worst, judged, in_cells = [], {}, 0, 0
+    by_net = {}
 
     def judge(layer, milliamps, allowed, where, x, y, net):
         share = milliamps / allowed
         if share > worst.get(layer, (0,))[0]:
             worst[layer] = (share, f"{milliamps:.3g} mA against {allowed:.3g} mA ({where}) at ({x:g}, {y:g}) on {net}")
+        if share > by_net.get((net, layer), (0,))[0]:
+            by_net[(net, layer)] = (share, milliamps, allowed, where, x, y)
         if share > 1:
             faults.append(f"{net} {where} at ({x:g}, {y:g}): {milliamps:.3g} mA over {allowed:.3g} mA")
 
@@ -226,6 +230,13 @@ def main():
             judged += 1
             x, y = (box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units
             judge(cut, milliamps / box[4], LIMIT_SHARE * limits[cut], f"{cut} per cut of {box[4]}", x, y, net)
+
+    if args.report:
+        with open(args.report, "w") as stream:
+            stream.write("net\tlayer\tshare\tmilliamps\tallowed_milliamps\twhere\tx_um\ty_um\n")
+            for (net, layer), (share, milliamps, allowed, where, x, y) in sorted(
+                    by_net.items(), key=lambda item: (item[0][0], names.index(item[0][1]))):
+                stream.write(f"{net}\t{layer}\t{share:.4f}\t{milliamps:.4g}\t{allowed:.4g}\t{where}\t{x:g}\t{y:g}\n")
 
     for layer in names:
         if layer in worst:
