@@ -38,3 +38,13 @@ def side(outline, box):
     left, bottom, right, top = outline
     edges = {"west": x1 - left, "east": right - x2, "south": y1 - bottom, "north": top - y2}
     return min(edges, key=edges.get)
+
+
+def read_def_directions(path):
+    with open(path) as stream:
+        text = stream.read()
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path} has no PINS section")
+    return {name.replace("\\", ""): direction.lower() for name, direction in
+            re.findall(r"^\s*- (\S+) \+ NET .*?\+ DIRECTION (\w+)", section.group(1), re.M)}

@@ -1,0 +1,94 @@
+# Hand-off views of the signed-off layout, their checks, and the supply report
+PYTHON ?= python3
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_SIGNOFF = $(BUILD)/signoff/roller_fqm
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_DEF = $(FLOW_RESULTS)/6_final.def
+
+# The memories' fast view is characterized at -40 C like the cells' only in name: the kit
+# ships it at -55 C, which is the view that sign-off reads.
+handoff_macro_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
+HANDOFF_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+handoff_libs = $(HANDOFF_CELL_LIB_DIR)/sg13g2_stdcell_$(1).lib \
+	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,\
+	  $(HANDOFF_SRAM_LIB_DIR)/$(macro)_$(call handoff_macro_corner,$(1)).lib)
+
+define handoff_newline
+
+
+endef
+
+.PHONY: handoff handoff-views handoff-lef-check handoff-model-check handoff-supply
+
+handoff: $(FLOW_GDS)
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-supply handoff-lef-check handoff-model-check
+	$(MAKE) --no-print-directory scan-sim mbist-sim
+	ls -l $(HANDOFF_DIR)
+
+# VIEWS
+# Each corner's model is written in a session of its own with that corner's libraries and
+# parasitics alone, because a session with several corners gives every model the slow
+# clock-to-output. The constraints are the layout's, which leave the test controls free so that
+# every port has its arcs, in a copy without set_driving_cell.
+handoff-views:
+	@test -s $(HANDOFF_SIGNOFF)/report.json || { echo "HANDOFF FAIL: no sign-off run in $(HANDOFF_SIGNOFF)"; exit 1; }
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)/sdc $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef
+	for file in constraints/*.sdc; do grep -v '^ *set_driving_cell' $$file > $(HANDOFF_WORK)/sdc/$$(basename $$file); done
+	test $$(grep -c set_driving_cell constraints/*.sdc | awk -F: '{sum += $$2} END {print sum}') -gt 0
+	! grep -q set_driving_cell $(HANDOFF_WORK)/sdc/*.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  ABSTRACT_LIBS="$(call handoff_libs,$(corner))" ABSTRACT_DB=$(FLOW_RESULTS)/6_final.odb \
+	  ABSTRACT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef ABSTRACT_SDC=$(HANDOFF_WORK)/sdc/layout.sdc \
+	  ABSTRACT_CORNER=$(corner) ABSTRACT_LIB_OUT=$(HANDOFF_DIR)/roller_fqm_$(corner).lib \
+	  $(if $(filter slow%,$(corner)),ABSTRACT_LEF_OUT=$(HANDOFF_WORK)/roller_fqm_router.lef) \
+	  $(HANDOFF_RUN) flow/abstract.tcl > $(HANDOFF_WORK)/abstract_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract_$(corner).log; exit 1; }$(handoff_newline))
+	$(PYTHON) scripts/abstract_obs.py $(HANDOFF_WORK)/roller_fqm_router.lef --out $(HANDOFF_DIR)/roller_fqm.lef
+	cp $(FLOW_GDS) $(HANDOFF_DIR)/roller_fqm.gds
+	cp $(HANDOFF_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/roller_fqm.v
+	cp $(HANDOFF_SIGNOFF)/layout/final.pg.v $(HANDOFF_DIR)/roller_fqm.pg.v
+	cp $(HANDOFF_SIGNOFF)/parasitics/*.spef $(HANDOFF_DIR)/spef/
+	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+
+# LEF CHECK
+# The abstract must pass. The router's own abstract, which closes every layer over the pins,
+# and a copy without one VDD tap must both fail.
+handoff-lef-check:
+	$(PYTHON) scripts/check_lef.py $(HANDOFF_DIR)/roller_fqm.lef --def $(HANDOFF_DEF) | tee $(HANDOFF_WORK)/lef_check.log
+	awk '/^  PIN VDD$$/ {pin = 1} pin && /PORT/ && !cut {skip = 4; cut = 1} skip {skip--; next} {print}' \
+	  $(HANDOFF_DIR)/roller_fqm.lef > $(HANDOFF_WORK)/roller_fqm_no_tap.lef
+	@for spoiled in roller_fqm_router roller_fqm_no_tap; do \
+	  if $(PYTHON) scripts/check_lef.py $(HANDOFF_WORK)/$$spoiled.lef --def $(HANDOFF_DEF) > $(HANDOFF_WORK)/lef_check_$$spoiled.log; then \
+	    echo "LEF CHECK FAIL: $$spoiled.lef was not caught"; exit 1; fi; \
+	  echo "$$spoiled.lef: $$(tail -1 $(HANDOFF_WORK)/lef_check_$$spoiled.log | sed 's/.*: //'), first$$(grep -m1 '^  - ' $(HANDOFF_WORK)/lef_check_$$spoiled.log)"; \
+	done
+	@grep -q 'VDD has taps' $(HANDOFF_WORK)/lef_check_roller_fqm_no_tap.log
+	@echo "LEF CHECK PASS: pins, taps and obstructions; the router's abstract and a copy without a tap fail"
+
+# MODEL CHECK
+# The models are timed at their ports under the sign-off run's budgets, functional ports in the
+# func mode and scan ports in the shift mode, and compared with that run's port slacks.
+HANDOFF_MODES = func shift
+
+handoff-model-check:
+	$(PYTHON) scripts/model_check.py prepare --def $(HANDOFF_DEF) --timing $(HANDOFF_SIGNOFF)/timing \
+	  --out $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  MODEL_LIBS="$(HANDOFF_CELL_LIB_DIR)/sg13g2_stdcell_$(corner).lib $(HANDOFF_DIR)/roller_fqm_$(corner).lib" \
+	  MODEL_WRAPPER=$(HANDOFF_WORK)/model_wrapper.v MODEL_PORTS=$(HANDOFF_WORK)/model_ports_$(mode)_$(corner).sdc \
+	  MODEL_SLACKS=$(HANDOFF_WORK)/model_slack_$(mode)_$(corner).tsv \
+	  $(HANDOFF_RUN) scripts/model_ports.tcl > $(HANDOFF_WORK)/model_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model_$(mode)_$(corner).log; exit 1; }$(handoff_newline)))
+	$(PYTHON) scripts/model_check.py compare --timing $(HANDOFF_SIGNOFF)/timing --out $(HANDOFF_WORK) \
+	  --corners $(HANDOFF_CORNERS)
+	cp $(HANDOFF_WORK)/model_vs_signoff.rst $(HANDOFF_DIR)/
+
+# SUPPLY
+handoff-supply:
+	$(PYTHON) scripts/check_em.py --def $(HANDOFF_DEF) --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
+	  --report $(HANDOFF_WORK)/em_worst.tsv $(HANDOFF_SIGNOFF)/ir/VDD.current.csv $(HANDOFF_SIGNOFF)/ir/VSS.current.csv
+	$(PYTHON) scripts/supply_report.py --def $(HANDOFF_DEF) --ir $(HANDOFF_SIGNOFF)/ir --em $(HANDOFF_WORK)/em_worst.tsv \
+	  --out $(HANDOFF_DIR)/roller_fqm_supply.rst --figures $(HANDOFF_WORK)/supply.tsv
