@@ -92,3 +92,13 @@ handoff-supply:
 	  --report $(HANDOFF_WORK)/em_worst.tsv $(HANDOFF_SIGNOFF)/ir/VDD.current.csv $(HANDOFF_SIGNOFF)/ir/VSS.current.csv
 	$(PYTHON) scripts/supply_report.py --def $(HANDOFF_DEF) --ir $(HANDOFF_SIGNOFF)/ir --em $(HANDOFF_WORK)/em_worst.tsv \
 	  --out $(HANDOFF_DIR)/roller_fqm_supply.rst --figures $(HANDOFF_WORK)/supply.tsv
+
+# INTEGRATION FIGURES
+# The figure tables of the integration notes, rebuilt from the last hand-off and committed.
+HANDOFF_RUN_NAME ?= the last sign-off run in $(HANDOFF_SIGNOFF)
+
+.PHONY: integration-figures
+
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_DEF) \
+	  --run "$(HANDOFF_RUN_NAME)" --out doc/integration_figures.rst

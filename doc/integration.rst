@@ -1,0 +1,277 @@
+Roller-FQM integration notes
+============================
+
+``roller_fqm`` is delivered as a hard block: one flat layout in IHP SG13G2 with
+14 SRAM macros, two clocks (``clk_core`` at 120 MHz, ``clk_reg`` at 30 MHz) and
+one supply pair. These notes give what the chip team needs beyond the views.
+The port behaviour is in the Roller-FQM interface and the design in the
+Roller-FQM specification. The figures of the current layout stand in the tables
+at the end, which ``make integration-figures`` writes from the last hand-off.
+They come from a sign-off run of the checks ir, slack and clocks on the
+layout of commit 818643e, whose figures equal those of that commit's whole
+sign-off run where both give them (run record Handoff 01). They must be
+written again after each new sign-off run.
+
+Views
+-----
+
+``make handoff`` builds every view from the layout and the sign-off run that
+judged it, into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``roller_fqm.gds``
+     - the merged GDS with the density fill, the one that DRC and LVS judged
+   * - ``roller_fqm.lef``
+     - abstract: outline, signal pins, ten supply taps, obstructions
+   * - ``roller_fqm_CORNER.lib``
+     - timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+   * - ``roller_fqm.v``, ``roller_fqm.pg.v``
+     - the final netlist as sign-off read it, without and with supplies
+   * - ``spef/CORNER.spef``
+     - sign-off's extraction of each corner (maximum RC at slow, minimum RC at
+       fast)
+   * - ``sdc/``
+     - the constraints of the four modes as sign-off read them
+   * - ``roller_fqm_supply.rst``
+     - static drop, tap currents and electromigration of each rail
+   * - ``model_vs_signoff.rst``
+     - port slacks of the models against the sign-off run
+
+The mode files (``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``)
+source ``clocks.sdc``, ``ports.sdc`` and ``crossings.sdc`` beside them, and
+``ports.sdc`` sources the sign-off helper that places each port budget at the
+mean clock arrival of the registers. They describe the block alone, and are not
+meant to be read at the chip level.
+
+Outline and pins
+----------------
+
+The die is a rectangle with its origin at the lower left corner and the
+core inset by 36.48 um at the west and east and 22.68 um at the north and
+south (Roller-FQM specification, section RTL freeze and outline). The pin sides
+below hold in orientation N. The block should be placed at a multiple of 0.48 um
+in x and 0.42 um in y, so that its routing tracks stay on the chip's grid.
+
+Every signal pin sits on the die edge, 1 um deep:
+
+* classifier (``cls_``) on the west edge, on Metal3,
+* buffer writer (``bw_``) and scheduler (``sch_``) on the east edge, on Metal3,
+* register port (``reg_``) on the north edge, over the street between the
+  second and third macro of the north row, on Metal2,
+* clocks, resets, ``test_mode``, ``scan_`` and ``mbist_`` on the south edge,
+  in the street between ``u_link4`` and ``u_link5``, on Metal2.
+
+Every output is driven by a flop, and no output depends combinationally on an
+input (Roller-FQM interface, section Conventions), so no path passes through the
+block from an input to an output.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block uses Metal1 to Metal5 for signals, TopMetal1 for its grid and its
+``clk_core`` spine, and TopMetal2 for its supply straps and edge segments. The
+density fill of the GDS covers the free space of every layer from Activ to
+TopMetal2 over the whole core. Chip wires over the block would therefore short to
+fill or straps, or couple into the clock spine, which the timing model does not
+include.
+
+The LEF closes every layer from Metal1 to TopMetal2 over the whole outline, and
+leaves open only each pin and the strip between it and the die edge, on the
+pin's own layer. For a signal pin that strip is the pin itself. For a supply tap
+it is a 16 um wide strip of TopMetal2 from the tap to the north or south edge,
+3.34 um long, through which the chip's supply wire reaches the tap. No chip wire
+may cross the block, and feedthroughs must go around it.
+
+The check of the LEF (``make handoff-lef-check``) reads the abstract back and
+compares it with the routed DEF: the outline, every pin's shapes, its side and
+layer by interface, the taps, and the obstructed area of each layer against the
+outline less the pin strips. In the hand-off run on the layout of commit 818643e
+(run record Handoff 01) the router's own abstract, which closes every layer over
+the pins as well, failed it with 220 faults, and a copy of our LEF with one VDD
+tap removed failed it with 3.
+
+Supply
+------
+
+The supply enters only at ten taps on TopMetal2, five per rail, at the centres
+of the edge segments in the die margin: VDD, VSS, VDD, VSS, VDD from west to
+east along the north edge and VSS, VDD, VSS, VDD, VSS along the south edge
+(Roller-FQM specification, section Power grid). The chip grid must reach every
+tap. A tap left unconnected raises the drop and the current of its neighbours,
+and neither was analysed.
+
+The block's own static drop is given in the tables at the end, with the ideal
+supply at the ten taps. Drops of the levels add, so the chip grid's share is
+the specification's 2% at 1.25 times the workload power less the block's own
+drop at that power. With the current figures the chip may drop 1.2% on VDD and
+1.1% on VSS up to the taps at 1.25 times the power, or a little under 1% at the
+workload power itself.
+
+The tap currents and drops rest on the power of the sign-off run, which is
+taken at the typical corner from the insert-storm workload with the memories'
+Liberty energies, and are estimates. The chip grid should be sized for the
+electromigration limit at 1.25 times these currents, as the block was.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - mode
+     - case analysis
+     - clocks
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 0
+     - ``clk_core`` 8.333 ns, ``clk_reg`` 33.333 ns
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - both 40 ns
+   * - capture
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - both 40 ns
+   * - mbist
+     - ``test_mode`` = 0, ``mbist_en`` = 1
+     - as func
+
+``clk_core`` and ``clk_reg`` are asynchronous. Their frequencies and phases
+need no relation, because every signal between them crosses through a
+synchronizer or a qualified hold inside the block. They may come from
+unrelated sources, and the chip must not balance them against each other. Setup
+uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode.
+
+Each clock has its own tree inside the block, and the model gives its insertion
+delay as minimum and maximum clock tree paths. The memories are clocked about
+0.5 ns before the flops on purpose, so the minimum path of ``clk_core`` lies well
+under the registers' mean arrival. Port budgets are counted from the mean
+arrival at the registers, and the chip should balance its own flops to that
+figure of each corner (tables at the end).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through two-flop synchronizers inside the block, so the chip may drive
+them from any clock or none. Each must stay low for at least four ``clk_reg``
+periods, 134 ns in the functional and BIST modes and 160 ns in the test modes.
+They may be asserted in any order and overlap in any way, and no order of
+release is required (Roller-FQM interface, section Resets).
+
+``rst_core_n`` alone
+  clears the datapath, the registers, the counters and the BIST status, and both
+  ends of the register handshake. The datapath leaves reset six ``clk_core``
+  edges after the pin rises and runs its initialization sweep of 512 cycles.
+  ``cls_ready`` and ``sch_deq_ready`` stay low until the sweep ends, and a held
+  register request is done after it.
+
+``rst_reg_n`` alone
+  abandons the register access in progress, clears ``reg_rdata``, and leaves
+  the registers and the traffic alone. A request raised after the release is
+  taken at the fifth ``clk_reg`` edge after the pin at the earliest.
+
+In ``test_mode`` the synchronizers are bypassed, so the tester drives every
+reset directly.
+
+Test
+----
+
+Scan uses eight chains, stitched by location after placement, with one
+scan-enable ``scan_en`` and ``test_mode`` held at 1 in both scan modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - chains
+     - clock
+     - flops each
+     - pins
+   * - 0 to 6
+     - ``clk_core``
+     - 891 or 892
+     - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+   * - 7
+     - ``clk_reg``
+     - 85
+     - ``scan_in[7]``, ``scan_out[7]``
+
+Scan inputs and outputs are timed against a quarter of their clock's period.
+The lengths are those that the scan simulation traced in the final netlist of
+this layout, and they change with each new netlist.
+
+The memory BIST tests all 14 macros in parallel at ``clk_core``:
+
+1. Raise ``mbist_en`` (asynchronous, synchronized inside) and hold it. The
+   datapath is held in reset, and ``cls_ready`` and ``sch_deq_ready`` fall.
+2. ``mbist_done`` rises at the 6,664th ``clk_core`` edge after the first edge
+   that samples ``mbist_en`` = 1, about 55.5 us at 120 MHz. ``mbist_fail`` is
+   valid with it and is 1 if any macro failed. ``BIST_STATUS`` names the
+   failing macros over the register port.
+3. Lower ``mbist_en`` once ``mbist_done`` has been seen. The datapath leaves
+   reset four edges later and runs the initialization sweep before its ports
+   open again.
+
+``mbist_done`` and ``mbist_fail`` are levels that hold until the next run or
+``rst_core_n``.
+
+The hand-off run simulates the final netlist: a shift through every chain, and
+a full BIST run that must end at edge 6,664 with every macro passing. A copy
+with one chain broken and 24 runs with a stuck read bit in one macro port each
+must fail.
+
+Timing model
+------------
+
+Each corner's model was written in a session with that corner alone, from
+sign-off's extraction of that corner and from the layout constraints without
+their driving cells. Those constraints leave ``test_mode``, ``scan_en`` and
+``mbist_en`` free, so one model holds the arcs of all four modes at the
+functional clocks. The arcs include the block's 5% OCV derate, so the chip
+analysis must not derate the model's instance again.
+
+The model leaves out:
+
+* exceptions with ``-through`` or ``-to``, which the router's model writer
+  drops, so the model may be tighter than the block,
+* hold arcs of ``rst_core_n``, ``rst_reg_n`` and ``mbist_en``, which are
+  asynchronous and keep only their 8 ns setup bound,
+* paths inside the block, which sign-off judged, and crosstalk from chip
+  wires, which the obstructions exclude.
+
+``scan_en`` and ``test_mode`` have arcs to every flop, though every sign-off
+mode holds them constant. In the shift mode these arcs make the model's worst
+scan input 5.3 ns more pessimistic than sign-off at the slow corner in that
+run, with 22.4 ns of slack left in the 40 ns period.
+
+The check of the models (``make handoff-model-check``) times each model with
+the sign-off run's driver, load, clocks and port budgets, shifted from the mean
+register arrival to the clock pins, and compares each interface's worst setup,
+hold and clock-to-output slack with the sign-off run's. In the hand-off run on
+the layout of commit 818643e, outputs differed by 0.089 ns at most, the model
+being the more pessimistic wherever the gap exceeded 5 ps, and functional inputs
+by 0.012 ns at most. The comparison uses 1.05 and 0.95 times the mean arrival for the late and
+early reference, which is exact only if the 5% derate applies to every delay of
+the clock path. The sign-off run lists only the worst path of each endpoint,
+so an input path that is not the worst at its endpoint is not compared.
+
+Estimates
+---------
+
+These figures rest on a model of the memories and are estimates:
+
+* the tap currents, static drops and electromigration shares, through the
+  typical-corner power of the workload with the memories' Liberty energies,
+* the clock and port figures through the memories' Liberty timing at each
+  corner, which the kit gives at -55 C for the fast corner and not at -40 C.
+
+The sign-off DRC and LVS treat the memories as black boxes. Their contents in
+the GDS are the kit's own and were not checked by this project.
+
+.. include:: integration_figures.rst
