@@ -11,7 +11,9 @@ lookup, one enqueue and one dequeue every two cycles.
 ![Layout of roller_fqm](runs/layout.png)
 
 The specification is doc/spec.rst, the ports and registers are in
-doc/interface.rst, and the review of the plan is doc/design_review.rst.
+doc/interface.rst, the review of the plan is doc/design_review.rst, and what
+chip integration needs beyond the hand-off views (`make handoff`) is in
+doc/integration.rst.
 
 ## Targets and results
 
