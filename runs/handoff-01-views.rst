@@ -18,7 +18,10 @@ sign-off run of that commit (run record Sign-off 02)::
     drop/VSS  0.70917 % (at most 1.6), 8.51 mV
 
 The supply report now checks that the sign-off run judged the same DEF as the
-views, and stops otherwise.
+views, and stops otherwise. Given the first run's folder it stops::
+
+    FAIL supply report: .../roller_fqm_93b5ab8/report.json judged another layout
+    than build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.def
 
 The views were then built with ``make handoff-views handoff-supply
 handoff-lef-check handoff-model-check`` and ``make scan-sim mbist-sim``, with
