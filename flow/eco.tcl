@@ -2,22 +2,171 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set start_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set result_db $::env(RESULTS_DIR)/5_route.odb
 
-# EDITS
-# The routed design takes no metal change yet. An edit goes here as netlist commands between
-# global_route -start_incremental and -end_incremental, with odb::dbWire_destroy on every net
-# whose pins changed, followed by detailed_route and filler_placement.
-set edits 0
+# EDIT LIST
+# One edit a line: "net NAME" makes a net, "connect INSTANCE PIN NET" and
+# "disconnect INSTANCE PIN" change one pin. Every line is checked before anything changes, so
+# a list that names a missing object leaves the database as it was.
+set edits {}
+set new_nets {}
+set stream [open $::env(ECO_EDITS)]
+set number 0
+while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line eq ""} continue
+    set where "$::env(ECO_EDITS):$number"
+    switch -- [lindex $line 0] {
+        net {
+            if {[llength $line] != 2} { utl::error FLW 972 "$where: net takes one name" }
+            if {[$block findNet [lindex $line 1]] ne "NULL" || [lindex $line 1] in $new_nets} {
+                utl::error FLW 973 "$where: net [lindex $line 1] exists already"
+            }
+            lappend new_nets [lindex $line 1]
+        }
+        connect - disconnect {
+            set words [expr {[lindex $line 0] eq "connect" ? 4 : 3}]
+            if {[llength $line] != $words} { utl::error FLW 974 "$where: [lindex $line 0] takes [expr {$words - 1}] names" }
+            set inst [$block findInst [lindex $line 1]]
+            if {$inst eq "NULL"} { utl::error FLW 975 "$where: no instance [lindex $line 1]" }
+            if {[$inst findITerm [lindex $line 2]] eq "NULL"} { utl::error FLW 976 "$where: [lindex $line 1] has no pin [lindex $line 2]" }
+            if {$words == 4 && [$block findNet [lindex $line 3]] eq "NULL" && [lindex $line 3] ni $new_nets} {
+                utl::error FLW 977 "$where: no net [lindex $line 3]"
+            }
+        }
+        default { utl::error FLW 978 "$where: unknown edit [lindex $line 0]" }
+    }
+    lappend edits $line
+}
+close $stream
+utl::info FLW 971 "ECO: [llength $edits] edits in $::env(ECO_EDITS)"
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+# The layers come from the routing settings, as in the flow's own detailed routing. Limiting
+# the router to Metal5 here would route the TopMetal1 clock spine anew.
+proc detailed_route_eco {} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    set markers 0
+    if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+        set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    if {$markers} { utl::error FLW 979 "ECO: $markers routing violations, see 5_4_eco_drc.rpt" }
+}
+
+# METAL EDITS
+# The cells stay where they are. Spares are dont_touch until they are taken, so the mark is
+# cleared on every instance that an edit names. Each net that gains or loses a pin loses its
+# wires and is routed again.
+if {[llength $edits]} {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    set touched {}
+    foreach edit $edits {
+        switch -- [lindex $edit 0] {
+            net { odb::dbNet_create $block [lindex $edit 1] }
+            connect - disconnect {
+                set inst [$block findInst [lindex $edit 1]]
+                $inst setDoNotTouch 0
+                set iterm [$inst findITerm [lindex $edit 2]]
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend touched [$iterm getNet]
+                    $iterm disconnect
+                }
+                if {[lindex $edit 0] eq "connect"} {
+                    set net [$block findNet [lindex $edit 3]]
+                    $iterm connect $net
+                    lappend touched $net
+                }
+            }
+        }
+    }
+    set touched [lsort -unique $touched]
+    destroy_wires $touched
+    global_route -end_incremental
+    detailed_route_eco
+    utl::info FLW 944 "ECO: [llength $touched] nets routed again"
+}
+
+# PARASITICS
+# The sign-off run's own parasitics judge the database when they are newer than it and no edit
+# has changed a net. Otherwise the flow's rules extract it, once for both corners.
+set signoff_spef {}
+if {![llength $edits] && [info exists ::env(ECO_SPEF_DIR)]} {
+    foreach corner $::env(CORNERS) {
+        set matches [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+        if {[llength $matches] == 1 && [file mtime [lindex $matches 0]] > [file mtime $start_db]} {
+            lappend signoff_spef $corner [lindex $matches 0]
+        }
+    }
+    if {[llength $signoff_spef] != 2 * [llength $::env(CORNERS)]} { set signoff_spef {} }
+}
+proc read_parasitics {signoff_spef} {
+    if {[llength $signoff_spef]} {
+        foreach {corner file} $signoff_spef { read_spef -corner $corner $file }
+        utl::info FLW 945 "ECO: sign-off parasitics [join [dict values $signoff_spef] {, }]"
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+        foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef }
+    }
+}
+read_parasitics $signoff_spef
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+utl::info FLW 946 [format "ECO: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+
+# TIMING REPAIR
+# Only a violation opens the placement. Repair moves and adds cells, so the fillers go first
+# and every net on a new, moved or resized cell is routed again.
+set repaired 0
+if {$setup < 0 || $hold < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    remove_fillers
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    if {$setup < 0} { repair_timing -setup -setup_margin 0 }
+    if {$hold < 0} { repair_timing -hold -hold_margin 0 }
+    detailed_placement
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend changed [$iterm getNet] }
+        }
+    }
+    set changed [lsort -unique $changed]
+    destroy_wires $changed
+    global_route -end_incremental
+    detailed_route_eco
+    filler_placement $::env(FILL_CELLS)
+    set repaired [llength $changed]
+    read_parasitics {}
+    utl::info FLW 947 [format "ECO: %d nets routed again after repair, worst setup %.3f ns, worst hold %.3f ns" \
+        $repaired [worst_slack -max] [worst_slack -min]]
+}
 
 # RESULT
-# The extracted parasitics are read back for each corner, since one extraction annotates
-# only the first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef }
-utl::info FLW 971 "ECO: $edits edits"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-write_db $::env(RESULTS_DIR)/5_route.odb
+# With nothing to do the routed database passes on as it is, byte for byte.
+if {[llength $edits] || $repaired} {
+    write_db $result_db
+} else {
+    file copy -force $start_db $result_db
+    file mtime $result_db [clock seconds]
+}
 file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
