@@ -73,7 +73,7 @@ $(FLOW_STAMPS)/grt.sha: FORCE
 $(FLOW_STAMPS)/route.sha: FORCE
 	$(call content_stamp,$@,flow/clock_preroute.tcl)
 $(FLOW_STAMPS)/eco.sha: FORCE
-	$(call content_stamp,$@,flow/eco.tcl)
+	$(call content_stamp,$@,flow/eco.tcl $(ECO_EDITS))
 $(FLOW_STAMPS)/finish.sha: FORCE
 	$(call content_stamp,$@,flow/fill.json)
 
@@ -91,11 +91,16 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 
 # The ECO script reads the routed database with its filler cells and writes the one that
-# finishing starts from.
+# finishing starts from. It takes the metal edits of ECO_EDITS, and the sign-off run's
+# parasitics when they are newer than the database.
+ECO_EDITS ?= $(abspath eco/edits.txt)
+ECO_SPEF_DIR ?= $(abspath $(BUILD))/signoff/roller_fqm/parasitics
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
+	rm -f $@
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		LAYOUT_SDC=$(abspath constraints/layout.sdc)
-	test $@ -nt $<
+		LAYOUT_SDC=$(abspath constraints/layout.sdc) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	test -s $@ && test $@ -nt $<
 
 eco: $(FLOW_RESULTS)/5_route.odb
 
@@ -127,3 +132,27 @@ $(FLOW_PICTURE): $(FLOW_FINAL_DEF)
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
 picture: $(FLOW_PICTURE)
+
+# Slack of the final layout with the Metal1 to Metal5 fill of its GDS brought in as grounded
+# metal, beside the same layout without it, in the functional and scan modes.
+FILL_TIMING_DIR = $(FLOW_WORK)/$(FLOW_VARIANT)/fill_timing
+FILL_TIMING_GDS ?= $(FLOW_GDS)
+FILL_TIMING_MODES = func shift capture
+
+.PHONY: fill-timing
+
+fill-timing:
+	test -s $(FILL_TIMING_GDS) && test -s $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FILL_TIMING_DIR)
+	rm -f $(FILL_TIMING_DIR)/slack.txt
+	$(PYTHON) scripts/fill_shapes.py $(FILL_TIMING_GDS) --out $(FILL_TIMING_DIR)/fill.txt
+	for mode in $(FILL_TIMING_MODES); do for name in nofill fill; do \
+	  shapes=$$(test $$name = fill && echo $(FILL_TIMING_DIR)/fill.txt); \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(abspath scripts/fill_timing.tcl) RUN_LOG_NAME_STEM=fill_timing_$${name}_$$mode \
+	    FILL_TIMING_DB=$(FLOW_RESULTS)/6_final.odb FILL_TIMING_NAME=$$name FILL_TIMING_MODE=$$mode \
+	    FILL_TIMING_SHAPES=$$shapes FILL_TIMING_SDC=$(abspath constraints/$$mode.sdc) \
+	    FILL_TIMING_DIR=$(FILL_TIMING_DIR) > /dev/null; \
+	  grep -h "^FILL TIMING $$name $$mode " $(FLOW_LOGS)/fill_timing_$${name}_$$mode.log >> $(FILL_TIMING_DIR)/slack.txt; \
+	done; done
+	cat $(FILL_TIMING_DIR)/slack.txt
+	test $$(grep -c "^FILL TIMING" $(FILL_TIMING_DIR)/slack.txt) -eq 12
