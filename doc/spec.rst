@@ -1108,7 +1108,10 @@ by a script of our own, in tiles cut from the free space, 1 um off every
 drawn shape, off the memories below Metal5 and 2 um off the clock trunk. This
 brings them from 9 to 28% to 38 to 48% against the kit's 35% minimum (run
 record Fill 01). The fill is in the GDS only, so the extracted timing does
-not include its capacitance.
+not include its capacitance. Taken as grounded metal it cost the worst func
+setup path 75 ps and the scan modes 212 ps at 1.0 um from signal wires, and
+27 ps and 128 ps at the 1.5 um that the fill now keeps from them (run record
+Fill 02).
 
 Clock distribution
 ------------------
@@ -1163,6 +1166,90 @@ chain. The first netlist gives 840 or 841 flops on each ``clk_core`` chain and
 85 on the ``clk_reg`` chain. ``scan_en`` gets a balanced tree of
 ``sg13g2_buf_4`` before repair, which would otherwise string its loads on
 chains of buffers, 878 buffers for the first netlist's 5,970 loads.
+
+The spare flops are stitched with the others, so every scan flop stays on a
+chain and the chain counts do not change. In the layout with spare cells
+(commit c2ea280) the seven ``clk_core`` chains hold 898 or 899 flops and the
+``clk_reg`` chain 85, and the layout rules pass on its placed DEF.
+
+The worst setup item of the shift and capture modes (+1.210 ns in the frozen
+sign-off run, slow corner) is not a clocked path. It is the recovery check
+from ``rst_core_n`` to the reset pin of ``u_reg_core.seed1_q[24]``, through the
+input buffer, 7 buffers, a test-mode multiplexer that passes the pin around
+the synchronizer, and 24 more buffers of the reset net, 6.50 ns in all. With
+``test_mode`` high the pin reaches the reset pins directly, so the path keeps
+the 8 ns bound of the asynchronous inputs, which does not grow with the 40 ns
+test period while every clocked path gains 32 ns. It is bounded by that
+8 ns less 0.29 ns of recovery time, and its length comes from the run across
+the core from the south pin to the register street in the north and from the
+buffers that repair strung on the reset net.
+
+Spare cells
+-----------
+
+Spare cells let a late logic fix be made in the metal layers alone. About 1%
+of the logic cells are spares, in groups of six, with inputs tied off and
+outputs open. The flow adds them after global placement and before the scan
+stitch. The group count is 1% of the logic cells (buffers, ties and memories
+aside) divided by six, which for the frozen netlist's 30,564 placed logic
+cells gives 51 groups and 306 spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 51 each
+     - any small gate function
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_4``
+     - 26, 25
+     - polarity, and driving a longer or heavier net
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 26, 25
+     - an added enable or clear on a term in one level
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 26, 25
+     - a select or bypass, and a parity or hash bit
+   * - ``sg13g2_sdfrbpq_1``
+     - 51
+     - a missed pipeline stage or a new status bit
+
+The mix follows the fixes that are likely here: small control changes, which
+NAND2, NOR2 and the AOI and OAI cover, and datapath changes to the hash and
+parity, which need XOR and mux. Every group has one flop, because a fix that
+moves a decision by a cycle needs a register near the logic.
+
+Placement:
+
+* The core is cut into tiles of about 300 um (8 by 5). Each tile takes groups
+  in proportion to its logic cells, by largest remainder, so the spares
+  follow the logic. 29 groups fall in the lookup band and 11 in each link
+  channel.
+* A tile's cells are split by x into as many parts as it has groups, and each
+  group is placed at the logic cell nearest the centroid of its part, which
+  keeps it out of the memory halos. Detailed placement then legalizes it.
+
+Tie-offs and connections:
+
+* The gates of a group share tie-low cells of at most eight loads, the
+  library's fanout limit. Each flop has its own tie-low on D and tie-high on
+  ``RESET_B``.
+* The flop takes ``clk_core`` and ``scan_en`` like every register and is
+  stitched into a chain. Its clock pin is therefore on the tree, so a flop
+  taken into use needs no new clock wire.
+* Gates and ties are dont_touch, so that repair does not remove them. The
+  flops are not, because the tree builder stops on a dont_touch register. The
+  ECO stage clears the mark on every instance that an edit names.
+
+The sign-off help asks for no allowance for spare cells, and none is listed.
+In the layout with spare cells the flow's own figures after routing were
++0.419 ns of setup and +0.068 ns of hold, against +0.498 ns and +0.061 ns
+for the same netlist without spares at the same thread count, with no router
+violation. The spare cells lie on no timing path, so the change comes from
+the placement around them. That layout has not been through a sign-off run.
 
 Decision cycle
 --------------

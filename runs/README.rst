@@ -20,6 +20,7 @@ route, depth 11, stock tree   969ffc1  GDS            +0.297  0       +0.072   2
 clock spine, depth 8          9f1ce46  GDS            +0.262  0       +0.019   1         0    59%            route-02-clock-spine.rst
 density fill, depth 8         c2f75e9  GDS            n/a     n/a     n/a      n/a       0    59%            fill-01-density.rst
 frozen RTL, clean checkout    818643e  sign-off       +0.533  0       +0.084   2         0    60%            signoff-02-frozen.rst
+fill as grounded metal        de7830a  GDS            +0.409  0       +0.059   n/a       n/a  60%            fill-02-timing.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
