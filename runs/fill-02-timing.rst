@@ -21,20 +21,20 @@ level.
 Result
 ------
 
-=================================  ========  ==========  ================  ===================
-figure                             no fill   fill 1.0 um fill 1.5 um off    sign-off, frozen run
-                                                         signal wires
-=================================  ========  ==========  ================  ===================
-setup, func, slow                  +0.484    +0.409      +0.457            +0.533
-setup, func, fast                  +2.976    +2.935      +2.946            +3.065
-hold, func, fast                   +0.060    +0.059      +0.059            +0.084
-hold, func, slow                   +0.209    +0.248      +0.248            +0.241
-setup, shift and capture, slow     +1.357    +1.145      +1.229            +1.210
-setup, shift and capture, fast     +5.280    +5.205      +5.239            +5.380
-hold, shift and capture, fast      +0.060    +0.059      +0.059            +0.084
-=================================  ========  ==========  ================  ===================
+================================  ========  ============  ============  ====================
+figure                            no fill   fill 1.0 um   fill 1.5 um   sign-off, frozen
+================================  ========  ============  ============  ====================
+setup, func, slow                 +0.484    +0.409        +0.457        +0.533
+setup, func, fast                 +2.976    +2.935        +2.946        +3.065
+hold, func, fast                  +0.060    +0.059        +0.059        +0.084
+hold, func, slow                  +0.209    +0.248        +0.248        +0.241
+setup, shift and capture, slow    +1.357    +1.145        +1.229        +1.210
+setup, shift and capture, fast    +5.280    +5.205        +5.239        +5.380
+hold, shift and capture, fast     +0.060    +0.059        +0.059        +0.084
+================================  ========  ============  ============  ====================
 
-All figures are in ns. The 1.5 um column was timed in the func and shift
+All figures are in ns, and the fill columns give its space from signal
+wires. The 1.5 um column was timed in the func and shift
 modes only. Capture gave the same figures as shift in every other run.
 
 Grounded fill raises the total signal capacitance by 8.4% (531.8 to
