@@ -1170,7 +1170,8 @@ chains of buffers, 878 buffers for the first netlist's 5,970 loads.
 The spare flops are stitched with the others, so every scan flop stays on a
 chain and the chain counts do not change. In the layout with spare cells
 (commit c2ea280) the seven ``clk_core`` chains hold 898 or 899 flops and the
-``clk_reg`` chain 85, and the layout rules pass on its placed DEF.
+``clk_reg`` chain 85. The layout rules pass on its placed DEF, and the scan
+shift simulation of its final netlist passes through all eight chains.
 
 The worst setup item of the shift and capture modes (+1.210 ns in the frozen
 sign-off run, slow corner) is not a clocked path. It is the recovery check
