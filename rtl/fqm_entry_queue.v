@@ -12,6 +12,7 @@ module fqm_entry_queue #(
 
   // HEAD
   input  wire                 take,         // head entry leaves, must be valid
+  input  wire                 rotate,       // head entry moves to the tail, never with push
   output wire                 head_valid,
   output wire [47:0]          head_key,
   output wire [8:0]           head_ctx,
@@ -33,6 +34,7 @@ module fqm_entry_queue #(
   // POINTERS
   // A hole left by the sweep at the head is stepped over at once.
   wire advance;
+  wire enter;
   wire [5:0] head_next;
   wire [5:0] tail_next;
 
@@ -57,7 +59,8 @@ module fqm_entry_queue #(
   assign head_valid = (used != 6'd0) && head_entry_valid;
   assign head_key = head_entry_key;
   assign head_ctx = head_entry_ctx;
-  assign advance = take || ((used != 6'd0) && !head_entry_valid);
+  assign advance = take || rotate || ((used != 6'd0) && !head_entry_valid);
+  assign enter = push || rotate;
   assign head_next = (head == DEPTH - 1) ? 6'd0 : head + 6'd1;
   assign tail_next = (tail == DEPTH - 1) ? 6'd0 : tail + 6'd1;
 
@@ -70,29 +73,36 @@ module fqm_entry_queue #(
       if (advance) begin
         head <= head_next;
       end
-      if (push) begin
+      if (enter) begin
         tail <= tail_next;
       end
-      if (push && !advance) begin
+      if (enter && !advance) begin
         used <= used + 6'd1;
-      end else if (advance && !push) begin
+      end else if (advance && !enter) begin
         used <= used - 6'd1;
       end
     end
   end
 
   // ENTRIES
+  // In a full queue the head slot is also the tail slot, so a rotated entry
+  // stays where it is and only the pointers move.
+  wire [47:0] enter_key;
+  wire [8:0]  enter_ctx;
   integer v;
   integer e;
+
+  assign enter_key = rotate ? head_entry_key : push_key;
+  assign enter_ctx = rotate ? head_entry_ctx : push_ctx;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= {DEPTH{1'b0}};
     end else begin
       for (v = 0; v < DEPTH; v = v + 1) begin
-        if (push && (tail == v[5:0])) begin
+        if (enter && (tail == v[5:0])) begin
           entry_valid[v] <= 1'b1;
-        end else if ((take && (head == v[5:0])) || (kill && (kill_slot == v[5:0]))) begin
+        end else if (((take || rotate) && (head == v[5:0])) || (kill && (kill_slot == v[5:0]))) begin
           entry_valid[v] <= 1'b0;
         end
       end
@@ -101,9 +111,9 @@ module fqm_entry_queue #(
 
   always @(posedge clk) begin
     for (e = 0; e < DEPTH; e = e + 1) begin
-      if (push && (tail == e[5:0])) begin
-        key_q[e] <= push_key;
-        ctx_q[e] <= push_ctx;
+      if (enter && (tail == e[5:0])) begin
+        key_q[e] <= enter_key;
+        ctx_q[e] <= enter_ctx;
       end
     end
   end

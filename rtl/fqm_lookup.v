@@ -66,6 +66,7 @@ module fqm_lookup #(
   output reg                 ev_hit,
   output reg                 ev_learn,
   output reg                 ev_drop,
+  output reg                 ev_learn_drop,
   output reg                 ev_parity
 );
 
@@ -239,10 +240,16 @@ module fqm_lookup #(
   assign busy = c0_valid || c1_valid || c2_valid || c3_valid || c4_valid || lk_valid;
 
   // C5 CONTEXT AND RESULT
+  // A new flow that finds the insert queue full is dropped with no context
+  // taken. It is never pushed, so a later descriptor of its key misses.
+  wire iq_full;
   wire learn;
+  wire learn_drop;
   wire drop;
 
-  assign learn = c4_valid && !c4_hit && c4_sop && free_any;
+  assign iq_full = (iq_used == DEPTH);
+  assign learn = c4_valid && !c4_hit && c4_sop && free_any && !iq_full;
+  assign learn_drop = c4_valid && !c4_hit && c4_sop && iq_full;
   assign drop = c4_valid && !c4_hit && !learn;
   assign alloc = learn;
   assign insert_valid = learn;
@@ -260,6 +267,7 @@ module fqm_lookup #(
       ev_hit <= 1'b0;
       ev_learn <= 1'b0;
       ev_drop <= 1'b0;
+      ev_learn_drop <= 1'b0;
       ev_parity <= 1'b0;
     end else begin
       lk_valid <= c4_valid;
@@ -272,24 +280,17 @@ module fqm_lookup #(
       ev_hit <= c4_valid && c4_hit;
       ev_learn <= learn;
       ev_drop <= drop;
+      ev_learn_drop <= learn_drop;
       ev_parity <= c4_parity;
     end
   end
 
   // CLASSIFIER READY
-  // Every descriptor between acceptance and its insert may miss, so each
-  // needs a free insert-queue entry before the next one is accepted.
-  wire [5:0] in_flight;
-  wire       room;
-
-  assign in_flight = {5'd0, accept} + {5'd0, c0_valid} + {5'd0, c1_valid} + {5'd0, c2_valid} + {5'd0, c3_valid} + {5'd0, c4_valid};
-  assign room = ({1'b0, iq_used} + {1'b0, in_flight} + 7'd1) <= DEPTH;
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cls_ready <= 1'b0;
     end else begin
-      cls_ready <= ready_slot && lookup_open && room;
+      cls_ready <= ready_slot && lookup_open;
     end
   end
 

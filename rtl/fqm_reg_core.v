@@ -33,6 +33,7 @@ module fqm_reg_core (
   input  wire        ev_hit,
   input  wire        ev_learn,
   input  wire        ev_drop_tbl,
+  input  wire        ev_learn_drop,
   input  wire        ev_move,
   input  wire        ev_stash_put,
   input  wire        ev_retire,
@@ -54,31 +55,32 @@ module fqm_reg_core (
 );
 
   // WORD ADDRESSES
-  localparam [9:0] ADDR_ID              = 10'h000;
-  localparam [9:0] ADDR_CONTROL         = 10'h001;
-  localparam [9:0] ADDR_STATUS          = 10'h002;
-  localparam [9:0] ADDR_SEED0           = 10'h004;
-  localparam [9:0] ADDR_SEED1           = 10'h005;
-  localparam [9:0] ADDR_QUEUE_LIMIT     = 10'h008;
-  localparam [9:0] ADDR_DESC_COUNT      = 10'h040;
-  localparam [9:0] ADDR_HIT_COUNT       = 10'h041;
-  localparam [9:0] ADDR_LEARN_COUNT     = 10'h042;
-  localparam [9:0] ADDR_ENQ_COUNT       = 10'h043;
-  localparam [9:0] ADDR_DROP_COUNT      = 10'h044;
-  localparam [9:0] ADDR_DEQ_COUNT       = 10'h045;
-  localparam [9:0] ADDR_DEQ_EMPTY_COUNT = 10'h046;
-  localparam [9:0] ADDR_MOVE_COUNT      = 10'h047;
-  localparam [9:0] ADDR_STASH_PUT_COUNT = 10'h048;
-  localparam [9:0] ADDR_RETIRE_COUNT    = 10'h049;
-  localparam [9:0] ADDR_ERROR_COUNT     = 10'h04A;
-  localparam [9:0] ADDR_PARITY_COUNT    = 10'h04B;
-  localparam [9:0] ADDR_FRAMING_COUNT   = 10'h04C;
-  localparam [9:0] ADDR_FREE_CTX        = 10'h080;
-  localparam [9:0] ADDR_FREE_CELLS      = 10'h081;
-  localparam [9:0] ADDR_STASH_USED      = 10'h082;
-  localparam [9:0] ADDR_IQ_USED         = 10'h083;
-  localparam [9:0] ADDR_OPEN_PACKETS    = 10'h084;
-  localparam [9:0] ADDR_BIST_STATUS     = 10'h0C0;
+  localparam [9:0] ADDR_ID               = 10'h000;
+  localparam [9:0] ADDR_CONTROL          = 10'h001;
+  localparam [9:0] ADDR_STATUS           = 10'h002;
+  localparam [9:0] ADDR_SEED0            = 10'h004;
+  localparam [9:0] ADDR_SEED1            = 10'h005;
+  localparam [9:0] ADDR_QUEUE_LIMIT      = 10'h008;
+  localparam [9:0] ADDR_DESC_COUNT       = 10'h040;
+  localparam [9:0] ADDR_HIT_COUNT        = 10'h041;
+  localparam [9:0] ADDR_LEARN_COUNT      = 10'h042;
+  localparam [9:0] ADDR_ENQ_COUNT        = 10'h043;
+  localparam [9:0] ADDR_DROP_COUNT       = 10'h044;
+  localparam [9:0] ADDR_DEQ_COUNT        = 10'h045;
+  localparam [9:0] ADDR_DEQ_EMPTY_COUNT  = 10'h046;
+  localparam [9:0] ADDR_MOVE_COUNT       = 10'h047;
+  localparam [9:0] ADDR_STASH_PUT_COUNT  = 10'h048;
+  localparam [9:0] ADDR_RETIRE_COUNT     = 10'h049;
+  localparam [9:0] ADDR_ERROR_COUNT      = 10'h04A;
+  localparam [9:0] ADDR_PARITY_COUNT     = 10'h04B;
+  localparam [9:0] ADDR_FRAMING_COUNT    = 10'h04C;
+  localparam [9:0] ADDR_LEARN_DROP_COUNT = 10'h04D;
+  localparam [9:0] ADDR_FREE_CTX         = 10'h080;
+  localparam [9:0] ADDR_FREE_CELLS       = 10'h081;
+  localparam [9:0] ADDR_STASH_USED       = 10'h082;
+  localparam [9:0] ADDR_IQ_USED          = 10'h083;
+  localparam [9:0] ADDR_OPEN_PACKETS     = 10'h084;
+  localparam [9:0] ADDR_BIST_STATUS      = 10'h0C0;
 
   localparam [31:0] ID_VALUE = 32'h46514D31;
 
@@ -173,13 +175,13 @@ module fqm_reg_core (
 
   // EVENT REGISTERS
   // The pulses come from all over the datapath, so they are registered here before the 32-bit increments.
-  reg [14:0] event_q;
+  reg [15:0] event_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_q <= 15'd0;
+      event_q <= 16'd0;
     end else begin
-      event_q <= {ev_framing, ev_parity_q, ev_err_pkt, ev_deq_empty, ev_deq, ev_drop_q, ev_enq,
+      event_q <= {ev_learn_drop, ev_framing, ev_parity_q, ev_err_pkt, ev_deq_empty, ev_deq, ev_drop_q, ev_enq,
                   ev_parity_tbl, ev_retire, ev_stash_put, ev_move, ev_drop_tbl, ev_learn, ev_hit, ev_desc};
     end
   end
@@ -199,14 +201,15 @@ module fqm_reg_core (
   wire err_pkt_event = event_q[12];
   wire parity_q_event = event_q[13];
   wire framing_event = event_q[14];
+  wire learn_drop_event = event_q[15];
 
   // COUNTER CLEARS
   // A clear lands one cycle after the access strobe, so the crossing address only feeds a short decode.
-  reg [12:0] clear_q;
+  reg [13:0] clear_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_q <= 13'd0;
+      clear_q <= 14'd0;
     end else begin
       clear_q[0] <= write & (req_addr == ADDR_DESC_COUNT);
       clear_q[1] <= write & (req_addr == ADDR_HIT_COUNT);
@@ -221,6 +224,7 @@ module fqm_reg_core (
       clear_q[10] <= write & (req_addr == ADDR_ERROR_COUNT);
       clear_q[11] <= write & (req_addr == ADDR_PARITY_COUNT);
       clear_q[12] <= write & (req_addr == ADDR_FRAMING_COUNT);
+      clear_q[13] <= write & (req_addr == ADDR_LEARN_DROP_COUNT);
     end
   end
 
@@ -238,6 +242,7 @@ module fqm_reg_core (
   wire [31:0] error_count;
   wire [31:0] parity_count;
   wire [31:0] framing_count;
+  wire [31:0] learn_drop_count;
 
   fqm_event_counter u_desc_count (
     .clk    (clk),
@@ -345,37 +350,46 @@ module fqm_reg_core (
     .value  (framing_count)
   );
 
+  fqm_event_counter u_learn_drop_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (clear_q[13]),
+    .amount ({1'b0, learn_drop_event}),
+    .value  (learn_drop_count)
+  );
+
   // READ DATA
   reg [31:0] read_value;
 
   always @(*) begin
     case (req_addr)
-      ADDR_ID:              read_value = ID_VALUE;
-      ADDR_CONTROL:         read_value = {31'd0, lookup_en_q};
-      ADDR_STATUS:          read_value = {30'd0, tbl_empty, ~(table_init_done & queue_init_done)};
-      ADDR_SEED0:           read_value = seed0_q;
-      ADDR_SEED1:           read_value = seed1_q;
-      ADDR_QUEUE_LIMIT:     read_value = {19'd0, queue_limit_q};
-      ADDR_DESC_COUNT:      read_value = desc_count;
-      ADDR_HIT_COUNT:       read_value = hit_count;
-      ADDR_LEARN_COUNT:     read_value = learn_count;
-      ADDR_ENQ_COUNT:       read_value = enq_count;
-      ADDR_DROP_COUNT:      read_value = drop_count;
-      ADDR_DEQ_COUNT:       read_value = deq_count;
-      ADDR_DEQ_EMPTY_COUNT: read_value = deq_empty_count;
-      ADDR_MOVE_COUNT:      read_value = move_count;
-      ADDR_STASH_PUT_COUNT: read_value = stash_put_count;
-      ADDR_RETIRE_COUNT:    read_value = retire_count;
-      ADDR_ERROR_COUNT:     read_value = error_count;
-      ADDR_PARITY_COUNT:    read_value = parity_count;
-      ADDR_FRAMING_COUNT:   read_value = framing_count;
-      ADDR_FREE_CTX:        read_value = {22'd0, g_free_ctx};
-      ADDR_FREE_CELLS:      read_value = {19'd0, g_free_cells};
-      ADDR_STASH_USED:      read_value = {26'd0, g_stash_used};
-      ADDR_IQ_USED:         read_value = {26'd0, g_iq_used};
-      ADDR_OPEN_PACKETS:    read_value = {22'd0, g_open_packets};
-      ADDR_BIST_STATUS:     read_value = {14'd0, bist_running, bist_done, 2'd0, bist_fail};
-      default:              read_value = 32'd0;
+      ADDR_ID:               read_value = ID_VALUE;
+      ADDR_CONTROL:          read_value = {31'd0, lookup_en_q};
+      ADDR_STATUS:           read_value = {30'd0, tbl_empty, ~(table_init_done & queue_init_done)};
+      ADDR_SEED0:            read_value = seed0_q;
+      ADDR_SEED1:            read_value = seed1_q;
+      ADDR_QUEUE_LIMIT:      read_value = {19'd0, queue_limit_q};
+      ADDR_DESC_COUNT:       read_value = desc_count;
+      ADDR_HIT_COUNT:        read_value = hit_count;
+      ADDR_LEARN_COUNT:      read_value = learn_count;
+      ADDR_ENQ_COUNT:        read_value = enq_count;
+      ADDR_DROP_COUNT:       read_value = drop_count;
+      ADDR_DEQ_COUNT:        read_value = deq_count;
+      ADDR_DEQ_EMPTY_COUNT:  read_value = deq_empty_count;
+      ADDR_MOVE_COUNT:       read_value = move_count;
+      ADDR_STASH_PUT_COUNT:  read_value = stash_put_count;
+      ADDR_RETIRE_COUNT:     read_value = retire_count;
+      ADDR_ERROR_COUNT:      read_value = error_count;
+      ADDR_PARITY_COUNT:     read_value = parity_count;
+      ADDR_FRAMING_COUNT:    read_value = framing_count;
+      ADDR_LEARN_DROP_COUNT: read_value = learn_drop_count;
+      ADDR_FREE_CTX:         read_value = {22'd0, g_free_ctx};
+      ADDR_FREE_CELLS:       read_value = {19'd0, g_free_cells};
+      ADDR_STASH_USED:       read_value = {26'd0, g_stash_used};
+      ADDR_IQ_USED:          read_value = {26'd0, g_iq_used};
+      ADDR_OPEN_PACKETS:     read_value = {22'd0, g_open_packets};
+      ADDR_BIST_STATUS:      read_value = {14'd0, bist_running, bist_done, 2'd0, bist_fail};
+      default:               read_value = 32'd0;
     endcase
   end
 

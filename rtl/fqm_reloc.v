@@ -18,6 +18,7 @@ module fqm_reloc #(
   input  wire [8:0]   iq_head_ctx,
   input  wire [5:0]   iq_used,
   output wire         iq_take,
+  output wire         iq_rotate,       // head entry to the tail
 
   // STASH
   input  wire         stash_head_valid,
@@ -58,6 +59,7 @@ module fqm_reloc #(
   localparam [1:0] IDLE = 2'd0;
   localparam [1:0] FIRST = 2'd1;
   localparam [1:0] NEXT = 2'd2;
+  localparam [1:0] PROBE = 2'd3;
 
   localparam [2:0] NONE = 3'd0;
   localparam [2:0] START_IQ = 3'd1;
@@ -65,6 +67,8 @@ module fqm_reloc #(
   localparam [2:0] PLACE = 3'd3;
   localparam [2:0] EVICT = 3'd4;
   localparam [2:0] TO_STASH = 3'd5;
+  localparam [2:0] START_PROBE = 3'd6;
+  localparam [2:0] ROTATE = 3'd7;
 
   reg [1:0]  state;
   reg [2:0]  action;
@@ -147,12 +151,14 @@ module fqm_reloc #(
   // merely keeps a new path from starting in the same access.
   assign victim_fast = (state == FIRST) ? (way0_data[57] && way1_data[57]) : (next_way ? way1_data[57] : way0_data[57]);
 
+  // With the stash full a path that fails would have no place, so the
+  // insert-queue head is only probed for a free bucket.
   always @(*) begin
     start_next = NONE;
     if (from_stash && stash_head_valid) begin
       start_next = START_STASH;
-    end else if (!from_stash && iq_head_valid && !stash_full) begin
-      start_next = START_IQ;
+    end else if (!from_stash && iq_head_valid) begin
+      start_next = stash_full ? START_PROBE : START_IQ;
     end
   end
 
@@ -190,12 +196,29 @@ module fqm_reloc #(
           action_next = EVICT;
         end
       end
+      PROBE: begin
+        parity_seen = way0_parity_bad || way1_parity_bad;
+        if (!iq_head_valid) begin
+          action_next = NONE;
+        end else if (!way0_used) begin
+          action_next = PLACE;
+        end else if (!way1_used) begin
+          action_next = PLACE;
+          action_way_next = 1'b1;
+        end else begin
+          action_next = ROTATE;
+        end
+      end
       default: begin
         action_next = NONE;
       end
     endcase
-    chain_next = (action_next == PLACE) && !victim_fast && (start_next != NONE);
+    chain_next = (action_next == PLACE) && (state != PROBE) && !victim_fast && ((start_next == START_IQ) || (start_next == START_STASH));
   end
+
+  // The sweep removes entries only at the edge before the decision, so a
+  // probed head that it removed is seen here as an invalid head, and nothing
+  // is written or rotated.
 
   // A path's last write can carry the start of the next path in the same
   // access, when the new path reads no bank that the write uses.
@@ -252,6 +275,8 @@ module fqm_reloc #(
   // bucket go to different ways, so both fit the same phase-B access.
   wire       do_write;
   wire       do_evict;
+  wire       do_probe;
+  wire       probe_write;
   wire       chain_clear;
   wire       do_start;
   wire       start_stash;
@@ -261,6 +286,8 @@ module fqm_reloc #(
 
   assign do_write = commit && ((action == PLACE) || (action == EVICT));
   assign do_evict = commit && (action == EVICT);
+  assign do_probe = commit && (action == START_PROBE);
+  assign probe_write = commit && (action == PLACE) && (state == PROBE);
   assign write_bank = {action_way, pending_bank[action_way]};
   assign write_row = action_way ? pending_row[15:8] : pending_row[7:0];
   assign chain_clear = action_way ? (pending_bank[1] != hash1[8]) : (pending_bank[0] != hash0[8]);
@@ -272,8 +299,8 @@ module fqm_reloc #(
   wire read_way0;
   wire read_way1;
 
-  assign read_way0 = do_start || (do_evict && action_way);
-  assign read_way1 = do_start || (do_evict && !action_way);
+  assign read_way0 = do_start || do_probe || (do_evict && action_way);
+  assign read_way1 = do_start || do_probe || (do_evict && !action_way);
 
   integer b;
 
@@ -300,7 +327,10 @@ module fqm_reloc #(
   end
 
   // COMMIT, AT THE EDGE THAT LOADS THE BANK REGISTERS
-  assign iq_take = do_start && !start_stash;
+  assign iq_take = (do_start && !start_stash) || probe_write;
+  // Learns enter the insert queue at the even edges of the frame, so they
+  // never meet a rotation at the commit edge.
+  assign iq_rotate = commit && (action == ROTATE);
   assign stash_take = do_start && start_stash;
   assign stash_push = commit && (action == TO_STASH);
 
@@ -327,6 +357,11 @@ module fqm_reloc #(
         carry_valid <= 1'b1;
         moves <= 5'd0;
         retry <= start_stash;
+        pending_valid <= 2'b11;
+        pending_bank <= {hash1[8], hash0[8]};
+        pending_row <= {hash1[7:0], hash0[7:0]};
+      end else if (do_probe) begin
+        state <= PROBE;
         pending_valid <= 2'b11;
         pending_bank <= {hash1[8], hash0[8]};
         pending_row <= {hash1[7:0], hash0[7:0]};
@@ -362,8 +397,10 @@ module fqm_reloc #(
     end
   end
 
+  // A probed entry is copied for its write but stays in the insert queue, and
+  // carry_valid stays low, so it is compared and swept there.
   always @(posedge clk) begin
-    if (do_start || do_evict) begin
+    if (do_start || do_evict || do_probe) begin
       carry_key <= next_key;
       carry_ctx <= next_ctx;
     end

@@ -52,6 +52,7 @@ module fqm_table #(
   output wire         ev_hit,
   output wire         ev_learn,
   output wire         ev_drop_tbl,
+  output wire         ev_learn_drop,
   output wire         ev_move,
   output wire         ev_stash_put,
   output wire         ev_retire,
@@ -210,6 +211,7 @@ module fqm_table #(
   wire                  mover_busy;
   wire                  retry_carried;
   wire                  iq_take;
+  wire                  iq_rotate;
   wire                  stash_take;
   wire                  stash_push;
   wire                  carry_kill;
@@ -366,6 +368,7 @@ module fqm_table #(
     .ev_hit            (ev_hit),
     .ev_learn          (ev_learn),
     .ev_drop           (ev_drop_tbl),
+    .ev_learn_drop     (ev_learn_drop),
     .ev_parity         (lookup_parity)
   );
 
@@ -389,6 +392,7 @@ module fqm_table #(
     .push_key    (insert_key),
     .push_ctx    (free_index),
     .take        (iq_take),
+    .rotate      (iq_rotate),
     .head_valid  (iq_head_valid),
     .head_key    (iq_head_key),
     .head_ctx    (iq_head_ctx),
@@ -407,6 +411,7 @@ module fqm_table #(
     .push_key    (carry_key),
     .push_ctx    (carry_ctx),
     .take        (stash_take),
+    .rotate      (1'b0),
     .head_valid  (stash_head_valid),
     .head_key    (stash_head_key),
     .head_ctx    (stash_head_ctx),
@@ -432,6 +437,7 @@ module fqm_table #(
     .iq_head_ctx       (iq_head_ctx),
     .iq_used           (iq_used),
     .iq_take           (iq_take),
+    .iq_rotate         (iq_rotate),
     .stash_head_valid  (stash_head_valid),
     .stash_head_key    (stash_head_key),
     .stash_head_ctx    (stash_head_ctx),

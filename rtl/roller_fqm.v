@@ -142,6 +142,7 @@ module roller_fqm #(
   wire        ev_hit;
   wire        ev_learn;
   wire        ev_drop_tbl;
+  wire        ev_learn_drop;
   wire        ev_move;
   wire        ev_stash_put;
   wire        ev_retire;
@@ -259,6 +260,7 @@ module roller_fqm #(
     .ev_hit          (ev_hit),
     .ev_learn        (ev_learn),
     .ev_drop_tbl     (ev_drop_tbl),
+    .ev_learn_drop   (ev_learn_drop),
     .ev_move         (ev_move),
     .ev_stash_put    (ev_stash_put),
     .ev_retire       (ev_retire),
@@ -411,6 +413,7 @@ module roller_fqm #(
     .ev_hit          (ev_hit),
     .ev_learn        (ev_learn),
     .ev_drop_tbl     (ev_drop_tbl),
+    .ev_learn_drop   (ev_learn_drop),
     .ev_move         (ev_move),
     .ev_stash_put    (ev_stash_put),
     .ev_retire       (ev_retire),

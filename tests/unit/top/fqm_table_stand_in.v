@@ -30,6 +30,7 @@ module fqm_table #(
   output wire         ev_hit,
   output wire         ev_learn,
   output wire         ev_drop_tbl,
+  output wire         ev_learn_drop,
   output wire         ev_move,
   output wire         ev_stash_put,
   output wire         ev_retire,
@@ -94,6 +95,7 @@ module fqm_table #(
   assign ev_hit = 1'b0;
   assign ev_learn = 1'b0;
   assign ev_drop_tbl = init_done_q & count_q[1:0] == 2'd0;
+  assign ev_learn_drop = 1'b0;
   assign ev_move = 1'b0;
   assign ev_stash_put = 1'b0;
   assign ev_retire = 1'b0;
