@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 depth=${DEPTH:-16}
 out=${OUT:-$root/build/table/unit_$depth}
 mkdir -p "$out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DTB_DEPTH=$depth \
+verilator --binary --timing -j ${JOBS:-2} -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DTB_DEPTH=$depth \
   --top-module tb_fqm_table -Mdir "$out" \
   -y "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog" \
   "$root"/tests/unit/table/tb_fqm_table.sv "$root"/rtl/fqm_sram_1p256x64.v \
@@ -13,7 +13,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -D
   "$root"/rtl/fqm_ctx_free_map.v "$root"/rtl/fqm_entry_queue.v "$root"/rtl/fqm_reloc.v "$root"/rtl/fqm_sweep.v \
   "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 status=0
-for run in ${RUNS:-learn moves stash full_stash full_free_row full_stash_hole release inflight churn parity reset storm learn,+seed0=12345660,+seed1=00000030}; do
+for run in ${RUNS:-learn moves stash full_stash full_free_row full_stash_hole release inflight churn parity reset storm probe learn,+seed0=12345660,+seed1=00000030}; do
   test=${run//,/ }
   name=${run//[,+=]/_}
   "$out/Vtb_fqm_table" +test=$test > "$out/$name.log" 2>&1 || true

@@ -39,6 +39,7 @@ module tb_fqm_table;
   wire         ev_hit;
   wire         ev_learn;
   wire         ev_drop_tbl;
+  wire         ev_learn_drop;
   wire         ev_move;
   wire         ev_stash_put;
   wire         ev_retire;
@@ -55,7 +56,7 @@ module tb_fqm_table;
     .queue_init_done (1'b1), .table_init_done (table_init_done),
     .ft_men (ft_men), .ft_wen (ft_wen), .ft_ren (ft_ren), .ft_addr (ft_addr), .ft_din (ft_din), .ft_dout (ft_dout),
     .cfg_seed0 (seed0), .cfg_seed1 (seed1), .cfg_lookup_en (1'b1), .tbl_empty (tbl_empty),
-    .ev_desc (ev_desc), .ev_hit (ev_hit), .ev_learn (ev_learn), .ev_drop_tbl (ev_drop_tbl), .ev_move (ev_move),
+    .ev_desc (ev_desc), .ev_hit (ev_hit), .ev_learn (ev_learn), .ev_drop_tbl (ev_drop_tbl), .ev_learn_drop (ev_learn_drop), .ev_move (ev_move),
     .ev_stash_put (ev_stash_put), .ev_retire (ev_retire), .ev_parity_tbl (ev_parity_tbl),
     .g_free_ctx (g_free_ctx), .g_stash_used (g_stash_used), .g_iq_used (g_iq_used)
   );
@@ -161,14 +162,23 @@ module tb_fqm_table;
   bit last_ready = 0;
   longint last_result_edge = -1;
 
+  // insert-queue level in the C5 cycle of the result seen at this edge
+  reg [5:0] iq_used_c5 = 6'd0;
+
   always @(posedge clk) begin
     last_ready <= cls_ready;
+    iq_used_c5 <= g_iq_used;
     if (lk_valid) last_result_edge <= edge_count;
   end
   int lookups = 0;
   int hits = 0;
   int learns = 0;
   int drops = 0;
+  int learn_drops = 0;
+  int learn_drop_events = 0;
+  int probes_lost = 0;
+  int probe_writes = 0;
+  int rotations = 0;
   int moves = 0;
   int stash_puts = 0;
   int retires = 0;
@@ -197,6 +207,10 @@ module tb_fqm_table;
             if (lk_drop || lk_new) fail($sformatf("present key %h missed", d[47:0]));
             else if (lk_ctx != ctx_of_key[d[47:0]]) fail($sformatf("key %h hit context %0d, expected %0d", d[47:0], lk_ctx, ctx_of_key[d[47:0]]));
             else hits++;
+          end else if (d[49] && iq_used_c5 == DEPTH) begin
+            if (!lk_drop || lk_new) fail($sformatf("new flow %h learned into a full insert queue", d[47:0]));
+            learn_drops++;
+            drops++;
           end else if (d[49] && key_of_ctx.size() < 512) begin
             if (!lk_new || lk_drop) fail($sformatf("absent key %h not learned", d[47:0]));
             else if (key_of_ctx.exists(lk_ctx)) fail($sformatf("context %0d given twice", lk_ctx));
@@ -230,6 +244,12 @@ module tb_fqm_table;
       if (dut.insert_valid && dut.u_insert_queue.entry_valid[dut.u_insert_queue.tail[4:0]]) fail("insert onto a live entry");
       if (cls_ready && last_ready) fail("cls_ready high in two cycles in a row");
       if (lk_valid && last_result_edge >= 0 && (edge_count - last_result_edge) % 2 != 0) fail("results at edges of both parities");
+      if (dut.insert_valid && dut.iq_rotate) fail("learn and rotation at one edge");
+      if (dut.iq_rotate && !dut.u_insert_queue.head_valid) fail("rotation of an invalid head");
+      if (dut.u_reloc.decide && dut.u_reloc.state == 3 && !dut.iq_head_valid) probes_lost++;
+      if (dut.u_reloc.probe_write) probe_writes++;
+      if (dut.iq_rotate) rotations++;
+      if (ev_learn_drop) learn_drop_events++;
       if (ev_move) moves++;
       if (ev_stash_put) stash_puts++;
       if (ev_parity_tbl) parity_events++;
@@ -382,11 +402,13 @@ module tb_fqm_table;
   int put_base;
 
   task automatic t_learn();
+    // one new flow in every three slots, which the mover keeps up with
     for (int i = 0; i < 200; i++) begin
       keys.push_back({$urandom, $urandom} & 48'hFFFF_FFFF_FFFF);
       send(keys[i]);
+      send(keys[$urandom % (i + 1)]);
+      send(keys[$urandom % (i + 1)]);
     end
-    for (int i = 0; i < 400; i++) send(keys[$urandom % 200]);
     send(48'h123456789ABC, 0);
     wait_idle();
     check_structure();
@@ -463,13 +485,19 @@ module tb_fqm_table;
       g++;
     end
     if (g_stash_used != DEPTH) fail($sformatf("stash holds %0d, expected %0d", g_stash_used, DEPTH));
-    keys.push_back(48'hBEEF_0000_0001);
+    // a new flow on the buckets of a full group waits in the insert queue
+    head_key = dut.u_stash.head_key;
+    foreach (keys[i]) begin
+      if (group_of[keys[i]] != group_of[head_key]) begin
+        keys.push_back(keys[i] ^ null_both[0] ^ null_both[1]);
+        break;
+      end
+    end
     send(keys[$]);
     for (int n = 0; n < 50; n++) send(keys[$]);
     drain(200);
     if (g_iq_used != 1) fail("new flow should wait in the insert queue");
     // free a slot in the buckets of the stash head
-    head_key = dut.u_stash.head_key;
     foreach (keys[i]) begin
       if (group_of.exists(keys[i]) && group_of[keys[i]] == group_of[head_key] && keys[i] != head_key && ctx_of_key.exists(keys[i]) && !mark[ctx_of_key[keys[i]]]) begin
         retire(keys[i]);
@@ -479,7 +507,11 @@ module tb_fqm_table;
     end
     wait_idle(30000);
     if (g_iq_used != 0) fail("insert queue still blocked");
-    for (int n = 0; n < 100; n++) send(keys[$urandom % keys.size()]);
+    // the retired flow would come back onto full buckets and wait, so only live flows are sent
+    for (int n = 0; n < 100; n++) begin
+      bit [47:0] k = keys[$urandom % keys.size()];
+      if (ctx_of_key.exists(k)) send(k);
+    end
     wait_idle();
     check_structure();
   endtask
@@ -505,8 +537,9 @@ module tb_fqm_table;
         keys.push_back(group[g][k]);
         send(group[g][k]);
       end
+      // a full insert queue would drop the next group's new flows
+      wait_idle();
     end
-    wait_idle();
     repeat (4) @(posedge clk);
     if (g_stash_used != DEPTH) fail($sformatf("stash holds %0d, expected %0d", g_stash_used, DEPTH));
     if (stash_puts != DEPTH || moves != 16 * DEPTH) fail($sformatf("%0d stash puts and %0d moves after the fill", stash_puts, moves));
@@ -562,6 +595,70 @@ module tb_fqm_table;
     insert_after_release(DEPTH - 1);
     if (moves == move_base) fail("the stash head never moved past the hole");
     if (stash_puts - put_base > DEPTH - 1) fail($sformatf("%0d failed retries to pass one hole", stash_puts - put_base));
+  endtask
+
+  // Full stash: new flows on full buckets rotate through the insert queue, a
+  // new flow with a free bucket behind them is placed by the probe, and once
+  // the queue is full a new flow and its continuation are dropped without a
+  // lost slot. Retiring the waiting flows then removes probed heads.
+  task automatic t_probe();
+    bit [47:0] blocked [$];
+    bit [47:0] free_key;
+    bit taken [2][512];
+    int slots_lost = 0;
+    int writes_base;
+    int free_base;
+    int drop_base;
+    fill_stash_by_groups();
+    foreach (taken[w, b]) taken[w][b] = 0;
+    foreach (keys[i]) begin
+      taken[0][bucket(keys[i], 0)] = 1;
+      taken[1][bucket(keys[i], 1)] = 1;
+    end
+    for (int i = 0; i < DEPTH - 1; i++) blocked.push_back(keys[3 * (i % DEPTH)] ^ null_both[2 + i]);
+    do free_key = {16'hF7EE, $urandom};
+    while (taken[0][bucket(free_key, 0)]);
+    writes_base = probe_writes;
+    foreach (blocked[i]) send(blocked[i]);
+    send(free_key);
+    drain(40);
+    repeat (8 * 4 * DEPTH) @(posedge clk);
+    if (probe_writes - writes_base != 1) fail($sformatf("%0d probe writes, expected 1", probe_writes - writes_base));
+    if (rotations == 0) fail("no head rotated");
+    if (g_iq_used != DEPTH - 1) fail($sformatf("insert queue holds %0d, expected %0d", g_iq_used, DEPTH - 1));
+    if (g_stash_used != DEPTH) fail("stash no longer full");
+    check_structure();
+    // the queue fills, then the next new flow is dropped whole
+    keys.push_back(keys[3] ^ null_both[2 + DEPTH]);
+    blocked.push_back(keys[$]);
+    send(keys[$]);
+    drain(4);
+    if (g_iq_used != DEPTH) fail("insert queue not full");
+    free_base = g_free_ctx;
+    drop_base = learn_drops;
+    do free_key = {16'hF7EF, $urandom};
+    while (taken[0][bucket(free_key, 0)]);
+    to_send.push_back({1'b1, 1'b0, free_key});
+    to_send.push_back({1'b0, 1'b1, free_key});
+    for (int n = 0; n < 6; n++) send(blocked[n]);
+    while (to_send.size() != 0) begin
+      @(posedge clk);
+      if (cls_valid && !cls_ready && dut.frame[0]) slots_lost++;
+    end
+    drain(20);
+    if (slots_lost != 0) fail("classifier stalled by a full insert queue");
+    if (learn_drops - drop_base != 1) fail($sformatf("%0d learn drops, expected 1", learn_drops - drop_base));
+    if (g_free_ctx != free_base) fail("a dropped new flow took a context");
+    if (ctx_of_key.exists(free_key)) fail("dropped flow learned");
+    check_structure();
+    // retire the waiting flows while the probe runs
+    writes_base = probes_lost;
+    foreach (blocked[i]) retire(blocked[i]);
+    foreach (blocked[i]) wait_retired(blocked[i]);
+    wait_idle(30000);
+    if (g_iq_used != 0) fail("insert queue not empty after the retirements");
+    $display("probe: %0d writes, %0d rotations, %0d probed heads removed by the sweep", probe_writes, rotations, probes_lost - writes_base);
+    check_structure();
   endtask
 
   // Releases: refused while the queue side holds, then done.
@@ -660,6 +757,8 @@ module tb_fqm_table;
   // New flows of two packets of two cells each, at the full slot rate, must not lower cls_ready.
   task automatic t_storm();
     longint start;
+    int learn_base;
+    int drop_base;
     int slots_lost = 0;
     int accepted = 0;
     for (int i = 0; i < 240; i++) begin
@@ -680,13 +779,21 @@ module tb_fqm_table;
     wait_idle();
     check_structure();
     if (slots_lost != 0) fail("classifier stalled by learning");
-    // single-cell new flows at full rate exceed the mover's rate and are throttled;
-    // a path's last write and the next start share an access about half the time
+    // single-cell new flows at full rate exceed the mover's rate, so the
+    // insert queue fills and the excess is dropped without a lost slot
+    learn_base = learns;
+    drop_base = learn_drops;
     for (int i = 0; i < 100; i++) send({16'h5200, $urandom});
     start = edge_count;
+    while (to_send.size() != 0) begin
+      @(posedge clk);
+      if (cls_valid && !cls_ready && dut.frame[0]) slots_lost++;
+    end
     drain(0);
-    $display("storm: 100 single-cell new flows in %0d cycles", edge_count - start);
-    if (edge_count - start > 650) fail("inserts slower than 6.5 cycles each");
+    $display("storm: 100 single-cell new flows in %0d cycles, %0d learned, %0d dropped", edge_count - start, learns - learn_base, learn_drops - drop_base);
+    if (slots_lost != 0) fail("classifier stalled by a full insert queue");
+    if (learns - learn_base + learn_drops - drop_base != 100) fail("new flows neither learned nor dropped");
+    if (learn_drops == drop_base) fail("insert queue never full");
     wait_idle();
     check_structure();
   endtask
@@ -751,10 +858,12 @@ module tb_fqm_table;
       "parity": t_parity();
       "reset": t_reset();
       "storm": t_storm();
+      "probe": t_probe();
       default: fail("unknown test");
     endcase
     $display("%s: lookups %0d hits %0d learns %0d drops %0d moves %0d stash puts %0d retires %0d parity %0d refused(lookup) %0d",
              test_name, lookups, hits, learns, drops, moves, stash_puts, retires, parity_events, refused_lookup);
+    if (learn_drop_events != learn_drops) fail($sformatf("%0d learn drop events for %0d learn drops", learn_drop_events, learn_drops));
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL (%0d errors)", errors);
     $finish;
