@@ -12,7 +12,7 @@ module fqm_entry_queue #(
 
   // HEAD
   input  wire                 take,         // head entry leaves, must be valid
-  input  wire                 rotate,       // head entry moves to the tail, never with push
+  input  wire                 rotate,       // head entry leaves and its copy on push_key enters, never with push
   output wire                 head_valid,
   output wire [47:0]          head_key,
   output wire [8:0]           head_ctx,
@@ -86,14 +86,9 @@ module fqm_entry_queue #(
 
   // ENTRIES
   // In a full queue the head slot is also the tail slot, so a rotated entry
-  // stays where it is and only the pointers move.
-  wire [47:0] enter_key;
-  wire [8:0]  enter_ctx;
+  // is written over itself.
   integer v;
   integer e;
-
-  assign enter_key = rotate ? head_entry_key : push_key;
-  assign enter_ctx = rotate ? head_entry_ctx : push_ctx;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,8 +107,8 @@ module fqm_entry_queue #(
   always @(posedge clk) begin
     for (e = 0; e < DEPTH; e = e + 1) begin
       if (enter && (tail == e[5:0])) begin
-        key_q[e] <= enter_key;
-        ctx_q[e] <= enter_ctx;
+        key_q[e] <= push_key;
+        ctx_q[e] <= push_ctx;
       end
     end
   end

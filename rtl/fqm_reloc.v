@@ -196,6 +196,8 @@ module fqm_reloc #(
           action_next = EVICT;
         end
       end
+      // The sweep removes held entries only at the edge that starts this
+      // cycle, so a probed head that it removed shows here as invalid.
       PROBE: begin
         parity_seen = way0_parity_bad || way1_parity_bad;
         if (!iq_head_valid) begin
@@ -215,10 +217,6 @@ module fqm_reloc #(
     endcase
     chain_next = (action_next == PLACE) && (state != PROBE) && !victim_fast && ((start_next == START_IQ) || (start_next == START_STASH));
   end
-
-  // The sweep removes entries only at the edge before the decision, so a
-  // probed head that it removed is seen here as an invalid head, and nothing
-  // is written or rotated.
 
   // A path's last write can carry the start of the next path in the same
   // access, when the new path reads no bank that the write uses.
@@ -327,9 +325,9 @@ module fqm_reloc #(
   end
 
   // COMMIT, AT THE EDGE THAT LOADS THE BANK REGISTERS
+  // Learns enter the insert queue at edges 1 and 3 of the frame and never
+  // meet a rotation here at edge 0, so the queue needs one write port.
   assign iq_take = (do_start && !start_stash) || probe_write;
-  // Learns enter the insert queue at the even edges of the frame, so they
-  // never meet a rotation at the commit edge.
   assign iq_rotate = commit && (action == ROTATE);
   assign stash_take = do_start && start_stash;
   assign stash_push = commit && (action == TO_STASH);

@@ -385,12 +385,20 @@ module fqm_table #(
   );
 
   // INSERT QUEUE AND STASH
+  // A rotation puts back the mover's copy of the probed head, which saves a
+  // second read of the head.
+  wire [47:0] iq_push_key;
+  wire [8:0]  iq_push_ctx;
+
+  assign iq_push_key = iq_rotate ? carry_key : insert_key;
+  assign iq_push_ctx = iq_rotate ? carry_ctx : free_index;
+
   fqm_entry_queue #(.DEPTH(DEPTH)) u_insert_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (insert_valid),
-    .push_key    (insert_key),
-    .push_ctx    (free_index),
+    .push_key    (iq_push_key),
+    .push_ctx    (iq_push_ctx),
     .take        (iq_take),
     .rotate      (iq_rotate),
     .head_valid  (iq_head_valid),
