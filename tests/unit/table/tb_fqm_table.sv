@@ -134,6 +134,7 @@ module tb_fqm_table;
   // The mark is set by the test and cleared by a release. Like the queue side,
   // it refuses a release while the result port or three commit stages name the context.
   reg  [511:0] mark = 512'd0;
+  bit          mark_at_learn [bit [47:0]];
   reg          hold = 1'b0;
   reg  [9:0]   q_stage0 = 10'd0;
   reg  [9:0]   q_stage1 = 10'd0;
@@ -217,6 +218,7 @@ module tb_fqm_table;
             else begin
               ctx_of_key[d[47:0]] = lk_ctx;
               key_of_ctx[lk_ctx] = d[47:0];
+              if (mark_at_learn.exists(d[47:0])) mark[lk_ctx] <= 1'b1;
               learns++;
             end
           end else begin
@@ -384,6 +386,13 @@ module tb_fqm_table;
       if (dut.u_free_map.free_map[c] == key_of_ctx.exists(c)) fail($sformatf("free map wrong at %0d", c));
     end
   endtask
+
+  // A distinct null-space vector for every n > 0, never one of the two that make up the groups.
+  function automatic bit [47:0] null_combo(input int n);
+    bit [47:0] v = 48'd0;
+    for (int j = 0; j < 12; j++) if (n[j]) v ^= null_both[2 + j];
+    return v;
+  endfunction
 
   // Sixteen keys whose buckets fall on four rows of each way, eight slots in all.
   function automatic bit [47:0] crowded(input bit [47:0] base, input int n);
@@ -609,13 +618,15 @@ module tb_fqm_table;
     int writes_base;
     int free_base;
     int drop_base;
+    longint round_start;
+    longint longest = 0;
     fill_stash_by_groups();
     foreach (taken[w, b]) taken[w][b] = 0;
     foreach (keys[i]) begin
       taken[0][bucket(keys[i], 0)] = 1;
       taken[1][bucket(keys[i], 1)] = 1;
     end
-    for (int i = 0; i < DEPTH - 1; i++) blocked.push_back(keys[3 * (i % DEPTH)] ^ null_both[2 + i]);
+    for (int i = 0; i < DEPTH - 1; i++) blocked.push_back(keys[3 * i] ^ null_combo(1 + i));
     do free_key = {16'hF7EE, $urandom};
     while (taken[0][bucket(free_key, 0)]);
     writes_base = probe_writes;
@@ -629,7 +640,7 @@ module tb_fqm_table;
     if (g_stash_used != DEPTH) fail("stash no longer full");
     check_structure();
     // the queue fills, then the next new flow is dropped whole
-    keys.push_back(keys[3] ^ null_both[2 + DEPTH]);
+    keys.push_back(keys[3] ^ null_combo(100));
     blocked.push_back(keys[$]);
     send(keys[$]);
     drain(4);
@@ -657,8 +668,28 @@ module tb_fqm_table;
     foreach (blocked[i]) wait_retired(blocked[i]);
     wait_idle(30000);
     if (g_iq_used != 0) fail("insert queue not empty after the retirements");
-    $display("probe: %0d writes, %0d rotations, %0d probed heads removed by the sweep", probe_writes, rotations, probes_lost - writes_base);
     check_structure();
+    // rounds of flows marked as they are learned, so that the sweep removes
+    // insert-queue entries while the probe runs, at a new offset each round
+    for (int round = 0; round < 8; round++) begin
+      blocked.delete();
+      for (int i = 0; i < DEPTH - 1; i++) blocked.push_back(keys[3 * i] ^ null_combo(128 + 32 * round + i));
+      do free_key = {16'hF7F0 + round[15:0], $urandom};
+      while (taken[0][bucket(free_key, 0)]);
+      blocked.insert(round % DEPTH, free_key);
+      foreach (blocked[i]) mark_at_learn[blocked[i]] = 1;
+      repeat (round * 3 + 1) @(posedge clk);
+      foreach (blocked[i]) send(blocked[i]);
+      drain(4);
+      // a rotating entry can step over the sweep's position, so a pass may miss it
+      round_start = edge_count;
+      foreach (blocked[i]) wait_retired(blocked[i], 10 * 4 * (1024 + 2 * DEPTH + 1));
+      if (edge_count - round_start > longest) longest = edge_count - round_start;
+      wait_idle(30000);
+      check_structure();
+    end
+    $display("probe: %0d writes, %0d rotations, %0d probed heads removed by the sweep, longest round %0d cycles", probe_writes, rotations, probes_lost, longest);
+    if (probes_lost == 0) fail("the sweep never removed a probed head");
   endtask
 
   // Releases: refused while the queue side holds, then done.
