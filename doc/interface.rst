@@ -334,7 +334,8 @@ context is free and the insert queue has a free entry at the learn. A miss with
 ``cls_sop`` = 1 that finds the insert queue full is dropped, takes no context
 and is counted in ``LEARN_DROP_COUNT`` as well as ``DROP_COUNT``. The later
 cells of its packet miss and are dropped as continuations without a start, so
-the whole packet is dropped. The new context is the lowest-numbered free context, found
+the whole packet is dropped. The queue is full when ``IQ_USED`` is 11
+(``STASH_DEPTH``) in the cycle of the learn. The new context is the lowest-numbered free context, found
 one slot ahead by a search that already leaves out every context given out
 before. A context freed by the sweep can be given out again from the
 allocation after next. After reset, with no context freed yet, new flows are
@@ -570,7 +571,8 @@ read-only register are ignored and acknowledged.
      - ``LEARN_DROP_COUNT``
      - RW0
      - 0
-     - misses with ``cls_sop`` = 1 dropped because the insert queue was full
+     - misses with ``cls_sop`` = 1 dropped because the insert queue was
+       full, also where no context was free
    * - 0x200
      - ``FREE_CTX``
      - RO
@@ -713,7 +715,9 @@ Requests that meet
        the flow's until its last cell has been queued and dequeued.
    * - descriptors of one new flow back to back
      - The second finds the first in the insert queue or the table. Both go to
-       the same context and the flow is learned once.
+       the same context and the flow is learned once. If the first was
+       dropped at a full insert queue, the second misses and is treated as
+       a descriptor of a flow not yet learned.
    * - cell for a context that the sweep is retiring
      - The sweep frees the context only if no descriptor from the hit decision
        to its queue decision names it. A descriptor that hits the entry before

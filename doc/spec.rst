@@ -425,6 +425,12 @@ Insert
   so an overloaded table costs new flows and never the slots of learned
   flows.
 
+  Full means that the queue's level in C5 is ``STASH_DEPTH``, holes left by
+  the sweep included. A dropped miss is never written into the queue,
+  so the next descriptor of its key, whose C4 compare would have seen the
+  new entry, misses as well. A miss that finds both no free context and a
+  full queue counts in ``LEARN_DROP_COUNT`` too.
+
 Move
   The mover works one step per frame. It takes the oldest insert-queue entry
   as its carried entry and reads both of its buckets. In its next frame it
@@ -436,7 +442,7 @@ Move
   into the stash. A path starts only while the stash has a free entry, so a
   path that fails always has a place. When a path ends with a write and the
   next start reads no bank that the write uses, the start shares that
-  access.
+  access. A probe (see Stash) never shares an access with a path's write.
 
 Stash
   At 512 flows the table is at half load, the limit of two-way cuckoo
@@ -468,6 +474,22 @@ Stash
   way when a removal reloads the budget may have passed the freed slot, so
   its failure is not charged to the new round.
 
+  A retry goes first whenever one is allowed, that is within the budget or
+  to pass a hole, and the probe runs only when no retry is allowed. Probes
+  and rotations neither use nor reload the budget. The probe read is the
+  mover's phase B access, loaded at edge 0 like a path's start. The decision
+  follows in the next frame, and the write, or the rotation, is loaded at
+  the next edge 0, so one probe takes two frames. In the decision cycle the
+  mover checks that the queue head is still valid. The sweep removes held
+  entries only at edge 2, the edge before that cycle, so a probed head that
+  it removed is seen there, and the probe then writes and rotates nothing.
+  Learns enter the queue at edges 1 and 3 and the mover takes or rotates
+  only at edge 0, so a rotation never meets a learn. In a full queue the
+  head slot is also the tail slot, and a rotation only moves the pointers.
+  The probed entry stays in the queue, where C4 and the sweep see it, until
+  the edge that loads its write. The mover holds a copy only for that write
+  and does not count it as a carried entry.
+
 Sweep
   The sweep visits one place per frame: the 1,024 table entries by row and
   bank, then the stash entries, the insert-queue entries and the carried
@@ -485,6 +507,7 @@ Sweep
   next pass. This is not a bound: an entry that the mover moves across the
   sweep's position, from a row not yet visited to one already visited, is
   missed for that pass, and with enough relocation it can be missed again.
+  A rotation in the insert queue can likewise move an entry past the sweep.
 
 Context life
 ------------
@@ -576,6 +599,11 @@ Every case below is an ordinary event in traffic, not an error.
    * - full stash and non-empty insert queue
      - The mover retries the stash while it is full, within its retry budget,
        and otherwise probes the insert-queue head for a path of length zero.
+   * - the sweep removes a probed insert-queue head before its write
+     - The removal lands at edge 2, before the probe's decision, which then
+       finds the head invalid and writes and rotates nothing.
+   * - a learn and a rotation of the insert queue
+     - They never meet. Learns enter at edges 1 and 3, rotations at edge 0.
    * - a miss in C5 with the insert queue full
      - The descriptor is dropped with no context taken, and
        ``LEARN_DROP_COUNT`` counts 1. ``cls_ready`` is not lowered.
