@@ -334,10 +334,10 @@ context is free and the insert queue has a free entry at the learn. A miss with
 ``cls_sop`` = 1 that finds the insert queue full is dropped, takes no context
 and is counted in ``LEARN_DROP_COUNT`` as well as ``DROP_COUNT``. The later
 cells of its packet miss and are dropped as continuations without a start, so
-the whole packet is dropped. The queue is full when ``IQ_USED`` is 11
-(``STASH_DEPTH``) in the cycle of the learn. The new context is the lowest-numbered free context, found
-one slot ahead by a search that already leaves out every context given out
-before. A context freed by the sweep can be given out again from the
+the whole packet is dropped. The queue is full when its level, as
+``IQ_USED`` counts it, is 11 (``STASH_DEPTH``) in the cycle of the learn. The
+new context is the lowest-numbered free context, found one slot ahead by a
+search that already leaves out every context given out before. A context freed by the sweep can be given out again from the
 allocation after next. After reset, with no context freed yet, new flows are
 given contexts 0, 1, 2 and so on in the order in which they first miss. The context of a flow is not shown at the classifier or buffer
 writer port. It is seen first in the flow's non-empty event.
