@@ -411,12 +411,14 @@ module tb_fqm_table;
   int put_base;
 
   task automatic t_learn();
-    // one new flow in every three slots, which the mover keeps up with
+    // one new flow in every four slots, which the mover keeps up with at depth 8
     for (int i = 0; i < 200; i++) begin
       keys.push_back({$urandom, $urandom} & 48'hFFFF_FFFF_FFFF);
       send(keys[i]);
       send(keys[$urandom % (i + 1)]);
       send(keys[$urandom % (i + 1)]);
+      if (i % 2 == 0) send(keys[$urandom % (i + 1)]);
+      else send(48'h123456789ABC, 0);
     end
     send(48'h123456789ABC, 0);
     wait_idle();
