@@ -52,6 +52,7 @@ module fqm_table #(
   output wire         ev_hit,
   output wire         ev_learn,
   output wire         ev_drop_tbl,
+  output wire         ev_learn_drop,
   output wire         ev_move,
   output wire         ev_stash_put,
   output wire         ev_retire,
@@ -210,6 +211,7 @@ module fqm_table #(
   wire                  mover_busy;
   wire                  retry_carried;
   wire                  iq_take;
+  wire                  iq_rotate;
   wire                  stash_take;
   wire                  stash_push;
   wire                  carry_kill;
@@ -366,6 +368,7 @@ module fqm_table #(
     .ev_hit            (ev_hit),
     .ev_learn          (ev_learn),
     .ev_drop           (ev_drop_tbl),
+    .ev_learn_drop     (ev_learn_drop),
     .ev_parity         (lookup_parity)
   );
 
@@ -382,13 +385,22 @@ module fqm_table #(
   );
 
   // INSERT QUEUE AND STASH
+  // A rotation puts back the mover's copy of the probed head, which saves a
+  // second read of the head.
+  wire [47:0] iq_push_key;
+  wire [8:0]  iq_push_ctx;
+
+  assign iq_push_key = iq_rotate ? carry_key : insert_key;
+  assign iq_push_ctx = iq_rotate ? carry_ctx : free_index;
+
   fqm_entry_queue #(.DEPTH(DEPTH)) u_insert_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (insert_valid),
-    .push_key    (insert_key),
-    .push_ctx    (free_index),
+    .push_key    (iq_push_key),
+    .push_ctx    (iq_push_ctx),
     .take        (iq_take),
+    .rotate      (iq_rotate),
     .head_valid  (iq_head_valid),
     .head_key    (iq_head_key),
     .head_ctx    (iq_head_ctx),
@@ -407,6 +419,7 @@ module fqm_table #(
     .push_key    (carry_key),
     .push_ctx    (carry_ctx),
     .take        (stash_take),
+    .rotate      (1'b0),
     .head_valid  (stash_head_valid),
     .head_key    (stash_head_key),
     .head_ctx    (stash_head_ctx),
@@ -432,6 +445,7 @@ module fqm_table #(
     .iq_head_ctx       (iq_head_ctx),
     .iq_used           (iq_used),
     .iq_take           (iq_take),
+    .iq_rotate         (iq_rotate),
     .stash_head_valid  (stash_head_valid),
     .stash_head_key    (stash_head_key),
     .stash_head_ctx    (stash_head_ctx),
