@@ -14,6 +14,10 @@ SWEEP_PERIOD = 6000
 K_VIS = 7
 STASH_DEPTH = 11
 
+# The testbench starts an operation without a lead at least this many cycles after
+# the responses of the earlier ones, which the model counts as mover time.
+SPACING = 16
+
 OP_DESC = 1
 OP_DEQ = 2
 OP_REG_WRITE = 3
@@ -32,7 +36,7 @@ class Case:
 
     def __init__(self, name):
         self.name = name
-        self.model = fqm.RollerFqmModel()
+        self.model = fqm.RollerFqmModel(STASH_DEPTH)
         self.rng = random.Random(name)
         self.ops = []
         self.expected = []
@@ -54,7 +58,8 @@ class Case:
 
     # OPERATIONS
 
-    def _push(self, word, kind):
+    def _push(self, word, kind, cycles=SPACING):
+        self.model.elapse(cycles)
         self.model.op_index = len(self.ops)
         self.ops.append(word)
         self.last_op = kind
@@ -69,8 +74,12 @@ class Case:
         if self.model.pending():
             self.idle(2 * SWEEP_PERIOD if self.model.collided else SWEEP_PERIOD)
 
+    def mover_wait(self):
+        """Wait until the mover has placed or parked every new flow."""
+        self.idle(self.model.mover_settle_cycles())
+
     def idle(self, cycles):
-        self._push((OP_IDLE << 60) | cycles, "idle")
+        self._push((OP_IDLE << 60) | cycles, "idle", 0)
         self.model.idle(cycles, SWEEP_PERIOD)
 
     def desc(self, key, sop=1, eop=1, lead=0, race=False):
@@ -78,9 +87,14 @@ class Case:
             if lead:
                 raise CaseError(f"{self.name}: descriptor with lead needs a sweep wait")
             self.sweep_wait()
+        if self.model.desc_depends_on_mover(key, sop):
+            if lead:
+                raise CaseError(f"{self.name}: descriptor with lead needs a mover wait")
+            self.mover_wait()
         if lead and self.last_op not in ("desc", "deq"):
             raise CaseError(f"{self.name}: descriptor lead after {self.last_op}")
-        self._push((OP_DESC << 60) | (lead << 52) | (int(sop) << 49) | (int(eop) << 48) | key, "desc")
+        self._push((OP_DESC << 60) | (lead << 52) | (int(sop) << 49) | (int(eop) << 48) | key, "desc",
+                   lead or SPACING)
         self._expect(self.model.desc(key, sop, eop, race=race))
 
     def desc_deq(self, key, context, lead, sop=1, eop=1):
@@ -99,7 +113,7 @@ class Case:
             raise CaseError(f"{self.name}: an early dequeue needs a hit and no pending context")
         self._push((OP_DESC << 60) | (int(sop) << 49) | (int(eop) << 48) | key, "desc")
         desc_index = self.model.op_index
-        self._push((OP_DEQ << 60) | (lead << 52) | context, "deq")
+        self._push((OP_DEQ << 60) | (lead << 52) | context, "deq", lead)
         deq_response = self.model.deq(context)
         # The lookup decided before the dequeue committed, so no sweep can come between.
         self.model.op_index = desc_index
@@ -113,7 +127,7 @@ class Case:
                 raise CaseError(f"{self.name}: dequeue lead {lead} below K_VIS after a descriptor")
             if self.last_op not in ("desc", "deq"):
                 raise CaseError(f"{self.name}: dequeue lead after {self.last_op}")
-        self._push((OP_DEQ << 60) | (lead << 52) | context, "deq")
+        self._push((OP_DEQ << 60) | (lead << 52) | context, "deq", lead or SPACING)
         self._expect(self.model.deq(context))
 
     def write(self, address, data):
@@ -161,7 +175,7 @@ def hex_lines(words, digits):
 
 # REGISTER CASES
 
-UNMAPPED = (0x00C, 0x018, 0x01C, 0x024, 0x0FC, 0x134, 0x1FC, 0x214, 0x2FC, 0x304, 0x400, 0x800, 0xFFC)
+UNMAPPED = (0x00C, 0x018, 0x01C, 0x024, 0x0FC, 0x138, 0x1FC, 0x214, 0x2FC, 0x304, 0x400, 0x800, 0xFFC)
 
 
 def case_reg_reset():

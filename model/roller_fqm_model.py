@@ -9,6 +9,14 @@ CONTEXTS = 512
 CELLS = 4096
 BUCKET_BITS = 9
 SWEEP_PERIOD = 6000
+QUEUE_DEPTH = 11  # insert queue and stash, STASH_DEPTH of the design
+
+# WORST-CASE MOVER TIME
+FRAME_CYCLES = 4
+MOVE_LIMIT = 16
+INSERT_CYCLES = 2 * FRAME_CYCLES
+PATH_CYCLES = (MOVE_LIMIT + 1) * FRAME_CYCLES
+PROBE_CYCLES = 2 * FRAME_CYCLES
 
 # HASH
 WAY_POLYNOMIALS = (0x04C11DB7, 0x1EDC6F41)
@@ -34,6 +42,7 @@ REG_RETIRE_COUNT = 0x124
 REG_ERROR_COUNT = 0x128
 REG_PARITY_COUNT = 0x12C
 REG_FRAMING_COUNT = 0x130
+REG_LEARN_DROP_COUNT = 0x134
 REG_FREE_CTX = 0x200
 REG_FREE_CELLS = 0x204
 REG_STASH_USED = 0x208
@@ -45,7 +54,7 @@ COUNTERS = (
     REG_DESC_COUNT, REG_HIT_COUNT, REG_LEARN_COUNT, REG_ENQ_COUNT,
     REG_DROP_COUNT, REG_DEQ_COUNT, REG_DEQ_EMPTY_COUNT, REG_MOVE_COUNT,
     REG_STASH_PUT_COUNT, REG_RETIRE_COUNT, REG_ERROR_COUNT,
-    REG_PARITY_COUNT, REG_FRAMING_COUNT,
+    REG_PARITY_COUNT, REG_FRAMING_COUNT, REG_LEARN_DROP_COUNT,
 )
 GAUGES = (REG_FREE_CTX, REG_FREE_CELLS, REG_STASH_USED, REG_IQ_USED, REG_OPEN_PACKETS)
 READ_ONLY = (REG_ID, REG_STATUS, REG_BIST_STATUS) + GAUGES
@@ -81,6 +90,10 @@ class ModelError(Exception):
 
 
 class DependsOnSweep(ModelError):
+    pass
+
+
+class DependsOnMover(ModelError):
     pass
 
 
@@ -124,7 +137,8 @@ def bw_drop():
 
 class RollerFqmModel:
 
-    def __init__(self):
+    def __init__(self, queue_depth=QUEUE_DEPTH):
+        self.queue_depth = queue_depth
         self.reset()
 
     def reset(self):
@@ -142,6 +156,9 @@ class RollerFqmModel:
         self.op_index = 0
         self.collided = False
         self.settled = True
+        self.time = 0
+        self.mover_free = 0
+        self.mover_work = collections.deque()  # worst-case finish of each entry that may still be queued
 
     # STATE QUERIES
 
@@ -197,6 +214,78 @@ class RollerFqmModel:
     def placement_quiet(self):
         """True when no move or stash entry can be in progress and the stash is empty."""
         return not self.collided or (self.settled and self.components_small())
+
+    # INSERT QUEUE
+    # The model has no mover. A connected group of g keys over r bucket rows
+    # leaves between g - r and g - 2 of them out of the table once the mover is
+    # idle, and these fill the stash before the insert queue. Until a
+    # worst-case mover clock has passed a learn, that learn also counts against
+    # the queue. A learn that these bounds leave open raises DependsOnMover, and
+    # the gauges are exact only when the bounds meet. The order of the queue,
+    # which flows are parked and the cycle of each probe are not modelled.
+
+    def elapse(self, cycles):
+        self.time += cycles
+        while self.mover_work and self.mover_work[0] <= self.time:
+            self.mover_work.popleft()
+
+    def outside_bounds(self):
+        parent = {}
+
+        def root(node):
+            while parent.setdefault(node, node) != node:
+                node = parent[node]
+            return node
+
+        pairs = [bucket_pair(key, self.seeds) for key in self.flow_context]
+        for first, second in pairs:
+            way0 = root((0, first))
+            way1 = root((1, second))
+            if way0 != way1:
+                parent[way0] = way1
+        keys = collections.Counter(root((0, first)) for first, _ in pairs)
+        rows = collections.Counter(root(node) for node in list(parent))
+        least = sum(max(0, count - rows[group]) for group, count in keys.items())
+        most = sum(max(0, count - 2) for count in keys.values())
+        return least, most
+
+    def mover_idle(self):
+        return not self.mover_work
+
+    def placement_known(self):
+        least, most = self.outside_bounds()
+        return self.mover_idle() and least == most
+
+    def insert_queue_bounds(self):
+        least, most = self.outside_bounds()
+        high = max(0, most - self.queue_depth) + len(self.mover_work)
+        low = max(0, least - self.queue_depth) if self.mover_idle() else 0
+        return low, high
+
+    def insert_queue_full(self):
+        """True or False when the model can tell, None when the mover's timing decides."""
+        low, high = self.insert_queue_bounds()
+        if low >= self.queue_depth:
+            return True
+        if high < self.queue_depth:
+            return False
+        return None
+
+    def desc_depends_on_mover(self, key, sop):
+        key &= KEY_MASK
+        if key in self.flow_context or not sop or self.lowest_free_context() is None:
+            return False
+        return self.insert_queue_full() is None
+
+    def mover_settle_cycles(self):
+        return max(1, self.mover_free - self.time)
+
+    def _schedule_insert(self, shares_bucket):
+        _, most = self.outside_bounds()
+        rotating = max(0, most - self.queue_depth)
+        cycles = (PATH_CYCLES if shares_bucket else INSERT_CYCLES) + PROBE_CYCLES * rotating
+        self.mover_free = max(self.time, self.mover_free) + cycles
+        self.mover_work.append(self.mover_free)
 
     # DEPENDENCY ON THE SWEEP
 
@@ -268,7 +357,16 @@ class RollerFqmModel:
             if not sop:
                 return self._drop()
             context = self.lowest_free_context()
+            full = self.insert_queue_full()
             if context is None:
+                # Which of the two reasons counts is not specified when both hold.
+                if full is not False:
+                    self.inexact.add(REG_LEARN_DROP_COUNT)
+                return self._drop()
+            if full is None:
+                raise DependsOnMover("learn depends on the insert queue")
+            if full:
+                self._count(REG_LEARN_DROP_COUNT)
                 return self._drop()
             self._learn(key, context)
 
@@ -278,13 +376,16 @@ class RollerFqmModel:
 
     def _learn(self, key, context):
         pair = bucket_pair(key, self.seeds)
+        shares_bucket = False
         for other in self.flow_context:
             other_pair = bucket_pair(other, self.seeds)
             if other_pair[0] == pair[0] or other_pair[1] == pair[1]:
                 self.collided = True
                 self.settled = False
                 self.inexact.update(PLACEMENT_COUNTERS)
+                shares_bucket = True
                 break
+        self._schedule_insert(shares_bucket)
         self.flow_context[key] = context
         self.context_key[context] = key
         self._count(REG_LEARN_COUNT)
@@ -362,18 +463,31 @@ class RollerFqmModel:
     # SWEEP AND TIME
 
     def sweep(self):
+        retired = False
         for context in self.pending():
             key = self.context_key[context]
             del self.flow_context[key]
             self.context_key[context] = None
             self.mark[context] = False
             self._count(REG_RETIRE_COUNT)
+            retired = True
+
+        # A removal reloads the retry budget, so a round of stash retries may follow.
+        if retired and self.collided:
+            self.mover_free = max(self.time, self.mover_free) + self.queue_depth * PATH_CYCLES
+            self.mover_work.append(self.mover_free)
         if self.table_empty():
             self.collided = False
+            self.mover_work.clear()
+            self.mover_free = self.time
 
     def idle(self, cycles, sweep_period=SWEEP_PERIOD):
         if cycles >= sweep_period:
+            self.elapse(sweep_period)
             self.sweep()
+            self.elapse(cycles - sweep_period)
+        else:
+            self.elapse(cycles)
         if cycles >= 2 * sweep_period or (cycles >= sweep_period and not self.collided):
             self.settled = True
 
@@ -412,7 +526,10 @@ class RollerFqmModel:
         if address == REG_FREE_CELLS:
             return len(self.free_cells)
         if address in (REG_STASH_USED, REG_IQ_USED):
-            return 0
+            least, _ = self.outside_bounds()
+            if address == REG_STASH_USED:
+                return min(least, self.queue_depth)
+            return max(0, least - self.queue_depth)
         if address == REG_OPEN_PACKETS:
             return self.reserved()
         return 0
@@ -422,9 +539,9 @@ class RollerFqmModel:
         if address in self.inexact:
             return False
         if address == REG_STASH_USED:
-            return self.placement_quiet()
+            return self.placement_quiet() or self.placement_known()
         if address == REG_IQ_USED:
-            return self.table_empty()
+            return self.table_empty() or self.placement_known()
         return True
 
     def reg_read(self, address):

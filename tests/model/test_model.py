@@ -173,11 +173,15 @@ def test_miss_without_start_is_dropped_and_not_learned():
 
 def test_no_free_context():
     model = fresh_model()
-    for key in range(fqm.CONTEXTS):
-        model.desc(key + 1000, 1, 1)
+    keys = find_keys.spread_keys(fqm.CONTEXTS, model.seeds, random.Random(3))
+    for key in keys:
+        model.elapse(gen_cases.SPACING)
+        model.desc(key, 1, 1)
     assert cell_of(model.desc(99, 1, 1)) is None
     assert 99 not in model.flow_context
-    assert cell_of(model.desc(1000, 1, 1)) == fqm.CONTEXTS
+    assert model.counters[fqm.REG_LEARN_DROP_COUNT] == 0
+    assert model.reg_read(fqm.REG_LEARN_DROP_COUNT).mask == fqm.MASK_ALL
+    assert cell_of(model.desc(keys[0], 1, 1)) == fqm.CONTEXTS
 
 
 def test_reservation_and_discard():
@@ -469,3 +473,117 @@ def test_generator_waits_for_the_sweep():
     case.desc(1)
     assert case.ops[2] >> 60 == gen_cases.OP_IDLE
     assert case.ops[2] & 0xFFFFFFFF >= gen_cases.SWEEP_PERIOD
+
+
+# INSERT QUEUE OVERLOAD
+
+def fill_one_bucket_pair(model, count, seed):
+    keys = find_keys.colliding_keys(count, find_keys.seeded_pair(model.seeds), random.Random(seed))
+    for key in keys:
+        if model.desc_depends_on_mover(key, 1):
+            model.idle(model.mover_settle_cycles())
+        assert cell_of(model.desc(key, 1, 1)) is not None
+    model.idle(model.mover_settle_cycles())
+    return keys
+
+
+def test_learn_is_dropped_when_the_insert_queue_is_full():
+    model = fresh_model()
+    depth = model.queue_depth
+    keys = fill_one_bucket_pair(model, 2 + 2 * depth, 11)
+    assert read_value(model, fqm.REG_STASH_USED) == depth
+    assert read_value(model, fqm.REG_IQ_USED) == depth
+    assert model.reg_read(fqm.REG_IQ_USED).mask == fqm.MASK_ALL
+    free_before = model.free_context_count()
+
+    newcomer = find_keys.spread_keys(1, model.seeds, random.Random(12),
+                                     [fqm.bucket_pair(key, model.seeds) for key in keys])[0]
+    assert cell_of(model.desc(newcomer, 1, 0)) is None
+    assert newcomer not in model.flow_context
+    assert model.free_context_count() == free_before
+    assert cell_of(model.desc(newcomer, 0, 1)) is None
+    assert model.counters[fqm.REG_LEARN_DROP_COUNT] == 1
+    assert model.counters[fqm.REG_DROP_COUNT] == 2
+
+    # flows parked in the insert queue still hit
+    assert all(cell_of(model.desc(key, 1, 1)) is not None for key in keys)
+    assert model.counters[fqm.REG_LEARN_DROP_COUNT] == 1
+
+    # one parked flow retires, and the next new flow is learned
+    parked = keys[-1]
+    model.deq(model.flow_context[parked])
+    model.deq(model.flow_context[parked])
+    model.idle(fqm.SWEEP_PERIOD + model.queue_depth * fqm.PATH_CYCLES)
+    assert parked not in model.flow_context
+    assert read_value(model, fqm.REG_IQ_USED) == depth - 1
+    assert cell_of(model.desc(newcomer, 1, 1)) is not None
+    assert model.counters[fqm.REG_LEARN_DROP_COUNT] == 1
+
+
+def test_learn_drop_count_clears_on_write():
+    model = fresh_model()
+    fill_one_bucket_pair(model, 2 + 2 * model.queue_depth, 13)
+    model.desc(1, 1, 1)
+    assert read_value(model, fqm.REG_LEARN_DROP_COUNT) == 1
+    model.reg_write(fqm.REG_LEARN_DROP_COUNT, 0x1234)
+    assert read_value(model, fqm.REG_LEARN_DROP_COUNT) == 0
+
+
+def test_learns_back_to_back_depend_on_the_mover():
+    model = fresh_model()
+    keys = find_keys.spread_keys(model.queue_depth + 1, model.seeds, random.Random(5))
+    for key in keys[:-1]:
+        model.desc(key, 1, 1)
+    assert model.desc_depends_on_mover(keys[-1], 1)
+    with pytest.raises(fqm.DependsOnMover):
+        model.desc(keys[-1], 1, 1)
+    model.elapse(model.mover_settle_cycles())
+    assert cell_of(model.desc(keys[-1], 1, 1)) is not None
+
+
+def test_colliding_learns_depend_on_the_mover_until_it_settles():
+    model = fresh_model()
+    keys = find_keys.colliding_keys(2 + 2 * model.queue_depth, find_keys.seeded_pair(model.seeds),
+                                    random.Random(6))
+    with pytest.raises(fqm.DependsOnMover):
+        for key in keys:
+            model.elapse(gen_cases.SPACING)
+            model.desc(key, 1, 1)
+    assert model.reg_read(fqm.REG_IQ_USED).mask == 0
+
+
+def test_learn_drop_reason_is_open_without_a_context():
+    model = fresh_model()
+    depth = model.queue_depth
+    colliders = find_keys.colliding_keys(2 + 2 * depth, find_keys.seeded_pair(model.seeds), random.Random(14))
+    others = find_keys.spread_keys(fqm.CONTEXTS - len(colliders) + 1, model.seeds, random.Random(15),
+                                   [fqm.bucket_pair(key, model.seeds) for key in colliders])
+    for key in others[:-1]:
+        model.elapse(gen_cases.SPACING)
+        model.desc(key, 1, 1)
+    for key in colliders:
+        model.idle(model.mover_settle_cycles())
+        model.desc(key, 1, 1)
+    model.idle(model.mover_settle_cycles())
+    assert model.lowest_free_context() is None
+    assert model.insert_queue_full()
+    assert cell_of(model.desc(others[-1], 1, 1)) is None
+    assert model.reg_read(fqm.REG_LEARN_DROP_COUNT).mask == 0
+
+
+def test_generator_waits_for_the_mover():
+    case = gen_cases.Case("mover_wait")
+    keys = find_keys.colliding_keys(2 + 2 * gen_cases.STASH_DEPTH, find_keys.seeded_pair(case.model.seeds),
+                                    random.Random(9))
+    for key in keys:
+        case.desc(key)
+    assert any(word >> 60 == gen_cases.OP_IDLE for word in case.ops)
+
+
+def test_generator_refuses_a_long_burst_of_learns():
+    case = gen_cases.Case("learn_burst")
+    keys = case.fresh_keys(2 * gen_cases.STASH_DEPTH)
+    case.desc(keys[0])
+    with pytest.raises(gen_cases.CaseError):
+        for key in keys[1:]:
+            case.desc(key, lead=2)
