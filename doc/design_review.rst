@@ -383,11 +383,11 @@ Faults found since
        bucket is empty waits, with ``cls_ready`` low for every flow, until a
        stashed flow retires or a removal suits a stashed entry.
      - minor
-     - None yet. One remedy is a path of length zero for the insert-queue
-       head while the stash is full, placed only if one of its own buckets
-       is empty. Open. It needs two bucket pairs, which the models do not
-       have.
-     - none yet.
+     - The overload rule. With the stash full the mover probes the
+       insert-queue head and writes it into an empty bucket of its own, and
+       ``cls_ready`` no longer waits for the insert queue.
+     - message model with two bucket pairs (``FIX_PROBE``), and
+       ``tb_model_probe_free_bucket``.
    * - F17
      - A table entry removed during a failing stash retry refills the retry
        budget, and the retry's failure then uses the refill, so the round
@@ -396,8 +396,8 @@ Faults found since
      - minor
      - A retry under way when the budget is reloaded is not charged to the
        new round. Fixed.
-     - message model. ``tb_model_retry_refill_in_flight`` is not replayed by
-       the testbench yet.
+     - message model, and ``tb_model_retry_refill_in_flight`` in the
+       testbench.
    * - F18
      - The retry budget is empty after reset, so no stash entry is retried
        before the first table entry is removed, even with the insert queue

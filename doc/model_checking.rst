@@ -50,11 +50,18 @@ states.
 Sizes
 -----
 
-Every key hashes to the same bucket in each way, so every pair of keys
-collides and a third key must move or go to the stash. A failed path needs two
-live flows in the table and one carried, so three keys and three contexts are
-the least that exercise the stash. The pipeline model needs a fourth flow to
-reach a full stash with an insert waiting behind it.
+In the pipeline model every key hashes to the same bucket in each way, so
+every pair of keys collides and a third key must move or go to the stash. A
+failed path needs two live flows in the table and one carried, so three keys
+and three contexts are the least that exercise the stash. A fourth flow
+reaches a full stash with an insert waiting behind it, and with the insert
+queue full (two entries) a fourth key is also the least that can be dropped.
+
+The probe of the overload rule only helps a flow whose own bucket pair has a
+free row while the stash is full, which needs two bucket pairs. The message
+model therefore has two disjoint pairs, each one row in either way, and a new
+flow picks its pair when it is learned. A full stash (three keys in one pair)
+with a new flow behind it needs four keys and four contexts.
 
 .. list-table::
    :header-rows: 1
@@ -64,13 +71,13 @@ reach a full stash with an insert waiting behind it.
      - message model
      - pipeline model
    * - keys (scalarset)
-     - 3
+     - 4
      - 4
    * - contexts
-     - 3 (scalarset)
+     - 4 (scalarset)
      - 4 (scalarset, see the free map below)
    * - table
-     - 1 bucket per way, 2 entries
+     - 2 bucket pairs (scalarset), 4 entries
      - 1 bucket per way, 2 entries
    * - stash, insert queue
      - 1, 1
@@ -85,7 +92,7 @@ reach a full stash with an insert waiting behind it.
      - 1 (length 0 to 2)
      - 1 (length 0 to 1)
    * - packets
-     - one or two cells
+     - one cell (two in the ``FIX_OPEN`` run)
      - one cell
    * - retry budget
      - 0 or 1
@@ -99,9 +106,10 @@ although ``STASH_DEPTH`` sets both in the RTL.
 Results
 -------
 
-The figures are from ``make model`` on this machine, four threads each, with no
-other model running. The time includes the second pass for the liveness
-property.
+The figures are from ``make model MODEL_THREADS=3`` on this machine, with no
+other model running but other jobs sharing the machine, so the times vary by
+a factor of two between runs. The time includes the second pass for the
+liveness property.
 
 .. list-table::
    :header-rows: 1
@@ -113,21 +121,27 @@ property.
      - time
      - result
    * - message model
-     - 2,678,134
-     - 15,310,793
-     - 67 s
-     - no error, all 8 covers hit
+     - 1,596,471
+     - 10,064,793
+     - 103 s
+     - no error, all 12 covers hit
    * - pipeline model
-     - 175,383
-     - 1,718,612
-     - 39 s
-     - no error, all 13 covers hit
+     - 820,993
+     - 11,475,578
+     - 77 s to 206 s
+     - no error, all 16 covers hit
 
-A state takes 111 bits in the message model and 345 bits in the pipeline
-model. Earlier pipeline models with two-cell packets did not finish within five
-minutes: 59 million states were explored with contexts as a range type and 6
-million with symmetric contexts. Packets are therefore single cells in the
-pipeline model.
+A state takes 187 bits in the message model and 355 bits in the
+pipeline model. Earlier pipeline models with two-cell packets did not finish
+within five minutes: 59 million states were explored with contexts as a range
+type and 6 million with symmetric contexts. Packets are therefore single cells
+in the pipeline model. The message model with four keys, two bucket pairs and
+two-cell packets had explored 22 million states when it reached the five-minute
+limit, so its passing run also keeps to single cells, and only the ``FIX_OPEN``
+run turns two-cell packets on (``SINGLE_CELL_PACKETS``). The open-packet rule
+is therefore shown to be needed but no longer checked to be sufficient. The
+last passing run with two-cell packets was the three-key model with one
+bucket pair, before the overload rule.
 
 Properties
 ----------
@@ -155,9 +169,14 @@ Both models check the same properties.
        enqueue commit names an allocated one.
    * - deadlock
      - No state is without a successor. The mover never stays idle while the
-       insert queue or the stash holds an entry and a table row is free. From
-       every state the table can drain until every context is free
+       insert-queue head has a free row in its own bucket pair, and never
+       stays idle without a stash retry allowed while the stash entry has
+       one. From every state the table can drain until every context is free
        (liveness).
+   * - overload
+     - Acceptance never depends on the table, so a lookup of a learned flow
+       is never held back by it. A new flow that finds the insert queue full
+       takes no context: every allocated context is named by a held entry.
 
 Cover statements show that the interesting steps happen in the passing runs:
 hits on the stash, the insert queue and the carried entry, failed paths,
@@ -175,14 +194,21 @@ forwarding of the specification makes the decision behave so.
 
 * Classifier: a lookup of a present key (first, last or only cell) enters
   the list of descriptors in flight with its context. A miss with a first
-  cell takes any free context and puts the key into the insert queue.
-  Lookups wait while the insert queue is full.
+  cell takes any free context and puts the key into the insert queue, or is
+  dropped without a context when the queue is full. Lookups never wait for
+  the table.
 * Queue side: the oldest descriptor in flight commits (enqueue or drop by the
   packet rules), and a dequeue of a non-empty queue may happen at any time.
   Both set the retire mark to length zero and packet closed.
 * Mover: it starts from the insert queue while the stash has room, or
   retries the stash. Each move reads its victim in one step and writes in a
-  later step, so any other unit may act between the read and the write.
+  later step, so any other unit may act between the read and the write. A
+  path stays within the bucket pair of the entry that it started with. With
+  the stash full and no retry allowed it probes the insert-queue head: one
+  step reads both rows of the head's pair and keeps a copy of the head, and
+  a later step writes that copy into a row that it read empty (way 0 first)
+  and takes the head out of the queue. With both rows taken the head stays,
+  which is the rotation of a queue of one entry.
 * Sweep: it reads a place whose context is marked (either row, the stash,
   the insert queue, the carried entry) and later invalidates it and frees the
   context, or drops the invalidation.
@@ -222,16 +248,29 @@ descriptor accepted in a phase A cycle reads both rows at once (C2).
   read one frame earlier, and may read any valid place for the next frame.
   Any order of places is allowed, which covers the row-by-row walk.
 
-Acceptance follows the specification's rule for ``cls_ready``: a descriptor
-is accepted only if the insert queue has room for it and for the descriptor
-in C4.
+* With the stash full and no retry allowed, the mover probes in cycle 1: it
+  keeps a copy of the insert-queue head and reads both rows. At the next
+  cycle 1 it takes the head out of the queue and writes the copy into a row
+  that it read empty, way 0 first, or else puts the copy back at the tail.
+  The write is forwarded into C3 like every other table write.
+* C5 drops a new flow when the insert queue held two entries at the start of
+  the cycle, before the mover's change at the same edge, and takes no
+  context for it.
+
+Acceptance no longer depends on the insert queue. A descriptor may be
+accepted in every phase A cycle.
 
 What the models leave out
 -------------------------
 
-* One bucket per way. Paths therefore alternate between the same two rows,
-  and no key has a bucket of its own. Faults that need two bucket pairs are
-  not covered (see the weaknesses below).
+* One bucket per way in the pipeline model. Paths alternate between the same
+  two rows, and with one pair a stash retry always takes a freed row before a
+  probe can, so the pipeline model never reaches a probe that places its
+  entry, nor a rotation with two entries queued (a fifth key). The probe's
+  write and its forwarding into C3 are therefore checked for timing only by
+  the ``FIX_PROBE_FREE`` fault run, which writes on every probe. The message
+  model has two disjoint bucket pairs but no cycle timing. Pairs that share
+  one bucket are not modelled.
 * A move limit of 2 instead of 16, and a stash of one entry.
 * C0 and C1, the hashes, the bank select and parity. Seeds never change.
 * The queue side beyond counts, packet state and retire marks: no cell
@@ -267,6 +306,18 @@ Decisions the writer had to make
 * Where the hit decision sees a newly learned flow: the insert queue is
   written at the end of C5, so the same key in the next slot finds it at C4.
 * What an empty dequeue does: nothing, also to the retire mark.
+* How the probed head is kept from the sweep. The models refuse the sweep's
+  invalidation of the insert-queue head while a probe holds its copy, as for
+  a row that the mover has read ahead. Checking at the write that the head is
+  unchanged would serve as well.
+* Which queue count the learn drop reads. The pipeline model takes the count
+  at the start of the C5 cycle, so a removal by the mover at the same edge
+  does not save the new flow. Counting the removal would also be safe.
+* What the rotation writes. The models put the probe's copy back at the
+  tail, which is what a register holding the head would do, and which is
+  why the sweep must not remove the head during the probe.
+* Priority under a full stash: a stash retry within the budget goes first,
+  and the probe only runs when no retry is allowed.
 * How the retry budget meets a path in flight. The relocation engine counts
   every failed retry against the current budget, also one that started
   before the refill. The models exempt such a path (``FIX_REFILL``), because
@@ -326,9 +377,27 @@ frame.
      - message
      - the mover never waits with work queued and a row free
      - tb_model_retry_refill_in_flight
+   * - ``FIX_PROBE``
+     - message
+     - the mover never waits with work queued and a row free
+     - tb_model_probe_free_bucket
+   * - ``FIX_PROBE_FREE``
+     - both
+     - a present flow is held
+     - tb_model_probe_one_bucket_taken
+   * - ``FIX_PROBE_SWEEP``
+     - both
+     - a held flow names its own context
+     - tb_model_probe_vs_sweep
+   * - ``FIX_DROP_CONTEXT``
+     - both
+     - an allocated context belongs to a held flow
+     - tb_model_learn_drop_full_queue
 
 The R3 run switches the stash-full retry off as well, because with a stash
-of one entry that retry alone would empty the stash.
+of one entry that retry alone would empty the stash. The ``FIX_OPEN`` run
+turns on packets of two cells. Every fault run reached its counterexample
+within a few seconds.
 
 Lookup during the last write of a path (``FIX_FORWARD``)
   K2 is a new flow, accepted in cycles 0, 2, 6, 8 and 10. The first descriptor
@@ -404,20 +473,57 @@ Retry budget refilled during a failing retry (``FIX_REFILL``)
   any release anywhere refills the budget, so the message model's trace
   stands.
 
+Full stash against a new flow with a free bucket (``FIX_PROBE``)
+  This is review item F16. K2, K3 and K1 are learned into one bucket pair,
+  and the path of K1 fails, so the stash is full. K0 is learned into the
+  other pair, whose rows are both empty. No insert may start with the stash
+  full, the retry budget is empty because nothing has been removed, and the
+  mover waits. In the block ``cls_ready`` would have stayed low for every
+  flow until a stashed flow retired.
+
+Probe write without the read (``FIX_PROBE_FREE``)
+  With the stash full, the new flow K0 falls into the full pair. The probe
+  reads both rows taken but writes K0 into way 0 all the same, and the flow
+  held there is lost. In the pipeline model the same write lands in cycle 1
+  of the frame after the probe's read.
+
+Sweep against a probed head (``FIX_PROBE_SWEEP``)
+  K0 waits at the insert-queue head with the stash full, its only cell is
+  committed and dequeued, so its context is marked. The mover probes K0 and
+  keeps its copy, the sweep reads the head and frees K0's context, and one
+  step later the probe writes its copy of K0 into the free row of its pair.
+  The table now names a free context. In the pipeline model the sweep's
+  write falls in cycle 3 between the probe's two cycles, and the rotation
+  puts the stale copy back into the queue instead.
+
+Context taken by a dropped learn (``FIX_DROP_CONTEXT``)
+  K2 is learned and waits in the insert queue, which is then full. K3 misses
+  with a first cell and is dropped, but its allocation still takes c0. No
+  entry names c0, so the sweep can never free it, and each such drop loses a
+  context for good.
+
+A masked fault (``FIX_STASH_FULL``)
+  With the probe in place, the first run of the stash-full fault found no
+  counterexample: the old property only asked that the mover may start
+  something, and the probe always may. The stash entry could then wait
+  behind an insert-queue head that never fits. The property now also asks
+  that a stash retry is allowed whenever the mover is idle and the stash
+  entry has a free row in its own pair, and the fault run fails again.
+
 Weaknesses not shown by a model
 -------------------------------
 
 These were found by reasoning about the models' limits. No model at the
 sizes above can show them.
 
-* With the stash full no insert can start, and a stash retry only helps if
-  the freed row lies on a stashed entry's path. A new flow whose own bucket
-  is empty therefore waits, with ``cls_ready`` low for every flow, until a
-  stashed flow retires or a release happens to suit a stashed entry, not
-  until any flow retires. Showing it needs two bucket pairs. One remedy is to
-  let the insert-queue head start a path of length zero while the stash is
-  full: it is placed if one of its own buckets is empty and otherwise stays
-  queued.
+* Rotation is not checked for fairness. Neither model can state that every
+  queued flow with a free row is placed in the end, because a probe that
+  keeps finding its head's rows taken is still progress to the checker. A
+  fault that never rotated the head would pass both models. The testbench
+  sequence tb_model_probe_free_bucket covers it instead.
+* Under a full stash the probes alternate with stash retries only while the
+  retry budget lasts. How much of a frame's mover time the probes take from
+  retries is not modelled.
 * The retry budget is empty after reset, so no stash entry is retried before
   the first release, even with the insert queue empty. This is safe in both
   models but differs from a plain reading of the stash rule.

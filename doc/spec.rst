@@ -1240,7 +1240,13 @@ removed:
 * the retire mark needs the packet closed as well as the queue empty,
 * the mover retries the stash when the insert queue is empty, and the sweep
   checks the stash, insert queue and carried entry,
-* the mover retries the stash while the stash is full.
+* the mover retries the stash while the stash is full, and a retry within
+  the budget goes before a probe,
+* with the stash full the mover probes the insert-queue head, and the probe
+  writes only into a row that its read found empty,
+* the sweep's invalidation is refused for the insert-queue head while a
+  probe holds a copy of it,
+* a new flow dropped for a full insert queue takes no context.
 
 The models settle these points, which the plan left open:
 
@@ -1253,13 +1259,19 @@ The models settle these points, which the plan left open:
 * A failed retry that started before the budget was reloaded is not charged
   to the new round. The message model shows that charging it leaves that
   round one retry short.
+* A rotation puts the probe's copy of the head back at the tail, so the
+  head must not be removed while it is probed.
+* The learn drop reads the insert-queue count at the start of C5, before the
+  mover's change at the same edge.
 
 The models leave out the hashes, parity, seeds, the cell lists and free list,
-multi-cell packets in the pipeline model, resets, BIST and the register port,
-and they use one bucket per way, a move limit of 2 and a stash of one entry.
-The faults that need two bucket pairs, such as the full stash holding back a
-new flow with an empty bucket, were found by reasoning and are listed in the
-design review. Two details of the RTL are argued and not checked: the sweep
+multi-cell packets outside the open-packet fault run, resets, BIST and the
+register port, and they use a move limit of 2 and a stash of one entry. The
+message model has two disjoint bucket pairs and shows the full stash holding
+back a new flow with an empty bucket (design review F16) when the probe is
+removed. The pipeline model has one bucket per way, so it never reaches a
+probe that places its entry, and the probe's write and its forwarding into
+C3 rest on a fault run and the testbench. Two details of the RTL are argued and not checked: the sweep
 frees the context at edge 2 and zeroes the row at edge 3, where the model does
 both at one edge, and a path start may share the previous path's last write,
 which needs two banks that one bucket per way never gives. Because the frame

@@ -9,21 +9,29 @@ MODEL_CC = cc -std=c11 -O2 -mcx16
 
 # Each fault run turns the listed fixes off and must end in a counterexample.
 # The stash-full retry hides the R3 fault with a one-entry stash, so its run turns both off.
+# The open-packet run also turns on packets of two cells, which the passing run leaves out.
 MODEL_FAULTS = \
 	table_messages:FIX_R3+FIX_STASH_FULL \
 	table_messages:FIX_R4 \
 	table_messages:FIX_IN_FLIGHT \
 	table_messages:FIX_STASH_FULL \
 	table_messages:FIX_PREFETCH \
-	table_messages:FIX_OPEN \
+	table_messages:FIX_OPEN+SINGLE_CELL_PACKETS \
 	table_messages:FIX_REFILL \
+	table_messages:FIX_PROBE \
+	table_messages:FIX_PROBE_FREE \
+	table_messages:FIX_PROBE_SWEEP \
+	table_messages:FIX_DROP_CONTEXT \
 	table_pipeline:FIX_FORWARD \
 	table_pipeline:FIX_ALLOC_MASK \
 	table_pipeline:FIX_R3+FIX_STASH_FULL \
 	table_pipeline:FIX_R4 \
 	table_pipeline:FIX_IN_FLIGHT \
 	table_pipeline:FIX_STASH_FULL \
-	table_pipeline:FIX_PREFETCH
+	table_pipeline:FIX_PREFETCH \
+	table_pipeline:FIX_PROBE_FREE \
+	table_pipeline:FIX_PROBE_SWEEP \
+	table_pipeline:FIX_DROP_CONTEXT
 
 # model_check(source, name): generate, compile and run one verifier, keep its log
 define model_check

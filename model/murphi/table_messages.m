@@ -1,10 +1,11 @@
 -- SIZES
 const
-  KEYS: 3;
-  CONTEXTS: 3;
+  KEYS: 4;
+  CONTEXTS: 4;
   MOVE_LIMIT: 2;
   LOOKUPS_IN_FLIGHT: 2;  -- hit decision to enqueue commit
   QUEUE_LIMIT: 1;
+  SINGLE_CELL_PACKETS: true;  -- the open-packet fault run switches this off
 
 -- FIXES
 -- Each switch is set to false by the fault runs of the make target, one at a time.
@@ -15,6 +16,10 @@ const
   FIX_STASH_FULL: true; -- mover retries the stash while it is full, even with a queued insert
   FIX_PREFETCH: true; -- sweep refuses a row that the mover has read and not yet written
   FIX_OPEN: true;     -- an open packet keeps its context unmarked
+  FIX_PROBE: true;    -- with the stash full the mover probes the insert-queue head
+  FIX_PROBE_FREE: true;   -- the probe writes only into a bucket that it read empty
+  FIX_PROBE_SWEEP: true;  -- sweep refuses the insert-queue head while it is probed
+  FIX_DROP_CONTEXT: true; -- a learn dropped for a full insert queue takes no context
 
 -- Failed retries are limited to one round per table entry that the sweep empties
 -- (a budget of one stash depth, empty after reset).
@@ -25,9 +30,10 @@ const
 type
   key_t: scalarset(KEYS);
   context_t: scalarset(CONTEXTS);
+  pair_t: scalarset(2);         -- bucket pair, one row in each way
   way_t: 0..1;
   length_t: 0..QUEUE_LIMIT + 1;
-  place_t: enum { WAY0, WAY1, STASH, INSERT_QUEUE, CARRY };
+  place_t: enum { ROW, STASH, INSERT_QUEUE, CARRY };
 
   entry_t: record
     valid: boolean;
@@ -43,7 +49,8 @@ type
 
 var
   -- TABLE SIDE
-  table: array [way_t] of entry_t;
+  table: array [pair_t] of array [way_t] of entry_t;
+  home: array [key_t] of pair_t;  -- bucket pair of each present key
   stash: entry_t;
   insert_queue: entry_t;
 
@@ -55,6 +62,10 @@ var
     fetched: boolean;           -- victim of way already read
     victim: entry_t;
     retry: boolean;             -- path started from the stash
+    pair: pair_t;
+    probe: boolean;             -- path of length zero for the insert-queue head
+    probed: entry_t;            -- copy of the head taken by the probe read
+    empty: array [way_t] of boolean;  -- probe read of the head's two rows
   end;
 
   budget: 0..1;                 -- failed retries left
@@ -62,6 +73,8 @@ var
   sweep: record
     busy: boolean;
     place: place_t;
+    pair: pair_t;               -- row of a ROW place
+    way: way_t;
     copy: entry_t;
     written: boolean;           -- place written since the sweep read it
   end;
@@ -82,11 +95,10 @@ var
   owner: array [context_t] of key_t;
 
 -- PLACES
-function place_entry(p: place_t): entry_t;
+function place_entry(p: place_t; r: pair_t; w: way_t): entry_t;
 begin
   switch p
-  case WAY0: return table[0];
-  case WAY1: return table[1];
+  case ROW: return table[r][w];
   case STASH: return stash;
   case INSERT_QUEUE: return insert_queue;
   else return mover.carry;
@@ -107,11 +119,18 @@ begin
   endif;
 end;
 
+procedure touch_row(r: pair_t; w: way_t);
+begin
+  if sweep.busy & sweep.place = ROW then
+    if sweep.pair = r & sweep.way = w then
+      sweep.written := true;
+    endif;
+  endif;
+end;
+
 procedure set_place(p: place_t; e: entry_t);
 begin
   switch p
-  case WAY0: table[0] := e;
-  case WAY1: table[1] := e;
   case STASH: stash := e;
   case INSERT_QUEUE: insert_queue := e;
   else mover.carry := e;
@@ -119,16 +138,23 @@ begin
   touch(p);
 end;
 
-function place_valid(p: place_t): boolean;
+procedure set_row(r: pair_t; w: way_t; e: entry_t);
+begin
+  table[r][w] := e;
+  touch_row(r, w);
+end;
+
+function place_valid(p: place_t; r: pair_t; w: way_t): boolean;
 var e: entry_t;
 begin
-  e := place_entry(p);
+  e := place_entry(p, r, w);
   return e.valid;
 end;
 
-function way_place(w: way_t): place_t;
+function own_row_free(e: entry_t): boolean;
 begin
-  if w = 0 then return WAY0; else return WAY1; endif;
+  if !e.valid then return false; endif;
+  return !table[home[e.key]][0].valid | !table[home[e.key]][1].valid;
 end;
 
 function holds(e: entry_t; k: key_t): boolean;
@@ -137,12 +163,15 @@ begin
   return e.key = k;
 end;
 
-function copies(k: key_t): 0..5;
-var n: 0..5;
+function copies(k: key_t): 0..7;
+var n: 0..7;
 begin
   n := 0;
-  if holds(table[0], k) then n := n + 1; endif;
-  if holds(table[1], k) then n := n + 1; endif;
+  for r: pair_t do
+    for w: way_t do
+      if holds(table[r][w], k) then n := n + 1; endif;
+    endfor;
+  endfor;
   if holds(stash, k) then n := n + 1; endif;
   if holds(insert_queue, k) then n := n + 1; endif;
   if mover.busy & holds(mover.carry, k) then n := n + 1; endif;
@@ -164,8 +193,12 @@ end;
 
 function named_by_entry(c: context_t): boolean;
 begin
-  return names(table[0], c) | names(table[1], c) | names(stash, c)
-       | names(insert_queue, c) | (mover.busy & names(mover.carry, c));
+  for r: pair_t do
+    for w: way_t do
+      if names(table[r][w], c) then return true; endif;
+    endfor;
+  endfor;
+  return names(stash, c) | names(insert_queue, c) | (mover.busy & names(mover.carry, c));
 end;
 
 function named_in_flight(c: context_t): boolean;
@@ -198,7 +231,7 @@ end;
 
 function mover_can_start(): boolean;
 begin
-  return retry_allowed() | (insert_queue.valid & !stash.valid);
+  return retry_allowed() | (insert_queue.valid & (!stash.valid | FIX_PROBE));
 end;
 
 procedure push_lookup(c: context_t; sop: boolean; eop: boolean);
@@ -215,14 +248,19 @@ end;
 -- forwarding between C2 and C4 makes it so.
 ruleset k: key_t; sop: boolean; eop: boolean do
   rule "lookup"
-    in_flight_count < LOOKUPS_IN_FLIGHT & !insert_queue.valid & (sop | eop) & copies(k) > 0
+    in_flight_count < LOOKUPS_IN_FLIGHT & (sop | eop) & (!SINGLE_CELL_PACKETS | (sop & eop)) & copies(k) > 0
   ==>
   var hit: boolean;
       hit_context: context_t;
   begin
     hit := false;
-    if holds(table[0], k) then hit := true; hit_context := table[0].context; endif;
-    if holds(table[1], k) then assert !hit "key hit twice"; hit := true; hit_context := table[1].context; endif;
+    for w: way_t do
+      if holds(table[home[k]][w], k) then
+        assert !hit "key hit twice";
+        hit := true;
+        hit_context := table[home[k]][w].context;
+      endif;
+    endfor;
     if holds(stash, k) then assert !hit "key hit twice"; hit := true; hit_context := stash.context; endif;
     if holds(insert_queue, k) then assert !hit "key hit twice"; hit := true; hit_context := insert_queue.context; endif;
     if mover.busy & holds(mover.carry, k) then
@@ -239,20 +277,36 @@ ruleset k: key_t; sop: boolean; eop: boolean do
   end;
 end;
 
-ruleset k: key_t; c: context_t; eop: boolean do
+ruleset k: key_t; c: context_t; eop: boolean; r: pair_t do
   rule "learn"
     in_flight_count < LOOKUPS_IN_FLIGHT & !insert_queue.valid & free_map[c] & copies(k) = 0
+    & (!SINGLE_CELL_PACKETS | eop)
   ==>
   begin
     assert !present[k] "present flow missed";
     free_map[c] := false;
     owner[c] := k;
     present[k] := true;
+    home[k] := r;
     insert_queue.valid := true;
     insert_queue.key := k;
     insert_queue.context := c;
     touch(INSERT_QUEUE);
     push_lookup(c, true, eop);
+  end;
+end;
+
+-- A new flow that finds the insert queue full is dropped and never reaches the queue side.
+ruleset k: key_t; c: context_t do
+  rule "learn dropped"
+    insert_queue.valid & free_map[c] & copies(k) = 0
+  ==>
+  begin
+    assert !present[k] "present flow missed";
+    cover "a new flow is dropped with the stash and insert queue full" stash.valid;
+    if !FIX_DROP_CONTEXT then
+      free_map[c] := false;
+    endif;
   end;
 end;
 
@@ -269,7 +323,7 @@ begin
   eop := in_flight[0].eop;
   assert !free_map[c] "enqueue commit on a free context";
 
-  for i: 0..LOOKUPS_IN_FLIGHT - 2 do
+  for i: 0..LOOKUPS_IN_FLIGHT - 1 do
     if i + 1 < in_flight_count then
       in_flight[i] := in_flight[i + 1];
     endif;
@@ -302,6 +356,8 @@ rule "mover starts insert"
 ==>
 begin
   mover.busy := true;
+  mover.probe := false;
+  mover.pair := home[insert_queue.key];
   mover.carry := insert_queue;
   touch(CARRY);
   clear_entry(insert_queue);
@@ -318,6 +374,8 @@ rule "mover retries stash"
 begin
   cover "the mover retries the stash with an insert queued" insert_queue.valid;
   mover.busy := true;
+  mover.probe := false;
+  mover.pair := home[stash.key];
   mover.carry := stash;
   touch(CARRY);
   clear_entry(stash);
@@ -328,24 +386,69 @@ begin
   mover.retry := true;
 end;
 
-rule "mover reads victim"
-  mover.busy & !mover.fetched
+-- The probe reads the head's two rows in one step and writes or rotates in a later step.
+rule "mover probes the insert-queue head"
+  FIX_PROBE & !mover.busy & insert_queue.valid & stash.valid & !retry_allowed()
 ==>
 begin
-  mover.victim := table[mover.way];
+  mover.busy := true;
+  mover.probe := true;
+  mover.pair := home[insert_queue.key];
+  mover.probed := insert_queue;
+  for w: way_t do
+    mover.empty[w] := !table[mover.pair][w].valid;
+  endfor;
+end;
+
+rule "mover writes the probed head"
+  mover.busy & mover.probe
+==>
+var w: way_t;
+    placed: boolean;
+begin
+  placed := false;
+  if !FIX_PROBE_FREE then
+    w := 0;
+    placed := true;
+  elsif mover.empty[0] then
+    w := 0;
+    placed := true;
+  elsif mover.empty[1] then
+    w := 1;
+    placed := true;
+  endif;
+  if placed & mover.probed.valid then
+    cover "a probe places the insert-queue head" true;
+    set_row(mover.pair, w, mover.probed);
+    clear_entry(insert_queue);
+    touch(INSERT_QUEUE);
+  else
+    cover "a probe leaves the head queued" true;
+  endif;
+
+  mover.busy := false;
+  undefine mover.probe;
+  undefine mover.pair;
+  clear_entry(mover.probed);
+  undefine mover.empty;
+end;
+
+rule "mover reads victim"
+  mover.busy & !mover.probe & !mover.fetched
+==>
+begin
+  mover.victim := table[mover.pair][mover.way];
   mover.fetched := true;
 end;
 
 rule "mover writes"
-  mover.busy & mover.fetched
+  mover.busy & !mover.probe & mover.fetched
 ==>
-var p: place_t;
 begin
-  p := way_place(mover.way);
   if !mover.carry.valid then
     mover.busy := false;
   else
-    set_place(p, mover.carry);
+    set_row(mover.pair, mover.way, mover.carry);
     if !mover.victim.valid then
       mover.busy := false;
     else
@@ -373,23 +476,30 @@ begin
     undefine mover.moves;
     undefine mover.fetched;
     undefine mover.retry;
+    undefine mover.probe;
+    undefine mover.pair;
   endif;
 end;
 
 -- SWEEP
-ruleset p: place_t do
+ruleset p: place_t; r: pair_t; w: way_t do
   rule "sweep reads"
     !sweep.busy
-    & (FIX_R3 | p = WAY0 | p = WAY1)
+    & (FIX_R3 | p = ROW)
+    & (p = ROW | w = 0)
     & (p != CARRY | mover.busy)
-    & place_valid(p)
+    & place_valid(p, r, w)
   ==>
   var e: entry_t;
   begin
-    e := place_entry(p);
+    e := place_entry(p, r, w);
     if retire_mark[e.context] then
       sweep.busy := true;
       sweep.place := p;
+      if p = ROW then
+        sweep.pair := r;
+        sweep.way := w;
+      endif;
       sweep.copy := e;
       sweep.written := false;
     endif;
@@ -407,23 +517,44 @@ begin
   refuse := !retire_mark[c];
   if FIX_R4 & sweep.written then refuse := true; endif;
   if FIX_IN_FLIGHT & named_in_flight(c) then refuse := true; endif;
-  if FIX_PREFETCH & mover.busy & mover.fetched & way_place(mover.way) = sweep.place then
-    refuse := true;
+  if FIX_PREFETCH & mover.busy & sweep.place = ROW then
+    if !mover.probe & mover.fetched & mover.pair = sweep.pair & mover.way = sweep.way then
+      refuse := true;
+    endif;
+  endif;
+  if FIX_PROBE_SWEEP & mover.busy & sweep.place = INSERT_QUEUE then
+    if mover.probe then
+      cover "the sweep drops a probed insert-queue head" !refuse;
+      refuse := true;
+    endif;
   endif;
 
   cover "the sweep drops an invalidation" refuse;
   if !refuse then
-    cover "the sweep frees a table flow" sweep.place = WAY0 | sweep.place = WAY1;
+    cover "the sweep frees a table flow" sweep.place = ROW;
     cover "the sweep frees a stashed flow" sweep.place = STASH;
     cover "the sweep frees a queued flow" sweep.place = INSERT_QUEUE;
     cover "the sweep frees a carried flow" sweep.place = CARRY;
-    victim := place_entry(sweep.place);
+    if sweep.place = ROW then
+      victim := table[sweep.pair][sweep.way];
+    elsif sweep.place = STASH then
+      victim := stash;
+    elsif sweep.place = INSERT_QUEUE then
+      victim := insert_queue;
+    else
+      victim := mover.carry;
+    endif;
     if victim.valid then
       present[victim.key] := false;
+      undefine home[victim.key];
     endif;
     clear_entry(victim);
-    set_place(sweep.place, victim);
-    if sweep.place = WAY0 | sweep.place = WAY1 then
+    if sweep.place = ROW then
+      set_row(sweep.pair, sweep.way, victim);
+    else
+      set_place(sweep.place, victim);
+    endif;
+    if sweep.place = ROW then
       budget := 1;
       if FIX_REFILL & mover.busy then
         mover.retry := false;
@@ -436,6 +567,8 @@ begin
 
   sweep.busy := false;
   undefine sweep.place;
+  undefine sweep.pair;
+  undefine sweep.way;
   clear_entry(sweep.copy);
   undefine sweep.written;
 end;
@@ -443,7 +576,10 @@ end;
 -- RESET
 startstate
 begin
-  for w: way_t do clear_entry(table[w]); endfor;
+  for r: pair_t do
+    for w: way_t do clear_entry(table[r][w]); endfor;
+  endfor;
+  undefine home;
   clear_entry(stash);
   clear_entry(insert_queue);
 
@@ -454,10 +590,16 @@ begin
   undefine mover.moves;
   undefine mover.fetched;
   undefine mover.retry;
+  undefine mover.probe;
+  undefine mover.pair;
+  clear_entry(mover.probed);
+  undefine mover.empty;
   budget := 0;
 
   sweep.busy := false;
   undefine sweep.place;
+  undefine sweep.pair;
+  undefine sweep.way;
   clear_entry(sweep.copy);
   undefine sweep.written;
 
@@ -481,8 +623,16 @@ invariant "a present flow is held"
   forall k: key_t do present[k] -> copies(k) = 1 endforall;
 
 invariant "a held flow names its own context"
-  entry_owned(table[0]) & entry_owned(table[1]) & entry_owned(stash)
-  & entry_owned(insert_queue) & entry_owned(mover.carry);
+  (forall r: pair_t do forall w: way_t do entry_owned(table[r][w]) endforall endforall)
+  & entry_owned(stash) & entry_owned(insert_queue) & entry_owned(mover.carry);
+
+invariant "a held flow sits in its own bucket pair"
+  forall r: pair_t do forall w: way_t do
+    table[r][w].valid -> home[table[r][w].key] = r
+  endforall endforall;
+
+invariant "an allocated context belongs to a held flow"
+  forall c: context_t do !free_map[c] -> named_by_entry(c) endforall;
 
 invariant "no context is free while in use"
   forall c: context_t do
@@ -490,8 +640,8 @@ invariant "no context is free while in use"
   endforall;
 
 invariant "the mover never waits with work queued and a row free"
-  ((insert_queue.valid | stash.valid) & (!table[0].valid | !table[1].valid))
-  -> (mover.busy | mover_can_start());
+  (own_row_free(insert_queue) -> (mover.busy | mover_can_start()))
+  & ((own_row_free(stash) & !mover.busy) -> retry_allowed());
 
 liveness "the table can always drain"
   forall c: context_t do free_map[c] endforall;

@@ -16,6 +16,10 @@ const
   FIX_IN_FLIGHT: true;   -- sweep refuses a context named in C5 to C8
   FIX_STASH_FULL: true;  -- mover retries the stash while it is full, even with a queued insert
   FIX_PREFETCH: true;    -- sweep refuses a row that the mover has read and not yet written
+  FIX_PROBE: true;       -- with the stash full the mover probes the insert-queue head
+  FIX_PROBE_FREE: true;  -- the probe writes only into a row that it read empty
+  FIX_PROBE_SWEEP: true; -- sweep refuses the insert-queue head while it is probed
+  FIX_DROP_CONTEXT: true; -- a learn dropped for a full insert queue takes no context
 
 -- Failed retries are limited to one round per table entry that the sweep empties
 -- (a budget of one stash depth, empty after reset).
@@ -62,6 +66,8 @@ var
     fetched: array [way_t] of boolean;
     copy: array [way_t] of entry_t;   -- rows read ahead of their write
     retry: boolean;                   -- path started from the stash
+    probe: boolean;                   -- path of length zero for the insert-queue head
+    probed: entry_t;                  -- head as the probe read it
   end;
 
   budget: 0..1;                       -- failed retries left
@@ -190,7 +196,7 @@ end;
 
 function mover_can_start(): boolean;
 begin
-  return (place[QUEUE0].valid & !place[STASH].valid) | retry_allowed();
+  return (place[QUEUE0].valid & (!place[STASH].valid | FIX_PROBE)) | retry_allowed();
 end;
 
 procedure touch(p: place_t);
@@ -296,7 +302,7 @@ end;
 
 ruleset k: key_t; kind: kind_t do
   rule "phase A, descriptor accepted"
-    (frame = 0 | frame = 2) & (MULTI_CELL_PACKETS | kind = FIRST_AND_LAST) & queue_count() + 1 + (c4.valid ? 1 : 0) <= 2
+    (frame = 0 | frame = 2) & (MULTI_CELL_PACKETS | kind = FIRST_AND_LAST)
   ==>
   var input: stage_t;
   begin
@@ -358,11 +364,40 @@ var w: way_t;
     victim: entry_t;
     empty: entry_t;
     started: boolean;
+    placed: boolean;
 begin
   clear_entry(empty);
   started := false;
+  placed := false;
 
-  if mover.busy & !place[CARRY].valid then
+  if mover.busy & mover.probe then
+    -- the probe's write frame: place the head in a row read empty, or rotate it
+    if !FIX_PROBE_FREE then
+      w := 0;
+      placed := true;
+    elsif !mover.copy[0].valid then
+      w := 0;
+      placed := true;
+    elsif !mover.copy[1].valid then
+      w := 1;
+      placed := true;
+    endif;
+    remove_from_queue(QUEUE0);
+    -- With one bucket pair a stash retry always takes a freed row first, so only the
+    -- message model, with two pairs, reaches a probe that places its entry.
+    if placed then
+      store(way_place(w), mover.probed);
+      written[w] := true;
+    else
+      cover "a probe leaves the head queued" true;
+      if place[QUEUE0].valid then
+        store(QUEUE1, mover.probed);
+      else
+        store(QUEUE0, mover.probed);
+      endif;
+    endif;
+    mover.busy := false;
+  elsif mover.busy & !place[CARRY].valid then
     mover.busy := false;
   elsif mover.busy then
     if mover.moves = 0 then
@@ -401,6 +436,7 @@ begin
     endif;
   elsif place[QUEUE0].valid & !place[STASH].valid then
     mover.busy := true;
+    mover.probe := false;
     store(CARRY, place[QUEUE0]);
     remove_from_queue(QUEUE0);
     mover.retry := false;
@@ -408,10 +444,18 @@ begin
   elsif retry_allowed() then
     cover "the mover retries the stash with an insert queued" place[QUEUE0].valid;
     mover.busy := true;
+    mover.probe := false;
     store(CARRY, place[STASH]);
     store(STASH, empty);
     mover.retry := true;
     started := true;
+  elsif FIX_PROBE & place[QUEUE0].valid then
+    mover.busy := true;
+    mover.probe := true;
+    mover.probed := place[QUEUE0];
+    for x: way_t do
+      mover.copy[x] := place[way_place(x)];
+    endfor;
   endif;
 
   -- a new path reads both rows of its key
@@ -429,6 +473,8 @@ begin
     endif;
     undefine mover.way;
     undefine mover.retry;
+    undefine mover.probe;
+    clear_entry(mover.probed);
     mover.moves := 0;
     for x: way_t do
       mover.fetched[x] := false;
@@ -459,6 +505,12 @@ begin
     if FIX_IN_FLIGHT & named_in_flight(c) then
       cover "the sweep drops a context named in flight" !refuse;
       refuse := true;
+    endif;
+    if FIX_PROBE_SWEEP & sweep.target = QUEUE0 & mover.busy then
+      if mover.probe then
+        cover "the sweep drops a probed insert-queue head" !refuse;
+        refuse := true;
+      endif;
     endif;
     if FIX_PREFETCH then
       if (sweep.target = WAY0 & mover.fetched[0]) | (sweep.target = WAY1 & mover.fetched[1]) then
@@ -516,8 +568,10 @@ var written: array [way_t] of boolean;
     allocated: context_t;
     search_valid: boolean;
     learned: entry_t;
+    queue_full: boolean;
 begin
   search_valid := search_ok(search);
+  queue_full := place[QUEUE1].valid;
   for x: way_t do written[x] := false; endfor;
 
   if frame = 1 then
@@ -538,7 +592,13 @@ begin
   -- C5 context allocation
   c6 := c5;
   clear_stage(c5);
-  if c6.valid & c6.learn then
+  if c6.valid & c6.learn & queue_full then
+    cover "a new flow is dropped with the insert queue full" true;
+    if !FIX_DROP_CONTEXT & next_free_valid then
+      free_map[next_free] := false;
+    endif;
+    clear_stage(c6);
+  elsif c6.valid & c6.learn then
     if next_free_valid then
       allocated := next_free;
       cover "contexts are allocated in consecutive slots" stage_new(c7);
@@ -639,6 +699,8 @@ begin
   mover.busy := false;
   undefine mover.way;
   undefine mover.retry;
+  undefine mover.probe;
+  clear_entry(mover.probed);
   budget := 0;
   mover.moves := 0;
   for x: way_t do
@@ -681,14 +743,18 @@ invariant "a present flow is held"
 invariant "a held flow names its own context"
   forall p: place_t do entry_owned(place[p]) endforall;
 
+invariant "an allocated context belongs to a held flow"
+  forall c: context_t do !free_map[c] -> named_by_entry(c) endforall;
+
 invariant "no context is free while in use"
   forall c: context_t do
     free_map[c] -> (length[c] = 0 & !open[c] & !named_in_flight(c) & !named_by_entry(c))
   endforall;
 
 invariant "the mover never waits with work queued and a row free"
-  ((place[QUEUE0].valid | place[STASH].valid) & (!place[WAY0].valid | !place[WAY1].valid))
-  -> (mover.busy | mover_can_start());
+  (!place[WAY0].valid | !place[WAY1].valid)
+  -> ((place[QUEUE0].valid -> (mover.busy | mover_can_start()))
+      & ((place[STASH].valid & !mover.busy) -> retry_allowed()));
 
 liveness "the table can always drain"
   forall c: context_t do free_map[c] endforall;
