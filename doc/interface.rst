@@ -339,7 +339,7 @@ the whole packet is dropped. The queue is full when its level, as
 new context is the lowest-numbered free context, found one slot ahead by a
 search that already leaves out every context given out before. A context freed by the sweep can be given out again from the
 allocation after next. After reset, with no context freed yet, new flows are
-given contexts 0, 1, 2 and so on in the order in which they first miss. The context of a flow is not shown at the classifier or buffer
+given contexts 0, 1, 2 and so on in the order in which they are learned. The context of a flow is not shown at the classifier or buffer
 writer port. It is seen first in the flow's non-empty event.
 
 Every descriptor that hits or learns context c is queued or dropped by the
@@ -639,7 +639,9 @@ Memory BIST
 The memory BIST is started by raising ``mbist_en``, which is synchronized into
 ``clk_core``. While the synchronized ``mbist_en`` is 1 the datapath is held in
 reset, so ``cls_ready`` and ``sch_deq_ready`` are 0 and every flow, queue and
-cell is lost. The controller then tests all 14 macros in parallel at the core
+cell is lost. Descriptors that were accepted and have not had their
+``bw_valid`` cycle get none, and the events that they would have counted,
+learn drops included, are not counted. The controller then tests all 14 macros in parallel at the core
 clock, sets ``BIST_STATUS``, raises ``mbist_done`` and, if a macro failed,
 ``mbist_fail``. ``mbist_done`` rises at the 6,664th ``clk_core`` edge after the
 first edge that samples ``mbist_en`` = 1, about 55.5 us. ``mbist_en`` must

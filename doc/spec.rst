@@ -432,8 +432,8 @@ Insert
   full queue counts in ``LEARN_DROP_COUNT`` too.
 
 Move
-  The mover works one step per frame. It takes the oldest insert-queue entry
-  as its carried entry and reads both of its buckets. In its next frame it
+  The mover works one step per frame. It takes the insert-queue head as its
+  carried entry and reads both of its buckets. In its next frame it
   writes the entry into a bucket that is empty or holds an entry with bad
   parity (way 0 first), or else evicts the way 0 entry and carries that. Each
   eviction writes the carried entry into one way and, in the same access,
