@@ -521,3 +521,95 @@ Faults found since
        within the bound after the churn traffic. Passes at commit 935be22,
        before the age bit; with the bound set to 3,800 cycles the run fails. Not checked in runs ``random`` and
        ``workload``, where the time of each entry's last move is not seen.
+
+Review of the overload rule
+---------------------------
+
+The overload rule (run record Rate 01, F16) changes the architecture, so the
+changed specification was reviewed again by working cases against the
+requirements, without the RTL. Its cases that held: a learned flow is never
+stopped by the table, a drop in C5 is never forwarded to the next lookup,
+later cells of a dropped first cell are dropped as continuations, probes and
+rotations keep a key in one compared place, the phase B schedule touches a
+bank at most once per access, probes never starve the sweep, and the counter
+sums (``LEARN_DROP_COUNT`` within ``DROP_COUNT``) hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - F27
+     - A probe leaves the head in the insert queue. The sweep reads the head,
+       the probe reads its buckets, the sweep removes the head and frees its
+       context, and the probe then writes the entry into the table with a
+       free context, so two flows can share one queue.
+     - serious
+     - The sweep removes a held entry only at edge 2, before the probe's
+       decision cycle, and the decision writes or rotates nothing if the head
+       is no longer valid. Probe reads set the mover's pending rows, so the
+       refusal rules cover the buckets. Fixed.
+     - table unit bench run ``probe`` (sweep removes probed heads in 4 to 5
+       of 8 rounds; fails with the head check removed); both models with
+       ``FIX_PROBE_SWEEP``; ``tb_model_probe_vs_sweep`` in run ``mc_cases``
+       (the exact race not shown to occur there).
+   * - F28
+     - A context is freed at the first sweep visit that finds its queue empty
+       and its packet closed. At design load each of 512 flows sends a packet
+       every 17.4 us, so nearly every active flow is freed and learned again
+       once per 34.9 us pass, about one learn every 8.2 cycles, faster than
+       the mover places new flows. The insert queue fills and first cells of
+       flows that were just active are dropped.
+     - serious
+     - An age bit per context. A visit that finds the mark only sets it, and
+       the context is freed at the next visit if no decision named it in
+       between. Fixed (commit 74eb1ed, 512 flops).
+     - run ``workload``, random-key and design-load windows without learn
+       drops; run ``table`` with the two-pass reclaim bound.
+   * - F29
+     - Every table removal reloads the retry budget, and retries go before
+       probes, so under churn with a full stash the probe may seldom run.
+     - minor
+     - None. With the age bit removals are rare, and a retry can also place
+       an entry. Probes take every frame in which no retry is due.
+     - crowded window of run ``workload``, its learn drops reported.
+   * - F30
+     - A miss while no context is free and the insert queue is full: which
+       counter counts it was not stated.
+     - minor
+     - ``LEARN_DROP_COUNT`` counts every miss with ``cls_sop`` = 1 that finds
+       the queue full, also where no context was free. Text fixed.
+     - reference model masks the counter where both reasons hold.
+   * - F31
+     - The interface did not state when the queue is full, so a testbench
+       could not tell an allowed learn drop from a fault.
+     - minor
+     - The full level is stated by ``IQ_USED``. Beyond it the outcome is free
+       and every drop is counted, and the testbench checks consistency
+       instead of predicting drops. Text fixed.
+     - scoreboard of every top-level run.
+   * - F32
+     - Three sentences contradicted the rule: contexts given in the order of
+       first miss, two descriptors of one new flow always sharing a context,
+       and the mover taking the oldest insert-queue entry.
+     - minor
+     - Text fixed.
+     - reading of the specification.
+   * - F33
+     - Cycles per enqueued cell counts a drop against the rate although no
+       slot was lost.
+     - minor
+     - None. The figure is counted over enqueued cells, and the windows that
+       give it must drop nothing, so a drop fails the run instead.
+     - run ``workload``.
+   * - F34
+     - A learn dropped in C5 just before a BIST entry resets the datapath
+       gets no ``bw_valid`` cycle, and its count was not defined.
+     - minor
+     - The interface states that descriptors cut off by a BIST entry get no
+       result and count no event, as for the other counters. Text fixed.
+     - none.
