@@ -1466,12 +1466,20 @@ RTL freeze and outline
 
 The RTL is frozen at commit 969ffc1, which sets ``STASH_DEPTH`` to 11. From
 then on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+test, written in its commit. Two changes followed, both for the table's
+overload (run record Rate 02):
 
-The frozen netlist fixes the outline. Its cells take 0.648 mm2 with scan
+* the overload rule, for run record Rate 01 and review F16 (commits 881141e
+  and eeeaf4d, 238 more logic cells),
+* the age bit, for review F28 (commit 74eb1ed, 512 flops).
+
+The frozen netlist fixed the outline. Its cells took 0.648 mm2 with scan
 flops counted, which with the memories' 1.382 mm2 at 56% and 1.6:1 gives the
-outline below. The floorplan script computes the same figures from the
-frozen netlist at every run.
+outline below. The flow settings hold the core at this size, so a later
+netlist moves the utilization and never the die, the pins or the supply
+taps. The netlist with both changes takes 0.707 mm2, which is 57.6% of the
+core at the floorplan, and the layout rules report it against 56% at every
+run.
 
 .. list-table::
    :header-rows: 1
