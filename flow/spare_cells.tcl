@@ -110,9 +110,11 @@ proc add_cell {block master name x y} {
     foreach supply {VDD VSS} { [$inst findITerm $supply] connect [$block findNet $supply] }
     return $inst
 }
+# A net never takes its cell's name, because the written netlist would declare a wire and an
+# instance of one name, which netlist readers refuse.
 proc tie {block master name x y pin} {
     set inst [add_cell $block $master $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm $pin] connect $net
     $inst setDoNotTouch 1
     return $net
