@@ -7,10 +7,11 @@ import roller_fqm_model as fqm
 from find_keys import BucketSolver, colliding_keys, seeded_pair, spread, spread_keys
 
 # TIMING PARAMETERS
-# K_VIS and STASH_DEPTH must match the design under test. A sweep pass takes
-# 4 x (1,024 + 2 x STASH_DEPTH + 1) cycles, at most 4,356 at depth 32, so 6,000
-# leaves a margin at every allowed depth.
-SWEEP_PERIOD = 6000
+# K_VIS and STASH_DEPTH must match the design under test. A marked context is
+# freed at the second sweep visit, within two passes of
+# 4 x (1,024 + 2 x STASH_DEPTH + 1) cycles plus 12, at most 8,724 at depth 32,
+# so 10,000 leaves a margin at every allowed depth.
+SWEEP_PERIOD = fqm.SWEEP_PERIOD
 K_VIS = 7
 STASH_DEPTH = 11
 

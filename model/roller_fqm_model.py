@@ -8,8 +8,14 @@ KEY_MASK = (1 << KEY_BITS) - 1
 CONTEXTS = 512
 CELLS = 4096
 BUCKET_BITS = 9
-SWEEP_PERIOD = 6000
 QUEUE_DEPTH = 11  # insert queue and stash, STASH_DEPTH of the design
+
+# SWEEP
+# A marked context is aged at one sweep visit and freed at the next, at most
+# 2 x 4 x (1,024 + 2 x STASH_DEPTH + 1) + 12 cycles after its mark, 8,388 at
+# depth 11 and 8,724 at depth 32. An idle of SWEEP_PERIOD covers that bound
+# with room for the mover's last access to the entry.
+SWEEP_PERIOD = 10000
 
 # WORST-CASE MOVER TIME
 FRAME_CYCLES = 4
@@ -151,6 +157,7 @@ class RollerFqmModel:
         self.open = [False] * CONTEXTS
         self.discard = [False] * CONTEXTS
         self.mark = [False] * CONTEXTS
+        self.aged = [False] * CONTEXTS
         self.free_cells = list(range(CELLS - 1, -1, -1))
         self.events = []
         self.op_index = 0
@@ -371,7 +378,7 @@ class RollerFqmModel:
             self._learn(key, context)
 
         response = self._packet(context, sop, eop)
-        self.mark[context] = self.queue_length(context) == 0 and not self.open[context]
+        self._decide(context)
         return response
 
     def _learn(self, key, context):
@@ -457,20 +464,35 @@ class RollerFqmModel:
         else:
             self._count(REG_DEQ_EMPTY_COUNT)
             response = Response(KIND_DEQ, 0, 0, MASK_DEQ_EMPTY)
-        self.mark[context] = not queue and not self.open[context]
+        self._decide(context)
         return response
+
+    def _decide(self, context):
+        self.mark[context] = self.queue_length(context) == 0 and not self.open[context]
+        self.aged[context] = False
 
     # SWEEP AND TIME
 
-    def sweep(self):
+    def sweep_visit(self):
+        """One visit of every context: a marked and aged context is freed, a marked one is aged."""
         retired = False
         for context in self.pending():
+            if not self.aged[context]:
+                self.aged[context] = True
+                continue
             key = self.context_key[context]
             del self.flow_context[key]
             self.context_key[context] = None
             self.mark[context] = False
+            self.aged[context] = False
             self._count(REG_RETIRE_COUNT)
             retired = True
+        return retired
+
+    def sweep(self):
+        """Two visits with no decision between them, which free every marked context."""
+        self.sweep_visit()
+        retired = self.sweep_visit()
 
         # A removal reloads the retry budget, so a round of stash retries may follow.
         if retired and self.collided:

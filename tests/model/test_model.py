@@ -263,6 +263,23 @@ def test_retire_mark_and_sweep():
     assert model.flow_context[3] == 0
 
 
+def test_release_needs_two_visits_without_a_decision():
+    model = fresh_model()
+    model.desc(1, 1, 1)
+    model.deq(0)
+    assert model.pending() == [0]
+    assert not model.sweep_visit()
+    assert model.flow_context == {1: 0}
+
+    # a decision between the visits clears the age bit
+    model.deq(0)
+    assert not model.sweep_visit()
+    assert model.flow_context == {1: 0}
+    assert model.sweep_visit()
+    assert model.flow_context == {}
+    assert model.counters[fqm.REG_RETIRE_COUNT] == 1
+
+
 def test_open_packet_keeps_its_context():
     model = fresh_model()
     model.desc(1, 1, 0)
