@@ -386,8 +386,11 @@ Faults found since
      - The overload rule. With the stash full the mover probes the
        insert-queue head and writes it into an empty bucket of its own, and
        ``cls_ready`` no longer waits for the insert queue.
-     - message model with two bucket pairs (``FIX_PROBE``), and
-       ``tb_model_probe_free_bucket``.
+     - message model with two bucket pairs (``FIX_PROBE``),
+       ``tb_model_probe_free_bucket``, run ``table`` (new flows behind a full
+       stash placed with no move or stash put; fails on the RTL before the
+       probe), and the crowded window of run ``workload`` (Rate 02), all
+       passing at commit ec8a6fb.
    * - F17
      - A table entry removed during a failing stash retry refills the retry
        budget, and the retry's failure then uses the refill, so the round

@@ -201,6 +201,13 @@ flow must be taken at the slot rate and queued, and the block must not
 deadlock, while new flows may be dropped and counted. Its figures are
 reported beside the target but do not count against it.
 
+At main commit ec8a6fb the random-key and design-load windows gave 2.000
+cycles per enqueued cell at seeds 1, 2 and 3, with no drop, 492 to 506 live
+flows and 83 to 177 moves in the design-load window, and a latency of 10
+cycles. The crowded window took a descriptor in every one of its 2,000 slots
+at every seed, with 0, 14 and 1 learn drops and 858 moves at seed 1. The
+figures of each window are in run record Rate 02.
+
 Memory accesses
 ---------------
 

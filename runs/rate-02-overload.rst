@@ -21,7 +21,7 @@ The testbench's run ``workload`` was rebuilt in three windows of 2,000 slots
 random keys and 480 to 512 live flows that retire and are learned throughout,
 and the crowded window, whose keys fall into six of eight rows and which is
 now an overload test. The figures below are from the merged RTL and
-testbench at main commit e550efb, in the two-state simulator.
+testbench at main commit ec8a6fb, in the two-state simulator.
 
 ==========  =====================  ==================================  ======================================
 seed        random-key window      design-load window                  crowded window
