@@ -493,7 +493,13 @@ Faults found since
        output that a faulty or different memory content would show.
      - sign-off mutant check at the default seed on commit 5a33212: 27 of 30
        over all modules and 16 of 20 in control logic, against 26 of 30 and
-       15 of 20 on commit 1481811 (the same draw).
+       15 of 20 on commit 1481811 (the same draw). In the closure run (run
+       record Sign-off 03, commit 62afc1e) 27 of 30 and 16 of 20 again, with
+       one new survivor in the probe's code: the carried entry's load enable
+       stuck at 1. By reading, the carried copy is then reloaded with the
+       next entry only at edges where the design loads the same value or
+       where the copy is not valid, so it looks invisible at the ports; this
+       is not proved and has no test yet. Open.
    * - F25
      - A second mover lane, tried for F7, lets the sweep free the flow that
        lane A carries in mid-path, and its sweep credit caps lane B at half

@@ -7,10 +7,10 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from a sign-off run of the checks ir, slack and clocks on the
-layout of commit 818643e, whose figures equal those of that commit's whole
-sign-off run where both give them (run record Handoff 01). They must be
-written again after each new sign-off run.
+They come from the whole sign-off run of commit 62afc1e, made by
+``make signoff`` from a clean checkout (run record Sign-off 03), and from the
+views that the same run built. They must be written again after each new
+sign-off run.
 
 Views
 -----
@@ -91,8 +91,8 @@ may cross the block, and feedthroughs must go around it.
 The check of the LEF (``make handoff-lef-check``) reads the abstract back and
 compares it with the routed DEF: the outline, every pin's shapes, its side and
 layer by interface, the taps, and the obstructed area of each layer against the
-outline less the pin strips. In the hand-off run on the layout of commit 818643e
-(run record Handoff 01) the router's own abstract, which closes every layer over
+outline less the pin strips. In the hand-off of run record Sign-off 03 the
+router's own abstract, which closes every layer over
 the pins as well, failed it with 220 faults, and a copy of our LEF with one VDD
 tap removed failed it with 3.
 
@@ -247,16 +247,18 @@ The model leaves out:
 
 ``scan_en`` and ``test_mode`` have arcs to every flop, though every sign-off
 mode holds them constant. In the shift mode these arcs make the model's worst
-scan input 5.3 ns more pessimistic than sign-off at the slow corner in that
-run, with 22.4 ns of slack left in the 40 ns period.
+scan input 4.8 ns more pessimistic than sign-off at the slow corner in the
+hand-off of run record Sign-off 03, with 23.1 ns of slack left in the 40 ns
+period.
 
 The check of the models (``make handoff-model-check``) times each model with
 the sign-off run's driver, load, clocks and port budgets, shifted from the mean
 register arrival to the clock pins, and compares each interface's worst setup,
-hold and clock-to-output slack with the sign-off run's. In the hand-off run on
-the layout of commit 818643e, outputs differed by 0.089 ns at most, the model
-being the more pessimistic wherever the gap exceeded 5 ps, and functional inputs
-by 0.012 ns at most. The comparison uses 1.05 and 0.95 times the mean arrival for the late and
+hold and clock-to-output slack with the sign-off run's. In the hand-off of
+run record Sign-off 03, outputs differed by 0.042 ns at most and functional
+inputs by 0.007 ns at most, except the classifier inputs' setup at the slow
+corner, where the model is 1.77 ns more pessimistic. The model was never
+more than 6 ps optimistic. The comparison uses 1.05 and 0.95 times the mean arrival for the late and
 early reference, which is exact only if the 5% derate applies to every delay of
 the clock path. The sign-off run lists only the worst path of each endpoint,
 so an input path that is not the worst at its endpoint is not compared.

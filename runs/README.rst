@@ -22,11 +22,16 @@ density fill, depth 8         c2f75e9  GDS            n/a     n/a     n/a      n
 frozen RTL, clean checkout    818643e  sign-off       +0.533  0       +0.084   2         0    60%            signoff-02-frozen.rst
 hand-off views, frozen RTL    818643e  views          +0.533  0       +0.084   n/a       n/a  60%            handoff-01-views.rst
 fill as grounded metal        de7830a  GDS            +0.409  0       +0.059   n/a       n/a  60%            fill-02-timing.rst
+overload rule, working build  41944b7  sign-off [3]   +0.683  0       +0.076   97        0    61.6%          signoff-03-closure.rst
+closure, clean checkout       62afc1e  sign-off       +0.683  0       +0.076   97        0    61.6%          signoff-03-closure.rst
+release bars                  62afc1e  sign-off       +0.683  0       +0.076   97        0    61.6%          release-01.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
 before placement.
 [2] cell and memory area over the core after detailed placement.
+[3] without the checks that read the routed netlist, which could not read it
+(the spare tie nets had their cells' names); the commit is the RTL's.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.

@@ -5,7 +5,7 @@ learns flows into a two-way cuckoo-hash table of 1,024 entries with a stash,
 gives each flow one of 512 queue contexts, links 64-byte cells into per-flow
 lists over a shared pool of 4,096 cells, and hands cell addresses to the
 buffer writer and the scheduler. It is one flat block, `roller_fqm`, in IHP
-SG13G2 at 120 MHz, with 14 SRAM macros and about 32,000 cells. It takes one
+SG13G2 at 120 MHz, with 14 SRAM macros and about 35,000 cells. It takes one
 lookup, one enqueue and one dequeue every two cycles.
 
 ![Layout of roller_fqm](runs/layout.png)
@@ -17,71 +17,71 @@ doc/integration.rst.
 
 ## Targets and results
 
-Figures come from the whole sign-off run made by `make signoff` from a clean
-checkout of commit 818643e, with the RTL frozen at commit 969ffc1, and the
-project's own checks in that run (run record runs/signoff-02-frozen.rst),
-unless the row says otherwise. The throughput and latency rows come from the
-testbench's workload run in that sign-off run.
+Release 1.0 is commit 62afc1e (tag `v1.0`). Figures come from the whole
+sign-off run made by `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of that commit, and the project's own checks in that run (run
+record runs/signoff-03-closure.rst). The same build then passed
+`signoff run signoff/roller_fqm.toml --release` (runs/release-01.rst). The
+throughput and latency rows come from the testbench's workload run.
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.533 ns (func and mbist), +1.210 ns (shift and capture) | met |
-| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.084 ns | met |
-| throughput (insert-storm workload) | <= 2.0 cycles per cell | 2.000 | met in the workload's random-key window; 2.169 to 2.278 with keys confined to six of eight rows (open, runs/rate-01-heavy-relocation.rst) |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.263 ns (shift and capture); TNS 0 | met |
+| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.076 ns (fast), +0.142 ns (typical), +0.239 ns (slow) | met |
+| throughput, random-key and design-load windows | <= 2.0 cycles per cell | 2.000 at seeds 1 to 3, no drop | met |
+| overload, crowded window (keys on six of eight rows) | learned flows keep the slot rate | a descriptor in every slot at seeds 1 to 3; 0, 14 and 1 new flows dropped and counted | met (runs/rate-02-overload.rst) |
 | latency, acceptance to bw_cell | <= 11 cycles | 10 | met |
-| cells | about 30,000 (ceiling 60,000) | 30,206 logic cells, 32,043 in all | met, stash depth 11 |
-| outline | 1.6:1 at 56% | die 2,482.08 x 1,549.80 um, core 2,409.12 x 1,504.44 um (1.601:1), 56.0% at the floorplan, 60% placed | met, fixed at the RTL freeze |
-| static IR drop at the workload's power | <= 1.6% (2% at 1.25x power) | 0.709% (8.5 mV) | met |
-| electromigration, 1.25x current | < 0.7 x 0.6 of the LEF DC limit | worst 66.5% of 0.42 x the LEF limit (Metal1 rail) | met |
-| clock trunk, root to last buffer level | >= 2x minimum width and spacing | 254 trunk nets, 0 faults | met (13.2 mm of branch and tap nets still on Metal4, see below) |
+| cells | about 30,000 (ceiling 60,000) | 33,154 logic cells, 35,127 in all | met, stash depth 11 |
+| outline | 1.6:1 at 56%, die <= 3,847,000 um2 | die 2,482.08 x 1,549.80 um (3,846,728 um2), core 2,409.12 x 1,504.44 um; 57.6% at the floorplan, 61.6% placed | met, fixed at the RTL freeze |
+| static IR drop at the workload's power | <= 1.6% (2% at 1.25x power) | 0.825% (9.9 mV, VSS); 1.03% at 1.25x | met |
+| electromigration, 1.25x current | < 0.7 x 0.6 of the LEF DC limit | worst 70.8% of 0.42 x the LEF limit (49.5% of 0.6 x, a Metal1 rail) | met |
+| clock trunk, root to last buffer level | >= 2x minimum width and spacing | 275 trunk nets, 0 faults; 15.5 mm on TopMetal1, 51.1 mm on Metal5, 14.2 mm of drops on Metal4 | met |
 | signal layers | Metal1 to Metal5 | routing check passes | met |
-| DRC, LVS | no marker, no waiver | DRC 0 markers (main rules and density), LVS pass | met (kit extra rules not run) |
-| scan shift through every chain, final netlist | pass | 8 chains (891 or 892 flops, and 85) shift and capture | met |
+| DRC, LVS | no marker, no waiver | 0 markers (main rules and density), LVS pass | met; the kit's extra rules fail (see below) |
+| scan shift through every chain, final netlist | pass | 8 chains (977 or 978 flops, and 85) shift and capture | met |
 | memory BIST on the final netlist | pass | done at edge 6664, all 14 macros pass | met |
 | no unknown control output after reset (four-state) | pass | 9 control outputs known on RTL and netlist | met |
-| power, insert-storm workload | | 80.1 mW | estimate: typical corner, memories from their Liberty |
+| power, workload's crowded window | | 87.8 mW | estimate: typical corner, memories from their Liberty |
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 969ffc1 (`STASH_DEPTH` = 11). From then on an
-RTL change needs a reason from a report, a review or a failing test, written
-in its commit.
+**Signed off.** `make signoff` from a clean checkout of commit 62afc1e gave
+SIGNOFF PASS (29 checks), the project's own checks passed in the same run,
+and the pending list (signoff/pending) is empty. The `--release` run on the
+same build gave SIGNOFF PASS (30 checks). Later commits change only
+documents and run records.
 
-`make signoff` from a clean checkout of commit 818643e gave SIGNOFF PASS (29
-checks), and the project's own checks passed in the same run. The block is
-still **not signed off**, because two items of the project's own stand on
-the pending list (signoff/pending) with their figures:
+Closed in this release:
+- The table's overload. `cls_ready` no longer waits for the insert queue, a
+  new flow that finds it full is dropped whole and counted in
+  `LEARN_DROP_COUNT`, and with the stash full the mover places a new flow
+  whose own bucket has room by a path of length zero. A context is freed
+  only after two idle sweep visits, so flows that pause between packets keep
+  their context. Both were model-checked and reviewed (design review F16,
+  F27 to F34).
+- The clock trunk's layers, stated in the specification's clock section.
+- The sweep's reclaim time, bounded at 8,388 cycles after the later of a
+  context's mark and the last move of its entry, and checked in run `table`.
+- Spare cells (306 gates and scan flops, 1% of the logic) and a scripted
+  ECO stage that reconnects them from an edit list.
+- The hand-off views with their checks (`make handoff`) and the
+  integration notes (doc/integration.rst).
 
-- Throughput under heavy relocation: 2.278 cycles per cell (2.169 and 2.211
-  at other seeds), against 2.0, when the keys are confined to six of eight
-  rows. That loads the table past the two-way limit, the stash fills and
-  `cls_ready` stalls. A second mover lane and stash depths up to 16 were
-  tried and did not hold 2.0. The workload's random-key window, which the
-  sign-off run reads, holds 2.000.
-- Clock spine layer: the trunk above the taps is drawn on TopMetal1 (14.7 mm)
-  with Metal5 branches, but the router keeps 13.2 mm of the branch-to-tap and
-  tap nets on Metal4. Every trunk net keeps twice minimum width and spacing.
-
-Closed:
-- RTL at full size with the plan's units, a testbench of twelve runs, a Python
-  reference model whose 17 directed cases the testbench replays, and two
-  model-checked models of the table protocol (`make model`).
-- Constraints for the four modes, and a layout to GDS: a floorplan in bands
-  from the data flow, segmented edge taps, a drawn TopMetal1 clock spine with
-  a doubled trunk rule and early memory clocks, routed with no marker, and
-  density fill on every layer.
-- Sign-off: timing in every mode and corner, electrical, crossings,
-  equivalence, RTL match, gate-level runs, coverage, mutants, power, static
-  IR drop, DRC with density, and LVS.
-
-After that run the testbench gained two checks in run `limits` (commit
-702dd9c); CI at commit 4a44a27 passed with them, and its mutant check caught
-26 of 30 mutants over all modules and 15 of 20 in control logic.
-
-Weaknesses that stay listed in the design review: the mutant bar over all
-modules is met with no margin, table parity errors leak a context until reset, the sweep's
-reclaim time has no bound, and the fill is not in the extracted timing. The
-flow is flat, so flat timing across a hierarchy does not apply.
+Open:
+- The kit's extra DRC rules, run once outside the sign-off run on the
+  release layout, found 212 fill shapes narrower than 1 um (Metal2 to
+  Metal5, from our density fill script) and 4,096 Metal1 pin shapes off the
+  5 nm grid whose source is not yet found (runs/release-01.rst).
+- The density fill is not in the extracted timing. As grounded metal it cost
+  27 ps of functional setup on the frozen layout (runs/fill-02-timing.rst).
+- Mutants: 27 of 30 over all modules and 16 of 20 in control logic. Seven
+  survive, listed in design review F24, among them one in the probe's code
+  that looks invisible at the ports but is neither proved nor tested.
+- The global route overflowed 97 tracks against the derated capacity, with
+  no edge short of real tracks and no marker after detailed routing.
+- Table parity errors leak a context until reset (F5), and an entry that
+  rotates behind a blocked insert-queue head is reclaimed only when the
+  rotation brings it to the sweep (up to three passes at depth 11).
 
 ## Building and testing
 
