@@ -175,6 +175,11 @@ def place(setting, allowed, tile):
     half = um(FILL_WIDTH / 2)
     pieces = (allowed & squares(tile, *setting["cell"])).sized(-half).sized(half)
 
+    # The opening leaves stepped pieces whose inner corners lie under the minimum width apart
+    # on the diagonal, which the deck's Euclidean width check finds. Such a piece goes.
+    narrow = pieces.width_check(um(FILL_WIDTH)).edges()
+    pieces = pieces.not_interacting(narrow)
+
     # A cell may keep two pieces that face each other across the narrow neck of a keep-out.
     # Both go.
     close = pieces.space_check(um(FILL_SPACE)).polygons()
