@@ -140,8 +140,7 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 
 # DECKS
 
-# The kit's extra rules are left out as at a release of a block over 10,000
-# cells; on this 3.8 mm2 die they take over an hour.
+# Every run holds the kit's whole deck, its extra rules included; on this 3.8 mm2 die that
+# takes over an hour.
 [decks]
 density = true
-extra_rules = false

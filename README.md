@@ -106,7 +106,6 @@ Other targets:
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF and model checks, the supply report and the netlist simulations |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
-| `make drc-extra FLOW_VARIANT=route` | the kit's DRC deck with its extra rules on the final GDS (over an hour) |
 
 The sign-off command `signoff` must be installed; only its verdict SIGNOFF
 PASS signs the block off. The synthesis, place-and-route, simulation and
