@@ -101,3 +101,22 @@ foreach key [dict keys $macro] {
         [expr {max([$box xMin] - $margin, [$core xMin])}] [expr {max([$box yMin] - $margin, [$core yMin])}] \
         [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
 }
+
+# STREET DENSITY
+# Between the macros of the lower table row every wire from the south channel to the lookup
+# band runs vertically on Metal2 or Metal4, and the insert queue spills into the same streets.
+# A cap on the cell density there, from a halo below the row to a halo above it, leaves Metal2
+# tracks for the through wires.
+set street_density $::env(LOWER_STREET_DENSITY)
+if {$street_density > 0} {
+    foreach {west_key east_key} {ft_w1b0 ft_w1b1 ft_w1b1 link7} {
+        set west [[dict get $macro $west_key] getBBox]
+        set east [[dict get $macro $east_key] getBBox]
+        set street_box [list [expr {double([$west xMax]) / $dbu + $halo}] \
+            [expr {double([$west yMin]) / $dbu - $halo}] \
+            [expr {double([$east xMin]) / $dbu - $halo}] \
+            [expr {double([$west yMax]) / $dbu + $halo}]]
+        create_blockage -region $street_box -max_density $street_density
+        utl::info FLW 906 "Cell density between u_$west_key and u_$east_key, $street_box, held to $street_density%"
+    }
+}
