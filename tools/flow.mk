@@ -134,10 +134,10 @@ $(FLOW_PICTURE): $(FLOW_FINAL_DEF)
 picture: $(FLOW_PICTURE)
 
 # Slack of the final layout with the Metal1 to Metal5 fill of its GDS brought in as grounded
-# metal, beside the same layout without it, in the functional and scan modes.
+# metal, beside the same layout without it, in every mode.
 FILL_TIMING_DIR = $(FLOW_WORK)/$(FLOW_VARIANT)/fill_timing
 FILL_TIMING_GDS ?= $(FLOW_GDS)
-FILL_TIMING_MODES = func shift capture
+FILL_TIMING_MODES = func shift capture mbist
 
 .PHONY: fill-timing
 
@@ -155,4 +155,4 @@ fill-timing:
 	  grep -h "^FILL TIMING $$name $$mode " $(FLOW_LOGS)/fill_timing_$${name}_$$mode.log >> $(FILL_TIMING_DIR)/slack.txt; \
 	done; done
 	cat $(FILL_TIMING_DIR)/slack.txt
-	test $$(grep -c "^FILL TIMING" $(FILL_TIMING_DIR)/slack.txt) -eq 12
+	test $$(grep -c "^FILL TIMING" $(FILL_TIMING_DIR)/slack.txt) -eq $$((4 * $(words $(FILL_TIMING_MODES))))
