@@ -20,7 +20,8 @@ define handoff_newline
 
 endef
 
-.PHONY: handoff handoff-views handoff-lef-check handoff-model-check handoff-supply
+.PHONY: handoff handoff-views handoff-sdc handoff-sdc-guard handoff-lef-check handoff-model-check \
+	handoff-supply
 
 handoff: $(FLOW_GDS)
 	$(MAKE) --no-print-directory handoff-views
@@ -51,7 +52,60 @@ handoff-views:
 	cp $(HANDOFF_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/roller_fqm.v
 	cp $(HANDOFF_SIGNOFF)/layout/final.pg.v $(HANDOFF_DIR)/roller_fqm.pg.v
 	cp $(HANDOFF_SIGNOFF)/parasitics/*.spef $(HANDOFF_DIR)/spef/
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	$(MAKE) --no-print-directory handoff-sdc
+
+# SDC
+# Each mode's constraints are read on the routed layout as the sign-off run reads them, with the
+# tree built, and written back by the timer. A port budget counts from the register nearest the
+# mean clock arrival, and that register differs between corners, so each corner gets its own file.
+# The router picks another register, from the rising-edge registers alone, and times a reference
+# pin at its early arrival, so OpenROAD writes and checks these files.
+HANDOFF_SDC_MODES = func shift capture mbist
+HANDOFF_TIMER ?= openroad -no_init -threads $(THREADS) -exit
+HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEFS)
+
+handoff-sdc:
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/sdc
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  SDC_LEFS="$(HANDOFF_LEFS)" SDC_LIBS="$(call handoff_libs,$(corner))" SDC_DEF=$(HANDOFF_DEF) \
+	  SDC_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef SDC_MODE_FILE=constraints/$(mode).sdc \
+	  SDC_OUT=$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc \
+	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_write_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_write_$(mode)_$(corner).log; exit 1; }$(handoff_newline)))
+	$(MAKE) --no-print-directory handoff-sdc-guard
+	@for old in constraints/func.sdc constraints/ports.sdc; do \
+	  if $(MAKE) --no-print-directory -s handoff-sdc-guard HANDOFF_SDC_GUARD_FILES=$$old > $(HANDOFF_WORK)/sdc_guard_old.log 2>&1; then \
+	    echo "SDC GUARD FAIL: $$old was not caught"; exit 1; fi; \
+	  grep -m1 '^SDC GUARD FAIL' $(HANDOFF_WORK)/sdc_guard_old.log; \
+	done
+
+# SDC GUARD
+# A delivered file holds SDC commands alone: no source, proc or Tcl variable, and no command or
+# object query outside the lists below. Names in braces may hold a dollar sign, which Tcl reads
+# as it stands, so braced words are dropped before the search for variables.
+HANDOFF_SDC_GUARD_FILES = $(wildcard $(HANDOFF_DIR)/sdc/*.sdc)
+HANDOFF_SDC_COMMANDS = current_design create_clock create_generated_clock set_propagated_clock set_clock_groups \
+	set_clock_latency set_clock_uncertainty set_clock_transition set_input_delay set_output_delay set_load \
+	set_driving_cell set_input_transition set_case_analysis set_false_path set_max_delay set_min_delay \
+	set_multicycle_path set_disable_timing set_timing_derate set_max_fanout set_max_transition set_max_capacitance \
+	set_units
+HANDOFF_SDC_QUERIES = current_design get_ports get_pins get_clocks get_cells get_nets get_lib_cells get_lib_pins \
+	all_inputs all_outputs all_clocks all_registers list
+
+handoff-sdc-guard:
+	@test -n "$(strip $(HANDOFF_SDC_GUARD_FILES))" || { echo "SDC GUARD FAIL: no SDC to check"; exit 1; }
+	@for file in $(HANDOFF_SDC_GUARD_FILES); do \
+	  test -s $$file || { echo "SDC GUARD FAIL: $$file is missing or empty"; exit 1; }; \
+	  sed -e '/^[[:space:]]*#/d' -e ':join' -e '/\\$$/{N; s/\\\n/ /; b join' -e '}' -e 's/{[^{}]*}/{}/g' $$file \
+	    > $(HANDOFF_WORK)/sdc_guard.txt; \
+	  found=$$(grep -m1 -nwE 'source|proc' $$file) && { echo "SDC GUARD FAIL: $$file: $$found"; exit 1; }; \
+	  found=$$(grep -m1 -F '$$' $(HANDOFF_WORK)/sdc_guard.txt) && { echo "SDC GUARD FAIL: $$file: variable in $$found"; exit 1; }; \
+	  found=$$(awk 'NF {print $$1}' $(HANDOFF_WORK)/sdc_guard.txt | sort -u | grep -vxF $(addprefix -e ,$(HANDOFF_SDC_COMMANDS))) \
+	    && { echo "SDC GUARD FAIL: $$file: unknown commands" $$found; exit 1; }; \
+	  found=$$(grep -o '\[[^][:space:]]*' $(HANDOFF_WORK)/sdc_guard.txt | tr -d '[' | sort -u | grep -vxF $(addprefix -e ,$(HANDOFF_SDC_QUERIES))) \
+	    && { echo "SDC GUARD FAIL: $$file: unknown queries" $$found; exit 1; }; \
+	done; \
+	echo "SDC GUARD PASS: $(words $(HANDOFF_SDC_GUARD_FILES)) files hold SDC commands alone"
 
 # LEF CHECK
 # The abstract must pass. The router's own abstract, which closes every layer over the pins,
