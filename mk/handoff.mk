@@ -20,12 +20,12 @@ define handoff_newline
 
 endef
 
-.PHONY: handoff handoff-views handoff-sdc handoff-sdc-guard handoff-lef-check handoff-model-check \
+.PHONY: handoff handoff-views handoff-sdc handoff-sdc-guard handoff-sdc-check handoff-lef-check handoff-model-check \
 	handoff-supply
 
 handoff: $(FLOW_GDS)
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory handoff-supply handoff-lef-check handoff-model-check
+	$(MAKE) --no-print-directory handoff-supply handoff-lef-check handoff-sdc-check handoff-model-check
 	$(MAKE) --no-print-directory scan-sim mbist-sim
 	ls -l $(HANDOFF_DIR)
 
@@ -106,6 +106,33 @@ handoff-sdc-guard:
 	    && { echo "SDC GUARD FAIL: $$file: unknown queries" $$found; exit 1; }; \
 	done; \
 	echo "SDC GUARD PASS: $(words $(HANDOFF_SDC_GUARD_FILES)) files hold SDC commands alone"
+
+# SDC CHECK
+# Each written file is read in a fresh session on the final netlist with its corner's libraries and
+# parasitics, and must give every port the sign-off run's worst setup and hold slack. A copy of the
+# first file with one input delay 0.1 ns longer must fail.
+HANDOFF_SDC_SPOILED = $(HANDOFF_WORK)/sdc_spoiled_$(firstword $(HANDOFF_SDC_MODES))_$(firstword $(HANDOFF_CORNERS))
+sdc_check_session = CHECK_LEFS="$(HANDOFF_LEFS)" CHECK_LIBS="$(call handoff_libs,$(2))" \
+	CHECK_NETLIST=$(HANDOFF_SIGNOFF)/layout/final.v CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(2).spef \
+	CHECK_SDC=$(1) CHECK_SLACKS=$(3).tsv $(HANDOFF_TIMER) scripts/sdc_check.tcl > $(3).log 2>&1 \
+	|| { tail -20 $(3).log; exit 1; }
+
+handoff-sdc-check:
+	$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call sdc_check_session,$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc,$(corner),$(HANDOFF_WORK)/sdc_check_$(mode)_$(corner))$(handoff_newline)))
+	$(PYTHON) scripts/sdc_check.py --timing $(HANDOFF_SIGNOFF)/timing --work $(HANDOFF_WORK) \
+	  --modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_CORNERS) --out $(HANDOFF_WORK)/sdc_vs_signoff.rst
+	cp $(HANDOFF_WORK)/sdc_vs_signoff.rst $(HANDOFF_DIR)/
+	sed -e '/-max .*{cls_key\[0\]}/s/^set_input_delay 3.300000 /set_input_delay 3.400000 /' \
+	  $(HANDOFF_DIR)/sdc/$(firstword $(HANDOFF_SDC_MODES))_$(firstword $(HANDOFF_CORNERS)).sdc > $(HANDOFF_SDC_SPOILED).sdc
+	! cmp -s $(HANDOFF_SDC_SPOILED).sdc $(HANDOFF_DIR)/sdc/$(firstword $(HANDOFF_SDC_MODES))_$(firstword $(HANDOFF_CORNERS)).sdc
+	$(call sdc_check_session,$(HANDOFF_SDC_SPOILED).sdc,$(firstword $(HANDOFF_CORNERS)),$(HANDOFF_SDC_SPOILED))
+	@if $(PYTHON) scripts/sdc_check.py --timing $(HANDOFF_SIGNOFF)/timing --work $(HANDOFF_WORK) --stem sdc_spoiled \
+	    --modes $(firstword $(HANDOFF_SDC_MODES)) --corners $(firstword $(HANDOFF_CORNERS)) \
+	    --out $(HANDOFF_WORK)/sdc_spoiled.rst > $(HANDOFF_WORK)/sdc_spoiled.txt; then \
+	  echo "SDC CHECK FAIL: the copy with a longer cls_key[0] input delay was not caught"; exit 1; fi
+	@grep '^FAIL sdc' $(HANDOFF_WORK)/sdc_spoiled.txt | cut -c1-300
+	@echo "SDC CHECK PASS: written SDCs match the sign-off run; the copy with a longer cls_key[0] input delay fails"
 
 # LEF CHECK
 # The abstract must pass. The router's own abstract, which closes every layer over the pins,

@@ -24,8 +24,8 @@ def interface(port):
     return next((name for prefix, name in INTERFACES if port.startswith(prefix)), None)
 
 
-def read_signoff(path):
-    """Port constraints, reference arrivals and port slacks of one mode and corner."""
+def read_signoff(path, keep=interface):
+    """Port constraints, reference arrivals and port slacks of one mode and corner; keep picks the ports."""
     delays, references, clocks, slacks = [], {}, {}, collections.defaultdict(dict)
     with open(path) as stream:
         for line in stream:
@@ -45,7 +45,7 @@ def read_signoff(path):
                 kind = kind.replace("output ", "output_")
                 for port in (start, end):
                     key = (kind, side)
-                    if interface(port) and value and (key not in slacks[port] or float(value) < slacks[port][key]):
+                    if keep(port) and value and (key not in slacks[port] or float(value) < slacks[port][key]):
                         slacks[port][key] = float(value)
     if not delays or not references or not clocks:
         raise ValueError(f"{path} has no clocks, port delays or reference arrivals")
