@@ -36,18 +36,31 @@ judged it, into ``build/handoff``:
    * - ``spef/CORNER.spef``
      - sign-off's extraction of each corner (maximum RC at slow, minimum RC at
        fast)
-   * - ``sdc/``
-     - the constraints of the four modes as sign-off read them
+   * - ``sdc/MODE_CORNER.sdc``
+     - the constraints of each of the four modes at each corner, written by
+       the timer as sign-off read them
    * - ``roller_fqm_supply.rst``
      - static drop, tap currents and electromigration of each rail
    * - ``model_vs_signoff.rst``
      - port slacks of the models against the sign-off run
+   * - ``sdc_vs_signoff.rst``
+     - port slacks under the written constraints against the sign-off run
 
-The mode files (``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``)
-source ``clocks.sdc``, ``ports.sdc`` and ``crossings.sdc`` beside them, and
-``ports.sdc`` sources the sign-off helper that places each port budget at the
-mean clock arrival of the registers. They describe the block alone, and are not
-meant to be read at the chip level.
+The SDC files are written by the timer after it has read the sign-off
+constraints of one mode on the routed layout, with that corner's parasitics and
+the clock tree built. Each file stands alone and holds SDC commands only, and
+its port delays name a register clock pin inside the block as
+``-reference_pin``, the one whose clock arrival at that corner lies nearest the
+mean of the registers. These pins exist only in the flat netlist, so the files
+serve timing of the block from its netlist and SPEF. A chip team that times the
+Liberty model instead cannot read them, and constrains the model's ports at the
+chip level, where the model's clock paths carry the insertion delay up to the
+registers.
+
+The check of the constraints (``make handoff-sdc-check``) reads each file in a
+fresh session on the final netlist with its corner's libraries and parasitics.
+It fails on any warning, and on any port whose worst setup or hold slack differs
+from the sign-off run's by more than 1 ps.
 
 Outline and pins
 ----------------
