@@ -59,7 +59,8 @@ handoff-views:
 # tree built, and written back by the timer. A port budget counts from the register nearest the
 # mean clock arrival, and that register differs between corners, so each corner gets its own file.
 # The router picks another register, from the rising-edge registers alone, and times a reference
-# pin at its early arrival, so OpenROAD writes and checks these files.
+# pin at its early arrival, so OpenROAD writes and checks these files. A write session that logs
+# a warning fails.
 HANDOFF_SDC_MODES = func shift capture mbist
 HANDOFF_TIMER ?= openroad -no_init -threads $(THREADS) -exit
 HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEFS)
@@ -72,6 +73,7 @@ handoff-sdc:
 	  SDC_OUT=$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc \
 	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_write_$(mode)_$(corner).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_write_$(mode)_$(corner).log; exit 1; }$(handoff_newline)))
+	! grep -i -m1 -H 'warning\|error' $(HANDOFF_WORK)/sdc_write_*.log
 	$(MAKE) --no-print-directory handoff-sdc-guard
 	@for old in constraints/func.sdc constraints/ports.sdc; do \
 	  if $(MAKE) --no-print-directory -s handoff-sdc-guard HANDOFF_SDC_GUARD_FILES=$$old > $(HANDOFF_WORK)/sdc_guard_old.log 2>&1; then \
@@ -83,7 +85,7 @@ handoff-sdc:
 # A delivered file holds SDC commands alone: no source, proc or Tcl variable, and no command or
 # object query outside the lists below. Names in braces may hold a dollar sign, which Tcl reads
 # as it stands, so braced words are dropped before the search for variables.
-HANDOFF_SDC_GUARD_FILES = $(wildcard $(HANDOFF_DIR)/sdc/*.sdc)
+HANDOFF_SDC_GUARD_FILES = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
 HANDOFF_SDC_COMMANDS = current_design create_clock create_generated_clock set_propagated_clock set_clock_groups \
 	set_clock_latency set_clock_uncertainty set_clock_transition set_input_delay set_output_delay set_load \
 	set_driving_cell set_input_transition set_case_analysis set_false_path set_max_delay set_min_delay \

@@ -104,7 +104,7 @@ Other targets:
 | `make model` | model checking of the table protocol (outside CI) |
 | `make synth`, `make place`, `make finish FLOW_VARIANT=route` | the flow stage by stage |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF and model checks, the supply report and the netlist simulations |
+| `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, SDC and model checks, the supply report and the netlist simulations |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
 | `make drc-extra FLOW_VARIANT=route` | the kit's DRC deck with its extra rules on the final GDS (over an hour) |
 
