@@ -287,6 +287,25 @@ These figures rest on a model of the memories and are estimates:
   corner, which the kit gives at -55 C for the fast corner and not at -40 C.
 
 The sign-off DRC and LVS treat the memories as black boxes. Their contents in
-the GDS are the kit's own and were not checked by this project.
+the GDS are the kit's own and were not checked by this project, except for the
+grid finding below.
+
+DRC of the delivered GDS
+------------------------
+
+The block's own shapes, fill included, pass the kit's whole KLayout deck with
+its extra rules and density rules. The same deck run on the GDS with the
+memories opened finds one rule broken, ``metal1_pin_Offgrid``, at 4,096 points.
+Every one lies inside the kit's single-port memory
+``RM_IHPSG13_1P_256x64_c2_bm_bist``: its bit-line driver cell
+``RM_IHPSG13_1P_BLDRV`` draws 256 Metal1 pin-purpose shapes (layer 8/2) of
+0.6 x 0.6 um at x = 0.001 um in the cell, off the 5 nm grid, and each of the
+four table memories brings their 1,024 corners. The kit's own GDS of that
+memory, run alone through the deck, gives the same 1,024 markers and no other;
+the drawn Metal1 (8/0) of the cell is on the grid, and the two-port memories
+have no such shape. The block cannot correct a view of the kit, so before
+tapeout the chip team must obtain a corrected view of this memory from the
+kit's maintainers, or agree with the foundry how these pin-purpose shapes are
+treated. ``scripts/offgrid_pins.py`` lists such shapes in any GDS.
 
 .. include:: integration_figures.rst

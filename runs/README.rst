@@ -25,6 +25,12 @@ fill as grounded metal        de7830a  GDS            +0.409  0       +0.059   n
 overload rule, working build  41944b7  sign-off [3]   +0.683  0       +0.076   97        0    61.6%          signoff-03-closure.rst
 closure, clean checkout       62afc1e  sign-off       +0.683  0       +0.076   97        0    61.6%          signoff-03-closure.rst
 release bars                  62afc1e  sign-off       +0.683  0       +0.076   97        0    61.6%          release-01.rst
+street cap 55%, margin 0.2    a1315b8  sign-off [4]   +0.416  0       +0.047   8         n/a  n/a            route-03-street-density.rst
+street cap 60%, margin 0.2    a1315b8  sign-off [4]   +0.285  0       +0.070   15        n/a  n/a            route-03-street-density.rst
+street cap 55%, margin 0.6    a1315b8  sign-off [4]   +0.586  0       +0.066   3         n/a  n/a            route-03-street-density.rst
+street cap 65%, margin 0.6    a1315b8  sign-off [4]   +0.562  0       +0.067   5         n/a  n/a            route-03-street-density.rst
+fill 1.0.1 as grounded metal  a37d48b  GDS            +0.669  0       +0.059   n/a       n/a  61.6%          fill-03-deck.rst
+whole deck, before release    439cade  sign-off       +0.683  0       +0.076   97        0    61.6%          release-02.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -32,6 +38,8 @@ before placement.
 [2] cell and memory area over the core after detailed placement.
 [3] without the checks that read the routed netlist, which could not read it
 (the spare tie nets had their cells' names); the commit is the RTL's.
+[4] ``signoff run --only slack`` on the trial's DEF; the overflow is the
+global route's.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.
