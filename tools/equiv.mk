@@ -25,3 +25,46 @@ equiv-place:
 	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	  tools/equiv_place.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
+
+# SURVIVING MUTANTS
+# A mutant is applied by sed to a copy of the RTL, and both copies are read
+# into gates by one Yosys script, so that an x of either is read alike. Both
+# copies take each table bank's A_DIN through an AND with its A_MEN and A_WEN,
+# which the macro ignores outside a write; otherwise the carried entry's idle
+# value shows at the bank pins. The pair is compared from reset with free
+# registers. Only exit 0 is a proof.
+# carry_load: the carried entry's load enable stuck at 1 (fqm_reloc.v:401)
+# cand_valid: the sweep candidate's flag held at 1 outside its prefilter edge (fqm_sweep.v:158)
+MUTANT ?= carry_load
+MUTANT_FILE_carry_load = fqm_reloc.v
+MUTANT_SED_carry_load = 401s/if (do_start || do_evict || do_probe) begin/if (1'b1) begin/
+MUTANT_LINES_carry_load = 1
+MUTANT_FILE_cand_valid = fqm_sweep.v
+MUTANT_SED_cand_valid = 159s/end else if (check) begin/end else begin/; 160s/cand_valid <= 1'b0;/cand_valid <= 1'b1;/
+MUTANT_LINES_cand_valid = 2
+EQUIV_MUTANT_DIR = $(realpath $(BUILD))/equiv_mutant/$(MUTANT)
+EQUIV_MUTANT_WALL_S ?= 3000
+EQUIV_MUTANT_SEARCH_S ?= 2700
+BANK_DIN_SED = s/^    \.A_DIN       (din),/    .A_DIN       (din \& {64{men \& wen}}),/
+
+.PHONY: equiv-mutant
+equiv-mutant:
+	test -n "$(MUTANT_SED_$(MUTANT))"
+	rm -rf $(EQUIV_MUTANT_DIR) && mkdir -p $(EQUIV_MUTANT_DIR)/in $(EQUIV_MUTANT_DIR)/golden $(EQUIV_MUTANT_DIR)/mutant
+	cp $(RTL_FILES) $(EQUIV_MUTANT_DIR)/golden/
+	cp $(RTL_FILES) $(EQUIV_MUTANT_DIR)/mutant/
+	sed -i "$(MUTANT_SED_$(MUTANT))" $(EQUIV_MUTANT_DIR)/mutant/$(MUTANT_FILE_$(MUTANT))
+	test $$(diff rtl/$(MUTANT_FILE_$(MUTANT)) $(EQUIV_MUTANT_DIR)/mutant/$(MUTANT_FILE_$(MUTANT)) | grep -c '^>') -eq $(MUTANT_LINES_$(MUTANT))
+	for copy in golden mutant; do \
+	  sed -i '$(BANK_DIN_SED)' $(EQUIV_MUTANT_DIR)/$$copy/fqm_sram_1p256x64.v; \
+	  grep -q 'din & {64{men & wen}}' $(EQUIV_MUTANT_DIR)/$$copy/fqm_sram_1p256x64.v || exit 1; \
+	  { $(foreach lib,$(EQUIV_LIBS),echo "read_liberty -lib $(lib)";) \
+	    sed -e "s|@FILES@|$(addprefix $(EQUIV_MUTANT_DIR)/$$copy/,$(notdir $(RTL_FILES)))|" \
+	        -e "s|@OUT@|$(EQUIV_MUTANT_DIR)/in/$$copy.v|" tools/equiv_mutant.ys; } > $(EQUIV_MUTANT_DIR)/$$copy.ys; \
+	  yosys -q $(EQUIV_MUTANT_DIR)/$$copy.ys > $(EQUIV_MUTANT_DIR)/$$copy.log 2>&1 || exit 1; \
+	done
+	echo "/* no boxes: the macros are cells of the libraries */" > $(EQUIV_MUTANT_DIR)/in/boxes.v
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_MUTANT_WALL_S)|' \
+	  tools/equiv_mutant.yaml > $(EQUIV_MUTANT_DIR)/job.yaml
+	cd $(EQUIV_MUTANT_DIR) && EQCHECK_SEARCH_S=$(EQUIV_MUTANT_SEARCH_S) eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -v 'search is at work' eqcheck.log | tail -6; exit $$status
