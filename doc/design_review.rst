@@ -465,41 +465,82 @@ Faults found since
        retired (commit 2406223). The depth is now 11. Fixed.
      - every run at depth 11, seeds 1 to 8, passes in both simulators.
    * - F24
-     - Mutants that survive the testbench: a free-list cache refill bit
-       (cell_free_list), an inverted hash output bit, a register-side reset
-       synchronizer stage without reset, the sweep candidate's prefilter
-       value, three BIST controller terms, the parity counter's high half
-       and the retire counter's low-half carry flag.
+     - Mutants that survive the testbench. At the default seed seven survive
+       at commit 8e63eae: a free-list cache refill bit (cell_free_list), the
+       BIST running flag in the quiesce state, a register-side reset
+       synchronizer stage without reset, the carried entry's load enable
+       stuck at 1 in the probe's code, the parity counter's high half, the
+       sweep candidate's valid flag held at 1 outside its prefilter edge, and
+       the BIST issue term stuck at 0.
      - minor
-     - The checks added at commit 93b5ab8 (counter bounds, 65,600 drops, all
-       512 contexts retired) catch five former survivors, and the even and
-       odd halves of run ``limits`` (commit 702dd9c) catch a retire-map
-       group bit. The inverted way-1 bucket bit is a bijection on buckets,
-       so it changes no collision, but it moves an entry to another row and
-       so changes when the sweep reaches it. The carried-flow case of run
-       ``table`` (commit 935be22) places its rows by the specification's
-       hash and catches it. A BIST started straight out of ``rst_core_n``
-       in run ``mbist`` (commit 5a33212) catches the stuck hold term. Still
-       surviving: the refill bit (unreachable in legal traffic by a state
-       model, not by proof), the reset synchronizer stage (it delays the
-       core end's reset by one core edge, which the interface's rule that an
-       access across ``rst_reg_n`` is done whole or not at all does not
-       separate), the running flag in the two-cycle quiesce state (a
-       register read cannot be placed on a given core edge), the BIST issue
-       term and the parity counter's high half (both need a faulty memory,
-       and no port injects one), the retire counter's carry flag (it needs
-       65,536 retirements) and the sweep's prefilter value. No equivalence
-       proof was made, because each of these changes a macro pin or an
-       output that a faulty or different memory content would show.
-     - sign-off mutant check at the default seed on commit 5a33212: 27 of 30
-       over all modules and 16 of 20 in control logic, against 26 of 30 and
-       15 of 20 on commit 1481811 (the same draw). In the closure run (run
-       record Sign-off 03, commit 62afc1e) 27 of 30 and 16 of 20 again, with
-       one new survivor in the probe's code: the carried entry's load enable
-       stuck at 1. By reading, the carried copy is then reloaded with the
-       next entry only at edges where the design loads the same value or
-       where the copy is not valid, so it looks invisible at the ports; this
-       is not proved and has no test yet. Open.
+     - Earlier rounds caught five survivors with the checks of commit 93b5ab8
+       (counter bounds, 65,600 drops, all 512 contexts retired), a retire-map
+       group bit with the even and odd halves of run ``limits`` (commit
+       702dd9c), an
+       inverted way-1 bucket bit with the carried-flow case of run ``table``
+       (commit 935be22) and the BIST hold term with a run started out of
+       ``rst_core_n`` (commit 5a33212). The seven of commit 8e63eae:
+
+       * Running flag (fqm_mbist.v:321, ``QUIESCE`` read as ``MARCH``):
+         caught. Run ``mbist`` now starts runs after a finished one against a
+         ``BIST_STATUS`` read, moving ``mbist_en`` one core edge per run
+         until one read still finds done and the next does not, and fails a
+         read that finds done cleared while the run is not shown running
+         (commit 529a577). The mutant fails it at the fifth run, in the
+         sign-off's mutant bench rebuilt with this testbench and in the run
+         below.
+       * Carried entry's load enable stuck at 1 (fqm_reloc.v:401): open. By
+         reading, the carried copy then differs only while no path or probe
+         is under way (mover idle, ``carry_valid`` low), where
+         neither the hit decision, the sweep, the stash push nor the rotation
+         reads it, so no port shows it. It does reach the table banks'
+         ``A_DIN`` pins, because the mover's bank data register takes the
+         carried entry at every mover edge. A first comparison of the two
+         designs from reset found them apart at ``A_DIN[58]`` of way 0 bank 0
+         in frame 1,088, in a cycle in which by reading that bank is not
+         written. ``make equiv-mutant MUTANT=carry_load`` therefore takes
+         each bank's ``A_DIN`` through its ``A_MEN`` and ``A_WEN`` in both
+         designs, which the macro ignores outside a write, and compares them
+         from reset with ``scan_en``, ``test_mode`` and ``mbist_en`` at 0. On
+         commit 6b99bfd it found no run that parts the designs at a port, but
+         ended undecided (exit 2) when its search for a relation had used its
+         2,048 s. That is not a proof. The relation needs an invariant that
+         ties the two carried copies only while a path or probe is under
+         way, which the checker did not find.
+       * Sweep candidate's flag held at 1 (fqm_sweep.v:158): open. The flag
+         is read only at the check edge, which always follows a prefilter
+         edge that loads it, except for the first check edge after the table
+         initialization. There the candidate's unreset fields are checked,
+         but every retire mark is still clear, so nothing is freed. It is
+         therefore invisible from reset and not from any state, and no test
+         can catch it. No proof was made.
+       * Refill bit (fqm_cell_free_list.v:56, ``top`` with an empty cache):
+         open. The bit is used only for a pop from an empty cache while a
+         refill word arrives. A state model of the refill found that case
+         unreachable in legal traffic, since pops come at most every second
+         edge and the refill keeps that pace from a level of three, but it
+         is not proved.
+       * Reset synchronizer stage (``u_reg_reset_core_sync.stage2`` without
+         reset): open. It delays the core end's reset by one core edge, so an
+         access that the core would finish at that edge is done whole rather
+         than not at all. The interface allows both outcomes, so no test
+         from the interface can catch it, and since the designs do differ
+         there no equivalence proof can be made.
+       * BIST issue term stuck at 0 and parity counter's high half (bit 14 of
+         the increment stuck at 1): open. With fault-free memories the March
+         reads find no mismatch, and no parity error can arise because the
+         initialization sweep rewrites every word after each reset and BIST
+         run, so both need a faulty memory. No port injects one, and the
+         testbench uses the kit's memory models as they are. A memory model
+         with an injected fault would catch both.
+     - sign-off mutant check at the default seed, ``signoff run
+       signoff/roller_fqm.toml --only bench,mutants -j 4``: 27 of 30 over all
+       modules and 16 of 20 in control logic on commit 8e63eae (the same
+       figures as on commits 5a33212 and 62afc1e, run record Sign-off 03).
+       The same command on commit 6b99bfd (the testbench of commit
+       529a577) gives 28 of 30 and 16 of 20, with the running-flag mutant
+       caught by run ``mbist``, every run passing with no mutant on, and the
+       twelve runs taking 15.9 s together.
    * - F25
      - A second mover lane, tried for F7, lets the sweep free the flow that
        lane A carries in mid-path, and its sweep credit caps lane B at half
