@@ -513,7 +513,11 @@ Faults found since
          initialization. There the candidate's unreset fields are checked,
          but every retire mark is still clear, so nothing is freed. It is
          therefore invisible from reset and not from any state, and no test
-         can catch it. No proof was made.
+         can catch it. ``make equiv-mutant MUTANT=cand_valid`` compares
+         the designs from reset with the same constants. On commit 6b99bfd
+         it found no run that parts them at a port, but ended undecided
+         (exit 2) when its search for a relation had used its 1,621 s, so
+         the mutant is not proved.
        * Refill bit (fqm_cell_free_list.v:56, ``top`` with an empty cache):
          open. The bit is used only for a pop from an empty cache while a
          refill word arrives. A state model of the refill found that case
