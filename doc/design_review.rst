@@ -530,13 +530,20 @@ Faults found since
          than not at all. The interface allows both outcomes, so no test
          from the interface can catch it, and since the designs do differ
          there no equivalence proof can be made.
-       * BIST issue term stuck at 0 and parity counter's high half (bit 14 of
-         the increment stuck at 1): open. With fault-free memories the March
-         reads find no mismatch, and no parity error can arise because the
-         initialization sweep rewrites every word after each reset and BIST
-         run, so both need a faulty memory. No port injects one, and the
-         testbench uses the kit's memory models as they are. A memory model
-         with an injected fault would catch both.
+       * BIST issue term stuck at 0 (fqm_mbist.v:183): caught. With
+         fault-free memories the March reads found no mismatch, so run
+         ``mbist`` now holds bit 5 of ``A_DOUT`` of link macro 3 at 0
+         through one BIST run, by a checker bound into the link macro
+         models. The run must end with ``mbist_fail`` high at ``mbist_done``
+         and ``BIST_STATUS`` naming macro 9 alone, and a run without the
+         stuck bit and traffic follow it (commit 9529bc7). The mutant, applied
+         to a copy of the RTL, fails the run at that check and the unmutated
+         design passes it.
+       * Parity counter's high half (bit 14 of the increment stuck at 1):
+         open. The high half first counts at the 65,536th parity error. The
+         testbench raises no parity error, because the memory models are
+         fault-free outside the stuck-bit BIST run and the initialization
+         sweep rewrites every word after each reset and BIST run.
      - sign-off mutant check at the default seed, ``signoff run
        signoff/roller_fqm.toml --only bench,mutants -j 4``: 27 of 30 over all
        modules and 16 of 20 in control logic on commit 8e63eae (the same
@@ -544,7 +551,12 @@ Faults found since
        The same command on commit 6b99bfd (the testbench of commit
        529a577) gives 28 of 30 and 16 of 20, with the running-flag mutant
        caught by run ``mbist``, every run passing with no mutant on, and the
-       twelve runs taking 15.9 s together.
+       twelve runs taking 15.9 s together. ``signoff run
+       signoff/roller_fqm.toml --only bench,mutants -j 4`` on commit 9529bc7
+       (the stuck-bit BIST run) gives 28 of 30 over all modules and 17 of 20
+       in control logic, with the issue term caught by run ``mbist``, every
+       run passing with no mutant on, and the twelve runs taking 15.6 s
+       together.
    * - F25
      - A second mover lane, tried for F7, lets the sweep free the flow that
        lane A carries in mid-path, and its sweep credit caps lane B at half
