@@ -530,20 +530,20 @@ Faults found since
          than not at all. The interface allows both outcomes, so no test
          from the interface can catch it, and since the designs do differ
          there no equivalence proof can be made.
-       * BIST issue term stuck at 0 (fqm_mbist.v:183): caught. With
-         fault-free memories the March reads found no mismatch, so run
-         ``mbist`` now holds bit 5 of ``A_DOUT`` of link macro 3 at 0
-         through one BIST run, by a checker bound into the link macro
-         models. The run must end with ``mbist_fail`` high at ``mbist_done``
-         and ``BIST_STATUS`` naming macro 9 alone, and a run without the
-         stuck bit and traffic follow it (commit 9529bc7). The mutant, applied
-         to a copy of the RTL, fails the run at that check and the unmutated
-         design passes it.
+       * BIST issue term stuck at 0 (fqm_mbist.v:183): open. With
+         fault-free memories the March reads find no mismatch. A BIST run
+         that held bit 5 of ``A_DOUT`` of link macro 3 at 0, by a checker
+         bound into the link memory models, caught it (commit 9529bc7: the
+         run must end with ``mbist_fail`` high and ``BIST_STATUS`` naming
+         macro 9 alone; the mutant failed it and the unmutated design passed
+         it). The sign-off's design check fails a bench that reaches inside
+         the design (``bench/inside`` at the ``bind``), so the run was taken
+         out again (commit 8cd2170) and no port can inject the fault.
        * Parity counter's high half (bit 14 of the increment stuck at 1):
          open. The high half first counts at the 65,536th parity error. The
          testbench raises no parity error, because the memory models are
-         fault-free outside the stuck-bit BIST run and the initialization
-         sweep rewrites every word after each reset and BIST run.
+         fault-free and the initialization sweep rewrites every word after
+         each reset and BIST run.
      - sign-off mutant check at the default seed, ``signoff run
        signoff/roller_fqm.toml --only bench,mutants -j 4``: 27 of 30 over all
        modules and 16 of 20 in control logic on commit 8e63eae (the same
