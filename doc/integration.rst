@@ -7,9 +7,9 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from the whole sign-off run of commit 62afc1e, made by
-``make signoff`` from a clean checkout (run record Sign-off 03), and from the
-views that the same run built. They must be written again after each new
+They come from the whole sign-off run of commit 4fdb855 (release 1.0.1),
+made by ``make signoff`` from a clean checkout (run record Release 02), and
+from the views that the same run built. They must be written again after each new
 sign-off run.
 
 Views

@@ -4,7 +4,7 @@
 Figures of the current layout
 =============================
 
-Every figure below comes from the whole sign-off run of commit 62afc1e made by make signoff from a clean checkout (run record Sign-off 03),
+Every figure below comes from the whole sign-off run of commit 4fdb855 (run record Release 02) and its release run,
 and from the hand-off views built from it, on the layout whose DEF has sha256
 529fe4614c991677.
 

@@ -31,6 +31,9 @@ street cap 55%, margin 0.6    a1315b8  sign-off [4]   +0.586  0       +0.066   3
 street cap 65%, margin 0.6    a1315b8  sign-off [4]   +0.562  0       +0.067   5         n/a  n/a            route-03-street-density.rst
 fill 1.0.1 as grounded metal  a37d48b  GDS            +0.669  0       +0.059   n/a       n/a  61.6%          fill-03-deck.rst
 whole deck, before release    439cade  sign-off       +0.683  0       +0.076   97        0    61.6%          release-02.rst
+stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n/a       n/a  n/a            release-02.rst
+1.0.1, clean checkout         4fdb855  sign-off       +0.683  0       +0.076   97        0    61.6%          release-02.rst
+1.0.1, release bars           4fdb855  sign-off       +0.683  0       +0.076   97        0    61.6%          release-02.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate

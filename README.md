@@ -17,17 +17,20 @@ doc/integration.rst.
 
 ## Targets and results
 
-Release 1.0 is commit 62afc1e (tag `v1.0`). Figures come from the whole
-sign-off run made by `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of that commit, and the project's own checks in that run (run
-record runs/signoff-03-closure.rst). The same build then passed
-`signoff run signoff/roller_fqm.toml --release` (runs/release-01.rst). The
+Release 1.0.1 is commit 4fdb855 (tag `v1.0.1`). It keeps the RTL, the
+synthesized netlist, the outline and the routed layout of release 1.0
+(commit 62afc1e, tag `v1.0`) and changes the metal fill, the DRC deck that
+sign-off holds, the delivered SDC files and adds one test. Figures come from the
+whole sign-off run made by `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 4fdb855, with the kit's whole DRC deck, and the
+project's own checks in that run (run record runs/release-02.rst). The same
+build then passed `signoff run signoff/roller_fqm.toml --release`. The
 throughput and latency rows come from the testbench's workload run.
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.263 ns (shift and capture); TNS 0 | met |
-| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.076 ns (fast), +0.142 ns (typical), +0.239 ns (slow) | met |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.263 ns (shift and capture); TNS 0. With the metal fill as grounded metal about +0.651 and +1.097 ns | met |
+| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.076 ns (fast), +0.142 ns (typical), +0.239 ns (slow); the fill moves hold by 1 ps | met |
 | throughput, random-key and design-load windows | <= 2.0 cycles per cell | 2.000 at seeds 1 to 3, no drop | met |
 | overload, crowded window (keys on six of eight rows) | learned flows keep the slot rate | a descriptor in every slot at seeds 1 to 3; 0, 14 and 1 new flows dropped and counted | met (runs/rate-02-overload.rst) |
 | latency, acceptance to bw_cell | <= 11 cycles | 10 | met |
@@ -37,7 +40,7 @@ throughput and latency rows come from the testbench's workload run.
 | electromigration, 1.25x current | < 0.7 x 0.6 of the LEF DC limit | worst 70.8% of 0.42 x the LEF limit (49.5% of 0.6 x, a Metal1 rail) | met |
 | clock trunk, root to last buffer level | >= 2x minimum width and spacing | 275 trunk nets, 0 faults; 15.5 mm on TopMetal1, 51.1 mm on Metal5, 14.2 mm of drops on Metal4 | met |
 | signal layers | Metal1 to Metal5 | routing check passes | met |
-| DRC, LVS | no marker, no waiver | 0 markers (main rules and density), LVS pass | met; the kit's extra rules fail (see below) |
+| DRC, LVS | no marker, no waiver | 0 markers under the kit's whole deck (main, extra and density rules), the memories as black boxes; LVS pass | met; the kit's 256x64 memory view is off the 5 nm grid (see below) |
 | scan shift through every chain, final netlist | pass | 8 chains (977 or 978 flops, and 85) shift and capture | met |
 | memory BIST on the final netlist | pass | done at edge 6664, all 14 macros pass | met |
 | no unknown control output after reset (four-state) | pass | 9 control outputs known on RTL and netlist | met |
@@ -45,43 +48,60 @@ throughput and latency rows come from the testbench's workload run.
 
 ## What is closed and what is open
 
-**Signed off.** `make signoff` from a clean checkout of commit 62afc1e gave
-SIGNOFF PASS (29 checks), the project's own checks passed in the same run,
-and the pending list (signoff/pending) is empty. The `--release` run on the
-same build gave SIGNOFF PASS (30 checks). Later commits change only
-documents and run records.
+**Signed off.** `make signoff` from a clean checkout of commit 4fdb855 gave
+SIGNOFF PASS (29 checks) with the kit's whole DRC deck in its `drc` check,
+the project's own checks passed in the same run, and the pending list
+(signoff/pending) is empty. The `--release` run on the same build gave
+SIGNOFF PASS (30 checks); it leaves the extra rules out on a block of this
+size, so the release rests on the whole run's `drc` result. Later commits
+change only documents and run records.
 
-Closed in this release:
-- The table's overload. `cls_ready` no longer waits for the insert queue, a
-  new flow that finds it full is dropped whole and counted in
-  `LEARN_DROP_COUNT`, and with the stash full the mover places a new flow
-  whose own bucket has room by a path of length zero. A context is freed
-  only after two idle sweep visits, so flows that pause between packets keep
-  their context. Both were model-checked and reviewed (design review F16,
-  F27 to F34).
-- The clock trunk's layers, stated in the specification's clock section.
-- The sweep's reclaim time, bounded at 8,388 cycles after the later of a
-  context's mark and the last move of its entry, and checked in run `table`.
-- Spare cells (306 gates and scan flops, 1% of the logic) and a scripted
-  ECO stage that reconnects them from an edit list.
-- The hand-off views with their checks (`make handoff`) and the
-  integration notes (doc/integration.rst).
+Closed in 1.0.1:
+- The fill pieces under the 1 um minimum width. The fill script drops the
+  stepped pieces that its opening left, and the kit's whole deck finds no
+  fill marker (runs/fill-03-deck.rst).
+- The sign-off run holds the kit's extra DRC rules in every whole run.
+- The hand-off SDC files are written by the timer, one for each mode and
+  corner, hold SDC commands only, and read in a fresh session with no
+  warning and the sign-off run's port slacks (`make handoff`).
+- The cause of the off-grid Metal1 pin markers, found in the kit's view of
+  the 256x64 memory (below).
+- A testbench check that catches the BIST running flag dropped in the
+  quiesce state (design review F24).
 
 Open:
-- The kit's extra DRC rules, run once outside the sign-off run on the
-  release layout, found 212 fill shapes narrower than 1 um (Metal2 to
-  Metal5, from our density fill script) and 4,096 Metal1 pin shapes off the
-  5 nm grid whose source is not yet found (runs/release-01.rst).
-- The density fill is not in the extracted timing. As grounded metal it cost
-  27 ps of functional setup on the frozen layout (runs/fill-02-timing.rst).
-- Mutants: 27 of 30 over all modules and 16 of 20 in control logic. Seven
-  survive, listed in design review F24, among them one in the probe's code
-  that looks invisible at the ports but is neither proved nor tested.
-- The global route overflowed 97 tracks against the derated capacity, with
-  no edge short of real tracks and no marker after detailed routing.
+- The kit's whole deck, run on the GDS with the memories opened, finds
+  4,096 `metal1_pin_Offgrid` markers and nothing else. All lie in the
+  kit's own view of `RM_IHPSG13_1P_256x64_c2_bm_bist`: its bit-line driver
+  cell draws 256 Metal1 pin-purpose shapes 1 nm off the 5 nm grid, 1,024
+  corners in each of the four table memories. The block cannot correct a
+  kit view; the chip team must obtain a corrected view or agree the shapes
+  with the foundry (doc/integration.rst, runs/release-02.rst).
+- The density fill is in the GDS only and not in the extracted timing. As
+  grounded metal it costs 32 ps of functional setup and 166 ps in the scan
+  modes on this layout (runs/fill-03-deck.rst).
+- The global route overflows 97 tracks on 86 edges against the derated
+  capacity, with no edge short of real tracks and no marker after detailed
+  routing. A density cap in the lower table row's streets removed it at
+  global route but lost 0.10 to 0.40 ns of setup after detailed routing in
+  every trial, so it is off (runs/route-03-street-density.rst).
+- Mutants: 28 of 30 over all modules and 16 of 20 in control logic at the default seed. Six survive, listed in design
+  review F24: the carried entry's load enable in the probe's code and the
+  sweep candidate's flag (equivalence runs from reset ended undecided, so
+  neither is proved), the free-list refill bit, the register-side reset
+  synchronizer stage, the BIST issue term and the parity counter's high
+  half. The last two need a faulty memory; a run that held a memory's read
+  bit stuck caught the issue term, but it reached inside the design, which
+  sign-off forbids, and was taken out.
 - Table parity errors leak a context until reset (F5), and an entry that
   rotates behind a blocked insert-queue head is reclaimed only when the
   rotation brings it to the sweep (up to three passes at depth 11).
+- The delivered SDC files name register clock pins inside the block as
+  reference pins, so they serve the flat netlist and not the Liberty model.
+  The Liberty and LEF views were checked by the router's timer and our LEF
+  reader only, not in a chip-level tool.
+- The clock trunk script stopped the flow in one trial with a 50% density
+  cap, finding no free row near a spine position (runs/route-03-street-density.rst).
 
 ## Building and testing
 
@@ -106,6 +126,7 @@ Other targets:
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, SDC and model checks, the supply report and the netlist simulations |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
+| `make fill-timing FLOW_VARIANT=route` | setup and hold in every mode at the slow and fast corners with the GDS's metal fill added as grounded metal, beside the same layout without it |
 
 The sign-off command `signoff` must be installed; only its verdict SIGNOFF
 PASS signs the block off. The synthesis, place-and-route, simulation and
