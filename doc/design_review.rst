@@ -679,3 +679,107 @@ sums (``LEARN_DROP_COUNT`` within ``DROP_COUNT``) hold.
      - The interface states that descriptors cut off by a BIST entry get no
        result and count no event, as for the other counters. Text fixed.
      - none.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 is a metal-only change on the spare cells of the frozen 1.0.1
+layout: the sweep writes a table row with bad parity back as an empty entry
+(a scrub), and ``STATUS`` [31:24] gives the revision. The change was reviewed
+as a written proposal, before its RTL, against the requirements, the
+specification and the interface of 1.0.1 only. The review worked the scrub
+against a mover write to the same row in every order of edges, a carried
+entry, a stash retry, a probe, a lookup in flight, a BIST entry, a reset and a
+stuck bit, and found no case in which the scrub erases a live entry or frees a
+context. It found the two serious cases and six minor ones below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F35
+     - A bit stuck in a table row makes the row a sink for new flows. With
+       key 0x000000000000 at the reset seeds and key bit 0 of way 0 bank 0
+       row 0x72 stuck at 1, the key misses, is learned with a new context
+       and is placed by the mover into that row, because a bad-parity row
+       counts as a free place. The entry reads bad at once, so each packet
+       start of the key leaks one context and its open packet. The proposal
+       said that a stuck bit has no effect beyond the count. 1.0.1 behaves
+       the same.
+     - serious
+     - None in 1.1. A row-disable register that the mover honours does not
+       fit the spare cells. The specification now states that a stuck bit is
+       a hard fault, visible as a ``PARITY_COUNT`` that rises again after
+       every sweep pass, and that software then runs the memory BIST, which
+       names the macro.
+     - ECO bench, stuck-bit case: the row is scrubbed and counted on every
+       pass. The sink loop itself is not run.
+   * - F36
+     - ``PARITY_COUNT`` still cannot tell one upset from many in every case.
+       An upset in a bucket that a busy flow reads in its other way is
+       counted at every lookup until the sweep arrives, up to about 2,000
+       counts in one pass, and an upset in a row that no lookup reads before
+       the sweep is scrubbed without being counted at all.
+     - serious
+     - Partly. The interface states what the count means in 1.1: after one
+       upset it stops rising within one pass (two if the first scrub is
+       refused), and only a fault that stays, a stuck bit or repeated upsets,
+       keeps it rising pass after pass. An upset in a row that is not read
+       before the sweep is not counted. A count of scrubs (8 flops and about
+       30 gates in at least 8 spare groups) was not added to this ECO.
+     - ECO bench, soft-error case: the count stops rising once the sweep has
+       passed the row.
+   * - F37
+     - The proposal put the scrub flag on ``rst_core_n``, while the table
+       side is held by the datapath reset during BIST. A flag set at the BIST
+       entry edge would outlive the entry.
+     - minor
+     - The flag is on the sweep's own reset (the datapath reset) and is set
+       only from the sweep's pre-filter cycle, which needs the table's
+       initialization to have ended.
+     - ECO bench, run ``mbist`` with the scrub case before it.
+   * - F38
+     - "At most one pass" does not hold: a path start that reads the row in
+       the check cycle refuses the scrub, and this can repeat at every pass.
+     - minor
+     - Text fixed: a refused scrub is tried again at the next pass, with no
+       bound while the mover keeps reading the row at that moment.
+     - none.
+   * - F39
+     - The specification's "the sweep does not scrub the row", the first
+       ``STATUS`` read of 0x00000002 and the meaning of ``PARITY_COUNT``
+       change, and software that compares ``STATUS`` with 0x2 breaks.
+     - minor
+     - Text fixed for both releases side by side. Software must mask
+       ``STATUS`` to the bits it reads.
+     - ECO bench, revision read.
+   * - F40
+     - The proposal's cost rested on nets that synthesis may not have kept:
+       the ``STATUS`` address decode and a parity of the sweep's row.
+     - minor
+     - Both were found in the routed 1.0.1 netlist and checked by random
+       evaluation of their cones: the decode exists, and the parity exists
+       over 58 bits without the valid bit, so one spare XOR adds the valid
+       bit. The change takes 9 spare cells.
+     - run record ECO 01.
+   * - F41
+     - A probe's write can meet a scrub of the same row for the first time
+       (probe read, sweep read, probe write in three successive frames). The
+       scrub is refused only if the written-since-read test sees the probe's
+       write.
+     - minor
+     - None needed: every bank write enters the write history that the test
+       reads, the probe's included.
+     - ECO bench, scrub case in random traffic with a full stash.
+   * - F42
+     - Wording: "frame 0" and "frame 1" name cycles of one frame, the
+       forwarding is by bank and row, and the context leak also keeps
+       ``TABLE_EMPTY`` at 0, which blocks seed writes until the next reset.
+     - minor
+     - Text fixed.
+     - none.
