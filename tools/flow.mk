@@ -96,11 +96,34 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 ECO_EDITS ?= $(abspath eco/edits.txt)
 ECO_SPEF_DIR ?= $(abspath $(BUILD))/signoff/roller_fqm/parasitics
 
+# A metal-only ECO of a later release is a variant of its own (ECO_VARIANT). It has no stages
+# before routing: its ECO stage starts from the routed database of ECO_BASE_VARIANT with its
+# filler cells, takes the edits of ECO_EDIT_LIST in metal alone (flow/eco_metal.tcl) and stops
+# rather than repair, so its cells stay those of the base.
+ECO_VARIANT = eco
+ECO_BASE_VARIANT = route
+ECO_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(ECO_BASE_VARIANT)
+ECO_EDIT_LIST ?= eco/edits_1_1.txt
+
+ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
 	rm -f $@
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		LAYOUT_SDC=$(abspath constraints/layout.sdc) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 	test -s $@ && test $@ -nt $<
+else
+$(FLOW_STAMPS)/eco_metal.sha: FORCE
+	$(call content_stamp,$@,flow/eco_metal.tcl flow/fastroute.tcl $(ECO_EDIT_LIST))
+
+$(FLOW_RESULTS)/5_route.odb: $(ECO_BASE_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco_metal.sha
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_WORK)/objects/ihp-sg13g2/roller_fqm/$(FLOW_VARIANT)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(ECO_BASE_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_1_grt.sdc
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		LAYOUT_SDC=$(abspath constraints/layout.sdc) ECO_EDITS=$(abspath $(ECO_EDIT_LIST))
+	test -s $@
+endif
 
 eco: $(FLOW_RESULTS)/5_route.odb
 
