@@ -6,6 +6,11 @@ NETSIM_CHAINS = $(NETSIM_DIR)/chains.svh
 NETSIM_BROKEN = $(NETSIM_DIR)/broken_chain.v
 NETSIM_TIMEOUT_S = 900
 
+# A later release points these at its patched copy of the RTL and of the benches.
+NETSIM_RTL_DIR ?= rtl
+NETSIM_RTL_FILES = $(sort $(wildcard $(NETSIM_RTL_DIR)/*.v))
+NETSIM_TESTS ?= tests/netlist
+
 # Roller-FQM interface, section Memory BIST: mbist_done rises at this clk_core edge,
 # counted from the first edge that samples mbist_en = 1 as edge 0.
 MBIST_CYCLES = 6664
@@ -31,19 +36,19 @@ $(NETSIM_CELLS): $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 # SCAN CHAINS
 # Chain lengths come from the netlist itself: each scan output is traced back to its
 # scan input. The broken copy bypasses one flop of chain 3, so one chain is one short.
-$(NETSIM_CHAINS): $(NETSIM_NETLIST) tests/netlist/scan_chains.py
-	python3 tests/netlist/scan_chains.py $(NETSIM_NETLIST) --chains 8 --header $@ --broken $(NETSIM_BROKEN) \
+$(NETSIM_CHAINS): $(NETSIM_NETLIST) $(NETSIM_TESTS)/scan_chains.py
+	python3 $(NETSIM_TESTS)/scan_chains.py $(NETSIM_NETLIST) --chains 8 --header $@ --broken $(NETSIM_BROKEN) \
 	  | tee $(NETSIM_DIR)/chains.log
 
 # MUTANT
 # The RTL copy for the unknown-state check's own failure run has the reset taken off
 # the register port's acknowledge flop.
-NETSIM_MUTANT_RTL = $(patsubst rtl/%,$(NETSIM_DIR)/mutant/rtl/%,$(RTL_FILES))
+NETSIM_MUTANT_RTL = $(patsubst $(NETSIM_RTL_DIR)/%,$(NETSIM_DIR)/mutant/rtl/%,$(NETSIM_RTL_FILES))
 
-$(NETSIM_DIR)/mutant/stamp: $(RTL_FILES) tests/netlist/x_reset_mutant.patch
+$(NETSIM_DIR)/mutant/stamp: $(NETSIM_RTL_FILES) $(NETSIM_TESTS)/x_reset_mutant.patch
 	rm -rf $(NETSIM_DIR)/mutant && mkdir -p $(NETSIM_DIR)/mutant
-	cp -r rtl $(NETSIM_DIR)/mutant/
-	patch -d $(NETSIM_DIR)/mutant -p1 --no-backup-if-mismatch < tests/netlist/x_reset_mutant.patch
+	cp -r $(NETSIM_RTL_DIR) $(NETSIM_DIR)/mutant/
+	patch -d $(NETSIM_DIR)/mutant -p1 --no-backup-if-mismatch < $(NETSIM_TESTS)/x_reset_mutant.patch
 	touch $@
 
 define netsim_newline
@@ -59,22 +64,22 @@ define netsim_list
 endef
 
 $(NETSIM_DIR)/scan.f: $(NETSIM_CHAINS) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,-I$(NETSIM_DIR) $(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) tests/netlist/scan_shift_tb.sv)
+	$(call netsim_list,$@,-I$(NETSIM_DIR) $(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) $(NETSIM_TESTS)/scan_shift_tb.sv)
 
 $(NETSIM_DIR)/scan_broken.f: $(NETSIM_CHAINS) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,-I$(NETSIM_DIR) $(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_BROKEN) tests/netlist/scan_shift_tb.sv)
+	$(call netsim_list,$@,-I$(NETSIM_DIR) $(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_BROKEN) $(NETSIM_TESTS)/scan_shift_tb.sv)
 
 $(NETSIM_DIR)/mbist.f: $(NETSIM_NETLIST) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) tests/netlist/mbist_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) $(NETSIM_TESTS)/mbist_tb.sv)
 
 $(NETSIM_DIR)/x_netlist.f: $(NETSIM_NETLIST) $(NETSIM_CELLS) FORCE
-	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) tests/netlist/x_reset_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_NETLIST) $(NETSIM_TESTS)/x_reset_tb.sv)
 
 $(NETSIM_DIR)/x_rtl.f: FORCE
-	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_MACROS) $(RTL_FILES) tests/netlist/x_reset_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_MACROS) $(NETSIM_RTL_FILES) $(NETSIM_TESTS)/x_reset_tb.sv)
 
 $(NETSIM_DIR)/x_mutant.f: $(NETSIM_DIR)/mutant/stamp FORCE
-	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_MACROS) $(NETSIM_MUTANT_RTL) tests/netlist/x_reset_tb.sv)
+	$(call netsim_list,$@,$(NETSIM_UDP) $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_MACROS) $(NETSIM_MUTANT_RTL) $(NETSIM_TESTS)/x_reset_tb.sv)
 
 # NETLIST
 # Written again at every check, so it always follows NETSIM_DB.
