@@ -1,0 +1,73 @@
+# Release 1.1: a metal-only ECO on the spare cells of the routed 1.0.1 layout, its sign-off and
+# its own checks. The layout variables (ECO_VARIANT, ECO_BASE_VARIANT, ECO_EDIT_LIST) stand with
+# the flow commands in tools/.
+
+PYTHON ?= python3
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_BENCH_PATCH ?= eco/bench.patch
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(ECO_VARIANT)
+ECO_SIGNOFF = $(BUILD)/signoff/roller_fqm_eco
+
+.PHONY: eco-src eco-synth eco-layout eco-signoff-run eco-checks handoff-eco
+
+# PATCHED SOURCES
+# The copy is made in a folder of its own and moved into place only once both patches have
+# applied without fuzz and design.json names the copy, so a failed patch never leaves a copy
+# that looks current.
+ECO_COPIED = rtl tb tests model doc design.json
+ECO_SRC_INPUTS = $(sort $(shell find $(ECO_COPIED) -name __pycache__ -prune -o -type f -print)) \
+	$(wildcard $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH))
+eco_patch = patch -d $(ECO_DIR)/src.new -p1 -F0 --batch --no-backup-if-mismatch -i $(abspath $(1))
+
+$(ECO_DIR)/src.sha: FORCE
+	$(call content_stamp,$@,$(ECO_SRC_INPUTS))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
+	@test -s $(ECO_RTL_PATCH) || { echo "ECO FAIL: no RTL patch $(ECO_RTL_PATCH)"; exit 1; }
+	rm -rf $(ECO_SRC) $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new
+	cp -r $(ECO_COPIED) $(ECO_DIR)/src.new/
+	find $(ECO_DIR)/src.new -name __pycache__ -prune -exec rm -rf {} +
+	$(call eco_patch,$(ECO_RTL_PATCH))
+	$(if $(wildcard $(ECO_BENCH_PATCH)),$(call eco_patch,$(ECO_BENCH_PATCH)),@echo "no bench patch $(ECO_BENCH_PATCH): the base testbench is used")
+	$(PYTHON) scripts/eco_design.py $(ECO_DIR)/src.new/design.json --prefix $(ECO_SRC)
+	mv $(ECO_DIR)/src.new $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+# SYNTHESIS
+# ECO_NETLIST and its rule stand with the synthesis commands in tools/.
+eco-synth: eco-src
+	$(MAKE) --no-print-directory $(ECO_NETLIST)
+
+# LAYOUT
+# The ECO variant starts from the routed database of the 1.0.1 variant, which is built first
+# when it is missing. Its own stage takes the edit list, and finishing is the base flow's.
+eco-layout:
+	@test -s $(ECO_EDIT_LIST) || { echo "ECO FAIL: no edit list $(ECO_EDIT_LIST)"; exit 1; }
+	if [ ! -s $(ECO_BASE_RESULTS)/5_route.odb ]; then \
+	  $(MAKE) --no-print-directory synth && \
+	  $(MAKE) --no-print-directory place FLOW_VARIANT=$(ECO_BASE_VARIANT) && \
+	  $(MAKE) --no-print-directory finish FLOW_VARIANT=$(ECO_BASE_VARIANT); \
+	fi
+	$(MAKE) --no-print-directory finish picture FLOW_VARIANT=$(ECO_VARIANT)
+
+# SIGN-OFF
+eco-signoff-run:
+	signoff run signoff/roller_fqm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The base checks, pointed at the ECO's layout, its sign-off run, its patched RTL and its copy of
+# the gate-level benches, in a netlist folder of their own.
+ECO_NETSIM_VARS = FLOW_VARIANT=$(ECO_VARIANT) NETSIM_DIR=$(BUILD)/netsim_eco \
+	NETSIM_RTL_DIR=$(ECO_SRC)/rtl NETSIM_TESTS=$(ECO_SRC)/tests/netlist
+
+eco-checks:
+	$(MAKE) --no-print-directory checks ROUTED_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_IR=$(ECO_SIGNOFF)/ir
+	$(MAKE) --no-print-directory scan-sim mbist-sim x-check $(ECO_NETSIM_VARS)
+
+# HAND-OFF
+# The ECO's views, checks and netlist runs, made as the base's are from its own layout and
+# sign-off run.
+handoff-eco:
+	$(MAKE) --no-print-directory handoff-variant $(ECO_NETSIM_VARS) HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
