@@ -1,6 +1,6 @@
 # Checks that CI runs on every landing
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-function ci-model-tests ci-synth ci-place ci-early ci-equiv ci-netsim
+CI_STEPS = ci-function ci-eco-function ci-model-tests ci-synth ci-place ci-early ci-equiv ci-netsim
 CI_JOBS ?= 8
 
 .PHONY: ci $(CI_STEPS)
@@ -22,6 +22,11 @@ ci:
 
 ci-function:
 	signoff run signoff/roller_fqm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function
+
+# The ECO's patched copy of the sources, with its design and testbench checks
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/roller_fqm_eco.toml --only design,bench -j $(CI_JOBS) --out $(CI_DIR)/signoff-eco-function
 
 ci-model-tests:
 	$(MAKE) --no-print-directory model-test

@@ -20,10 +20,15 @@ define handoff_newline
 
 endef
 
-.PHONY: handoff handoff-views handoff-sdc handoff-sdc-guard handoff-sdc-check handoff-lef-check handoff-model-check \
-	handoff-supply
+.PHONY: handoff handoff-variant handoff-views handoff-sdc handoff-sdc-guard handoff-sdc-check handoff-lef-check \
+	handoff-model-check handoff-supply
 
-handoff: $(FLOW_GDS)
+# The views of the variant given, then those of the ECO (mk/eco.mk) in a folder of their own.
+handoff:
+	$(MAKE) --no-print-directory handoff-variant
+	$(MAKE) --no-print-directory handoff-eco
+
+handoff-variant: $(FLOW_GDS)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-supply handoff-lef-check handoff-sdc-check handoff-model-check
 	$(MAKE) --no-print-directory scan-sim mbist-sim
