@@ -110,10 +110,12 @@ The test command is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage), the model's unit tests, synthesis, the layout through
-detailed placement with the layout checks, the early sign-off run on the
-placed DEF, equivalence of the placed netlist with the RTL, and the
-gate-level scan, BIST and unknown-state checks on the placed netlist.
+mutants, coverage), the design and testbench checks of the release 1.1
+configuration on the patched sources, the model's unit tests, synthesis,
+the layout through detailed placement with the layout checks, the early
+sign-off run on the placed DEF, equivalence of the placed netlist with the
+RTL, and the gate-level scan, BIST and unknown-state checks on the placed
+netlist.
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
@@ -123,8 +125,12 @@ Other targets:
 | `make sim` | the testbench runs on the RTL |
 | `make model` | model checking of the table protocol (outside CI) |
 | `make synth`, `make place`, `make finish FLOW_VARIANT=route` | the flow stage by stage |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, SDC and model checks, the supply report and the netlist simulations |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views, first for release 1.0.1 and then for the ECO of release 1.1 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, SDC and model checks, the supply report and the netlist simulations, then the same for the ECO in build/handoff_eco (`make handoff-variant` builds the first part alone) |
+| `make eco-src` | a copy of the sources in build/eco/src with eco/rtl.patch and eco/bench.patch applied |
+| `make eco-synth` | synthesis of the patched RTL into build/eco/synth |
+| `make eco-layout` | the edits of eco/edits_1_1.txt in metal on the routed 1.0.1 database (layout variant `eco`), then the base's finishing to the filled GDS and the picture. The ECO stage stops on a routing, antenna or timing violation and repairs nothing. |
+| `make eco-signoff-run`, `make eco-checks` | the sign-off run of signoff/roller_fqm_eco.toml, and the project's own checks on the ECO's layout and netlist |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
 | `make fill-timing FLOW_VARIANT=route` | setup and hold in every mode at the slow and fast corners with the GDS's metal fill added as grounded metal, beside the same layout without it |
 
