@@ -154,7 +154,9 @@ density = true
 # FROZEN LAYOUT
 # The ECO reconnects spare cells in metal and vias alone, so every cell, the clock tree, the
 # base layers and the boundary stay those of the routed 1.0.1 layout. Signals stop at Metal5,
-# so the layers above it, with the clock spine and the grid, stay as they were too.
+# so the layers above it, with the clock spine and the grid, stay as they were too. The spares
+# taken need no except entry, because only their connections change and no kept item compares
+# connections. An entry that matches no change fails the check.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/roller_fqm/route/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers", "placement"]
