@@ -484,7 +484,8 @@ read-only register are ignored and acknowledged.
      - see text
      - [0] ``INIT_BUSY``, [1] ``TABLE_EMPTY``: 512 contexts free, the
        stash, insert queue and mover empty, and no descriptor in the lookup
-       stages
+       stages; [31:24] ``REVISION``: 0x00 in release 1.0.1, 0x01 in
+       release 1.1
    * - 0x010
      - ``SEED0``
      - RW
@@ -561,7 +562,7 @@ read-only register are ignored and acknowledged.
      - 0
      - parity errors seen, at most one per cycle from the table (a lookup
        that finds bad parity in both ways counts 1) and one from the queue
-       side
+       side; see the note on release 1.1 below
    * - 0x130
      - ``FRAMING_COUNT``
      - RW0
@@ -620,11 +621,24 @@ gives the number of live flows. The macro numbers of ``BIST_STATUS`` are 0 to 3 
 table, 5 for the tail table and 6 to 13 for the link macros 0 to 7.
 
 After ``rst_core_n`` the register port opens when the first initialization
-sweep has ended, so the first ``STATUS`` read returns 0x00000002, or at once
+sweep has ended, so the first ``STATUS`` read returns 0x00000002 in release
+1.0.1 and 0x01000002 in release 1.1, or at once
 if ``mbist_en`` is 1 when the reset ends and a BIST run holds the datapath.
 The port then stays open through every BIST run and the sweep that follows it,
 during which ``INIT_BUSY`` reads 1. Address bits 11:2 are decoded in full, so
 no register has an alias.
+
+Software tells the releases apart by ``STATUS`` [31:24] and must mask
+``STATUS`` to the bits that it reads. In release 1.0.1 a table row with bad
+parity keeps it until the mover overwrites the slot, so one soft error is
+counted by every lookup of its bucket until then. In release 1.1 the table
+sweep writes such a row back empty when it reaches it, so after one soft error
+``PARITY_COUNT`` stops rising within one sweep pass (4,188 core cycles,
+34.9 us), or one pass later where the mover held the row at that moment. An
+error in a row that no lookup reads before the sweep is not counted. A count
+that rises again after every pass means a fault that stays, such as a stuck
+bit, and the memory BIST then names the macro. The context of a corrupted
+entry stays allocated until the next reset in both releases.
 
 Several units may count one event each in the same cycle, and each counts 1
 (``DROP_COUNT`` takes drops from both sides, ``PARITY_COUNT`` parity errors

@@ -407,11 +407,25 @@ The context and valid bits sit next to the key, so that the per-bank compare
 and the context lie together beside the read register.
 
 An entry with bad parity is treated as absent and counted in
-``PARITY_COUNT``, once per lookup even when both ways show it. The sweep does
-not scrub the row, and the mover overwrites it when a path needs the slot.
-Since no valid entry names that entry's context any more, the sweep never
-frees it, and it stays allocated until the next reset. We accept this leak of
-one context per soft error in the table.
+``PARITY_COUNT``, once per lookup even when both ways show it. The mover
+overwrites it when a path needs the slot. In release 1.0.1 the sweep does not
+scrub the row, so one upset is counted at every lookup of its bucket until a
+path happens to need the slot. In release 1.1 the sweep writes the row back
+empty when it reaches it (see Sweep below), so one upset is counted only by
+the lookups made before that, normally within one pass (34.9 us). Since no
+valid entry names the corrupted entry's context any more, the sweep never
+frees it, and it stays allocated until the next reset, in both releases. We
+accept this leak of one context per soft error in the table. While the
+context is held, ``TABLE_EMPTY`` stays 0, so the seeds cannot be written
+until the next reset.
+
+A bit that is stuck in a row is a hard fault in both releases. The row reads
+bad whatever is written, and since a bad-parity row counts as a free place,
+the mover keeps placing new flows there, where they are lost at their next
+lookup and leak their contexts (Roller-FQM design review, F35). In release
+1.1 it shows as a ``PARITY_COUNT`` that rises again after every sweep pass,
+where one upset stops rising after one pass. Software then runs the memory
+BIST, which names the macro.
 
 Insert, move, stash and sweep
 -----------------------------
@@ -511,7 +525,24 @@ Sweep
   1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,188
   cycles (34.9 us) at ``STASH_DEPTH`` = 11. A marked context is normally aged
   at the first visit and freed at the next. An invalidation that is refused
-  is tried again on the next pass. An entry that the mover moves across the
+  is tried again on the next pass.
+
+  In release 1.1 a table row whose 59 bits have odd parity is a scrub
+  candidate instead. The flag is set at edge 1 from the row read at edge 3,
+  its valid, key and context bits are not used, and the queue side is not
+  asked. The scrub commits at edge 2 unless the row was written since the
+  sweep read it or is held by the mover for a move not yet written, the two
+  tests that guard a removal, and the row is written with zeros at edge 3 by
+  the removal's own write. The write enters the write history, so a lookup
+  that read that bank and row at the edge before gets the empty entry. A
+  scrub frees no context, counts no retirement, touches no retire mark or
+  age bit, and does not reload the stash retry budget, because the mover
+  could already use a bad-parity row. A refused scrub is tried again on the
+  next pass, with no bound while the mover happens to read the row at that
+  moment in every pass. Stash, insert-queue and carried entries are
+  registers and have no parity.
+
+  An entry that the mover moves across the
   sweep's position, from a row not yet visited to one already visited, is
   missed for that pass, so the time from the mark alone has no bound.
 
@@ -1351,6 +1382,50 @@ In the layout with spare cells the flow's own figures after routing were
 for the same netlist without spares at the same thread count, with no router
 violation. The spare cells lie on no timing path, so the change comes from
 the placement around them. That layout has not been through a sign-off run.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0.1 layout with a metal change on its spare cells. The
+1.0.1 RTL, testbench, constraints and flow stay as they are, and make still
+builds and signs off 1.0.1 from them. The RTL change is a patch
+(``eco/rtl.patch``) that make applies to a copy, and so are the testbench and
+model changes. The change itself is the scrub of the sweep (see Sweep) and the
+revision field of ``STATUS``.
+
+The spares were chosen by the netlist of 1.0.1. The scrub needs the parity of
+the sweep's row, its valid bit, the pre-filter cycle, the still-held test and
+the removal's table write, and each of these is one net in the routed 1.0.1
+netlist. The parity there covers 58 bits without the valid bit, because
+synthesis folded the valid bit into the removal test, so one spare XOR adds
+it. The revision needs the decode of the ``STATUS`` address, which the read
+mux already has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - group
+     - cells taken
+     - function
+   * - 23, lookup band
+     - XOR2
+     - parity of the sweep's row, all 59 bits
+   * - 26, beside the sweep
+     - NAND2, NOR2, MUX2, flop
+     - scrub flag: pre-filter cycle, valid item, table item, bad parity
+   * - 26
+     - AOI21, inverter
+     - table write of a removal or a scrub, into the four bank decodes
+   * - 29, register read path
+     - NOR2, NAND2
+     - ``STATUS`` bit 24, the read value of bit 24 or the ``STATUS`` decode
+
+Nine spares are taken, and the flop keeps its scan connections, so it stays
+in its chain. ``table_released`` keeps the removal's write alone. The edit
+list is ``eco/edits_1_1.txt``, and the ECO stage reconnects the pins, routes
+only the nets whose pins changed and stops instead of repairing, so no cell is
+added, moved or resized. The stage and its figures are in run record ECO 01.
 
 Decision cycle
 --------------
