@@ -26,6 +26,41 @@ equiv-place:
 	  tools/equiv_place.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
 
+# RELEASE 1.1
+# The sign-off's equiv check leaves two CRC seed-term registers undecided on the ECO's netlist
+# (signoff/pending), so eqcheck proves the ECO's final netlist equal to the patched RTL, as
+# equiv-place does for the placed base.
+EQUIV_ECO_DIR = $(realpath $(BUILD))/equiv_eco
+EQUIV_ECO_DB = $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(ECO_VARIANT)/6_final.odb
+
+.PHONY: equiv-eco
+
+equiv-eco: eco-src
+	test -s $(EQUIV_ECO_DB)
+	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	echo "read_db $(EQUIV_ECO_DB)" > $(EQUIV_ECO_DIR)/write_netlist.tcl
+	echo "write_verilog $(EQUIV_ECO_DIR)/final.v" >> $(EQUIV_ECO_DIR)/write_netlist.tcl
+	laypnr -no_init -threads 4 -exit $(EQUIV_ECO_DIR)/write_netlist.tcl > $(EQUIV_ECO_DIR)/write_netlist.log 2>&1
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[\([0-9]*\):0\] scan_out;/ wire [\1:0] scan_out;/' \
+	  $(EQUIV_ECO_DIR)/final.v > $(EQUIV_ECO_DIR)/in/net.v
+	! grep -q "output.*scan_out" $(EQUIV_ECO_DIR)/in/net.v
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_ECO_DIR)/in/findings.txt -o $(EQUIV_ECO_DIR)/in/ref.v \
+	  $(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.v))) > $(EQUIV_ECO_DIR)/ref.log 2>&1
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	  tools/equiv_place.yaml > $(EQUIV_ECO_DIR)/job.yaml
+	cd $(EQUIV_ECO_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+	mkdir -p $(EQUIV_ECO_DIR)/base/in
+	cp $(EQUIV_ECO_DIR)/in/net.v $(EQUIV_ECO_DIR)/base/in/
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_ECO_DIR)/base/in/findings.txt -o $(EQUIV_ECO_DIR)/base/in/ref.v \
+	  $(abspath $(RTL_FILES)) > $(EQUIV_ECO_DIR)/base/ref.log 2>&1
+	cp $(EQUIV_ECO_DIR)/job.yaml $(EQUIV_ECO_DIR)/base/
+	@cd $(EQUIV_ECO_DIR)/base && if eqcheck --config job.yaml > eqcheck.log 2>&1; then \
+	  echo "EQUIV ECO FAIL: the ECO's netlist was also proved equal to the 1.0.1 RTL"; exit 1; fi; \
+	  grep -m1 'Verdict' eqcheck.log | cut -c1-200
+	@echo "EQUIV ECO PASS: the ECO's netlist equals the patched RTL and differs from the 1.0.1 RTL"
+
 # SURVIVING MUTANTS
 # A mutant is applied by sed to a copy of the RTL, and both copies are read
 # into gates by one Yosys script, so that an x of either is read alike. Both
