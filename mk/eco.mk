@@ -62,9 +62,12 @@ eco-signoff-run:
 ECO_NETSIM_VARS = FLOW_VARIANT=$(ECO_VARIANT) NETSIM_DIR=$(BUILD)/netsim_eco \
 	NETSIM_RTL_DIR=$(ECO_SRC)/rtl NETSIM_TESTS=$(ECO_SRC)/tests/netlist
 
+# The equivalence of the ECO's netlist with the patched RTL stands in for the sign-off's equiv
+# item while that is on the pending list.
 eco-checks:
 	$(MAKE) --no-print-directory checks ROUTED_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_IR=$(ECO_SIGNOFF)/ir
 	$(MAKE) --no-print-directory scan-sim mbist-sim x-check $(ECO_NETSIM_VARS)
+	$(MAKE) --no-print-directory equiv-eco
 
 # HAND-OFF
 # The ECO's views, checks and netlist runs, made as the base's are from its own layout and
