@@ -166,16 +166,17 @@ index c300e47..f29b423 100644
        end
 diff --git a/tb/fqm_tb_scrub.svh b/tb/fqm_tb_scrub.svh
 new file mode 100644
-index 0000000..53fc564
+index 0000000..ea5fc6a
 --- /dev/null
 +++ b/tb/fqm_tb_scrub.svh
-@@ -0,0 +1,267 @@
+@@ -0,0 +1,310 @@
 +  // SOFT ERRORS AND STUCK BITS IN THE FLOW TABLE
 +  localparam int SCRUB_LATENCY = 16;   // cycles from the sweep's read of a row until its last count has landed
 +  localparam int SCRUB_QUIET = 2048;   // cycles in which PARITY_COUNT must hold after one pass
 +  localparam int SCRUB_FLOWS = 24;     // flows of the background traffic
 +  localparam int SCRUB_GAP = 32;       // cycles between lookups of the key on a stuck row
 +  localparam int STUCK_PASSES = 2;
++  localparam int SILENT_LOOKUPS = 16;  // lookups of a row upset long before
 +
 +  logic [47:0] watched_key = '0;
 +  int          watched_lookups = 0;    // descriptors of watched_key accepted
@@ -207,6 +208,22 @@ index 0000000..53fc564
 +    bank = fqm_sram_faults::upset_done_bank;
 +    row = fqm_sram_faults::upset_done_row;
 +    lost_context = model_detach_flow(flow_of(key));
++  endtask
++
++  task automatic upset_row(input int bank, input int row, input int bit_index);
++    int done;
++    int waited;
++    done = fqm_sram_faults::upsets_done;
++    fqm_sram_faults::upset_word(bank, row, bit_index);
++    waited = 0;
++    while (fqm_sram_faults::upsets_done == done) begin
++      @(posedge clk_core);
++      if (++waited > 100) begin
++        bench_error($sformatf("row %0d of bank model %0d not upset", row, bank));
++        fqm_sram_faults::upset_pending = 0;
++        return;
++      end
++    end
 +  endtask
 +
 +  task automatic window_open(input int slots);
@@ -248,14 +265,17 @@ index 0000000..53fc564
 +  // pair, so every lookup of G also reads F's row. After an upset of F's
 +  // entry, G's lookups count until the sweep has passed the row and never
 +  // after. The stuck bit sits in an empty row that only a key which is never
-+  // learned reads, because the mover would place new flows in it.
++  // learned reads, because the mover would place new flows in it. An empty
++  // row upset at the same time must read clean two passes later.
 +  task automatic scrub_case();
 +    logic [8:0]  bucket0;
 +    logic [8:0]  bucket1;
 +    logic [8:0]  stuck_bucket;
++    logic [8:0]  empty_bucket;
 +    logic [47:0] flow_f;
 +    logic [47:0] flow_g;
 +    logic [47:0] orphan;
++    logic [47:0] orphan_empty;
 +    logic [47:0] key;
 +    logic [31:0] baseline [4];
 +    logic [31:0] moves;
@@ -280,9 +300,13 @@ index 0000000..53fc564
 +    do
 +      stuck_bucket = {bucket0[8], 8'(random_below(256))};
 +    while (stuck_bucket == bucket0);
++    do
++      empty_bucket = {bucket0[8], 8'(random_below(256))};
++    while (empty_bucket == bucket0 || empty_bucket == stuck_bucket);
 +    flow_f = key_with_buckets(bucket0, bucket1, random_key());
 +    flow_g = key_with_buckets(bucket0, bucket1, random_key());
 +    orphan = key_with_buckets(stuck_bucket, random_below(512), random_key());
++    orphan_empty = key_with_buckets(empty_bucket, random_below(512), random_key());
 +
 +    // F first, so it takes way 0, then G
 +    reg_read(REG_MOVE_COUNT, moves);
@@ -301,8 +325,8 @@ index 0000000..53fc564
 +    random_left.delete();
 +    while (pool_key.size() < SCRUB_FLOWS) begin
 +      key = random_key();
-+      if (bucket_of(key, 0) != bucket0 && bucket_of(key, 0) != stuck_bucket && bucket_of(key, 1) != bucket1
-+          && !flow_index.exists(key)) begin
++      if (bucket_of(key, 0) != bucket0 && bucket_of(key, 0) != stuck_bucket && bucket_of(key, 0) != empty_bucket
++          && bucket_of(key, 1) != bucket1 && !flow_index.exists(key)) begin
 +        void'(flow_of(key));
 +        pool_key.push_back(key);
 +        pool_busy.push_back(0);
@@ -403,6 +427,7 @@ index 0000000..53fc564
 +    read_table_counters(baseline);
 +    reg_read(REG_PARITY_COUNT, parity_base);
 +    fqm_sram_faults::stick(bank, int'(stuck_bucket[7:0]), stuck_bit, 1'b1);
++    upset_row(bank, int'(empty_bucket[7:0]), random_below(59));
 +    watched_key = orphan;
 +    watched_lookups = 0;
 +    start = cycle;
@@ -424,6 +449,24 @@ index 0000000..53fc564
 +      bench_error($sformatf("stuck bit: %0d parity errors from %0d lookups of its row in %0d passes",
 +                            count, watched_lookups, passes));
 +    expect_table_counters(baseline, 0, "stuck bit");
++
++    // the empty row upset two passes ago reads clean
++    watched_key = orphan_empty;
++    watched_lookups = 0;
++    for (int i = 0; i < SILENT_LOOKUPS; i++) begin
++      id = push_descriptor(orphan_empty, 0, i % 2);
++      wait_cycles(SCRUB_GAP);
++    end
++    while (!desc_done.exists(id))
++      @(posedge clk_core);
++    wait_cycles(SCRUB_LATENCY);
++    reg_read(REG_PARITY_COUNT, parity_base);
++    $display("upset of empty row %0d of way 0 bank %0d: %0d parity errors from %0d lookups two passes later",
++             empty_bucket[7:0], empty_bucket[8], parity_base - value, watched_lookups);
++    if (parity_base != value)
++      bench_error($sformatf("upset of an empty row: PARITY_COUNT rose by %0d over %0d lookups of it two passes later",
++                            parity_base - value, watched_lookups));
++    value = parity_base;
 +    watched_key = '0;
 +
 +    // stop and retire all; the context of F's old entry stays allocated
