@@ -74,3 +74,20 @@ eco-checks:
 # sign-off run.
 handoff-eco:
 	$(MAKE) --no-print-directory handoff-variant $(ECO_NETSIM_VARS) HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
+
+# PATHS THROUGH THE EDITS
+# Worst setup and hold path through each net that the edit list made or rewired, in the func
+# mode at each corner, with the ECO sign-off run's parasitics. For the run record.
+ECO_PATH_NETS = eco_scrub_bad eco_scrub_item_n eco_scrub_select eco_scrub_next spare_26_flop_scan \
+	eco_table_write_n eco_table_write eco_status_bit24_n eco_status_bit24 _12643_ _02370_
+
+.PHONY: eco-paths
+
+eco-paths:
+	mkdir -p $(ECO_DIR)/paths
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  PATHS_LEFS="$(HANDOFF_LEFS)" PATHS_LIBS="$(call handoff_libs,$(corner))" PATHS_DEF=$(ECO_RESULTS)/6_final.def \
+	  PATHS_SPEF=$(ECO_SIGNOFF)/parasitics/$(corner).spef PATHS_SDC=constraints/func.sdc PATHS_NETS="$(ECO_PATH_NETS)" \
+	  $(HANDOFF_TIMER) scripts/eco_paths.tcl > $(ECO_DIR)/paths/func_$(corner).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/paths/func_$(corner).log; exit 1; }$(handoff_newline))
+	grep -H '^ECO PATH' $(ECO_DIR)/paths/func_*.log | sed 's|^.*/func_||; s|\.log:| |'
