@@ -538,12 +538,20 @@ Faults found since
          macro 9 alone; the mutant failed it and the unmutated design passed
          it). The sign-off's design check fails a bench that reaches inside
          the design (``bench/inside`` at the ``bind``), so the run was taken
-         out again (commit 8cd2170) and no port can inject the fault.
+         out again (commit 8cd2170) and no port can inject the fault in the
+         1.0.1 bench. Caught in the release 1.1 bench: its own model of the
+         table memory holds a read bit stuck by a setting that the bench
+         makes in a package, without reaching inside the design, and run
+         ``mbist`` must end with ``mbist_fail`` high and ``BIST_STATUS``
+         naming that table macro alone.
        * Parity counter's high half (bit 14 of the increment stuck at 1):
-         open. The high half first counts at the 65,536th parity error. The
-         testbench raises no parity error, because the memory models are
-         fault-free and the initialization sweep rewrites every word after
-         each reset and BIST run.
+         open in 1.0.1. The high half first counts at the 65,536th parity
+         error. The 1.0.1 testbench raises no parity error, because the
+         memory models are fault-free and the initialization sweep rewrites
+         every word after each reset and BIST run. Caught in the release 1.1
+         bench: run ``registers`` holds one row of every table bank stuck
+         through its 65,600 continuation lookups, and the high half must
+         read 1.
      - sign-off mutant check at the default seed, ``signoff run
        signoff/roller_fqm.toml --only bench,mutants -j 4``: 27 of 30 over all
        modules and 16 of 20 in control logic on commit 8e63eae (the same
@@ -556,7 +564,13 @@ Faults found since
        (the stuck-bit BIST run) gives 28 of 30 over all modules and 17 of 20
        in control logic, with the issue term caught by run ``mbist``, every
        run passing with no mutant on, and the twelve runs taking 15.6 s
-       together.
+       together. The release 1.1 configuration, ``signoff run
+       signoff/roller_fqm_eco.toml --only coverage,mutants,gatesim,macros,power,ir
+       -j 6`` on commit 2447d87, gives 28 of 30 over all modules and 18 of 20
+       in control logic on the patched RTL, with the issue term caught by
+       run ``mbist`` and the high half by run ``registers``; the refill bit,
+       the synchronizer stage, the carried entry's load enable and the
+       candidate flag survive.
    * - F25
      - A second mover lane, tried for F7, lets the sweep free the flow that
        lane A carries in mid-path, and its sweep credit caps lane B at half
@@ -717,7 +731,9 @@ context. It found the two serious cases and six minor ones below.
        a hard fault, visible as a ``PARITY_COUNT`` that rises again after
        every sweep pass, and that software then runs the memory BIST, which
        names the macro.
-     - ECO bench, stuck-bit case: the row is scrubbed and counted on every
+     - ECO bench, run ``table``: a stuck bit in an empty row is counted at
+       each lookup for two passes with no learn, retirement or move; the
+       scrub of the stuck row shows only as about one uncounted lookup per
        pass. The sink loop itself is not run.
    * - F36
      - ``PARITY_COUNT`` still cannot tell one upset from many in every case.
@@ -732,8 +748,10 @@ context. It found the two serious cases and six minor ones below.
        keeps it rising pass after pass. An upset in a row that is not read
        before the sweep is not counted. A count of scrubs (8 flops and about
        30 gates in at least 8 spare groups) was not added to this ECO.
-     - ECO bench, soft-error case: the count stops rising once the sweep has
-       passed the row.
+     - ECO bench, run ``table``: after an upset in a live flow's row that a
+       busy flow reads in its other way, ``PARITY_COUNT`` stops rising one
+       pass later and holds for 2,048 more cycles; an upset in an empty row
+       reads clean two passes later. The same checks fail on the 1.0.1 RTL.
    * - F37
      - The proposal put the scrub flag on ``rst_core_n``, while the table
        side is held by the datapath reset during BIST. A flag set at the BIST
@@ -742,7 +760,7 @@ context. It found the two serious cases and six minor ones below.
      - The flag is on the sweep's own reset (the datapath reset) and is set
        only from the sweep's pre-filter cycle, which needs the table's
        initialization to have ended.
-     - ECO bench, run ``mbist`` with the scrub case before it.
+     - none beyond the reset and BIST runs of the ECO bench, which pass.
    * - F38
      - "At most one pass" does not hold: a path start that reads the row in
        the check cycle refuses the scrub, and this can repeat at every pass.
@@ -775,7 +793,11 @@ context. It found the two serious cases and six minor ones below.
      - minor
      - None needed: every bank write enters the write history that the test
        reads, the probe's included.
-     - ECO bench, scrub case in random traffic with a full stash.
+     - not run. The ECO bench does not time a mover or probe write into the
+       window between the sweep's read and its commit, so a scrub refused by
+       the hazard tests is not exercised, and a mutant that dropped those
+       tests from the scrub would survive. The tests are the removal's, which
+       run ``table`` and the model checking cover.
    * - F42
      - Wording: "frame 0" and "frame 1" name cycles of one frame, the
        forwarding is by bank and row, and the context leak also keeps
