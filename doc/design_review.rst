@@ -805,3 +805,27 @@ context. It found the two serious cases and six minor ones below.
      - minor
      - Text fixed.
      - none.
+   * - F43
+     - An upset of a row that the mover has read and not yet written, with
+       a lookup of the flow in that row in the same frame: the lookup
+       misses and learns the flow again, while the mover, whose copy showed
+       the row taken, carries the old entry with its old context, so the
+       key is held twice with two contexts. Found by the 1.1 pipeline model
+       with the upset allowed in that window; release 1.0.1 has it too,
+       since its mover takes the victim from the same read data.
+     - serious
+     - None in 1.1: it needs the mover to check parity on its own copy,
+       which the spare cells near the mover cannot hold. It needs an upset
+       within the one frame between the mover's read and write of that row.
+     - model-checking fault run ``UPSET_OUTSIDE_MOVES`` (counterexample);
+       not run on the RTL.
+   * - F44
+     - A stash entry can wait for a row that an upset emptied, because
+       neither the upset nor the scrub reloads the retry budget; it waits
+       until a removal elsewhere reloads it. A flow learned again is still
+       placed, by the probe when the stash is full.
+     - minor
+     - None. It costs a stash entry and no flow. Reloading the budget at a
+       scrub passed the model, but it would let a stuck bit reload the
+       budget on every pass.
+     - 1.1 pipeline model, run by hand with the reload (no error).

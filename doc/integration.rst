@@ -7,16 +7,32 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from the whole sign-off run of commit 4fdb855 (release 1.0.1),
-made by ``make signoff`` from a clean checkout (run record Release 02), and
-from the views that the same run built. They must be written again after each new
-sign-off run.
+They come from the whole sign-off run of release 1.1, made by ``make signoff``
+from a clean checkout (run record ECO 01), and from the views that the same run
+built. Those of release 1.0.1 are in run record Release 02. They must be written
+again after each new sign-off run.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0.1 with a metal change on nine of its
+spare cells: the table sweep scrubs rows with bad parity, and ``STATUS``
+[31:24] reads the revision, 0x00 in 1.0.1 and 0x01 in 1.1 (Roller-FQM
+interface, section Register map). Every cell, the outline, the pins, the supply
+taps, the clock tree and the layers above Metal5 are those of 1.0.1, as the
+sign-off's frozen check holds, so a chip floorplan made for 1.0.1 takes 1.1
+unchanged. The wires of 26 nets in Metal1 to Metal5 and the metal fill around
+them differ. ``make handoff`` builds the views of 1.1 into
+``build/handoff_eco``, with the same names and checks as those of 1.0.1 in
+``build/handoff``. Software that compares whole ``STATUS`` words with the
+1.0.1 values must mask them to the bits that it reads.
 
 Views
 -----
 
 ``make handoff`` builds every view from the layout and the sign-off run that
-judged it, into ``build/handoff``:
+judged it, into ``build/handoff`` for release 1.0.1 and ``build/handoff_eco``
+for release 1.1:
 
 .. list-table::
    :header-rows: 1

@@ -540,3 +540,291 @@ sizes above can show them.
   phase B cycle found a counterexample for exactly that case. If the frame
   ever changes, the check for a written place must include the write cycle
   itself.
+
+Release 1.1: scrub of table rows with bad parity
+------------------------------------------------
+
+In release 1.1 the sweep writes a table row with bad parity back to empty
+when it visits the row. The row is read in the sweep's access and taken as a
+scrub candidate at the next edge 1. The scrub commits at edge 2 and writes the
+row with zeros at edge 3, unless the row was written since the read or the
+mover holds it for a move not yet written.
+A scrub frees no context, touches no retire mark or age bit and does not
+reload the stash retry budget. Everything else in the sweep is as in release
+1.0.1.
+
+The frozen model stays as it is. The 1.1 pipeline model is the patch
+``eco/model.patch``, which ``make eco-model`` applies to a copy of ``model/``
+under ``build/eco/model_src``. The message model has no parity and no cycle
+timing, so it is checked unchanged from that copy.
+
+The model
+~~~~~~~~~
+
+* Each table row has a flag for bad parity. A corrupted row reads as empty to
+  lookups, to the mover and to the probe, and it keeps no key or context,
+  because the design trusts none of its bits.
+* One soft error may strike a row that holds an entry, between any two
+  cycles. It is not a write, so neither the sweep's nor the mover's hazard
+  tests see it.
+* The sweep may read a corrupted row, like any other place. In its next
+  cycle, one frame later, it writes the row empty, unless the row was written
+  since the read (``FIX_SCRUB_WRITTEN``) or the mover holds a copy of it that
+  it has not yet written (``FIX_SCRUB_PENDING``). The scrub is not refused
+  for a lookup in flight, and its write is forwarded into C3 like every other
+  table write.
+* Every write of a row, the scrub's included, leaves the row with good
+  parity.
+
+A row with good parity that the sweep read is handled as in release 1.0.1,
+also when the soft error strikes it between the read and the commit. The
+removal then goes ahead and frees the lost flow's context, as a cover of the
+model shows.
+
+How the invariants allow the lost flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft error loses the flow whose entry it corrupts. The flow misses at its
+next lookup and is learned again with a new context, and its old context
+stays allocated. The checker allows this in the following ways and no others:
+
+* At the upset the flow is taken off the present set and its context is
+  marked as leaked. "A present flow is held" and "no key is held twice" then
+  hold for the flow learned again as for any other flow.
+* A hit on a flow that is not present is accepted only from a way's read
+  data that names that flow's leaked context while the row is still
+  corrupted. That is data read before the upset, because a later write of the
+  row would have been forwarded. A hit on a lost flow in the stash, the
+  insert queue or the carried entry still fails.
+* "An allocated context belongs to a held flow" exempts the leaked context.
+  "No context is free while in use" applies to it unchanged, so its queued
+  cells and in-flight descriptors are still protected.
+* A row emptied by the upset does not call for a stash retry in "the mover
+  never waits with work queued and a row free", until the next budget reload
+  or until a valid entry is written into the row. The reason is given under
+  Findings. The insert-queue part of that invariant is not relaxed.
+
+Once nothing can name the leaked context any more (no entry, stage, read
+data, sweep or mover copy, queued cell or open packet), the model drops its
+retire mark and its owner to keep the states down. It stays allocated.
+
+Two properties are new:
+
+* A committed scrub never finds a valid entry in the row (assertion "scrub
+  erases a valid entry").
+* After the sweep's commit cycle, a corrupted row that it read is empty,
+  unless the row was written in between or the scrub was refused for a mover
+  copy (invariant "a corrupted row is empty after the sweep's visit unless
+  written or read ahead").
+
+Sizes
+~~~~~
+
+With four keys and the upset, the pipeline model has 6,070,440 states. A run
+by hand without the liveness passed in 518 s, and with the liveness its
+second pass had not ended after 15 minutes. We therefore cut the 1.1 model to
+three keys and keep four contexts, so that the lost flow can be learned again
+while its old context leaks. This cut leaves out a fourth flow, which a
+rotation of the insert queue behind a full stash needs. The two covers of
+that case ("a probe leaves the head queued" and "the sweep drops a probed
+insert-queue head") are taken out of the 1.1 model, and the
+``FIX_PROBE_SWEEP`` fault run of the pipeline model is left to ``make
+model-faults``. With three keys that fault run finds no counterexample
+(1,778,032 states, 105 s), because a probe then runs only while the row
+emptied by the upset is free, and it places its head at once.
+
+The drain liveness ("the table can always drain", with the leaked context
+exempt) is also left out of the 1.1 model. Its second pass alone takes about
+400 s at three keys. One run with it, by hand, passed in 518 s (1,778,032
+states, 20,064,633 rules fired).
+
+The upset never strikes a row that the mover has read and not yet written
+(``UPSET_OUTSIDE_MOVES``), because that case breaks a property of release
+1.0.1 that the scrub does not touch (see Findings).
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - action
+   * - ``make eco-model``
+     - copies ``model/`` to ``build/eco/model_src``, applies
+       ``eco/model.patch`` with ``patch -p1``, and runs both models of the
+       copy with the commands and the 300 s limit of ``make model``. The
+       logs are kept in ``build/eco/model/``.
+   * - ``make eco-model-faults``
+     - runs the fault runs of ``make model-faults`` on the copy, except the
+       pipeline's ``FIX_PROBE_SWEEP``, and then the two runs of release 1.1
+       below. Each must stop with an error trace.
+
+The figures are from ``make eco-model`` and ``make eco-model-faults`` with
+four threads, on a machine shared with other jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 12 26
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - message model (unchanged)
+     - 1,596,471
+     - 10,064,793
+     - 100 s
+     - no error, all 12 covers hit
+   * - pipeline model of 1.1
+     - 1,778,032
+     - 20,064,633
+     - 114 s
+     - no error, all 22 covers hit
+
+A state of the 1.1 pipeline model takes 345 bits. All 22 fault runs of
+``make eco-model-faults`` stopped with an error trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 14 22
+
+   * - switched off
+     - property that failed
+     - states
+     - time
+   * - ``FIX_SCRUB_WRITTEN``
+     - scrub erases a valid entry
+     - 69,630
+     - 2 s
+   * - ``UPSET_OUTSIDE_MOVES``
+     - no key is held twice
+     - 577,929
+     - 23 s
+
+We also ran copies of the 1.1 model by hand, each with one change. They are
+not part of a make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - change
+     - result
+     - states, time
+   * - ``FIX_SCRUB_PENDING`` off
+     - no error, only the cover of a refused scrub is not hit
+     - 1,785,744, 107 s
+   * - a scrub refused for a mover copy must still be followed by the
+       mover's write of that row
+     - the invariant fails
+     - 435,894, 20 s
+   * - no exemption for a row emptied by the upset
+     - "the mover never waits with work queued and a row free" fails
+     - 513,890, 21 s
+   * - a committed scrub reloads the retry budget, and the exemption ends at
+       the scrub
+     - no error
+     - 1,621,324, 97 s
+   * - the drain liveness kept
+     - no error
+     - 1,778,032, 518 s
+   * - four keys, without the liveness
+     - no error
+     - 6,070,440, 518 s
+
+Findings
+~~~~~~~~
+
+K0 to K2 are keys, c0 to c3 contexts, and W0 and W1 the rows of way 0 and
+way 1. Cycles count from reset as in the findings above.
+
+Scrub of a row written after its read (``FIX_SCRUB_WRITTEN``)
+  K1 holds W0 from cycle 9. The upset strikes W0 after cycle 12, so K1 is
+  lost. In cycle 13 the mover takes K2 from the insert queue and reads both
+  rows, and W0 reads as empty. The sweep reads the corrupted W0 in cycle 15,
+  and in cycle 17 the mover writes K2 into W0. In cycle 19 the scrub would
+  write W0 with zeros and erase K2, a present flow. The mover's copy was
+  written back before the commit, so only the test for a written row catches
+  this. Any insert into a corrupted row can meet it.
+
+Scrub refused for a mover copy (``FIX_SCRUB_PENDING``)
+  With this test switched off the model finds no error, and the stronger form
+  of the new invariant holds, in which every corrupted row read by the sweep
+  is empty after the commit unless written. A copy that the mover took before
+  the sweep's read is written back or dropped before the commit. A copy taken
+  after the read shows the corrupted row, which the mover treats as empty,
+  and the scrub leaves the row empty too. The test therefore only delays
+  scrubs. In the trace
+  of the stronger invariant the upset strikes W1 after cycle 18, the sweep
+  reads W1 in cycle 19, and the mover reads both rows for a new path in cycle
+  21. The scrub is refused in cycle 23, and in cycle 25 the mover writes into
+  the empty W0 and ends the path. W1 keeps its bad parity until a later pass,
+  so one upset can be counted by lookups for more than one pass. The 1.1
+  model keeps the test, which guards a removal in the same way, and the
+  specification allows the later pass (Roller-FQM design review, F38).
+
+Upset of a row that the mover has read (``UPSET_OUTSIDE_MOVES``)
+  K1 holds W0 with c0 and K2 holds W1. In cycle 21 the mover takes K0 from
+  the insert queue and reads both rows, and the upset strikes W0 right
+  after. A descriptor of K1 accepted in cycle 22 reads W0 as empty and
+  misses, and in cycle 25 K1 is learned again with c2. At the same edge the
+  mover writes K0 into W0, because its copy showed both rows taken, and
+  carries its copy of K1 with c0. K1 is then held twice with two contexts,
+  and its next lookup hits both. This does not depend on the scrub, which is
+  refused here because the row was written. It needs the upset within the
+  one frame between the mover's read of a row and its write, and a lookup of
+  that flow in the same frame. The mover of release 1.0.1 takes its victim
+  from the same read data, so release 1.0.1 has this weakness too and
+  release 1.1 keeps it. It was found in the model only and has not been run
+  on the RTL.
+
+Stash entry kept waiting by a row emptied by the upset
+  K0, K1 and K2 collide, the path of K0 fails in cycle 29 and K2 goes into the
+  stash. No removal has happened yet, so the retry budget is empty. The upset
+  then strikes W0. W0 is free for the mover, the stash is full and the insert
+  queue is empty, but no retry may start until a removal somewhere in the
+  table reloads the budget. Neither the upset nor the scrub reloads it. A
+  flow that is learned again is still placed, by the probe if the stash is
+  full, so this costs a stash entry and no flow. In the run by hand in which
+  a committed scrub reloads the budget, the wait ends at the scrub.
+
+None of these traces is a testbench run yet. The table unit bench, which
+already corrupts an entry in its parity run, can replay the first three.
+
+What the 1.1 model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A fourth key, and with it the rotation behind a full stash and the sweep
+  against a probed head, with an upset. One run by hand at four keys passed,
+  but it takes longer than five minutes and is not part of the target.
+* The drain liveness with an upset.
+* An upset of a row that the mover has read and not yet written, which is
+  shown by its own fault run only.
+* More than one upset, an upset of an empty row, and a stuck bit that
+  returns after every write. An empty corrupted row behaves like the row
+  that the upset leaves, without a lost flow.
+* Upsets of the stash, the insert queue and the carried entry, which are
+  registers without parity.
+* ``PARITY_COUNT`` and what it counts.
+* The order of the sweep's walk and therefore the length of a pass. The
+  claim that an upset is scrubbed within one pass cannot be checked here,
+  only that the visit after a read scrubs it unless refused.
+* The split of the scrub over edges 2 and 3. The model decides and writes in
+  one cycle, as for a removal, and the same argument applies.
+
+Decisions the writer had to make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A corrupted row keeps no key or context in the model, so no unit can act
+  on its bits.
+* The upset is not a write, so it does not set the sweep's written flag. A
+  removal whose row is corrupted after the read therefore still commits.
+* The mover holds a row, for the scrub as for a removal, from its read at the
+  start of a path or of a move until its write. The probe's read does not
+  count, because the probe writes only into a row that it read empty.
+* The leaked context of a flow that is learned again keeps its old owner
+  until nothing names it, so that a late hit from old read data is checked
+  against the right flow.
