@@ -1026,3 +1026,27 @@ index 4472564..c6f569b 100644
        fail_check($sformatf("STATUS %h after reset", value));
      end
  
+--- a/tests/netlist/scan_chains.py
++++ b/tests/netlist/scan_chains.py
+@@ -98,6 +98,7 @@
+     parser.add_argument("--header", required=True)
+     parser.add_argument("--broken", help="also write a copy with one flop dropped from chain BREAK_CHAIN")
+     parser.add_argument("--break-chain", type=int, default=3)
++    parser.add_argument("--show", nargs="*", default=[], help="print the chain and place of these flops")
+     args = parser.parse_args()
+ 
+     instances, drivers, assigns = read_netlist(args.netlist)
+@@ -124,6 +125,13 @@
+     for index, length in enumerate(lengths):
+         print(f"chain {index} {clocks[index]} {length} flops, inverted {inverted[index]}")
+ 
++    places = {flop: (index, place) for index, (flops, _) in enumerate(chains) for place, flop in enumerate(flops)}
++    for name in args.show:
++        if name not in places:
++            sys.exit(f"scan_chains: {name} is in no chain")
++        index, place = places[name]
++        print(f"{name} is flop {place + 1} of {lengths[index]} in chain {index}")
++
+     # Broken copy for the check's own failure run: the middle flop of one chain is bypassed.
+     if args.broken:
+         flops = chains[args.break_chain][0]

@@ -67,7 +67,24 @@ ECO_NETSIM_VARS = FLOW_VARIANT=$(ECO_VARIANT) NETSIM_DIR=$(BUILD)/netsim_eco \
 eco-checks:
 	$(MAKE) --no-print-directory checks ROUTED_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_IR=$(ECO_SIGNOFF)/ir
 	$(MAKE) --no-print-directory scan-sim mbist-sim x-check $(ECO_NETSIM_VARS)
+	$(MAKE) --no-print-directory eco-scan-spare
 	$(MAKE) --no-print-directory equiv-eco
+
+# The spare flop that the edits took must still be in a chain of the netlist that the scan
+# shift simulation ran; a name in no chain (its tie cell) must fail.
+ECO_SPARE_FLOPS = spare_26_flop
+ECO_SCAN_NETLIST = $(BUILD)/netsim_eco/netlist.v
+
+.PHONY: eco-scan-spare
+
+eco-scan-spare:
+	set -o pipefail; python3 $(ECO_SRC)/tests/netlist/scan_chains.py $(ECO_SCAN_NETLIST) --chains 8 \
+	  --header $(BUILD)/netsim_eco/chains_spare.svh --show $(ECO_SPARE_FLOPS) | tee $(BUILD)/netsim_eco/chains_spare.log
+	@if python3 $(ECO_SRC)/tests/netlist/scan_chains.py $(ECO_SCAN_NETLIST) --chains 8 \
+	    --header $(BUILD)/netsim_eco/chains_spare.svh --show spare_26_flop_tielo > /dev/null 2>&1; then \
+	  echo "ECO SCAN FAIL: a tie cell was reported in a chain"; exit 1; fi
+	@echo "ECO SCAN PASS: $(ECO_SPARE_FLOPS) in a chain of the simulated netlist"
+
 
 # HAND-OFF
 # The ECO's views, checks and netlist runs, made as the base's are from its own layout and
