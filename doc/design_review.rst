@@ -743,8 +743,8 @@ context. It found the two serious cases and six minor ones below.
        the sweep is scrubbed without being counted at all.
      - serious
      - Partly. The interface states what the count means in 1.1: after one
-       upset it stops rising within one pass (two if the first scrub is
-       refused), and only a fault that stays, a stuck bit or repeated upsets,
+       upset it stops rising within one pass, or later if the mover holds
+       the row at the sweep's visit, and only a fault that stays, a stuck bit or repeated upsets,
        keeps it rising pass after pass. An upset in a row that is not read
        before the sweep is not counted. A count of scrubs (8 flops and about
        30 gates in at least 8 spare groups) was not added to this ECO.

@@ -633,12 +633,13 @@ Software tells the releases apart by ``STATUS`` [31:24] and must mask
 parity keeps it until the mover overwrites the slot, so one soft error is
 counted by every lookup of its bucket until then. In release 1.1 the table
 sweep writes such a row back empty when it reaches it, so after one soft error
-``PARITY_COUNT`` stops rising within one sweep pass (4,188 core cycles,
-34.9 us), or one pass later where the mover held the row at that moment. An
-error in a row that no lookup reads before the sweep is not counted. A count
-that rises again after every pass means a fault that stays, such as a stuck
-bit, and the memory BIST then names the macro. The context of a corrupted
-entry stays allocated until the next reset in both releases.
+``PARITY_COUNT`` stops rising within one sweep pass (4,188 core cycles, 34.9
+us), unless the mover happens to hold the row at the sweep's visit, which puts
+the scrub off to a later pass. An error in a row that no lookup reads before
+the sweep is not counted. A count that rises again after every pass means a
+fault that stays, such as a stuck bit, and the memory BIST then names the
+macro. The context of a corrupted entry stays allocated until the next reset in
+both releases.
 
 Several units may count one event each in the same cycle, and each counts 1
 (``DROP_COUNT`` takes drops from both sides, ``PARITY_COUNT`` parity errors
