@@ -90,7 +90,8 @@ eco-scan-spare:
 # The ECO's views, checks and netlist runs, made as the base's are from its own layout and
 # sign-off run.
 handoff-eco:
-	$(MAKE) --no-print-directory handoff-variant $(ECO_NETSIM_VARS) HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_SIGNOFF=$(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory handoff-variant $(ECO_NETSIM_VARS) HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_SIGNOFF=$(ECO_SIGNOFF) \
+	  HANDOFF_START_DEF=$(ECO_BASE_RESULTS)/6_final.def
 
 # PATHS THROUGH THE EDITS
 # Worst setup and hold path through each net that the edit list made or rewired, in the func

@@ -179,7 +179,8 @@ handoff-supply:
 	$(PYTHON) scripts/check_em.py --def $(HANDOFF_DEF) --lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
 	  --report $(HANDOFF_WORK)/em_worst.tsv $(HANDOFF_SIGNOFF)/ir/VDD.current.csv $(HANDOFF_SIGNOFF)/ir/VSS.current.csv
 	$(PYTHON) scripts/supply_report.py --def $(HANDOFF_DEF) --ir $(HANDOFF_SIGNOFF)/ir --em $(HANDOFF_WORK)/em_worst.tsv \
-	  --out $(HANDOFF_DIR)/roller_fqm_supply.rst --figures $(HANDOFF_WORK)/supply.tsv
+	  --out $(HANDOFF_DIR)/roller_fqm_supply.rst --figures $(HANDOFF_WORK)/supply.tsv \
+	  $(if $(HANDOFF_START_DEF),--start-def $(HANDOFF_START_DEF))
 
 # INTEGRATION FIGURES
 # The figure tables of the integration notes, rebuilt from the last hand-off and committed.

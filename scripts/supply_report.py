@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--em", required=True, help="worst wires by net and layer, from check_em.py --report")
     parser.add_argument("--out", required=True, help="report, reStructuredText")
     parser.add_argument("--figures", required=True, help="figures, tab-separated")
+    parser.add_argument("--start-def", help="start layout of the run's frozen check, which is not the one judged")
     args = parser.parse_args()
 
     try:
@@ -84,7 +85,9 @@ def main():
         report = os.path.join(os.path.dirname(os.path.abspath(args.ir)), "report.json")
         with open(report) as stream:
             inputs = json.load(stream).get("inputs", {})
-        judged = [digest for name, digest in inputs.items() if name.endswith(".def")]
+        # A run of a metal-only change also reads its start layout, for its frozen check.
+        start = os.path.relpath(os.path.abspath(args.start_def)) if args.start_def else None
+        judged = [digest for name, digest in inputs.items() if name.endswith(".def") and name != start]
         with open(args.def_file, "rb") as stream:
             digest = hashlib.sha256(stream.read()).hexdigest()
         if judged != [digest]:
