@@ -4,9 +4,9 @@
 Figures of the current layout
 =============================
 
-Every figure below comes from the whole sign-off run of commit 4fdb855 (run record Release 02) and its release run,
+Every figure below comes from the release 1.1 sign-off run of make signoff from a clean checkout of commit e0e788c (run record ECO 01),
 and from the hand-off views built from it, on the layout whose DEF has sha256
-529fe4614c991677.
+4329a85822d18847.
 
 Pins
 ----
@@ -68,11 +68,11 @@ smallest clock transition.
 corner           clock     mean arrival (ns)  port skew (ns)  model min (ns)  model max (ns)
 ===============  ========  =================  ==============  ==============  ==============
 slow_1p08V_125C  clk_core  1.238              0.25495         0.591           1.412
-slow_1p08V_125C  clk_reg   1.308              0.026095        1.197           1.228
+slow_1p08V_125C  clk_reg   1.308              0.026119        1.197           1.228
 typ_1p20V_25C    clk_core  0.787              0.15654         0.371           0.907
-typ_1p20V_25C    clk_reg   0.843              0.0063148       0.780           0.789
+typ_1p20V_25C    clk_reg   0.843              0.0063284       0.780           0.789
 fast_1p32V_m40C  clk_core  0.530              0.10696         0.249           0.624
-fast_1p32V_m40C  clk_reg   0.590              0.0047044       0.551           0.561
+fast_1p32V_m40C  clk_reg   0.590              0.0047036       0.551           0.561
 ===============  ========  =================  ==============  ==============  ==============
 
 Model against sign-off
@@ -123,7 +123,7 @@ func fast_1p32V_m40C   buffer writer    clock to output, late      3.069     3.0
 func fast_1p32V_m40C   classifier       clock to output, early     0.283     0.274    -0.009  cls_ready
 func fast_1p32V_m40C   classifier       clock to output, late      3.086     3.078    -0.008  cls_ready
 func fast_1p32V_m40C   classifier       input hold                 0.159     0.159    +0.000  (interface)
-func fast_1p32V_m40C   classifier       input setup                3.335     3.336    +0.001  (interface)
+func fast_1p32V_m40C   classifier       input setup                3.336     3.336    +0.001  (interface)
 func fast_1p32V_m40C   memory BIST      clock to output, early     0.298     0.290    -0.007  mbist_fail
 func fast_1p32V_m40C   memory BIST      clock to output, late      5.542     5.535    -0.008  mbist_fail
 func fast_1p32V_m40C   register         clock to output, early     0.163     0.147    -0.016  reg_rdata[26]

@@ -34,6 +34,9 @@ whole deck, before release    439cade  sign-off       +0.683  0       +0.076   9
 stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n/a       n/a  n/a            release-02.rst
 1.0.1, clean checkout         4fdb855  sign-off       +0.683  0       +0.076   97        0    61.6%          release-02.rst
 1.0.1, release bars           4fdb855  sign-off       +0.683  0       +0.076   97        0    61.6%          release-02.rst
+1.1 scrub, formulations [6]   (none)   equiv check   n/a     n/a     n/a      n/a       n/a  n/a            eco-01-scrub.rst
+1.0.1 in make signoff         e0e788c  sign-off       +0.683  0       +0.076   97        0    61.6%          eco-01-scrub.rst
+1.1 ECO, clean checkout       e0e788c  sign-off [7]   +0.683  0       +0.076   n/a [5]   0    61.6%          eco-01-scrub.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -43,6 +46,14 @@ before placement.
 (the spare tie nets had their cells' names); the commit is the RTL's.
 [4] ``signoff run --only slack`` on the trial's DEF; the overflow is the
 global route's.
+
+[5] the ECO routes its 26 nets incrementally; the global route is that of
+1.0.1.
+[6] 31 formulations of the release 1.1 patch, each synthesized and checked
+by ``signoff run --only equiv`` against the same ECO netlist; every one left
+1 to 15 registers undecided.
+[7] SIGNOFF OPEN: every check passed but ``equiv``, which is pending with a
+tool reason.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.
