@@ -37,6 +37,8 @@ stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n
 1.1 scrub, formulations [6]   (none)   equiv check   n/a     n/a     n/a      n/a       n/a  n/a            eco-01-scrub.rst
 1.0.1 in make signoff         e0e788c  sign-off       +0.683  0       +0.076   97        0    61.6%          eco-01-scrub.rst
 1.1 ECO, clean checkout       e0e788c  sign-off [7]   +0.683  0       +0.076   n/a [5]   0    61.6%          eco-01-scrub.rst
+1.0.1, release bars           69d5670  sign-off       +0.683  0       +0.076   97        0    61.6%          eco-01-scrub.rst
+1.1, release bars             69d5670  sign-off [8]   +0.683  0       +0.076   n/a [5]   0    61.6%          eco-01-scrub.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -54,6 +56,7 @@ by ``signoff run --only equiv`` against the same ECO netlist; every one left
 1 to 15 registers undecided.
 [7] SIGNOFF OPEN: every check passed but ``equiv``, which is pending with a
 tool reason.
+[8] SIGNOFF FAIL: the release bars allow no open item, and ``equiv`` is open.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.

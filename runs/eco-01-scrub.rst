@@ -277,6 +277,25 @@ tracer's option that names a flop's chain (in the bench patch, read only by
 the edit list, the flow, the constraints and both sign-off configurations
 are those of the run.
 
+Release bars
+------------
+
+Both configurations then ran with ``--release`` on the same build, at commit
+69d5670. Release 1.0.1 (19 minutes)::
+
+    SIGNOFF PASS roller_fqm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 (17 minutes), which allows no open item::
+
+    ERROR equiv        5 of 6 items passed, 301 s
+            error registers: 2 of 6873 registers' next states are undecided: u_table.seed_term0[3], u_table.seed_term0[5]
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL roller_fqm_eco (not signed off): 30 passed; failed: equiv; not applicable: rebuilt, levels, faults
+
+Both note that the kit's extra DRC rules are not run at a release of this
+size, so the DRC result rests on the whole runs above.
+
 Before and after
 ----------------
 

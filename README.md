@@ -17,91 +17,110 @@ doc/integration.rst.
 
 ## Targets and results
 
-Release 1.0.1 is commit 4fdb855 (tag `v1.0.1`). It keeps the RTL, the
-synthesized netlist, the outline and the routed layout of release 1.0
-(commit 62afc1e, tag `v1.0`) and changes the metal fill, the DRC deck that
-sign-off holds, the delivered SDC files and adds one test. Figures come from the
-whole sign-off run made by `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 4fdb855, with the kit's whole DRC deck, and the
-project's own checks in that run (run record runs/release-02.rst). The same
-build then passed `signoff run signoff/roller_fqm.toml --release`. The
-throughput and latency rows come from the testbench's workload run.
+Release 1.1 is commit 69d5670 (tag `v1.1`). It is the routed layout of release
+1.0.1 with a metal-only change on nine of its spare cells: the table sweep now
+writes a row with bad parity back empty, so one soft error normally stops adding
+to `PARITY_COUNT` within one sweep pass, and `STATUS[31:24]` reads the revision
+(0x01; 0x00 in 1.0.1). No cell was added, moved, resized or removed. The RTL,
+testbench and model changes are patches in eco/ that make applies to a copy,
+and the metal edits are eco/edits_1_1.txt (run record runs/eco-01-scrub.rst).
+Figures come from the release 1.1 sign-off run that `make signoff
+SIGNOFF_FLAGS=--record` made from a clean checkout of commit e0e788c, with the
+kit's whole DRC deck, and the project's own checks in that run. Release
+1.0.1 (commit 4fdb855, tag `v1.0.1`) is still built and signed off by the
+same `make signoff`, which passed it again in that run. That run stopped
+after both sign-off runs and the ECO's own checks, in the ECO's hand-off
+views, on a fault of the supply report (fixed in 69d5670); the hand-off step
+then passed in the same build, not in a new clean run.
 
-| target (the specification's) | limit | measured | state |
+| target (the specification's) | limit | measured, release 1.1 | state |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.263 ns (shift and capture); TNS 0. With the metal fill as grounded metal about +0.651 and +1.097 ns | met |
-| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.076 ns (fast), +0.142 ns (typical), +0.239 ns (slow); the fill moves hold by 1 ps | met |
-| throughput, random-key and design-load windows | <= 2.0 cycles per cell | 2.000 at seeds 1 to 3, no drop | met |
-| overload, crowded window (keys on six of eight rows) | learned flows keep the slot rate | a descriptor in every slot at seeds 1 to 3; 0, 14 and 1 new flows dropped and counted | met (runs/rate-02-overload.rst) |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.262 ns (shift and capture); TNS 0; through the edited nets +0.974 ns. With the metal fill as grounded metal about +0.651 and +1.097 ns (measured on 1.0.1) | met |
+| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.076 ns (fast), +0.142 ns (typical), +0.239 ns (slow) | met |
+| throughput, random-key and design-load windows | <= 2.0 cycles per cell | 2.000 at seeds 1 to 3, no drop; 2.000 in the scrub case's window | met |
+| overload, crowded window (keys on six of eight rows) | learned flows keep the slot rate | a descriptor in every slot at seeds 1 to 3 | met (runs/rate-02-overload.rst) |
 | latency, acceptance to bw_cell | <= 11 cycles | 10 | met |
-| cells | about 30,000 (ceiling 60,000) | 33,154 logic cells, 35,127 in all | met, stash depth 11 |
+| cells | about 30,000 (ceiling 60,000) | the layout's cells are those of 1.0.1 (33,154 logic cells, 35,127 synthesized), 9 of its 306 spares now in use; the patched RTL synthesizes to 35,196 (33,671 logic) | met, stash depth 11 |
 | outline | 1.6:1 at 56%, die <= 3,847,000 um2 | die 2,482.08 x 1,549.80 um (3,846,728 um2), core 2,409.12 x 1,504.44 um; 57.6% at the floorplan, 61.6% placed | met, fixed at the RTL freeze |
 | static IR drop at the workload's power | <= 1.6% (2% at 1.25x power) | 0.825% (9.9 mV, VSS); 1.03% at 1.25x | met |
 | electromigration, 1.25x current | < 0.7 x 0.6 of the LEF DC limit | worst 70.8% of 0.42 x the LEF limit (49.5% of 0.6 x, a Metal1 rail) | met |
-| clock trunk, root to last buffer level | >= 2x minimum width and spacing | 275 trunk nets, 0 faults; 15.5 mm on TopMetal1, 51.1 mm on Metal5, 14.2 mm of drops on Metal4 | met |
-| signal layers | Metal1 to Metal5 | routing check passes | met |
+| clock trunk, root to last buffer level | >= 2x minimum width and spacing | 0 faults; no clock net was routed again, so the trunk is that of 1.0.1 (275 trunk nets, 15.5 mm on TopMetal1, 51.1 mm on Metal5, 14.2 mm of drops on Metal4) | met |
+| signal layers | Metal1 to Metal5 | routing check passes; the layers above Metal5 are those of 1.0.1 | met |
 | DRC, LVS | no marker, no waiver | 0 markers under the kit's whole deck (main, extra and density rules), the memories as black boxes; LVS pass | met; the kit's 256x64 memory view is off the 5 nm grid (see below) |
-| scan shift through every chain, final netlist | pass | 8 chains (977 or 978 flops, and 85) shift and capture | met |
+| metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0; 26 nets routed again; base layers, placement, ports, pins, pin order, outline, clock tree and the layers above Metal5 unchanged | met |
+| equivalence of the ECO's netlist with the patched RTL's synthesis | proved | all but two registers proved by the sign-off; those two, CRC seed terms, undecided; eqcheck proves the netlist equal to the patched RTL | open (tool), see below |
+| scan shift through every chain, final netlist | pass | 8 chains (977 or 978 flops, and 85), the spare flop taken into use still in its chain | met |
 | memory BIST on the final netlist | pass | done at edge 6664, all 14 macros pass | met |
 | no unknown control output after reset (four-state) | pass | 9 control outputs known on RTL and netlist | met |
 | power, workload's crowded window | | 87.8 mW | estimate: typical corner, memories from their Liberty |
 
 ## What is closed and what is open
 
-**Signed off.** `make signoff` from a clean checkout of commit 4fdb855 gave
-SIGNOFF PASS (29 checks) with the kit's whole DRC deck in its `drc` check,
-the project's own checks passed in the same run, and the pending list
-(signoff/pending) is empty. The `--release` run on the same build gave
-SIGNOFF PASS (30 checks); it leaves the extra rules out on a block of this
-size, so the release rests on the whole run's `drc` result. Later commits
-change only documents and run records.
+**Release 1.1 is not signed off.** Its sign-off run in `make signoff` from a
+clean checkout of commit e0e788c gave SIGNOFF OPEN: every check passed but
+`equiv`, which is on the pending list (signoff/pending) with a reason that
+starts with "tool:". The project's own checks passed in the same run, and
+`make equiv-eco` stands in for the open item. `signoff run
+signoff/roller_fqm_eco.toml --release` on the same build gave SIGNOFF FAIL
+(30 passed, failed: `equiv`), because the release bars allow no open item.
 
-Closed in 1.0.1:
-- The fill pieces under the 1 um minimum width. The fill script drops the
-  stepped pieces that its opening left, and the kit's whole deck finds no
-  fill marker (runs/fill-03-deck.rst).
-- The sign-off run holds the kit's extra DRC rules in every whole run.
-- The hand-off SDC files are written by the timer, one for each mode and
-  corner, hold SDC commands only, and read in a fresh session with no
-  warning and the sign-off run's port slacks (`make handoff`).
-- The cause of the off-grid Metal1 pin markers, found in the kit's view of
-  the 256x64 memory (below).
-- A testbench check that catches the BIST running flag dropped in the
-  quiesce state (design review F24).
+**Release 1.0.1 stays signed off.** The same `make signoff` rebuilt it from
+the unchanged 1.0.1 sources and gave SIGNOFF PASS (29 checks), and
+`signoff run signoff/roller_fqm.toml --release` on the same build gave
+SIGNOFF PASS (30 checks).
+
+Closed in 1.1:
+- The sweep scrubs a table row with bad parity (Roller-FQM specification,
+  section Insert, move, stash and sweep). The 1.1 bench puts a soft error
+  into a live flow's row through its own model of the table memory, without
+  reaching inside the design, and `PARITY_COUNT` stops rising one pass later
+  while the flow is learned again and the slot rate holds. The same checks
+  fail on the 1.0.1 RTL.
+- The revision is readable at `STATUS[31:24]`.
+- Two mutants that needed a faulty memory, the BIST issue term and the
+  parity counter's high half, are caught by the 1.1 bench (28 of 30 over all
+  modules and 18 of 20 in control logic on the patched RTL).
+- The change was reviewed before its RTL (design review F35 to F42) and
+  model-checked in a copy of the pipeline model (doc/model_checking.rst).
 
 Open:
-- The kit's whole deck, run on the GDS with the memories opened, finds
-  4,096 `metal1_pin_Offgrid` markers and nothing else. All lie in the
-  kit's own view of `RM_IHPSG13_1P_256x64_c2_bm_bist`: its bit-line driver
-  cell draws 256 Metal1 pin-purpose shapes 1 nm off the 5 nm grid, 1,024
-  corners in each of the four table memories. The block cannot correct a
-  kit view; the chip team must obtain a corrected view or agree the shapes
-  with the foundry (doc/integration.rst, runs/release-02.rst).
-- The density fill is in the GDS only and not in the extracted timing. As
-  grounded metal it costs 32 ps of functional setup and 166 ps in the scan
-  modes on this layout (runs/fill-03-deck.rst).
-- The global route overflows 97 tracks on 86 edges against the derated
-  capacity, with no edge short of real tracks and no marker after detailed
-  routing. A density cap in the lower table row's streets removed it at
-  global route but lost 0.10 to 0.40 ns of setup after detailed routing in
-  every trial, so it is off (runs/route-03-street-density.rst).
-- Mutants: 28 of 30 over all modules and 16 of 20 in control logic at the default seed. Six survive, listed in design
-  review F24: the carried entry's load enable in the probe's code and the
-  sweep candidate's flag (equivalence runs from reset ended undecided, so
-  neither is proved), the free-list refill bit, the register-side reset
-  synchronizer stage, the BIST issue term and the parity counter's high
-  half. The last two need a faulty memory; a run that held a memory's read
-  bit stuck caught the issue term, but it reached inside the design, which
-  sign-off forbids, and was taken out.
-- Table parity errors leak a context until reset (F5), and an entry that
-  rotates behind a blocked insert-queue head is reclaimed only when the
-  rotation brings it to the sweep (up to three passes at depth 11).
-- The delivered SDC files name register clock pins inside the block as
-  reference pins, so they serve the flat netlist and not the Liberty model.
-  The Liberty and LEF views were checked by the router's timer and our LEF
-  reader only, not in a chip-level tool.
-- The clock trunk script stopped the flow in one trial with a 50% density
-  cap, finding no free row near a spine position (runs/route-03-street-density.rst).
+- `roller_fqm_eco:equiv`: the sign-off's equivalence check leaves
+  `u_table.seed_term0[3]` and `[5]` undecided. The frozen netlist builds
+  their CRC of the seed as XOR trees over all 32 seed bits with cancelling
+  terms, the patched synthesis as compact trees over 13 or 14 bits, and the
+  check's solver cannot prove the cancellation at its limit. 31 formulations
+  of the patch all left one or more such registers open. eqcheck proves the
+  ECO's netlist equal to the patched RTL and unequal to the 1.0.1 RTL
+  (runs/eco-01-scrub.rst).
+- A stuck bit in a table row makes the row a sink for new flows, which leak
+  their contexts, in both releases (F35). `PARITY_COUNT` rising again after
+  every pass shows it, and the memory BIST then names the macro.
+- `PARITY_COUNT` still cannot tell every case of one upset from many: an
+  upset in a bucket that a busy flow reads in its other way counts at every
+  lookup until the sweep arrives, and an upset in a row that no lookup reads
+  before the sweep is not counted (F36).
+- An upset between the mover's read and write of a row, with a lookup of
+  that flow in the same frame, holds the key twice, in both releases (F43,
+  found by the model only).
+- The 1.1 bench does not exercise a scrub refused by its hazard tests (F41);
+  the tests are those of a removal.
+- The `frozen` table has no `except` list: the spares taken change only
+  their connections, which no kept item compares, and the check fails an
+  entry that matches no change.
+- From 1.0.1, unchanged: the kit's view of `RM_IHPSG13_1P_256x64_c2_bm_bist`
+  has 256 Metal1 pin shapes off the 5 nm grid in each instance (4,096
+  markers when the memories are opened), which the chip team must have
+  corrected or agreed with the foundry (doc/integration.rst); the density
+  fill is not in the extracted timing (runs/fill-03-deck.rst); the global
+  route overflows 97 tracks against the derated capacity with a clean
+  detailed route (runs/route-03-street-density.rst); the mutant survivors
+  of F24 (the free-list refill bit, the register-side reset synchronizer
+  stage, the carried entry's load enable, the sweep candidate's flag);
+  table parity errors leak a context until reset (F5); an entry rotating
+  behind a blocked insert-queue head is reclaimed late; the delivered SDC
+  files serve the flat netlist, not the Liberty model, and the Liberty and
+  LEF views were checked only by the router's timer and our LEF reader; the
+  clock trunk script stopped one trial at a 50% street density cap.
 
 ## Building and testing
 
@@ -124,13 +143,15 @@ Other targets:
 |---|---|
 | `make sim` | the testbench runs on the RTL |
 | `make model` | model checking of the table protocol (outside CI) |
+| `make eco-model`, `make eco-model-faults` | the same on a copy of the models with eco/model.patch applied, the release 1.1 pipeline model |
 | `make synth`, `make place`, `make finish FLOW_VARIANT=route` | the flow stage by stage |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views, first for release 1.0.1 and then for the ECO of release 1.1 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, SDC and model checks, the supply report and the netlist simulations, then the same for the ECO in build/handoff_eco (`make handoff-variant` builds the first part alone) |
 | `make eco-src` | a copy of the sources in build/eco/src with eco/rtl.patch and eco/bench.patch applied |
 | `make eco-synth` | synthesis of the patched RTL into build/eco/synth |
 | `make eco-layout` | the edits of eco/edits_1_1.txt in metal on the routed 1.0.1 database (layout variant `eco`), then the base's finishing to the filled GDS and the picture. The ECO stage stops on a routing, antenna or timing violation and repairs nothing. |
-| `make eco-signoff-run`, `make eco-checks` | the sign-off run of signoff/roller_fqm_eco.toml, and the project's own checks on the ECO's layout and netlist |
+| `make eco-signoff-run`, `make eco-checks` | the sign-off run of signoff/roller_fqm_eco.toml, and the project's own checks on the ECO's layout and netlist, with `make equiv-eco` |
+| `make eco-paths` | the worst setup and hold path through each net that the edits made or rewired, with the ECO sign-off run's parasitics |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
 | `make fill-timing FLOW_VARIANT=route` | setup and hold in every mode at the slow and fast corners with the GDS's metal fill added as grounded metal, beside the same layout without it |
 
