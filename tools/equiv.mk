@@ -27,14 +27,39 @@ equiv-place:
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
 
 # RELEASE 1.1
-# The sign-off's equiv check leaves two CRC seed-term registers undecided on the ECO's netlist
-# (signoff/pending), so eqcheck proves the ECO's final netlist equal to the patched RTL, as
-# equiv-place does for the placed base.
+# Two netlists of the ECO are proved equal to the patched RTL: the final netlist of its layout,
+# and the 1.0.1 synthesized netlist with the change applied, which the sign-off's equiv check
+# takes as its reference. Each must also fail against the 1.0.1 RTL, and only a verdict of
+# NOT-EQUIVALENT counts as that failure, so a crash or a time-out there fails the target.
 EQUIV_ECO_DIR = $(realpath $(BUILD))/equiv_eco
 EQUIV_ECO_DB = $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(ECO_VARIANT)/6_final.odb
+EQUIV_ECO_SYNTH_DIR = $(realpath $(BUILD))/equiv_eco_synth
 
-.PHONY: equiv-eco
+# $(1) folder holding in/net.v, $(2) options of the reference, $(3) name of the netlist
+define equiv_eco_proof
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) $(2) \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v \
+	  $(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.v))) > $(1)/ref.log 2>&1
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	  tools/equiv_place.yaml > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+	mkdir -p $(1)/base/in
+	cp $(1)/in/net.v $(1)/base/in/
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) $(2) \
+	  --findings $(1)/base/in/findings.txt -o $(1)/base/in/ref.v \
+	  $(abspath $(RTL_FILES)) > $(1)/base/ref.log 2>&1
+	cp $(1)/job.yaml $(1)/base/
+	-cd $(1)/base && eqcheck --config job.yaml > eqcheck.log 2>&1
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(1)/base/eqcheck.log || { \
+	  echo "EQUIV ECO FAIL: $(3) against the 1.0.1 RTL did not end NOT-EQUIVALENT"; tail -3 $(1)/base/eqcheck.log; exit 1; }
+	@grep -m1 'Verdict' $(1)/base/eqcheck.log | cut -c1-200
+	@echo "EQUIV ECO PASS: $(3) equals the patched RTL and differs from the 1.0.1 RTL"
+endef
 
+.PHONY: equiv-eco equiv-eco-synth
+
+# The final netlist holds the scan chains: scan_en is held low, and the scan outputs come off the
+# reference and off a copy of the netlist.
 equiv-eco: eco-src
 	test -s $(EQUIV_ECO_DB)
 	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
@@ -44,22 +69,13 @@ equiv-eco: eco-src
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[\([0-9]*\):0\] scan_out;/ wire [\1:0] scan_out;/' \
 	  $(EQUIV_ECO_DIR)/final.v > $(EQUIV_ECO_DIR)/in/net.v
 	! grep -q "output.*scan_out" $(EQUIV_ECO_DIR)/in/net.v
-	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_ECO_DIR)/in/findings.txt -o $(EQUIV_ECO_DIR)/in/ref.v \
-	  $(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.v))) > $(EQUIV_ECO_DIR)/ref.log 2>&1
-	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-	  tools/equiv_place.yaml > $(EQUIV_ECO_DIR)/job.yaml
-	cd $(EQUIV_ECO_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
-	mkdir -p $(EQUIV_ECO_DIR)/base/in
-	cp $(EQUIV_ECO_DIR)/in/net.v $(EQUIV_ECO_DIR)/base/in/
-	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_ECO_DIR)/base/in/findings.txt -o $(EQUIV_ECO_DIR)/base/in/ref.v \
-	  $(abspath $(RTL_FILES)) > $(EQUIV_ECO_DIR)/base/ref.log 2>&1
-	cp $(EQUIV_ECO_DIR)/job.yaml $(EQUIV_ECO_DIR)/base/
-	@cd $(EQUIV_ECO_DIR)/base && if eqcheck --config job.yaml > eqcheck.log 2>&1; then \
-	  echo "EQUIV ECO FAIL: the ECO's netlist was also proved equal to the 1.0.1 RTL"; exit 1; fi; \
-	  grep -m1 'Verdict' eqcheck.log | cut -c1-200
-	@echo "EQUIV ECO PASS: the ECO's netlist equals the patched RTL and differs from the 1.0.1 RTL"
+	$(call equiv_eco_proof,$(EQUIV_ECO_DIR),--remove-port scan_out,the ECO's final netlist)
+
+# The patched synthesized netlist has no scan yet, and its scan outputs are tied low as in the RTL.
+equiv-eco-synth: eco-src eco-synth-patched
+	rm -rf $(EQUIV_ECO_SYNTH_DIR) && mkdir -p $(EQUIV_ECO_SYNTH_DIR)/in
+	cp $(ECO_PATCHED_NETLIST) $(EQUIV_ECO_SYNTH_DIR)/in/net.v
+	$(call equiv_eco_proof,$(EQUIV_ECO_SYNTH_DIR),,the patched synthesized netlist)
 
 # SURVIVING MUTANTS
 # A mutant is applied by sed to a copy of the RTL, and both copies are read
