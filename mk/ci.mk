@@ -1,6 +1,6 @@
 # Checks that CI runs on every landing
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-function ci-eco-function ci-model-tests ci-synth ci-place ci-early ci-equiv ci-netsim
+CI_STEPS = ci-function ci-eco-function ci-model-tests ci-synth ci-eco-equiv ci-place ci-early ci-equiv ci-netsim
 CI_JOBS ?= 8
 
 .PHONY: ci $(CI_STEPS)
@@ -33,6 +33,11 @@ ci-model-tests:
 
 ci-synth:
 	$(MAKE) --no-print-directory synth
+
+# The ECO's patched synthesized netlist against the patched RTL, and the edit script on bad lists
+ci-eco-equiv: ci-synth
+	$(MAKE) --no-print-directory eco-netlist-bad
+	$(MAKE) --no-print-directory equiv-eco-synth
 
 ci-place: ci-synth
 	$(MAKE) --no-print-directory place-ci

@@ -41,6 +41,49 @@ eco-src: $(ECO_SRC)/design.json
 eco-synth: eco-src
 	$(MAKE) --no-print-directory $(ECO_NETLIST)
 
+# PATCHED SYNTHESIZED NETLIST
+# The 1.0.1 synthesized netlist with the change applied from its own edit list, written on that
+# netlist's nets. It is the sign-off's reference for the ECO's final netlist, so that both sides
+# share the frozen cones, and equiv-eco-synth proves it equal to the patched RTL.
+ECO_SYNTH_EDITS ?= eco/synth_edits_1_1.txt
+ECO_PATCHED_DIR = $(ECO_DIR)/synth_patched
+ECO_PATCHED_NETLIST = $(ECO_PATCHED_DIR)/roller_fqm.v
+ECO_CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: eco-synth-patched eco-netlist-bad
+
+$(ECO_PATCHED_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(ECO_SYNTH_EDITS) scripts/eco_netlist.py $(SYNTH_DIR)/roller_fqm.v)
+
+$(ECO_PATCHED_NETLIST): $(ECO_PATCHED_DIR)/inputs.sha
+	set -o pipefail; $(PYTHON) scripts/eco_netlist.py $(SYNTH_DIR)/roller_fqm.v $(ECO_SYNTH_EDITS) \
+	  --liberty $(ECO_CELL_LIBERTY) --out $@.new | tee $(ECO_PATCHED_DIR)/eco_netlist.log
+	mv $@.new $@
+
+eco-synth-patched:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(ECO_PATCHED_NETLIST)
+
+# Each edit list under tests/cases/eco_netlist names a missing net, pin or cell, and the script
+# must refuse it with that reason.
+ECO_BAD_EDITS = $(sort $(wildcard tests/cases/eco_netlist/*.txt))
+
+eco-netlist-bad: eco-synth-patched
+	@test -n "$(ECO_BAD_EDITS)" || { echo "ECO NETLIST CHECK FAIL: no bad edit lists"; exit 1; }
+	rm -f $(ECO_PATCHED_DIR)/bad.v
+	@for edits in $(ECO_BAD_EDITS); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$edits); \
+	  test -n "$$expect" || { echo "ECO NETLIST CHECK FAIL: $$edits has no expect line"; exit 1; }; \
+	  if $(PYTHON) scripts/eco_netlist.py $(SYNTH_DIR)/roller_fqm.v $$edits --liberty $(ECO_CELL_LIBERTY) \
+	      --out $(ECO_PATCHED_DIR)/bad.v > $(ECO_PATCHED_DIR)/bad.log 2>&1; then \
+	    echo "ECO NETLIST CHECK FAIL: $$edits was accepted"; exit 1; fi; \
+	  grep -q -F "$$expect" $(ECO_PATCHED_DIR)/bad.log || { \
+	    echo "ECO NETLIST CHECK FAIL: $$edits refused for another reason"; cat $(ECO_PATCHED_DIR)/bad.log; exit 1; }; \
+	  echo "refused as expected: $$edits: $$(grep -m1 -F "$$expect" $(ECO_PATCHED_DIR)/bad.log)"; \
+	done
+	@test ! -e $(ECO_PATCHED_DIR)/bad.v || { echo "ECO NETLIST CHECK FAIL: a refused list wrote a netlist"; exit 1; }
+	@echo "ECO NETLIST CHECK PASS: $(words $(ECO_BAD_EDITS)) bad edit lists refused"
+
 # LAYOUT
 # The ECO variant starts from the routed database of the 1.0.1 variant, which is built first
 # when it is missing. Its own stage takes the edit list, and finishing is the base flow's.
@@ -62,12 +105,13 @@ eco-signoff-run:
 ECO_NETSIM_VARS = FLOW_VARIANT=$(ECO_VARIANT) NETSIM_DIR=$(BUILD)/netsim_eco \
 	NETSIM_RTL_DIR=$(ECO_SRC)/rtl NETSIM_TESTS=$(ECO_SRC)/tests/netlist
 
-# The equivalence of the ECO's netlist with the patched RTL stands in for the sign-off's equiv
-# item while that is on the pending list.
+# Both ECO netlists are proved equal to the patched RTL, and the edit script must refuse bad lists.
 eco-checks:
 	$(MAKE) --no-print-directory checks ROUTED_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_IR=$(ECO_SIGNOFF)/ir
 	$(MAKE) --no-print-directory scan-sim mbist-sim x-check $(ECO_NETSIM_VARS)
 	$(MAKE) --no-print-directory eco-scan-spare
+	$(MAKE) --no-print-directory eco-netlist-bad
+	$(MAKE) --no-print-directory equiv-eco-synth
 	$(MAKE) --no-print-directory equiv-eco
 
 # The spare flop that the edits took must still be in a chain of the netlist that the scan

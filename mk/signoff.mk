@@ -16,6 +16,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-synth-patched
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-checks
