@@ -2,10 +2,12 @@ include = "signoff/roller_fqm.limits.toml"
 design = "build/eco/src/design.json"
 
 # Release 1.1 is the 1.0.1 layout with metal edits on its spare cells. The design description,
-# RTL and testbench are the patched copy that make eco-src writes, and the synthesized netlist
-# is that of the patched RTL.
+# RTL and testbench are the patched copy that make eco-src writes. The synthesized netlist is the
+# 1.0.1 one with the change applied from its own edit list (make eco-synth-patched), since the
+# layout was made from that netlist and not from a synthesis of the patched RTL. Its new cells
+# carry the names of the spares that the layout took.
 [files]
-synth = "build/eco/synth/roller_fqm.v"
+synth = "build/eco/synth_patched/roller_fqm.v"
 def = "build/flow/results/ihp-sg13g2/roller_fqm/eco/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/roller_fqm/eco/6_final.gds"
 
