@@ -49,7 +49,7 @@ define equiv_eco_proof
 	  --findings $(1)/base/in/findings.txt -o $(1)/base/in/ref.v \
 	  $(abspath $(RTL_FILES)) > $(1)/base/ref.log 2>&1
 	cp $(1)/job.yaml $(1)/base/
-	-cd $(1)/base && eqcheck --config job.yaml > eqcheck.log 2>&1
+	cd $(1)/base && { eqcheck --config job.yaml > eqcheck.log 2>&1 || true; }
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(1)/base/eqcheck.log || { \
 	  echo "EQUIV ECO FAIL: $(3) against the 1.0.1 RTL did not end NOT-EQUIVALENT"; tail -3 $(1)/base/eqcheck.log; exit 1; }
 	@grep -m1 'Verdict' $(1)/base/eqcheck.log | cut -c1-200
