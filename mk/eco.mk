@@ -36,6 +36,42 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
 
 eco-src: $(ECO_SRC)/design.json
 
+# SCRUB MUTANTS
+# Each patch in eco/mutants takes one term out of the scrub's still-held test in a copy of the
+# patched sources. The bench run that holds the scrub window trials must fail on every copy, and
+# fail in those trials. A copy that does not patch or build, or a run that leaves no verdict,
+# fails the target.
+ECO_MUTANTS = $(sort $(wildcard eco/mutants/*.patch))
+ECO_MUTANT_DIR = $(ECO_DIR)/mutants
+ECO_MUTANT_RUN = test=table
+ECO_MUTANT_CAUSE = window trial|held trial|committed after a write
+ECO_TABLE_MODEL = tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+.PHONY: eco-mutants
+
+eco-mutants: eco-src
+	@test -n "$(ECO_MUTANTS)" || { echo "ECO MUTANT FAIL: no patch in eco/mutants"; exit 1; }
+	@for patch in $(ECO_MUTANTS); do \
+	  name=$$(basename $$patch .patch); copy=$(ECO_MUTANT_DIR)/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $$copy/ || exit 1; \
+	  patch -d $$copy -p1 -F0 --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch > $$copy/patch.log 2>&1 \
+	    || { cat $$copy/patch.log; echo "ECO MUTANT FAIL: $$patch does not apply"; exit 1; }; \
+	  $(MAKE) --no-print-directory sim BENCH_DIR=$$copy/bench BENCH_RUNS=$(ECO_MUTANT_RUN) \
+	    BENCH_RTL="$$(echo $$copy/rtl/*.v)" BENCH_SOURCES=$$copy/tb/roller_fqm_tb.sv BENCH_HEADERS= \
+	    BENCH_INCLUDES="-I$$copy/tb -I$$copy/tests/cases" \
+	    BENCH_MODELS="$(filter-out %/$(notdir $(ECO_TABLE_MODEL)),$(BENCH_MODELS)) $$copy/$(ECO_TABLE_MODEL)"; \
+	  log=$$copy/bench/$$(echo $(ECO_MUTANT_RUN) | tr '=,' '__').log; \
+	  test -x $$copy/bench/$(BENCH_TOP) && test -s $$log || { echo "ECO MUTANT FAIL: $$name built or ran no bench"; exit 1; }; \
+	  if ! grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL'; then \
+	    echo "ECO MUTANT FAIL: $$name survives run $(ECO_MUTANT_RUN) ($$log)"; exit 1; fi; \
+	  grep -E -q "$(ECO_MUTANT_CAUSE)" $$log || { grep -m 5 '^ERROR' $$log; \
+	    echo "ECO MUTANT FAIL: $$name fails run $(ECO_MUTANT_RUN) outside the window trials"; exit 1; }; \
+	  echo "ECO MUTANT $$name: run $(ECO_MUTANT_RUN) fails, $$(grep -c '^ERROR' $$log) errors printed, first in the trials:"; \
+	  grep -E -m 3 "$(ECO_MUTANT_CAUSE)" $$log | cut -c 1-220; \
+	  grep '^COVERAGE' $$log; \
+	done
+	@echo "ECO MUTANT PASS: run $(ECO_MUTANT_RUN) fails on every mutant of the scrub's still-held test"
+
 # SYNTHESIS
 # ECO_NETLIST and its rule stand with the synthesis commands in tools/.
 eco-synth: eco-src
