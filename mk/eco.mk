@@ -44,7 +44,7 @@ eco-src: $(ECO_SRC)/design.json
 ECO_MUTANTS = $(sort $(wildcard eco/mutants/*.patch))
 ECO_MUTANT_DIR = $(ECO_DIR)/mutants
 ECO_MUTANT_RUN = test=table
-ECO_MUTANT_CAUSE = window trial|held trial|committed after a write
+ECO_MUTANT_CAUSE = window trial|held trial|committed after a write|probe
 ECO_TABLE_MODEL = tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
 .PHONY: eco-mutants
@@ -64,10 +64,10 @@ eco-mutants: eco-src
 	  test -x $$copy/bench/$(BENCH_TOP) && test -s $$log || { echo "ECO MUTANT FAIL: $$name built or ran no bench"; exit 1; }; \
 	  if ! grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL'; then \
 	    echo "ECO MUTANT FAIL: $$name survives run $(ECO_MUTANT_RUN) ($$log)"; exit 1; fi; \
-	  grep -E -q "$(ECO_MUTANT_CAUSE)" $$log || { grep -m 5 '^ERROR' $$log; \
+	  grep -E -q "^ERROR.*($(ECO_MUTANT_CAUSE))" $$log || { grep -m 5 '^ERROR' $$log; \
 	    echo "ECO MUTANT FAIL: $$name fails run $(ECO_MUTANT_RUN) outside the window trials"; exit 1; }; \
 	  echo "ECO MUTANT $$name: run $(ECO_MUTANT_RUN) fails, $$(grep -c '^ERROR' $$log) errors printed, first in the trials:"; \
-	  grep -E -m 3 "$(ECO_MUTANT_CAUSE)" $$log | cut -c 1-220; \
+	  grep -E -m 3 "^ERROR.*($(ECO_MUTANT_CAUSE))" $$log | cut -c 1-220; \
 	  grep '^COVERAGE' $$log; \
 	done
 	@echo "ECO MUTANT PASS: run $(ECO_MUTANT_RUN) fails on every mutant of the scrub's still-held test"
