@@ -793,11 +793,23 @@ context. It found the two serious cases and six minor ones below.
      - minor
      - None needed: every bank write enters the write history that the test
        reads, the probe's included.
-     - not run. The ECO bench does not time a mover or probe write into the
-       window between the sweep's read and its commit, so a scrub refused by
-       the hazard tests is not exercised, and a mutant that dropped those
-       tests from the scrub would survive. The tests are the removal's, which
-       run ``table`` and the model checking cover.
+     - ECO bench, run ``table``, under full-rate traffic. The sweep is
+       found from the reads of the testbench's own table model, and 36 timed
+       trials upset a free row and have the mover write it or read it in the
+       window, the edge after the sweep's read of the row and before the edge
+       that takes the sweep's write for that read. New flows are written by a
+       path start (6) and by a probe behind a full stash (4), an evicting
+       flow is written into a row upset after the mover read it (6), the
+       mover reads a row that it does not write (6 at a start, 2 at a probe),
+       and new flows are written one frame early or late (6 each). The model
+       counted 16 writes and 14 mover copies in the window and no sweep write
+       after either. Every entry written stayed in its row with its flow and
+       context, every row read and not written was scrubbed one pass later,
+       and the rate held at 2.000 cycles per cell. ``make eco-mutants``:
+       without the written-since-read term the run loses all 16 entries, and
+       without the mover-held term it scrubs the 8 held rows at once, which
+       the model and ``PARITY_COUNT`` show. That mutant loses no flow,
+       because the mover writes its entry after the scrub.
    * - F42
      - Wording: "frame 0" and "frame 1" name cycles of one frame, the
        forwarding is by bank and row, and the context leak also keeps

@@ -102,8 +102,12 @@ Open:
 - An upset between the mover's read and write of a row, with a lookup of
   that flow in the same frame, holds the key twice, in both releases (F43,
   found by the model only).
-- The 1.1 bench does not exercise a scrub refused by its hazard tests (F41);
-  the tests are those of a removal.
+- The 1.1 bench times a mover write or copy into the scrub's window (F41)
+  from the reads that its own table model logs, not from the ports alone.
+  With a fault that stays, the mover-held term of the scrub protects no
+  entry, so its mutant is caught by the rule that a held row is not
+  scrubbed, and not by a lost flow. Stash retries and a path's last write
+  that carries the next start are not timed into the window.
 - The `frozen` table has no `except` list: the spares taken change only
   their connections, which no kept item compares, and the check fails an
   entry that matches no change.
