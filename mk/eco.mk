@@ -141,11 +141,13 @@ eco-signoff-run:
 ECO_NETSIM_VARS = FLOW_VARIANT=$(ECO_VARIANT) NETSIM_DIR=$(BUILD)/netsim_eco \
 	NETSIM_RTL_DIR=$(ECO_SRC)/rtl NETSIM_TESTS=$(ECO_SRC)/tests/netlist
 
-# Both ECO netlists are proved equal to the patched RTL, and the edit script must refuse bad lists.
+# The scrub's window trials must fail both mutants of its still-held test, both ECO netlists are
+# proved equal to the patched RTL, and the edit script must refuse bad lists.
 eco-checks:
 	$(MAKE) --no-print-directory checks ROUTED_DEF=$(ECO_RESULTS)/6_final.def SIGNOFF_IR=$(ECO_SIGNOFF)/ir
 	$(MAKE) --no-print-directory scan-sim mbist-sim x-check $(ECO_NETSIM_VARS)
 	$(MAKE) --no-print-directory eco-scan-spare
+	$(MAKE) --no-print-directory eco-mutants
 	$(MAKE) --no-print-directory eco-netlist-bad
 	$(MAKE) --no-print-directory equiv-eco-synth
 	$(MAKE) --no-print-directory equiv-eco
