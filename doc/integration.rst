@@ -9,7 +9,8 @@ Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
 They come from the whole sign-off run of release 1.1, made by ``make signoff``
 from a clean checkout (run record ECO 01), and from the views that the same run
-built. Those of release 1.0.1 are in run record Release 02. They must be written
+built. Release 1.1.1 signs off the same layout (run record ECO 02, the same
+final DEF), so they hold for it; they were not written again from its run. Those of release 1.0.1 are in run record Release 02. They must be written
 again after each new sign-off run.
 
 Release 1.1

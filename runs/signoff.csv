@@ -30,6 +30,6 @@ roller_fqm_eco,max_delays_ns,8
 roller_fqm_eco,period_ns,8.333
 roller_fqm_eco,power_mw,87.7663
 roller_fqm_eco,setup_slack_ns,0.683433
-roller_fqm_eco,synth_cells,35196
+roller_fqm_eco,synth_cells,35137
 roller_fqm_eco,timed_endpoints,81148
 roller_fqm_eco,wire_length_um,3.83227e+06

@@ -17,25 +17,27 @@ doc/integration.rst.
 
 ## Targets and results
 
-Release 1.1 is commit 69d5670 (tag `v1.1`). It is the routed layout of release
-1.0.1 with a metal-only change on nine of its spare cells: the table sweep now
-writes a row with bad parity back empty, so one soft error normally stops adding
-to `PARITY_COUNT` within one sweep pass, and `STATUS[31:24]` reads the revision
-(0x01; 0x00 in 1.0.1). No cell was added, moved, resized or removed. The RTL,
-testbench and model changes are patches in eco/ that make applies to a copy,
-and the metal edits are eco/edits_1_1.txt (run record runs/eco-01-scrub.rst).
-Figures come from the release 1.1 sign-off run that `make signoff
-SIGNOFF_FLAGS=--record` made from a clean checkout of commit e0e788c, with the
-kit's whole DRC deck, and the project's own checks in that run. Release
-1.0.1 (commit 4fdb855, tag `v1.0.1`) is still built and signed off by the
-same `make signoff`, which passed it again in that run. That run stopped
-after both sign-off runs and the ECO's own checks, in the ECO's hand-off
-views, on a fault of the supply report (fixed in 69d5670); the hand-off step
-then passed in the same build, not in a new clean run.
+Release 1.1.1 is commit 0425c52 (tag `v1.1.1`). It is the layout of release
+1.1, signed off. Release 1.1 is the routed layout of release 1.0.1 with a
+metal-only change on nine of its spare cells: the table sweep writes a row
+with bad parity back empty, so one soft error normally stops adding to
+`PARITY_COUNT` within one sweep pass, and `STATUS[31:24]` reads the revision
+(0x01, as in 1.1; 0x00 in 1.0.1). No cell was added, moved, resized or
+removed. The RTL patch, the metal edits (eco/edits_1_1.txt), the ECO stage,
+the constraints and the base sources are those of tag `v1.1`. Release 1.1.1
+gives the sign-off's equivalence check the 1.0.1 synthesized netlist with the
+change applied (eco/synth_edits_1_1.txt), the netlist that the layout was made
+from, and adds a bench case for a scrub that the hazard tests refuse (run
+record runs/eco-02-equiv.rst; the change itself is in runs/eco-01-scrub.rst).
+Figures come from the release 1.1.1 sign-off run that `make signoff
+SIGNOFF_FLAGS=--record` made from a clean checkout of commit 0425c52, with
+the kit's whole DRC deck, and the project's own checks in that run. Release
+1.0.1 (commit 4fdb855, tag `v1.0.1`) is still built and signed off by the same
+`make signoff`, which passed it again in that run.
 
-| target (the specification's) | limit | measured, release 1.1 | state |
+| target (the specification's) | limit | measured, release 1.1.1 | state |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.262 ns (shift and capture); TNS 0; through the edited nets +0.974 ns. With the metal fill as grounded metal about +0.651 and +1.097 ns (measured on 1.0.1) | met |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.262 ns (shift and capture); TNS 0; through the edited nets +0.974 ns. With the metal fill as grounded metal about +0.650 and +1.095 ns (measured on this layout, runs/eco-02-equiv.rst) | met |
 | hold, fast, typical and slow corners, every mode | slack >= 0 | +0.076 ns (fast), +0.142 ns (typical), +0.239 ns (slow) | met |
 | throughput, random-key and design-load windows | <= 2.0 cycles per cell | 2.000 at seeds 1 to 3, no drop; 2.000 in the scrub case's window | met |
 | overload, crowded window (keys on six of eight rows) | learned flows keep the slot rate | a descriptor in every slot at seeds 1 to 3 | met (runs/rate-02-overload.rst) |
@@ -48,7 +50,7 @@ then passed in the same build, not in a new clean run.
 | signal layers | Metal1 to Metal5 | routing check passes; the layers above Metal5 are those of 1.0.1 | met |
 | DRC, LVS | no marker, no waiver | 0 markers under the kit's whole deck (main, extra and density rules), the memories as black boxes; LVS pass | met; the kit's 256x64 memory view is off the 5 nm grid (see below) |
 | metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0; 26 nets routed again; base layers, placement, ports, pins, pin order, outline, clock tree and the layers above Metal5 unchanged | met |
-| equivalence of the ECO's netlist with the patched RTL's synthesis | proved | all but two registers proved by the sign-off; those two, CRC seed terms, undecided; eqcheck proves the netlist equal to the patched RTL | open (tool), see below |
+| equivalence of the ECO's netlist with its synthesized netlist | proved | all 6,873 registers and 77 outputs proved against the 1.0.1 synthesized netlist with the change applied; that netlist and the final one are each proved equal to the patched RTL and unequal to the 1.0.1 RTL | met |
 | scan shift through every chain, final netlist | pass | 8 chains (977 or 978 flops, and 85), the spare flop taken into use still in its chain | met |
 | memory BIST on the final netlist | pass | done at edge 6664, all 14 macros pass | met |
 | no unknown control output after reset (four-state) | pass | 9 control outputs known on RTL and netlist | met |
@@ -56,18 +58,26 @@ then passed in the same build, not in a new clean run.
 
 ## What is closed and what is open
 
-**Release 1.1 is not signed off.** Its sign-off run in `make signoff` from a
-clean checkout of commit e0e788c gave SIGNOFF OPEN: every check passed but
-`equiv`, which is on the pending list (signoff/pending) with a reason that
-starts with "tool:". The project's own checks passed in the same run, and
-`make equiv-eco` stands in for the open item. `signoff run
-signoff/roller_fqm_eco.toml --release` on the same build gave SIGNOFF FAIL
-(30 passed, failed: `equiv`), because the release bars allow no open item.
+**Release 1.1.1 is signed off.** Its sign-off run in `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 0425c52 gave SIGNOFF
+PASS (30 checks), the project's own checks passed in the same run, and the run
+went on to the end of the ECO's hand-off views. The pending list is empty.
+The release-bar runs (`--release`) are in runs/eco-02-equiv.rst.
 
 **Release 1.0.1 stays signed off.** The same `make signoff` rebuilt it from
-the unchanged 1.0.1 sources and gave SIGNOFF PASS (29 checks), and
-`signoff run signoff/roller_fqm.toml --release` on the same build gave
-SIGNOFF PASS (30 checks).
+the unchanged 1.0.1 sources and gave SIGNOFF PASS (29 checks).
+
+Closed in 1.1.1:
+- The sign-off's equivalence check passes on the ECO: its reference is the
+  1.0.1 synthesized netlist with the change applied (eco/synth_edits_1_1.txt,
+  `make eco-synth-patched`), which eqcheck proves equal to the patched RTL
+  and unequal to the 1.0.1 RTL. The former pending row, which blamed the
+  command, is removed; the fault was the reference.
+- A scrub refused by its hazard tests is exercised (F41): run `table` times
+  16 mover writes and 14 mover copies into the window between the sweep's
+  read of a bad row and its commit, and fails both mutants of the scrub's
+  still-held test (`make eco-mutants`).
+- The metal fill costs the ECO's timing what it cost 1.0.1, within 1 ps.
 
 Closed in 1.1:
 - The sweep scrubs a table row with bad parity (Roller-FQM specification,
@@ -84,14 +94,6 @@ Closed in 1.1:
   model-checked in a copy of the pipeline model (doc/model_checking.rst).
 
 Open:
-- `roller_fqm_eco:equiv`: the sign-off's equivalence check leaves
-  `u_table.seed_term0[3]` and `[5]` undecided. The frozen netlist builds
-  their CRC of the seed as XOR trees over all 32 seed bits with cancelling
-  terms, the patched synthesis as compact trees over 13 or 14 bits, and the
-  check's solver cannot prove the cancellation at its limit. 31 formulations
-  of the patch all left one or more such registers open. eqcheck proves the
-  ECO's netlist equal to the patched RTL and unequal to the 1.0.1 RTL
-  (runs/eco-01-scrub.rst).
 - A stuck bit in a table row makes the row a sink for new flows, which leak
   their contexts, in both releases (F35). `PARITY_COUNT` rising again after
   every pass shows it, and the memory BIST then names the macro.
@@ -135,6 +137,7 @@ The test command is
 It runs the sign-off command's function checks (lock, design, bench,
 mutants, coverage), the design and testbench checks of the release 1.1
 configuration on the patched sources, the model's unit tests, synthesis,
+the eqcheck proof of the ECO's patched synthesized netlist,
 the layout through detailed placement with the layout checks, the early
 sign-off run on the placed DEF, equivalence of the placed netlist with the
 RTL, and the gate-level scan, BIST and unknown-state checks on the placed
@@ -154,7 +157,8 @@ Other targets:
 | `make eco-src` | a copy of the sources in build/eco/src with eco/rtl.patch and eco/bench.patch applied |
 | `make eco-synth` | synthesis of the patched RTL into build/eco/synth |
 | `make eco-layout` | the edits of eco/edits_1_1.txt in metal on the routed 1.0.1 database (layout variant `eco`), then the base's finishing to the filled GDS and the picture. The ECO stage stops on a routing, antenna or timing violation and repairs nothing. |
-| `make eco-signoff-run`, `make eco-checks` | the sign-off run of signoff/roller_fqm_eco.toml, and the project's own checks on the ECO's layout and netlist, with `make equiv-eco` |
+| `make eco-synth-patched` | the 1.0.1 synthesized netlist with eco/synth_edits_1_1.txt applied, the ECO's equivalence reference |
+| `make eco-signoff-run`, `make eco-checks` | the sign-off run of signoff/roller_fqm_eco.toml, and the project's own checks on the ECO's layout and netlist, with the scrub mutants, the edit script's bad lists and the eqcheck proofs of both ECO netlists |
 | `make eco-paths` | the worst setup and hold path through each net that the edits made or rewired, with the ECO sign-off run's parasitics |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
 | `make fill-timing FLOW_VARIANT=route` | setup and hold in every mode at the slow and fast corners with the GDS's metal fill added as grounded metal, beside the same layout without it |
