@@ -42,6 +42,8 @@ stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n
 1.1 equiv, patched netlist    b23f112  equiv check    n/a     n/a     n/a      n/a       n/a  n/a            eco-02-equiv.rst
 1.0.1 in make signoff         0425c52  sign-off       +0.683  0       +0.076   97        0    61.6%          eco-02-equiv.rst
 1.1.1 ECO, clean checkout     0425c52  sign-off       +0.683  0       +0.076   n/a [5]   0    61.6%          eco-02-equiv.rst
+1.0.1, release bars           0425c52  sign-off       +0.683  0       +0.076   97        0    61.6%          eco-02-equiv.rst
+1.1.1, release bars           0425c52  sign-off       +0.683  0       +0.076   n/a [5]   0    61.6%          eco-02-equiv.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate

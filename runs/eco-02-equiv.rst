@@ -235,6 +235,15 @@ the clean run was going on): 9 passed, 0 failed, 20 minutes 9 seconds, the
 new step ``ci-eco-equiv`` in 26 s. At 8 jobs on a quiet machine the earlier
 steps took 13 minutes.
 
+Release bars
+------------
+
+Both configurations then ran with ``--release`` on the same build, one after
+the other::
+
+    SIGNOFF PASS roller_fqm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS roller_fqm_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Before and after
 ----------------
 
@@ -244,6 +253,7 @@ item                                   release 1.1                      release 
 ``equiv`` reference                    synthesis of the patched RTL     1.0.1 netlist with the change
 ``equiv`` registers                    6,871 proved, 2 undecided        6,873 proved
 ECO sign-off verdict                   SIGNOFF OPEN                     SIGNOFF PASS
+ECO at the release bars                SIGNOFF FAIL                     SIGNOFF PASS
 pending rows                           1 (``tool:``)                    0
 scrub window writes in the bench       0                                16, and 14 mover copies
 scrub mutants caught                   none run                         2 of 2

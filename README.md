@@ -62,7 +62,8 @@ the kit's whole DRC deck, and the project's own checks in that run. Release
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 0425c52 gave SIGNOFF
 PASS (30 checks), the project's own checks passed in the same run, and the run
 went on to the end of the ECO's hand-off views. The pending list is empty.
-The release-bar runs (`--release`) are in runs/eco-02-equiv.rst.
+`signoff run --release` on the same build then gave SIGNOFF PASS on both
+configurations (31 checks for 1.1.1, 30 for 1.0.1; runs/eco-02-equiv.rst).
 
 **Release 1.0.1 stays signed off.** The same `make signoff` rebuilt it from
 the unchanged 1.0.1 sources and gave SIGNOFF PASS (29 checks).
