@@ -29,6 +29,7 @@ WAY_POLYNOMIALS = (0x04C11DB7, 0x1EDC6F41)
 
 # REGISTER MAP
 ID_VALUE = 0x46514D31
+REVISION = 0x01  # STATUS[31:24]
 REG_ID = 0x000
 REG_CONTROL = 0x004
 REG_STATUS = 0x008
@@ -538,7 +539,7 @@ class RollerFqmModel:
         if address == REG_ID:
             return ID_VALUE
         if address == REG_STATUS:
-            return int(self.table_empty()) << 1
+            return REVISION << 24 | int(self.table_empty()) << 1
         if address in self.registers:
             return self.registers[address]
         if address in COUNTERS:

@@ -83,6 +83,7 @@ module fqm_reg_core (
   localparam [9:0] ADDR_BIST_STATUS      = 10'h0C0;
 
   localparam [31:0] ID_VALUE = 32'h46514D31;
+  localparam [7:0]  REVISION = 8'h01;      // function revision, unchanged in release 1.2
 
   // READY AFTER RESET
   // The port opens once the first initialization sweep after rst_core_n ends, or once the memory BIST holds the datapath.
@@ -365,7 +366,7 @@ module fqm_reg_core (
     case (req_addr)
       ADDR_ID:               read_value = ID_VALUE;
       ADDR_CONTROL:          read_value = {31'd0, lookup_en_q};
-      ADDR_STATUS:           read_value = {30'd0, tbl_empty, ~(table_init_done & queue_init_done)};
+      ADDR_STATUS:           read_value = {REVISION, 22'd0, tbl_empty, ~(table_init_done & queue_init_done)};
       ADDR_SEED0:            read_value = seed0_q;
       ADDR_SEED1:            read_value = seed1_q;
       ADDR_QUEUE_LIMIT:      read_value = {19'd0, queue_limit_q};

@@ -173,6 +173,19 @@ module fqm_sweep #(
     end
   end
 
+  // SCRUB CANDIDATE
+  // A table row with bad parity is written back empty. The flag is a pulse
+  // from the pre-filter cycle, so it is only ever set in the check cycle.
+  reg cand_scrub;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_scrub <= 1'b0;
+    end else begin
+      cand_scrub <= prefilter && read_item_valid && (read_item < STASH_FIRST) && (^bank_data);
+    end
+  end
+
   // CHECK, SECOND CYCLE OF THE FRAME
   // The entry is kept when its row was written or is held by the mover for
   // a move not yet written, or when a lookup between the hit decision and
@@ -202,9 +215,13 @@ module fqm_sweep #(
   // BANK REQUEST
   // The removal writes bank cand_bank while the next item reads the following
   // bank, so both fit the same phase-B access.
+  wire table_remove;
+  wire table_scrub;
   wire table_write;
 
-  assign table_write = sw_free && (cand_kind == KIND_TABLE);
+  assign table_remove = sw_free && (cand_kind == KIND_TABLE);
+  assign table_scrub = cand_scrub && still_held;
+  assign table_write = table_remove || table_scrub;
   assign access_write_bank = cand_bank;
 
   // Each bank is selected by a compare, not by a part-select with a variable
@@ -239,7 +256,7 @@ module fqm_sweep #(
     end else begin
       release_valid <= sw_free;
       release_ctx <= cand_ctx;
-      table_released <= table_write;
+      table_released <= table_remove;
       ev_retire <= sw_free;
     end
   end

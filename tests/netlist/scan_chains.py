@@ -98,6 +98,7 @@ def main():
     parser.add_argument("--header", required=True)
     parser.add_argument("--broken", help="also write a copy with one flop dropped from chain BREAK_CHAIN")
     parser.add_argument("--break-chain", type=int, default=3)
+    parser.add_argument("--show", nargs="*", default=[], help="print the chain and place of these flops")
     args = parser.parse_args()
 
     instances, drivers, assigns = read_netlist(args.netlist)
@@ -123,6 +124,13 @@ def main():
         handle.write(f"localparam bit [CHAIN_COUNT-1:0] CHAIN_ON_CLK_REG = {args.chains}'h{reg_mask:x};\n")
     for index, length in enumerate(lengths):
         print(f"chain {index} {clocks[index]} {length} flops, inverted {inverted[index]}")
+
+    places = {flop: (index, place) for index, (flops, _) in enumerate(chains) for place, flop in enumerate(flops)}
+    for name in args.show:
+        if name not in places:
+            sys.exit(f"scan_chains: {name} is in no chain")
+        index, place = places[name]
+        print(f"{name} is flop {place + 1} of {lengths[index]} in chain {index}")
 
     # Broken copy for the check's own failure run: the middle flop of one chain is bypassed.
     if args.broken:

@@ -610,7 +610,7 @@ module top_tb;
       fail_check($sformatf("ID %h", value));
     end
     reg_read(STATUS_ADDR, value);
-    if (value != 32'h2) begin
+    if (value != 32'h01000002) begin
       fail_check($sformatf("STATUS %h after reset", value));
     end
 
