@@ -1,6 +1,6 @@
 # Checks that CI runs on every landing
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-function ci-eco-function ci-model-tests ci-synth ci-eco-equiv ci-place ci-early ci-equiv ci-netsim
+CI_STEPS = ci-function ci-model-tests ci-synth ci-place ci-early ci-equiv ci-netsim
 CI_JOBS ?= 8
 
 .PHONY: ci $(CI_STEPS)
@@ -23,21 +23,11 @@ ci:
 ci-function:
 	signoff run signoff/roller_fqm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-function
 
-# The ECO's patched copy of the sources, with its design and testbench checks
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/roller_fqm_eco.toml --only design,bench -j $(CI_JOBS) --out $(CI_DIR)/signoff-eco-function
-
 ci-model-tests:
 	$(MAKE) --no-print-directory model-test
 
 ci-synth:
 	$(MAKE) --no-print-directory synth
-
-# The ECO's patched synthesized netlist against the patched RTL, and the edit script on bad lists
-ci-eco-equiv: ci-synth
-	$(MAKE) --no-print-directory eco-netlist-bad
-	$(MAKE) --no-print-directory equiv-eco-synth
 
 ci-place: ci-synth
 	$(MAKE) --no-print-directory place-ci

@@ -1,6 +1,8 @@
-# Release 1.1: a metal-only ECO on the spare cells of the routed 1.0.1 layout, its sign-off and
-# its own checks. The layout variables (ECO_VARIANT, ECO_BASE_VARIANT, ECO_EDIT_LIST) stand with
-# the flow commands in tools/.
+# A metal-only ECO on the spare cells of the routed layout, its sign-off and its own checks. It
+# takes eco/rtl.patch, eco/bench.patch, eco/synth_edits.txt, eco/metal_edits.txt, eco/mutants and
+# signoff/roller_fqm_eco.toml, none of which exist until an ECO is made; release 1.1 was made so
+# on the 1.0.1 layout (tag v1.1.1). None of these targets runs in make signoff or CI. The layout
+# variables (ECO_VARIANT, ECO_BASE_VARIANT, ECO_EDIT_LIST) stand with the flow commands in tools/.
 
 PYTHON ?= python3
 ECO_DIR = $(BUILD)/eco
@@ -78,10 +80,10 @@ eco-synth: eco-src
 	$(MAKE) --no-print-directory $(ECO_NETLIST)
 
 # PATCHED SYNTHESIZED NETLIST
-# The 1.0.1 synthesized netlist with the change applied from its own edit list, written on that
+# The base's synthesized netlist with the change applied from its own edit list, written on that
 # netlist's nets. It is the sign-off's reference for the ECO's final netlist, so that both sides
 # share the frozen cones, and equiv-eco-synth proves it equal to the patched RTL.
-ECO_SYNTH_EDITS ?= eco/synth_edits_1_1.txt
+ECO_SYNTH_EDITS ?= eco/synth_edits.txt
 ECO_PATCHED_DIR = $(ECO_DIR)/synth_patched
 ECO_PATCHED_NETLIST = $(ECO_PATCHED_DIR)/roller_fqm.v
 ECO_CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -121,7 +123,7 @@ eco-netlist-bad: eco-synth-patched
 	@echo "ECO NETLIST CHECK PASS: $(words $(ECO_BAD_EDITS)) bad edit lists refused"
 
 # LAYOUT
-# The ECO variant starts from the routed database of the 1.0.1 variant, which is built first
+# The ECO variant starts from the routed database of the base variant, which is built first
 # when it is missing. Its own stage takes the edit list, and finishing is the base flow's.
 eco-layout:
 	@test -s $(ECO_EDIT_LIST) || { echo "ECO FAIL: no edit list $(ECO_EDIT_LIST)"; exit 1; }
@@ -134,6 +136,7 @@ eco-layout:
 
 # SIGN-OFF
 eco-signoff-run:
+	@test -s signoff/roller_fqm_eco.toml || { echo "ECO FAIL: no configuration signoff/roller_fqm_eco.toml"; exit 1; }
 	signoff run signoff/roller_fqm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The base checks, pointed at the ECO's layout, its sign-off run, its patched RTL and its copy of

@@ -23,10 +23,8 @@ endef
 .PHONY: handoff handoff-variant handoff-views handoff-sdc handoff-sdc-guard handoff-sdc-check handoff-lef-check \
 	handoff-model-check handoff-supply
 
-# The views of the variant given, then those of the ECO (mk/eco.mk) in a folder of their own.
 handoff:
 	$(MAKE) --no-print-directory handoff-variant
-	$(MAKE) --no-print-directory handoff-eco
 
 handoff-variant: $(FLOW_GDS)
 	$(MAKE) --no-print-directory handoff-views

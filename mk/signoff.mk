@@ -1,5 +1,5 @@
-# Every stage from a clean checkout to GDS, then the sign-off run and the project's own checks,
-# for release 1.0.1 and then for the metal-only ECO of release 1.1 on its layout
+# Every stage from a clean checkout to GDS, then the sign-off run, the project's own checks and
+# the hand-off views
 SIGNOFF_VARIANT = route
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
@@ -14,13 +14,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory handoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-synth-patched
-	$(MAKE) --no-print-directory eco-layout
-	$(MAKE) --no-print-directory eco-signoff-run
-	$(MAKE) --no-print-directory eco-checks
-	$(MAKE) --no-print-directory handoff-eco
 
 signoff-run:
 	signoff run signoff/roller_fqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -16,6 +16,12 @@ to_ns = "window_end_ns"
 sources.VDD = [["TopMetal2", 274.990, 1538.460], ["TopMetal2", 1241.030, 1538.460], ["TopMetal2", 2207.070, 1538.460], ["TopMetal2", 758.010, 11.340], ["TopMetal2", 1724.050, 11.340]]
 sources.VSS = [["TopMetal2", 758.010, 1538.460], ["TopMetal2", 1724.050, 1538.460], ["TopMetal2", 274.990, 11.340], ["TopMetal2", 1241.030, 11.340], ["TopMetal2", 2207.070, 11.340]]
 
+# POWER GOAL
+# Release 1.2 recovers 15% of the 87.8 mW that release 1.1.1 drew in this window.
+[[goal]]
+figure = "power_mw"
+max = 74.6
+
 # MODES
 
 [[mode]]
