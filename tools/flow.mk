@@ -103,7 +103,7 @@ ECO_SPEF_DIR ?= $(abspath $(BUILD))/signoff/roller_fqm/parasitics
 ECO_VARIANT = eco
 ECO_BASE_VARIANT = route
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(ECO_BASE_VARIANT)
-ECO_EDIT_LIST ?= eco/edits_1_1.txt
+ECO_EDIT_LIST ?= eco/metal_edits.txt
 
 ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
