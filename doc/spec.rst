@@ -1284,6 +1284,83 @@ The widths are read back from the routed database by a project script. The
 macros take about 0.5 ns of early clock, which keeps the two-port reads inside
 the period and covers the wire from each macro output to its capture flops.
 
+Clock gating
+------------
+
+Release 1.2 gates the ``clk_core`` clock of register groups that load
+rarely. The function at the ports and registers stays that of release 1.1.1,
+cycle for cycle, so a gate only takes the place of a load enable that the
+register already has. Each gate is an ``fqm_clock_gate`` (``sg13g2_slgcp_1``)
+in the unit that owns its registers. Its enable is the OR of the load
+conditions of its registers at the coming edge, and ``test_mode`` on its test
+enable opens it in the shift and capture modes, so scan shift reaches every
+flop. A register behind a gate keeps its own enable term where the gate's
+enable is wider than that register's load condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - unit and registers
+     - flops
+     - gates
+     - gate enable, for the coming edge
+   * - context free map, ``free_map`` in 16 groups of 32 contexts
+     - 512
+     - 16
+     - ``alloc`` with ``free_index`` [8:5] on the group, or ``release_valid``
+       with ``release_ctx`` [8:5] on the group
+   * - retire map, ``marks`` and ``aged`` in 16 groups of 32 contexts
+     - 1,024
+     - 16
+     - a mark write (enqueue, dequeue or the late dequeue write), a clear, or
+       a sweep check, whose context lies in the group
+   * - insert queue, one entry's key and context
+     - 11 x 57
+     - 11
+     - ``push`` or ``rotate`` with the tail on the entry
+   * - stash, one entry's key and context
+     - 11 x 57
+     - 11
+     - as the insert queue
+   * - event counters, low half and its carry flags, one gate per counter
+     - 14 x 18
+     - 14
+     - the counter's clear, or a nonzero amount
+   * - event counters, all 14 high halves
+     - 224
+     - 1
+     - any counter's clear, or any counter's nonzero amount with its carry
+   * - configuration registers (``CONTROL``, ``SEED0``, ``SEED1``,
+       ``QUEUE_LIMIT``)
+     - 78
+     - 1
+     - a register write from the port handshake
+   * - register read data ``rdata_q``
+     - 32
+     - 1
+     - a register read
+
+This gates about 3,400 of the 6,873 flops with 71 gates. The lookup pipeline,
+the memory read registers, the link and head registers and the forwarding
+history load on most edges of the workload and stay on the free clock. The
+free map's two-level search registers (``group_any``, ``group_low``) are
+computed from the next state of the whole map and stay ungated too.
+
+A gate's enable comes from registers of its own unit and a few gates of
+decode, so it settles long before the clock's rising edge. The clock-gating
+setup and hold checks at each gate's ``GATE`` pin are timed in every mode
+like any other endpoint. In the memory BIST mode the functional logic is held
+in reset, so every enable is low and the gated registers hold their reset
+value. Registers without a reset (queue entries and ``rdata_q``) only hold.
+
+In the clock tree each gate takes the place of a tap on the branch row of its
+registers, and the tree builder builds a leaf tree below its gated clock as it
+does below a tap. The gate then stands at the same level as a tap buffer, and
+gated and free registers see about the same clock. The leaf buffers are
+``sg13g2_buf_4``, which drive eight clock pins within the slew limit at a
+little over half the internal power of ``sg13g2_buf_8``.
+
 Scan
 ----
 
