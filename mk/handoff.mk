@@ -21,14 +21,15 @@ define handoff_newline
 endef
 
 .PHONY: handoff handoff-variant handoff-views handoff-sdc handoff-sdc-guard handoff-sdc-check handoff-lef-check \
-	handoff-model-check handoff-supply
+	handoff-pin-check handoff-pin-check-bad handoff-model-check handoff-supply
 
 handoff:
 	$(MAKE) --no-print-directory handoff-variant
 
 handoff-variant: $(FLOW_GDS)
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory handoff-supply handoff-lef-check handoff-sdc-check handoff-model-check
+	$(MAKE) --no-print-directory handoff-supply handoff-lef-check handoff-pin-check handoff-pin-check-bad \
+	  handoff-sdc-check handoff-model-check
 	$(MAKE) --no-print-directory scan-sim mbist-sim
 	ls -l $(HANDOFF_DIR)
 
@@ -153,6 +154,42 @@ handoff-lef-check:
 	done
 	@grep -q 'VDD has taps' $(HANDOFF_WORK)/lef_check_roller_fqm_no_tap.log
 	@echo "LEF CHECK PASS: pins, taps and obstructions; the router's abstract and a copy without a tap fail"
+
+# PIN CHECK
+# Release 1.2 replaces release 1.1.1 in place, so the outline and every pin's name, direction,
+# use, layer and rectangle must stay as in the table of the 1.1.1 abstract. Obstructions follow
+# the layout and are not compared. Copies with cls_key[0] one Metal3 track (0.42 um) higher and
+# with reg_req on Metal4 must each fail on that pin alone, and copies that cannot be read must
+# fail as well.
+HANDOFF_PIN_TABLE = tests/cases/lef_pins_1_1_1.txt
+HANDOFF_PIN_COPY = $(HANDOFF_WORK)/roller_fqm_pins
+
+handoff-pin-check:
+	mkdir -p $(HANDOFF_WORK)
+	set -o pipefail; $(PYTHON) scripts/lef_pins.py --ref $(HANDOFF_PIN_TABLE) $(HANDOFF_DIR)/roller_fqm.lef \
+	  | tee $(HANDOFF_WORK)/pin_check.log
+
+handoff-pin-check-bad: handoff-pin-check
+	awk -v pin='cls_key[0]' '$$1 == "PIN" {inside = $$2 == pin} $$1 == "END" && $$2 == pin {inside = 0} \
+	  inside && $$1 == "RECT" {printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.42, $$4, $$5 + 0.42; next} {print}' \
+	  $(HANDOFF_DIR)/roller_fqm.lef > $(HANDOFF_PIN_COPY)_moved.lef
+	awk -v pin='reg_req' '$$1 == "PIN" {inside = $$2 == pin} $$1 == "END" && $$2 == pin {inside = 0} \
+	  inside && $$1 == "LAYER" {print "      LAYER Metal4 ;"; next} {print}' \
+	  $(HANDOFF_DIR)/roller_fqm.lef > $(HANDOFF_PIN_COPY)_layer.lef
+	sed '/^  SIZE /d' $(HANDOFF_DIR)/roller_fqm.lef > $(HANDOFF_PIN_COPY)_no_size.lef
+	sed '/^  PIN bw_valid$$/,/^  END bw_valid$$/ s/^ *RECT /        POLYGON /' $(HANDOFF_DIR)/roller_fqm.lef \
+	  > $(HANDOFF_PIN_COPY)_polygon.lef
+	@set -f; for copy in 'moved cls_key[0]' 'layer reg_req' 'no_size SIZE' 'polygon bw_valid'; do \
+	  set -- $$copy; lef=$(HANDOFF_PIN_COPY)_$$1.lef; log=$(HANDOFF_PIN_COPY)_$$1.log; \
+	  if cmp -s $$lef $(HANDOFF_DIR)/roller_fqm.lef; then echo "PIN CHECK FAIL: the $$1 copy is not changed"; exit 1; fi; \
+	  if $(PYTHON) scripts/lef_pins.py --ref $(HANDOFF_PIN_TABLE) $$lef > $$log; then \
+	    echo "PIN CHECK FAIL: the $$1 copy was not caught"; exit 1; fi; \
+	  tail -1 $$log | grep -q '^FAIL lef pins' || { echo "PIN CHECK FAIL: the $$1 copy stopped the script"; tail -3 $$log; exit 1; }; \
+	  grep -qF "$$2" $$log || { echo "PIN CHECK FAIL: the $$1 copy failed without naming $$2"; exit 1; }; \
+	  grep '^  - ' $$log | grep -vqF "pin $$2:" && { echo "PIN CHECK FAIL: the $$1 copy gave other differences"; exit 1; }; \
+	  line=$$(grep -m1 '^  - ' $$log) || line=$$(tail -1 $$log); echo "$$1 copy: $${line#  - }"; \
+	done
+	@echo "PIN CHECK PASS: outline and pins as in release 1.1.1; a moved pin, a pin on another layer and two unreadable copies fail"
 
 # MODEL CHECK
 # The models are timed at their ports under the sign-off run's budgets, functional ports in the
