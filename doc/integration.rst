@@ -126,6 +126,20 @@ router's own abstract, which closes every layer over
 the pins as well, failed it with 220 faults, and a copy of our LEF with one VDD
 tap removed failed it with 3.
 
+Release 1.2 must drop into every chip floorplan made for release 1.1.1, so we
+hold the outline and pins of the 1.1.1 abstract in a table
+(``tests/cases/lef_pins_1_1_1.txt``), written by ``scripts/lef_pins.py`` from
+the hand-off LEF of the clean build of tag v1.1.1. The pin check
+(``make handoff-pin-check``) runs in every ``make signoff`` after the views and
+compares the new abstract with that table. It fails on a missing or extra pin, a
+changed direction or use, a pin shape that is moved, resized or on another
+layer, and a changed SIZE, ORIGIN, CLASS or FOREIGN. Obstructions are not
+compared, because they follow the layout. The same build makes copies of the new
+LEF with ``cls_key[0]`` one Metal3 track (0.42 um) higher and with ``reg_req``
+on Metal4, and requires each to fail on that pin. The check passes on the
+hand-off LEFs of 1.0.1 and 1.1.1 from that clean build, which are the same file
+(209 pins, 217 shapes).
+
 Supply
 ------
 
