@@ -841,3 +841,81 @@ context. It found the two serious cases and six minor ones below.
        scrub passed the model, but it would let a stuck bit reload the
        budget on every pass.
      - 1.1 pipeline model, run by hand with the reload (no error).
+
+Review of the clock gating of release 1.2
+-----------------------------------------
+
+Release 1.2 adds 71 clock gates to the functional registers (Clock gating in
+the specification). The plan was reviewed before its RTL, from the
+requirements, the specification and the interface alone. The review worked
+every reset alone and together, BIST entry and exit, the register clock and
+its crossing, same-edge cases of each enable and four-state start-up. It
+found no glitch on a gated clock, no unknown enable, no enable open during
+the initialization sweep, and no same-edge case that the OR of the load
+conditions misses. It found the two serious cases and four minor ones below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F45
+     - A gate in place of a tap, driving a leaf tree of about 65 fF, takes
+       0.47 ns at the slow corner where a ``sg13g2_buf_8`` tap takes 0.20 ns,
+       so gated registers would be clocked about 0.4 ns late. Paths from
+       gated to free registers (the free-map search) lose that much setup,
+       and short paths from free to gated registers (scan shift, event
+       pulses) lose it in hold. The 224 high-half flops alone are more than
+       the gate's 0.3 pF load limit. An enable that arrives late in the cycle
+       also ends at a ``GATE`` pin clocked two levels early.
+     - serious
+     - Each gate drives one ``sg13g2_buf_8`` beside it, which drives the leaf
+       tree, so the gate sees one pin and the gated registers are one gate
+       delay late. Enables are the 1.1.1 load conditions and are timed at
+       the ``GATE`` pins.
+     - Sign-off timing of the routed layout, every mode and corner, with the
+       ``GATE`` checks and the free-map search path read from the report.
+   * - F46
+     - The plan's retire-map enable named enqueues and dequeues only. A cell
+       dropped at the queue limit also writes its context's mark and clears
+       its age, so with ``QUEUE_LIMIT`` = 1 a dropped first cell would leave
+       the mark at 0 and the context would never be freed.
+     - serious
+     - The enable is the mark write of the RTL, every enqueue-side commit
+       that names a context, drops included. Text fixed.
+     - Equivalence of the 1.2 registers with those of 1.1.1; testbench run
+       ``limits``.
+   * - F47
+     - The high-half enable is right only if the carry is known at the edge
+       of the increment. A carry registered one edge later would be lost by
+       a counter that never counts on two edges in a row.
+     - minor
+     - The text says that the carry comes from two look-ahead flags beside
+       the low half, as in 1.1.1.
+     - Equivalence of the 1.2 registers with those of 1.1.1.
+   * - F48
+     - The plan said every enable is low during BIST. The register file is
+       not held in BIST: ``BIST_STATUS`` is read then, so ``rdata_q`` must
+       load.
+     - minor
+     - Text fixed: only the table and queue units' enables are low.
+     - Testbench run ``mbist`` (reads ``BIST_STATUS`` during a run).
+   * - F49
+     - With ``test_mode`` on the test enable, every gate is open in scan
+       capture, so capture patterns cannot reach the 71 enables. A stuck
+       enable of the configuration gate would pass scan test.
+     - minor
+     - The 71 gates take ``scan_en`` on the test enable. They open in shift
+       and work from their enables in capture, where their checks are timed.
+     - Sign-off timing of the capture mode. No fault simulation was run.
+   * - F50
+     - A register-by-register proof that 1.2 equals 1.1.1 needs the checker
+       to read a gate as the enable of its registers.
+     - minor
+     - The checker's reading of library clock gates as enables is used,
+       and the claim is stated with it.
+     - Equivalence of the 1.2 synthesized netlist with the 1.1.1 RTL.

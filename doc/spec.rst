@@ -887,9 +887,10 @@ those paths is bounded by a ``set_max_delay`` of 8 ns, ignoring clock latency,
 with its hold check removed. The resets and ``mbist_en`` enter each domain
 through synchronizers under the same bound.
 
-Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``test_mode`` on the
-test enable. Only the 640 BIST capture flops are gated, behind two gates that
-open in the cycle after a BIST read.
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper. The two gates of the 640
+BIST capture flops open in the cycle after a BIST read and take ``test_mode``
+on the test enable. The 71 gates of the functional registers take
+``scan_en`` (see Clock gating).
 
 The register port crossing carries these signals:
 
@@ -1292,10 +1293,12 @@ rarely. The function at the ports and registers stays that of release 1.1.1,
 cycle for cycle, so a gate only takes the place of a load enable that the
 register already has. Each gate is an ``fqm_clock_gate`` (``sg13g2_slgcp_1``)
 in the unit that owns its registers. Its enable is the OR of the load
-conditions of its registers at the coming edge, and ``test_mode`` on its test
-enable opens it in the shift and capture modes, so scan shift reaches every
-flop. A register behind a gate keeps its own enable term where the gate's
-enable is wider than that register's load condition.
+conditions of its registers at the coming edge. ``scan_en`` on its test
+enable opens it in scan shift, so every chain shifts through every flop. In
+scan capture the gate works from its enable as in the functional mode, so the
+capture patterns reach the enable logic and the clock-gating checks of the
+capture mode time it. A register behind a gate keeps its own enable term
+where the gate's enable is wider than that register's load condition.
 
 .. list-table::
    :header-rows: 1
@@ -1313,8 +1316,9 @@ enable is wider than that register's load condition.
    * - retire map, ``marks`` and ``aged`` in 16 groups of 32 contexts
      - 1,024
      - 16
-     - a mark write (enqueue, dequeue or the late dequeue write), a clear, or
-       a sweep check, whose context lies in the group
+     - a mark write (every enqueue-side commit that names a context, drops
+       included, every dequeue-side commit, or the late dequeue write), a
+       clear, or a sweep check, whose context lies in the group
    * - insert queue, one entry's key and context
      - 11 x 57
      - 11
@@ -1330,7 +1334,9 @@ enable is wider than that register's load condition.
    * - event counters, all 14 high halves
      - 224
      - 1
-     - any counter's clear, or any counter's nonzero amount with its carry
+     - any counter's clear, or any counter's nonzero amount with its carry.
+       The carry is known at that edge, because two flags beside the low
+       half say that it reads 0xFFFF or 0xFFFE
    * - configuration registers (``CONTROL``, ``SEED0``, ``SEED1``,
        ``QUEUE_LIMIT``)
      - 78
@@ -1347,17 +1353,28 @@ history load on most edges of the workload and stay on the free clock. The
 free map's two-level search registers (``group_any``, ``group_low``) are
 computed from the next state of the whole map and stay ungated too.
 
-A gate's enable comes from registers of its own unit and a few gates of
-decode, so it settles long before the clock's rising edge. The clock-gating
-setup and hold checks at each gate's ``GATE`` pin are timed in every mode
-like any other endpoint. In the memory BIST mode the functional logic is held
-in reset, so every enable is low and the gated registers hold their reset
-value. Registers without a reset (queue entries and ``rdata_q``) only hold.
+A gate's enable is the load condition that the registers had in release
+1.1.1, so it comes from the same logic and arrives in the same cycle. The
+clock-gating setup and hold checks at each gate's ``GATE`` pin are timed in
+every mode like any other endpoint. The gate is clocked at the branch level,
+two levels before the registers, so a late enable loses those two levels of
+the period.
+
+In the memory BIST mode the datapath is held in reset, so the enables of the
+table and queue units are low and their gated registers hold their reset
+value (queue entries, which have no reset, hold their contents). The register
+file keeps working during BIST, since ``BIST_STATUS`` is read then, so the
+configuration, counter and read-data gates open at register accesses and
+counter events as in the functional mode.
 
 In the clock tree each gate takes the place of a tap on the branch row of its
-registers, and the tree builder builds a leaf tree below its gated clock as it
-does below a tap. The gate then stands at the same level as a tap buffer, and
-gated and free registers see about the same clock. The leaf buffers are
+registers, with a ``sg13g2_buf_8`` beside it as the tap buffer of its gated
+clock, and the tree builder builds a leaf tree below that buffer as it does
+below a tap. The gate's own cell has the kit's smallest drive, and that buffer
+keeps its load to one pin. Gated registers therefore see the clock one gate
+delay later than free ones at the same distance from their branch (about
+0.2 ns at the slow corner), which costs paths from gated to free registers
+that much of their setup slack and is repaired for hold. The leaf buffers are
 ``sg13g2_buf_4``, which drive eight clock pins within the slew limit at a
 little over half the internal power of ``sg13g2_buf_8``.
 

@@ -2,6 +2,7 @@
 module fqm_ctx_free_map (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,        // opens the clock gates in scan shift
   input  wire       alloc,          // take free_index at this edge
   input  wire       release_valid,  // return release_ctx at this edge
   input  wire [8:0] release_ctx,
@@ -30,13 +31,32 @@ module fqm_ctx_free_map (
 
   assign free_map_next = (free_map & ~alloc_mask) | release_mask;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_map <= {512{1'b1}};
-    end else begin
-      free_map <= free_map_next;
+  // CLOCK GATES, ONE PER GROUP OF 32
+  // A group changes only when the allocation or the release names one of its contexts.
+  wire [15:0] group_load;
+  wire [15:0] group_clk;
+  genvar q;
+
+  generate
+    for (q = 0; q < 16; q = q + 1) begin : g_group
+      assign group_load[q] = (alloc && (free_index[8:5] == q)) || (release_valid && (release_ctx[8:5] == q));
+
+      fqm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_load[q]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk[q])
+      );
+
+      always @(posedge group_clk[q] or negedge rst_n) begin
+        if (!rst_n) begin
+          free_map[q*32 +: 32] <= {32{1'b1}};
+        end else begin
+          free_map[q*32 +: 32] <= free_map_next[q*32 +: 32];
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module fqm_entry_queue #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,      // opens the clock gates in scan shift
 
   // TAIL
   input  wire                 push,
@@ -88,7 +89,6 @@ module fqm_entry_queue #(
   // In a full queue the head slot is also the tail slot, so a rotated entry
   // is written over itself.
   integer v;
-  integer e;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,19 +104,26 @@ module fqm_entry_queue #(
     end
   end
 
-  always @(posedge clk) begin
-    for (e = 0; e < DEPTH; e = e + 1) begin
-      if (enter && (tail == e[5:0])) begin
-        key_q[e] <= push_key;
-        ctx_q[e] <= push_ctx;
-      end
-    end
-  end
-
+  // One clock gate per slot, open at the edge that writes the slot.
   genvar s;
 
   generate
     for (s = 0; s < DEPTH; s = s + 1) begin : g_slot
+      wire slot_load = enter && (tail == s);
+      wire slot_clk;
+
+      fqm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        key_q[s] <= push_key;
+        ctx_q[s] <= push_ctx;
+      end
+
       assign entry_key[s*48 +: 48] = key_q[s];
       assign entry_ctx[s*9 +: 9] = ctx_q[s];
     end

@@ -2,6 +2,7 @@
 module fqm_queue (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,        // opens the clock gates in scan shift
 
   // LOOKUP RESULT
   input  wire         lk_valid,
@@ -311,6 +312,7 @@ module fqm_queue (
   fqm_retire_map u_retire_map (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .dequeue_valid (dq_valid),
     .dequeue_ctx   (dq_ctx),
     .dequeue_mark  (dq_mark),

@@ -3,6 +3,7 @@ module fqm_reg_core (
   input  wire        clk,
   input  wire        rst_n,            // rst_core_n alone
   input  wire        handshake_rst_n,  // either reset, released in clk_core
+  input  wire        scan_en,          // opens the clock gates in scan shift
 
   // FROM AND TO CLK_REG
   input  wire        req_level,
@@ -152,7 +153,17 @@ module fqm_reg_core (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // The configuration registers load only at a register write, behind a gate of their own.
+  wire config_clk;
+
+  fqm_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_en_q <= 1'b1;
       seed0_q <= 32'hFFFFFFFF;
@@ -245,118 +256,172 @@ module fqm_reg_core (
   wire [31:0] framing_count;
   wire [31:0] learn_drop_count;
 
+  // CLOCK GATE OF THE HIGH HALVES
+  // A high half loads only at a clear or a carry, so all fourteen share one gate.
+  wire [13:0] high_load;
+  wire        high_clk;
+
+  fqm_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (|high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
   fqm_event_counter u_desc_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[0]),
-    .amount ({1'b0, desc_event}),
-    .value  (desc_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[0]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[0]),
+    .amount    ({1'b0, desc_event}),
+    .value     (desc_count)
   );
 
   fqm_event_counter u_hit_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[1]),
-    .amount ({1'b0, hit_event}),
-    .value  (hit_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[1]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[1]),
+    .amount    ({1'b0, hit_event}),
+    .value     (hit_count)
   );
 
   fqm_event_counter u_learn_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[2]),
-    .amount ({1'b0, learn_event}),
-    .value  (learn_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[2]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[2]),
+    .amount    ({1'b0, learn_event}),
+    .value     (learn_count)
   );
 
   fqm_event_counter u_enq_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[3]),
-    .amount ({1'b0, enq_event}),
-    .value  (enq_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[3]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[3]),
+    .amount    ({1'b0, enq_event}),
+    .value     (enq_count)
   );
 
   // both units may drop in one cycle
   fqm_event_counter u_drop_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[4]),
-    .amount ({drop_tbl_event & drop_q_event, drop_tbl_event ^ drop_q_event}),
-    .value  (drop_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[4]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[4]),
+    .amount    ({drop_tbl_event & drop_q_event, drop_tbl_event ^ drop_q_event}),
+    .value     (drop_count)
   );
 
   fqm_event_counter u_deq_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[5]),
-    .amount ({1'b0, deq_event}),
-    .value  (deq_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[5]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[5]),
+    .amount    ({1'b0, deq_event}),
+    .value     (deq_count)
   );
 
   fqm_event_counter u_deq_empty_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[6]),
-    .amount ({1'b0, deq_empty_event}),
-    .value  (deq_empty_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[6]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[6]),
+    .amount    ({1'b0, deq_empty_event}),
+    .value     (deq_empty_count)
   );
 
   fqm_event_counter u_move_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[7]),
-    .amount ({1'b0, move_event}),
-    .value  (move_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[7]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[7]),
+    .amount    ({1'b0, move_event}),
+    .value     (move_count)
   );
 
   fqm_event_counter u_stash_put_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[8]),
-    .amount ({1'b0, stash_put_event}),
-    .value  (stash_put_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[8]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[8]),
+    .amount    ({1'b0, stash_put_event}),
+    .value     (stash_put_count)
   );
 
   fqm_event_counter u_retire_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[9]),
-    .amount ({1'b0, retire_event}),
-    .value  (retire_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[9]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[9]),
+    .amount    ({1'b0, retire_event}),
+    .value     (retire_count)
   );
 
   fqm_event_counter u_error_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[10]),
-    .amount ({1'b0, err_pkt_event}),
-    .value  (error_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[10]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[10]),
+    .amount    ({1'b0, err_pkt_event}),
+    .value     (error_count)
   );
 
   // parity errors come from both units
   fqm_event_counter u_parity_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[11]),
-    .amount ({parity_tbl_event & parity_q_event, parity_tbl_event ^ parity_q_event}),
-    .value  (parity_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[11]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[11]),
+    .amount    ({parity_tbl_event & parity_q_event, parity_tbl_event ^ parity_q_event}),
+    .value     (parity_count)
   );
 
   fqm_event_counter u_framing_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[12]),
-    .amount ({1'b0, framing_event}),
-    .value  (framing_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[12]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[12]),
+    .amount    ({1'b0, framing_event}),
+    .value     (framing_count)
   );
 
   fqm_event_counter u_learn_drop_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (clear_q[13]),
-    .amount ({1'b0, learn_drop_event}),
-    .value  (learn_drop_count)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[13]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[13]),
+    .amount    ({1'b0, learn_drop_event}),
+    .value     (learn_drop_count)
   );
 
   // READ DATA
@@ -396,11 +461,17 @@ module fqm_reg_core (
 
   // No reset: clk_reg may be capturing this when rst_core_n asserts, and it is held until the next read.
   reg [31:0] rdata_q;
+  wire       rdata_clk;
 
-  always @(posedge clk) begin
-    if (read) begin
-      rdata_q <= read_value;
-    end
+  fqm_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always @(posedge rdata_clk) begin
+    rdata_q <= read_value;
   end
 
   assign ack_level = ack_q;

@@ -2,6 +2,7 @@
 module fqm_retire_map (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,         // opens the clock gates in scan shift
 
   // UPDATES AT THE COMING EDGE, IN THIS ORDER
   input  wire         dequeue_valid,
@@ -66,6 +67,26 @@ module fqm_retire_map (
   wire [7:0]  check_mid = 8'd1 << check_ctx[5:3];
   wire [7:0]  check_high = check ? (8'd1 << check_ctx[8:6]) : 8'd0;
 
+  // CLOCK GATES, ONE PER GROUP OF 32 CONTEXTS
+  // A mark or age changes only at a write, clear or check of its own context.
+  wire [15:0] group_load;
+  wire [15:0] group_clk;
+  genvar q;
+
+  generate
+    for (q = 0; q < 16; q = q + 1) begin : g_group
+      assign group_load[q] = (write_valid && (write_ctx[8:5] == q)) || (clear && (clear_ctx[8:5] == q))
+                             || (check && (check_ctx[8:5] == q));
+
+      fqm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_load[q]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk[q])
+      );
+    end
+  endgenerate
+
   genvar g;
   generate
     for (g = 0; g < 512; g = g + 1) begin : g_mark
@@ -73,7 +94,7 @@ module fqm_retire_map (
       wire hit_clear = clear_high[g/64] & clear_mid[(g/8)%8] & clear_low[g%8];
       wire hit_check = check_high[g/64] & check_mid[(g/8)%8] & check_low[g%8];
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
           marks[g] <= 1'b0;
         end else if (hit_clear) begin
@@ -83,7 +104,7 @@ module fqm_retire_map (
         end
       end
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
           aged[g] <= 1'b0;
         end else if (hit_clear || hit_write) begin

@@ -4,6 +4,7 @@ module fqm_table #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,        // opens the clock gates in scan shift
 
   // CLASSIFIER
   input  wire         cls_valid,
@@ -376,6 +377,7 @@ module fqm_table #(
   fqm_ctx_free_map u_free_map (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .alloc         (alloc),
     .release_valid (release_valid),
     .release_ctx   (release_ctx),
@@ -396,6 +398,7 @@ module fqm_table #(
   fqm_entry_queue #(.DEPTH(DEPTH)) u_insert_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (insert_valid),
     .push_key    (iq_push_key),
     .push_ctx    (iq_push_ctx),
@@ -415,6 +418,7 @@ module fqm_table #(
   fqm_entry_queue #(.DEPTH(DEPTH)) u_stash (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (stash_push),
     .push_key    (carry_key),
     .push_ctx    (carry_ctx),

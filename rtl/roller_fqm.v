@@ -234,6 +234,7 @@ module roller_fqm #(
   ) u_table (
     .clk             (clk_core),
     .rst_n           (rst_func_n),
+    .scan_en         (scan_en),
     .cls_valid       (cls_valid),
     .cls_ready       (cls_ready),
     .cls_key         (cls_key),
@@ -280,6 +281,7 @@ module roller_fqm #(
   fqm_queue u_queue (
     .clk              (clk_core),
     .rst_n            (rst_func_n),
+    .scan_en          (scan_en),
     .lk_valid         (lk_valid),
     .lk_drop          (lk_drop),
     .lk_new           (lk_new),
@@ -391,6 +393,7 @@ module roller_fqm #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .handshake_rst_n (handshake_core_rst_n),
+    .scan_en         (scan_en),
     .req_level       (req_level),
     .req_we          (req_we),
     .req_addr        (req_addr),
@@ -839,8 +842,9 @@ module roller_fqm #(
   );
 
   // SCAN
-  // Chains are stitched in the layout, so the scan pins have no load here. Byte-offset bits are ignored.
-  wire unused_pins = ^{scan_en, scan_in, reg_addr[1:0]};
+  // Chains are stitched in the layout, so scan_in has no load here and scan_en only opens the clock
+  // gates. Byte-offset bits are ignored.
+  wire unused_pins = ^{scan_in, reg_addr[1:0]};
 
   assign scan_out = {SCAN_CHAINS{1'b0}};
 
