@@ -60,7 +60,8 @@ proc compact_groups {sinks span size most} {
 
 # SINKS
 # Every load of the clock port before the tree, each at its own pin. Memory clock pins are
-# kept apart, one group per memory, and so are the clock gates.
+# kept apart, one group per memory, and so are the clock gates: the two BIST gates, whose
+# registers lie all over the core, and the unit gates, each beside its own register group.
 proc sink_of {iterm} {
     set box [$iterm getBBox]
     list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
@@ -69,18 +70,21 @@ set port_net [[$block findBTerm clk_core] getNet]
 set sinks {}
 set memories [dict create]
 set gates {}
+set unit_gates {}
 foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock]} {
         dict lappend memories [[$iterm getInst] getName] [sink_of $iterm]
-    } elseif {[regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} {
+    } elseif {[regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]] && [string match u_mbist.* [[$iterm getInst] getName]]} {
         lappend gates [$iterm getInst]
+    } elseif {[regexp {^sg13g2_(slgcp|lgcp)_} [$master getName]]} {
+        lappend unit_gates [sink_of $iterm]
     } else {
         lappend sinks [sink_of $iterm]
     }
 }
-utl::info FLW 980 "clk_core: [llength $sinks] register sinks, [llength $gates] clock gates, [dict size $memories] memories"
+utl::info FLW 980 "clk_core: [llength $sinks] register sinks, [llength $unit_gates] unit clock gates, [llength $gates] BIST clock gates, [dict size $memories] memories"
 
 # BANDS
 # The macro rows split the core into bands of standard cells. A band reaches from the middle
@@ -195,6 +199,17 @@ foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
     }
 }
 set rows [lsort -real -index 0 $rows]
+
+# Each unit gate joins the branch row nearest to it.
+foreach gate $unit_gates {
+    set nearest 0
+    set index 0
+    foreach row $rows {
+        if {abs([lindex $row 0] - [lindex $gate 1]) < abs([lindex $rows $nearest 0] - [lindex $gate 1])} { set nearest $index }
+        incr index
+    }
+    lset rows $nearest 1 [linsert [lindex $rows $nearest 1] end $gate]
+}
 set half [expr {([llength $rows] + 1) / 2}]
 set middle_y [expr {([lindex $rows [expr {$half - 1}] 0] + [lindex $rows $half 0]) / 2}]
 
@@ -257,8 +272,8 @@ proc free_row {y direction xs {reach 15} {stretch {}}} {
     lassign $stretch low high
     set start [expr {round(($y - $origin_y) / $row_height)}]
     set steps {}
-    for {set k 0} {$k <= 20} {incr k} { lappend steps [expr {$k * $direction}] }
-    for {set k 1} {$k <= 20} {incr k} { lappend steps [expr {-$k * $direction}] }
+    for {set k 0} {$k <= 40} {incr k} { lappend steps [expr {$k * $direction}] }
+    for {set k 1} {$k <= 40} {incr k} { lappend steps [expr {-$k * $direction}] }
     foreach step $steps {
         set row [expr {$start + $step}]
         set free 1
@@ -321,6 +336,11 @@ for {set spine 0} {$spine < $spine_count} {incr spine} {
 # Each branch buffer sits on its spine and each tap at the middle of a compact group of the
 # branch's sinks.
 set tap_nets {}
+set unit_gate_insts {}
+set unit_gate_index 0
+set gate_taps {}
+set leaf_cell $::env(CTS_BUF_LIST)
+set gated_leaf_span 60.0
 set index 0
 foreach row $rows {
     lassign $row y members
@@ -339,7 +359,79 @@ foreach row $rows {
         [$branch findITerm A] connect [lindex $spine_nets $spine $part]
         set branch_net [new_net $name $branch]
 
-        set count [expr {min($taps_per_branch, max(1, int(round(double([llength $group]) / $sinks_per_tap))))}]
+        set registers {}
+        set unit_group {}
+        foreach sink $group {
+            if {[regexp {^sg13g2_(slgcp|lgcp)_} [[[[lindex $sink 2] getMTerm] getMaster] getName]]} {
+                lappend unit_group $sink
+            } else {
+                lappend registers $sink
+            }
+        }
+        set group $registers
+        set count [expr {[llength $group] ? min($taps_per_branch, max(1, int(round(double([llength $group]) / $sinks_per_tap)))) : 0}]
+
+        # UNIT GATES
+        # A unit gate hangs on the branch in place of a tap, where global placement put it. Its
+        # registers are split into compact groups of up to eight, each driven by a leaf buffer,
+        # and up to eight leaves hang on a tap buffer beside the gate. The tree builder would put
+        # two more levels under a gate whose registers are spread over its unit, so the gated
+        # registers get the same tap and leaf levels as the others, one gate delay later. Gates
+        # beyond the branch's eight loads go on a second branch buffer of the same row and spine.
+        set gate_nets [list $branch_net]
+        set room [expr {8 - $count}]
+        set extra 0
+        foreach sink $unit_group {
+            if {!$room} {
+                incr extra
+                set extra_name ${name}_$extra
+                set track [lindex $columns $spine $part]
+                set extra_branch [new_buffer $extra_name $trunk_cell A $track [free_row $y [expr {$part ? 1 : -1}] \
+                    [list $track] 15 [list [expr {$track - 15}] [expr {$track + 15}]]]]
+                [$extra_branch findITerm A] connect [lindex $spine_nets $spine $part]
+                lappend gate_nets [new_net $extra_name $extra_branch]
+                set room 8
+            }
+            set gate [[lindex $sink 2] getInst]
+            [lindex $sink 2] connect [lindex $gate_nets end]
+            incr room -1
+            set gated_net [[$gate findITerm GCLK] getNet]
+            set gated_sinks {}
+            foreach load [$gated_net getITerms] {
+                if {![$load isInputSignal]} continue
+                lappend gated_sinks [sink_of $load]
+                $load disconnect
+            }
+            set leaves [compact_groups $gated_sinks $gated_leaf_span 8 [llength $gated_sinks]]
+            set tap_count [expr {int(ceil([llength $leaves] / 8.0))}]
+            set leaf 0
+            foreach gated_cluster [bisect [lmap leaf_group $leaves { list [median [lmap sink $leaf_group { lindex $sink 0 }]] \
+                    [median [lmap sink $leaf_group { lindex $sink 1 }]] $leaf_group }] $tap_count] {
+                set tap_name clk_core_unit_gate_${unit_gate_index}_[llength $gate_taps]
+                set tap_inst [new_buffer $tap_name $tap_cell A [median [lmap leaf_group $gated_cluster { lindex $leaf_group 0 }]] \
+                    [median [lmap leaf_group $gated_cluster { lindex $leaf_group 1 }]] 0]
+                [$tap_inst findITerm A] connect $gated_net
+                set tap_net [new_net $tap_name $tap_inst]
+                lappend gate_taps $tap_net
+                foreach leaf_group $gated_cluster {
+                    lassign $leaf_group leaf_x leaf_y leaf_members
+                    set leaf_name clk_core_unit_leaf_${unit_gate_index}_$leaf
+                    set leaf_inst [new_buffer $leaf_name $leaf_cell A $leaf_x $leaf_y 0]
+                    [$leaf_inst findITerm A] connect $tap_net
+                    set leaf_net [new_net $leaf_name $leaf_inst]
+                    foreach member $leaf_members { [lindex $member 2] connect $leaf_net }
+                    incr leaf
+                }
+            }
+            lappend unit_gate_insts $gate
+            incr unit_gate_index
+        }
+        if {!$count} {
+            utl::info FLW 990 [format "Branch %s at y = %.1f um: %d unit gates on %d branch buffers" $name $y \
+                [llength $unit_group] [llength $gate_nets]]
+            continue
+        }
+
         set tap 0
         foreach cluster [bisect $group $count] {
             set tap_name clk_core_tap_${index}_${spine}_$tap
@@ -351,7 +443,8 @@ foreach row $rows {
             lappend tap_nets $tap_net
             incr tap
         }
-        utl::info FLW 983 [format "Branch %s at y = %.1f um: %d sinks on %d taps" $name $y [llength $group] $count]
+        utl::info FLW 983 [format "Branch %s at y = %.1f um: %d sinks on %d taps, %d unit gates on %d branch buffers" \
+            $name $y [llength $group] $count [llength $unit_group] [llength $gate_nets]]
     }
     incr index
 }
@@ -398,7 +491,13 @@ foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     lassign [sink_of $clock_pin] x y
     set direction [expr {$y > $middle_y ? 1 : -1}]
-    set gate_y [free_row $y $direction [list $root_track] 15 [list [expr {$root_track - 15}] [expr {$root_track + 15}]]]
+    # Global placement may leave the gate in a street between memories, where the root's track
+    # crosses no row, so the search starts from the nearest branch row.
+    set start [lindex $rows 0 0]
+    foreach row $rows {
+        if {abs([lindex $row 0] - $y) < abs($start - $y)} { set start [lindex $row 0] }
+    }
+    set gate_y [free_row $start $direction [list $root_track] 15 [list [expr {$root_track - 15}] [expr {$root_track + 15}]]]
     set pin_box [[$clock_pin getMTerm] getBBox]
     set left [expr {$root_track - [micron [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
     set left [expr {[micron [$core xMin]] + round(($left - [micron [$core xMin]]) / $site_width) * $site_width}]
@@ -476,13 +575,13 @@ foreach gate $gates {
     incr gate_index
 }
 
-foreach net [concat [list $root_net] $column_nets {*}$spine_nets $gated_nets] {
+foreach net [concat [list $root_net] $column_nets {*}$spine_nets $gated_nets $gate_taps] {
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$loads > 8} { utl::error FLW 985 "Clock net [$net getName] drives $loads loads, over the fanout limit" }
 }
 global_connect
 detailed_placement
-set_dont_touch [concat $trunk_cells $gates]
+set_dont_touch [concat $trunk_cells $gates $unit_gate_insts]
 
 # LEAF TREES
 # The tree builder builds only below the taps. The register clock is listed too, because a
@@ -490,5 +589,5 @@ set_dont_touch [concat $trunk_cells $gates]
 set tree_nets [lmap net $tap_nets { $net getName }]
 lappend tree_nets clk_reg
 set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets $tree_nets]
-utl::info FLW 984 "Clock trunk: $spine_count spine columns, [llength $rows] branch rows, [llength $tap_nets] taps, [dict size $memories] memory buffers"
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
+utl::info FLW 984 "Clock trunk: $spine_count spine columns, [llength $rows] branch rows, [llength $tap_nets] taps, $unit_gate_index unit gates, [dict size $memories] memory buffers"
