@@ -6,10 +6,10 @@ BENCH_SOURCES = tb/roller_fqm_tb.sv
 BENCH_HEADERS = $(wildcard tb/*.svh) $(wildcard tests/cases/*)
 BENCH_INCLUDES = -Itb -Itests/cases
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BENCH_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+# The table memory is the testbench's own model, which can hold a row with bad parity.
+BENCH_MODELS = tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(SRAM_VERILOG)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-               $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                tb/models/sg13g2_slgcp_1.v
 BENCH_PERIOD_NS = 8.333

@@ -86,8 +86,11 @@ output_ns = [0.0, 15.0]
 
 # MEMORIES
 
+# The testbench's own model of the table memory can hold a row with bad parity, which the
+# table sweep's scrub must find.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
