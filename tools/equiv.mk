@@ -119,3 +119,44 @@ equiv-mutant:
 	  tools/equiv_mutant.yaml > $(EQUIV_MUTANT_DIR)/job.yaml
 	cd $(EQUIV_MUTANT_DIR) && EQCHECK_SEARCH_S=$(EQUIV_MUTANT_SEARCH_S) eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -v 'search is at work' eqcheck.log | tail -6; exit $$status
+
+# RELEASE 1.2 AGAINST RELEASE 1.1.1
+# The synthesized netlist, whose clock gates are read as the enables of their registers, against
+# the RTL of release 1.1.1 (commit 745c74b: the 1.0.1 RTL with the 1.1 patch folded in), from any
+# power-up of the netlist. scan_en is held low, since in shift it opens every gate. A copy of the
+# RTL whose retire-map gates miss the late dequeue write is synthesized the same way and must end
+# NOT-EQUIVALENT, so a crash or a time-out there fails the target.
+RELEASE_BASE ?= 745c74b
+EQUIV_RELEASE_DIR = $(realpath $(BUILD))/equiv_release
+RELEASE_BAD_SED = s/assign group_load\[q\] = (write_valid \&\&/assign group_load[q] = ((enqueue_valid | dequeue_valid) \&\&/
+
+# $(1) folder holding in/net.v and in/ref.v
+define equiv_release_job
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	  tools/equiv_release.yaml > $(1)/job.yaml
+endef
+
+.PHONY: equiv-release
+equiv-release: synth
+	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/base $(EQUIV_RELEASE_DIR)/in \
+	  $(EQUIV_RELEASE_DIR)/bad/in $(EQUIV_RELEASE_DIR)/bad/rtl $(EQUIV_RELEASE_DIR)/bad/synth
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/base
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_RELEASE_DIR)/in/findings.txt \
+	  -o $(EQUIV_RELEASE_DIR)/in/ref.v $(EQUIV_RELEASE_DIR)/base/rtl/*.v > $(EQUIV_RELEASE_DIR)/ref.log 2>&1
+	cp $(SYNTH_DIR)/roller_fqm.v $(EQUIV_RELEASE_DIR)/in/net.v
+	$(call equiv_release_job,$(EQUIV_RELEASE_DIR))
+	cd $(EQUIV_RELEASE_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; exit $$status
+	cp $(RTL_FILES) $(EQUIV_RELEASE_DIR)/bad/rtl/
+	sed -i '$(RELEASE_BAD_SED)' $(EQUIV_RELEASE_DIR)/bad/rtl/fqm_retire_map.v
+	test $$(diff rtl/fqm_retire_map.v $(EQUIV_RELEASE_DIR)/bad/rtl/fqm_retire_map.v | grep -c '^>') -eq 1
+	THREADS=$(THREADS) gatesyn tools/synth.tcl $(EQUIV_RELEASE_DIR)/bad/synth $(SYNTH_SDC) \
+	  $(addprefix $(EQUIV_RELEASE_DIR)/bad/rtl/,$(notdir $(RTL_FILES))) > $(EQUIV_RELEASE_DIR)/bad/synth.log 2>&1
+	cp $(EQUIV_RELEASE_DIR)/bad/synth/roller_fqm.v $(EQUIV_RELEASE_DIR)/bad/in/net.v
+	cp $(EQUIV_RELEASE_DIR)/in/ref.v $(EQUIV_RELEASE_DIR)/in/ref.v.boxes $(EQUIV_RELEASE_DIR)/bad/in/
+	$(call equiv_release_job,$(EQUIV_RELEASE_DIR)/bad)
+	cd $(EQUIV_RELEASE_DIR)/bad && { eqcheck --config job.yaml > eqcheck.log 2>&1 || true; }
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_RELEASE_DIR)/bad/eqcheck.log || { \
+	  echo "EQUIV RELEASE FAIL: the copy without the late mark write did not end NOT-EQUIVALENT"; \
+	  tail -3 $(EQUIV_RELEASE_DIR)/bad/eqcheck.log; exit 1; }
+	@grep -m1 'Verdict' $(EQUIV_RELEASE_DIR)/bad/eqcheck.log | cut -c1-200
+	@echo "EQUIV RELEASE PASS: the synthesized netlist acts as the 1.1.1 RTL, and the copy without the late mark write does not"
