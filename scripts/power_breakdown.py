@@ -149,7 +149,7 @@ def add_up(items, key):
 
 
 def milli(value):
-    return f"{value * 1e3:.3f}"
+    return f"{round(value * 1e3, 3) + 0.0:.3f}"
 
 
 def micro(value):
