@@ -902,7 +902,9 @@ conditions misses. It found the two serious cases and four minor ones below.
        not held in BIST: ``BIST_STATUS`` is read then, so ``rdata_q`` must
        load.
      - minor
-     - Text fixed: only the table and queue units' enables are low.
+     - Text fixed: the register file's gates work during BIST. The
+       datapath's gates are open in BIST, since every gate whose registers
+       have a reset is open while that reset is asserted.
      - Testbench run ``mbist`` (reads ``BIST_STATUS`` during a run).
    * - F49
      - With ``test_mode`` on the test enable, every gate is open in scan

@@ -1360,12 +1360,15 @@ every mode like any other endpoint. The gate is clocked at the branch level,
 two levels before the registers, so a late enable loses those two levels of
 the period.
 
-In the memory BIST mode the datapath is held in reset, so the enables of the
-table and queue units are low and their gated registers hold their reset
-value (queue entries, which have no reset, hold their contents). The register
-file keeps working during BIST, since ``BIST_STATUS`` is read then, so the
-configuration, counter and read-data gates open at register accesses and
-counter events as in the functional mode.
+Every gate whose registers have a reset is also open while that reset is
+asserted. A reset that is low from the start of a simulation has no falling
+edge, so the registers take their reset value at a clock edge, as the ungated
+registers of release 1.1.1 did. In the memory BIST mode the datapath is held
+in reset, so its gates are open and its registers hold their reset value,
+while queue entries, which have no reset, keep their contents behind closed
+gates. The register file keeps working during BIST, since ``BIST_STATUS`` is
+read then, so the configuration, counter and read-data gates open at register
+accesses and counter events as in the functional mode.
 
 In the clock tree each gate takes the place of a tap on the branch row of its
 registers, with a ``sg13g2_buf_8`` beside it as the tap buffer of its gated

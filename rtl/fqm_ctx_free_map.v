@@ -32,14 +32,16 @@ module fqm_ctx_free_map (
   assign free_map_next = (free_map & ~alloc_mask) | release_mask;
 
   // CLOCK GATES, ONE PER GROUP OF 32
-  // A group changes only when the allocation or the release names one of its contexts.
+  // A group changes only when the allocation or the release names one of its contexts. The gate
+  // also opens in reset: a reset that is low from the start of a simulation has no falling edge,
+  // so the registers take their reset value at a clock edge.
   wire [15:0] group_load;
   wire [15:0] group_clk;
   genvar q;
 
   generate
     for (q = 0; q < 16; q = q + 1) begin : g_group
-      assign group_load[q] = (alloc && (free_index[8:5] == q)) || (release_valid && (release_ctx[8:5] == q));
+      assign group_load[q] = (alloc && (free_index[8:5] == q)) || (release_valid && (release_ctx[8:5] == q)) || !rst_n;
 
       fqm_clock_gate u_gate (
         .clk         (clk),

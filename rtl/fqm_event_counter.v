@@ -21,7 +21,8 @@ module fqm_event_counter (
   wire        carry = amount[1] ? low_top_ones_q : amount[0] & low_ones_q;
 
   // CLOCK GATE OF THE LOW HALF
-  wire low_load = clear | (amount != 2'd0);
+  // It also opens in reset, as the free map's gates do.
+  wire low_load = clear | (amount != 2'd0) | ~rst_n;
   wire low_clk;
 
   assign high_load = clear | ((amount != 2'd0) & carry);

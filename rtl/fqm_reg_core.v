@@ -158,7 +158,7 @@ module fqm_reg_core (
 
   fqm_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write),
+    .enable      (write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -257,13 +257,14 @@ module fqm_reg_core (
   wire [31:0] learn_drop_count;
 
   // CLOCK GATE OF THE HIGH HALVES
-  // A high half loads only at a clear or a carry, so all fourteen share one gate.
+  // A high half loads only at a clear or a carry, so all fourteen share one gate. This gate and
+  // the configuration gate also open in reset, as the free map's gates do.
   wire [13:0] high_load;
   wire        high_clk;
 
   fqm_clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (|high_load),
+    .enable      ((|high_load) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (high_clk)
   );

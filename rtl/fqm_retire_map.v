@@ -68,7 +68,8 @@ module fqm_retire_map (
   wire [7:0]  check_high = check ? (8'd1 << check_ctx[8:6]) : 8'd0;
 
   // CLOCK GATES, ONE PER GROUP OF 32 CONTEXTS
-  // A mark or age changes only at a write, clear or check of its own context.
+  // A mark or age changes only at a write, clear or check of its own context. The gates also
+  // open in reset, as those of the free map do.
   wire [15:0] group_load;
   wire [15:0] group_clk;
   genvar q;
@@ -76,7 +77,7 @@ module fqm_retire_map (
   generate
     for (q = 0; q < 16; q = q + 1) begin : g_group
       assign group_load[q] = (write_valid && (write_ctx[8:5] == q)) || (clear && (clear_ctx[8:5] == q))
-                             || (check && (check_ctx[8:5] == q));
+                             || (check && (check_ctx[8:5] == q)) || !rst_n;
 
       fqm_clock_gate u_gate (
         .clk         (clk),
