@@ -19,7 +19,11 @@ signoff-run:
 	signoff run signoff/roller_fqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The checks that the sign-off command does not make: clock trunk, electromigration,
-# gate-level scan shift, memory BIST and unknown state on the final netlist.
+# gate-level scan shift, memory BIST and unknown state on the final netlist, the function of
+# release 1.1.1 held (equivalence), and the power of the sign-off run by unit and without traffic.
 signoff-checks:
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory scan-sim mbist-sim x-check FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) --no-print-directory equiv-release
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad
+	$(MAKE) --no-print-directory power-idle
