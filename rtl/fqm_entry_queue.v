@@ -27,8 +27,6 @@ module fqm_entry_queue #(
   output reg  [5:0]           used          // slots from head to tail, holes included
 );
 
-  reg [47:0] key_q [0:DEPTH-1];
-  reg [8:0]  ctx_q [0:DEPTH-1];
   reg [5:0]  head;
   reg [5:0]  tail;
 
@@ -51,8 +49,8 @@ module fqm_entry_queue #(
     for (h = 0; h < DEPTH; h = h + 1) begin
       if (head == h[5:0]) begin
         head_entry_valid = entry_valid[h];
-        head_entry_key = key_q[h];
-        head_entry_ctx = ctx_q[h];
+        head_entry_key = entry_key[h*48 +: 48];
+        head_entry_ctx = entry_ctx[h*9 +: 9];
       end
     end
   end
@@ -104,13 +102,16 @@ module fqm_entry_queue #(
     end
   end
 
-  // One clock gate per slot, open at the edge that writes the slot.
+  // One clock gate per slot, open at the edge that writes the slot. Each slot's registers stand
+  // in their own generate block, since an array written under several clocks reads as a memory.
   genvar s;
 
   generate
     for (s = 0; s < DEPTH; s = s + 1) begin : g_slot
-      wire slot_load = enter && (tail == s);
-      wire slot_clk;
+      wire       slot_load = enter && (tail == s);
+      wire       slot_clk;
+      reg [47:0] key_q;
+      reg [8:0]  ctx_q;
 
       fqm_clock_gate u_gate (
         .clk         (clk),
@@ -120,12 +121,12 @@ module fqm_entry_queue #(
       );
 
       always @(posedge slot_clk) begin
-        key_q[s] <= push_key;
-        ctx_q[s] <= push_ctx;
+        key_q <= push_key;
+        ctx_q <= push_ctx;
       end
 
-      assign entry_key[s*48 +: 48] = key_q[s];
-      assign entry_ctx[s*9 +: 9] = ctx_q[s];
+      assign entry_key[s*48 +: 48] = key_q;
+      assign entry_ctx[s*9 +: 9] = ctx_q;
     end
   endgenerate
 
