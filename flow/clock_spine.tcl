@@ -340,7 +340,7 @@ set unit_gate_insts {}
 set unit_gate_index 0
 set gate_taps {}
 set leaf_cell $::env(CTS_BUF_LIST)
-set gated_leaf_span 60.0
+set gated_leaf_span 100.0
 set index 0
 foreach row $rows {
     lassign $row y members
@@ -373,8 +373,9 @@ foreach row $rows {
 
         # UNIT GATES
         # A unit gate hangs on the branch in place of a tap, where global placement put it. Its
-        # registers are split into compact groups of up to eight, each driven by a leaf buffer,
-        # and up to eight leaves hang on a tap buffer beside the gate. The tree builder would put
+        # registers are split into compact groups of up to eight within 100 um, each driven by a
+        # leaf buffer, and up to eight leaves hang on a tap buffer beside the gate, so that the
+        # gate's small cell drives only the short wire to its taps. The tree builder would put
         # two more levels under a gate whose registers are spread over its unit, so the gated
         # registers get the same tap and leaf levels as the others, one gate delay later. Gates
         # beyond the branch's eight loads go on a second branch buffer of the same row and spine.
@@ -408,8 +409,7 @@ foreach row $rows {
             foreach gated_cluster [bisect [lmap leaf_group $leaves { list [median [lmap sink $leaf_group { lindex $sink 0 }]] \
                     [median [lmap sink $leaf_group { lindex $sink 1 }]] $leaf_group }] $tap_count] {
                 set tap_name clk_core_unit_gate_${unit_gate_index}_[llength $gate_taps]
-                set tap_inst [new_buffer $tap_name $tap_cell A [median [lmap leaf_group $gated_cluster { lindex $leaf_group 0 }]] \
-                    [median [lmap leaf_group $gated_cluster { lindex $leaf_group 1 }]] 0]
+                set tap_inst [new_buffer $tap_name $tap_cell A [lindex $sink 0] [lindex $sink 1] 0]
                 [$tap_inst findITerm A] connect $gated_net
                 set tap_net [new_net $tap_name $tap_inst]
                 lappend gate_taps $tap_net

@@ -97,11 +97,58 @@ if {[llength $edits]} {
     utl::info FLW 944 "ECO: [llength $touched] nets routed again"
 }
 
+# ANTENNA PINS
+# Each pin that OpenROAD's check finds breaking an antenna rule gets a diode of its own beside
+# it, placed in the nearest free sites, and its net is routed again. The list is empty when the
+# routed database has none.
+set antenna_pins {}
+if {[info exists ::env(ANTENNA_PINS)] && [file exists $::env(ANTENNA_PINS)]} {
+    set stream [open $::env(ANTENNA_PINS)]
+    while {[gets $stream line] >= 0} {
+        if {[llength $line] != 3} continue
+        lappend antenna_pins $line
+    }
+    close $stream
+}
+if {[llength $antenna_pins]} {
+    remove_fillers
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set protected {}
+    set index 0
+    foreach item $antenna_pins {
+        lassign $item inst_name pin_name net_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { utl::error FLW 948 "ECO: no instance $inst_name for an antenna diode" }
+        set iterm [$inst findITerm $pin_name]
+        set net [$block findNet $net_name]
+        if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] ne $net} {
+            utl::error FLW 949 "ECO: $inst_name/$pin_name is not on net $net_name"
+        }
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master antenna_eco_$index]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend protected $net
+        incr index
+    }
+    detailed_placement
+    global_connect
+    set protected [lsort -unique $protected]
+    destroy_wires $protected
+    global_route -end_incremental
+    detailed_route_eco
+    filler_placement $::env(FILL_CELLS)
+    utl::info FLW 943 "ECO: $index antenna diodes on [llength $protected] nets"
+}
+
 # PARASITICS
 # The sign-off run's own parasitics judge the database when they are newer than it and no edit
 # has changed a net. Otherwise the flow's rules extract it, once for both corners.
 set signoff_spef {}
-if {![llength $edits] && [info exists ::env(ECO_SPEF_DIR)]} {
+if {![llength $edits] && ![llength $antenna_pins] && [info exists ::env(ECO_SPEF_DIR)]} {
     foreach corner $::env(CORNERS) {
         set matches [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
         if {[llength $matches] == 1 && [file mtime [lindex $matches 0]] > [file mtime $start_db]} {
@@ -163,7 +210,7 @@ if {$setup < 0 || $hold < 0} {
 
 # RESULT
 # With nothing to do the routed database passes on as it is, byte for byte.
-if {[llength $edits] || $repaired} {
+if {[llength $edits] || [llength $antenna_pins] || $repaired} {
     write_db $result_db
 } else {
     file copy -force $start_db $result_db
