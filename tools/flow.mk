@@ -73,7 +73,7 @@ $(FLOW_STAMPS)/grt.sha: FORCE
 $(FLOW_STAMPS)/route.sha: FORCE
 	$(call content_stamp,$@,flow/clock_preroute.tcl)
 $(FLOW_STAMPS)/eco.sha: FORCE
-	$(call content_stamp,$@,flow/eco.tcl $(ECO_EDITS))
+	$(call content_stamp,$@,flow/eco.tcl flow/antenna_pins.tcl $(ECO_EDITS))
 $(FLOW_STAMPS)/finish.sha: FORCE
 	$(call content_stamp,$@,flow/fill.json)
 
@@ -105,11 +105,27 @@ ECO_BASE_VARIANT = route
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(ECO_BASE_VARIANT)
 ECO_EDIT_LIST ?= eco/metal_edits.txt
 
+# The antenna pins that the ECO stage protects come from OpenROAD's check on the routed DEF,
+# since the router's own check passes a pin that reaches its net's diode only through a higher
+# layer (seen on a link memory's address pin).
+ANTENNA_DEF = $(FLOW_WORK)/$(FLOW_VARIANT)/5_3_fillcell.def
+ANTENNA_PINS = $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_pins.txt
+
 ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
-	rm -f $@
+	rm -f $@ $(ANTENNA_PINS)
+	echo "read_db $(FLOW_RESULTS)/5_3_fillcell.odb" > $(FLOW_WORK)/$(FLOW_VARIANT)/write_routed_def.tcl
+	echo "write_def $(ANTENNA_DEF)" >> $(FLOW_WORK)/$(FLOW_VARIANT)/write_routed_def.tcl
+	$(FLOW_EXE) -no_init -threads $(THREADS) -exit $(FLOW_WORK)/$(FLOW_VARIANT)/write_routed_def.tcl \
+		> $(FLOW_WORK)/$(FLOW_VARIANT)/write_routed_def.log 2>&1
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" ANTENNA_DEF=$(ANTENNA_DEF) ANTENNA_PINS=$(ANTENNA_PINS) \
+		ANTENNA_REPORT=$(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.rpt \
+		openroad -no_init -threads $(THREADS) -exit flow/antenna_pins.tcl > $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.log 2>&1 \
+		|| { tail -20 $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.log; exit 1; }
+	grep '^ANTENNA PINS' $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.log
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		LAYOUT_SDC=$(abspath constraints/layout.sdc) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+		LAYOUT_SDC=$(abspath constraints/layout.sdc) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		ANTENNA_PINS=$(ANTENNA_PINS)
 	test -s $@ && test $@ -nt $<
 else
 $(FLOW_STAMPS)/eco_metal.sha: FORCE
