@@ -1371,15 +1371,22 @@ read then, so the configuration, counter and read-data gates open at register
 accesses and counter events as in the functional mode.
 
 In the clock tree each gate takes the place of a tap on the branch row of its
-registers, with a ``sg13g2_buf_8`` beside it as the tap buffer of its gated
-clock, and the tree builder builds a leaf tree below that buffer as it does
-below a tap. The gate's own cell has the kit's smallest drive, and that buffer
-keeps its load to one pin. Gated registers therefore see the clock one gate
-delay later than free ones at the same distance from their branch (about
-0.2 ns at the slow corner), which costs paths from gated to free registers
-that much of their setup slack and is repaired for hold. The leaf buffers are
-``sg13g2_buf_4``, which drive eight clock pins within the slew limit at a
-little over half the internal power of ``sg13g2_buf_8``.
+registers. Beside it stand one ``sg13g2_buf_8`` tap buffer for every eight
+leaves, so that the gate's own cell, which has the kit's smallest drive, sees
+only a short wire. The trunk script splits the gated registers into compact
+groups of up to eight within 100 um, each on a ``sg13g2_buf_8`` leaf. The tree
+builder is not used below a gate, since it put two more levels under a gate
+whose registers are spread over its unit. Gated registers therefore see the
+clock one gate delay later than free ones (about 0.2 ns at the slow corner),
+which costs paths from gated to free registers that much of their setup slack
+and is repaired for hold. The memories' early clock is aimed from the mean
+arrival of the free registers alone, since the memories' outputs are taken by
+free registers only.
+
+A trial with ``sg13g2_buf_4`` leaves under the taps saved about 2 mW but let
+the tree builder stack up to six levels under a tap, which put registers
+0.55 ns after the mean, past the sign-off's 0.5 ns port skew in the memory
+BIST mode. The leaves are ``sg13g2_buf_8``, as in release 1.1.1.
 
 Scan
 ----

@@ -339,7 +339,7 @@ set tap_nets {}
 set unit_gate_insts {}
 set unit_gate_index 0
 set gate_taps {}
-set leaf_cell $::env(CTS_BUF_LIST)
+set leaf_cell sg13g2_buf_8
 set gated_leaf_span 100.0
 set index 0
 foreach row $rows {
@@ -406,8 +406,8 @@ foreach row $rows {
             set leaves [compact_groups $gated_sinks $gated_leaf_span 8 [llength $gated_sinks]]
             set tap_count [expr {int(ceil([llength $leaves] / 8.0))}]
             set leaf 0
-            foreach gated_cluster [bisect [lmap leaf_group $leaves { list [median [lmap sink $leaf_group { lindex $sink 0 }]] \
-                    [median [lmap sink $leaf_group { lindex $sink 1 }]] $leaf_group }] $tap_count] {
+            foreach gated_cluster [bisect [lmap leaf_group $leaves { list [median [lmap member $leaf_group { lindex $member 0 }]] \
+                    [median [lmap member $leaf_group { lindex $member 1 }]] $leaf_group }] $tap_count] {
                 set tap_name clk_core_unit_gate_${unit_gate_index}_[llength $gate_taps]
                 set tap_inst [new_buffer $tap_name $tap_cell A [lindex $sink 0] [lindex $sink 1] 0]
                 [$tap_inst findITerm A] connect $gated_net
@@ -589,5 +589,5 @@ set_dont_touch [concat $trunk_cells $gates $unit_gate_insts]
 set tree_nets [lmap net $tap_nets { $net getName }]
 lappend tree_nets clk_reg
 set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets $tree_nets]
 utl::info FLW 984 "Clock trunk: $spine_count spine columns, [llength $rows] branch rows, [llength $tap_nets] taps, $unit_gate_index unit gates, [dict size $memories] memory buffers"

@@ -63,9 +63,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_spine.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-# Leaf buffers drive eight clock pins; sg13g2_buf_4 does that within the slew limit at about
-# half the internal power of sg13g2_buf_8.
-export CTS_BUF_LIST = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -91,6 +91,8 @@ estimate_parasitics -placement
 # column's feed run, two levels above the taps. Buffers inserted beside it, before the
 # memory's pins, pad an arrival that is too early up to the aim, because a tree level is
 # coarser than the aim.
+# Registers behind the unit clock gates see the clock one gate later and never take memory
+# data, so they are left out of the mean.
 set early_clock 0.5
 set register_arrivals {}
 set memory_pins {}
@@ -98,7 +100,7 @@ foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
     set instance [get_property $pin instance]
     if {[string match RM_IHPSG13_* [get_property $instance ref_name]]} {
         dict lappend memory_pins [get_full_name $instance] [get_property $pin name]
-    } else {
+    } elseif {![string match clk_core_unit_leaf_* [get_full_name [get_nets -of_objects $pin]]]} {
         lappend register_arrivals [get_property $pin arrival_max_rise]
     }
 }
