@@ -136,13 +136,10 @@ The test command is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage), the design and testbench checks of the release 1.1
-configuration on the patched sources, the model's unit tests, synthesis,
-the eqcheck proof of the ECO's patched synthesized netlist,
-the layout through detailed placement with the layout checks, the early
-sign-off run on the placed DEF, equivalence of the placed netlist with the
-RTL, and the gate-level scan, BIST and unknown-state checks on the placed
-netlist.
+mutants, coverage), the model's unit tests, synthesis, the layout through
+detailed placement with the layout checks, the early sign-off run on the
+placed DEF, equivalence of the placed netlist with the RTL, and the
+gate-level scan, BIST and unknown-state checks on the placed netlist.
 `.ci/run` installs what it needs and calls it.
 
 Other targets:
@@ -151,18 +148,19 @@ Other targets:
 |---|---|
 | `make sim` | the testbench runs on the RTL |
 | `make model` | model checking of the table protocol (outside CI) |
-| `make eco-model`, `make eco-model-faults` | the same on a copy of the models with eco/model.patch applied, the release 1.1 pipeline model |
 | `make synth`, `make place`, `make finish FLOW_VARIANT=route` | the flow stage by stage |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views, first for release 1.0.1 and then for the ECO of release 1.1 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, SDC and model checks, the supply report and the netlist simulations, then the same for the ECO in build/handoff_eco (`make handoff-variant` builds the first part alone) |
-| `make eco-src` | a copy of the sources in build/eco/src with eco/rtl.patch and eco/bench.patch applied |
-| `make eco-synth` | synthesis of the patched RTL into build/eco/synth |
-| `make eco-layout` | the edits of eco/edits_1_1.txt in metal on the routed 1.0.1 database (layout variant `eco`), then the base's finishing to the filled GDS and the picture. The ECO stage stops on a routing, antenna or timing violation and repairs nothing. |
-| `make eco-synth-patched` | the 1.0.1 synthesized netlist with eco/synth_edits_1_1.txt applied, the ECO's equivalence reference |
-| `make eco-signoff-run`, `make eco-checks` | the sign-off run of signoff/roller_fqm_eco.toml, and the project's own checks on the ECO's layout and netlist, with the scrub mutants, the edit script's bad lists and the eqcheck proofs of both ECO netlists |
-| `make eco-paths` | the worst setup and hold path through each net that the edits made or rewired, with the ECO sign-off run's parasitics |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views of release 1.2 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, pin, SDC and model checks, the supply report and the netlist simulations |
+| `make equiv-release` | eqcheck proof that the synthesized netlist, its clock gates read as enables, acts as the release 1.1.1 RTL, and that a copy with a narrowed gate enable is not proved |
+| `make power-breakdown POWER_RUN=DIR`, `make power-idle` | the power of a sign-off run by memory type, register unit and group, clock cell and logic kind; the same power check on a window after the workload's traffic |
+| `make handoff-pin-check` | the LEF abstract's outline, pins and layers against the table of release 1.1.1 (tests/cases/lef_pins_1_1_1.txt) |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
 | `make fill-timing FLOW_VARIANT=route` | setup and hold in every mode at the slow and fast corners with the GDS's metal fill added as grounded metal, beside the same layout without it |
+| `make eco-src`, `eco-synth`, `eco-synth-patched`, `eco-layout`, `eco-signoff-run`, `eco-checks` | a metal-only ECO on the routed layout, as release 1.1 was made; they need eco/rtl.patch, eco/synth_edits.txt, eco/metal_edits.txt and signoff/roller_fqm_eco.toml, which exist only while an ECO is open |
+
+Release 1.1.1 is rebuilt and signed off from its own tag: check out `v1.1.1`
+(commit 0425c52) into a fresh folder and run `make signoff` there. It builds
+release 1.0.1 and then the 1.1 ECO on its routed layout.
 
 The sign-off command `signoff` must be installed; only its verdict SIGNOFF
 PASS signs the block off. The synthesis, place-and-route, simulation and
