@@ -877,8 +877,9 @@ conditions misses. It found the two serious cases and four minor ones below.
        tree, so the gate sees one pin and the gated registers are one gate
        delay late. Enables are the 1.1.1 load conditions and are timed at
        the ``GATE`` pins.
-     - Sign-off timing of the routed layout, every mode and corner, with the
-       ``GATE`` checks and the free-map search path read from the report.
+     - Clean sign-off of a370f72: setup and hold met in every mode and
+       corner, port skew within 0.5 ns, worst hold +0.059 ns on a gated
+       register (run record Power 02).
    * - F46
      - The plan's retire-map enable named enqueues and dequeues only. A cell
        dropped at the queue limit also writes its context's mark and clears
@@ -887,8 +888,8 @@ conditions misses. It found the two serious cases and four minor ones below.
      - serious
      - The enable is the mark write of the RTL, every enqueue-side commit
        that names a context, drops included. Text fixed.
-     - Equivalence of the 1.2 registers with those of 1.1.1; testbench run
-       ``limits``.
+     - ``make equiv-release``: EQUIVALENT to the 1.1.1 RTL; testbench run
+       ``limits`` passes.
    * - F47
      - The high-half enable is right only if the carry is known at the edge
        of the increment. A carry registered one edge later would be lost by
@@ -896,7 +897,7 @@ conditions misses. It found the two serious cases and four minor ones below.
      - minor
      - The text says that the carry comes from two look-ahead flags beside
        the low half, as in 1.1.1.
-     - Equivalence of the 1.2 registers with those of 1.1.1.
+     - ``make equiv-release``: EQUIVALENT to the 1.1.1 RTL.
    * - F48
      - The plan said every enable is low during BIST. The register file is
        not held in BIST: ``BIST_STATUS`` is read then, so ``rdata_q`` must
@@ -905,7 +906,7 @@ conditions misses. It found the two serious cases and four minor ones below.
      - Text fixed: the register file's gates work during BIST. The
        datapath's gates are open in BIST, since every gate whose registers
        have a reset is open while that reset is asserted.
-     - Testbench run ``mbist`` (reads ``BIST_STATUS`` during a run).
+     - Testbench run ``mbist`` (reads ``BIST_STATUS`` during a run) passes.
    * - F49
      - With ``test_mode`` on the test enable, every gate is open in scan
        capture, so capture patterns cannot reach the 71 enables. A stuck
@@ -913,11 +914,14 @@ conditions misses. It found the two serious cases and four minor ones below.
      - minor
      - The 71 gates take ``scan_en`` on the test enable. They open in shift
        and work from their enables in capture, where their checks are timed.
-     - Sign-off timing of the capture mode. No fault simulation was run.
+     - Capture mode met at +1.258 ns setup in the clean sign-off. No fault
+       simulation was run.
    * - F50
      - A register-by-register proof that 1.2 equals 1.1.1 needs the checker
        to read a gate as the enable of its registers.
      - minor
      - The checker's reading of library clock gates as enables is used,
        and the claim is stated with it.
-     - Equivalence of the 1.2 synthesized netlist with the 1.1.1 RTL.
+     - ``make equiv-release`` states the claim with the clock gates read as
+       enables; the sign-off's equiv ties the final netlist to that
+       synthesized netlist.

@@ -7,33 +7,34 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from the whole sign-off run of release 1.1, made by ``make signoff``
-from a clean checkout (run record ECO 01), and from the views that the same run
-built. Release 1.1.1 signs off the same layout (run record ECO 02, the same
-final DEF), so they hold for it; they were not written again from its run. Those of release 1.0.1 are in run record Release 02. They must be written
-again after each new sign-off run.
+They come from the whole sign-off run of release 1.2, made by ``make signoff``
+from a clean checkout of commit a370f72 (run record Power 02), and from the
+views that the same run built. Those of releases 1.1.1 and 1.0.1 are in run
+records ECO 02 and Release 02. They must be written again after each new
+sign-off run.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is the layout of release 1.0.1 with a metal change on nine of its
-spare cells: the table sweep scrubs rows with bad parity, and ``STATUS``
-[31:24] reads the revision, 0x00 in 1.0.1 and 0x01 in 1.1 (Roller-FQM
-interface, section Register map). Every cell, the outline, the pins, the supply
-taps, the clock tree and the layers above Metal5 are those of 1.0.1, as the
-sign-off's frozen check holds, so a chip floorplan made for 1.0.1 takes 1.1
-unchanged. The wires of 26 nets in Metal1 to Metal5 and the metal fill around
-them differ. ``make handoff`` builds the views of 1.1 into
-``build/handoff_eco``, with the same names and checks as those of 1.0.1 in
-``build/handoff``. Software that compares whole ``STATUS`` words with the
-1.0.1 values must mask them to the bits that it reads.
+Release 1.2 is a new layout of the 1.1.1 function with clock gates on 3,364
+registers that load rarely (Roller-FQM specification, section Clock gating).
+The function at the ports and registers is that of 1.1.1, the port budgets are
+the same, and ``STATUS`` [31:24] still reads 0x01, because that field names
+the function and not the layout. The outline, the pin names, positions and layers and the supply taps
+are those of 1.1.1, so a chip floorplan made for 1.1.1 takes 1.2 unchanged.
+The cells, the clock tree, the routing and the timing model differ. The
+workload power is 66.1 mW against 87.8 mW, so the tap currents and the drop
+in the tables below are lower than those of 1.1.1.
+
+The functional clock gates take ``scan_en`` on their test enable. A test
+program must hold ``scan_en`` high for the whole of every shift, as before,
+and low in capture, where the gates now work from their enables.
 
 Views
 -----
 
 ``make handoff`` builds every view from the layout and the sign-off run that
-judged it, into ``build/handoff`` for release 1.0.1 and ``build/handoff_eco``
-for release 1.1:
+judged it, into ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +154,9 @@ and neither was analysed.
 The block's own static drop is given in the tables at the end, with the ideal
 supply at the ten taps. Drops of the levels add, so the chip grid's share is
 the specification's 2% at 1.25 times the workload power less the block's own
-drop at that power. With the current figures the chip may drop 1.2% on VDD and
-1.1% on VSS up to the taps at 1.25 times the power, or a little under 1% at the
-workload power itself.
+drop at that power. With the current figures the chip may drop 1.25% on VDD
+and 1.19% on VSS up to the taps at 1.25 times the power, or 1.0% and 0.96% at
+the workload power itself.
 
 The tap currents and drops rest on the power of the sign-off run, which is
 taken at the typical corner from the insert-storm workload with the memories'

@@ -44,6 +44,13 @@ stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n
 1.1.1 ECO, clean checkout     0425c52  sign-off       +0.683  0       +0.076   n/a [5]   0    61.6%          eco-02-equiv.rst
 1.0.1, release bars           0425c52  sign-off       +0.683  0       +0.076   97        0    61.6%          eco-02-equiv.rst
 1.1.1, release bars           0425c52  sign-off       +0.683  0       +0.076   n/a [5]   0    61.6%          eco-02-equiv.rst
+1.2 gates, whole sign-off    ee36584  sign-off [9]   +0.250  0       n/a      n/a       0    n/a            power-02.rst
+1.2 taps beside the gate     (none)   sign-off [10]  +0.187  0       +0.028   n/a       n/a  n/a            power-02.rst
+1.2 buf_8 leaves             (none)   sign-off [10]  +0.209  0       +0.048   n/a       n/a  n/a            power-02.rst
+1.2 free-register aim        8a530ee  sign-off [9]   +0.216  0       +0.059   26        0    61.3%          power-02.rst
+1.2 repair margin 0.6        8a530ee  sign-off [10]  +0.700  0       +0.029   n/a       n/a  n/a            power-02.rst
+1.2, clean checkout          a370f72  sign-off       +0.216  0       +0.059   26        0    61.3%          power-02.rst
+1.2, release bars            a370f72  sign-off       +0.216  0       +0.059   26        0    61.3%          power-02.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -62,6 +69,12 @@ by ``signoff run --only equiv`` against the same ECO netlist; every one left
 [7] SIGNOFF OPEN: every check passed but ``equiv``, which is pending with a
 tool reason.
 [8] SIGNOFF FAIL: the release bars allow no open item, and ``equiv`` is open.
+[9] whole ``signoff run`` on a copy of the configuration that names the
+trial's DEF; the copy has no row in runs/signoff.csv, so ``record`` fails.
+[10] ``signoff run --only clocks,slack`` (with ``antenna`` or ``power``) on
+the trial's DEF; the trials of release 1.2 marked "(none)" ran flow scripts
+edited after the commit named before them, and the margin trial overrode
+``SETUP_SLACK_MARGIN`` on make's command line.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.

@@ -5,7 +5,7 @@ learns flows into a two-way cuckoo-hash table of 1,024 entries with a stash,
 gives each flow one of 512 queue contexts, links 64-byte cells into per-flow
 lists over a shared pool of 4,096 cells, and hands cell addresses to the
 buffer writer and the scheduler. It is one flat block, `roller_fqm`, in IHP
-SG13G2 at 120 MHz, with 14 SRAM macros and about 35,000 cells. It takes one
+SG13G2 at 120 MHz, with 14 SRAM macros and about 32,000 cells. It takes one
 lookup, one enqueue and one dequeue every two cycles.
 
 ![Layout of roller_fqm](runs/layout.png)
@@ -17,117 +17,87 @@ doc/integration.rst.
 
 ## Targets and results
 
-Release 1.1.1 is commit 0425c52 (tag `v1.1.1`). It is the layout of release
-1.1, signed off. Release 1.1 is the routed layout of release 1.0.1 with a
-metal-only change on nine of its spare cells: the table sweep writes a row
-with bad parity back empty, so one soft error normally stops adding to
-`PARITY_COUNT` within one sweep pass, and `STATUS[31:24]` reads the revision
-(0x01, as in 1.1; 0x00 in 1.0.1). No cell was added, moved, resized or
-removed. The RTL patch, the metal edits (eco/edits_1_1.txt), the ECO stage,
-the constraints and the base sources are those of tag `v1.1`. Release 1.1.1
-gives the sign-off's equivalence check the 1.0.1 synthesized netlist with the
-change applied (eco/synth_edits_1_1.txt), the netlist that the layout was made
-from, and adds a bench case for a scrub that the hazard tests refuse (run
-record runs/eco-02-equiv.rst; the change itself is in runs/eco-01-scrub.rst).
-Figures come from the release 1.1.1 sign-off run that `make signoff
-SIGNOFF_FLAGS=--record` made from a clean checkout of commit 0425c52, with
-the kit's whole DRC deck, and the project's own checks in that run. Release
-1.0.1 (commit 4fdb855, tag `v1.0.1`) is still built and signed off by the same
-`make signoff`, which passed it again in that run.
+Release 1.2 is commit a370f72 (tag `v1.2`). It is a new layout of the
+function of release 1.1.1 with clock gates on 3,364 of its 6,873 registers,
+which cuts the workload power from 87.8 to 66.1 mW. The ports, the registers
+and `STATUS[31:24]` (0x01) read as in 1.1.1, and the outline, pins and supply
+taps are those of 1.1.1. Figures come from the sign-off run that `make
+signoff SIGNOFF_FLAGS=--record` made from a clean checkout of commit a370f72,
+with the kit's whole DRC deck, and the project's own checks in that run (run
+record runs/power-02.rst).
 
-| target (the specification's) | limit | measured, release 1.1.1 | state |
+| target (the specification's) | limit | measured, release 1.2 | state |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.683 ns (func and mbist), +1.262 ns (shift and capture); TNS 0; through the edited nets +0.974 ns. With the metal fill as grounded metal about +0.650 and +1.095 ns (measured on this layout, runs/eco-02-equiv.rst) | met |
-| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.076 ns (fast), +0.142 ns (typical), +0.239 ns (slow) | met |
-| throughput, random-key and design-load windows | <= 2.0 cycles per cell | 2.000 at seeds 1 to 3, no drop; 2.000 in the scrub case's window | met |
-| overload, crowded window (keys on six of eight rows) | learned flows keep the slot rate | a descriptor in every slot at seeds 1 to 3 | met (runs/rate-02-overload.rst) |
+| clk_core setup, slow corner, 5% OCV, 0.25 ns uncertainty, every mode | slack >= 0 | +0.216 ns (func and mbist; 1.1.1: +0.683), +1.258 ns (shift and capture); TNS 0 | met; the margin lost is on the sweep's item compare, where repair stops at its 0.2 ns target (runs/power-02.rst) |
+| hold, fast, typical and slow corners, every mode | slack >= 0 | +0.059 ns (fast; 1.1.1: +0.076), +0.131 ns (typical), +0.223 ns (slow) | met; the worst path ends on a gated register, one gate delay late |
+| port budgets and skew at port registers | 0.5 ns skew | passes in every mode and corner | met |
+| workload power, crowded window, typical corner | <= 74.6 mW (the configuration's goal) | 66.1 mW (1.1.1: 87.8 mW) | met; estimate, memories from their Liberty |
+| power with no traffic, same engine | no limit | 32.2 mW (1.1.1: 54.9 mW) | reported |
+| throughput, workload windows | <= 2.0 cycles per cell | 2.000 | met |
 | latency, acceptance to bw_cell | <= 11 cycles | 10 | met |
-| cells | about 30,000 (ceiling 60,000) | the layout's cells are those of 1.0.1 (33,154 logic cells, 35,127 synthesized), 9 of its 306 spares now in use; the patched RTL synthesizes to 35,196 (33,671 logic) | met, stash depth 11 |
-| outline | 1.6:1 at 56%, die <= 3,847,000 um2 | die 2,482.08 x 1,549.80 um (3,846,728 um2), core 2,409.12 x 1,504.44 um; 57.6% at the floorplan, 61.6% placed | met, fixed at the RTL freeze |
-| static IR drop at the workload's power | <= 1.6% (2% at 1.25x power) | 0.825% (9.9 mV, VSS); 1.03% at 1.25x | met |
-| electromigration, 1.25x current | < 0.7 x 0.6 of the LEF DC limit | worst 70.8% of 0.42 x the LEF limit (49.5% of 0.6 x, a Metal1 rail) | met |
-| clock trunk, root to last buffer level | >= 2x minimum width and spacing | 0 faults; no clock net was routed again, so the trunk is that of 1.0.1 (275 trunk nets, 15.5 mm on TopMetal1, 51.1 mm on Metal5, 14.2 mm of drops on Metal4) | met |
-| signal layers | Metal1 to Metal5 | routing check passes; the layers above Metal5 are those of 1.0.1 | met |
-| DRC, LVS | no marker, no waiver | 0 markers under the kit's whole deck (main, extra and density rules), the memories as black boxes; LVS pass | met; the kit's 256x64 memory view is off the 5 nm grid (see below) |
-| metal-only change | no cell added, moved, resized or removed | 0, 0, 0, 0; 26 nets routed again; base layers, placement, ports, pins, pin order, outline, clock tree and the layers above Metal5 unchanged | met |
-| equivalence of the ECO's netlist with its synthesized netlist | proved | all 6,873 registers and 77 outputs proved against the 1.0.1 synthesized netlist with the change applied; that netlist and the final one are each proved equal to the patched RTL and unequal to the 1.0.1 RTL | met |
-| scan shift through every chain, final netlist | pass | 8 chains (977 or 978 flops, and 85), the spare flop taken into use still in its chain | met |
+| cells | about 30,000 (ceiling 60,000) | 32,317 synthesized, 31,161 without buffers and ties | met, stash depth 11 |
+| outline | 1.6:1 at 56%, die <= 3,847,000 um2 | die 2,482.08 x 1,549.80 um (3,846,728 um2), as 1.1.1 | met |
+| outline, pins and layers as release 1.1.1 | equal | 209 pins, 217 shapes, equal (`make handoff-pin-check`) | met |
+| static IR drop at the workload's power | <= 1.6% (2% at 1.25x power) | 0.645% (7.7 mV, VSS); 0.81% at 1.25x | met |
+| electromigration, 1.25x current | < 0.7 x 0.6 of the LEF DC limit | 0 of 469,502 segments and vias over | met |
+| clock trunk, root to last buffer level | >= 2x minimum width and spacing | 0 faults | met |
+| signal layers | Metal1 to Metal5 | routing check passes | met |
+| DRC, LVS | no marker, no waiver | 0 markers under the kit's whole deck; LVS pass | met; the kit's 256x64 memory view is off the 5 nm grid (see below) |
+| function of release 1.1.1 | equal at ports and registers | eqcheck: the synthesized netlist, gates read as enables, acts as the 1.1.1 RTL from any power-up; sign-off equiv proves the final netlist equal to it (6,873 of 6,873 registers) | met |
+| testbench, coverage, mutants | the sign-off's bars | 16 of 16; lines 99.5%, branches 98.8%; mutants 28 of 30 and 17 of 20 | met |
+| scan shift through every chain, final netlist | pass | 8 chains (977 or 978 flops, and 85) | met |
 | memory BIST on the final netlist | pass | done at edge 6664, all 14 macros pass | met |
 | no unknown control output after reset (four-state) | pass | 9 control outputs known on RTL and netlist | met |
-| power, workload's crowded window | | 87.8 mW | estimate: typical corner, memories from their Liberty |
 
 ## What is closed and what is open
 
-**Release 1.1.1 is signed off.** Its sign-off run in `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 0425c52 gave SIGNOFF
-PASS (30 checks), the project's own checks passed in the same run, and the run
-went on to the end of the ECO's hand-off views. The pending list is empty.
-`signoff run --release` on the same build then gave SIGNOFF PASS on both
-configurations (31 checks for 1.1.1, 30 for 1.0.1; runs/eco-02-equiv.rst).
+**Release 1.2 is signed off.** Its sign-off run in the clean `make signoff`
+gave SIGNOFF PASS (29 checks), the project's own checks passed in the same
+run, and the run went on to the end of the hand-off views. `signoff run
+--release` on the same build then gave SIGNOFF PASS (30 checks). The pending
+list is empty.
 
-**Release 1.0.1 stays signed off.** The same `make signoff` rebuilt it from
-the unchanged 1.0.1 sources and gave SIGNOFF PASS (29 checks).
-
-Closed in 1.1.1:
-- The sign-off's equivalence check passes on the ECO: its reference is the
-  1.0.1 synthesized netlist with the change applied (eco/synth_edits_1_1.txt,
-  `make eco-synth-patched`), which eqcheck proves equal to the patched RTL
-  and unequal to the 1.0.1 RTL. The former pending row, which blamed the
-  command, is removed; the fault was the reference.
-- A scrub refused by its hazard tests is exercised (F41): run `table` times
-  16 mover writes and 14 mover copies into the window between the sweep's
-  read of a bad row and its commit, and fails both mutants of the scrub's
-  still-held test (`make eco-mutants`).
-- The metal fill costs the ECO's timing what it cost 1.0.1, within 1 ps.
-
-Closed in 1.1:
-- The sweep scrubs a table row with bad parity (Roller-FQM specification,
-  section Insert, move, stash and sweep). The 1.1 bench puts a soft error
-  into a live flow's row through its own model of the table memory, without
-  reaching inside the design, and `PARITY_COUNT` stops rising one pass later
-  while the flow is learned again and the slot rate holds. The same checks
-  fail on the 1.0.1 RTL.
-- The revision is readable at `STATUS[31:24]`.
-- Two mutants that needed a faulty memory, the BIST issue term and the
-  parity counter's high half, are caught by the 1.1 bench (28 of 30 over all
-  modules and 18 of 20 in control logic on the patched RTL).
-- The change was reviewed before its RTL (design review F35 to F42) and
-  model-checked in a copy of the pipeline model (doc/model_checking.rst).
+Closed in 1.2:
+- 71 clock gates in the units that own their registers, each enabled by the
+  registers' load condition of 1.1.1 and opened by `scan_en` in shift; the
+  plan was reviewed before its RTL (design review F45 to F50).
+- The clock trunk hangs each gate on its branch row in place of a tap, with
+  its own taps and leaf groups; the memories aim their early clock from the
+  free registers.
+- The ECO stage gives a diode of its own to each pin that OpenROAD's antenna
+  check finds on the routed DEF, a case that the router's check passed.
+- Release 1.1 is folded into the sources; the bench equals the locked one.
 
 Open:
-- A stuck bit in a table row makes the row a sink for new flows, which leak
-  their contexts, in both releases (F35). `PARITY_COUNT` rising again after
-  every pass shows it, and the memory BIST then names the macro.
-- `PARITY_COUNT` still cannot tell every case of one upset from many: an
-  upset in a bucket that a busy flow reads in its other way counts at every
-  lookup until the sweep arrives, and an upset in a row that no lookup reads
-  before the sweep is not counted (F36).
-- An upset between the mover's read and write of a row, with a lookup of
-  that flow in the same frame, holds the key twice, in both releases (F43,
-  found by the model only).
-- The 1.1 bench times a mover write or copy into the scrub's window (F41)
-  from the reads that its own table model logs, not from the ports alone.
-  With a fault that stays, the mover-held term of the scrub protects no
-  entry, so its mutant is caught by the rule that a held row is not
-  scrubbed, and not by a lost flow. Stash retries and a path's last write
-  that carries the next start are not timed into the window.
-- The `frozen` table has no `except` list: the spares taken change only
-  their connections, which no kept item compares, and the check fails an
-  entry that matches no change.
-- From 1.0.1, unchanged: the kit's view of `RM_IHPSG13_1P_256x64_c2_bm_bist`
-  has 256 Metal1 pin shapes off the 5 nm grid in each instance (4,096
-  markers when the memories are opened), which the chip team must have
-  corrected or agreed with the foundry (doc/integration.rst); the density
-  fill is not in the extracted timing (runs/fill-03-deck.rst); the global
-  route overflows 97 tracks against the derated capacity with a clean
-  detailed route (runs/route-03-street-density.rst); the mutant survivors
-  of F24 (the free-list refill bit, the register-side reset synchronizer
-  stage, the carried entry's load enable, the sweep candidate's flag);
+- Cuts not made, with their estimates in runs/power-01.rst: memory data pins
+  that toggle while idle (about 1 mW), lookup keys loaded with no valid
+  descriptor (about 1 mW), link reads in all eight banks (up to 4 mW). Each
+  changes values in unused cycles, so the equivalence with 1.1.1 would no
+  longer hold register by register.
+- Setup and hold margins are below those of 1.1.1 (+0.216 and +0.059 ns
+  against +0.683 and +0.076 ns), for the reasons in runs/power-02.rst.
+- A copy whose retire-map gates miss a write is refused by `make
+  equiv-release` only as INCONCLUSIVE, not shown NOT-EQUIVALENT.
+- No fault simulation of scan capture over the 71 gate enables (F49).
+- Mutant survivors: the new 110 (a retire mark's write decode stuck, which
+  the gate of its group masks unless two accesses coincide), and from 1.1.1
+  the free-list refill bit, the register-side reset synchronizer stage, the
+  carried entry's load enable and the sweep candidate's flag. The testbench
+  is locked for this release, so no test was added.
+- From 1.1.1, unchanged: a stuck bit in a table row makes the row a sink for
+  new flows (F35); `PARITY_COUNT` cannot tell every case of one upset from
+  many (F36); an upset between the mover's read and write of a row can hold
+  a key twice (F43, model only); the scrub window trials time mover writes
+  from the testbench's own memory model (F41); the kit's view of
+  `RM_IHPSG13_1P_256x64_c2_bm_bist` has Metal1 pin shapes off the 5 nm grid,
+  which the chip team must have corrected or agreed with the foundry
+  (doc/integration.rst); the density fill is not in the extracted timing;
   table parity errors leak a context until reset (F5); an entry rotating
   behind a blocked insert-queue head is reclaimed late; the delivered SDC
   files serve the flat netlist, not the Liberty model, and the Liberty and
-  LEF views were checked only by the router's timer and our LEF reader; the
-  clock trunk script stopped one trial at a 50% street density cap.
+  LEF views were checked only by the router's timer and our LEF reader.
+- The global route exceeds the derated capacity on 25 gcell edges by 26
+  tracks (1.1.1: 97), with a clean detailed route.
 
 ## Building and testing
 
