@@ -131,12 +131,12 @@ No traffic
 ``make power-idle`` runs the same power check on the window from 386,000 to
 477,000 ns of the workload run, after its last transfer (Power 01).
 
-==========  ======  =====  =========  ======  ========
-release     total   clock  registers  logic   memories
-==========  ======  =====  =========  ======  ========
-1.1.1       54.939  18.919 31.387     3.110   1.523
-1.2 clean   32.236  11.186 16.600     2.928   1.523
-==========  ======  =====  =========  ======  ========
+==========  ======  ======  =========  =====  ========
+release     total   clock   registers  logic  memories
+==========  ======  ======  =========  =====  ========
+1.1.1       54.939  18.919  31.387     3.110  1.523
+1.2 clean   32.236  11.186  16.600     2.928  1.523
+==========  ======  ======  =========  =====  ========
 
 Timing
 ------
@@ -186,6 +186,20 @@ Function and equivalence
   write, clear or check of its own, so it needs two accesses to coincide.
   The testbench is locked for this release, so no test was added, and it
   stays a listed survivor.
+
+Runs of the release
+-------------------
+
+* ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of a370f72,
+  empty build folder: SIGNOFF PASS (29 checks), then the clock trunk,
+  electromigration, scan shift, memory BIST, four-state, ``equiv-release``,
+  power breakdown with its four bad copies, no-traffic power and the
+  hand-off views with their LEF, pin, SDC and model checks, all passing;
+  53 minutes.
+* ``signoff run signoff/roller_fqm.toml --release`` on that build: SIGNOFF
+  PASS (30 checks, ``record`` among them), 20 minutes.
+* ``.ci/run`` with no ``HOME`` on a fresh clone of a370f72, ``CI_JOBS=4``
+  while the release run ran: 7 passed, 0 failed, 17 minutes 59 seconds.
 
 What was not run
 ----------------
