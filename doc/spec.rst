@@ -138,7 +138,7 @@ interface) is one edge inside the specification's limit of 11.
      - read in flight, history compares for D2 made
    * - D2
      - newest head, counts and packet state, emptiness, port B reads the head
-       cell's link word in all eight link macros, commit at edge 3
+       cell's link word in its link macro, commit at edge 3
    * - D3
      - port B writes the freed cell's link word (the old free top)
    * - D4
@@ -150,10 +150,14 @@ interface) is one edge inside the specification's limit of 11.
      - port B writes the head row: the new count, and the new head unless the
        queue became empty
 
-A dequeue of an empty queue passes the same stages and writes nothing. The link
-read of D2 enables all eight macros, because its row is the head found in that
-cycle, which for a second dequeue of one context is the link word arriving in
-that cycle, and every macro enable must come from a register.
+A dequeue of an empty queue passes the same stages and writes nothing. The row
+of the link read in D2 is the head found in that cycle, which for a second
+dequeue of one context is the link word arriving in that cycle, so its bank is
+known only in D2. The read enables of all eight link macros are therefore
+registered in D1, and in D2 the head cell's bank bits take them away from the
+seven macros that do not hold the row. Those seven keep their last output,
+which D4 does not select. The registered enables are low while the functional
+logic is held, so no macro enable rises next to a change of ``BIST_EN``.
 
 Enqueues commit at edges a + 9 and dequeues at edges d + 3, and where both
 commit at one edge the dequeue goes first. This single order decides every
@@ -245,6 +249,11 @@ carries the next path's start, and it never touches one bank twice, so every
 bank makes at most one access per cycle. A lookup reads
 the bank of its bucket in each way and leaves the other bank of each way idle.
 
+The four banks take their write data from one register, which is loaded in
+every cycle. Each bank's data pins are held low except when that bank writes
+(``A_MEN`` and ``A_WEN`` both high), since a data pin that toggles costs power
+at every edge whether the macro is enabled or not.
+
 .. list-table:: Two-port macros
    :header-rows: 1
    :widths: 14 7 57 22
@@ -291,7 +300,7 @@ the bank of its bucket in each way and leaves the other bank of each way idle.
      - the cycle after a pop, then every second cycle
    * - link 0 to 7
      - B
-     - read of the head cell's link word, in all macros
+     - read of the head cell's link word, in its macro
      - D2
    * - link 0 to 7
      - B

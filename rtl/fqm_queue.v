@@ -101,9 +101,9 @@ module fqm_queue (
   output wire [127:0] ln_a_din,
   output wire [127:0] ln_a_bm,
   input  wire [127:0] ln_a_dout,
-  output reg  [7:0]   ln_b_men,
+  output wire [7:0]   ln_b_men,
   output reg  [7:0]   ln_b_wen,
-  output reg  [7:0]   ln_b_ren,
+  output wire [7:0]   ln_b_ren,
   output wire [71:0]  ln_b_addr,
   output wire [127:0] ln_b_din,
   output wire [127:0] ln_b_bm,
@@ -481,30 +481,41 @@ module fqm_queue (
   endgenerate
 
   // LINK PORT B
-  // Head link reads also take all eight banks. Their row is the head found in
-  // this cycle, which may be the link word of the previous dequeue.
+  // Head link reads are prepared for all eight banks a cycle ahead. Their row
+  // is the head found in this cycle, which may be the link word of the
+  // previous dequeue, so the bank is known only in the cycle of the read: the
+  // enables of the other seven banks are taken away then, combinationally, and
+  // only the addressed bank reads. The others keep their last output, which
+  // the dequeue does not select.
   reg          link_b_write;
   reg  [8:0]   link_b_row;
   reg  [15:0]  link_b_word;
+  reg  [7:0]   ln_b_men_q;
+  reg  [7:0]   ln_b_ren_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ln_b_men <= 8'd0;
+      ln_b_men_q <= 8'd0;
       ln_b_wen <= 8'd0;
-      ln_b_ren <= 8'd0;
+      ln_b_ren_q <= 8'd0;
       link_b_write <= 1'b0;
     end else if (dq_commit) begin
-      ln_b_men <= 8'd1 << dq_cell[11:9];
+      ln_b_men_q <= 8'd1 << dq_cell[11:9];
       ln_b_wen <= 8'd1 << dq_cell[11:9];
-      ln_b_ren <= 8'd0;
+      ln_b_ren_q <= 8'd0;
       link_b_write <= 1'b1;
     end else begin
-      ln_b_men <= {8{link_read_next}};
+      ln_b_men_q <= {8{link_read_next}};
       ln_b_wen <= 8'd0;
-      ln_b_ren <= {8{link_read_next}};
+      ln_b_ren_q <= {8{link_read_next}};
       link_b_write <= 1'b0;
     end
   end
+
+  wire [7:0]   link_b_read_bank = 8'd1 << dq_cell[11:9];
+
+  assign ln_b_men = ln_b_men_q & (link_b_write ? 8'hFF : link_b_read_bank);
+  assign ln_b_ren = ln_b_ren_q & link_b_read_bank;
 
   always @(posedge clk) begin
     link_b_row <= dq_cell[8:0];

@@ -1,4 +1,7 @@
 // Single-port 256x64 flow-table bank.
+// The four banks share one data register, which changes in cycles without a
+// write, so each bank's data pins are held low except at its own writes: the
+// macro reads them only when MEN and WEN are both high.
 module fqm_sram_1p256x64 (
   input  wire        clk,
   input  wire        men,
@@ -17,13 +20,15 @@ module fqm_sram_1p256x64 (
   input  wire [63:0] bist_bm
 );
 
+  wire [63:0] write_din = din & {64{men & wen}};
+
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (men),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
-    .A_DIN       (din),
+    .A_DIN       (write_din),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        (bm),
