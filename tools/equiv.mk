@@ -123,13 +123,21 @@ equiv-mutant:
 # RELEASE 1.2 AGAINST RELEASE 1.1.1
 # The synthesized netlist, whose clock gates are read as the enables of their registers, against
 # the RTL of release 1.1.1 (commit 745c74b: the 1.0.1 RTL with the 1.1 patch folded in), from any
-# power-up of the netlist. scan_en is held low, since in shift it opens every gate. A copy of the
-# RTL whose retire-map gates miss the late dequeue write is synthesized the same way and must not
-# pass: its run must end with a verdict of NOT-EQUIVALENT or INCONCLUSIVE (from any power-up no
-# trace reaches that write in the search), so a crash there fails the target.
+# power-up of the netlist. scan_en is held low, since in shift it opens every gate.
+# The checker compares the memories at their pins in every cycle. Release 1.2 holds the table
+# banks' data pins low outside their writes and takes the enables of the seven link banks that a
+# head read does not address, so the reference is the 1.1.1 RTL with tools/equiv_idle_pins.patch
+# applied: those two changes and nothing else. The patch must apply without offset or fuzz.
+# Two copies of the RTL are synthesized the same way and must not pass:
+# - retire-map gates that miss the late dequeue write: its run must end NOT-EQUIVALENT or
+#   INCONCLUSIVE (from any power-up no trace reaches that write in the search);
+# - a head read that enables the bank above the addressed one: its run must end NOT-EQUIVALENT.
+# A crash in either fails the target.
 RELEASE_BASE ?= 745c74b
+RELEASE_PATCH = tools/equiv_idle_pins.patch
 EQUIV_RELEASE_DIR = $(realpath $(BUILD))/equiv_release
 RELEASE_BAD_SED = s/assign group_load\[q\] = (write_valid \&\&/assign group_load[q] = ((enqueue_valid | dequeue_valid) \&\&/
+RELEASE_BANK_SED = s/wire \[7:0\]   link_b_read_bank = 8'd1 << dq_cell\[11:9\];/wire [7:0]   link_b_read_bank = 8'd1 << (dq_cell[11:9] + 3'd1);/
 
 # $(1) folder holding in/net.v and in/ref.v
 define equiv_release_job
@@ -137,27 +145,40 @@ define equiv_release_job
 	  tools/equiv_release.yaml > $(1)/job.yaml
 endef
 
+# $(1) copy's folder, $(2) file, $(3) sed script: one changed line, synthesized as the release
+define equiv_release_bad
+	mkdir -p $(1)/in $(1)/rtl $(1)/synth
+	cp $(RTL_FILES) $(1)/rtl/
+	sed -i '$(3)' $(1)/rtl/$(2)
+	test $$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^>') -eq 1
+	THREADS=$(THREADS) gatesyn tools/synth.tcl $(1)/synth $(SYNTH_SDC) \
+	  $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) > $(1)/synth.log 2>&1
+	cp $(1)/synth/roller_fqm.v $(1)/in/net.v
+	cp $(EQUIV_RELEASE_DIR)/in/ref.v $(EQUIV_RELEASE_DIR)/in/ref.v.boxes $(1)/in/
+	$(call equiv_release_job,$(1))
+	cd $(1) && { eqcheck --config job.yaml > eqcheck.log 2>&1 || true; }
+endef
+
 .PHONY: equiv-release
 equiv-release: synth
-	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/base $(EQUIV_RELEASE_DIR)/in \
-	  $(EQUIV_RELEASE_DIR)/bad/in $(EQUIV_RELEASE_DIR)/bad/rtl $(EQUIV_RELEASE_DIR)/bad/synth
+	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/base $(EQUIV_RELEASE_DIR)/in
 	git archive $(RELEASE_BASE) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/base
+	cd $(EQUIV_RELEASE_DIR)/base && patch -p1 -F0 --no-backup-if-mismatch < $(abspath $(RELEASE_PATCH)) > ../patch.log 2>&1 \
+	  || { cat ../patch.log; echo "EQUIV RELEASE FAIL: $(RELEASE_PATCH) does not apply to the RTL of $(RELEASE_BASE)"; exit 1; }
+	! grep -q -i -e offset -e fuzz $(EQUIV_RELEASE_DIR)/patch.log
 	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_RELEASE_DIR)/in/findings.txt \
 	  -o $(EQUIV_RELEASE_DIR)/in/ref.v $(EQUIV_RELEASE_DIR)/base/rtl/*.v > $(EQUIV_RELEASE_DIR)/ref.log 2>&1
 	cp $(SYNTH_DIR)/roller_fqm.v $(EQUIV_RELEASE_DIR)/in/net.v
 	$(call equiv_release_job,$(EQUIV_RELEASE_DIR))
 	cd $(EQUIV_RELEASE_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; exit $$status
-	cp $(RTL_FILES) $(EQUIV_RELEASE_DIR)/bad/rtl/
-	sed -i '$(RELEASE_BAD_SED)' $(EQUIV_RELEASE_DIR)/bad/rtl/fqm_retire_map.v
-	test $$(diff rtl/fqm_retire_map.v $(EQUIV_RELEASE_DIR)/bad/rtl/fqm_retire_map.v | grep -c '^>') -eq 1
-	THREADS=$(THREADS) gatesyn tools/synth.tcl $(EQUIV_RELEASE_DIR)/bad/synth $(SYNTH_SDC) \
-	  $(addprefix $(EQUIV_RELEASE_DIR)/bad/rtl/,$(notdir $(RTL_FILES))) > $(EQUIV_RELEASE_DIR)/bad/synth.log 2>&1
-	cp $(EQUIV_RELEASE_DIR)/bad/synth/roller_fqm.v $(EQUIV_RELEASE_DIR)/bad/in/net.v
-	cp $(EQUIV_RELEASE_DIR)/in/ref.v $(EQUIV_RELEASE_DIR)/in/ref.v.boxes $(EQUIV_RELEASE_DIR)/bad/in/
-	$(call equiv_release_job,$(EQUIV_RELEASE_DIR)/bad)
-	cd $(EQUIV_RELEASE_DIR)/bad && { eqcheck --config job.yaml > eqcheck.log 2>&1 || true; }
+	$(call equiv_release_bad,$(EQUIV_RELEASE_DIR)/bad,fqm_retire_map.v,$(RELEASE_BAD_SED))
 	@grep -q -E 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(EQUIV_RELEASE_DIR)/bad/eqcheck.log || { \
 	  echo "EQUIV RELEASE FAIL: the copy without the late mark write did not end NOT-EQUIVALENT or INCONCLUSIVE"; \
 	  tail -3 $(EQUIV_RELEASE_DIR)/bad/eqcheck.log; exit 1; }
 	@grep -m1 'Verdict' $(EQUIV_RELEASE_DIR)/bad/eqcheck.log | cut -c1-200
-	@echo "EQUIV RELEASE PASS: the synthesized netlist acts as the 1.1.1 RTL, and the copy without the late mark write is not proved"
+	$(call equiv_release_bad,$(EQUIV_RELEASE_DIR)/bad_bank,fqm_queue.v,$(RELEASE_BANK_SED))
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_RELEASE_DIR)/bad_bank/eqcheck.log || { \
+	  echo "EQUIV RELEASE FAIL: the copy that reads the wrong link bank did not end NOT-EQUIVALENT"; \
+	  tail -3 $(EQUIV_RELEASE_DIR)/bad_bank/eqcheck.log; exit 1; }
+	@grep -m1 'Verdict' $(EQUIV_RELEASE_DIR)/bad_bank/eqcheck.log | cut -c1-200
+	@echo "EQUIV RELEASE PASS: the synthesized netlist acts as the 1.1.1 RTL with the idle-pin patch, the copy without the late mark write is not proved, and the copy that reads the wrong link bank is refused"
