@@ -131,13 +131,14 @@ equiv-mutant:
 # Two copies of the RTL are synthesized the same way and must not pass:
 # - retire-map gates that miss the late dequeue write: its run must end NOT-EQUIVALENT or
 #   INCONCLUSIVE (from any power-up no trace reaches that write in the search);
-# - a head read that enables the bank above the addressed one: its run must end NOT-EQUIVALENT.
+# - a head read that enables the bank beside the addressed one (bank bit 9 inverted): its run
+#   must end NOT-EQUIVALENT.
 # A crash in either fails the target.
 RELEASE_BASE ?= 745c74b
 RELEASE_PATCH = tools/equiv_idle_pins.patch
 EQUIV_RELEASE_DIR = $(realpath $(BUILD))/equiv_release
 RELEASE_BAD_SED = s/assign group_load\[q\] = (write_valid \&\&/assign group_load[q] = ((enqueue_valid | dequeue_valid) \&\&/
-RELEASE_BANK_SED = s/wire \[7:0\]   link_b_read_bank = 8'd1 << dq_cell\[11:9\];/wire [7:0]   link_b_read_bank = 8'd1 << (dq_cell[11:9] + 3'd1);/
+RELEASE_BANK_SED = s/link_b_read_bank = \(.*\) << dq_cell\[11:9\];/link_b_read_bank = \1 << {dq_cell[11:10], ~dq_cell[9]};/
 
 # $(1) folder holding in/net.v and in/ref.v
 define equiv_release_job
