@@ -925,3 +925,66 @@ conditions misses. It found the two serious cases and four minor ones below.
      - ``make equiv-release`` states the claim with the clock gates read as
        enables; the sign-off's equiv ties the final netlist to that
        synthesized netlist.
+
+Review of the idle memory pins of release 1.2.1
+-----------------------------------------------
+
+Release 1.2.1 holds each flow-table bank's data pins low outside its writes
+and lets a head read on link port B enable only the bank of the head cell
+(Memory accesses in the specification). The RTL change was read against the
+specification, the dequeue pipeline, the BIST controller, the memory wrappers
+and the kit's memory model and Liberty before its layout. The reading found
+no consumer of an unread bank's output: the link word is selected by the bank
+bits that D2 registers from the same head cell that drives the enables, and
+the history, parity and forwarding paths use it only under the flags of that
+dequeue. It found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F51
+     - The read enables now follow the head lookup and its forwarding
+       muxes. The slow Liberty asks about 1 ns more setup at ``B_MEN`` than
+       at ``B_ADDR``, whose path had about 1 ns of slack, so two dequeues of
+       one context in consecutive slots could miss setup at ``B_MEN``.
+     - serious
+     - None needed if timing closes. Otherwise the bank would be decoded
+       from the registered sources of the head, with all eight banks
+       enabled only when the head comes from the arriving link word.
+     - Routed layout of the change: worst ``B_MEN`` slack +1.036 ns,
+       ``B_REN`` +1.553 ns, ``B_ADDR`` +1.064 ns at the slow corner, func
+       mode (run record Power 03).
+   * - F52
+     - The proof against 1.1.1 compares the memories at their pins in every
+       cycle, so it fails on the held data pins and the dropped enables.
+       The link read register also holds the old words of unread banks.
+     - serious
+     - The reference of ``make equiv-release`` is the 1.1.1 RTL with the two
+       changes applied as a patch that must apply exactly. The claim is
+       stated for the ports and memory pins, and the specification says
+       which register differs.
+     - ``make equiv-release``: EQUIVALENT to the patched 1.1.1 RTL;
+       NOT-EQUIVALENT against the plain 1.1.1 RTL (287 pins, table data
+       and link enables); a copy that enables the wrong link bank ends
+       NOT-EQUIVALENT.
+   * - F53
+     - Banks 1 to 7 are read later after reset than before, so their
+       outputs and the link read register's words stay unknown longer in a
+       four-state simulation.
+     - minor
+     - None: the select of the link word is known whenever a dequeue uses
+       it.
+     - ``make x-check`` on the RTL and the final netlist.
+   * - F54
+     - A mutant that drops either new AND changes only memory pins in idle
+       cycles, and the locked testbench cannot see it.
+     - minor
+     - None in the design. The sign-off's mutant check sets such a mutant
+       aside as a change of idle memory pins, and one that stays is listed.
+     - Sign-off ``mutants`` of release 1.2.1 (run record Power 03).

@@ -1300,7 +1300,12 @@ Clock gating
 Release 1.2 gates the ``clk_core`` clock of register groups that load
 rarely. The function at the ports and registers stays that of release 1.1.1,
 cycle for cycle, so a gate only takes the place of a load enable that the
-register already has. Each gate is an ``fqm_clock_gate`` (``sg13g2_slgcp_1``)
+register already has. Release 1.2.1 also holds idle memory pins (Memory
+accesses and Pipeline above), after which the link read register keeps the
+old words of the seven link macros that a head read leaves idle. No port and no
+register of the register file sees the difference.
+
+Each gate is an ``fqm_clock_gate`` (``sg13g2_slgcp_1``)
 in the unit that owns its registers. Its enable is the OR of the load
 conditions of its registers at the coming edge. ``scan_en`` on its test
 enable opens it in scan shift, so every chain shifts through every flop. In
