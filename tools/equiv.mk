@@ -124,7 +124,7 @@ equiv-mutant:
 # The synthesized netlist, whose clock gates are read as the enables of their registers, against
 # the RTL of release 1.1.1 (commit 745c74b: the 1.0.1 RTL with the 1.1 patch folded in), from any
 # power-up of the netlist. scan_en is held low, since in shift it opens every gate.
-# The checker compares the memories at their pins in every cycle. Release 1.2 holds the table
+# The checker compares the memories at their pins in every cycle. Release 1.2.1 holds the table
 # banks' data pins low outside their writes and takes the enables of the seven link banks that a
 # head read does not address, so the reference is the 1.1.1 RTL with tools/equiv_idle_pins.patch
 # applied: those two changes and nothing else. The patch must apply without offset or fuzz.
