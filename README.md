@@ -119,9 +119,9 @@ Other targets:
 | `make sim` | the testbench runs on the RTL |
 | `make model` | model checking of the table protocol (outside CI) |
 | `make synth`, `make place`, `make finish FLOW_VARIANT=route` | the flow stage by stage |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views of release 1.2 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views of release 1.2.1 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, pin, SDC and model checks, the supply report and the netlist simulations |
-| `make equiv-release` | eqcheck proof that the synthesized netlist, its clock gates read as enables, acts as the release 1.1.1 RTL, and that a copy with a narrowed gate enable is not proved |
+| `make equiv-release` | eqcheck proof that the synthesized netlist, its clock gates read as enables, acts as the release 1.1.1 RTL with the idle memory pins of 1.2.1 applied (tools/equiv_idle_pins.patch); a copy with a narrowed gate enable is not proved, and a copy that reads the wrong link bank is refused |
 | `make power-breakdown POWER_RUN=DIR`, `make power-idle` | the power of a sign-off run by memory type, register unit and group, clock cell and logic kind; the same power check on a window after the workload's traffic |
 | `make handoff-pin-check` | the LEF abstract's outline, pins and layers against the table of release 1.1.1 (tests/cases/lef_pins_1_1_1.txt) |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
@@ -130,7 +130,8 @@ Other targets:
 
 Release 1.1.1 is rebuilt and signed off from its own tag: check out `v1.1.1`
 (commit 0425c52) into a fresh folder and run `make signoff` there. It builds
-release 1.0.1 and then the 1.1 ECO on its routed layout.
+release 1.0.1 and then the 1.1 ECO on its routed layout. Release 1.2 is
+rebuilt the same way from its tag `v1.2` (commit a370f72).
 
 The sign-off command `signoff` must be installed; only its verdict SIGNOFF
 PASS signs the block off. The synthesis, place-and-route, simulation and
