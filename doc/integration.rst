@@ -7,11 +7,26 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from the whole sign-off run of release 1.2, made by ``make signoff``
-from a clean checkout of commit a370f72 (run record Power 02), and from the
-views that the same run built. Those of releases 1.1.1 and 1.0.1 are in run
-records ECO 02 and Release 02. They must be written again after each new
-sign-off run.
+They come from the whole sign-off run of release 1.2.1, made by ``make
+signoff`` from a clean checkout of commit 78640a8 (run record Power 03), and
+from the views that the same run built. Those of releases 1.2, 1.1.1 and
+1.0.1 are in run records Power 02, ECO 02 and Release 02. They must be
+written again after each new sign-off run.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with two memory cuts. A head read enables only
+the link macro that holds its row, and each flow-table bank's data pins stay
+low outside its writes. The ports, the port budgets, the register file and
+``STATUS`` [31:24] (0x01) are those of 1.2 and 1.1.1, and so are the outline,
+the pins and the supply taps, so a chip floorplan made for either takes 1.2.1
+unchanged. The cells, the clock tree, the routing and the timing model differ.
+The workload power is 60.5 mW, against 66.1 mW for 1.2, so the tap currents
+below are lower. The block's own drop on VSS is higher (0.741% against
+0.645%), with its worst point now at the dequeue registers, which leaves the
+chip grid less of the specification's budget on that rail. Why the drop rose
+with less power was not studied.
 
 Release 1.2
 -----------
@@ -127,8 +142,8 @@ router's own abstract, which closes every layer over
 the pins as well, failed it with 220 faults, and a copy of our LEF with one VDD
 tap removed failed it with 3.
 
-Release 1.2 must drop into every chip floorplan made for release 1.1.1, so we
-hold the outline and pins of the 1.1.1 abstract in a table
+Releases 1.2 and 1.2.1 must drop into every chip floorplan made for release
+1.1.1, so we hold the outline and pins of the 1.1.1 abstract in a table
 (``tests/cases/lef_pins_1_1_1.txt``), written by ``scripts/lef_pins.py`` from
 the hand-off LEF of the clean build of tag v1.1.1. The pin check
 (``make handoff-pin-check``) runs in every ``make signoff`` after the views and
@@ -154,8 +169,8 @@ and neither was analysed.
 The block's own static drop is given in the tables at the end, with the ideal
 supply at the ten taps. Drops of the levels add, so the chip grid's share is
 the specification's 2% at 1.25 times the workload power less the block's own
-drop at that power. With the current figures the chip may drop 1.25% on VDD
-and 1.19% on VSS up to the taps at 1.25 times the power, or 1.0% and 0.96% at
+drop at that power. With the current figures the chip may drop 1.26% on VDD
+and 1.07% on VSS up to the taps at 1.25 times the power, or 1.01% and 0.86% at
 the workload power itself.
 
 The tap currents and drops rest on the power of the sign-off run, which is

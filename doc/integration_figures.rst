@@ -4,9 +4,9 @@
 Figures of the current layout
 =============================
 
-Every figure below comes from release 1.2 sign-off run of make signoff from a clean checkout of commit a370f72 (run record Power 02),
+Every figure below comes from release 1.2.1 sign-off run of make signoff from a clean checkout of commit 78640a8 (run record Power 03),
 and from the hand-off views built from it, on the layout whose DEF has sha256
-6c2a26bd61909ead.
+5223f126ab22a66b.
 
 Pins
 ----
@@ -30,21 +30,21 @@ test           south  Metal2     21    x 1003.68 to 1195.68
 Supply taps
 -----------
 
-Workload power 66.1 mW at 1.2 V. Each tap is a 16 x 16 um TopMetal2 pin.
+Workload power 60.5 mW at 1.2 V. Each tap is a 16 x 16 um TopMetal2 pin.
 
 ====  =====  =======  =======  ============  =============
 rail  edge   x (um)   y (um)   current (mA)  at 1.25x (mA)
 ====  =====  =======  =======  ============  =============
-VDD   south  758.01   11.34    9.46          11.83
-VDD   south  1724.05  11.34    12.03         15.04
-VDD   north  274.99   1538.46  9.38          11.73
-VDD   north  1241.03  1538.46  10.53         13.16
-VDD   north  2207.07  1538.46  13.69         17.11
-VSS   south  274.99   11.34    7.50          9.38
-VSS   south  1241.03  11.34    8.78          10.97
-VSS   south  2207.07  11.34    10.73         13.41
-VSS   north  758.01   1538.46  11.97         14.96
-VSS   north  1724.05  1538.46  16.10         20.12
+VDD   south  758.01   11.34    8.28          10.35
+VDD   south  1724.05  11.34    11.20         14.00
+VDD   north  274.99   1538.46  8.67          10.84
+VDD   north  1241.03  1538.46  9.44          11.80
+VDD   north  2207.07  1538.46  12.84         16.05
+VSS   south  274.99   11.34    6.55          8.19
+VSS   south  1241.03  11.34    7.97          9.96
+VSS   south  2207.07  11.34    10.20         12.75
+VSS   north  758.01   1538.46  10.87         13.59
+VSS   north  1724.05  1538.46  14.86         18.57
 ====  =====  =======  =======  ============  =============
 
 Block drop
@@ -53,8 +53,8 @@ Block drop
 ====  ================  =================  ==================
 rail  static drop (mV)  of the supply (%)  at 1.25x power (%)
 ====  ================  =================  ==================
-VDD   7.20              0.600              0.750
-VSS   7.74              0.645              0.806
+VDD   7.11              0.592              0.740
+VSS   8.89              0.741              0.926
 ====  ================  =================  ==================
 
 Clocks
@@ -67,12 +67,12 @@ smallest clock transition.
 ===============  ========  =================  ==============  ==============  ==============
 corner           clock     mean arrival (ns)  port skew (ns)  model min (ns)  model max (ns)
 ===============  ========  =================  ==============  ==============  ==============
-slow_1p08V_125C  clk_core  1.360              0.18602         0.580           1.615
-slow_1p08V_125C  clk_reg   1.510              0.03964         1.369           1.415
-typ_1p20V_25C    clk_core  0.868              0.12804         0.363           1.063
-typ_1p20V_25C    clk_reg   0.954              0.014806        0.873           0.893
-fast_1p32V_m40C  clk_core  0.585              0.090837        0.243           0.742
-fast_1p32V_m40C  clk_reg   0.651              0.0038134       0.606           0.614
+slow_1p08V_125C  clk_core  1.328              0.2503          0.587           1.627
+slow_1p08V_125C  clk_reg   1.534              0.024831        1.386           1.422
+typ_1p20V_25C    clk_core  0.849              0.16826         0.376           1.048
+typ_1p20V_25C    clk_reg   0.970              0.0064312       0.886           0.898
+fast_1p32V_m40C  clk_core  0.576              0.1168          0.258           0.714
+fast_1p32V_m40C  clk_reg   0.656              0.023302        0.590           0.621
 ===============  ========  =================  ==============  ==============  ==============
 
 Model against sign-off
@@ -86,64 +86,64 @@ the interface.
 mode and corner        interface        figure                  sign-off  model     worst     at port
                                                                 slack ns  slack ns  gap ns
 =====================  ===============  ======================  ========  ========  ========  ==============
-func slow_1p08V_125C   buffer writer    clock to output, early     0.335     0.289    -0.046  bw_cell[5]
-func slow_1p08V_125C   buffer writer    clock to output, late      2.950     2.904    -0.050  bw_cell[5]
-func slow_1p08V_125C   classifier       clock to output, early     0.864     0.846    -0.018  cls_ready
-func slow_1p08V_125C   classifier       clock to output, late      2.371     2.354    -0.017  cls_ready
-func slow_1p08V_125C   classifier       input hold                 0.571     0.573    +0.002  (interface)
-func slow_1p08V_125C   classifier       input setup                1.172     1.066    -0.105  (interface)
-func slow_1p08V_125C   memory BIST      clock to output, early     1.019     1.009    -0.009  mbist_fail
-func slow_1p08V_125C   memory BIST      clock to output, late      4.522     4.521    -0.007  mbist_fail
-func slow_1p08V_125C   register         clock to output, early     0.517     0.477    -0.040  reg_rdata[30]
-func slow_1p08V_125C   register         clock to output, late     17.300    17.255    -0.051  reg_rdata[30]
-func slow_1p08V_125C   register         input hold                 0.394     0.393    -0.000  (interface)
-func slow_1p08V_125C   register         input setup               13.992    14.000    +0.008  (interface)
-func slow_1p08V_125C   scheduler        clock to output, early     0.346     0.301    -0.045  sch_cell[6]
-func slow_1p08V_125C   scheduler        clock to output, late      2.585     2.557    -0.049  sch_cell[6]
-func slow_1p08V_125C   scheduler        input hold                 0.534     0.535    +0.001  (interface)
-func slow_1p08V_125C   scheduler        input setup                1.902     1.907    +0.005  (interface)
-func typ_1p20V_25C     buffer writer    clock to output, early     0.188     0.159    -0.030  bw_cell[5]
-func typ_1p20V_25C     buffer writer    clock to output, late      3.156     3.126    -0.032  bw_cell[5]
-func typ_1p20V_25C     classifier       clock to output, early     0.470     0.455    -0.015  cls_ready
-func typ_1p20V_25C     classifier       clock to output, late      2.833     2.819    -0.014  cls_ready
-func typ_1p20V_25C     classifier       input hold                 0.339     0.340    +0.001  (interface)
-func typ_1p20V_25C     classifier       input setup                2.527     2.530    +0.003  (interface)
-func typ_1p20V_25C     memory BIST      clock to output, early     0.561     0.551    -0.010  mbist_fail
-func typ_1p20V_25C     memory BIST      clock to output, late      5.125     5.122    -0.008  mbist_fail
-func typ_1p20V_25C     register         clock to output, early     0.299     0.273    -0.025  reg_rdata[30]
-func typ_1p20V_25C     register         clock to output, late     17.602    17.572    -0.034  reg_rdata[30]
-func typ_1p20V_25C     register         input hold                 0.217     0.216    -0.001  (interface)
-func typ_1p20V_25C     register         input setup               15.567    15.573    +0.006  (interface)
-func typ_1p20V_25C     scheduler        clock to output, early     0.193     0.163    -0.029  sch_cell[6]
-func typ_1p20V_25C     scheduler        clock to output, late      2.952     2.931    -0.032  sch_cell[6]
-func typ_1p20V_25C     scheduler        input hold                 0.280     0.280    +0.000  (interface)
-func typ_1p20V_25C     scheduler        input setup                2.730     2.734    +0.003  (interface)
-func fast_1p32V_m40C   buffer writer    clock to output, early     0.110     0.090    -0.020  bw_cell[5]
-func fast_1p32V_m40C   buffer writer    clock to output, late      3.272     3.252    -0.022  bw_cell[5]
-func fast_1p32V_m40C   classifier       clock to output, early     0.272     0.261    -0.011  cls_ready
-func fast_1p32V_m40C   classifier       clock to output, late      3.091     3.079    -0.012  cls_ready
-func fast_1p32V_m40C   classifier       input hold                 0.202     0.202    -0.000  (interface)
-func fast_1p32V_m40C   classifier       input setup                3.351     3.353    +0.001  (interface)
-func fast_1p32V_m40C   memory BIST      clock to output, early     0.329     0.320    -0.008  mbist_fail
-func fast_1p32V_m40C   memory BIST      clock to output, late      5.468     5.463    -0.008  mbist_fail
-func fast_1p32V_m40C   register         clock to output, early     0.177     0.160    -0.017  reg_rdata[5]
-func fast_1p32V_m40C   register         clock to output, late     17.773    17.752    -0.024  reg_rdata[30]
-func fast_1p32V_m40C   register         input hold                 0.117     0.114    -0.004  (interface)
-func fast_1p32V_m40C   register         input setup               16.451    16.455    +0.004  (interface)
-func fast_1p32V_m40C   scheduler        clock to output, early     0.111     0.091    -0.020  sch_cell[6]
-func fast_1p32V_m40C   scheduler        clock to output, late      3.156     3.141    -0.022  sch_cell[6]
-func fast_1p32V_m40C   scheduler        input hold                 0.140     0.140    +0.000  (interface)
-func fast_1p32V_m40C   scheduler        input setup                3.178     3.180    +0.003  (interface)
-shift slow_1p08V_125C  scan             clock to output, early     0.647     0.618    -0.029  scan_out[0]
-shift slow_1p08V_125C  scan             clock to output, late     28.207    28.211    -0.032  scan_out[0]
-shift slow_1p08V_125C  scan             input hold                 0.352     0.353    +0.001  (interface)
-shift slow_1p08V_125C  scan             input setup               27.567    23.468    -4.100  (interface)
-shift typ_1p20V_25C    scan             clock to output, early     0.363     0.342    -0.021  scan_out[0]
-shift typ_1p20V_25C    scan             clock to output, late     28.828    28.827    -0.022  scan_out[0]
-shift typ_1p20V_25C    scan             input hold                 0.196     0.196    +0.001  (interface)
-shift typ_1p20V_25C    scan             input setup               28.470    25.883    -2.587  (interface)
-shift fast_1p32V_m40C  scan             clock to output, early     0.213     0.199    -0.014  scan_out[0]
-shift fast_1p32V_m40C  scan             clock to output, late     29.189    29.185    -0.016  scan_out[0]
-shift fast_1p32V_m40C  scan             input hold                 0.116     0.115    -0.000  (interface)
-shift fast_1p32V_m40C  scan             input setup               28.994    27.263    -1.730  (interface)
+func slow_1p08V_125C   buffer writer    clock to output, early     0.512     0.478    -0.034  bw_cell[4]
+func slow_1p08V_125C   buffer writer    clock to output, late      2.372     2.354    -0.039  bw_cell[4]
+func slow_1p08V_125C   classifier       clock to output, early     0.808     0.790    -0.018  cls_ready
+func slow_1p08V_125C   classifier       clock to output, late      2.437     2.418    -0.020  cls_ready
+func slow_1p08V_125C   classifier       input hold                 0.492     0.513    +0.021  (interface)
+func slow_1p08V_125C   classifier       input setup                1.093     1.096    +0.004  (interface)
+func slow_1p08V_125C   memory BIST      clock to output, early     0.629     0.602    -0.027  mbist_fail
+func slow_1p08V_125C   memory BIST      clock to output, late      4.671     4.663    -0.031  mbist_fail
+func slow_1p08V_125C   register         clock to output, early     0.497     0.454    -0.043  reg_rdata[27]
+func slow_1p08V_125C   register         clock to output, late     17.303    17.258    -0.053  reg_rdata[27]
+func slow_1p08V_125C   register         input hold                 0.365     0.366    +0.001  (interface)
+func slow_1p08V_125C   register         input setup               15.728    15.736    +0.008  (interface)
+func slow_1p08V_125C   scheduler        clock to output, early     0.477     0.441    -0.035  sch_evt_ctx[8]
+func slow_1p08V_125C   scheduler        clock to output, late      2.721     2.687    -0.042  sch_evt_ctx[8]
+func slow_1p08V_125C   scheduler        input hold                 0.569     0.569    +0.000  (interface)
+func slow_1p08V_125C   scheduler        input setup                1.947     1.954    +0.007  (interface)
+func typ_1p20V_25C     buffer writer    clock to output, early     0.283     0.260    -0.023  bw_cell[4]
+func typ_1p20V_25C     buffer writer    clock to output, late      2.815     2.801    -0.027  bw_cell[4]
+func typ_1p20V_25C     classifier       clock to output, early     0.437     0.422    -0.015  cls_ready
+func typ_1p20V_25C     classifier       clock to output, late      2.872     2.856    -0.016  cls_ready
+func typ_1p20V_25C     classifier       input hold                 0.267     0.282    +0.015  (interface)
+func typ_1p20V_25C     classifier       input setup                2.554     2.551    -0.003  (interface)
+func typ_1p20V_25C     memory BIST      clock to output, early     0.341     0.321    -0.019  mbist_fail
+func typ_1p20V_25C     memory BIST      clock to output, late      5.220     5.211    -0.022  mbist_fail
+func typ_1p20V_25C     register         clock to output, early     0.286     0.259    -0.027  reg_rdata[27]
+func typ_1p20V_25C     register         clock to output, late     17.602    17.572    -0.035  reg_rdata[27]
+func typ_1p20V_25C     register         input hold                 0.202     0.201    -0.001  (interface)
+func typ_1p20V_25C     register         input setup               16.661    16.667    +0.006  (interface)
+func typ_1p20V_25C     scheduler        clock to output, early     0.273     0.250    -0.023  sch_evt_ctx[8]
+func typ_1p20V_25C     scheduler        clock to output, late      3.021     2.997    -0.028  sch_cell[6]
+func typ_1p20V_25C     scheduler        input hold                 0.296     0.296    -0.001  (interface)
+func typ_1p20V_25C     scheduler        input setup                2.753     2.758    +0.005  (interface)
+func fast_1p32V_m40C   buffer writer    clock to output, early     0.158     0.142    -0.016  bw_cell[4]
+func fast_1p32V_m40C   buffer writer    clock to output, late      3.060     3.049    -0.020  bw_cell[4]
+func fast_1p32V_m40C   classifier       clock to output, early     0.252     0.241    -0.010  cls_ready
+func fast_1p32V_m40C   classifier       clock to output, late      3.116     3.102    -0.014  cls_ready
+func fast_1p32V_m40C   classifier       input hold                 0.137     0.148    +0.011  (interface)
+func fast_1p32V_m40C   classifier       input setup                3.373     3.368    -0.005  (interface)
+func fast_1p32V_m40C   memory BIST      clock to output, early     0.191     0.177    -0.014  mbist_fail
+func fast_1p32V_m40C   memory BIST      clock to output, late      5.531     5.521    -0.017  mbist_fail
+func fast_1p32V_m40C   register         clock to output, early     0.168     0.150    -0.018  reg_rdata[27]
+func fast_1p32V_m40C   register         clock to output, late     17.770    17.749    -0.025  reg_rdata[27]
+func fast_1p32V_m40C   register         input hold                 0.116     0.113    -0.003  (interface)
+func fast_1p32V_m40C   register         input setup               17.173    17.177    +0.004  (interface)
+func fast_1p32V_m40C   scheduler        clock to output, early     0.160     0.145    -0.015  sch_evt_ctx[8]
+func fast_1p32V_m40C   scheduler        clock to output, late      3.186     3.169    -0.020  sch_cell[6]
+func fast_1p32V_m40C   scheduler        input hold                 0.149     0.148    -0.001  (interface)
+func fast_1p32V_m40C   scheduler        input setup                3.192     3.196    +0.004  (interface)
+shift slow_1p08V_125C  scan             clock to output, early     0.584     0.553    -0.031  scan_out[0]
+shift slow_1p08V_125C  scan             clock to output, late     28.020    28.032    -0.034  scan_out[0]
+shift slow_1p08V_125C  scan             input hold                 0.301     0.301    -0.000  (interface)
+shift slow_1p08V_125C  scan             input setup               27.799    23.654    -4.145  (interface)
+shift typ_1p20V_25C    scan             clock to output, early     0.315     0.294    -0.021  scan_out[0]
+shift typ_1p20V_25C    scan             clock to output, late     28.718    28.722    -0.024  scan_out[0]
+shift typ_1p20V_25C    scan             input hold                 0.176     0.175    -0.001  (interface)
+shift typ_1p20V_25C    scan             input setup               28.612    26.001    -2.611  (interface)
+shift fast_1p32V_m40C  scan             clock to output, early     0.180     0.166    -0.015  scan_out[0]
+shift fast_1p32V_m40C  scan             clock to output, late     29.125    29.123    -0.018  scan_out[0]
+shift fast_1p32V_m40C  scan             input hold                 0.097     0.096    -0.001  (interface)
+shift fast_1p32V_m40C  scan             input setup               29.067    27.346    -1.721  (interface)
 =====================  ===============  ======================  ========  ========  ========  ==============

@@ -51,6 +51,9 @@ stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n
 1.2 repair margin 0.6        8a530ee  sign-off [10]  +0.700  0       +0.029   n/a       n/a  n/a            power-02.rst
 1.2, clean checkout          a370f72  sign-off       +0.216  0       +0.059   26        0    61.3%          power-02.rst
 1.2, release bars            a370f72  sign-off       +0.216  0       +0.059   26        0    61.3%          power-02.rst
+1.2.1 idle pins, working     3e73f3c  sign-off [11]  +0.456  0       +0.079   126       0    61.3%          power-03.rst
+1.2.1, clean checkout        78640a8  sign-off       +0.456  0       +0.079   126       0    61.3%          power-03.rst
+1.2.1, release bars          78640a8  sign-off       +0.456  0       +0.079   126       0    61.3%          power-03.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -75,6 +78,13 @@ trial's DEF; the copy has no row in runs/signoff.csv, so ``record`` fails.
 the trial's DEF; the trials of release 1.2 marked "(none)" ran flow scripts
 edited after the commit named before them, and the margin trial overrode
 ``SETUP_SLACK_MARGIN`` on make's command line.
+
+[11] whole ``signoff run`` of the working build, synthesized with four
+threads and laid out with the flow's six; every check passed but ``record``,
+whose power and setup figures had moved. The clean run gave the same figures.
+[12] ``runs/signoff.csv`` also keeps the rows of ``roller_fqm_eco``, written
+by the sign-off of release 1.1.1, because a run rewrites only its own design's
+rows; release 1.1.1 is rebuilt from its tag.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.
