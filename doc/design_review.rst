@@ -933,7 +933,8 @@ Release 1.2.1 holds each flow-table bank's data pins low outside its writes
 and lets a head read on link port B enable only the bank of the head cell
 (Memory accesses in the specification). The RTL change was read against the
 specification, the dequeue pipeline, the BIST controller, the memory wrappers
-and the kit's memory model and Liberty before its layout. The reading found
+and the kit's memory model and Liberty while its first layout ran, and before
+the clean run of the release. The reading found
 no consumer of an unread bank's output: the link word is selected by the bank
 bits that D2 registers from the same head cell that drives the enables, and
 the history, parity and forwarding paths use it only under the flags of that
