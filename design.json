@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.143,
+      "target_ns": 7.143
     },
     {
       "port": "clk_reg",

@@ -1,5 +1,5 @@
 set constraints [file dirname [file normalize [info script]]]
-set core_period 8.333
+set core_period 7.143
 set reg_period 33.333
 source [file join $constraints clocks.sdc]
 

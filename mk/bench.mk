@@ -12,7 +12,7 @@ BENCH_MODELS = tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(SRAM_VERILOG)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
                $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                tb/models/sg13g2_slgcp_1.v
-BENCH_PERIOD_NS = 8.333
+BENCH_PERIOD_NS = 7.143
 
 # One entry per run, with commas between plusargs as in the run's name. The
 # simulator's own report lines start with "- " and are not read.

@@ -3,7 +3,7 @@
 
 module mbist_tb;
 
-  localparam real CORE_PERIOD_NS = 8.333;
+  localparam real CORE_PERIOD_NS = 7.143;
   localparam real REG_PERIOD_NS = 33.333;
   localparam int MACRO_COUNT = 14;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h300;

@@ -3,7 +3,7 @@
 
 module x_reset_tb;
 
-  localparam real CORE_PERIOD_NS = 8.333;
+  localparam real CORE_PERIOD_NS = 7.143;
   localparam real REG_PERIOD_NS = 33.333;
   localparam int SETTLE_EDGES = 4;         // clk_core edges after both releases before checking
   localparam int INIT_TIMEOUT = 2000;
