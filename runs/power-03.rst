@@ -92,7 +92,7 @@ Function and equivalence
 
 * The locked testbench passes its 16 items on the 1.2.1 RTL.
 * ``make equiv-release`` proves the synthesized netlist, clock gates read
-  as enables, equal to the 1.1.1 RTL with tools/equiv_idle_pins.patch
+  as enables, equal to the 1.1.1 RTL with equiv/idle_pins.patch
   applied (EQUIVALENT, certificate accepted). The patch holds the two cuts
   and nothing else, and must apply to the RTL of 745c74b without offset or
   fuzz. Against the plain 1.1.1 RTL the same netlist ends NOT-EQUIVALENT,

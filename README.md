@@ -137,7 +137,7 @@ Other targets:
 | `make synth`, `make place`, `make finish FLOW_VARIANT=route` | the flow stage by stage |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off views of release 1.2.1 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff FLOW_VARIANT=route` | GDS with fill, LEF abstract, a Liberty view per corner, final netlist, SPEF and SDC in build/handoff, with the LEF, pin, SDC and model checks, the supply report and the netlist simulations |
-| `make equiv-release` | eqcheck proof that the synthesized netlist, its clock gates read as enables, acts as the release 1.1.1 RTL with the idle memory pins of 1.2.1 applied (tools/equiv_idle_pins.patch); a copy with a narrowed gate enable is not proved, and a copy that reads the wrong link bank is refused |
+| `make equiv-release` | eqcheck proof that the synthesized netlist, its clock gates read as enables, acts as the release 1.1.1 RTL with the idle memory pins of 1.2.1 applied (equiv/idle_pins.patch); a copy with a narrowed gate enable is not proved, and a copy that reads the wrong link bank is refused |
 | `make power-breakdown POWER_RUN=DIR`, `make power-idle` | the power of a sign-off run by memory type, register unit and group, clock cell and logic kind; the same power check on a window after the workload's traffic |
 | `make handoff-pin-check` | the LEF abstract's outline, pins and layers against the table of release 1.1.1 (tests/cases/lef_pins_1_1_1.txt) |
 | `make integration-figures FLOW_VARIANT=route` | the figure tables of doc/integration.rst, from the last hand-off |
