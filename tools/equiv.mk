@@ -126,7 +126,7 @@ equiv-mutant:
 # power-up of the netlist. scan_en is held low, since in shift it opens every gate.
 # The checker compares the memories at their pins in every cycle. Release 1.2.1 holds the table
 # banks' data pins low outside their writes and takes the enables of the seven link banks that a
-# head read does not address, so the reference is the 1.1.1 RTL with tools/equiv_idle_pins.patch
+# head read does not address, so the reference is the 1.1.1 RTL with equiv/idle_pins.patch
 # applied: those two changes and nothing else. The patch must apply without offset or fuzz.
 # Two copies of the RTL are synthesized the same way and must not pass:
 # - retire-map gates that miss the late dequeue write: its run must end NOT-EQUIVALENT or
@@ -135,7 +135,7 @@ equiv-mutant:
 #   must end NOT-EQUIVALENT.
 # A crash in either fails the target.
 RELEASE_BASE ?= 745c74b
-RELEASE_PATCH = tools/equiv_idle_pins.patch
+RELEASE_PATCH = equiv/idle_pins.patch
 EQUIV_RELEASE_DIR = $(realpath $(BUILD))/equiv_release
 RELEASE_BAD_SED = s/assign group_load\[q\] = (write_valid \&\&/assign group_load[q] = ((enqueue_valid | dequeue_valid) \&\&/
 RELEASE_BANK_SED = s/link_b_read_bank = \(.*\) << dq_cell\[11:9\];/link_b_read_bank = \1 << {dq_cell[11:10], ~dq_cell[9]};/
