@@ -2,7 +2,7 @@ Roller-FQM integration notes
 ============================
 
 ``roller_fqm`` is delivered as a hard block: one flat layout in IHP SG13G2 with
-14 SRAM macros, two clocks (``clk_core`` at 120 MHz, ``clk_reg`` at 30 MHz) and
+14 SRAM macros, two clocks (``clk_core`` at 140 MHz, ``clk_reg`` at 30 MHz) and
 one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
@@ -190,7 +190,7 @@ Clocks
      - clocks
    * - func
      - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 0
-     - ``clk_core`` 8.333 ns, ``clk_reg`` 33.333 ns
+     - ``clk_core`` 7.143 ns, ``clk_reg`` 33.333 ns
    * - shift
      - ``test_mode`` = 1, ``scan_en`` = 1
      - both 40 ns
@@ -271,7 +271,7 @@ The memory BIST tests all 14 macros in parallel at ``clk_core``:
 1. Raise ``mbist_en`` (asynchronous, synchronized inside) and hold it. The
    datapath is held in reset, and ``cls_ready`` and ``sch_deq_ready`` fall.
 2. ``mbist_done`` rises at the 6,664th ``clk_core`` edge after the first edge
-   that samples ``mbist_en`` = 1, about 55.5 us at 120 MHz. ``mbist_fail`` is
+   that samples ``mbist_en`` = 1, about 47.6 us at 140 MHz. ``mbist_fail`` is
    valid with it and is 1 if any macro failed. ``BIST_STATUS`` names the
    failing macros over the register port.
 3. Lower ``mbist_en`` once ``mbist_done`` has been seen. The datapath leaves

@@ -50,7 +50,8 @@ load.
      - 1
      -
      -
-     - core clock, 8.333 ns (120 MHz), 40 ns in scan shift and capture
+     - core clock, 7.143 ns (140 MHz; 8.333 ns in release 1.2.1), 40 ns in scan
+       shift and capture
    * - ``clk_reg``
      - in
      - 1
@@ -441,8 +442,9 @@ The port uses a four-phase level handshake on ``clk_reg``.
    after it has seen ``reg_ack`` = 0.
 
 The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers two
-synchronizer stages in each direction and the access. At 120 MHz and 30 MHz the
-top unit bench sees ``reg_ack`` rise four ``clk_reg`` edges after the block
+synchronizer stages in each direction and the access. At 120 MHz and 30 MHz
+(release 1.2.1's grade; not run again at 140 MHz, where the core's stages take
+less time) the top unit bench sees ``reg_ack`` rise four ``clk_reg`` edges after the block
 first samples ``reg_req`` at 1, and fall four edges after it first samples 0,
 so a master that answers each change at its next edge completes one access
 every ten ``clk_reg`` cycles (333 ns). After ``rst_core_n`` the port stays
@@ -633,7 +635,7 @@ Software tells the releases apart by ``STATUS`` [31:24] and must mask
 parity keeps it until the mover overwrites the slot, so one soft error is
 counted by every lookup of its bucket until then. In release 1.1 the table
 sweep writes such a row back empty when it reaches it, so after one soft error
-``PARITY_COUNT`` stops rising within one sweep pass (4,188 core cycles, 34.9
+``PARITY_COUNT`` stops rising within one sweep pass (4,188 core cycles, 29.9
 us), unless the mover happens to hold the row at the sweep's visit, which puts
 the scrub off to a later pass. An error in a row that no lookup reads before
 the sweep is not counted. A count that rises again after every pass means a
@@ -659,7 +661,7 @@ cell is lost. Descriptors that were accepted and have not had their
 learn drops included, are not counted. The controller then tests all 14 macros in parallel at the core
 clock, sets ``BIST_STATUS``, raises ``mbist_done`` and, if a macro failed,
 ``mbist_fail``. ``mbist_done`` rises at the 6,664th ``clk_core`` edge after the
-first edge that samples ``mbist_en`` = 1, about 55.5 us. ``mbist_en`` must
+first edge that samples ``mbist_en`` = 1, about 47.6 us. ``mbist_en`` must
 stay 1 until ``mbist_done`` is seen.
 
 When ``mbist_en`` falls, the datapath leaves reset four edges after the pin

@@ -5,7 +5,9 @@ Roller-FQM is the per-flow queue manager of the fiber-node traffic manager. It
 learns flows into a two-way cuckoo-hash table, gives each flow a queue context,
 links 64-byte cells into one list per context and hands cell addresses to the
 buffer writer and the scheduler. It is one flat block, ``roller_fqm``, in IHP
-SG13G2 at 120 MHz (8.333 ns), with 14 SRAM macros and about 30,000 cells.
+SG13G2 at 140 MHz (7.143 ns), with 14 SRAM macros and about 30,000 cells.
+Release 1.3 is this 140 MHz grade. Release 1.2.1 is the same design, port for
+port and cycle for cycle, laid out for 120 MHz (8.333 ns).
 
 What the block shows at its ports and registers, with every latency and every
 case in which two requests meet, is given in the Roller-FQM interface. This
@@ -165,13 +167,72 @@ queue length, drop, free-list pop, retire mark and event, and is the order that
 the Roller-FQM interface gives with ``K_VIS``.
 
 Every SRAM output goes into a flop at the macro pins with no logic in between,
-and nothing uses read data in the cycle of the read. The slow Liberty gives up
-to 5.5 ns from clock to data for the single-port 256x64 macro and up to 6.9 ns
-for the two-port macros, before the 5% derate and 0.25 ns of uncertainty. The
-macros receive about 0.5 ns of early clock from the clock tree to keep the
-two-port read inside the period. Each output of the link and context macros
-also feeds a BIST capture flop, so it drives two flops, which placement may
-pull apart.
+and nothing uses read data in the cycle of the read. Each output of the link
+and context macros also feeds a BIST capture flop, so it drives two flops.
+
+Memory reads and the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro read must end in the macro's own cycle. Its budget is the slow
+Liberty's clock-to-output with the 5% late derate, plus the capture flop's
+setup (0.35 ns for ``sg13g2_sdfrbpq_1`` at the slews of a short stub), 0.05 ns
+for the stub from the pin to that flop and the 0.25 ns setup uncertainty. What
+exceeds the period is given to the macro as early clock against its capture
+flops. The slow Liberty's range covers its output load and clock slew tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - macro
+     - clock to output, ns
+     - with derate, ns
+     - early clock needed at 7.143 ns
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 5.04 to 5.46
+     - 5.29 to 5.73
+     - none (-1.20 to -0.76)
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 6.25 to 6.67
+     - 6.56 to 7.00
+     - 0.07 to 0.51
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 6.45 to 6.86
+     - 6.77 to 7.21
+     - 0.28 to 0.71
+
+The kit's datasheet gives 6.62 ns from clock to output for the 512x32 macro at
+the slow corner. At 7.143 ns the two-port reads therefore fit their own cycle
+only with their capture flops beside the pins and 0.25 to 0.5 ns of early
+clock. At 150 MHz (6.667 ns) the 512x32 read would need up to 1.19 ns of early
+clock, which its own inputs could not give up, so 140 MHz is the fastest grade
+of this pipeline.
+
+The early clock is taken from the time of the macro's inputs. The slow
+Liberty's setup at the macro pins is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - pins
+     - setup, ns, over the slew tables
+   * - ``ADDR``
+     - -1.27 to -0.07
+   * - ``DIN`` and ``BM``
+     - -1.10 to -0.12
+   * - ``MEN``, ``WEN``, ``REN``
+     - -0.61 to +0.97, above 0.5 only for input slews over 0.35 ns
+
+The clock script reads each macro's clock-to-output at its placed load from the
+timer, derives the early clock from the budget above with 0.25 ns added,
+because a padded memory's clock came out 0.2 ns later at sign-off than in the
+estimate before routing (run record Speed 02), and aims the macro's clock that far ahead of the
+earliest flop that captures its outputs (Clock distribution). The table banks,
+whose reads fit, keep 0.3 ns of early clock, so that their address and data
+meet the fast corner's hold (up to 0.64 ns in the fast Liberty) through the
+launch registers' own delay. After the repairs the script reports the worst
+setup slack at each macro's inputs.
 
 Rate
 ~~~~
@@ -421,7 +482,7 @@ overwrites it when a path needs the slot. In release 1.0.1 the sweep does not
 scrub the row, so one upset is counted at every lookup of its bucket until a
 path happens to need the slot. In release 1.1 the sweep writes the row back
 empty when it reaches it (see Sweep below), so one upset is counted only by
-the lookups made before that, normally within one pass (34.9 us). Since no
+the lookups made before that, normally within one pass (29.9 us). Since no
 valid entry names the corrupted entry's context any more, the sweep never
 frees it, and it stays allocated until the next reset, in both releases. We
 accept this leak of one context per soft error in the table. While the
@@ -532,7 +593,7 @@ Sweep
   finds it written, so the sweep never frees a carried flow. Such a flow is
   freed once it lands in a row or the stash. A pass visits
   1,024 + 2 x ``STASH_DEPTH`` + 1 places, which at four cycles each is 4,188
-  cycles (34.9 us) at ``STASH_DEPTH`` = 11. A marked context is normally aged
+  cycles (29.9 us) at ``STASH_DEPTH`` = 11. A marked context is normally aged
   at the first visit and freed at the next. An invalidation that is refused
   is tried again on the next pass.
 
@@ -591,7 +652,7 @@ state (open, and within open, discard), a retire mark and an age bit.
 * A sweep visit that finds the context marked and its age bit clear only sets
   the age bit. The context is freed at a later visit that finds it marked and
   aged, so it must stay idle, with no decision naming it, from one visit to
-  the next. A flow whose packets come closer than one sweep pass (34.9 us)
+  the next. A flow whose packets come closer than one sweep pass (29.9 us)
   therefore keeps its context and its table entry between packets. Without
   the age bit, a flow that sends one two-cell packet every 17.4 us (512 flows
   at 29.4 M packets per second) has an empty queue at most sweep visits, and
@@ -877,7 +938,7 @@ Clocks and crossings
      - clocks
    * - func
      - ``test_mode`` = 0, ``scan_en`` = 0, ``mbist_en`` = 0
-     - ``clk_core`` 8.333 ns, ``clk_reg`` 33.333 ns, asynchronous
+     - ``clk_core`` 7.143 ns, ``clk_reg`` 33.333 ns, asynchronous
    * - shift
      - ``test_mode`` = 1, ``scan_en`` = 1
      - both 40 ns
@@ -921,18 +982,21 @@ The register port crossing carries these signals:
      - core out of reset and past its first sweep
    * - captured write flag, address and write data to the core
      - qualified hold
-     - stable from one ``clk_reg`` edge before the request rises until the
+     - loaded at the edge at which the request rises, stable until the
        acknowledge has fallen
    * - core read data to ``clk_reg``
      - qualified hold
-     - loaded one ``clk_core`` edge before the acknowledge rises, held until
-       the next read
+     - loaded at the edge at which the acknowledge rises, held until the next
+       read
 
-A held bus is sampled no earlier than two edges of the receiving clock after
-its qualifying level changed, so the 8 ns bound leaves more than one period of
-margin. The top unit bench measures ``reg_ack`` high four ``clk_reg`` edges
+A held bus is loaded at the same edge as the level that qualifies it, and it
+is used no earlier than two edges of the receiving clock after that level
+arrives, so the core uses it at least 21.4 ns after it was launched and the
+register side at least 66.7 ns after. The 8 ns bound leaves 13.4 ns of margin
+at 140 MHz. The top unit bench measures ``reg_ack`` high four ``clk_reg`` edges
 after the block first samples ``reg_req`` at 1, and low four edges after it
-samples 0, at 120 MHz and 30 MHz.
+samples 0, at 120 MHz and 30 MHz (release 1.2.1's grade, not run again at
+140 MHz).
 
 Floorplan
 ---------
@@ -1234,8 +1298,11 @@ middles of four slices of equal sink count, each with a column driver and a
 lower and an upper spine. Metal5 branch rows, placed by sink count in the
 cell bands, carry branch buffers that drive taps at groups of about 48
 registers, and the tree builder builds only the leaf trees below the taps.
-Each memory hangs on its own buffer two levels above the taps, which gives
-it its early clock without padding. Root, column, spine and gated nets are
+Each memory hangs on its own buffer two levels above the taps, on its column's
+feed run, and the head and tail memories one level higher, on the root net,
+because their reads need about 0.5 ns of early clock against their capture
+flops. Buffers beside a memory pad its clock up to its aim (Memory reads and
+the period). Root, column, spine and gated nets are
 drawn on TopMetal1 with Metal5 spurs before detailed routing, because the
 detailed router does not keep to the guide layers. Branch and tap nets are
 left to the router.
@@ -1291,8 +1358,7 @@ faults over 254 trunk nets), and 929 leaf nets at the normal rules.
      - 0.42
 
 The widths are read back from the routed database by a project script. The
-macros take about 0.5 ns of early clock, which keeps the two-port reads inside
-the period and covers the wire from each macro output to its capture flops.
+early clock of each macro is derived under Memory reads and the period.
 
 Clock gating
 ------------
@@ -1393,9 +1459,17 @@ builder is not used below a gate, since it put two more levels under a gate
 whose registers are spread over its unit. Gated registers therefore see the
 clock one gate delay later than free ones (about 0.2 ns at the slow corner),
 which costs paths from gated to free registers that much of their setup slack
-and is repaired for hold. The memories' early clock is aimed from the mean
-arrival of the free registers alone, since the memories' outputs are taken by
-free registers only.
+and is repaired for hold. The memories' early clock is aimed from the
+earliest arrival among each memory's own capture flops.
+
+The two BIST capture gates take 640 flops, which stand in lines in front of the
+two-port memories' output pins, 21 to 24 um apart. Each gated run gets at
+most four taps, because each tap's spur needs a row stretch of its own and the
+link channels have about 30 rows between their halos. A run is split into
+groups of up to eight flops within 200 um until it has four. A group that is
+still larger or wider gets a leaf tree from the tree builder below its tap,
+so its flops see the clock one or two levels later than the others, which
+the sign-off's timing of the capture and compare paths covers.
 
 A trial with ``sg13g2_buf_4`` leaves under the taps saved about 2 mW but let
 the tree builder stack up to six levels under a tap, which put registers
