@@ -453,6 +453,11 @@ foreach row $rows {
 # The memories hang two levels above the taps, on their column's feed run, through a buffer
 # of their own in front of their clock pins; the tree hook later pads each to its aim. The
 # buffer stands clear of the macro's halo and takes a row of its own for its Metal5 spur.
+# The head and tail memories read in up to 7.2 ns and need about 0.5 ns more early clock
+# than the capture flops' earliest arrival, more than the column level gives them, so their
+# buffers hang one level higher, on the root net. A trial that hung every two-port memory on
+# two memory roots beside the root made the northern ones later, through Metal5 spurs across
+# the core's width (run record Speed 02).
 dict for {memory pins} $memories {
     set instance [$block findInst $memory]
     set x [median [lmap pin $pins { lindex $pin 0 }]]
@@ -469,7 +474,11 @@ dict for {memory pins} $memories {
     }
     set stem [regsub -all {[^A-Za-z0-9_]} [lindex [split $memory .] 0] _]
     set buffer [new_buffer clk_core_memory_$stem $tap_cell A $x $feed_y]
-    [$buffer findITerm A] connect [lindex $column_nets [spine_of $x]]
+    if {[string match RM_IHPSG13_2P_512x32_* [[$instance getMaster] getName]]} {
+        [$buffer findITerm A] connect $root_net
+    } else {
+        [$buffer findITerm A] connect [lindex $column_nets [spine_of $x]]
+    }
     set memory_net [new_net clk_core_memory_$stem $buffer]
     foreach pin $pins { [lindex $pin 2] connect $memory_net }
 }
@@ -483,8 +492,12 @@ dict for {memory pins} $memories {
 # column with up to eight gated taps on Metal5 spurs. A tap takes up to eight registers
 # within 100 um and drives them itself; only a larger group gets a tree below it. The gate,
 # its buffer and the gated driver stand in for the column, spine and branch levels, so gated
-# and other registers see about the same clock.
-set gated_span 100.0
+# and other registers see about the same clock. The BIST capture flops of the two-port
+# memories stand in lines in front of the output pins, 21 to 24 um apart, and each tap's spur
+# takes a row stretch of its own, so a gated run gets at most four taps, which the rows of a
+# link channel can hold. A tap of more than eight registers gets a tree from the builder.
+set gated_span 200.0
+set gated_taps_per_run 4
 set gate_index 0
 set gated_nets {}
 foreach gate $gates {
@@ -548,7 +561,7 @@ foreach gate $gates {
 
         # Each tap stands at the register nearest the middle of its group, so that it lies
         # in a row of cells, and takes a stretch of a row of its own for its spur.
-        set groups [compact_groups $members $gated_span 8 8]
+        set groups [compact_groups $members $gated_span 8 $gated_taps_per_run]
         set tap 0
         foreach cluster $groups {
             set group_x [median [lmap sink $cluster { lindex $sink 0 }]]

@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TIE_SEPARATION = 20
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/macro_capture.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SPARE_CELLS_TCL = $(FLOW_DIR)/spare_cells.tcl
 export SCAN_CHAINS = 8

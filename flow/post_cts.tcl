@@ -58,14 +58,22 @@ foreach clock {clk_core clk_reg} {
 # PORT BUFFERS
 # The scan chains are stitched onto the scan inputs after the ports were buffered, so those
 # inputs reach their first flop directly. Every input that drives a cell other than a buffer
-# gets one, kept through the repairs below.
+# gets one. The buffers that placement put on the other inputs are kept too, since repair at
+# 7.143 ns otherwise takes some of them out (19 classifier inputs in run record Speed 02).
 set port_buffers {}
+set kept {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set direct 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^sg13g2_(buf|dlygate|antenna)} $master]} {
+            set direct 1
+        } elseif {[string match sg13g2_buf* $master] && [[$iterm getInst] getName] ni $kept} {
+            lappend kept [[$iterm getInst] getName]
+        }
     }
     if {!$direct} continue
     regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ stem
@@ -73,7 +81,8 @@ foreach bterm [$block getBTerms] {
         -buffer_name port_${stem} -net_name port_${stem}]
 }
 if {[llength $port_buffers]} { set_dont_touch $port_buffers }
-utl::info FLW 965 "Port buffers added: [llength $port_buffers]"
+if {[llength $kept]} { set_dont_touch [get_cells $kept] }
+utl::info FLW 965 "Port buffers: [llength $port_buffers] added, [llength $kept] from placement kept through repair"
 
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -86,27 +95,57 @@ set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
 # USEFUL SKEW AT THE MEMORIES
-# The memory reads take most of the period, so every memory clock pin is aimed about half a
-# nanosecond ahead of the mean register arrival. Each memory has its own buffer on its
-# column's feed run, two levels above the taps. Buffers inserted beside it, before the
-# memory's pins, pad an arrival that is too early up to the aim, because a tree level is
-# coarser than the aim.
-# Registers behind the unit clock gates see the clock one gate later and never take memory
-# data, so they are left out of the mean.
-set early_clock 0.5
-set register_arrivals {}
-set memory_pins {}
+# Each memory's clock is aimed ahead of the earliest flop that captures its outputs by the
+# memory's own read budget: its clock-to-output at the placed load (slow corner, late
+# derate, as the timer gives it), the capture flop's setup, the stub to that flop and the
+# setup uncertainty, less the period, and 0.25 ns more, because a padded memory's clock read
+# 0.2 ns later at sign-off than in this estimate (run record Speed 02). Each memory has its own buffer, two
+# levels above the taps or, for the head and tail memories, on the root net. Buffers
+# inserted beside it, before the memory's pins, pad an arrival that is too early up to the
+# aim, because a tree level is coarser than the aim.
+# A memory whose read fits the period keeps a floor of early clock, so that its address and
+# data meet the fast corner's hold (up to 0.64 ns in the kit's Liberty) through the launch
+# registers' own delay rather than through delay cells at its pin edge.
+set period [get_property [get_clocks clk_core] period]
+set ::capture_setup 0.35
+set ::stub_wire 0.05
+set ::setup_uncertainty 0.25
+set early_floor 0.3
+set estimate_margin 0.25
+
+proc memory_read_budget {memory period} {
+    global capture_setup stub_wire setup_uncertainty
+    set clock_arrival [pin_arrival $memory/[lindex [dict get $::memory_pins $memory] 0]]
+    set output_arrival 0.0
+    set capture_arrival {}
+    foreach pin [get_pins $memory/*_DOUT*] {
+        set output_arrival [expr {max($output_arrival, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set clock_pin [get_pins -quiet [get_full_name [get_property $load instance]]/CLK]
+            if {[llength $clock_pin]} { lappend capture_arrival [get_property $clock_pin arrival_max_rise] }
+        }
+    }
+    set clock_to_output [expr {$output_arrival - $clock_arrival}]
+    set early [expr {$clock_to_output + $capture_setup + $stub_wire + $setup_uncertainty - $period}]
+    list $clock_to_output $early [tcl::mathfunc::min {*}$capture_arrival]
+}
+
+set ::memory_pins {}
 foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
     set instance [get_property $pin instance]
     if {[string match RM_IHPSG13_* [get_property $instance ref_name]]} {
-        dict lappend memory_pins [get_full_name $instance] [get_property $pin name]
-    } elseif {![string match clk_core_unit_leaf_* [get_full_name [get_nets -of_objects $pin]]]} {
-        lappend register_arrivals [get_property $pin arrival_max_rise]
+        dict lappend ::memory_pins [get_full_name $instance] [get_property $pin name]
     }
 }
-set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set aim [expr {$mean_arrival - $early_clock}]
-utl::info FLW 962 [format "clk_core: mean register arrival %.3f ns, memory clock aim %.3f ns" $mean_arrival $aim]
+set memory_pins $::memory_pins
+set memory_aims {}
+dict for {memory pins} $memory_pins {
+    lassign [memory_read_budget $memory $period] clock_to_output early capture
+    set aim [expr {$capture - max($early + $estimate_margin, $early_floor)}]
+    dict set memory_aims $memory $aim
+    utl::info FLW 962 [format "%s: clock to output %.3f ns, read budget needs %.3f ns early, earliest capture %.3f ns, aim %.3f ns" \
+        $memory $clock_to_output $early $capture $aim]
+}
 
 set skew_buffer sg13g2_buf_4
 dict for {memory pins} $memory_pins {
@@ -116,6 +155,7 @@ dict for {memory pins} $memory_pins {
     set box [$feeder getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set stem [regsub -all {[^A-Za-z0-9_]} $memory _]
+    set aim [dict get $memory_aims $memory]
     set buffers {}
     set arrival [pin_arrival $memory/[lindex $pins 0]]
     while {$arrival < $aim - 0.1 && [llength $buffers] < 6} {
@@ -154,3 +194,17 @@ check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# MEMORY INPUT SIDE
+# The early clock comes out of the time of every path into the memory's own pins.
+dict for {memory pins} $memory_pins {
+    set worst {}
+    foreach pin [get_pins $memory/*] {
+        if {[get_property $pin direction] ne "input" || [string match *CLK [get_property $pin name]]} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < 1e6} { lappend worst $slack }
+    }
+    if {[llength $worst]} {
+        utl::info FLW 968 [format "%s: worst setup slack at its inputs %.3f ns" $memory [tcl::mathfunc::min {*}$worst]]
+    }
+}
