@@ -174,10 +174,20 @@ set hold [worst_slack -min]
 utl::info FLW 946 [format "ECO: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
 
 # TIMING REPAIR
-# Only a violation opens the placement. Repair moves and adds cells, so the fillers go first
-# and every net on a new, moved or resized cell is routed again.
+# Only a violation, or hold under its margin, opens the placement. Repair moves and adds
+# cells, so the fillers go first and every net on a new, moved or resized cell is routed
+# again. The hold margin keeps 0.05 ns in hand on the scan paths between the two capture
+# flops of a memory pin, which stand side by side on different clock branches and came out
+# at +0.019 ns at the fast corner (run record Speed 02). Hold repair on the global route's
+# estimate left them as they were, so each endpoint that the extracted parasitics show under
+# the margin gets a delay cell of its own in front of its pin first.
+set hold_margin 0.05
+set short_hold {}
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend short_hold [get_full_name [get_property [lindex [get_property $end points] end] pin]]
+}
 set repaired 0
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $hold_margin} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -185,9 +195,16 @@ if {$setup < 0 || $hold < 0} {
     remove_fillers
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
+    set index 0
+    foreach pin $short_hold {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
+            -buffer_name eco_hold_$index -net_name eco_hold_$index
+        incr index
+    }
+    utl::info FLW 957 "ECO: $index delay cells in front of hold endpoints under $hold_margin ns"
     estimate_parasitics -global_routing
     if {$setup < 0} { repair_timing -setup -setup_margin 0 }
-    if {$hold < 0} { repair_timing -hold -hold_margin 0 }
+    if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
     detailed_placement
     set changed {}
     foreach inst [$block getInsts] {
