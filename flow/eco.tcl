@@ -225,9 +225,116 @@ if {$setup < 0 || $hold < $hold_margin} {
         $repaired [worst_slack -max] [worst_slack -min]]
 }
 
+# TRUNK NETS
+# The router sometimes ends a clock trunk wire with a short piece at the default width on
+# Metal5, between a via that it placed at the default rule and the rule-width wire (12 pieces
+# of 0.2 to 0.24 um on 11 nets in run record Speed 02), which the trunk rule does not allow.
+# Routing those nets again, alone or with their neighbours, moved the pieces but did not
+# remove them. The project's trunk check lists the nets from the routed DEF, and each such
+# piece, a two-point path on Metal5 or TopMetal1 with no rule and at most 0.3 um long, is
+# written again at the trunk rule's width; every other path of the net is copied as it is.
+# Sign-off's DRC judges the result.
+set trunk_check [file join [file dirname [file normalize [info script]]] .. scripts check_clock_trunk.py]
+proc trunk_list {} {
+    global block trunk_check
+    set def $::env(RESULTS_DIR)/5_4_trunk.def
+    set list $::env(RESULTS_DIR)/5_4_trunk.txt
+    file delete -force $list
+    write_def $def
+    catch {exec python3 $trunk_check $def $::env(TECH_LEF) --nets $list} report
+    file delete -force $def
+    if {![file exists $list]} { utl::error FLW 955 "ECO: the trunk check did not run: $report" }
+    set nets {}
+    set stream [open $list]
+    foreach name [split [string trim [read $stream]] \n] {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { utl::error FLW 956 "ECO: no net $name for the trunk rule" }
+        lappend nets $net
+    }
+    close $stream
+    return $nets
+}
+
+# A wire is read as paths, each a layer, a rule or none, and its points, vias and patches in
+# order. Trunk nets hold no junctions, pins or colours in their wires; any other opcode stops.
+proc read_paths {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set rules {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH} {
+            lappend paths [list [$decoder getLayer] [$decoder getWireType] NULL {}]
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            set rule [$decoder getRule]
+            lset paths end 2 $rule
+            dict set rules [[lindex $paths end 0] getName] $rule
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            lset paths end 3 [linsert [lindex $paths end 3] end [list point {*}[$decoder getPoint]]]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            lset paths end 3 [linsert [lindex $paths end 3] end [list techvia [$decoder getTechVia]]]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lset paths end 3 [linsert [lindex $paths end 3] end [list rect {*}[$decoder getRect]]]
+        } else {
+            utl::error FLW 952 "ECO: wire opcode $op not expected on a trunk net"
+        }
+    }
+    list $paths $rules
+}
+
+proc widen_pieces {net} {
+    global dbu
+    lassign [read_paths [$net getWire]] paths rules
+    set widened 0
+    foreach index [lsearch -all -index 2 $paths NULL] {
+        lassign [lindex $paths $index] layer type rule items
+        set name [$layer getName]
+        if {$name ni {Metal5 TopMetal1} || ![dict exists $rules $name] || [llength $items] != 2} continue
+        lassign $items first second
+        if {[lindex $first 0] ne "point" || [lindex $second 0] ne "point"} continue
+        set length [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
+        if {$length > 0.3 * $dbu} continue
+        lset paths $index 2 [dict get $rules $name]
+        incr widened
+    }
+    if {!$widened} { return 0 }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $paths {
+        lassign $path layer type rule items
+        if {$rule eq "NULL"} {
+            $encoder newPath $layer $type
+        } else {
+            $encoder newPath $layer $type $rule
+        }
+        foreach item $items {
+            switch -- [lindex $item 0] {
+                point { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+                techvia { $encoder addTechVia [lindex $item 1] }
+                rect { $encoder addRect {*}[lrange $item 1 4] }
+            }
+        }
+    }
+    $encoder end
+    return $widened
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set trunk_pieces 0
+foreach net [trunk_list] {
+    incr trunk_pieces [widen_pieces $net]
+}
+utl::info FLW 953 "ECO: $trunk_pieces default-width pieces of clock trunk nets written at the trunk rule"
+set left [llength [trunk_list]]
+if {$left} { utl::warn FLW 950 "ECO: $left clock trunk nets still break the trunk rule" }
+
 # RESULT
 # With nothing to do the routed database passes on as it is, byte for byte.
-if {[llength $edits] || [llength $antenna_pins] || $repaired} {
+if {[llength $edits] || [llength $antenna_pins] || $trunk_pieces || $repaired} {
     write_db $result_db
 } else {
     file copy -force $start_db $result_db

@@ -2,7 +2,8 @@
 # Reads the sign-off's own layout database and SPEF, so that its slack equals the sign-off's, or a
 # globally routed database of the flow with SPEF empty, whose parasitics are then estimated.
 #   env: ODB SPEF SDC LIBS (space-separated, empty when the database has them) OUT (TSV of
-#   failing endpoints) PERIOD, and RC_SCRIPT (the platform's wire values) when SPEF is empty
+#   failing endpoints) PERIOD, and RC_SCRIPT (the platform's wire values) when SPEF is empty;
+#   LIMIT (optional, default 0) sorts every endpoint under that slack instead of the failing ones
 # The summary by class and the slack histogram of all endpoints go to stdout.
 
 foreach name {ODB SPEF SDC LIBS OUT PERIOD} {
@@ -35,7 +36,8 @@ proc is_macro {pin} { expr {![is_port $pin] && [string match RM_IHPSG13_* [maste
 proc is_wire_cell {master} { regexp {^sg13g2_(buf|inv|dlygate|antenna)} $master }
 
 set period $::env(PERIOD)
-set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0.0]
+set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 0.0}]
+set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max $limit]
 set out [open $::env(OUT) w]
 puts $out [join {endpoint startpoint slack class logic_ns wire_ns launch_latency capture_latency stages} \t]
 set classes [dict create]
@@ -79,7 +81,7 @@ foreach end $ends {
         set class macro_output
     } elseif {[is_macro $end_pin]} {
         set class macro_input
-    } elseif {$launch - $capture > 0.1 && $slack + ($launch - $capture) >= 0} {
+    } elseif {$launch - $capture > 0.1 && $slack < 0 && $slack + ($launch - $capture) >= 0} {
         set class clock_skew
     } elseif {$logic > 5.5} {
         set class logic_depth
@@ -88,7 +90,7 @@ foreach end $ends {
     }
     puts $out [join [list $end_name $start_name [format %.3f $slack] $class [format %.3f $logic] \
         [format %.3f $wire] [format %.3f $launch] [format %.3f $capture] $stages] \t]
-    if {![dict exists $classes $class]} { dict set classes $class [list 0 0.0 0.0] }
+    if {![dict exists $classes $class]} { dict set classes $class [list 0 1e9 0.0] }
     lassign [dict get $classes $class] count worst total
     dict set classes $class [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
 }
