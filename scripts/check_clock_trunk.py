@@ -166,7 +166,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("tech_lef")
-    parser.add_argument("--nets", help="write the names of the trunk nets with a fault to this file")
     args = parser.parse_args()
     try:
         lef = read_lef(args.tech_lef)
@@ -220,10 +219,6 @@ def main():
     port_taper = sum(length for layer, taper, length, kind in segments(nets[port_net]["wiring"], units)
                      if taper and kind == "wire")
     unique = sorted(set(faults))
-    if args.nets:
-        with open(args.nets, "w") as stream:
-            for name in sorted({fault.split()[0].rstrip(":") for fault in unique}):
-                stream.write(name + "\n")
     print(f"clk_core: {len(trunks)} trunk nets, {leaves} leaf nets; trunk wire "
           + ", ".join(f"{layer} {length:.0f} um" for layer, length in sorted(lengths.items()))
           + f"; {taper_total:.0f} um of pin access at the default width")
