@@ -73,7 +73,7 @@ $(FLOW_STAMPS)/grt.sha: FORCE
 $(FLOW_STAMPS)/route.sha: FORCE
 	$(call content_stamp,$@,flow/clock_preroute.tcl)
 $(FLOW_STAMPS)/eco.sha: FORCE
-	$(call content_stamp,$@,flow/eco.tcl flow/antenna_pins.tcl scripts/check_clock_trunk.py $(ECO_EDITS))
+	$(call content_stamp,$@,flow/eco.tcl flow/antenna_pins.tcl $(ECO_EDITS))
 $(FLOW_STAMPS)/finish.sha: FORCE
 	$(call content_stamp,$@,flow/fill.json)
 
@@ -125,7 +125,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 	grep '^ANTENNA PINS' $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.log
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		LAYOUT_SDC=$(abspath constraints/layout.sdc) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-		ANTENNA_PINS=$(ANTENNA_PINS) TECH_LEF=$(TECH_LEF)
+		ANTENNA_PINS=$(ANTENNA_PINS)
 	test -s $@ && test $@ -nt $<
 else
 $(FLOW_STAMPS)/eco_metal.sha: FORCE
