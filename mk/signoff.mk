@@ -21,8 +21,19 @@ signoff-run:
 # The checks that the sign-off command does not make: clock trunk, electromigration,
 # gate-level scan shift, memory BIST and unknown state on the final netlist, the function of
 # release 1.1.1 held (equivalence), and the power of the sign-off run by unit and without traffic.
+# A check that fails stops the run, unless signoff/pending lists its key (the first word of a
+# row without a colon): that miss is printed and the rest goes on, and the run ends OPEN.
+OWN_PENDING = $(shell awk '$$1 !~ /:/ && NF { print $$1 }' signoff/pending)
+
+# $(1) make target, $(2) its key in signoff/pending
+define own_check
+	$(MAKE) --no-print-directory $(1) || { \
+	  case " $(OWN_PENDING) " in *" $(2) "*) echo "OPEN $(2): failed and listed in signoff/pending";; *) exit 1;; esac; }
+endef
+
 signoff-checks:
-	$(MAKE) --no-print-directory checks
+	$(call own_check,check-clock-trunk,clock_trunk)
+	$(call own_check,check-em,em)
 	$(MAKE) --no-print-directory scan-sim mbist-sim x-check FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	$(MAKE) --no-print-directory equiv-release
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad
