@@ -989,3 +989,83 @@ dequeue. It found the cases below.
      - None in the design. The sign-off's mutant check sets such a mutant
        aside as a change of idle memory pins, and one that stays is listed.
      - Sign-off ``mutants`` of release 1.2.1 (run record Power 03).
+
+Review of the 140 MHz grade of release 1.3
+------------------------------------------
+
+Release 1.3 keeps the RTL and the cycle behaviour of release 1.2.1 and closes
+7.143 ns in the layout (run record Speed 01). The plan and the specification
+were read against the requirements, the RTL, the locked testbench, the kit's
+memory Liberty and LEF, and the sign-off reports of the 1.2.1 layout timed at
+7.143 ns, before the layout changes were final. The reading recomputed the
+memory input hold at the fast corner with the new early clocks (table banks,
+links, head and tail), the memory output hold, the root net's load count, the
+crossings and reset lengths at the new clock ratio, and the BIST sequence, and
+found them without fault. It found no RTL or testbench figure that depends on
+the period. It did not check the hit decision, hold after repair, scan timing,
+power, IR drop or DRC, which the layout runs cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F55
+     - The memory read budget had no margin. The clock script reads late
+       arrivals where the setup check takes the capture flop's early one
+       (about 0.1 ns), and its padding stops up to 0.1 ns past the aim, so a
+       head, tail or link read could end about 0.2 ns short with no logic for
+       repair to work on.
+     - serious
+     - The aim takes 0.25 ns more than the budget. A layout with 0.1 ns more
+       showed the padded ``u_link3`` clock 0.2 ns later at sign-off than in
+       the estimate (-0.116 ns, 19 endpoints).
+     - Sign-off ``slack``, func and mbist at the slow corner, on the memory
+       to read register and BIST capture endpoints (run record Speed 02).
+   * - F56
+     - Four taps per gated run cannot hold the BIST capture flops in groups
+       of eight within 200 um: the head memory's outputs alone span 622 um
+       of its column.
+     - minor
+     - None in the layout. The specification now says that a larger or
+       wider group gets a leaf tree below its tap and its flops a later
+       clock.
+     - Sign-off ``slack`` and ``clocks`` on the capture and compare paths.
+   * - F57
+     - The memories' ``BIST_EN`` pins have no timing arc, so the one-cycle
+       settling that the datasheet's idle cycle needs is never timed.
+     - minor
+     - Not constrained. The latest arrival at a ``BIST_EN`` pin was read
+       from the layout instead.
+     - Unconstrained arrival at the farthest pin (``u_link3``) 4.11 ns after
+       the clock edge at the slow corner, clock latency included, against the
+       next edge at 7.14 ns (release 1.3, run record Speed 02). Listed as
+       open.
+   * - F58
+     - The specification's crossing margin ("more than one period") and
+       the launch edges of the held buses were stale at 140 MHz.
+     - minor
+     - Restated with the real edges: the core uses a held bus at least
+       21.4 ns after launch and the register side 66.7 ns after, against
+       the 8 ns bound.
+     - The register and reset runs of the testbench at 7.143 ns.
+   * - F59
+     - The BIST compare from ``stage2_expect_q`` to ``fail_bits_q`` failed
+       by 0.448 ns in Speed 01, and moving the capture flops to the memory
+       pins lengthens it.
+     - minor
+     - None needed once repaired at 7.143 ns.
+     - Worst ``fail_bits_q`` setup slack +0.585 ns in the first layout with
+       the capture flops at the pins, +0.794 ns in release 1.3 (run record
+       Speed 02).
+   * - F60
+     - Times that are cycle counts were given at 120 MHz: the sweep pass
+       (34.9 us) and the BIST run (55.5 us), and the interface gave the core
+       clock as 8.333 ns.
+     - minor
+     - Restated at 140 MHz: 29.9 us and 47.6 us.
+     - None needed: the testbench counts cycles.

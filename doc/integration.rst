@@ -7,11 +7,29 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from the whole sign-off run of release 1.2.1, made by ``make
-signoff`` from a clean checkout of commit 78640a8 (run record Power 03), and
-from the views that the same run built. Those of releases 1.2, 1.1.1 and
-1.0.1 are in run records Power 02, ECO 02 and Release 02. They must be
-written again after each new sign-off run.
+They come from the whole sign-off run of release 1.3, made by ``make
+signoff`` from a clean checkout of commit 01d5afc (run record Speed 02), and
+from the views that the same run built. Those of releases 1.2.1, 1.2, 1.1.1
+and 1.0.1 are in run records Power 03, Power 02, ECO 02 and Release 02. They
+must be written again after each new sign-off run.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 140 MHz grade of release 1.2.1. Its RTL, ports, port
+budgets in nanoseconds, register file, ``STATUS`` [31:24] (0x01), outline,
+pins and supply taps are those of 1.2.1, so a chip floorplan made for 1.1.1,
+1.2 or 1.2.1 takes it unchanged. The cells, the clock tree, the routing and
+the timing model differ. ``clk_core`` must be 7.143 ns or longer in the
+functional and memory BIST modes; ``clk_reg`` and the test modes are as
+before. Inside the block an output path has about 2.29 ns and a classifier
+input about 3.59 ns of the period, and the crossings keep their 8 ns bound.
+The memory BIST now runs at the core clock of 140 MHz, and ``mbist_done``
+comes after the same 6,664 edges. The workload power at 140 MHz is 71.3 mW,
+and the block's own static drop is 0.749% on VDD and 0.70% on VSS, so the tap currents below
+are higher than those of 1.2.1 at 120 MHz. Release 1.3 is not signed off: the
+clock trunk rule is missed by 12 short pieces at the default width on Metal5
+(README). Release 1.2.1 is the 120 MHz grade and is rebuilt from its tag.
 
 Release 1.2.1
 -------------
@@ -25,8 +43,9 @@ unchanged. The cells, the clock tree, the routing and the timing model differ.
 The workload power is 60.5 mW, against 66.1 mW for 1.2, so the tap currents
 below are lower. The block's own drop on VSS is higher (0.741% against
 0.645%), with its worst point now at the dequeue registers, which leaves the
-chip grid less of the specification's budget on that rail. Why the drop rose
-with less power was not studied.
+chip grid less of the specification's budget on that rail. Run record Speed 02
+traced the rise to the placement of about 70 uA of one Metal1 rail's current at
+the far end of a rail with a single feed, not to the grid.
 
 Release 1.2
 -----------
@@ -142,7 +161,7 @@ router's own abstract, which closes every layer over
 the pins as well, failed it with 220 faults, and a copy of our LEF with one VDD
 tap removed failed it with 3.
 
-Releases 1.2 and 1.2.1 must drop into every chip floorplan made for release
+Releases 1.2, 1.2.1 and 1.3 must drop into every chip floorplan made for release
 1.1.1, so we hold the outline and pins of the 1.1.1 abstract in a table
 (``tests/cases/lef_pins_1_1_1.txt``), written by ``scripts/lef_pins.py`` from
 the hand-off LEF of the clean build of tag v1.1.1. The pin check
@@ -169,9 +188,9 @@ and neither was analysed.
 The block's own static drop is given in the tables at the end, with the ideal
 supply at the ten taps. Drops of the levels add, so the chip grid's share is
 the specification's 2% at 1.25 times the workload power less the block's own
-drop at that power. With the current figures the chip may drop 1.26% on VDD
-and 1.07% on VSS up to the taps at 1.25 times the power, or 1.01% and 0.86% at
-the workload power itself.
+drop at that power. With the figures of release 1.3 the chip may drop 1.06% on
+VDD and 1.12% on VSS up to the taps at 1.25 times the power, or 0.85% and
+0.90% at the workload power itself.
 
 The tap currents and drops rest on the power of the sign-off run, which is
 taken at the typical corner from the insert-storm workload with the memories'

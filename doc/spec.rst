@@ -847,6 +847,14 @@ in the core when it asserts, which lands one ``clk_core`` edge later. The logic
 therefore needs a little more than one ``clk_core`` period, and the four
 ``clk_reg`` periods hold that with a wide margin in every mode.
 
+The synchronized ``rst_func_n`` and ``rst_core_sync_n`` reach most of the
+block's flops, so the flow builds each as a balanced buffer tree of up to eight loads
+a buffer from the placed loads, before repair. Their timing budget is the
+recovery check at the reset pins in one ``clk_core`` cycle, less the setup
+uncertainty. At 140 MHz the worst recovery slack is +1.27 ns at the slow corner
+(release 1.3, run record Speed 02), and release 1.2.1's layout gave +1.64 ns
+at the same period.
+
 ``rst_core_n`` alone
   The table, queues, free map, free list, registers, counters and BIST status
   are cleared, and descriptors and dequeues in flight are lost. Both ends of
@@ -1358,7 +1366,11 @@ faults over 254 trunk nets), and 929 leaf nets at the normal rules.
      - 0.42
 
 The widths are read back from the routed database by a project script. The
-early clock of each macro is derived under Memory reads and the period.
+router can end a trunk wire with a piece of a few tenths of a micron at the
+default width on Metal5, next to a via that it placed at the default rule.
+The ECO stage writes each such piece again at the trunk rule, from the nets
+that the same script lists. The early clock of each macro is derived under
+Memory reads and the period.
 
 Clock gating
 ------------
@@ -1670,6 +1682,16 @@ layout (commit 38d8bd8), with the doubled trunk rule and early memory clocks,
 met setup with +0.41 ns and hold with +0.06 ns, before sign-off's own
 extraction and checks. The macros' early clock comes with the clock tree,
 which that run did not build, so these figures are estimates.
+
+At 140 MHz the decision has 6.89 ns, the period less the setup uncertainty,
+against the 4.2 ns of the estimate above, and still fits one cycle. In release
+1.2.1's layout timed at 7.143 ns the C3 key register's path to the decision
+register missed by 0.660 ns, through 1.4 ns of fan-out buffers and compare
+gates of the smallest drive that repair had never sized at 8.333 ns (run
+record Speed 01). Laid out and repaired at 7.143 ns, the worst decision path
+takes 5.54 ns from its launch clock to the decision register, with +0.72 ns
+of setup slack at sign-off (release 1.3, run record Speed 02). The decision therefore stays
+in C4, and no pipeline stage is added.
 
 Model checking
 --------------

@@ -54,6 +54,20 @@ stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n
 1.2.1 idle pins, working     3e73f3c  sign-off [11]  +0.456  0       +0.079   126       0    61.3%          power-03.rst
 1.2.1, clean checkout        78640a8  sign-off       +0.456  0       +0.079   126       0    61.3%          power-03.rst
 1.2.1, release bars          78640a8  sign-off       +0.456  0       +0.079   126       0    61.3%          power-03.rst
+1.2.1 at 7.143 ns              78640a8  sign-off [13]  -0.734  -236.3  +0.079   126       n/a  61.3%          speed-01.rst
+140 MHz a0, 1.2.1 scripts     6648650  global rt [14]  -0.428  -78.0   n/a      281       n/a  n/a            speed-02.rst
+140 MHz a1, flops moved       (none)   global rt [14]  -0.185  -5.5    n/a      2,678     n/a  n/a            speed-02.rst
+140 MHz a2, two-port only     (none)   global rt [14]  -0.166  -6.4    n/a      2,655     n/a  n/a            speed-02.rst
+140 MHz a3, held through GP   (none)   sign-off [15]  -0.116  -1.7    +0.038   187       n/a  n/a            speed-02.rst
+140 MHz a4, budget +0.25 ns   (none)   sign-off [15]  -0.202  -0.3    +0.044   155       n/a  n/a            speed-02.rst
+140 MHz a5, input margin      0408882  sign-off [15]  +0.022  0       +0.019   165       n/a  62%            speed-02.rst
+140 MHz a6, memory roots      (none)   clock tree     -0.286  -8.0    n/a      n/a       n/a  n/a            speed-02.rst
+140 MHz a5, ECO hold cells    fd8643f  sign-off [15]  +0.022  0       +0.040   165       n/a  62%            speed-02.rst
+1.3, first clean checkout     fd8643f  sign-off [16]  +0.022  0       +0.040   165       0    62%            speed-02.rst
+140 MHz a5, trunk rerouted    (none)   GDS [17]       n/a     n/a     n/a      165       n/a  62%            speed-02.rst
+140 MHz a5, trunk widened     (none)   sign-off [15]  +0.022  0       +0.040   165       8    62%            speed-02.rst
+1.3, second clean checkout    c763939  sign-off [19]  +0.022  0       +0.040   165       0    62%            speed-02.rst
+1.3, clean checkout           01d5afc  sign-off [18]  +0.022  0       +0.040   165       0    62%            speed-02.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -85,6 +99,26 @@ whose power and setup figures had moved. The clean run gave the same figures.
 [12] ``runs/signoff.csv`` also keeps the rows of ``roller_fqm_eco``, written
 by the sign-off of release 1.1.1, because a run rewrites only its own design's
 rows; release 1.1.1 is rebuilt from its tag.
+
+[13] ``signoff run --only slack,clocks,electrical`` on a copy of the
+configuration that names the DEF of the 1.2.1 clean run, with ``clk_core`` at
+7.143 ns; overflow and area are those of release 1.2.1.
+[14] ``scripts/path_classes.tcl`` on the globally routed database with the
+router's estimate, slow corner, ``func``; TNS is the sum over the failing
+endpoints.
+[15] ``signoff run --only slack,clocks,electrical`` on a copy of the
+configuration that names the trial's DEF. The 140 MHz trials marked "(none)"
+ran flow scripts that were committed later, on the RTL of release 1.2.1.
+[16] SIGNOFF PASS, 29 checks; ``make signoff`` then stopped at the project's
+clock trunk check (12 faults), so its other own checks and the views did not
+run.
+[17] the clock trunk check on the routed DEF after the ECO stage routed the
+faulty nets again (11 faults) or with their neighbours (7 and 8 faults).
+[18] SIGNOFF PASS, 29 checks; the clock trunk check fails and is pending, and
+the run went on to its end.
+[19] SIGNOFF PASS, 29 checks; the trunk check failed as pending and the run
+went on, but the power check without traffic stopped it: its window (386 to
+477 us, set at 8.333 ns) lay past the end of the workload run at 7.143 ns.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.
