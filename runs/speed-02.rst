@@ -247,6 +247,8 @@ two cycles. The same activity at 140 MHz would cost 60.53 x 140/120 =
 (``make handoff-pin-check``) are those of 1.2.1.
 
 Not run: the Murphi models and the reference model, which the unchanged RTL
-and cycle behaviour do not touch; the top unit bench of the register port at
+and cycle behaviour do not touch; a reading of the distance from each port to
+its register, which Speed 01 planned (the port paths pass with +0.441 ns and
+no port register was moved); the top unit bench of the register port at
 140 MHz; a capture fault simulation; the router's own DRC of the widened trunk
 pieces beyond the one trial that showed their spacing violations.
