@@ -75,6 +75,7 @@ export SETUP_SLACK_MARGIN = 0.2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_fence.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_preroute.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_postroute.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
