@@ -71,7 +71,7 @@ $(FLOW_STAMPS)/cts.sha: FORCE
 $(FLOW_STAMPS)/grt.sha: FORCE
 	$(call content_stamp,$@,flow/fastroute.tcl flow/clock_fence.tcl flow/antennas.tcl)
 $(FLOW_STAMPS)/route.sha: FORCE
-	$(call content_stamp,$@,flow/clock_preroute.tcl)
+	$(call content_stamp,$@,flow/clock_preroute.tcl flow/clock_postroute.tcl)
 $(FLOW_STAMPS)/eco.sha: FORCE
 	$(call content_stamp,$@,flow/eco.tcl flow/antenna_pins.tcl $(ECO_EDITS))
 $(FLOW_STAMPS)/finish.sha: FORCE
