@@ -180,14 +180,17 @@ utl::info FLW 946 [format "ECO: worst setup %.3f ns, worst hold %.3f ns" $setup 
 # flops of a memory pin, which stand side by side on different clock branches and came out
 # at +0.019 ns at the fast corner (run record Speed 02). Hold repair on the global route's
 # estimate left them as they were, so each endpoint that the extracted parasitics show under
-# the margin gets a delay cell of its own in front of its pin first.
+# the delay cell margin gets a delay cell of its own in front of its pin first. That margin
+# is 0.03 ns above the repair's, since the sign-off read these paths up to 0.022 ns worse than
+# this stage's extraction (+0.028 against +0.050 ns, trial b2 in run record Speed 02).
 set hold_margin 0.05
+set delay_cell_margin 0.08
 set short_hold {}
-foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $delay_cell_margin] {
     lappend short_hold [get_full_name [get_property [lindex [get_property $end points] end] pin]]
 }
 set repaired 0
-if {$setup < 0 || $hold < $hold_margin} {
+if {$setup < 0 || $hold < $delay_cell_margin} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -201,7 +204,7 @@ if {$setup < 0 || $hold < $hold_margin} {
             -buffer_name eco_hold_$index -net_name eco_hold_$index
         incr index
     }
-    utl::info FLW 957 "ECO: $index delay cells in front of hold endpoints under $hold_margin ns"
+    utl::info FLW 957 "ECO: $index delay cells in front of hold endpoints under $delay_cell_margin ns"
     estimate_parasitics -global_routing
     if {$setup < 0} { repair_timing -setup -setup_margin 0 }
     if {$hold < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
