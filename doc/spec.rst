@@ -1367,9 +1367,15 @@ faults over 254 trunk nets), and 929 leaf nets at the normal rules.
 
 The widths are read back from the routed database by a project script. The
 router can end a trunk wire with a piece of a few tenths of a micron at the
-default width on Metal5, next to a via that it placed at the default rule.
-The ECO stage writes each such piece again at the trunk rule, from the nets
-that the same script lists. The early clock of each macro is derived under
+default width on Metal5, next to a via that it placed at the default rule: it
+does so where a net jogs from Metal4 onto a Metal5 track just past the end of
+a supply shape on that track, the pad of a via stack from TopMetal1 to
+Metal4, and sets the via at the layer's own spacing, where the doubled
+spacing does not fit. Before detailed routing the flow therefore blocks Via4
+for 0.9 um beyond each end of every Metal5 supply shape, on its track, and
+takes the blockages down after it (release 1.3; run record Speed 02). A
+Metal5 blockage there does not serve, since the router keeps its jog at the
+layer's spacing to the blockage as it did to the pad. The early clock of each macro is derived under
 Memory reads and the period.
 
 Clock gating
