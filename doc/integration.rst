@@ -27,9 +27,10 @@ input about 3.59 ns of the period, and the crossings keep their 8 ns bound.
 The memory BIST now runs at the core clock of 140 MHz, and ``mbist_done``
 comes after the same 6,664 edges. The workload power at 140 MHz is 71.3 mW,
 and the block's own static drop is 0.749% on VDD and 0.70% on VSS, so the tap currents below
-are higher than those of 1.2.1 at 120 MHz. Release 1.3 is not signed off: the
-clock trunk rule is missed by 12 short pieces at the default width on Metal5
-(README). Release 1.2.1 is the 120 MHz grade and is rebuilt from its tag.
+are higher than those of 1.2.1 at 120 MHz. The setup margin of the core
+clock is +0.021 ns at the slow corner, so the chip's clock source must not
+add jitter or uncertainty beyond the specification's 0.25 ns. Release 1.2.1
+is the 120 MHz grade and is rebuilt from its tag.
 
 Release 1.2.1
 -------------

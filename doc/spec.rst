@@ -1695,8 +1695,10 @@ against the 4.2 ns of the estimate above, and still fits one cycle. In release
 register missed by 0.660 ns, through 1.4 ns of fan-out buffers and compare
 gates of the smallest drive that repair had never sized at 8.333 ns (run
 record Speed 01). Laid out and repaired at 7.143 ns, the worst decision path
-takes 5.54 ns from its launch clock to the decision register, with +0.72 ns
-of setup slack at sign-off (release 1.3, run record Speed 02). The decision therefore stays
+took 5.54 ns from its launch clock to the decision register, with +0.72 ns
+of setup slack at sign-off, on the layout of trial a5; on the release layout
+the worst, ``c3_key`` to ``c4_ctx``, has +0.684 ns, with about 5.0 ns of cell and
+wire delay (release 1.3, run record Speed 02). The decision therefore stays
 in C4, and no pipeline stage is added.
 
 Model checking

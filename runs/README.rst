@@ -67,7 +67,12 @@ stuck-bit BIST test           d70b8eb  design check   n/a     n/a     n/a      n
 140 MHz a5, trunk rerouted    (none)   GDS [17]       n/a     n/a     n/a      165       n/a  62%            speed-02.rst
 140 MHz a5, trunk widened     (none)   sign-off [15]  +0.022  0       +0.040   165       8    62%            speed-02.rst
 1.3, second clean checkout    c763939  sign-off [19]  +0.022  0       +0.040   165       0    62%            speed-02.rst
-1.3, clean checkout           01d5afc  sign-off [18]  +0.022  0       +0.040   165       0    62%            speed-02.rst
+1.3, third clean checkout     01d5afc  stopped [18]   n/a     n/a     n/a      165       n/a  62%            speed-02.rst
+140 MHz b1, Metal5 blockages  (none)   GDS [20]       n/a     n/a     n/a      165       n/a  62%            speed-02.rst
+140 MHz b2, Via4 blockages    2ae2251  sign-off [21]  +0.021  0       +0.028   165       n/a  62%            speed-02.rst
+140 MHz b3, delay cells 0.08  fb4fbd1  sign-off [21]  +0.021  0       +0.052   165       n/a  62%            speed-02.rst
+1.3, clean checkout           1ed6774  sign-off       +0.021  0       +0.052   165       0    62%            speed-02.rst
+1.3, release bars             1ed6774  sign-off       +0.021  0       +0.052   165       0    62%            speed-02.rst
 ============================  =======  =============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -114,11 +119,17 @@ clock trunk check (12 faults), so its other own checks and the views did not
 run.
 [17] the clock trunk check on the routed DEF after the ECO stage routed the
 faulty nets again (11 faults) or with their neighbours (7 and 8 faults).
-[18] SIGNOFF PASS, 29 checks; the clock trunk check fails and is pending, and
-the run went on to its end.
+[18] two clean runs of 01d5afc did not end: the first was cut off with the
+machine during its DRC step, the second was stopped in its DRC step once
+trial b2 had met the clock trunk rule. No figure of them is used.
 [19] SIGNOFF PASS, 29 checks; the trunk check failed as pending and the run
 went on, but the power check without traffic stopped it: its window (386 to
 477 us, set at 8.333 ns) lay past the end of the workload run at 7.143 ns.
+
+[20] the project's clock trunk check on the routed DEF (12 faults).
+[21] ``signoff run --only slack,clocks,electrical -j 4`` on the working
+build, the configuration as committed; the clock trunk check on its DEF gave
+0 faults.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.

@@ -116,21 +116,56 @@ write each piece again at the trunk rule, other paths copied    0 faults; 8 Meta
 
 Rerouting moved the pieces without removing them, and widening them broke the
 spacing that the router had tapered for. The fixes were taken back (commit
-01b7539), and the rule stands in ``signoff/pending`` as ``clock_trunk`` with
-this figure and cause. ``make signoff`` now prints a failing own check that
-the pending list names as OPEN and runs the rest; with the row removed it
-stops at that check as before (seen on the build of fd8643f). A change that
-would meet the rule, such as keeping the trunk nets' jogs off the columns of
-the grid's VSS shapes, changes the routing of the trunk or the power grid and
-was not tried in this release.
+01b7539), and the rule stood in ``signoff/pending`` as ``clock_trunk``;
+``make signoff`` prints a failing own check that the pending list names as
+OPEN and runs the rest, and with the row removed it stops at that check (seen
+on the build of fd8643f).
+
+A reading of the DEF then found the cause of all 12. Each jog's ``Via4``
+stands 0.23 to 0.38 um past the end of a supply shape of the grid on the same
+Metal5 track: the Metal5 pads of the via stacks that join the TopMetal1
+straps to the Metal4 straps (3.14 by 0.62 um, every 160 um along a row; the
+one at x = 718.14 um is such a pad). The net runs on a neighbouring track
+until it has passed the pad, then jogs onto the pad's track at the first
+place that the layer's own spacing allows, where the trunk rule's doubled
+spacing does not fit, and the router tapers the via's Metal5 to the default
+width. The fourth and fifth trials act there, in the hook before detailed
+routing, on the layout of trial a5 with its ECO delay cells:
+
+=====  ==================================================  ===============================
+trial  change                                              result
+=====  ==================================================  ===============================
+b1     a Metal5 blockage of 0.42 um (the rule's spacing)    12 faults of 0.21 to 0.245 um:
+       beyond each end of every Metal5 supply shape, on     the jogs moved 0.415 um out
+       its track                                            with the blockage, the tapers
+                                                            stayed
+b2     a Via4 blockage of 0.9 um beyond each end instead    0 faults; 6,414 blockages;
+       (the rule's spacing with the via's Metal5 pad),      router 0 violations; setup
+       taken down by a new hook after detailed routing      +0.021 ns, fast hold +0.028 ns
+b3     b2, with the ECO stage's delay cells on hold         0 faults; 87 delay cells;
+       endpoints under 0.08 ns instead of 0.05 ns           setup +0.021 ns, fast hold
+                                                            +0.052 ns
+=====  ==================================================  ===============================
+
+b1 showed that the router treats a blockage as it treats the pad, so a Metal5
+blockage only moves the jog. A Via4 blockage leaves the Metal5 track free
+but keeps the jog's via 0.9 um out, where the doubled spacing fits. The
+blockages serve only the detailed router and are not in the routed database.
+In b2 the fast-corner hold fell from +0.040 to +0.028 ns on the memory
+capture scan paths ``capture_link_b_q[83]`` and ``[85]`` into ``link_b_q``,
+which the ECO stage's extraction had read at +0.050 ns; b3 puts its delay
+cells 0.03 ns above the repair margin to cover that difference. The pending
+row was removed with b3, and the release was laid out from these scripts.
 
 Before and after by class
 -------------------------
 
 The same endpoints that failed in Speed 01, timed at the slow corner in
-``func`` on the release layout, whose figures equal those of trial a5 with the
-ECO delay cells (``scripts/path_classes.tcl`` on the sign-off's database and
-SPEF, with ``LIMIT`` raised so that it sorts every endpoint):
+``func`` on the layout of trial a5 with the ECO delay cells (commit fd8643f;
+``scripts/path_classes.tcl`` on the sign-off's database and SPEF, with
+``LIMIT`` raised so that it sorts every endpoint). The release layout differs
+from it in the detailed routing of trials b2 and b3 and in 87 delay cells
+for 41; its class worsts over all endpoints follow the table:
 
 =====================  =========  ===========  ==========  ==================================
 class                  endpoints  before, ns   after, ns   cause and fix
@@ -147,16 +182,53 @@ port paths             4          -0.097       +0.477      repair at 7.143 ns; p
                                                            kept
 =====================  =========  ===========  ==========  ==================================
 
-Over all endpoints the classes' worst are: memory outputs +0.022 ns (1,215
-endpoints), wire and placement +0.383 ns, ports +0.441 ns, memory inputs
-+1.100 ns, reset recovery +1.266 ns. No path fails for clock skew.
+Over all endpoints of the release layout (the same script on the clean
+run's sign-off database and SPEF) the classes' worst are: memory outputs
++0.021 ns (1,215 endpoints), wire and placement +0.432 ns, ports +0.415 ns,
+memory inputs +1.043 ns, reset recovery +1.259 ns. No endpoint is classed as
+logic depth or clock skew. On trial a5 with its ECO cells they were +0.022,
++0.383, +0.441, +1.100 and +1.266 ns.
 
-In the release layout the decision cycle's worst path, C3 key register to the
-decision register, takes 5.54 ns from its clock with +0.72 ns of slack;
-Speed 01 had -0.660 ns. The latest arrival at a memory's ``BIST_EN`` pin,
-which no Liberty arc times, is 4.11 ns after the clock edge at the slow
-corner, clock latency included. The worst BIST compare into ``fail_bits_q``
-has +0.794 ns, and the worst reset recovery +1.266 ns.
+On the layout of trial a5 with its ECO cells, the decision cycle's worst
+path, C3 key register to the decision register, took 5.54 ns from its clock
+with +0.72 ns of slack; Speed 01 had -0.660 ns. On the release layout the
+worst decision path, ``c3_key[3]`` to ``c4_ctx[5]``, has +0.684 ns, with
+3.17 ns in cells and 1.86 ns in wire (``scripts/path_classes.tcl`` as above).
+There the latest arrival at a memory's ``BIST_EN``
+pin, which no Liberty arc times, is 4.115 ns after the clock edge at the slow
+corner, clock latency included (``u_link3``, B port;
+``scripts/bist_en_arrival.tcl`` on the clean run's sign-off database and SPEF,
+as on a5: 4.11 ns), against the next edge at 7.143 ns. The worst BIST compare
+into ``fail_bits_q`` has +0.817 ns (a5: +0.794 ns), and the worst reset
+recovery +1.259 ns (a5: +1.266 ns).
+
+Port registers
+--------------
+
+The issue of release 1.3 asks for the port flops to stand beside their pins.
+Speed 01 found 4 failing port endpoints (-0.097 ns), and repair at 7.143 ns
+with the port buffers kept met them (+0.477 ns), so no port register was
+moved. ``make port-distance`` (``scripts/port_distance.tcl``) reads, on the
+release's routed DEF, the Manhattan distance from each signal port to the
+register it reaches through buffers, inverters and delay cells only:
+
+===============================================  =====  ==============
+ports                                            pairs  distance, um
+===============================================  =====  ==============
+``reg_rdata``                                    32     81 to 166
+``sch_cell*``, ``sch_evt*``, ``sch_deq_ready``   27     118 to 440
+``bw_*``, ``reg_ack``                            15     165 to 264
+``cls_ready``                                    1      1,383
+``mbist_done``, ``mbist_fail``                   2      949 to 980
+``sch_deq_ctx`` (two registers a bit)            18     222 to 946
+``cls_sop``, ``cls_eop``, ``mbist_en``           3      110 to 749
+===============================================  =====  ==============
+
+105 input-to-logic pairs (``cls_key``, ``cls_valid``, the register port's
+inputs, and ``sch_deq_ctx`` and ``sch_deq_valid`` into their first gates) lie 52 to 1,218 um from their pins, and
+``reg_addr[0]`` and ``reg_addr[1]`` reach no cell. No port register stands
+beside its pin in the sense of the issue; the port budgets hold by repair
+alone. This is listed as open in the README.
 
 Global routing
 --------------
@@ -202,41 +274,55 @@ Release
 -------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-01d5afc ran to its end: SIGNOFF PASS with 29 checks (frozen, rebuilt, levels
-and faults not applicable), then the project's checks and the hand-off views.
-Two earlier clean runs of the same layout stopped after SIGNOFF PASS, at the
-trunk check (fd8643f) and at the power check without traffic (c763939, whose
-window was still set in 8.333 ns times). ``signoff run --release`` on the
-clean build followed (run table).
+1ed6774 ran to its end: SIGNOFF PASS with 29 checks (frozen, rebuilt, levels
+and faults not applicable), then every project check and the hand-off views,
+with nothing pending. The layout equals that of trial b3 (the routed DEFs
+compare equal). Earlier clean runs: fd8643f stopped at the trunk check,
+c763939 at the power check without traffic (its window was still set in
+8.333 ns times), and two runs of 01d5afc did not end (run table).
+``signoff run --release`` on the clean build followed (run table).
 
 ::
 
-  PASS  slack        78 of 78 items passed
-  PASS  drc          3 of 3 items passed
-  PASS  goals        4 of 4 items passed
+  PASS  slack        78 of 78 items passed, 491 s
+  PASS  drc          3 of 3 items passed, 1816 s
+  PASS  goals        4 of 4 items passed, 0 s
   SIGNOFF PASS roller_fqm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-  FAIL clock_trunk 12 faults
-  OPEN clock_trunk: failed and listed in signoff/pending
-  PASS electromigration 477322 wire segments and vias at 1.25 times the current, 0 over 0.42 of the LEF limit or not matched
+  PASS clock_trunk 0 faults
+  PASS electromigration 477535 wire segments and vias at 1.25 times the current, 0 over 0.42 of the LEF limit or not matched
+
+``signoff run signoff/roller_fqm.toml --release -j 8`` on the clean build
+(its own output folder)::
+
+  PASS  drc          3 of 3 items passed, 1013 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS roller_fqm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run's DRC ran 590 rules, without the kit's extra rules, which
+the sign-off leaves out of a release over 10,000 cells; the clean run before
+it ran 862 rules, extra rules included, with no marker.
 
 =====================================  ==================  ==================
 figure                                 1.2.1 at 8.333 ns   1.3 at 7.143 ns
 =====================================  ==================  ==================
-setup, func and mbist, slow            +0.456              +0.022
-setup, shift and capture, slow         +1.800              +1.464
-hold, fast                             +0.079              +0.040
-workload power, mW                     60.530              71.349
+setup, func and mbist, slow            +0.456              +0.021
+setup, shift and capture, slow         +1.800              +1.459
+hold, fast                             +0.079              +0.052
+hold, typical and slow                 n/a                 +0.141, +0.258
+workload power, mW                     60.530              71.339
 of which memories                      20.113              23.198
-of which clock network                 11.279              13.690
-of which registers                     20.847              24.327
-of which other logic                   8.291               10.135
+of which clock network                 11.279              13.674
+of which registers                     20.847              24.331
+of which other logic                   8.291               10.137
 energy per cell, nJ                    1.009               1.019
-power without traffic, mW              30.577              35.995
-static IR drop, worst rail             0.741% (VSS)        0.749% (VDD)
-static IR drop, VSS                    0.741%              0.70%
+power without traffic, mW              30.577              35.982
+static IR drop, VDD                    under 0.741%        0.749% (8.99 mV)
+static IR drop, VSS                    0.741%              0.703% (8.44 mV)
 synthesized cells                      32,623              32,710
-global route overflow, tracks          126 on 93 edges     165 on 152 edges
-clock trunk check                      0 faults            12 faults (pending)
+cells without buffers and ties         n/a                 31,742
+global route overflow, tracks          126                 165
+clock trunk check                      0 faults            0 faults
 =====================================  ==================  ==================
 
 The energy per cell is the workload power over the cell rate, one cell every
@@ -247,8 +333,6 @@ two cycles. The same activity at 140 MHz would cost 60.53 x 140/120 =
 (``make handoff-pin-check``) are those of 1.2.1.
 
 Not run: the Murphi models and the reference model, which the unchanged RTL
-and cycle behaviour do not touch; a reading of the distance from each port to
-its register, which Speed 01 planned (the port paths pass with +0.441 ns and
-no port register was moved); the top unit bench of the register port at
+and cycle behaviour do not touch; the top unit bench of the register port at
 140 MHz; a capture fault simulation; the router's own DRC of the widened trunk
 pieces beyond the one trial that showed their spacing violations.
