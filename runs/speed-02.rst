@@ -18,14 +18,14 @@ paths. Release figures come from the clean run (Release below).
 Trials
 ------
 
-=====  ===============================================  ==========  ======  =========  =====  ========
-trial  change                                           judged at   WNS ns  failing    hold   overflow
-=====  ===============================================  ==========  ======  =========  =====  ========
-a0     release 1.2.1's scripts at 7.143 ns              global rt.  -0.428  427        n/a    281
-a1     capture flops of all 14 memories moved to the    global rt.  -0.185  95         n/a    2,678
+=====  ===============================================  ==========  ======  =========  ======  ========
+trial  change                                           judged at   WNS ns  failing    hold    overflow
+=====  ===============================================  ==========  ======  =========  ======  ========
+a0     release 1.2.1's scripts at 7.143 ns              global rt.  -0.428  427        n/a     281
+a1     capture flops of all 14 memories moved to the    global rt.  -0.185  95         n/a     2,678
        pins after global placement; each memory aimed
        at its own capture flops by its read budget
-a2     two-port memories only; at most four BIST taps   global rt.  -0.166  84         n/a    2,655
+a2     two-port memories only; at most four BIST taps   global rt.  -0.166  84         n/a     2,655
        per gated run (the first try stopped: no free
        row for a tap's spur, FLW-0988)
 a3     capture flops held at the pins through global    sign-off    -0.116  19         +0.038  187
@@ -33,10 +33,10 @@ a3     capture flops held at the pins through global    sign-off    -0.116  19  
 a4     read budget 0.25 ns more; port buffers kept      sign-off    -0.202  4          +0.044  155
 a5     memory inputs timed in the layout with 0.4 ns    sign-off    +0.022  0          +0.019  165
        more setup uncertainty
-a6     every two-port memory on two memory roots        clock tree  -0.286  n/a        n/a    n/a
+a6     every two-port memory on two memory roots        clock tree  -0.286  n/a        n/a     n/a
 a5     ECO stage: delay cells on hold endpoints under   sign-off    +0.022  0          +0.040  165
        0.05 ns
-=====  ===============================================  ==========  ======  =========  =====  ========
+=====  ===============================================  ==========  ======  =========  ======  ========
 
 * **a0.** With nothing changed but the period, repair at 7.143 ns sizes every
   logic path that Speed 01 found, and only the memory reads are left: 425 of
