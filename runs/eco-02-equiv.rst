@@ -257,6 +257,6 @@ ECO at the release bars                SIGNOFF FAIL                     SIGNOFF 
 pending rows                           1 (``tool:``)                    0
 scrub window writes in the bench       0                                16, and 14 mover copies
 scrub mutants caught                   none run                         2 of 2
-``make signoff`` from a clean checkout stopped in the ECO's hand-off    ran to its end
+``make signoff``, clean checkout       stopped in the ECO's hand-off    ran to its end
 final DEF of the ECO                   4329a858...                      4329a858... (the same)
 =====================================  ===============================  ===============================

@@ -37,13 +37,13 @@ macro_power_mw          25.272     20.113     -5.159
 leakage_power_mw        0.014      0.014
 ======================  =========  =========  =======
 
-===============================  =====  =========  =======  =======
-macro type                       count  1.2 mW     1.2.1    change
-===============================  =====  =========  =======  =======
-RM_IHPSG13_2P_512x16 (links)     8      6.557      2.344    -4.213
-RM_IHPSG13_1P_256x64 (table)     4      5.789      4.845    -0.944
-RM_IHPSG13_2P_512x32 (head, tail) 2     12.927     12.925   -0.002
-===============================  =====  =========  =======  =======
+=================================  =====  =========  =======  =======
+macro type                         count  1.2 mW     1.2.1    change
+=================================  =====  =========  =======  =======
+RM_IHPSG13_2P_512x16 (links)       8      6.557      2.344    -4.213
+RM_IHPSG13_1P_256x64 (table)       4      5.789      4.845    -0.944
+RM_IHPSG13_2P_512x32 (head, tail)  2      12.927     12.925   -0.002
+=================================  =====  =========  =======  =======
 
 Power 01 expected up to 4.1 mW from the link reads and 0.9 to 1.3 mW from the
 table data pins, and the run gives 4.2 and 0.9 mW. The link read register

@@ -118,16 +118,16 @@ The worst setup path runs from ``u_link7`` A_DOUT[7] to
 
 Trunk wire of the final run by the kind of net (um):
 
-==================================  =====  =======  ======  ======
-nets                                count  TopM1    Metal5  Metal4
-==================================  =====  =======  ======  ======
-root, column and spine (drawn)      13     10,202   3,685   6
-gate buffers and gated runs (drawn) 15     4,840    13,977  5
-branch                              32     0        9,436   1,826
-tap                                 107    0        11,455  7,928
-gated taps with a tree below        30     0        1,747   726
-tree builder's levels below taps    28     0        2,538   1,248
-==================================  =====  =======  ======  ======
+===================================  =====  =======  ======  ======
+nets                                 count  TopM1    Metal5  Metal4
+===================================  =====  =======  ======  ======
+root, column and spine (drawn)       13     10,202   3,685   6
+gate buffers and gated runs (drawn)  15     4,840    13,977  5
+branch                               32     0        9,436   1,826
+tap                                  107    0        11,455  7,928
+gated taps with a tree below         30     0        1,747   726
+tree builder's levels below taps     28     0        2,538   1,248
+===================================  =====  =======  ======  ======
 
 Runs on the way (sign-off on the route variant):
 

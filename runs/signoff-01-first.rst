@@ -15,21 +15,22 @@ about 14 minutes and ended::
     PASS  gatesim      24 of 24 items passed
     SIGNOFF PASS roller_fqm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-==============================  ==================  =========================================
-figure                          value               note
-==============================  ==================  =========================================
-setup slack                     +0.251 ns           worst over four modes, slow corner
-hold slack                      +0.051 ns           worst over four modes and corners
-clock skew, latency             0.512 ns, 2.66 ns   clk_core at the slow corner
-logic cells / all cells         28,369 / 29,839     final netlist / synthesized netlist
-die, core                       2,457.12 x 1,534.68 um, 2,384.16 x 1,489.32 um
-utilization                     59.5%               cells, taps and memories over the core
-power                           73.0 mW             typical corner, workload window
-static IR drop                  0.643% (7.7 mV)     limit 1.6%, fed at the ten edge taps
-DRC, router markers             0, 0                kit main rules; extra rules and density off
-wire length                     3.43 m              signal nets
-mutants                         26 of 30, 16 of 20  bars 85% and 70%
-==============================  ==================  =========================================
+==============================  ======================  ===========================================
+figure                          value                   note
+==============================  ======================  ===========================================
+setup slack                     +0.251 ns               worst over four modes, slow corner
+hold slack                      +0.051 ns               worst over four modes and corners
+clock skew, latency             0.512 ns, 2.66 ns       clk_core at the slow corner
+logic cells / all cells         28,369 / 29,839         final netlist / synthesized netlist
+die                             2,457.12 x 1,534.68 um  width by height
+core                            2,384.16 x 1,489.32 um  width by height
+utilization                     59.5%                   cells, taps and memories over the core
+power                           73.0 mW                 typical corner, workload window
+static IR drop                  0.643% (7.7 mV)         limit 1.6%, fed at the ten edge taps
+DRC, router markers             0, 0                    kit main rules; extra rules and density off
+wire length                     3.43 m                  signal nets
+mutants                         26 of 30, 16 of 20      bars 85% and 70%
+==============================  ======================  ===========================================
 
 The earlier whole run on a layout of 05:45 (the same flow before the last
 setup margin and trunk keep-outs) failed only the mutant check: its unmutated
