@@ -25,7 +25,8 @@ stays the 120 MHz grade. Figures come from the sign-off run that
 1ed6774, with the kit's whole DRC deck, and the project's own checks in that
 run (run record runs/speed-02.rst; the measurement that planned it is
 runs/speed-01.rst). The commits after 1ed6774 up to the tag change only
-records and documents.
+records, documents and a reading script (scripts/bist_en_arrival.tcl), none
+of which the build reads.
 
 | target (the specification's) | limit | measured, release 1.3 | state |
 |---|---|---|---|
