@@ -486,8 +486,11 @@ read-only register are ignored and acknowledged.
      - see text
      - [0] ``INIT_BUSY``, [1] ``TABLE_EMPTY``: 512 contexts free, the
        stash, insert queue and mover empty, and no descriptor in the lookup
-       stages; [31:24] ``REVISION``: 0x00 in release 1.0.1, 0x01 in
-       release 1.1
+       stages; [2] ``ROW_DISABLED``: a ``ROW_FAULT`` entry is disabled;
+       [3] ``ROW_FAULT_FULL``: a scrubbed row was not recorded because all
+       four entries were disabled, cleared by a write to a ``ROW_FAULT``
+       register; [31:24] ``REVISION``: 0x00 in release 1.0.1, 0x01 in
+       releases 1.1 to 1.3, 0x02 in release 1.4
    * - 0x010
      - ``SEED0``
      - RW
@@ -576,6 +579,18 @@ read-only register are ignored and acknowledged.
      - 0
      - misses with ``cls_sop`` = 1 dropped because the insert queue was
        full, also where no context was free
+   * - 0x138
+     - ``SCRUB_COUNT``
+     - RW0
+     - 0
+     - table rows that the sweep wrote back empty because of bad parity,
+       one count per scrub (release 1.4)
+   * - 0x13C
+     - ``RECLAIM_COUNT``
+     - RW0
+     - 0
+     - contexts freed by the reclaim after their entry was lost (release
+       1.4)
    * - 0x200
      - ``FREE_CTX``
      - RO
@@ -601,6 +616,13 @@ read-only register are ignored and acknowledged.
      - RO
      - 0 after the sweep
      - contexts with an open packet
+   * - 0x220 to 0x22C
+     - ``ROW_FAULT0`` to ``ROW_FAULT3``
+     - RWC
+     - 0
+     - one entry of the row-fault list each (release 1.4): [7:0] row,
+       [8] bank, [9] way, [16] ``WATCHED``, [17] ``DISABLED``; both state
+       bits 0 for a free entry
    * - 0x300
      - ``BIST_STATUS``
      - RO
@@ -613,6 +635,7 @@ Access types:
 * RW: read and write. A read returns the last value written, or the reset
   value.
 * RW0: a 32-bit counter that wraps. A write of any value clears it.
+* RWC: read only, and a write of any value clears it.
 
 Every register is reset by ``rst_core_n`` and by nothing else, so seeds,
 limits and counters keep their values through a ``rst_reg_n`` and through a
@@ -624,24 +647,40 @@ table, 5 for the tail table and 6 to 13 for the link macros 0 to 7.
 
 After ``rst_core_n`` the register port opens when the first initialization
 sweep has ended, so the first ``STATUS`` read returns 0x00000002 in release
-1.0.1 and 0x01000002 in release 1.1, or at once
+1.0.1, 0x01000002 in releases 1.1 to 1.3 and 0x02000002 in release 1.4, or at
+once
 if ``mbist_en`` is 1 when the reset ends and a BIST run holds the datapath.
 The port then stays open through every BIST run and the sweep that follows it,
 during which ``INIT_BUSY`` reads 1. Address bits 11:2 are decoded in full, so
 no register has an alias.
 
 Software tells the releases apart by ``STATUS`` [31:24] and must mask
-``STATUS`` to the bits that it reads. In release 1.0.1 a table row with bad
-parity keeps it until the mover overwrites the slot, so one soft error is
-counted by every lookup of its bucket until then. In release 1.1 the table
-sweep writes such a row back empty when it reaches it, so after one soft error
-``PARITY_COUNT`` stops rising within one sweep pass (4,188 core cycles, 29.9
-us), unless the mover happens to hold the row at the sweep's visit, which puts
-the scrub off to a later pass. An error in a row that no lookup reads before
-the sweep is not counted. A count that rises again after every pass means a
-fault that stays, such as a stuck bit, and the memory BIST then names the
-macro. The context of a corrupted entry stays allocated until the next reset in
-both releases.
+``STATUS`` to the bits that it reads.
+
+In release 1.4 the table sweep writes a row with bad parity back empty when
+it reaches it, within one sweep pass (4,188 core cycles, 29.9 us) unless the
+mover holds the row at that moment, and counts it once in ``SCRUB_COUNT``.
+The first scrub of a row leaves it in a ``ROW_FAULT`` entry with ``WATCHED``
+= 1, and a second scrub of the same row while it is watched sets ``DISABLED``
+and ``STATUS`` [2]. A disabled row takes no new flow until software writes
+its ``ROW_FAULT`` register. One upset therefore shows as one scrub and a
+watched row, and a stuck bit as a disabled row, normally one pass after its
+first scrub, or after one more flow was lost in the row when zeros read good
+there. The memory BIST names the macro as before. ``PARITY_COUNT`` still
+counts every lookup that finds bad parity, so it says that errors are present
+and not how many. The context of an entry lost to bad parity is freed within
+1,027 sweep passes (30.7 ms) once its queue is empty and its packet closed,
+and counted in ``RECLAIM_COUNT``. A context whose packet was open when its
+entry was lost stays allocated until the next reset, and ``OPEN_PACKETS``
+keeps counting it. ``LEARN_COUNT`` minus ``RETIRE_COUNT`` minus
+``RECLAIM_COUNT`` is the number of live flows and such contexts, as long as
+no counter was cleared and no BIST run has freed every context.
+
+Releases 1.1 to 1.3 scrubbed the row in the same way but did not count the
+scrub, so one upset was counted by every lookup of its bucket until the
+scrub, and an error in a row that no lookup read was not counted at all. They
+kept placing flows into a row with a stuck bit, and the context of a corrupted
+entry stayed allocated until the next reset. Release 1.0.1 did not scrub.
 
 Several units may count one event each in the same cycle, and each counts 1
 (``DROP_COUNT`` takes drops from both sides, ``PARITY_COUNT`` parity errors
@@ -756,6 +795,18 @@ Requests that meet
    * - ``cls_sop`` = 1 on an open packet
      - Taken as a continuation of the open packet and counted in
        ``FRAMING_COUNT``.
+   * - lookup of a flow whose table row was struck by an upset
+     - Misses in that row. If the mover had read the row before the upset and
+       is about to evict the entry, the lookup hits the mover's copy with the
+       flow's own context. Otherwise the cell is treated as a descriptor of a
+       flow not yet learned, and the old context is left to the reclaim.
+   * - ``ROW_FAULT`` write while a scrub updates the same entry
+     - The write wins, and the entry is free after that edge. The scrubbed row
+       is still counted in ``SCRUB_COUNT``.
+   * - reclaim of a context while a descriptor names it
+     - Not possible. A descriptor names a context only through an entry or a
+       learn, either of which the reclaim sees, and the queue side refuses a
+       context that any stage names.
    * - counter read while it counts
      - Returns the value before or after each event that falls within a few
        cycles of the read. The order is free, because events are counted one

@@ -6,8 +6,11 @@ learns flows into a two-way cuckoo-hash table, gives each flow a queue context,
 links 64-byte cells into one list per context and hands cell addresses to the
 buffer writer and the scheduler. It is one flat block, ``roller_fqm``, in IHP
 SG13G2 at 140 MHz (7.143 ns), with 14 SRAM macros and about 30,000 cells.
-Release 1.3 is this 140 MHz grade. Release 1.2.1 is the same design, port for
-port and cycle for cycle, laid out for 120 MHz (8.333 ns).
+Release 1.4 is this 140 MHz grade. It adds the handling of soft errors and
+stuck bits in the flow table (section Soft errors in the flow table) to release
+1.3, which it replaces with the same ports, pins and outline. Release 1.3 is
+the same design without that handling, and release 1.2.1 is release 1.3 laid
+out for 120 MHz (8.333 ns).
 
 What the block shows at its ports and registers, with every latency and every
 case in which two requests meet, is given in the Roller-FQM interface. This
@@ -477,25 +480,10 @@ The context and valid bits sit next to the key, so that the per-bank compare
 and the context lie together beside the read register.
 
 An entry with bad parity is treated as absent and counted in
-``PARITY_COUNT``, once per lookup even when both ways show it. The mover
-overwrites it when a path needs the slot. In release 1.0.1 the sweep does not
-scrub the row, so one upset is counted at every lookup of its bucket until a
-path happens to need the slot. In release 1.1 the sweep writes the row back
-empty when it reaches it (see Sweep below), so one upset is counted only by
-the lookups made before that, normally within one pass (29.9 us). Since no
-valid entry names the corrupted entry's context any more, the sweep never
-frees it, and it stays allocated until the next reset, in both releases. We
-accept this leak of one context per soft error in the table. While the
-context is held, ``TABLE_EMPTY`` stays 0, so the seeds cannot be written
-until the next reset.
-
-A bit that is stuck in a row is a hard fault in both releases. The row reads
-bad whatever is written, and since a bad-parity row counts as a free place,
-the mover keeps placing new flows there, where they are lost at their next
-lookup and leak their contexts (Roller-FQM design review, F35). In release
-1.1 it shows as a ``PARITY_COUNT`` that rises again after every sweep pass,
-where one upset stops rising after one pass. Software then runs the memory
-BIST, which names the macro.
+``PARITY_COUNT``, once per lookup even when both ways show it. Its key,
+context and valid bits are never used. How release 1.4 keeps the table
+consistent through soft errors and stuck bits, and what release 1.3 did, is
+given in section Soft errors in the flow table.
 
 Insert, move, stash and sweep
 -----------------------------
@@ -525,12 +513,13 @@ Insert
 Move
   The mover works one step per frame. It takes the insert-queue head as its
   carried entry and reads both of its buckets. In its next frame it
-  writes the entry into a bucket that is empty or holds an entry with bad
-  parity (way 0 first), or else evicts the way 0 entry and carries that. Each
-  eviction writes the carried entry into one way and, in the same access,
-  reads the evicted entry's bucket in the other way. A path ends when that
-  bucket is empty, or after 16 evictions, when the last carried entry goes
-  into the stash. A path starts only while the stash has a free entry, so a
+  writes the entry into a bucket that is empty (way 0 first), or else evicts
+  the way 0 entry and carries that. Each eviction writes the carried entry
+  into one way and, in the same access, reads the evicted entry's bucket in
+  the other way. A path ends when that bucket is empty, or after 16
+  evictions, when the last carried entry goes into the stash. A row with bad
+  parity or a disabled row is neither empty nor evicted, and section Soft
+  errors in the flow table gives the mover's rule for it. A path starts only while the stash has a free entry, so a
   path that fails always has a place. When a path ends with a write and the
   next start reads no bank that the write uses, the start shares that
   access. A probe (see Stash) never shares an access with a path's write.
@@ -555,7 +544,7 @@ Stash
   path would have nowhere to go. The mover then probes the insert-queue
   head instead: it reads the head's two buckets without taking the entry out
   of the queue, and in its next frame writes the entry into a bucket that is
-  empty or holds bad parity (way 0 first), taking it out of the queue at the
+  empty (way 0 first), taking it out of the queue at the
   same edge. This is a path of length zero, which can never fail. If both
   buckets are taken, nothing is written and the head entry moves to the tail
   of the queue, so that the next probe tries the next new flow. A new flow
@@ -597,20 +586,20 @@ Sweep
   at the first visit and freed at the next. An invalidation that is refused
   is tried again on the next pass.
 
-  In release 1.1 a table row whose 59 bits have odd parity is a scrub
-  candidate instead. The flag is set at edge 1 from the row read at edge 3,
+  A table row whose 59 bits have odd parity is a scrub candidate instead
+  (since release 1.1). The flag is set at edge 1 from the row read at edge 3,
   its valid, key and context bits are not used, and the queue side is not
   asked. The scrub commits at edge 2 unless the row was written since the
-  sweep read it or is held by the mover for a move not yet written, the two
-  tests that guard a removal, and the row is written with zeros at edge 3 by
-  the removal's own write. The write enters the write history, so a lookup
-  that read that bank and row at the edge before gets the empty entry. A
-  scrub frees no context, counts no retirement, touches no retire mark or
-  age bit, and does not reload the stash retry budget, because the mover
-  could already use a bad-parity row. A refused scrub is tried again on the
-  next pass, with no bound while the mover happens to read the row at that
-  moment in every pass. Stash, insert-queue and carried entries are
-  registers and have no parity.
+  sweep read it, is held by the mover for a move not yet written, or is
+  disabled, and the row is written with zeros at edge 3 by the removal's own
+  write. The write enters the write history, so a lookup that read that bank
+  and row at the edge before gets the empty entry. A scrub frees no context,
+  counts no retirement, touches no retire mark or age bit, and does not
+  reload the stash retry budget. Each committed scrub counts once in
+  ``SCRUB_COUNT`` and enters the row-fault list (section Soft errors in the
+  flow table). A refused scrub is tried again on the next pass, with no bound
+  while the mover happens to read the row at that moment in every pass.
+  Stash, insert-queue and carried entries are registers and have no parity.
 
   An entry that the mover moves across the
   sweep's position, from a row not yet visited to one already visited, is
@@ -683,6 +672,9 @@ state (open, and within open, discard), a retire mark and an age bit.
   sees the invalidation by forwarding, so the stages above are the complete
   set.
 
+A context whose entry was lost to bad parity is freed by the reclaim instead
+(section Soft errors in the flow table).
+
 A context is never free while an entry names it, a cell is queued on it or a
 packet is open on it. A packet therefore stays in one context up to its last
 cell, even if the classifier pauses in its middle and the queue runs empty.
@@ -703,6 +695,231 @@ Parity is checked on every head, tail and link word that a decision uses and
 formed again on every write, so one stored error counts once in
 ``PARITY_COUNT``. An error in a pointer is counted but not corrected, and the
 queue goes on with the word as read.
+
+Soft errors in the flow table
+-----------------------------
+
+The block serves 20 years at 125 C in a street cabinet, so the table banks
+will see upsets, bits that flip once and are good again after the next write,
+and may develop stuck bits, which read one value whatever is written. Each
+entry has one parity bit, so both show as a row with bad parity, as long as
+one bit of a word is wrong at a time, which is the fault model of this
+section. The queue
+side's head, tail and link words have their own parity and are not covered
+here (section Cells and packets).
+
+Release 1.4 gives the outcomes below, each visible at the ports and registers.
+Release 1.3 had none of them (Roller-FQM design review, F43, F35, F36 and F5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - case
+     - release 1.3
+     - release 1.4
+   * - upset of a row that the mover has read and not yet written, with a
+       lookup of that row's flow in the same frame
+     - the flow is learned again while the mover carries the old entry, so
+       the key is held twice with two contexts
+     - the lookup hits the mover's copy, and the key stays in one place with
+       its context
+   * - a bit stuck in a row
+     - the row counts as free, so the mover keeps placing new flows there,
+       and each packet start of such a key loses one context and its open
+       packet
+     - the row is disabled at its second scrub, and it costs at most two
+       contexts over any length of time
+   * - one upset against a fault that stays
+     - ``PARITY_COUNT`` counts lookups, so one upset may count about 2,000
+       times and an upset in a row that no lookup reads counts 0
+     - ``SCRUB_COUNT`` counts every scrubbed row once, and ``ROW_FAULT0`` to
+       ``ROW_FAULT3`` show a row that was scrubbed again
+   * - context of an entry lost to bad parity
+     - allocated until the next reset
+     - freed by the reclaim within 1,027 sweep passes (30.7 ms) once its
+       queue is empty and its packet closed
+
+A key is held in one place whatever row an upset strikes and whenever. A
+row with bad parity is never read as an entry, so an upset can lose a flow's
+entry but never create one. The flow's next descriptor then misses and, with
+``cls_sop`` = 1, learns the flow again with a new context, and the old context
+is left to the reclaim. A lost entry never returns, because the sweep writes
+the row back empty and the mover never writes into a row with bad parity.
+
+Rows that the mover holds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mover reads a row at edge 1 of a frame, at the start of a path, as the
+next victim or for a probe, and writes it at edge 1 of the next frame. A
+lookup that reads that row at edge 0 of the next frame gets the mover's write
+by forwarding and meets the evicted entry as the carried entry. A lookup that
+reads it at edge 2, between the two, sees the row as the memory holds it. If
+an upset struck the row after the mover's read, that lookup sees bad parity
+and misses, while the mover, whose copy is good, evicts the entry and carries
+it on. In release 1.3 a start of packet then learned the key a second time.
+
+The entry that the mover has decided to evict is therefore a place of its
+own. Its copy is registered at the decision edge (edge 3) and compared with
+the key in C4 like the carried entry, until edge 0, at which it becomes the
+carried entry. The lookup that read the row at edge 2 makes its decision in
+exactly that cycle, so it hits the copy and gets the flow's own context. While
+the row still holds the entry, the row and the copy both match with the same
+context, and the decision takes that context.
+
+Dropping the descriptor instead would not do, because a dropped continuation
+cell would leave a hole in an open packet that the discard rule never flags.
+An upset of a row that the mover reads but does not evict (the other bucket
+of a path start, or a probe) loses that entry only, and the flow is learned
+once more.
+
+Blocked rows and the row-fault list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row is empty when its valid bit is 0 and its parity good, taken when its
+valid bit is 1 and its parity good, and blocked when its parity is bad or it
+is disabled. The mover never places an entry into a blocked row and never
+evicts from one:
+
+* At the start of a path the carried entry goes into way 0 if that row is
+  empty, else into way 1 if empty. Otherwise it evicts the way 0 entry, or
+  the way 1 entry when way 0 is blocked, and reads the victim's bucket in the
+  other way. With both rows blocked it goes into the stash, which has a free
+  entry because a path starts only then.
+* At a later step the carried entry goes into the victim's other bucket if it
+  is empty, evicts its entry if it is taken (up to the 16th eviction), and
+  goes into the stash if it is blocked.
+* A probe places the insert-queue head only into an empty row, way 0 first,
+  and otherwise rotates the queue.
+
+In release 1.3 a row with bad parity counted as empty. That scrubbed an upset
+at once, but a stuck bit made the row a sink: every flow placed there read
+bad at its next lookup and lost its context.
+
+The sweep scrubs a row with bad parity as before, and each committed scrub
+enters the row-fault list of four entries. Each entry holds a way, bank and
+row and a state, free, watched or disabled:
+
+* A scrubbed row that is watched becomes disabled.
+* A scrubbed row that is not in the list takes a free entry and is watched.
+  Without a free entry it replaces a watched entry chosen by a round-robin
+  pointer. With all four entries disabled it is not recorded, and
+  ``ROW_FAULT_FULL`` is set.
+* A disabled row is blocked for the mover, and the sweep neither scrubs nor
+  counts it.
+* A write of any value to ``ROW_FAULTn`` frees entry n, and its row returns
+  to service. It also clears ``ROW_FAULT_FULL``. Where the write and a scrub
+  update one entry at the same edge, the write wins.
+
+A row with a stuck bit is therefore disabled at its second scrub. If zeros
+read bad in that row, the second scrub comes one pass after the first, and
+no entry is placed there in between. If zeros read good, the mover may place
+one flow there after the first scrub, and that flow is lost when its own data
+reads bad, which brings the second scrub. A stuck row thus costs at most two
+contexts, the entry that it held when the bit stuck and that one flow, and
+each is freed by the reclaim unless its packet was open. The bound holds while
+the row's watched entry is not replaced between its two scrubs, that is
+while fewer scrubs of other rows than there are watched entries come in
+between, and for up to four disabled rows. A fifth stuck row is scrubbed in
+every pass in which a flow was lost there, and costs one context each time.
+
+Upsets are rare, so two upsets of one row between two clears of the list are
+taken as a stuck bit, and that row is disabled until software clears it. A
+disabled row costs one of the 1,024 places.
+
+Counting upsets
+~~~~~~~~~~~~~~~
+
+``SCRUB_COUNT`` counts every committed scrub once, whether a lookup read the
+row or not. One upset adds 1 and leaves a watched entry. A fault that stays
+adds 2 within a pass or two and leaves a disabled entry. ``PARITY_COUNT``
+keeps its meaning, one count per lookup, and so still counts one upset as
+often as lookups read its row before the scrub, about 2,000 times in one pass
+for a busy flow's other bucket. A scrub that is refused because the mover
+holds the row is counted when it commits on a later pass.
+
+Context reclaim
+~~~~~~~~~~~~~~~
+
+A context whose entry was lost to bad parity is named by no entry, so the
+sweep never finds it. Its context field cannot be trusted, so no context is
+ever freed by that field. The reclaim instead looks at one candidate context
+at a time and frees it when nothing has named it for a whole sweep pass.
+
+* The candidate is context 0 after reset and after the initialization sweep
+  that follows a BIST run, and then 1, 2 and so on to 511 and again 0. Each
+  candidate takes two passes, so candidate c is observed in pass 2c + 1 and
+  checked in pass 2c + 2, counting from the first pass after the
+  initialization sweep, modulo 1,024.
+* The observation runs from the sweep's read of its first place (way 0,
+  bank 0, row 0) to its read of the carried entry. A flag is set whenever the
+  candidate is named by a valid entry with good parity that the sweep reads,
+  by the carried entry or the entry that the mover is about to evict, by an
+  entry that enters the insert queue, by a table write, or by a lookup
+  result. These cover every way in which an entry moves, since the insert
+  queue and stash keep their entries in place until they are taken, rotated
+  or removed, and only the mover and the sweep write the table.
+* In the next pass the reclaim uses two check cycles in which the sweep has
+  neither a candidate nor a scrub. It asks the queue side twice, as a sweep
+  visit does. The first check sets the age bit of a marked context and the
+  second finds it marked and aged with no stage naming it. The flag keeps
+  collecting until the second check, and the context is freed at the second
+  check only if the flag is still clear. The freed context reaches the free
+  map like a retired one, counts in ``RECLAIM_COUNT`` and not in
+  ``RETIRE_COUNT``, and does not reload the stash retry budget.
+
+A pass is 4,188 cycles at depth 11 and has 1,047 check cycles. At most 512
+places hold a valid entry and a scrub is rare, so two free check cycles come
+early in every pass. A
+context whose entry is lost is observed again within 1,024 passes, and the
+observation needs a whole pass after the loss, so it is freed within 1,027
+passes, 4,301,076 cycles or 30.7 ms, counted from the later of the loss and the
+last decision that left its queue empty and its packet closed.
+
+A live flow's context is never freed. A live entry is either read by the
+sweep during the observation or moves, and every move names it. A context
+with a queued cell or an open packet is not marked, and the queue side
+refuses it.
+
+A context whose packet was open when its entry was lost is never freed by
+the reclaim and keeps its reserved cell until the next reset. The packet
+could only close with its last cell, queued with the error flag, and no such
+cell can arrive once the flow has lost its entry. Each upset or stuck bit
+that strikes a live flow's entry in the middle of a packet costs one context
+in this way.
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - part
+     - size
+     - cells, estimate
+   * - evicted-entry compare
+     - one 48-bit compare and a 9-bit context lane in C4, and a valid flag
+     - 90
+   * - mover rules
+     - blocked flags and the way 1 victim at a path start
+     - 60
+   * - row-fault list
+     - 4 x (10 address bits and 2 state bits) = 48 flops, a 2-bit pointer,
+       one compare per entry with the scrubbed row and two with the mover's
+       rows
+     - 400
+   * - ``SCRUB_COUNT`` and ``RECLAIM_COUNT``
+     - 2 x 32-bit counters in the register file
+     - 250
+   * - reclaim
+     - 9-bit candidate, flag, pass state and five 9-bit compares
+     - 150
+
+Four entries let a stuck row stay watched between its two scrubs unless four
+other rows are scrubbed in between, and they take 0.4% of the table's places
+at most. The counters are 32 bits like every other counter. The measured
+count is in run record Soft 01.
 
 Hazards and forwarding
 ----------------------
@@ -733,6 +950,13 @@ Every case below is an ordinary event in traffic, not an error.
      - The invalidation is dropped (see Context life).
    * - the sweep invalidates a row of which the mover holds a copy
      - The invalidation is dropped while the mover's copy is outstanding.
+   * - a lookup reads a row between the mover's read and write of it
+     - The entry that the mover evicts is compared in C4 from its decision to
+       its carry, so the lookup finds it even if an upset struck the row
+       after the mover's read (section Soft errors in the flow table).
+   * - the sweep scrubs a row that software clears from the row-fault list at
+       the same edge
+     - The clear wins, and the scrub is counted.
    * - a descriptor that hit context c is between C4 and its enqueue while the
        sweep would free c
      - The invalidation is refused.
