@@ -1069,3 +1069,245 @@ power, IR drop or DRC, which the layout runs cover.
      - minor
      - Restated at 140 MHz: 29.9 us and 47.6 us.
      - None needed: the testbench counts cycles.
+
+Review of the soft-error handling of release 1.4
+------------------------------------------------
+
+Release 1.4 compares the entry that the mover is about to evict in C4, blocks
+rows with bad parity and rows on a row-fault list of four entries, counts
+scrubs in ``SCRUB_COUNT`` and frees the contexts of lost entries by a reclaim
+(Soft errors in the flow table, in the specification). The plan of commit
+d852aa6, that is the specification and the interface as that commit leaves
+them, was read in full against the requirements, with the release 1.1 part of
+Model checking of the table protocol for the pipeline's cycles. The RTL, the
+testbench, the models, the run records and the layout were not read, and
+nothing was run. The cases were worked by frame edge where the plan gives the
+edges. These held:
+
+* the figures: the 4,188-cycle pass and its 1,047 check cycles, two free
+  check cycles in every pass with at most 512 valid places, the bound of
+  1,027 passes (the worst case comes to 1,026 passes and a few cycles),
+  4,301,076 cycles, 30.7 ms, 29.9 us, 0.4% of the places and the list's 48
+  flops,
+* one stuck row costs at most two contexts in either polarity while its
+  watched entry stays, and a row is never disabled while the mover holds a
+  copy of it or is about to write it,
+* the sweep's removal and scrub are refused in every order of the mover's
+  read, decision and write against the evicted-entry copy,
+* the path-start rules with one or both rows blocked write no blocked row,
+  evict from none and touch no bank twice, and a probe writes only an empty
+  row,
+* the reclaim never frees a free context, never releases in the cycle of a
+  sweep release, and never frees by the context field of a bad-parity row,
+* a BIST run or reset during an observation restarts the reclaim at context
+  0, and the list and the counters survive a BIST run as registers,
+* without errors the mover and the probe decide as in release 1.3, with no
+  added stage, stall or latency. The decision gains one source (F68).
+
+The review found the three serious cases and five minor ones below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F61
+     - The evicted-entry copy is compared from edge 3 to edge 0, the cycle in
+       which, by the new section, the lookup that read the row at edge 2
+       decides. The Pipeline and Memory accesses sections give another
+       cycle. A lookup reads its bank in C2 at edge 0 or 2, has its data
+       registered in C3 and decides in C4, so the lookup that reads at edge
+       2 decides from edge 0 to edge 1, and no lookup decides from edge 3 to
+       edge 0. Case: the mover reads row R, holding V with context c, at edge
+       1. An upset strikes R before edge 2, and a descriptor of V with
+       ``cls_sop`` = 1 reads R at edge 2 and finds bad parity. The copy ends
+       at edge 0. In the decision cycle, edge 0 to edge 1, the carry must
+       still hold X, which the mover writes into R at edge 1, because that
+       lookup's C3 has passed and the write is forwarded only to the lookup
+       that read at edge 0. The pipeline model, in which F43 was found,
+       has the same order. V is then in no compared place. The lookup misses
+       and learns V with a new context, and at edge 1 V becomes the carried
+       entry with c, so V is held twice with two contexts, as in F43. If V
+       instead becomes the carried entry at edge 0 as the text says, X is the
+       entry that no place holds in that cycle, and so is a probed head,
+       which leaves the insert queue at edge 0.
+     - serious
+     - The text was unclear, not the timing. The edges are those at which
+       the macro clocks an access (section Memory accesses): a lookup read
+       at edge 2 ends its C2 there, is registered at edge 3 and decides from
+       edge 3 to edge 0, the cycle of the copy. The new section now gives
+       the decision cycles of both lookups of a frame and says that every
+       entry the mover takes stays compared up to the write that places it.
+     - Not run. Table unit bench whose table memory flips one bit of R
+       between the mover's read and the lookup's read at edge 2, with
+       lookups of V, of X and of a probed head deciding in each cycle of the
+       frame. ``LEARN_COUNT`` must not rise, and every hit must give the
+       flow's own context.
+   * - F62
+     - The reclaim's list of naming events leaves out a rotation of the
+       insert queue, which the plan itself counts among the ways an entry
+       moves. Behind a full stash with no retry allowed the mover probes the
+       head every second frame, and in a queue that is not full a failed
+       probe writes the head into the slot after the tail. Case: A (context
+       7), B and D wait in slots 6, 7 and 8, head A, with all their buckets
+       taken, and pass 15 observes context 7. The sweep reads slots 0 to 10
+       in 11 frames, and rotations land in the frames of slots 0, 2, 4, 6, 8
+       and 10. A moves to slot 9, B to 10, D to 0, A to 1, B to 2 and D to 3,
+       so every slot that the sweep reads is empty and none of the three is
+       read. A's flow sent one single-cell packet, which was dequeued, so
+       context 7 is marked and no lookup names it. The probe's copy is not
+       the carried entry, so probes do not name it either. In pass 16 the
+       two checks find context 7 marked, aged and named by no stage, and
+       free it while A holds it. The next learn takes context 7, and once A
+       is placed its cells join the new flow's queue.
+     - serious
+     - Every write of an insert-queue slot names the candidate, a rotation's
+       included. The text states that the sweep reads the stash and
+       insert-queue slots by slot number and that both are ring buffers
+       whose entries stay in their slots. The probe's copy needs no compare
+       of its own: the probed head stays in its slot until the edge that
+       loads its table write, and that write names it.
+     - Not run. Table unit bench run with a full stash and three idle
+       entries rotating as above in the observation pass of one of their
+       contexts. ``RECLAIM_COUNT`` must stay 0, and the scoreboard must
+       never see a context freed while a present entry names it.
+   * - F63
+     - Rows that are scrubbed in every pass evict each other from the list.
+       Case: the list is free, its pointer at entry 0, and a bit sticks at 1
+       in five rows S1 to S5, so zeros read bad and each row is scrubbed once
+       per pass, in sweep order. In pass 1, S1 to S4 take entries 0 to 3 and
+       S5 replaces entry 0. In pass 2, S1 replaces entry 1, S2 entry 2, S3
+       entry 3, S4 entry 0 and S5 entry 1, and every later pass repeats this,
+       so each row finds its entry replaced by the fourth scrub after its
+       own. No row is ever disabled, ``ROW_FAULT_FULL`` stays 0, and
+       ``ROW_FAULT0`` to ``ROW_FAULT3`` show only watched entries, as after
+       upsets. Over every start pointer and every order of the five rows, at
+       most three are ever disabled. With the bits stuck at 0 instead (zeros
+       read good), each of the five rows loses a flow at every placement
+       after its scrub, without bound, and each flow lost with an open
+       packet keeps its context and a cell until reset. A failed bit line,
+       one wrong bit in every word of a bank and so within the fault model,
+       does the same over 256 rows. The plan bounds the cost for up to four
+       disabled rows and lets only a fifth row cost a context per loss.
+     - serious
+     - A watched entry holds an age, the pass ends since its scrub, and is
+       replaced only at age 2, so a row whose zeros read bad is always
+       disabled at its second scrub one pass later. A scrubbed row that
+       finds no free or old entry is not recorded and sets
+       ``ROW_FAULT_FULL``. The specification states the cost of a fifth
+       stuck row and of a failed bit line. (A flag set by a good read of
+       the row, as first proposed, frees the entry of a row whose zeros read
+       good at once, which the age does not.)
+     - Not run. Table unit bench with a bit stuck in five rows of one bank,
+       in each polarity. With zeros reading bad, four rows must end disabled
+       and ``ROW_FAULT_FULL`` set. With zeros reading good,
+       ``ROW_FAULT_FULL`` must be set and the lost contexts must match the
+       stated cost.
+   * - F64
+     - The reclaim's first check sets the age bit that the sweep uses, so it
+       ages live flows in error-free traffic. Case: flow K holds context 5
+       and an entry in way 0, bank 0, row 100, and sends one single-cell
+       packet every 20 us (2,800 cycles), closer than one pass. Context 5 is
+       checked in pass 12. K's last cell is dequeued 10 cycles before that
+       pass, which marks context 5 and clears its age bit. The first check,
+       at the empty row 0, sets the age bit, and the second frees nothing
+       because K's lookup in pass 11 set the flag. At frame 100 the sweep
+       finds context 5 marked and aged and retires K, and K's next packet,
+       about 2,790 cycles into the pass, misses and is learned again. In
+       release 1.3 that visit only set the age bit. The specification's
+       rule that a flow whose packets come closer than one pass keeps its
+       context no longer holds, once per context in every 1,024 passes.
+     - minor
+     - The reclaim checks a context only if the flag is clear at the end
+       of its observation pass. A live flow's entry is read by the sweep or
+       moves in that pass, so the flag is set and its age bit is never
+       touched. (Reading the mark alone, as first proposed, needs a second
+       512-way select of the marks.)
+     - Not run. Run with a flow that sends a packet every 20 us across its
+       context's check pass. ``LEARN_COUNT`` and ``RETIRE_COUNT`` must not
+       rise for it.
+   * - F65
+     - A clear of a ``ROW_FAULT`` entry can forget a stuck row's first
+       scrub, and the bound of two contexts then fails. Where a write and a
+       scrub meet on entry n the write wins, also when the scrub records
+       another row. Case: entry 3 is free, and software clearing all four
+       entries writes ``ROW_FAULT3`` at the edge at which the first scrub
+       of a stuck row S, with zeros reading good, takes entry 3. S is not
+       recorded. It has lost the entry that it held, it loses one flow
+       before its next scrub makes it watched and one more before it is
+       disabled, three contexts in all. The interface also gives a write to
+       every entry the same meaning, and the plan speaks of clears of the
+       list. Software that clears each entry it reads, the usual handling
+       of a log register, removes a stuck row's watched entry at every
+       poll, so a row whose second scrub comes after the poll is never
+       disabled and loses a flow at every placement.
+     - minor
+     - A write frees only a disabled entry, and a watched entry leaves the
+       list only by replacement. A scrub then never meets a write on one
+       entry, because the sweep does not scrub a disabled row and a new row
+       does not take a disabled entry. The interface says which entries
+       software clears.
+     - Not run. Register run that writes each entry in each state at the
+       edge of a scrub, and a polling loop that clears what it reads while a
+       stuck row takes traffic. The contexts lost to the row must stay
+       within two.
+   * - F66
+     - Three register outcomes cannot be checked from the interface, which
+       the requirements ask for wherever requests meet on one resource. The
+       read value of ``ROW_FAULTn`` [16] in a disabled entry is not given,
+       since a second scrub sets ``DISABLED`` and nothing says whether
+       ``WATCHED`` stays 1. ``ROW_FAULT_FULL`` is not given when a scrub
+       that finds four disabled entries meets a ``ROW_FAULT`` write at one
+       edge, which sets and clears it together. A ``ROW_FAULT`` or
+       ``STATUS`` read, and a ``ROW_FAULT`` write, at the edge at which the
+       sweep or the mover uses that row's state have no row in Requests that
+       meet.
+     - minor
+     - State the read value of each state, which of the set and the clear
+       of ``ROW_FAULT_FULL`` wins, and add the meeting cases with a free
+       order for reads and for the use of a row whose entry is written.
+     - Not run. Register run that reads every entry state and meets each
+       write with a scrub at one edge.
+   * - F67
+     - The interface says that ``LEARN_COUNT`` minus ``RETIRE_COUNT`` minus
+       ``RECLAIM_COUNT`` counts the live flows and the contexts lost with an
+       open packet. A context whose entry was lost with its queue empty and
+       its packet closed is neither until the reclaim frees it, up to 1,027
+       passes later, and one whose queue still holds cells stays outside
+       both until they are dequeued. Case: an upset loses the idle flow K
+       (context 3), and K's next packet learns context 4. For up to 30.7 ms
+       the difference is one more than the live flows, with
+       ``OPEN_PACKETS`` unchanged. Such a context also holds ``TABLE_EMPTY``
+       at 0, so seed writes are ignored until it is reclaimed, or until the
+       next reset or BIST run when its packet was open. The release 1.3
+       text said so (F42), and the release 1.4 text dropped it.
+     - minor
+     - The difference is the number of allocated contexts: live flows,
+       contexts whose entry was lost and that the reclaim has not yet freed,
+       and contexts lost with an open packet. The effect on ``TABLE_EMPTY``
+       and on seed writes is stated again.
+     - Reading of the interface. A scoreboard check of the difference
+       against ``FREE_CTX`` after an upset.
+   * - F68
+     - Figures of release 1.3 stand beside the new logic. Clock gating gives
+       14 event counters with one gate each, 71 gates and 6,873 flops, and
+       Clocks and crossings says that the 71 gates take ``scan_en``, while
+       release 1.4 adds two counters and 48 list flops and does not say
+       whether they are gated. The decision estimate counts 25 sources, and
+       the copy makes 26. With the 950 cells of the cost table, depth 11
+       gives about 31,150 logic cells and depth 10 about 30,650, nearer the
+       30,000 by which the depth paragraph chooses ``STASH_DEPTH``. The cost
+       paragraph cites run record Soft 01, which the repository does not
+       hold.
+     - minor
+     - The depth stays 11: it was fixed at the RTL freeze, and release 1.4
+       must behave as 1.3 without errors, which the depth sets. The counts
+       of gates, counters and decision sources are corrected from the
+       synthesis of release 1.4, and the cost table is marked as an
+       estimate with the measured count in the run record.
+     - Reading of the specification. The synthesis run of release 1.4 gives
+       the count.

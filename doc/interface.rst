@@ -487,9 +487,9 @@ read-only register are ignored and acknowledged.
      - [0] ``INIT_BUSY``, [1] ``TABLE_EMPTY``: 512 contexts free, the
        stash, insert queue and mover empty, and no descriptor in the lookup
        stages; [2] ``ROW_DISABLED``: a ``ROW_FAULT`` entry is disabled;
-       [3] ``ROW_FAULT_FULL``: a scrubbed row was not recorded because all
-       four entries were disabled, cleared by a write to a ``ROW_FAULT``
-       register; [31:24] ``REVISION``: 0x00 in release 1.0.1, 0x01 in
+       [3] ``ROW_FAULT_FULL``: a scrubbed row was not recorded because no
+       entry was free or old enough to replace, cleared by a write to a
+       ``ROW_FAULT`` register; [31:24] ``REVISION``: 0x00 in release 1.0.1, 0x01 in
        releases 1.1 to 1.3, 0x02 in release 1.4
    * - 0x010
      - ``SEED0``
@@ -621,8 +621,8 @@ read-only register are ignored and acknowledged.
      - RWC
      - 0
      - one entry of the row-fault list each (release 1.4): [7:0] row,
-       [8] bank, [9] way, [16] ``WATCHED``, [17] ``DISABLED``; both state
-       bits 0 for a free entry
+       [8] bank, [9] way, [16] ``WATCHED``, [17] ``DISABLED``; at most one
+       state bit is 1, and a free entry reads 0
    * - 0x300
      - ``BIST_STATUS``
      - RO
@@ -635,7 +635,8 @@ Access types:
 * RW: read and write. A read returns the last value written, or the reset
   value.
 * RW0: a 32-bit counter that wraps. A write of any value clears it.
-* RWC: read only, and a write of any value clears it.
+* RWC: a write of any value frees the entry if it is disabled, and is
+  otherwise ignored.
 
 Every register is reset by ``rst_core_n`` and by nothing else, so seeds,
 limits and counters keep their values through a ``rst_reg_n`` and through a
@@ -663,7 +664,8 @@ mover holds the row at that moment, and counts it once in ``SCRUB_COUNT``.
 The first scrub of a row leaves it in a ``ROW_FAULT`` entry with ``WATCHED``
 = 1, and a second scrub of the same row while it is watched sets ``DISABLED``
 and ``STATUS`` [2]. A disabled row takes no new flow until software writes
-its ``ROW_FAULT`` register. One upset therefore shows as one scrub and a
+its ``ROW_FAULT`` register. A write to a watched or free entry is ignored,
+so software may write back every entry that it reads. One upset therefore shows as one scrub and a
 watched row, and a stuck bit as a disabled row, normally one pass after its
 first scrub, or after one more flow was lost in the row when zeros read good
 there. The memory BIST names the macro as before. ``PARITY_COUNT`` still
@@ -673,8 +675,18 @@ and not how many. The context of an entry lost to bad parity is freed within
 and counted in ``RECLAIM_COUNT``. A context whose packet was open when its
 entry was lost stays allocated until the next reset, and ``OPEN_PACKETS``
 keeps counting it. ``LEARN_COUNT`` minus ``RETIRE_COUNT`` minus
-``RECLAIM_COUNT`` is the number of live flows and such contexts, as long as
-no counter was cleared and no BIST run has freed every context.
+``RECLAIM_COUNT`` is the number of allocated contexts, as long as no counter
+was cleared and no BIST run has freed every context: live flows, contexts
+whose entry was lost and that the reclaim has not freed yet, and contexts
+lost with an open packet. Each such context holds ``TABLE_EMPTY`` at 0, so
+seed writes are ignored until it is reclaimed, or, with an open packet,
+until the next reset or BIST run. Up to four stuck rows are disabled. A
+fifth is not recorded and sets ``STATUS`` [3] ``ROW_FAULT_FULL``, which
+stays set until a ``ROW_FAULT`` register is written. The same happens to any
+scrubbed row that finds every entry disabled or watched for less than two
+passes. A row that is not
+recorded, or whose watched entry was replaced after two passes by another
+scrubbed row, starts again at its next scrub.
 
 Releases 1.1 to 1.3 scrubbed the row in the same way but did not count the
 scrub, so one upset was counted by every lookup of its bucket until the
@@ -800,9 +812,20 @@ Requests that meet
        is about to evict the entry, the lookup hits the mover's copy with the
        flow's own context. Otherwise the cell is treated as a descriptor of a
        flow not yet learned, and the old context is left to the reclaim.
-   * - ``ROW_FAULT`` write while a scrub updates the same entry
-     - The write wins, and the entry is free after that edge. The scrubbed row
-       is still counted in ``SCRUB_COUNT``.
+   * - ``ROW_FAULT`` write and a scrub at one edge
+     - A scrub never updates a disabled entry, and a write changes only a
+       disabled one, so they never meet on one entry. A scrub that sets
+       ``ROW_FAULT_FULL`` at the edge of a write that clears it wins, and the
+       bit stays set.
+   * - ``ROW_FAULT`` or ``STATUS`` read at the edge at which a scrub changes
+       an entry
+     - Returns the state before or after the scrub. The order is free, as
+       for a counter that counts at the edge of its read.
+   * - a row's entry is freed by a write while the mover uses the row
+     - The mover judges the row by the list one cycle after it reads the
+       row. A row freed at or before that cycle counts as in service for that
+       step. Either outcome is allowed, and the row is in service from the
+       next step on.
    * - reclaim of a context while a descriptor names it
      - Not possible. A descriptor names a context only through an entry or a
        learn, either of which the reclaim sees, and the queue side refuses a

@@ -762,8 +762,14 @@ it on. In release 1.3 a start of packet then learned the key a second time.
 The entry that the mover has decided to evict is therefore a place of its
 own. Its copy is registered at the decision edge (edge 3) and compared with
 the key in C4 like the carried entry, until edge 0, at which it becomes the
-carried entry. The lookup that read the row at edge 2 makes its decision in
-exactly that cycle, so it hits the copy and gets the flow's own context. While
+carried entry. The edges here are those at which the macro clocks an access,
+as in section Memory accesses. A lookup whose read the macro clocks at edge 2
+(the end of its C2) has its data registered at edge 3 (C3) and decides from
+edge 3 to edge 0 (C4), so it hits the copy and gets the flow's own context.
+Lookups decide only from edge 3 to edge 0 and from edge 1 to edge 2. In the
+second of these, the mover's write of edge 1 is forwarded and the evicted
+entry is the carried entry, so every entry that the mover takes stays in a
+compared place up to the write that places it. While
 the row still holds the entry, the row and the copy both match with the same
 context, and the decision takes that context.
 
@@ -798,34 +804,47 @@ bad at its next lookup and lost its context.
 
 The sweep scrubs a row with bad parity as before, and each committed scrub
 enters the row-fault list of four entries. Each entry holds a way, bank and
-row and a state, free, watched or disabled:
+row and a state, free, watched or disabled, and a watched entry holds an age
+of 0 to 2, the number of pass ends since its row was scrubbed:
 
 * A scrubbed row that is watched becomes disabled.
-* A scrubbed row that is not in the list takes a free entry and is watched.
-  Without a free entry it replaces a watched entry chosen by a round-robin
-  pointer. With all four entries disabled it is not recorded, and
-  ``ROW_FAULT_FULL`` is set.
+* A scrubbed row that is not in the list takes a free entry and is watched,
+  with age 0. Without a free entry it replaces a watched entry of age 2,
+  chosen by a round-robin pointer over the four entries. Without either it
+  is not recorded, and ``ROW_FAULT_FULL`` is set. A row that is not recorded is scrubbed again at the sweep's next visit
+  if it still reads bad, and tries again then.
 * A disabled row is blocked for the mover, and the sweep neither scrubs nor
   counts it.
-* A write of any value to ``ROW_FAULTn`` frees entry n, and its row returns
-  to service. It also clears ``ROW_FAULT_FULL``. Where the write and a scrub
-  update one entry at the same edge, the write wins.
+* A write of any value to ``ROW_FAULTn`` frees entry n if it is disabled, and
+  its row returns to service. A write to a free or watched entry changes
+  nothing, so software that clears what it reads never removes a watched
+  row. Any write to a ``ROW_FAULT`` register also clears ``ROW_FAULT_FULL``,
+  and a scrub that sets it at the same edge wins. A scrub never updates a
+  disabled entry, so it never meets a write on one entry.
 
 A row with a stuck bit is therefore disabled at its second scrub. If zeros
-read bad in that row, the second scrub comes one pass after the first, and
-no entry is placed there in between. If zeros read good, the mover may place
-one flow there after the first scrub, and that flow is lost when its own data
+read bad in that row, the second scrub comes one pass after the first, while
+the entry is still at age 0 or 1, and no entry is placed in the row in
+between, because it reads bad. If zeros read good, the mover may place one
+flow there after the first scrub, and that flow is lost when its own data
 reads bad, which brings the second scrub. A stuck row thus costs at most two
 contexts, the entry that it held when the bit stuck and that one flow, and
-each is freed by the reclaim unless its packet was open. The bound holds while
-the row's watched entry is not replaced between its two scrubs, that is
-while fewer scrubs of other rows than there are watched entries come in
-between, and for up to four disabled rows. A fifth stuck row is scrubbed in
-every pass in which a flow was lost there, and costs one context each time.
+each is freed by the reclaim unless its packet was open. For a row whose
+zeros read good the bound holds while its watched entry stays, which is
+certain for two pass ends and later for as long as no other scrubbed row
+finds the list full. Up to four stuck rows are disabled in this way, however
+many rows are scrubbed in the same passes, because a young entry is never
+replaced. With four rows disabled a fifth stuck row is not recorded and sets
+``ROW_FAULT_FULL``, as does any scrubbed row that finds no free entry and no
+watched entry of age 2. If zeros read bad there it costs no further context, and
+if they read good it costs one context for each flow lost in it. A failed bit
+line, which strikes a whole bank, is of that kind, and the memory BIST names
+the macro.
 
-Upsets are rare, so two upsets of one row between two clears of the list are
-taken as a stuck bit, and that row is disabled until software clears it. A
-disabled row costs one of the 1,024 places.
+Upsets are rare, so two upsets of one row within two passes, or later while
+its entry is still watched, are taken as a stuck bit, and that row is
+disabled until software clears it. A disabled row costs one of the 1,024
+places.
 
 Counting upsets
 ~~~~~~~~~~~~~~~
@@ -852,16 +871,21 @@ at a time and frees it when nothing has named it for a whole sweep pass.
   checked in pass 2c + 2, counting from the first pass after the
   initialization sweep, modulo 1,024.
 * The observation runs from the sweep's read of its first place (way 0,
-  bank 0, row 0) to its read of the carried entry. A flag is set whenever the
-  candidate is named by a valid entry with good parity that the sweep reads,
-  by the carried entry or the entry that the mover is about to evict, by an
-  entry that enters the insert queue, by a table write, or by a lookup
-  result. These cover every way in which an entry moves, since the insert
-  queue and stash keep their entries in place until they are taken, rotated
-  or removed, and only the mover and the sweep write the table.
-* In the next pass the reclaim uses two check cycles in which the sweep has
-  neither a candidate nor a scrub. It asks the queue side twice, as a sweep
-  visit does. The first check sets the age bit of a marked context and the
+  bank 0, row 0) to its read of the carried entry. The sweep reads the stash
+  and insert-queue slots by slot number, 0 first, and both are ring buffers
+  whose entries stay in their slots. A flag is set whenever the candidate is
+  named by a valid entry with good parity that the sweep reads, by the
+  carried entry or the entry that the mover is about to evict, by an entry
+  written into an insert-queue slot (a learn or a rotation), by a table
+  write, or by a lookup result. These cover every way in which an entry
+  moves, since an entry leaves a queue slot only when it is taken into the
+  carry, rotated or removed, a stash entry enters only from the carry, and
+  only the mover and the sweep write the table. A probed head stays in its
+  slot until the edge that loads its write, and that write names it.
+* Only if the flag is clear at the end of the observation, the reclaim uses
+  two check cycles of the next pass in which the sweep has neither a
+  candidate nor a scrub. It asks the queue side twice, as a sweep visit
+  does. The first check sets the age bit of a marked context and the
   second finds it marked and aged with no stage naming it. The flag keeps
   collecting until the second check, and the context is freed at the second
   check only if the flag is still clear. The freed context reaches the free
@@ -876,8 +900,11 @@ observation needs a whole pass after the loss, so it is freed within 1,027
 passes, 4,301,076 cycles or 30.7 ms, counted from the later of the loss and the
 last decision that left its queue empty and its packet closed.
 
-A live flow's context is never freed. A live entry is either read by the
-sweep during the observation or moves, and every move names it. A context
+A live flow's context is never freed, and never checked. A live entry is
+either read by the sweep during the observation or moves, and every move
+names it, so the flag is set before any check. The first check sets the age
+bit only of a context that no entry named for a whole pass, and so cannot
+age a live flow for the sweep. A context
 with a queued cell or an open packet is not marked, and the queue side
 refuses it.
 
@@ -905,10 +932,10 @@ Cost
      - blocked flags and the way 1 victim at a path start
      - 60
    * - row-fault list
-     - 4 x (10 address bits and 2 state bits) = 48 flops, a 2-bit pointer,
-       one compare per entry with the scrubbed row and two with the mover's
-       rows
-     - 400
+     - 4 x (10 address bits, 2 state bits and 2 age bits) = 56 flops, a
+       2-bit pointer, one compare per entry with the scrubbed row and two
+       with the mover's rows
+     - 420
    * - ``SCRUB_COUNT`` and ``RECLAIM_COUNT``
      - 2 x 32-bit counters in the register file
      - 250
@@ -916,10 +943,15 @@ Cost
      - 9-bit candidate, flag, pass state and five 9-bit compares
      - 150
 
-Four entries let a stuck row stay watched between its two scrubs unless four
-other rows are scrubbed in between, and they take 0.4% of the table's places
-at most. The counters are 32 bits like every other counter. The measured
-count is in run record Soft 01.
+Four entries take 0.4% of the table's places at most, and the age keeps a
+row watched for the pass that a stuck row needs to show itself again. The
+counters are 32 bits like every other counter. The cell count that synthesis
+gives is in the run record of release 1.4.
+
+``STASH_DEPTH`` stays 11. The depth was fixed at the RTL freeze by the cell
+count of that time, and release 1.4 must drop in for release 1.3 with the
+same behaviour without errors, which the depth sets (the insert-queue limit
+of ``IQ_USED``, the pass of 4,188 cycles and the retirement bound).
 
 Hazards and forwarding
 ----------------------
