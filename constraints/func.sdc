@@ -13,3 +13,4 @@ set_case_analysis 0 [get_ports mbist_en]
 
 source [file join $constraints ports.sdc]
 source [file join $constraints crossings.sdc]
+source [file join $constraints memories.sdc]

@@ -10,6 +10,7 @@ source [file join $constraints clocks.sdc]
 
 source [file join $constraints ports.sdc]
 source [file join $constraints crossings.sdc]
+source [file join $constraints memories.sdc]
 
 # TEST MODE
 # With test_mode free, the reset bypass of the scan modes (rst_core_n and rst_reg_n through the

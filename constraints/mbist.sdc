@@ -12,3 +12,4 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join $constraints ports.sdc]
 source [file join $constraints crossings.sdc]
+source [file join $constraints memories.sdc]
