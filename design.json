@@ -16,11 +16,13 @@
     "rtl/fqm_mbist.v",
     "rtl/fqm_queue.v",
     "rtl/fqm_queue_events.v",
+    "rtl/fqm_reclaim.v",
     "rtl/fqm_reg_core.v",
     "rtl/fqm_reg_if.v",
     "rtl/fqm_reloc.v",
     "rtl/fqm_reset_sync.v",
     "rtl/fqm_retire_map.v",
+    "rtl/fqm_row_fault.v",
     "rtl/fqm_sram_1p256x64.v",
     "rtl/fqm_sram_2p512x16.v",
     "rtl/fqm_sram_2p512x32.v",

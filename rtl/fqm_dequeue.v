@@ -38,7 +38,6 @@ module fqm_dequeue (
   output wire [8:0]   link_row,
 
   // DECISION AT THE COMING EDGE
-  output wire         dq_valid,
   output wire         dq_commit,
   output wire [8:0]   dq_ctx,
   output wire [8:0]   dq_next_ctx,
@@ -208,7 +207,6 @@ module fqm_dequeue (
   wire [13:0] count_field = {^count_next, count_next};
 
   assign link_row = head_cell[8:0];
-  assign dq_valid = q2_valid;
   assign dq_commit = q2_valid & nonempty;
   assign dq_ctx = q2_ctx;
   assign dq_next_ctx = q1_ctx;

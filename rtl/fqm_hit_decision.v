@@ -1,6 +1,6 @@
 // One-cycle hit decision over both ways, forwarded writes and the held entries.
 module fqm_hit_decision #(
-  parameter HELD = 33                    // stash, insert queue and carried entry
+  parameter HELD = 34                    // stash, insert queue, carried entry and evicted entry
 ) (
   input  wire [47:0]       key,
   input  wire [1:0]        way_bank,     // bank bit of each way's bucket
@@ -55,7 +55,9 @@ module fqm_hit_decision #(
   assign parity_error = |way_parity_bad;
 
   // HELD ENTRIES AND SELECT
-  // At most one source matches, because a key is held once, so the context is an OR of the matches.
+  // A key is held once, so only the mover's copy of an evicted entry and its
+  // own row can match together, with one context. The context is therefore an
+  // OR of the matches.
   integer h;
 
   always @(*) begin

@@ -36,14 +36,14 @@ module fqm_lookup #(
   input  wire [1:0]          write_bank,
   input  wire [7:0]          write_row,
   input  wire [57:0]         write_data,
-  input  wire [2*DEPTH:0]    held_valid,
-  input  wire [(2*DEPTH+1)*48-1:0] held_key,
-  input  wire [(2*DEPTH+1)*9-1:0]  held_ctx,
+  input  wire [2*DEPTH+1:0]  held_valid,     // evicted entry, carried entry, insert queue, stash
+  input  wire [(2*DEPTH+2)*48-1:0] held_key,
+  input  wire [(2*DEPTH+2)*9-1:0]  held_ctx,
 
   // STAGES SEEN BY THE SWEEP
   output wire                decide_valid,
   output wire [47:0]         decide_key,
-  output wire [2*DEPTH:0]    decide_held_match,
+  output wire [2*DEPTH+1:0]  decide_held_match,
   output wire                decided_hit,
   output wire [8:0]          decided_ctx,
   output wire                busy,
@@ -185,9 +185,9 @@ module fqm_lookup #(
   wire       hit;
   wire [8:0] hit_ctx;
   wire       parity_error;
-  wire [2*DEPTH:0] held_match;
+  wire [2*DEPTH+1:0] held_match;
 
-  fqm_hit_decision #(.HELD(2*DEPTH+1)) u_hit_decision (
+  fqm_hit_decision #(.HELD(2*DEPTH+2)) u_hit_decision (
     .key          (c3_key),
     .way_bank     (c3_bank),
     .way_row      (c3_row),

@@ -171,7 +171,6 @@ module fqm_queue (
   wire         accept;
   wire         link_read_next;
   wire [8:0]   link_row;
-  wire         dq_valid;
   wire         dq_commit;
   wire [8:0]   dq_ctx;
   wire [8:0]   dq_next_ctx;
@@ -271,7 +270,6 @@ module fqm_queue (
     .free_top        (free_top),
     .link_read_next  (link_read_next),
     .link_row        (link_row),
-    .dq_valid        (dq_valid),
     .dq_commit       (dq_commit),
     .dq_ctx          (dq_ctx),
     .dq_next_ctx     (dq_next_ctx),
@@ -309,11 +307,14 @@ module fqm_queue (
     .parity_error (free_parity)
   );
 
+  // Only a dequeue that returns a cell writes the mark. A dequeue of an empty
+  // queue changes no state, and a mark written on a free context would let
+  // the reclaim free it a second time.
   fqm_retire_map u_retire_map (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .dequeue_valid (dq_valid),
+    .dequeue_valid (dq_commit),
     .dequeue_ctx   (dq_ctx),
     .dequeue_mark  (dq_mark),
     .enqueue_valid (cm_valid),

@@ -28,6 +28,10 @@ module fqm_reg_core (
   input  wire [13:0] bist_fail,
   input  wire        bist_done,
   input  wire        bist_running,
+  input  wire [47:0] row_fault,
+  input  wire        row_disabled,
+  input  wire        row_fault_full,
+  output reg  [3:0]  row_fault_clear,
 
   // EVENTS
   input  wire        ev_desc,
@@ -39,6 +43,8 @@ module fqm_reg_core (
   input  wire        ev_stash_put,
   input  wire        ev_retire,
   input  wire        ev_parity_tbl,
+  input  wire        ev_scrub,
+  input  wire        ev_reclaim,
   input  wire        ev_enq,
   input  wire        ev_drop_q,
   input  wire        ev_deq,
@@ -76,15 +82,21 @@ module fqm_reg_core (
   localparam [9:0] ADDR_PARITY_COUNT     = 10'h04B;
   localparam [9:0] ADDR_FRAMING_COUNT    = 10'h04C;
   localparam [9:0] ADDR_LEARN_DROP_COUNT = 10'h04D;
+  localparam [9:0] ADDR_SCRUB_COUNT      = 10'h04E;
+  localparam [9:0] ADDR_RECLAIM_COUNT    = 10'h04F;
   localparam [9:0] ADDR_FREE_CTX         = 10'h080;
   localparam [9:0] ADDR_FREE_CELLS       = 10'h081;
   localparam [9:0] ADDR_STASH_USED       = 10'h082;
   localparam [9:0] ADDR_IQ_USED          = 10'h083;
   localparam [9:0] ADDR_OPEN_PACKETS     = 10'h084;
+  localparam [9:0] ADDR_ROW_FAULT0       = 10'h088;
+  localparam [9:0] ADDR_ROW_FAULT1       = 10'h089;
+  localparam [9:0] ADDR_ROW_FAULT2       = 10'h08A;
+  localparam [9:0] ADDR_ROW_FAULT3       = 10'h08B;
   localparam [9:0] ADDR_BIST_STATUS      = 10'h0C0;
 
   localparam [31:0] ID_VALUE = 32'h46514D31;
-  localparam [7:0]  REVISION = 8'h01;      // function revision, unchanged in release 1.2
+  localparam [7:0]  REVISION = 8'h02;      // function revision of release 1.4
 
   // READY AFTER RESET
   // The port opens once the first initialization sweep after rst_core_n ends, or once the memory BIST holds the datapath.
@@ -187,13 +199,14 @@ module fqm_reg_core (
 
   // EVENT REGISTERS
   // The pulses come from all over the datapath, so they are registered here before the 32-bit increments.
-  reg [15:0] event_q;
+  reg [17:0] event_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_q <= 16'd0;
+      event_q <= 18'd0;
     end else begin
-      event_q <= {ev_learn_drop, ev_framing, ev_parity_q, ev_err_pkt, ev_deq_empty, ev_deq, ev_drop_q, ev_enq,
+      event_q <= {ev_reclaim, ev_scrub,
+                  ev_learn_drop, ev_framing, ev_parity_q, ev_err_pkt, ev_deq_empty, ev_deq, ev_drop_q, ev_enq,
                   ev_parity_tbl, ev_retire, ev_stash_put, ev_move, ev_drop_tbl, ev_learn, ev_hit, ev_desc};
     end
   end
@@ -214,14 +227,16 @@ module fqm_reg_core (
   wire parity_q_event = event_q[13];
   wire framing_event = event_q[14];
   wire learn_drop_event = event_q[15];
+  wire scrub_event = event_q[16];
+  wire reclaim_event = event_q[17];
 
   // COUNTER CLEARS
   // A clear lands one cycle after the access strobe, so the crossing address only feeds a short decode.
-  reg [13:0] clear_q;
+  reg [15:0] clear_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_q <= 14'd0;
+      clear_q <= 16'd0;
     end else begin
       clear_q[0] <= write & (req_addr == ADDR_DESC_COUNT);
       clear_q[1] <= write & (req_addr == ADDR_HIT_COUNT);
@@ -237,6 +252,21 @@ module fqm_reg_core (
       clear_q[11] <= write & (req_addr == ADDR_PARITY_COUNT);
       clear_q[12] <= write & (req_addr == ADDR_FRAMING_COUNT);
       clear_q[13] <= write & (req_addr == ADDR_LEARN_DROP_COUNT);
+      clear_q[14] <= write & (req_addr == ADDR_SCRUB_COUNT);
+      clear_q[15] <= write & (req_addr == ADDR_RECLAIM_COUNT);
+    end
+  end
+
+  // ROW-FAULT CLEARS
+  // They land one cycle after the access, as the counter clears do.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_fault_clear <= 4'd0;
+    end else begin
+      row_fault_clear[0] <= write & (req_addr == ADDR_ROW_FAULT0);
+      row_fault_clear[1] <= write & (req_addr == ADDR_ROW_FAULT1);
+      row_fault_clear[2] <= write & (req_addr == ADDR_ROW_FAULT2);
+      row_fault_clear[3] <= write & (req_addr == ADDR_ROW_FAULT3);
     end
   end
 
@@ -255,11 +285,13 @@ module fqm_reg_core (
   wire [31:0] parity_count;
   wire [31:0] framing_count;
   wire [31:0] learn_drop_count;
+  wire [31:0] scrub_count;
+  wire [31:0] reclaim_count;
 
   // CLOCK GATE OF THE HIGH HALVES
-  // A high half loads only at a clear or a carry, so all fourteen share one gate. This gate and
+  // A high half loads only at a clear or a carry, so all sixteen share one gate. This gate and
   // the configuration gate also open in reset, as the free map's gates do.
-  wire [13:0] high_load;
+  wire [15:0] high_load;
   wire        high_clk;
 
   fqm_clock_gate u_high_gate (
@@ -425,6 +457,28 @@ module fqm_reg_core (
     .value     (learn_drop_count)
   );
 
+  fqm_event_counter u_scrub_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[14]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[14]),
+    .amount    ({1'b0, scrub_event}),
+    .value     (scrub_count)
+  );
+
+  fqm_event_counter u_reclaim_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .high_load (high_load[15]),
+    .high_clk  (high_clk),
+    .clear     (clear_q[15]),
+    .amount    ({1'b0, reclaim_event}),
+    .value     (reclaim_count)
+  );
+
   // READ DATA
   reg [31:0] read_value;
 
@@ -432,7 +486,7 @@ module fqm_reg_core (
     case (req_addr)
       ADDR_ID:               read_value = ID_VALUE;
       ADDR_CONTROL:          read_value = {31'd0, lookup_en_q};
-      ADDR_STATUS:           read_value = {REVISION, 22'd0, tbl_empty, ~(table_init_done & queue_init_done)};
+      ADDR_STATUS:           read_value = {REVISION, 20'd0, row_fault_full, row_disabled, tbl_empty, ~(table_init_done & queue_init_done)};
       ADDR_SEED0:            read_value = seed0_q;
       ADDR_SEED1:            read_value = seed1_q;
       ADDR_QUEUE_LIMIT:      read_value = {19'd0, queue_limit_q};
@@ -450,11 +504,17 @@ module fqm_reg_core (
       ADDR_PARITY_COUNT:     read_value = parity_count;
       ADDR_FRAMING_COUNT:    read_value = framing_count;
       ADDR_LEARN_DROP_COUNT: read_value = learn_drop_count;
+      ADDR_SCRUB_COUNT:      read_value = scrub_count;
+      ADDR_RECLAIM_COUNT:    read_value = reclaim_count;
       ADDR_FREE_CTX:         read_value = {22'd0, g_free_ctx};
       ADDR_FREE_CELLS:       read_value = {19'd0, g_free_cells};
       ADDR_STASH_USED:       read_value = {26'd0, g_stash_used};
       ADDR_IQ_USED:          read_value = {26'd0, g_iq_used};
       ADDR_OPEN_PACKETS:     read_value = {22'd0, g_open_packets};
+      ADDR_ROW_FAULT0:       read_value = {14'd0, row_fault[11:10], 6'd0, row_fault[9:0]};
+      ADDR_ROW_FAULT1:       read_value = {14'd0, row_fault[23:22], 6'd0, row_fault[21:12]};
+      ADDR_ROW_FAULT2:       read_value = {14'd0, row_fault[35:34], 6'd0, row_fault[33:24]};
+      ADDR_ROW_FAULT3:       read_value = {14'd0, row_fault[47:46], 6'd0, row_fault[45:36]};
       ADDR_BIST_STATUS:      read_value = {14'd0, bist_running, bist_done, 2'd0, bist_fail};
       default:               read_value = 32'd0;
     endcase

@@ -48,6 +48,12 @@ module fqm_reloc #(
   output reg  [1:0]   pending_valid,   // one per way
   output reg  [1:0]   pending_bank,
   output reg  [15:0]  pending_row,
+  input  wire [1:0]   row_disabled,    // pending rows in the row-fault list, one per way
+
+  // ENTRY DECIDED FOR EVICTION, UNTIL IT IS CARRIED
+  output wire         evict_valid,
+  output wire [47:0]  evict_key,
+  output wire [8:0]   evict_ctx,
 
   output wire         busy,
   output wire         retry_carried,   // the carried entry came from the stash and is not placed yet
@@ -56,23 +62,26 @@ module fqm_reloc #(
   output reg          ev_parity
 );
 
-  localparam [1:0] IDLE = 2'd0;
-  localparam [1:0] FIRST = 2'd1;
-  localparam [1:0] NEXT = 2'd2;
-  localparam [1:0] PROBE = 2'd3;
+  localparam [2:0] IDLE = 3'd0;
+  localparam [2:0] FIRST = 3'd1;
+  localparam [2:0] NEXT = 3'd2;
+  localparam [2:0] PROBE = 3'd3;
+  localparam [2:0] DEFER = 3'd4;
 
-  localparam [2:0] NONE = 3'd0;
-  localparam [2:0] START_IQ = 3'd1;
-  localparam [2:0] START_STASH = 3'd2;
-  localparam [2:0] PLACE = 3'd3;
-  localparam [2:0] EVICT = 3'd4;
-  localparam [2:0] TO_STASH = 3'd5;
-  localparam [2:0] START_PROBE = 3'd6;
-  localparam [2:0] ROTATE = 3'd7;
+  localparam [3:0] NONE = 4'd0;
+  localparam [3:0] START_IQ = 4'd1;
+  localparam [3:0] START_STASH = 4'd2;
+  localparam [3:0] PLACE = 4'd3;
+  localparam [3:0] EVICT = 4'd4;
+  localparam [3:0] TO_STASH = 4'd5;
+  localparam [3:0] START_PROBE = 4'd6;
+  localparam [3:0] ROTATE = 4'd7;
+  localparam [3:0] READ_OTHER = 4'd8;
 
-  reg [1:0]  state;
-  reg [2:0]  action;
+  reg [2:0]  state;
+  reg [3:0]  action;
   reg        action_way;    // way written by PLACE and EVICT
+  reg        deferred;      // the EVICT reads the victim's other bucket a frame later
   reg [47:0] next_key;      // entry to hash: a new start or the victim
   reg [8:0]  next_ctx;
   reg        next_way;      // way of the victim's other bucket, read in NEXT
@@ -89,32 +98,44 @@ module fqm_reloc #(
   assign busy = (state != IDLE) || (action != NONE);
   assign retry_carried = retry && carry_valid;
 
-  // OCCUPANCY OF THE BUCKETS READ
+  // STATE OF THE ROWS READ
+  // A row with bad parity or a disabled row is blocked, neither empty nor taken,
+  // so the mover never places into it and never evicts from it.
   wire [58:0] way0_data;
   wire [58:0] way1_data;
   wire [56:0] victim_data;
-  wire        way0_used;
-  wire        way1_used;
   wire        way0_parity_bad;
   wire        way1_parity_bad;
+  wire        way0_blocked;
+  wire        way1_blocked;
+  wire        way0_empty;
+  wire        way1_empty;
+  wire        way0_taken;
+  wire        way1_taken;
 
   assign way0_data = pending_bank[0] ? read_data[59 +: 59] : read_data[0 +: 59];
   assign way1_data = pending_bank[1] ? read_data[177 +: 59] : read_data[118 +: 59];
   assign way0_parity_bad = ^way0_data;
   assign way1_parity_bad = ^way1_data;
-  assign way0_used = way0_data[57] && !way0_parity_bad;
-  assign way1_used = way1_data[57] && !way1_parity_bad;
+  assign way0_blocked = way0_parity_bad || row_disabled[0];
+  assign way1_blocked = way1_parity_bad || row_disabled[1];
+  assign way0_empty = !way0_data[57] && !way0_blocked;
+  assign way1_empty = !way1_data[57] && !way1_blocked;
+  assign way0_taken = way0_data[57] && !way0_blocked;
+  assign way1_taken = way1_data[57] && !way1_blocked;
 
   // DECISION, THIRD CYCLE OF THE FRAME
-  reg [2:0] action_next;
+  reg [3:0] action_next;
   reg       action_way_next;
   reg       parity_seen;
-  reg [2:0] start_next;
+  reg [3:0] start_next;
   reg       chain_next;
   wire      stash_full;
   wire      iq_empty;
   wire      from_stash;
   wire      victim_fast;
+  wire      victim_way;
+  wire      deferred_next;
 
   assign stash_full = (stash_used == DEPTH);
   assign iq_empty = (iq_used == 6'd0);
@@ -142,14 +163,17 @@ module fqm_reloc #(
 
   assign from_stash = from_stash_ahead;
 
-  // The victim is known before the buckets are judged: way 0 on the first
-  // move of a path, the way just read on every later one.
-  assign victim_data = ((state == NEXT) && next_way) ? way1_data[56:0] : way0_data[56:0];
+  // The victim is known before the buckets are judged: on the first move of
+  // a path way 0, or way 1 when way 0 is disabled, and on every later one the
+  // way just read.
+  assign victim_way = (state == NEXT) ? next_way : row_disabled[0];
+  assign victim_data = victim_way ? way1_data[56:0] : way0_data[56:0];
 
-  // A guess from the valid bits alone, without parity, of whether the path
-  // goes on. It only chooses which key is hashed next, so a wrong guess
-  // merely keeps a new path from starting in the same access.
-  assign victim_fast = (state == FIRST) ? (way0_data[57] && way1_data[57]) : (next_way ? way1_data[57] : way0_data[57]);
+  // A guess from the valid bits and the disabled flags, without parity, of
+  // whether the path goes on. It chooses which key is hashed next, so the
+  // parity tree stays off the hash path. A wrong guess that the path ends
+  // only keeps a new path from starting in the same access.
+  assign victim_fast = (state == FIRST) ? ((way0_data[57] || row_disabled[0]) && (way1_data[57] || row_disabled[1])) : (next_way ? way1_data[57] : way0_data[57]);
 
   // With the stash full a path that fails would have no place, so the
   // insert-queue head is only probed for a free bucket.
@@ -170,17 +194,24 @@ module fqm_reloc #(
       IDLE: begin
         action_next = start_next;
       end
+      // With both rows blocked the entry goes to the stash, which has room
+      // because a path starts only then.
       FIRST: begin
         parity_seen = way0_parity_bad || way1_parity_bad;
         if (!carry_valid) begin
           action_next = NONE;
-        end else if (!way0_used) begin
+        end else if (way0_empty) begin
           action_next = PLACE;
-        end else if (!way1_used) begin
+        end else if (way1_empty) begin
           action_next = PLACE;
           action_way_next = 1'b1;
-        end else begin
+        end else if (way0_taken) begin
           action_next = EVICT;
+        end else if (way1_taken) begin
+          action_next = EVICT;
+          action_way_next = 1'b1;
+        end else begin
+          action_next = TO_STASH;
         end
       end
       NEXT: begin
@@ -188,9 +219,9 @@ module fqm_reloc #(
         parity_seen = next_way ? way1_parity_bad : way0_parity_bad;
         if (!carry_valid) begin
           action_next = NONE;
-        end else if (!(next_way ? way1_used : way0_used)) begin
+        end else if (next_way ? way1_empty : way0_empty) begin
           action_next = PLACE;
-        end else if (moves == 5'd16) begin
+        end else if ((next_way ? way1_blocked : way0_blocked) || (moves == 5'd16)) begin
           action_next = TO_STASH;
         end else begin
           action_next = EVICT;
@@ -202,13 +233,21 @@ module fqm_reloc #(
         parity_seen = way0_parity_bad || way1_parity_bad;
         if (!iq_head_valid) begin
           action_next = NONE;
-        end else if (!way0_used) begin
+        end else if (way0_empty) begin
           action_next = PLACE;
-        end else if (!way1_used) begin
+        end else if (way1_empty) begin
           action_next = PLACE;
           action_way_next = 1'b1;
         end else begin
           action_next = ROTATE;
+        end
+      end
+      // The victim carried since the last edge 0 is hashed now, and its
+      // other bucket is read at the coming access.
+      DEFER: begin
+        action_way_next = !next_way;
+        if (carry_valid) begin
+          action_next = READ_OTHER;
         end
       end
       default: begin
@@ -217,6 +256,11 @@ module fqm_reloc #(
     endcase
     chain_next = (action_next == PLACE) && (state != PROBE) && !victim_fast && ((start_next == START_IQ) || (start_next == START_STASH));
   end
+
+  // At a path start a parity error can make the guess hash the wrong key for
+  // an eviction. The eviction then writes and carries as usual, and reads the
+  // victim's other bucket one frame later.
+  assign deferred_next = (action_next == EVICT) && !(victim_fast && (victim_way == action_way_next));
 
   // A path's last write can carry the start of the next path in the same
   // access, when the new path reads no bank that the write uses.
@@ -227,12 +271,14 @@ module fqm_reloc #(
     if (!rst_n) begin
       action <= NONE;
       action_way <= 1'b0;
+      deferred <= 1'b0;
       chain <= 1'b0;
       chain_stash <= 1'b0;
       ev_parity <= 1'b0;
     end else if (decide) begin
       action <= action_next;
       action_way <= action_way_next;
+      deferred <= deferred_next;
       chain <= chain_next;
       chain_stash <= (start_next == START_STASH);
       ev_parity <= parity_seen;
@@ -245,34 +291,68 @@ module fqm_reloc #(
     end
   end
 
+  // The start key's selects are all registered, so the late victim guess
+  // chooses last.
+  wire        walking;
+  reg  [47:0] start_key;
+
+  assign walking = (state != IDLE) && (state != DEFER);
+
   always @(*) begin
-    if ((state != IDLE) && victim_fast) begin
-      hash_key_next = victim_data[47:0];
+    if (state == DEFER) begin
+      start_key = carry_key;
     end else if (from_stash) begin
-      hash_key_next = stash_head_key;
+      start_key = stash_head_key;
     end else begin
-      hash_key_next = iq_head_key;
+      start_key = iq_head_key;
     end
   end
 
+  always @(*) begin
+    if (walking && victim_fast) begin
+      hash_key_next = victim_data[47:0];
+    end else begin
+      hash_key_next = start_key;
+    end
+  end
+
+  // A deferred eviction takes its victim from the way decided, not guessed.
+  wire [56:0] evicted_data;
+
+  assign evicted_data = action_way_next ? way1_data[56:0] : way0_data[56:0];
+
   always @(posedge clk) begin
     if (decide) begin
-      next_key <= hash_key_next;
-      if ((state != IDLE) && victim_fast) begin
-        next_ctx <= victim_data[56:48];
-      end else if (from_stash) begin
-        next_ctx <= stash_head_ctx;
+      if (deferred_next) begin
+        next_key <= evicted_data[47:0];
+        next_ctx <= evicted_data[56:48];
       end else begin
-        next_ctx <= iq_head_ctx;
+        next_key <= hash_key_next;
+        if (walking && victim_fast) begin
+          next_ctx <= victim_data[56:48];
+        end else if (state == DEFER) begin
+          next_ctx <= carry_ctx;
+        end else if (from_stash) begin
+          next_ctx <= stash_head_ctx;
+        end else begin
+          next_ctx <= iq_head_ctx;
+        end
       end
     end
   end
+
+  // The victim stays in its row until the write at the next edge 1, so a
+  // lookup that read the row after an upset finds it here instead.
+  assign evict_valid = (action == EVICT);
+  assign evict_key = next_key;
+  assign evict_ctx = next_ctx;
 
   // BANK REQUEST
   // The write of the carried entry and the read of the victim's other
   // bucket go to different ways, so both fit the same phase-B access.
   wire       do_write;
   wire       do_evict;
+  wire       do_other;
   wire       do_probe;
   wire       probe_write;
   wire       chain_clear;
@@ -284,6 +364,7 @@ module fqm_reloc #(
 
   assign do_write = commit && ((action == PLACE) || (action == EVICT));
   assign do_evict = commit && (action == EVICT);
+  assign do_other = commit && (((action == EVICT) && !deferred) || (action == READ_OTHER));
   assign do_probe = commit && (action == START_PROBE);
   assign probe_write = commit && (action == PLACE) && (state == PROBE);
   assign write_bank = {action_way, pending_bank[action_way]};
@@ -297,8 +378,8 @@ module fqm_reloc #(
   wire read_way0;
   wire read_way1;
 
-  assign read_way0 = do_start || do_probe || (do_evict && action_way);
-  assign read_way1 = do_start || do_probe || (do_evict && !action_way);
+  assign read_way0 = do_start || do_probe || (do_other && action_way);
+  assign read_way1 = do_start || do_probe || (do_other && !action_way);
 
   integer b;
 
@@ -366,10 +447,25 @@ module fqm_reloc #(
       end else if (commit) begin
         case (action)
           EVICT: begin
-            state <= NEXT;
+            state <= deferred ? DEFER : NEXT;
             carry_valid <= 1'b1;
             moves <= moves + 5'd1;
             next_way <= !action_way;
+            if (deferred) begin
+              pending_valid <= 2'b00;
+            end else begin
+              pending_valid <= action_way ? 2'b01 : 2'b10;
+            end
+            if (action_way) begin
+              pending_bank[0] <= hash0[8];
+              pending_row[7:0] <= hash0[7:0];
+            end else begin
+              pending_bank[1] <= hash1[8];
+              pending_row[15:8] <= hash1[7:0];
+            end
+          end
+          READ_OTHER: begin
+            state <= NEXT;
             pending_valid <= action_way ? 2'b01 : 2'b10;
             if (action_way) begin
               pending_bank[0] <= hash0[8];

@@ -1,4 +1,4 @@
-// Table sweep that removes entries of retired contexts and frees those contexts.
+// Table sweep that removes entries of retired contexts, frees those contexts and scrubs rows with bad parity.
 module fqm_sweep #(
   parameter DEPTH = 16
 ) (
@@ -43,6 +43,21 @@ module fqm_sweep #(
   input  wire                 carry_valid,
   input  wire [8:0]           carry_ctx,
   output wire                 carry_kill,
+
+  // SCRUBS AND THE ROW-FAULT LIST
+  output wire [9:0]           item_row,        // way, bank and row of the pre-filter
+  input  wire                 item_disabled,
+  output reg                  scrub_done,      // a scrub committed at the edge before
+  output reg  [9:0]           scrub_row,
+
+  // RECLAIM
+  output wire                 pass_start,
+  output wire                 spare_check,
+  output wire                 seen_valid,
+  output wire [8:0]           seen_ctx,
+  input  wire [8:0]           reclaim_ctx,
+  input  wire                 reclaim_check,
+  input  wire                 reclaim_free,
 
   // CONTEXT RELEASE
   output wire                 sw_check,
@@ -95,6 +110,7 @@ module fqm_sweep #(
   reg  [1:0]  kind;
   reg  [5:0]  slot;
   reg         found;
+  reg         occupied;     // found, or a valid bit with bad parity
   reg  [8:0]  found_ctx;
   wire [58:0] bank_data;
   integer i;
@@ -105,9 +121,11 @@ module fqm_sweep #(
     kind = KIND_TABLE;
     slot = 6'd0;
     found = 1'b0;
+    occupied = 1'b0;
     found_ctx = bank_data[56:48];
     if (read_item < STASH_FIRST) begin
       found = bank_data[57] && !(^bank_data);
+      occupied = bank_data[57];
     end else if (read_item < IQ_FIRST) begin
       kind = KIND_STASH;
       slot = read_item[5:0] - STASH_FIRST[5:0];
@@ -117,15 +135,18 @@ module fqm_sweep #(
     end else begin
       kind = KIND_CARRY;
       found = carry_valid;
+      occupied = carry_valid;
       found_ctx = carry_ctx;
     end
     for (i = 0; i < DEPTH; i = i + 1) begin
       if ((kind == KIND_STASH) && (slot == i[5:0])) begin
         found = stash_valid[i];
+        occupied = stash_valid[i];
         found_ctx = stash_ctx[i*9 +: 9];
       end
       if ((kind == KIND_IQ) && (slot == i[5:0])) begin
         found = iq_valid[i];
+        occupied = iq_valid[i];
         found_ctx = iq_ctx[i*9 +: 9];
       end
     end
@@ -161,6 +182,12 @@ module fqm_sweep #(
     end
   end
 
+  // A frame whose place holds nothing lends its check to the reclaim, so the
+  // context register takes the reclaim's candidate and sw_check_ctx needs no
+  // select. The choice leaves parity out, to keep it off the pre-filter's
+  // parity tree.
+  reg cand_occupied;
+
   always @(posedge clk) begin
     if (prefilter) begin
       cand_kind <= kind;
@@ -168,21 +195,36 @@ module fqm_sweep #(
       cand_bank <= read_item[1:0];
       cand_row <= read_item[9:2];
       cand_key <= bank_data[47:0];
-      cand_ctx <= found_ctx;
+      cand_ctx <= (read_item_valid && occupied) ? found_ctx : reclaim_ctx;
       cand_held <= held_select;
     end
   end
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_occupied <= 1'b0;
+    end else if (prefilter) begin
+      cand_occupied <= read_item_valid && occupied;
+    end
+  end
+
+  assign seen_valid = prefilter && read_item_valid && found;
+  assign seen_ctx = found_ctx;
+  assign pass_start = check && (item == 11'd0);
+
   // SCRUB CANDIDATE
-  // A table row with bad parity is written back empty. The flag is a pulse
-  // from the pre-filter cycle, so it is only ever set in the check cycle.
+  // A table row with bad parity is written back empty, unless the row-fault
+  // list has disabled it. The flag is a pulse from the pre-filter cycle, so it
+  // is only ever set in the check cycle.
   reg cand_scrub;
+
+  assign item_row = {read_item[1:0], read_item[9:2]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_scrub <= 1'b0;
     end else begin
-      cand_scrub <= prefilter && read_item_valid && (read_item < STASH_FIRST) && (^bank_data);
+      cand_scrub <= prefilter && read_item_valid && (read_item < STASH_FIRST) && (^bank_data) && !item_disabled;
     end
   end
 
@@ -195,6 +237,7 @@ module fqm_sweep #(
   wire row_pending;
   wire still_held;
   wire lookup_found;
+  wire sweep_free;
 
   assign row_written = write_valid && (write_bank == cand_bank) && (write_row == cand_row);
   assign row_pending = (pending_valid[0] && ({1'b0, pending_bank[0]} == cand_bank) && (pending_row[7:0] == cand_row)) || (pending_valid[1] && ({1'b1, pending_bank[1]} == cand_bank) && (pending_row[15:8] == cand_row));
@@ -203,13 +246,15 @@ module fqm_sweep #(
   // The hit decision in this cycle is late, so it gates only the commit and
   // not the question to the queue side.
   assign lookup_found = (decide_valid && (((cand_kind == KIND_TABLE) && (decide_key == cand_key)) || |(decide_held_match & cand_held))) || (decided_hit && (decided_ctx == cand_ctx)) || (result_valid && !result_drop && (result_ctx == cand_ctx));
-  assign sw_check = check && cand_valid && still_held;
+  assign spare_check = check && !cand_occupied && !cand_scrub;
+  assign sw_check = (check && cand_valid && still_held) || reclaim_check;
   assign sw_check_ctx = cand_ctx;
-  assign sw_free = sw_check && sw_check_ok && !lookup_found;
+  assign sweep_free = check && cand_valid && still_held && sw_check_ok && !lookup_found;
+  assign sw_free = sweep_free || reclaim_free;
   assign sw_free_ctx = cand_ctx;
-  assign stash_kill = sw_free && (cand_kind == KIND_STASH);
-  assign iq_kill = sw_free && (cand_kind == KIND_IQ);
-  assign carry_kill = sw_free && (cand_kind == KIND_CARRY);
+  assign stash_kill = sweep_free && (cand_kind == KIND_STASH);
+  assign iq_kill = sweep_free && (cand_kind == KIND_IQ);
+  assign carry_kill = sweep_free && (cand_kind == KIND_CARRY);
   assign kill_slot = cand_slot;
 
   // BANK REQUEST
@@ -219,7 +264,7 @@ module fqm_sweep #(
   wire table_scrub;
   wire table_write;
 
-  assign table_remove = sw_free && (cand_kind == KIND_TABLE);
+  assign table_remove = sweep_free && (cand_kind == KIND_TABLE);
   assign table_scrub = cand_scrub && still_held;
   assign table_write = table_remove || table_scrub;
   assign access_write_bank = cand_bank;
@@ -247,6 +292,7 @@ module fqm_sweep #(
   end
 
   // RELEASE, ONE EDGE LATER INTO THE FREE MAP
+  // A context freed by the reclaim takes the same path but reloads no retry budget.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
@@ -257,7 +303,18 @@ module fqm_sweep #(
       release_valid <= sw_free;
       release_ctx <= cand_ctx;
       table_released <= table_remove;
-      ev_retire <= sw_free;
+      ev_retire <= sweep_free;
+    end
+  end
+
+  // COMMITTED SCRUBS
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_done <= 1'b0;
+      scrub_row <= 10'd0;
+    end else begin
+      scrub_done <= table_scrub;
+      scrub_row <= {cand_bank, cand_row};
     end
   end
 

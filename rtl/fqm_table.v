@@ -4,6 +4,7 @@ module fqm_table #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         list_rst_n,     // rst_core_n alone, for the row-fault list
   input  wire         scan_en,        // opens the clock gates in scan shift
 
   // CLASSIFIER
@@ -47,6 +48,10 @@ module fqm_table #(
   input  wire [31:0]  cfg_seed1,
   input  wire         cfg_lookup_en,
   output reg          tbl_empty,
+  input  wire [3:0]   row_fault_clear,
+  output wire [47:0]  row_fault,
+  output wire         row_disabled,
+  output wire         row_fault_full,
 
   // EVENTS AND GAUGES
   output wire         ev_desc,
@@ -58,13 +63,15 @@ module fqm_table #(
   output wire         ev_stash_put,
   output wire         ev_retire,
   output wire         ev_parity_tbl,
+  output wire         ev_scrub,
+  output wire         ev_reclaim,
   output wire [9:0]   g_free_ctx,
   output wire [5:0]   g_stash_used,
   output wire [5:0]   g_iq_used
 );
 
   localparam DEPTH = STASH_DEPTH;
-  localparam HELD = 2 * DEPTH + 1;
+  localparam HELD = 2 * DEPTH + 2;
 
   // FRAME OF TWO SLOTS
   // The banks make lookup reads at frame edges 0 and 2 (phase A), the mover's
@@ -209,6 +216,10 @@ module fqm_table #(
   wire [1:0]            pending_valid;
   wire [1:0]            pending_bank;
   wire [15:0]           pending_row;
+  wire [1:0]            pending_disabled;
+  wire                  evict_valid;
+  wire [47:0]           evict_key;
+  wire [8:0]            evict_ctx;
   wire                  mover_busy;
   wire                  retry_carried;
   wire                  iq_take;
@@ -223,6 +234,17 @@ module fqm_table #(
   wire [3:0]            sweep_wen;
   wire [31:0]           sweep_addr;
   wire [1:0]            sweep_write_bank;
+  wire [9:0]            item_row;
+  wire                  item_disabled;
+  wire                  scrub_done;
+  wire [9:0]            scrub_row;
+  wire                  pass_start;
+  wire                  spare_check;
+  wire                  seen_valid;
+  wire [8:0]            seen_ctx;
+  wire [8:0]            reclaim_ctx;
+  wire                  reclaim_check;
+  wire                  reclaim_free;
 
   assign active = table_init_done;
 
@@ -314,9 +336,9 @@ module fqm_table #(
   wire [HELD*48-1:0] held_key;
   wire [HELD*9-1:0]  held_ctx;
 
-  assign held_valid = {carry_valid, iq_valid, stash_valid};
-  assign held_key = {carry_key, iq_key, stash_key};
-  assign held_ctx = {carry_ctx, iq_ctx, stash_ctx};
+  assign held_valid = {evict_valid, carry_valid, iq_valid, stash_valid};
+  assign held_key = {evict_key, carry_key, iq_key, stash_key};
+  assign held_ctx = {evict_ctx, carry_ctx, iq_ctx, stash_ctx};
 
   fqm_lookup #(.DEPTH(DEPTH)) u_lookup (
     .clk               (clk),
@@ -471,6 +493,10 @@ module fqm_table #(
     .pending_valid     (pending_valid),
     .pending_bank      (pending_bank),
     .pending_row       (pending_row),
+    .row_disabled      (pending_disabled),
+    .evict_valid       (evict_valid),
+    .evict_key         (evict_key),
+    .evict_ctx         (evict_ctx),
     .busy              (mover_busy),
     .retry_carried     (retry_carried),
     .ev_move           (ev_move),
@@ -497,7 +523,7 @@ module fqm_table #(
     .pending_row       (pending_row),
     .decide_valid      (decide_valid),
     .decide_key        (decide_key),
-    .decide_held_match (decide_held_match),
+    .decide_held_match (decide_held_match[HELD-2:0]),
     .decided_hit       (decided_hit),
     .decided_ctx       (decided_ctx),
     .result_valid      (lk_valid),
@@ -513,6 +539,17 @@ module fqm_table #(
     .carry_valid       (carry_valid),
     .carry_ctx         (carry_ctx),
     .carry_kill        (carry_kill),
+    .item_row          (item_row),
+    .item_disabled     (item_disabled),
+    .scrub_done        (scrub_done),
+    .scrub_row         (scrub_row),
+    .pass_start        (pass_start),
+    .spare_check       (spare_check),
+    .seen_valid        (seen_valid),
+    .seen_ctx          (seen_ctx),
+    .reclaim_ctx       (reclaim_ctx),
+    .reclaim_check     (reclaim_check),
+    .reclaim_free      (reclaim_free),
     .sw_check          (sw_check),
     .sw_check_ctx      (sw_check_ctx),
     .sw_check_ok       (sw_check_ok),
@@ -522,6 +559,54 @@ module fqm_table #(
     .release_ctx       (release_ctx),
     .table_released    (table_released),
     .ev_retire         (ev_retire)
+  );
+
+  // ROW-FAULT LIST
+  fqm_row_fault u_row_fault (
+    .clk              (clk),
+    .rst_n            (list_rst_n),
+    .pass_end         (pass_start),
+    .scrub_valid      (scrub_done),
+    .scrub_row        (scrub_row),
+    .item_row         (item_row),
+    .item_disabled    (item_disabled),
+    .pending_bank     (pending_bank),
+    .pending_row      (pending_row),
+    .pending_disabled (pending_disabled),
+    .clear            (row_fault_clear),
+    .entries          (row_fault),
+    .any_disabled     (row_disabled),
+    .full             (row_fault_full)
+  );
+
+  assign ev_scrub = scrub_done;
+
+  // CONTEXT RECLAIM
+  fqm_reclaim u_reclaim (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pass_start     (pass_start),
+    .spare_check    (spare_check),
+    .seen_valid     (seen_valid),
+    .seen_ctx       (seen_ctx),
+    .carry_valid    (carry_valid),
+    .carry_ctx      (carry_ctx),
+    .evict_valid    (evict_valid),
+    .evict_ctx      (evict_ctx),
+    .push_valid     (insert_valid || iq_rotate),
+    .push_ctx       (iq_push_ctx),
+    .write_valid    (write_valid),
+    .write_entry    (write_data[57]),
+    .write_ctx      (write_data[56:48]),
+    .decided_hit    (decided_hit),
+    .decided_ctx    (decided_ctx),
+    .result_valid   (lk_valid && !lk_drop),
+    .result_ctx     (lk_ctx),
+    .check_ok       (sw_check_ok),
+    .candidate      (reclaim_ctx),
+    .check          (reclaim_check),
+    .free           (reclaim_free),
+    .ev_reclaim     (ev_reclaim)
   );
 
   // STATUS

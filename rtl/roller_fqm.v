@@ -154,12 +154,20 @@ module roller_fqm #(
   wire        ev_err_pkt;
   wire        ev_parity_q;
   wire        ev_framing;
+  wire        ev_scrub;
+  wire        ev_reclaim;
   wire        tbl_empty;
   wire [9:0]  g_free_ctx;
   wire [5:0]  g_stash_used;
   wire [5:0]  g_iq_used;
   wire [12:0] g_free_cells;
   wire [9:0]  g_open_packets;
+
+  // ROW-FAULT LIST
+  wire [3:0]  row_fault_clear;
+  wire [47:0] row_fault;
+  wire        row_disabled;
+  wire        row_fault_full;
 
   // FLOW-TABLE BANK PORTS
   wire [3:0]   ft_men;
@@ -234,6 +242,7 @@ module roller_fqm #(
   ) u_table (
     .clk             (clk_core),
     .rst_n           (rst_func_n),
+    .list_rst_n      (rst_core_sync_n),
     .scan_en         (scan_en),
     .cls_valid       (cls_valid),
     .cls_ready       (cls_ready),
@@ -257,6 +266,10 @@ module roller_fqm #(
     .cfg_seed1       (cfg_seed1),
     .cfg_lookup_en   (cfg_lookup_en),
     .tbl_empty       (tbl_empty),
+    .row_fault_clear (row_fault_clear),
+    .row_fault       (row_fault),
+    .row_disabled    (row_disabled),
+    .row_fault_full  (row_fault_full),
     .ev_desc         (ev_desc),
     .ev_hit          (ev_hit),
     .ev_learn        (ev_learn),
@@ -266,6 +279,8 @@ module roller_fqm #(
     .ev_stash_put    (ev_stash_put),
     .ev_retire       (ev_retire),
     .ev_parity_tbl   (ev_parity_tbl),
+    .ev_scrub        (ev_scrub),
+    .ev_reclaim      (ev_reclaim),
     .g_free_ctx      (g_free_ctx),
     .g_stash_used    (g_stash_used),
     .g_iq_used       (g_iq_used),
@@ -412,6 +427,10 @@ module roller_fqm #(
     .bist_fail       (bist_fail),
     .bist_done       (mbist_done),
     .bist_running    (bist_running),
+    .row_fault       (row_fault),
+    .row_disabled    (row_disabled),
+    .row_fault_full  (row_fault_full),
+    .row_fault_clear (row_fault_clear),
     .ev_desc         (ev_desc),
     .ev_hit          (ev_hit),
     .ev_learn        (ev_learn),
@@ -421,6 +440,8 @@ module roller_fqm #(
     .ev_stash_put    (ev_stash_put),
     .ev_retire       (ev_retire),
     .ev_parity_tbl   (ev_parity_tbl),
+    .ev_scrub        (ev_scrub),
+    .ev_reclaim      (ev_reclaim),
     .ev_enq          (ev_enq),
     .ev_drop_q       (ev_drop_q),
     .ev_deq          (ev_deq),

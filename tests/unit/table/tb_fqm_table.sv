@@ -47,17 +47,23 @@ module tb_fqm_table;
   wire [9:0]   g_free_ctx;
   wire [5:0]   g_stash_used;
   wire [5:0]   g_iq_used;
+  wire [47:0]  row_fault;
+  wire         row_disabled;
+  wire         row_fault_full;
+  wire         ev_scrub;
+  wire         ev_reclaim;
 
   fqm_table #(.STASH_DEPTH(DEPTH)) dut (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .list_rst_n (rst_n),
     .cls_valid (cls_valid), .cls_ready (cls_ready), .cls_key (cls_key), .cls_sop (cls_sop), .cls_eop (cls_eop),
     .lk_valid (lk_valid), .lk_drop (lk_drop), .lk_new (lk_new), .lk_ctx (lk_ctx), .lk_sop (lk_sop), .lk_eop (lk_eop),
     .sw_check (sw_check), .sw_check_ctx (sw_check_ctx), .sw_check_ok (sw_check_ok), .sw_free (sw_free), .sw_free_ctx (sw_free_ctx),
     .queue_init_done (1'b1), .table_init_done (table_init_done),
     .ft_men (ft_men), .ft_wen (ft_wen), .ft_ren (ft_ren), .ft_addr (ft_addr), .ft_din (ft_din), .ft_dout (ft_dout),
     .cfg_seed0 (seed0), .cfg_seed1 (seed1), .cfg_lookup_en (1'b1), .tbl_empty (tbl_empty),
+    .row_fault_clear (4'd0), .row_fault (row_fault), .row_disabled (row_disabled), .row_fault_full (row_fault_full),
     .ev_desc (ev_desc), .ev_hit (ev_hit), .ev_learn (ev_learn), .ev_drop_tbl (ev_drop_tbl), .ev_learn_drop (ev_learn_drop), .ev_move (ev_move),
-    .ev_stash_put (ev_stash_put), .ev_retire (ev_retire), .ev_parity_tbl (ev_parity_tbl),
+    .ev_stash_put (ev_stash_put), .ev_retire (ev_retire), .ev_parity_tbl (ev_parity_tbl), .ev_scrub (ev_scrub), .ev_reclaim (ev_reclaim),
     .g_free_ctx (g_free_ctx), .g_stash_used (g_stash_used), .g_iq_used (g_iq_used)
   );
 

@@ -2,6 +2,7 @@
 module fqm_queue (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         lk_valid,
   input  wire         lk_drop,
   input  wire         lk_new,

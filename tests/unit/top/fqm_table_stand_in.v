@@ -4,6 +4,8 @@ module fqm_table #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         list_rst_n,
   input  wire         cls_valid,
   output wire         cls_ready,
   input  wire [47:0]  cls_key,
@@ -26,6 +28,10 @@ module fqm_table #(
   input  wire [31:0]  cfg_seed1,
   input  wire         cfg_lookup_en,
   output wire         tbl_empty,
+  input  wire [3:0]   row_fault_clear,
+  output wire [47:0]  row_fault,
+  output wire         row_disabled,
+  output wire         row_fault_full,
   output wire         ev_desc,
   output wire         ev_hit,
   output wire         ev_learn,
@@ -35,6 +41,8 @@ module fqm_table #(
   output wire         ev_stash_put,
   output wire         ev_retire,
   output wire         ev_parity_tbl,
+  output wire         ev_scrub,
+  output wire         ev_reclaim,
   output wire [9:0]   g_free_ctx,
   output wire [5:0]   g_stash_used,
   output wire [5:0]   g_iq_used,
@@ -91,6 +99,9 @@ module fqm_table #(
   assign sw_free_ctx = 9'd0;
   assign table_init_done = init_done_q;
   assign tbl_empty = 1'b1;
+  assign row_fault = 48'd0;
+  assign row_disabled = 1'b0;
+  assign row_fault_full = 1'b0;
   assign ev_desc = cls_valid & cls_ready;
   assign ev_hit = 1'b0;
   assign ev_learn = 1'b0;
@@ -100,6 +111,8 @@ module fqm_table #(
   assign ev_stash_put = 1'b0;
   assign ev_retire = 1'b0;
   assign ev_parity_tbl = init_done_q & count_q[2:0] == 3'd1;
+  assign ev_scrub = 1'b0;
+  assign ev_reclaim = 1'b0;
   assign g_free_ctx = 10'd512;
   assign g_stash_used = 6'd0;
   assign g_iq_used = 6'd0;

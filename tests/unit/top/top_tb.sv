@@ -3,7 +3,7 @@
 
 module top_tb;
 
-  localparam real CORE_HALF_NS = 4.1665;
+  real core_period_ns = 7.143;
   real reg_half_ns = 16.6665;
   real reset_ns = 134.0;     // the specification's minimum, 4 clk_reg periods
   localparam [11:0] QUEUE_LIMIT_ADDR = 12'h020;
@@ -20,7 +20,10 @@ module top_tb;
   reg  clk_reg = 1'b0;
   real reg_stretch_ns = 0.0;
 
-  always #(CORE_HALF_NS) clk_core = ~clk_core;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
 
   // clk_reg can be stretched once to move its phase against clk_core
   always begin
@@ -340,6 +343,52 @@ module top_tb;
     last_reg_ack <= reg_ack;
   end
 
+  // ROUND TRIP
+  // clk_reg edges from the edge that first samples a reg_req change to the first edge that samples the
+  // same change of reg_ack. Only accesses that follow a whole access with no reset since are counted,
+  // because the first access after rst_reg_n also waits for the core's ready flag to cross again.
+  integer trip_edge = 0;
+  integer trip_start = 0;
+  integer trip_rise_min = 1000;
+  integer trip_rise_max = 0;
+  integer trip_fall_min = 1000;
+  integer trip_fall_max = 0;
+  integer trips = 0;
+  reg     trip_clean = 1'b0;
+  reg     trip_settled = 1'b0;
+  reg     trip_request = 1'b0;
+  reg     trip_ack = 1'b0;
+
+  always @(negedge rst_core_n or negedge rst_reg_n) begin
+    trip_clean = 1'b0;
+    trip_settled = 1'b0;
+  end
+
+  always @(posedge clk_reg) begin
+    trip_edge = trip_edge + 1;
+    if (reg_req && !trip_request) begin
+      trip_start = trip_edge;
+      trip_clean = rst_core_n && rst_reg_n && core_open && trip_settled;
+    end
+    if (!reg_req && trip_request) begin
+      trip_start = trip_edge;
+    end
+    if (trip_clean && reg_ack && !trip_ack) begin
+      trip_rise_min = trip_edge - trip_start < trip_rise_min ? trip_edge - trip_start : trip_rise_min;
+      trip_rise_max = trip_edge - trip_start > trip_rise_max ? trip_edge - trip_start : trip_rise_max;
+    end
+    if (trip_clean && !reg_ack && trip_ack && !reg_req) begin
+      trip_fall_min = trip_edge - trip_start < trip_fall_min ? trip_edge - trip_start : trip_fall_min;
+      trip_fall_max = trip_edge - trip_start > trip_fall_max ? trip_edge - trip_start : trip_fall_max;
+      trips = trips + 1;
+    end
+    if (rst_core_n && rst_reg_n && !reg_ack && trip_ack && !reg_req) begin
+      trip_settled = 1'b1;
+    end
+    trip_request = reg_req;
+    trip_ack = reg_ack;
+  end
+
   // MACRO ENABLE SEQUENCE
   // No read or write on any macro at the edges just before and just after BIST_EN changes.
   wire [13:0] macro_bist_en = {
@@ -610,7 +659,7 @@ module top_tb;
       fail_check($sformatf("ID %h", value));
     end
     reg_read(STATUS_ADDR, value);
-    if (value != 32'h01000002) begin
+    if (value != 32'h02000002) begin
       fail_check($sformatf("STATUS %h after reset", value));
     end
 
@@ -755,6 +804,8 @@ module top_tb;
       fail_check({"unknown test ", test_name});
     end
 
+    $display("round trip at %0.3f ns and %0.3f ns over %0d accesses: reg_ack seen high %0d to %0d clk_reg edges after reg_req is first seen high, low %0d to %0d edges after reg_req is first seen low",
+             core_period_ns, 2.0 * reg_half_ns, trips, trip_rise_min, trip_rise_max, trip_fall_min, trip_fall_max);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
