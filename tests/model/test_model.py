@@ -351,7 +351,7 @@ def read_value(model, address):
 def test_reset_values():
     model = fresh_model()
     expected = {
-        fqm.REG_ID: 0x46514D31, fqm.REG_CONTROL: 1, fqm.REG_STATUS: 0x01000002,
+        fqm.REG_ID: 0x46514D31, fqm.REG_CONTROL: 1, fqm.REG_STATUS: 0x02000002,
         fqm.REG_SEED0: 0xFFFFFFFF, fqm.REG_SEED1: 0x0000FFFF, fqm.REG_QUEUE_LIMIT: 1024,
         fqm.REG_FREE_CTX: 512, fqm.REG_FREE_CELLS: 4096, fqm.REG_BIST_STATUS: 0,
     }
