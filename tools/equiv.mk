@@ -120,30 +120,28 @@ equiv-mutant:
 	cd $(EQUIV_MUTANT_DIR) && EQCHECK_SEARCH_S=$(EQUIV_MUTANT_SEARCH_S) eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -v 'search is at work' eqcheck.log | tail -6; exit $$status
 
-# RELEASE 1.2 AGAINST RELEASE 1.1.1
-# The synthesized netlist, whose clock gates are read as the enables of their registers, against
-# the RTL of release 1.1.1 (commit 745c74b: the 1.0.1 RTL with the 1.1 patch folded in), from any
-# power-up of the netlist. scan_en is held low, since in shift it opens every gate.
-# The checker compares the memories at their pins in every cycle. Release 1.2.1 holds the table
-# banks' data pins low outside their writes and takes the enables of the seven link banks that a
-# head read does not address, so the reference is the 1.1.1 RTL with equiv/idle_pins.patch
-# applied: those two changes and nothing else. The patch must apply without offset or fuzz.
-# Two copies of the RTL are synthesized the same way and must not pass:
+# RELEASE 1.4
+# The final netlist of the signed-off layout against the RTL of this checkout, from any power-up
+# of the netlist. It holds the scan chains: scan_en is held low, and the scan outputs come off the
+# reference and off a copy of the netlist. Release 1.4 changes the flow table's function, so the
+# release 1.3 RTL is no reference any more: the same netlist must end NOT-EQUIVALENT against it,
+# which shows that the layout was built from the new RTL.
+# Two copies of the RTL are synthesized the same way and must not pass against the RTL:
 # - retire-map gates that miss the late dequeue write: its run must end NOT-EQUIVALENT or
 #   INCONCLUSIVE (from any power-up no trace reaches that write in the search);
 # - a head read that enables the bank beside the addressed one (bank bit 9 inverted): its run
 #   must end NOT-EQUIVALENT.
-# A crash in either fails the target.
-RELEASE_BASE ?= 745c74b
-RELEASE_PATCH = equiv/idle_pins.patch
+# A crash in any of them fails the target.
+RELEASE_BASE ?= v1.3
 EQUIV_RELEASE_DIR = $(realpath $(BUILD))/equiv_release
+EQUIV_RELEASE_DB = $(FLOW_WORK)/results/ihp-sg13g2/roller_fqm/$(SIGNOFF_VARIANT)/6_final.odb
 RELEASE_BAD_SED = s/assign group_load\[q\] = (write_valid \&\&/assign group_load[q] = ((enqueue_valid | dequeue_valid) \&\&/
 RELEASE_BANK_SED = s/link_b_read_bank = \(.*\) << dq_cell\[11:9\];/link_b_read_bank = \1 << {dq_cell[11:10], ~dq_cell[9]};/
 
 # $(1) folder holding in/net.v and in/ref.v
 define equiv_release_job
 	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-	  tools/equiv_release.yaml > $(1)/job.yaml
+	  tools/equiv_place.yaml > $(1)/job.yaml
 endef
 
 # $(1) copy's folder, $(2) file, $(3) sed script: one changed line, synthesized as the release
@@ -155,23 +153,38 @@ define equiv_release_bad
 	THREADS=$(THREADS) gatesyn tools/synth.tcl $(1)/synth $(SYNTH_SDC) \
 	  $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) > $(1)/synth.log 2>&1
 	cp $(1)/synth/roller_fqm.v $(1)/in/net.v
-	cp $(EQUIV_RELEASE_DIR)/in/ref.v $(EQUIV_RELEASE_DIR)/in/ref.v.boxes $(1)/in/
+	cp $(EQUIV_RELEASE_DIR)/synth_ref/ref.v $(EQUIV_RELEASE_DIR)/synth_ref/ref.v.boxes $(1)/in/
 	$(call equiv_release_job,$(1))
 	cd $(1) && { eqcheck --config job.yaml > eqcheck.log 2>&1 || true; }
 endef
 
 .PHONY: equiv-release
-equiv-release: synth
-	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/base $(EQUIV_RELEASE_DIR)/in
-	git archive $(RELEASE_BASE) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/base
-	cd $(EQUIV_RELEASE_DIR)/base && patch -p1 -F0 --no-backup-if-mismatch < $(abspath $(RELEASE_PATCH)) > ../patch.log 2>&1 \
-	  || { cat ../patch.log; echo "EQUIV RELEASE FAIL: $(RELEASE_PATCH) does not apply to the RTL of $(RELEASE_BASE)"; exit 1; }
-	! grep -q -i -e offset -e fuzz $(EQUIV_RELEASE_DIR)/patch.log
-	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_RELEASE_DIR)/in/findings.txt \
-	  -o $(EQUIV_RELEASE_DIR)/in/ref.v $(EQUIV_RELEASE_DIR)/base/rtl/*.v > $(EQUIV_RELEASE_DIR)/ref.log 2>&1
-	cp $(SYNTH_DIR)/roller_fqm.v $(EQUIV_RELEASE_DIR)/in/net.v
+equiv-release:
+	test -s $(EQUIV_RELEASE_DB)
+	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/in $(EQUIV_RELEASE_DIR)/synth_ref $(EQUIV_RELEASE_DIR)/base/in
+	echo "read_db $(EQUIV_RELEASE_DB)" > $(EQUIV_RELEASE_DIR)/write_netlist.tcl
+	echo "write_verilog $(EQUIV_RELEASE_DIR)/final.v" >> $(EQUIV_RELEASE_DIR)/write_netlist.tcl
+	laypnr -no_init -threads 4 -exit $(EQUIV_RELEASE_DIR)/write_netlist.tcl > $(EQUIV_RELEASE_DIR)/write_netlist.log 2>&1
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[\([0-9]*\):0\] scan_out;/ wire [\1:0] scan_out;/' \
+	  $(EQUIV_RELEASE_DIR)/final.v > $(EQUIV_RELEASE_DIR)/in/net.v
+	! grep -q "output.*scan_out" $(EQUIV_RELEASE_DIR)/in/net.v
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_RELEASE_DIR)/in/findings.txt -o $(EQUIV_RELEASE_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQUIV_RELEASE_DIR)/ref.log 2>&1
 	$(call equiv_release_job,$(EQUIV_RELEASE_DIR))
 	cd $(EQUIV_RELEASE_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -2 eqcheck.log; exit $$status
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/base
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_RELEASE_DIR)/base/in/findings.txt -o $(EQUIV_RELEASE_DIR)/base/in/ref.v \
+	  $(EQUIV_RELEASE_DIR)/base/rtl/*.v > $(EQUIV_RELEASE_DIR)/base/ref.log 2>&1
+	cp $(EQUIV_RELEASE_DIR)/in/net.v $(EQUIV_RELEASE_DIR)/base/in/
+	$(call equiv_release_job,$(EQUIV_RELEASE_DIR)/base)
+	cd $(EQUIV_RELEASE_DIR)/base && { eqcheck --config job.yaml > eqcheck.log 2>&1 || true; }
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_RELEASE_DIR)/base/eqcheck.log || { \
+	  echo "EQUIV RELEASE FAIL: the final netlist against the $(RELEASE_BASE) RTL did not end NOT-EQUIVALENT"; \
+	  tail -3 $(EQUIV_RELEASE_DIR)/base/eqcheck.log; exit 1; }
+	@grep -m1 'Verdict' $(EQUIV_RELEASE_DIR)/base/eqcheck.log | cut -c1-200
+	gatesyn ref --top roller_fqm $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_RELEASE_DIR)/synth_ref/findings.txt \
+	  -o $(EQUIV_RELEASE_DIR)/synth_ref/ref.v $(abspath $(RTL_FILES)) > $(EQUIV_RELEASE_DIR)/synth_ref/ref.log 2>&1
 	$(call equiv_release_bad,$(EQUIV_RELEASE_DIR)/bad,fqm_retire_map.v,$(RELEASE_BAD_SED))
 	@grep -q -E 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(EQUIV_RELEASE_DIR)/bad/eqcheck.log || { \
 	  echo "EQUIV RELEASE FAIL: the copy without the late mark write did not end NOT-EQUIVALENT or INCONCLUSIVE"; \
@@ -182,4 +195,4 @@ equiv-release: synth
 	  echo "EQUIV RELEASE FAIL: the copy that reads the wrong link bank did not end NOT-EQUIVALENT"; \
 	  tail -3 $(EQUIV_RELEASE_DIR)/bad_bank/eqcheck.log; exit 1; }
 	@grep -m1 'Verdict' $(EQUIV_RELEASE_DIR)/bad_bank/eqcheck.log | cut -c1-200
-	@echo "EQUIV RELEASE PASS: the synthesized netlist acts as the 1.1.1 RTL with the idle-pin patch, the copy without the late mark write is not proved, and the copy that reads the wrong link bank is refused"
+	@echo "EQUIV RELEASE PASS: the final netlist equals the RTL and differs from the $(RELEASE_BASE) RTL, the copy without the late mark write is not proved, and the copy that reads the wrong link bank is refused"
