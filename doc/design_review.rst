@@ -279,9 +279,14 @@ Faults found since
        flow's next packet learns a second context while cells may still wait
        in the first.
      - minor
-     - None. It needs a soft error in the table and costs one context per
-       error. Open.
+     - None until release 1.3. Release 1.4 frees such a context by the
+       reclaim within 1,027 sweep passes once its queue is empty and its
+       packet closed, and never one whose packet was open (specification,
+       Soft errors in the flow table).
      - table unit ``parity`` shows the entry treated as absent, passes.
+       Release 1.4: run ``table``, reclaim phase (a lost context freed in the
+       predicted pass, a live flow carried across the sweep kept, an open
+       packet kept), passes; it fails on the 1.3 RTL.
    * - F6
      - An enqueue into an empty queue writes the head on port A in the cycle
        in which a dequeue writes the same row on port B.
@@ -734,7 +739,11 @@ context. It found the two serious cases and six minor ones below.
      - ECO bench, run ``table``: a stuck bit in an empty row is counted at
        each lookup for two passes with no learn, retirement or move; the
        scrub of the stuck row shows only as about one uncounted lookup per
-       pass. The sink loop itself is not run.
+       pass. The sink loop itself is not run. Release 1.4 fixes it with
+       blocked rows and the row-fault list: run ``table``, stuck-bit phase
+       under full-rate traffic (one context lost where zeros read bad, two
+       where they read good, both rows disabled), passes; on the 1.3 RTL 73
+       contexts were lost in each row.
    * - F36
      - ``PARITY_COUNT`` still cannot tell one upset from many in every case.
        An upset in a bucket that a busy flow reads in its other way is
@@ -752,6 +761,9 @@ context. It found the two serious cases and six minor ones below.
        busy flow reads in its other way, ``PARITY_COUNT`` stops rising one
        pass later and holds for 2,048 more cycles; an upset in an empty row
        reads clean two passes later. The same checks fail on the 1.0.1 RTL.
+       Release 1.4 adds ``SCRUB_COUNT`` and the row-fault list: run
+       ``table``, row-fault phase (one upset, a repeated upset, an upset in
+       a row that no lookup reads), passes; it fails on the 1.3 RTL.
    * - F37
      - The proposal put the scrub flag on ``rst_core_n``, while the table
        side is held by the datapath reset during BIST. A flag set at the BIST
@@ -830,7 +842,10 @@ context. It found the two serious cases and six minor ones below.
        which the spare cells near the mover cannot hold. It needs an upset
        within the one frame between the mover's read and write of that row.
      - model-checking fault run ``UPSET_OUTSIDE_MOVES`` (counterexample);
-       not run on the RTL.
+       not run on the RTL. Release 1.4 compares the evicted entry's copy in
+       C4: run ``mc_cases`` replays the trace with the upset armed right
+       after the mover's read (``f43_window`` 4 hits), passes; on the 1.3
+       RTL the flow is learned twice.
    * - F44
      - A stash entry can wait for a row that an upset emptied, because
        neither the upset nor the scrub reloads the retry budget; it waits
@@ -1039,12 +1054,14 @@ power, IR drop or DRC, which the layout runs cover.
      - The memories' ``BIST_EN`` pins have no timing arc, so the one-cycle
        settling that the datasheet's idle cycle needs is never timed.
      - minor
-     - Not constrained. The latest arrival at a ``BIST_EN`` pin was read
-       from the layout instead.
-     - Unconstrained arrival at the farthest pin (``u_link3``) 4.11 ns after
-       the clock edge at the slow corner, clock latency included, against the
-       next edge at 7.14 ns (release 1.3, run record Speed 02). Listed as
-       open.
+     - Not constrained in release 1.3, where the latest arrival was read
+       from the layout instead. Release 1.4 constrains the 24 ``BIST_EN``
+       pins by a maximum delay of one period less the setup uncertainty
+       (6.893 ns) in the func and mbist modes and in the layout.
+     - Release 1.3: unconstrained arrival at the farthest pin (``u_link3``)
+       4.11 ns after the clock edge at the slow corner (run record Speed
+       02). Release 1.4: sign-off ``slack`` times the pins; on the 1.3 layout
+       the constraint left +2.778 ns, and a 3.0 ns bound failed there.
    * - F58
      - The specification's crossing margin ("more than one period") and
        the launch edges of the held buses were stale at 140 MHz.

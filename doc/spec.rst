@@ -605,8 +605,8 @@ Sweep
   sweep's position, from a row not yet visited to one already visited, is
   missed for that pass, so the time from the mark alone has no bound.
 
-  The bound is counted from the later of two events: the last enqueue, drop
-  or dequeue decision that names the context, which sets its mark, and the
+  The bound is counted from the later of two events: the last enqueue or drop
+  decision or dequeue of a cell that names the context, which sets its mark, and the
   last mover access to the place that holds its entry (a write, a read at
   the start of a path or as the next victim, a shift of the insert queue, or
   a stash retry, a probe read or a rotation of the insert queue). After that time the entry stays in one place and no lookup
@@ -634,10 +634,16 @@ Context life
 Each context has a queue length (enqueue count minus dequeue count), a packet
 state (open, and within open, discard), a retire mark and an age bit.
 
-* After every enqueue, drop and dequeue decision that names context c, the
-  mark is set to (length = 0 and packet closed) and the age bit is cleared. A
-  first cell that is dropped on a newly learned context therefore leaves it
-  marked, and the sweep frees it.
+* After every enqueue or drop decision that names context c, and every
+  dequeue of c that returns a cell, the mark is set to (length = 0 and packet
+  closed) and the age bit is cleared. A first cell that is dropped on a newly
+  learned context therefore leaves it marked, and the sweep frees it. A
+  dequeue of an empty queue writes neither, so a free context is never
+  marked. Releases 1.0.1 to 1.3 also wrote the mark at such a dequeue, which
+  marked a free context that the scheduler asked for and let an idle flow's
+  empty dequeues hold off its retirement. Release 1.4 keeps to the rule that
+  an empty dequeue changes no state, because the reclaim relies on free
+  contexts being unmarked.
 * A sweep visit that finds the context marked and its age bit clear only sets
   the age bit. The context is freed at a later visit that finds it marked and
   aged, so it must stay idle, with no decision naming it, from one visit to
@@ -791,7 +797,12 @@ evicts from one:
   empty, else into way 1 if empty. Otherwise it evicts the way 0 entry, or
   the way 1 entry when way 0 is blocked, and reads the victim's bucket in the
   other way. With both rows blocked it goes into the stash, which has a free
-  entry because a path starts only then.
+  entry because a path starts only then. The key to hash next is chosen in
+  the decision cycle from the valid bits and the list alone, because the
+  parity of a row comes too late for it. Where bad parity makes that choice
+  wrong, the eviction is written and carried as the rule says, and the
+  victim's other bucket is read one frame later, so only the time of that
+  path changes.
 * At a later step the carried entry goes into the victim's other bucket if it
   is empty, evicts its entry if it is taken (up to the 16th eviction), and
   goes into the stash if it is blocked.
@@ -813,6 +824,10 @@ of 0 to 2, the number of pass ends since its row was scrubbed:
   chosen by a round-robin pointer over the four entries. Without either it
   is not recorded, and ``ROW_FAULT_FULL`` is set. A row that is not recorded is scrubbed again at the sweep's next visit
   if it still reads bad, and tries again then.
+* A new row takes the lowest-numbered free entry. The pointer picks the
+  first entry of age 2 at or after it and then moves to the entry after the
+  one chosen. The ages count the edges at which the sweep loads its read of
+  way 0, bank 0, row 0, and stop at 2.
 * A disabled row is blocked for the mover, and the sweep neither scrubs nor
   counts it.
 * A write of any value to ``ROW_FAULTn`` frees entry n if it is disabled, and
@@ -852,9 +867,9 @@ Counting upsets
 ``SCRUB_COUNT`` counts every committed scrub once, whether a lookup read the
 row or not. One upset adds 1 and leaves a watched entry. A fault that stays
 adds 2 within a pass or two and leaves a disabled entry. ``PARITY_COUNT``
-keeps its meaning, one count per lookup, and so still counts one upset as
-often as lookups read its row before the scrub, about 2,000 times in one pass
-for a busy flow's other bucket. A scrub that is refused because the mover
+keeps its meaning, one count per lookup or mover read that finds bad parity,
+and so still counts one upset as often as lookups read its row before the
+scrub, about 2,000 times in one pass for a busy flow's other bucket. A scrub that is refused because the mover
 holds the row is counted when it commits on a later pass.
 
 Context reclaim
@@ -868,8 +883,9 @@ at a time and frees it when nothing has named it for a whole sweep pass.
 * The candidate is context 0 after reset and after the initialization sweep
   that follows a BIST run, and then 1, 2 and so on to 511 and again 0. Each
   candidate takes two passes, so candidate c is observed in pass 2c + 1 and
-  checked in pass 2c + 2, counting from the first pass after the
-  initialization sweep, modulo 1,024.
+  checked in pass 2c + 2, modulo 1,024. Pass 1 is the first that the sweep
+  starts after the table's initialization sweep, which ends about 255 cycles
+  before that of the link memories and so before the ports open.
 * The observation runs from the sweep's read of its first place (way 0,
   bank 0, row 0) to its read of the carried entry. The sweep reads the stash
   and insert-queue slots by slot number, 0 first, and both are ring buffers
@@ -888,7 +904,11 @@ at a time and frees it when nothing has named it for a whole sweep pass.
   does. The first check sets the age bit of a marked context and the
   second finds it marked and aged with no stage naming it. The flag keeps
   collecting until the second check, and the context is freed at the second
-  check only if the flag is still clear. The freed context reaches the free
+  check only if the flag is still clear and nothing names it in that cycle.
+  A pass starts at the edge at which the sweep loads its read of way 0,
+  bank 0, row 0, and the flag is cleared there. The row-fault list, like the
+  registers, is reset by ``rst_core_n`` alone and keeps its entries through
+  a BIST run. The freed context reaches the free
   map like a retired one, counts in ``RECLAIM_COUNT`` and not in
   ``RETIRE_COUNT``, and does not reload the stash retry budget.
 
@@ -945,8 +965,13 @@ Cost
 
 Four entries take 0.4% of the table's places at most, and the age keeps a
 row watched for the pass that a stuck row needs to show itself again. The
-counters are 32 bits like every other counter. The cell count that synthesis
-gives is in the run record of release 1.4.
+counters are 32 bits like every other counter. Synthesis of release 1.4
+gives 34,334 cells and 7,048 flops against 32,724 cells and 6,873 flops for
+the release 1.3 RTL in the same synthesis, 1,610 cells more than release 1.3
+where the table above estimated about 970 (run record Release 03). A select
+of one bit of the free map for the reclaim, tried first, cost about 1,500
+cells on its own and was replaced by the rule that an empty dequeue writes
+no mark (section Context life).
 
 ``STASH_DEPTH`` stays 11. The depth was fixed at the RTL freeze by the cell
 count of that time, and release 1.4 must drop in for release 1.3 with the
@@ -1223,7 +1248,7 @@ through synchronizers under the same bound.
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper. The two gates of the 640
 BIST capture flops open in the cycle after a BIST read and take ``test_mode``
-on the test enable. The 71 gates of the functional registers take
+on the test enable. The 73 gates of the functional registers take
 ``scan_en`` (see Clock gating).
 
 The register port crossing carries these signals:
@@ -1682,11 +1707,11 @@ where the gate's enable is wider than that register's load condition.
      - 11
      - as the insert queue
    * - event counters, low half and its carry flags, one gate per counter
-     - 14 x 18
-     - 14
+     - 16 x 18
+     - 16
      - the counter's clear, or a nonzero amount
-   * - event counters, all 14 high halves
-     - 224
+   * - event counters, all 16 high halves
+     - 256
      - 1
      - any counter's clear, or any counter's nonzero amount with its carry.
        The carry is known at that edge, because two flags beside the low
@@ -1701,7 +1726,9 @@ where the gate's enable is wider than that register's load condition.
      - 1
      - a register read
 
-This gates about 3,400 of the 6,873 flops with 71 gates. The lookup pipeline,
+This gates about 3,400 of the 7,048 flops of release 1.4 with 73 gates. The
+56 flops of the row-fault list and the reclaim's 25 are not gated, since
+they are few. The lookup pipeline,
 the memory read registers, the link and head registers and the forwarding
 history load on most edges of the workload and stay on the free clock. The
 free map's two-level search registers (``group_any``, ``group_low``) are
@@ -1916,8 +1943,8 @@ timing result, and the first placed timing run replaces it.
      - 1.2
    * - wire from the farthest bank, about 1 mm with repeaters
      - 1.0
-   * - OR of the matches and AND-OR of the contexts over 25 sources at
-       ``STASH_DEPTH`` = 11
+   * - OR of the matches and AND-OR of the contexts over 26 sources at
+       ``STASH_DEPTH`` = 11 (25 before release 1.4 added the evicted entry)
      - 1.1
    * - 5% late derate on the above
      - 0.18

@@ -19,8 +19,8 @@ signoff-run:
 	signoff run signoff/roller_fqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The checks that the sign-off command does not make: clock trunk, electromigration,
-# gate-level scan shift, memory BIST and unknown state on the final netlist, the function of
-# release 1.1.1 held (equivalence), and the power of the sign-off run by unit and without traffic.
+# gate-level scan shift, memory BIST and unknown state on the final netlist, the final netlist
+# proved equal to the RTL (equivalence), and the power of the sign-off run by unit and without traffic.
 # A check that fails stops the run, unless signoff/pending lists its key (the first word of a
 # row without a colon): that miss is printed and the rest goes on, and the run ends OPEN.
 OWN_PENDING = $(shell awk '$$1 !~ /:/ && NF { print $$1 }' signoff/pending)
