@@ -568,3 +568,5 @@
   `include "fqm_tb_reclaim.svh"
   `include "fqm_tb_row_fault.svh"
   `include "fqm_tb_stuck.svh"
+  `include "fqm_tb_rotation.svh"
+  `include "fqm_tb_stuck_rows.svh"
