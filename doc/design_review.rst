@@ -1159,11 +1159,14 @@ The review found the three serious cases and five minor ones below.
        edge 3 to edge 0, the cycle of the copy. The new section now gives
        the decision cycles of both lookups of a frame and says that every
        entry the mover takes stays compared up to the write that places it.
-     - Not run. Table unit bench whose table memory flips one bit of R
-       between the mover's read and the lookup's read at edge 2, with
-       lookups of V, of X and of a probed head deciding in each cycle of the
-       frame. ``LEARN_COUNT`` must not rise, and every hit must give the
-       flow's own context.
+     - Run ``mc_cases``: the table memory model flips a bit of the
+       victim's row right after the mover's read, at a path start and at a
+       later step, with a lookup of the flow at the next edge; the lookup
+       hits with the flow's own context and the flow is learned once
+       (``f43_window`` 4), and through a probe (``f43_probe_read``,
+       ``f43_probe_write``). Passes; the path cases fail on the 1.3 RTL.
+       Lookups deciding in other cycles of the frame were not driven one
+       by one.
    * - F62
      - The reclaim's list of naming events leaves out a rotation of the
        insert queue, which the plan itself counts among the ways an entry
@@ -1188,10 +1191,11 @@ The review found the three serious cases and five minor ones below.
        whose entries stay in their slots. The probe's copy needs no compare
        of its own: the probed head stays in its slot until the edge that
        loads its table write, and that write names it.
-     - Not run. Table unit bench run with a full stash and three idle
-       entries rotating as above in the observation pass of one of their
-       contexts. ``RECLAIM_COUNT`` must stay 0, and the scoreboard must
-       never see a context freed while a present entry names it.
+     - Run ``table``, rotation phase: three idle flows rotate behind a
+       blocked head through their contexts' observation passes;
+       ``RECLAIM_COUNT`` stays 0 and each flow keeps its context
+       (``rotation_context_kept`` 2). Passes; on a copy of the RTL whose
+       rotations do not name the candidate it frees contexts 6 and 7.
    * - F63
      - Rows that are scrubbed in every pass evict each other from the list.
        Case: the list is free, its pointer at entry 0, and a bit sticks at 1
@@ -1219,11 +1223,12 @@ The review found the three serious cases and five minor ones below.
        stuck row and of a failed bit line. (A flag set by a good read of
        the row, as first proposed, frees the entry of a row whose zeros read
        good at once, which the age does not.)
-     - Not run. Table unit bench with a bit stuck in five rows of one bank,
-       in each polarity. With zeros reading bad, four rows must end disabled
-       and ``ROW_FAULT_FULL`` set. With zeros reading good,
-       ``ROW_FAULT_FULL`` must be set and the lost contexts must match the
-       stated cost.
+     - Run ``table``, stuck-rows phase: five rows of one bank stuck in
+       each polarity under traffic; four end disabled, the fifth is not
+       recorded and sets ``ROW_FAULT_FULL``; one context lost per row where
+       zeros read bad, two per disabled row and three in the fifth row where
+       they read good. Passes; on the 1.3 RTL 34 to 117 contexts are lost
+       per row.
    * - F64
      - The reclaim's first check sets the age bit that the sweep uses, so it
        ages live flows in error-free traffic. Case: flow K holds context 5
@@ -1244,9 +1249,8 @@ The review found the three serious cases and five minor ones below.
        moves in that pass, so the flag is set and its age bit is never
        touched. (Reading the mark alone, as first proposed, needs a second
        512-way select of the marks.)
-     - Not run. Run with a flow that sends a packet every 20 us across its
-       context's check pass. ``LEARN_COUNT`` and ``RETIRE_COUNT`` must not
-       rise for it.
+     - Run ``table``, reclaim phase: a flow with a packet every 2,790
+       cycles across its context's check pass keeps its context. Passes.
    * - F65
      - A clear of a ``ROW_FAULT`` entry can forget a stuck row's first
        scrub, and the bound of two contexts then fails. Where a write and a
@@ -1268,10 +1272,9 @@ The review found the three serious cases and five minor ones below.
        entry, because the sweep does not scrub a disabled row and a new row
        does not take a disabled entry. The interface says which entries
        software clears.
-     - Not run. Register run that writes each entry in each state at the
-       edge of a scrub, and a polling loop that clears what it reads while a
-       stuck row takes traffic. The contexts lost to the row must stay
-       within two.
+     - Run ``table``, row-fault phase: a write to a watched entry is
+       ignored and a disabled entry is freed by a write. Passes. A write at
+       the very edge of a scrub and a polling loop were not run.
    * - F66
      - Three register outcomes cannot be checked from the interface, which
        the requirements ask for wherever requests meet on one resource. The
@@ -1287,8 +1290,8 @@ The review found the three serious cases and five minor ones below.
      - State the read value of each state, which of the set and the clear
        of ``ROW_FAULT_FULL`` wins, and add the meeting cases with a free
        order for reads and for the use of a row whose entry is written.
-     - Not run. Register run that reads every entry state and meets each
-       write with a scrub at one edge.
+     - Run ``table``, row-fault phase, reads every entry state. The
+       meetings at one edge were not run.
    * - F67
      - The interface says that ``LEARN_COUNT`` minus ``RETIRE_COUNT`` minus
        ``RECLAIM_COUNT`` counts the live flows and the contexts lost with an
@@ -1307,8 +1310,9 @@ The review found the three serious cases and five minor ones below.
        contexts whose entry was lost and that the reclaim has not yet freed,
        and contexts lost with an open packet. The effect on ``TABLE_EMPTY``
        and on seed writes is stated again.
-     - Reading of the interface. A scoreboard check of the difference
-       against ``FREE_CTX`` after an upset.
+     - The testbench's context balance (``FREE_CTX`` plus ``LEARN_COUNT``
+       equals 512 plus ``RETIRE_COUNT`` plus ``RECLAIM_COUNT``) holds in the
+       1.4 phases of ``table`` and ``mc_cases``.
    * - F68
      - Figures of release 1.3 stand beside the new logic. Clock gating gives
        14 event counters with one gate each, 71 gates and 6,873 flops, and
@@ -1326,5 +1330,21 @@ The review found the three serious cases and five minor ones below.
        of gates, counters and decision sources are corrected from the
        synthesis of release 1.4, and the cost table is marked as an
        estimate with the measured count in the run record.
-     - Reading of the specification. The synthesis run of release 1.4 gives
-       the count.
+     - Synthesis of release 1.4: 34,334 cells and 7,048 flops (run record
+       Release 03).
+   * - F69
+     - Found while the RTL was written, not by the review, which took it
+       that a free context is never marked. Releases up to 1.3 write the
+       retire mark at every dequeue, an empty one included, so a scheduler
+       dequeue of a free context marks it. If that context is the reclaim's
+       candidate, no entry names it, the two checks pass, and it is freed a
+       second time: ``FREE_CTX`` would read 513.
+     - serious
+     - A dequeue writes the mark only when it returns a cell, as the
+       interface's rule that an empty dequeue changes no state already
+       said. A select of the candidate's free-map bit, tried first, cost
+       about 1,500 cells.
+     - With the release 1.3 testbench, the ten runs without injected faults
+       print the same lines on the 1.4 RTL as on the 1.3 RTL. No run
+       dequeues the reclaim's candidate while it is free; that case was not
+       run.
