@@ -12,6 +12,8 @@ from model_check import read_signoff
 TOLERANCE_NS = 0.001
 SESSION_END = "SDC CHECK SESSION END"
 SIDES = {"max": "setup", "min": "hold"}
+BIST_ENABLE_WARNING = re.compile(r"\[WARNING STA-1551\] .* '[^' ]*\.u_macro/[AB]_BIST_EN' is not a valid endpoint\.$")
+BIST_ENABLE_PINS = 24
 
 
 def check_log(path):
@@ -23,7 +25,14 @@ def check_log(path):
         raise ValueError(f"{path} is empty")
     if SESSION_END not in lines:
         raise ValueError(f"{path}: the timer session did not finish")
+    # The timer warns that a memory's BIST_EN pin, which has no timing arc, is no valid endpoint,
+    # and then times it under the maximum delay of the BIST_EN constraint all the same. That
+    # warning is expected once for each of the 24 pins and for nothing else.
     flagged = [line.strip() for line in lines if re.search(r"warning|error", line, re.IGNORECASE)]
+    bist_enable = [line for line in flagged if BIST_ENABLE_WARNING.search(line)]
+    if bist_enable and len(bist_enable) != BIST_ENABLE_PINS:
+        raise ValueError(f"{path}: {len(bist_enable)} BIST_EN endpoint warnings, expected {BIST_ENABLE_PINS}")
+    flagged = [line for line in flagged if line not in bist_enable]
     if flagged:
         raise ValueError(f"{path}: {len(flagged)} warning or error lines, the first: {flagged[0]}")
 
