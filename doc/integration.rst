@@ -7,11 +7,28 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from the whole sign-off run of release 1.3, made by ``make
-signoff`` from a clean checkout of commit 01d5afc (run record Speed 02), and
-from the views that the same run built. Those of releases 1.2.1, 1.2, 1.1.1
-and 1.0.1 are in run records Power 03, Power 02, ECO 02 and Release 02. They
-must be written again after each new sign-off run.
+They come from the whole sign-off run of release 1.4, made by ``make
+signoff`` from a clean checkout of commit e2d7b53 (run record Release 03), and
+from the views that the same run built. Those of releases 1.3, 1.2.1, 1.2,
+1.1.1 and 1.0.1 are in run records Speed 02, Power 03, Power 02, ECO 02 and
+Release 02. They must be written again after each new sign-off run.
+
+Release 1.4
+-----------
+
+Release 1.4 replaces release 1.3 with the same ports, port budgets, outline,
+pins and supply taps, so a chip floorplan made for 1.3 takes it unchanged.
+It adds the handling of soft errors and stuck bits in the flow table, which
+software sees through ``STATUS`` [31:24] (0x02), ``STATUS`` [2] and [3] and
+the new registers ``SCRUB_COUNT``, ``RECLAIM_COUNT`` and ``ROW_FAULT0`` to
+``ROW_FAULT3`` (Roller-FQM interface, Register map). Without errors the block
+behaves as release 1.3, cycle for cycle. The cells, the clock tree, the
+routing and the timing model differ. The workload power is 73.3 mW, and the
+block's own static drop is 0.652% on VDD and 0.712% on VSS. The setup margin
+of the core clock is +0.106 ns and the hold margin +0.018 ns at the fast
+corner. The memories' ``BIST_EN`` pins are now timed inside the block, so the
+delivered SDC carries a maximum delay to them, which a chip-level timer must
+accept as an exception with its reason. Release 1.3 is rebuilt from its tag.
 
 Release 1.3
 -----------
@@ -189,9 +206,9 @@ and neither was analysed.
 The block's own static drop is given in the tables at the end, with the ideal
 supply at the ten taps. Drops of the levels add, so the chip grid's share is
 the specification's 2% at 1.25 times the workload power less the block's own
-drop at that power. With the figures of release 1.3 the chip may drop 1.06% on
-VDD and 1.12% on VSS up to the taps at 1.25 times the power, or 0.85% and
-0.90% at the workload power itself.
+drop at that power. With the figures of release 1.4 the chip may drop 1.19% on
+VDD and 1.11% on VSS up to the taps at 1.25 times the power, or 0.95% and
+0.89% at the workload power itself.
 
 The tap currents and drops rest on the power of the sign-off run, which is
 taken at the typical corner from the insert-storm workload with the memories'

@@ -73,6 +73,9 @@ stuck-bit BIST test           d70b8eb  design check    n/a     n/a     n/a      
 140 MHz b3, delay cells 0.08  fb4fbd1  sign-off [21]   +0.021  0       +0.052   165       n/a  62%            speed-02.rst
 1.3, clean checkout           1ed6774  sign-off        +0.021  0       +0.052   165       0    62%            speed-02.rst
 1.3, release bars             1ed6774  sign-off        +0.021  0       +0.052   165       0    62%            speed-02.rst
+1.4, working build            1151741  sign-off [22]   +0.106  0       +0.018   362       n/a  63%            release-03-soft-errors.rst
+1.4, clean checkout           e2d7b53  sign-off        +0.106  0       +0.018   362       0    63%            release-03-soft-errors.rst
+1.4, release bars             e2d7b53  sign-off        +0.106  0       +0.018   362       0    63%            release-03-soft-errors.rst
 ============================  =======  ==============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -130,6 +133,11 @@ went on, but the power check without traffic stopped it: its window (386 to
 [21] ``signoff run --only slack,clocks,electrical -j 4`` on the working
 build, the configuration as committed; the clock trunk check on its DEF gave
 0 faults.
+
+[22] ``signoff run --only slack,clocks,electrical -j 4``, then every check
+but design, bench, coverage, mutants and drc, on the working build of the
+committed RTL; its gatesim failed on a testbench phase that was being written
+in the work tree at the time, and record on the moved figures.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.

@@ -3,19 +3,19 @@ roller_fqm,bench_cycles_per_cell,2
 roller_fqm,bench_latency_cycles,10
 roller_fqm,bench_window_end_ns,325456
 roller_fqm,bench_window_start_ns,296880
-roller_fqm,cell_area_um2,856141
+roller_fqm,cell_area_um2,896005
 roller_fqm,core_area_um2,3.62438e+06
 roller_fqm,die_area_um2,3.84673e+06
-roller_fqm,excepted_endpoints,13882
-roller_fqm,exceptions,15
-roller_fqm,hold_slack_ns,0.052257
-roller_fqm,max_delays_ns,8
+roller_fqm,excepted_endpoints,14686
+roller_fqm,exceptions,16
+roller_fqm,hold_slack_ns,0.018449
+roller_fqm,max_delays_ns,14.893
 roller_fqm,period_ns,7.143
-roller_fqm,power_mw,71.3393
-roller_fqm,setup_slack_ns,0.021482
-roller_fqm,synth_cells,32710
-roller_fqm,timed_endpoints,81493
-roller_fqm,wire_length_um,3.77276e+06
+roller_fqm,power_mw,73.3334
+roller_fqm,setup_slack_ns,0.105621
+roller_fqm,synth_cells,34320
+roller_fqm,timed_endpoints,83836
+roller_fqm,wire_length_um,3.94843e+06
 roller_fqm_eco,bench_cycles_per_cell,2
 roller_fqm_eco,bench_latency_cycles,10
 roller_fqm_eco,bench_window_end_ns,378685
