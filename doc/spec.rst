@@ -844,8 +844,13 @@ between, because it reads bad. If zeros read good, the mover may place one
 flow there after the first scrub, and that flow is lost when its own data
 reads bad, which brings the second scrub. A stuck row thus costs at most two
 contexts, the entry that it held when the bit stuck and that one flow, and
-each is freed by the reclaim unless its packet was open. For a row whose
-zeros read good the bound holds while its watched entry stays, which is
+each is freed by the reclaim unless its packet was open. The model checking
+found a second way to the same count in a row whose zeros read good. Where
+the sweep retires the entry that the row held in the pass in which the bit
+sticks, before any read shows the row bad, the removal writes zeros and the
+row reads good again without a scrub. One flow may then be lost in the row
+before its first scrub and one after it, while the retired entry costs
+nothing, so the count stays two. For a row whose zeros read good the bound holds while its watched entry stays, which is
 certain for two pass ends and later for as long as no other scrubbed row
 finds the list full. Up to four stuck rows are disabled in this way, however
 many rows are scrubbed in the same passes, because a young entry is never
@@ -2014,7 +2019,18 @@ removed:
   writes only into a row that its read found empty,
 * the sweep's invalidation is refused for the insert-queue head while a
   probe holds a copy of it,
-* a new flow dropped for a full insert queue takes no context.
+* a new flow dropped for a full insert queue takes no context,
+* (release 1.4) C4 compares the entry that the mover has decided to evict,
+  the mover never places into or evicts from a blocked row, a row scrubbed
+  again while watched is disabled, table writes, learns, rotations and the
+  carried and evicted entries name the reclaim's candidate, the reclaim frees
+  only after two checks through the queue side, and an empty dequeue writes
+  no retire mark.
+
+In release 1.4 the pipeline model takes upsets of a row at any time, the
+window of the mover's read included, and stuck bits of both kinds, in runs of
+one fault case each. Its runs, what it leaves out and its traces are in Model
+checking of the table protocol.
 
 The models settle these points, which the plan left open:
 
@@ -2032,7 +2048,8 @@ The models settle these points, which the plan left open:
 * The learn drop reads the insert-queue count at the start of C5, before the
   mover's change at the same edge.
 
-The models leave out the hashes, parity, seeds, the cell lists and free list,
+The models leave out the hashes, seeds, the cell lists and free list, parity
+outside the fault runs of release 1.4,
 multi-cell packets outside the open-packet fault run, resets, BIST and the
 register port, and they use a move limit of 2 and a stash of one entry. The
 message model has two disjoint bucket pairs and shows the full stash holding
