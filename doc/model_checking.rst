@@ -33,14 +33,18 @@ target is not part of CI.
    * - target
      - action
    * - ``make model``
-     - generates each verifier with ``rumur --threads 4 --deadlock-detection
-       stuck``, compiles it with ``cc -std=c11 -O2 -mcx16 ... -lpthread`` into
-       ``build/model/``, and runs it under a 300 s limit. It fails on any
-       error, on a cover statement that is never hit, and on a time-out.
+     - copies each run of ``MODEL_RUNS`` into ``build/model/`` with the
+       constants that the run sets, generates its verifier with ``rumur
+       --threads 4 --deadlock-detection stuck``, compiles it with ``cc
+       -std=c11 -O2 -mcx16 ... -lpthread``, and runs it under a 300 s limit.
+       It fails on any error, on a cover statement that is never hit, and on
+       a time-out.
    * - ``make model-faults``
-     - copies each model with one fix (or a named pair) switched off, runs
-       it the same way, and fails unless the verifier stops with an error
-       trace. The trace is kept in ``build/model/<model>-<fix>.log``.
+     - copies each run of ``MODEL_FAULTS`` with its constants set and one fix
+       (or a named pair) switched off, runs it on one thread under a limit
+       of 15 minutes, and fails unless the verifier stops with an error
+       trace. The trace is kept in ``build/model/<run>.log``, named after
+       the model and the constants that the run changes.
 
 The verifiers keep idle fields undefined (an empty entry has no key or
 context, a stage without a descriptor has no fields, the mover and sweep drop
@@ -359,7 +363,8 @@ frame.
    * - ``FIX_PREFETCH``
      - both
      - a held flow names its own context, or no key is held twice in the
-       pipeline model, whichever the run meets first
+       pipeline model, whichever the run meets first (hit on a retired flow
+       in the pipeline model since release 1.4)
      - tb_model_sweep_vs_mover_readahead
    * - ``FIX_OPEN``
      - message
@@ -556,7 +561,9 @@ reload the stash retry budget. Everything else in the sweep is as in release
 The frozen model stays as it is. The 1.1 pipeline model is the patch
 ``eco/model.patch``, which ``make eco-model`` applies to a copy of ``model/``
 under ``build/eco/model_src``. The message model has no parity and no cycle
-timing, so it is checked unchanged from that copy.
+timing, so it is checked unchanged from that copy. Since release 1.1 was
+folded into the sources, the pipeline model carries the scrub itself and
+``make model`` runs it, so ``make eco-model`` no longer exists.
 
 The model
 ~~~~~~~~~
@@ -638,9 +645,11 @@ exempt) is also left out of the 1.1 model. Its second pass alone takes about
 400 s at three keys. One run with it, by hand, passed in 518 s (1,778,032
 states, 20,064,633 rules fired).
 
-The upset never strikes a row that the mover has read and not yet written
-(``UPSET_OUTSIDE_MOVES``), because that case breaks a property of release
-1.0.1 that the scrub does not touch (see Findings).
+In the 1.1 model the upset never strikes a row that the mover has read and
+not yet written (``UPSET_OUTSIDE_MOVES``), because that case breaks a
+property of release 1.0.1 that the scrub does not touch (see Findings).
+Release 1.4 fixes that case, and its model lets the upset strike any row at
+any time (section Release 1.4).
 
 Runs
 ~~~~
@@ -779,7 +788,9 @@ Upset of a row that the mover has read (``UPSET_OUTSIDE_MOVES``)
   that flow in the same frame. The mover of release 1.0.1 takes its victim
   from the same read data, so release 1.0.1 has this weakness too and
   release 1.1 keeps it. It was found in the model only and has not been run
-  on the RTL.
+  on the RTL. Releases 1.2 and 1.3 keep it too. Release 1.4 fixes it by
+  comparing the evicted entry in C4, and its fault run
+  ``FIX_EVICTED_COMPARE`` meets the same window (section Release 1.4).
 
 Stash entry kept waiting by a row emptied by the upset
   K0, K1 and K2 collide, the path of K0 fails in cycle 29 and K2 goes into the
@@ -802,10 +813,11 @@ What the 1.1 model leaves out
   but it takes longer than five minutes and is not part of the target.
 * The drain liveness with an upset.
 * An upset of a row that the mover has read and not yet written, which is
-  shown by its own fault run only.
+  shown by its own fault run only. The 1.4 model takes it in.
 * More than one upset, an upset of an empty row, and a stuck bit that
   returns after every write. An empty corrupted row behaves like the row
-  that the upset leaves, without a lost flow.
+  that the upset leaves, without a lost flow. The 1.4 model takes in an
+  upset of an empty row and a stuck bit, one fault in each run.
 * Upsets of the stash, the insert queue and the carried entry, which are
   registers without parity.
 * ``PARITY_COUNT`` and what it counts.
@@ -828,3 +840,579 @@ Decisions the writer had to make
 * The leaked context of a flow that is learned again keeps its old owner
   until nothing names it, so that a late hit from old read data is checked
   against the right flow.
+
+Release 1.4: upsets and stuck bits in the table
+-----------------------------------------------
+
+Release 1.4 keeps the table consistent through upsets and stuck bits
+(Roller-FQM specification, section Soft errors in the flow table). Four
+changes reach the table protocol:
+
+* The mover treats a row with bad parity, or a disabled row, as blocked. It
+  never places an entry into a blocked row and never evicts one from it. A
+  path start that finds both rows blocked, and a later step whose row is
+  blocked, put the carried entry into the stash.
+* The entry that the mover has decided to evict is registered at edge 3 and
+  compared in C4 like the carried entry, until it becomes the carried entry
+  (F43).
+* Each committed scrub enters the row-fault list, which watches a row at its
+  first scrub and disables it at its second. The sweep neither scrubs nor
+  counts a disabled row (F35, F36).
+* The reclaim observes one candidate context for a whole sweep pass and frees
+  it when nothing named it and two checks through the queue side agree (F5).
+
+The message model has neither parity nor cycle timing and is unchanged. The
+pipeline model takes the faults and all four changes, each change with its
+own fix switch.
+
+Release 1.3 reproduced
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before changing the model we ran the 1.3 pipeline model with
+``UPSET_OUTSIDE_MOVES`` set to false. It stopped with "no key is held twice"
+after 639,838 states and 5,186,055 rules fired (27 s), and its trace is the
+one given for this switch under the findings of release 1.1, cycle for cycle.
+The mover takes K0 and reads both rows in cycle 21, the upset strikes W0, a
+descriptor of K1 reads W0 in cycle 22 and misses, and in cycle 25 K1 is
+learned again with c2 while the mover writes K0 into W0 and carries K1 with
+c0.
+
+The model
+~~~~~~~~~
+
+Faults:
+
+* One upset may strike the row of one way (``UPSET_WAY``) between any two
+  cycles, whether the row is empty or holds an entry, and whether or not the
+  mover holds a copy of it. The row reads bad until its next write. The
+  restriction of releases 1.1 to 1.3, no upset of a row that the mover has
+  read and not yet written, is gone together with its switch.
+* In the stuck-bit runs one bit sticks in the row of one way (``STUCK_WAY``)
+  between any two cycles. Either the row reads bad after every write
+  (``STUCK_ZEROS_GOOD`` false), or it reads good only when it is written with
+  zeros, by a scrub or a removal, and bad after every write of an entry. A row
+  that holds an entry when the bit sticks reads bad at once, and so does an
+  empty row of the first kind.
+* A fault strikes only a row that reads good, because the specification's
+  fault model has at most one wrong bit in a word.
+
+The mover reads at edge 1 as before and now decides at edge 3, in the
+sweep's cycle, from its copies and from a blocked flag that it takes for each
+row at the read. The rules are the specification's for a path start, a later
+step and a probe. The write, and the read for the next step, follow at the
+next edge 1. A path that goes into the stash at a blocked row is a failed
+path, so it takes one retry from the budget if it started from the stash.
+
+At a path start the design picks the key to hash next from the valid bits
+and the row-fault list alone. Where bad parity turns the eviction to the
+other way, the victim's other bucket is read one frame later, at the next
+edge 1, and the decision follows at the edge 3 after. The model does so
+whenever W0 read bad and the mover evicts from W1, and, as a free choice that
+stands for a valid bit reading 0, when W1 read bad and the mover evicts from
+W0. The row that the path start read stays held for the sweep in that frame,
+as it is read and not yet written.
+
+Losses:
+
+* A row that goes bad while the mover holds a good copy of its entry does not
+  lose the flow at once, because the mover may still evict the entry. At the
+  decision the copy of the row that the mover evicts lives on as the evicted
+  entry, and from the write on as the carried entry. Every other copy is
+  dropped, and its flow is lost at that edge. The checker counts such a copy
+  as a place that holds the flow.
+* A write into a stuck row is forwarded into C3 with the data written, so a
+  lookup in C3 at that edge hits the entry although the row already reads
+  bad. The checker allows this hit as it allows one from read data taken
+  before an upset.
+
+The row-fault list holds one state per row: in service, watched or disabled.
+With two rows its four entries never run out, so the round-robin replacement
+and ``ROW_FAULT_FULL`` are not reached, and a register write that frees an
+entry is not modelled. In the runs with one upset no row can be scrubbed
+twice, so those runs leave the list out.
+
+The reclaim:
+
+* A candidate may be taken in any sweep cycle, and it may be any context,
+  which covers the round robin. The observation then runs over one pass in
+  which the sweep reads the six places in the specification's order (W0, W1,
+  the stash, both insert-queue slots, the carried entry), empty ones too, at
+  most one in each sweep cycle.
+* The candidate is named by a sweep read of a valid entry with good parity, a
+  lookup result, a table write of a valid entry, an entry that enters the
+  insert queue, and the carried or evicted entry at the end of every cycle.
+  The first such event ends the observation, which has the same outcome as a
+  flag that is tested at the second check.
+* After the pass the reclaim checks in the next sweep cycles in which the
+  sweep has no candidate of its own. The first check goes on only if the
+  context is marked. An enqueue, drop or dequeue decision on the context
+  clears its age bit and ends the wait, and the second check frees the
+  context if it is still marked and no stage from C5 to C8 names it.
+* The model shifts its insert queue where the design keeps entries in their
+  slots, so the shift names its entry in every run, in place of the sweep's
+  read of that slot.
+* An empty dequeue changes no state (Roller-FQM specification, section
+  Context life), so a free context is never marked, and the second check
+  asserts that it does not free a free context.
+
+Properties:
+
+* The new invariant "a stuck row costs at most two contexts" counts the
+  contexts lost to bad parity in a run whose only fault is a stuck bit. A
+  context that the sweep frees after its entry was lost is not counted.
+* "The mover never waits with work queued and a row free" takes a row as free
+  when it is empty, reads good and is not disabled. A row emptied by a fault
+  stays exempt from the stash part until an entry is written into it, or
+  until a removal reloads the budget while the row reads good (see Findings
+  of release 1.4).
+* The reclaim needs no invariant of its own. A context that it frees while
+  an entry, the mover's copy, a stage, a queued cell or an open packet names
+  it breaks "a held flow names its own context" or "no context is free while
+  in use", and a context that is free already breaks the assertion "the
+  reclaim frees a free context". A cover shows that it frees a lost context.
+
+Runs
+~~~~
+
+The pipeline model checks one fault case per run, because together they take
+far longer than five minutes. Constants at the top of the model select the
+case, and ``make model`` sets them from its list ``MODEL_RUNS``. A cover that
+needs a fault case, three keys, a spare context or a fourth flow counts as
+hit in the runs without it. Every run below ended with no error and every
+cover hit (12 in the message model, 34 in the pipeline model). The figures
+are from one ``make model`` with four threads on this machine while other
+jobs shared it (load average 1 to 15 on 15 cores during our runs), so the
+times can vary by a factor of two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 13 11
+
+   * - run (constants set)
+     - case
+     - states
+     - rules fired
+     - time
+   * - message model
+     - no parity
+     - 1,596,471
+     - 10,064,793
+     - 103 s
+   * - ``KEYS=4``, ``UPSETS=0``
+     - no fault, four keys
+     - 817,557
+     - 11,450,142
+     - 78 s
+   * - (none)
+     - one upset of W0
+     - 2,685,016
+     - 31,438,696
+     - 209 s
+   * - ``UPSET_WAY=1``
+     - one upset of W1
+     - 2,666,463
+     - 32,419,405
+     - 208 s
+   * - ``UPSETS=0``, ``STUCK_BIT=true``, ``CONTEXTS=3``
+     - W0 stuck, reads good with zeros
+     - 686,182
+     - 7,071,391
+     - 41 s
+   * - the same and ``STUCK_WAY=1``
+     - W1 stuck, reads good with zeros
+     - 665,785
+     - 7,145,817
+     - 43 s
+   * - the same as W0 and ``STUCK_ZEROS_GOOD=false``
+     - W0 stuck, reads bad after every write
+     - 1,411,220
+     - 14,724,336
+     - 89 s
+   * - the same and ``STUCK_WAY=1``
+     - W1 stuck, reads bad after every write
+     - 1,468,335
+     - 15,973,619
+     - 89 s
+   * - ``RECLAIM=true``, ``UPSETS=0``
+     - reclaim, no fault
+     - 870,321
+     - 3,917,474
+     - 28 s
+   * - ``RECLAIM=true``, ``KEYS=2``
+     - reclaim, two keys, one upset of W0
+     - 2,172,043
+     - 9,422,387
+     - 65 s
+
+A state takes 379 bits with three keys and four contexts. The whole target
+took 19 minutes. The two upset runs needed 209 s each here, so a busier
+machine can push them past the limit of five minutes. Before the split, one
+upset in either way took 3,883,056 states and 275 s in one run, and a stuck
+bit of either kind in W0 took 4,979,793 states and 413 s (both before the
+late read below was added).
+
+We cut the sizes as follows:
+
+* The upset runs have three keys and four contexts, as in release 1.1. The
+  run without faults keeps the fourth key of release 1.0.1, which a rotation
+  behind a full stash needs.
+* The stuck-bit runs have three contexts. With four, the runs whose row reads
+  good with zeros passed by hand (2,659,058 states and 261 s for W0,
+  2,713,457 states and 284 s for W1), too close to the limit for the target.
+  The bound is broken only by a third lost context, which three contexts can
+  still show, but with two contexts lost the third flow has no spare context,
+  so a probe that places its entry and a retry with an insert queued are
+  not reached in these runs.
+* The reclaim runs with three keys only without faults, and with an upset
+  only with two keys. Three keys with an upset had explored 19.9 million
+  states when we stopped it after 15 minutes. The two-key run has no eviction
+  of a live flow except at a blocked row, no full insert queue and no probe.
+
+Fault runs
+~~~~~~~~~~
+
+The fault runs of ``make model-faults`` now search on one thread, so that
+each prints its shortest trace, and the same one at every run. They get a
+limit of 15 minutes, because one thread needs up to seven minutes for some
+of them. The stuck-bit fault runs keep four contexts. The pipeline runs for the fixes of release 1.0.1 run again with four
+keys and no fault, as they were written, and ``FIX_PROBE_SWEEP`` of the
+pipeline model ends in a counterexample again (with three keys it had found
+none since release 1.1). The traces given above for release 1.0.1 were
+printed by four threads and may differ in detail from what a run prints now.
+All 29 fault runs stopped with an error trace. The new and changed ones are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 22 11 17
+
+   * - switched off
+     - run
+     - property that failed
+     - states, time
+     - testbench case
+   * - ``FIX_SCRUB_WRITTEN``
+     - one upset of W0
+     - scrub erases a valid entry
+     - 10,949, 1 s
+     - tb_model_scrub_after_path_write
+   * - ``FIX_EVICTED_COMPARE``
+     - one upset of W0
+     - present flow missed
+     - 391,853, 82 s
+     - tb_model_upset_evicted_entry
+   * - ``FIX_BLOCKED``
+     - W0 stuck, reads good with zeros
+     - a stuck row costs at most two contexts
+     - 344,823, 81 s
+     - tb_model_stuck_row_blocked
+   * - ``FIX_ROW_FAULT``
+     - W0 stuck, reads good with zeros
+     - a stuck row costs at most two contexts
+     - 830,268, 228 s
+     - tb_model_stuck_row_disabled
+   * - ``FIX_NAMED_MOVES``
+     - reclaim, no fault
+     - a held flow names its own context
+     - 854,472, 105 s
+     - tb_model_reclaim_learn_behind_sweep
+   * - ``FIX_RECLAIM_QUEUE``
+     - reclaim, two keys, one upset of W0
+     - the reclaim frees a free context
+     - 1,027,318, 114 s
+     - tb_model_reclaim_queued_cell
+   * - ``FIX_EMPTY_DEQUEUE``
+     - reclaim, no fault
+     - the reclaim frees a free context
+     - 1,810,853, 381 s
+     - tb_model_reclaim_empty_dequeue
+   * - ``FIX_PROBE_SWEEP``
+     - no fault, four keys
+     - a held flow names its own context
+     - 517,149, 176 s
+     - tb_model_probe_vs_sweep
+
+The testbench cases named here for release 1.4 are proposals. None of the 1.4
+traces below has been run on the RTL here.
+
+Traces
+~~~~~~
+
+K0 to K2 are keys, c0 to c3 contexts, and W0 and W1 the rows of way 0 and
+way 1. Cycles count from reset, and cycle 0 is the first of a frame, so the
+mover acts in cycles 1, 5, 9 and so on and the sweep in cycles 3, 7, 11 and so
+on. A descriptor accepted in cycle n reads both rows in that cycle, is decided
+at the end of cycle n + 2 and learns a new context in cycle n + 3. Each trace
+ends with what a testbench that replays it must see at the ports and
+registers with the fix in place.
+
+Upset between the mover's read and its eviction (``FIX_EVICTED_COMPARE``)
+  K1 learns c0 in cycle 3 and is written into W0 in cycle 9. K2 learns c3 in
+  cycle 11 and, with W0 taken, goes into W1 in cycle 17. K0 learns c1 in
+  cycle 19, and in cycle 21 the mover takes K0 and reads both rows. The upset
+  strikes W0 right after. A descriptor of K1 accepted in cycle 22 reads W0
+  with bad parity. In cycle 23 the mover decides from its good copy to evict
+  K1 from W0. In cycle 24 the descriptor finds K1 in no place and misses,
+  although the mover still holds K1 (assertion "present flow missed"). A
+  first cell would then learn K1 again in cycle 25, at the edge at which the
+  mover writes K0 into W0 and carries K1 with c0, so K1 would be held twice
+  with two contexts, as in release 1.3. With the fix the descriptor hits the
+  evicted entry and gets c0.
+
+  Testbench: upset the row that holds flow F right after the mover's read of
+  it at the start of a path that evicts F, and send a descriptor of F whose
+  lookup reads the row at the next phase A edge. That cell must go to F's own
+  context and be dequeued from it with F's other cells, ``LEARN_COUNT`` and
+  ``FREE_CTX`` must not change, ``PARITY_COUNT`` rises by one, and every later
+  cell of F goes to the same context.
+
+Scrub after an upset of a row that the mover read empty (``FIX_SCRUB_WRITTEN``)
+  K1 learns c0 in cycle 3, and in cycle 5 the mover takes K1 and reads both
+  rows empty. The upset strikes the empty W0 after cycle 6. In cycle 7 the
+  sweep reads W0 with bad parity, and the mover decides from its copy to
+  place K1 into W0, which it writes in cycle 9 with good parity. In cycle 11
+  the scrub would write W0 with zeros and erase K1 (assertion "scrub erases a
+  valid entry"). With the fix the scrub is dropped because the row was
+  written after the sweep read it. Release 1.1 met this fault when the mover
+  placed an entry into a row that it read bad. In release 1.4 the mover never
+  does, and only a row that goes bad after the mover's read leads here.
+
+  Testbench: upset an empty row right after the mover read it for a new
+  flow's path start, in the frame in which the sweep reads that row. The new
+  flow must keep its entry, so its next cells go to its context with no new
+  learn, and ``SCRUB_COUNT`` must not count that visit.
+
+Stuck row taken as free (``FIX_BLOCKED``)
+  K1 learns c0 in cycle 3 and is written into W0 in cycle 9. K2 learns c3 in
+  cycle 11. A bit then sticks in W0 so that only zeros read good, K1's entry
+  reads bad and c0 is lost. In cycle 13 the mover takes K2 and reads W0 bad
+  and W1 empty. Without the fix it places K2 into W0, way 0 first, as release
+  1.3 did, and writes it in cycle 17, where K2 reads bad and c3 is lost. A
+  descriptor of K1 accepted in cycle 16 misses and learns c1 in cycle 19, and
+  the mover writes K1 into W0 in cycle 25, where c1 is lost. Three contexts
+  are lost to one row (invariant "a stuck row costs at most two contexts"),
+  and each later flow of that bucket pair loses one more. With the fix the
+  mover places K2 into W1.
+
+  Testbench: stick a bit of the key field in the row of a live flow F, so
+  that zeros read good, and send new flows of F's bucket pair. They must be
+  placed into the other way and keep their contexts. The row must show in a
+  ``ROW_FAULT`` register as watched after its first scrub and as disabled
+  after its second, with ``STATUS`` [2] set and ``SCRUB_COUNT`` up by two,
+  and ``FREE_CTX`` must fall by two at most, before the reclaim frees them.
+
+Stuck row never disabled (``FIX_ROW_FAULT``)
+  K1 learns c0 and is written into W0 in cycle 9. A bit then sticks in W0 so
+  that only zeros read good, and c0 is lost. The sweep reads W0 in cycle 11
+  and scrubs it in cycle 15, when a descriptor of K1 accepted in cycle 12
+  learns c3. Without the row-fault list W0 is back in service, K1 is written
+  into it in cycle 21 and reads bad, and c3 is lost. The scrub of cycle 27 puts W0 back
+  in service again, and K1, learned with c2 in cycle 25, is lost in W0 in
+  cycle 33. Every pass of the sweep costs one more context. With the fix the
+  scrub of cycle 15 watches W0 and that of cycle 27 disables it, so K1 goes
+  into W1 and the row has cost two contexts, c0 and c3.
+
+  Testbench: stick a bit of the key field in the row of a live flow F, so
+  that zeros read good, and keep sending F's packets. F must be learned twice
+  more and then keep its context, ``FREE_CTX`` must fall by two, and the row
+  must show as watched after the first scrub and as disabled after the
+  second, with ``SCRUB_COUNT`` up by two.
+
+Reclaim of a flow learned behind the sweep (``FIX_NAMED_MOVES``)
+  The reclaim takes the free context c3 as its candidate before cycle 3, and
+  the sweep reads W0, W1, the stash and both insert-queue slots in cycles 3,
+  7, 11, 15 and 19. A first cell of K0 accepted in cycle 18 misses and learns
+  c3 in cycle 21, into the insert-queue slot that the sweep read in cycle 15.
+  The sweep reads the empty carried entry in cycle 23, which ends the pass
+  with nothing named. In cycle 25 the mover takes K0 and K0's cell is
+  dequeued, so c3 is marked. The first check in cycle 27 finds c3 marked, the
+  mover writes K0 into W1 in cycle 29, and the second check in cycle 31 frees
+  c3 while K0 holds it (invariant "a held flow names its own context"). With
+  the fix the learn in cycle 21 names c3 and ends the observation, and so
+  would the carried entry in cycles 25 to 29 and the table write in cycle 29.
+
+  Testbench: learn a new flow on the reclaim's candidate in the last frames
+  of its observation pass, after the sweep has read the insert-queue slots
+  and before it reads the carried entry, with the mover busy so that the
+  entry is still queued then. Send one packet and let it be dequeued.
+  ``RECLAIM_COUNT`` must stay 0, and the flow's next packet must go to the
+  same context with no new learn.
+
+Reclaim without the queue side (``FIX_RECLAIM_QUEUE``)
+  Without the two checks the reclaim frees every context that nothing names,
+  a free one too. This run has two keys. The reclaim takes the free context
+  c3 as its candidate before cycle 3, and while K1 learns c0 and is written
+  into W0, the sweep reads the six places in cycles 3 to 23 and nothing names
+  c3. The reclaim frees c3 a second time in cycle 31 (assertion "the reclaim
+  frees a free context"), and ``FREE_CTX`` would read 513. A run on four
+  threads, made before the model had that assertion, stopped on the other
+  case that the checks keep out. K1's cell is queued in cycle 6 and not
+  dequeued, the upset strikes W0 after cycle 10 and c0 is lost with the
+  cell, the reclaim observes c0 in cycles 11 to 31, and it frees c0 in cycle
+  39 with the cell still queued (invariant "no context is free while in
+  use"). With the fix the first check finds both contexts unmarked.
+
+  Testbench: upset the row of a flow with cells queued and no dequeue, and
+  let the reclaim's candidate reach its context. ``RECLAIM_COUNT`` must not
+  rise while cells are queued, the scheduler must get the flow's cells in
+  order, and the context is freed at its next turn after the last dequeue,
+  which ``RECLAIM_COUNT`` and ``FREE_CTX`` show. ``FREE_CTX`` must never
+  exceed 512.
+
+Empty dequeue of a free candidate (``FIX_EMPTY_DEQUEUE``, F69)
+  The fault run gives the dequeue of an empty queue the retire mark of
+  release 1.3. The reclaim takes the free context c3 as its candidate before
+  cycle 3, and the sweep reads the six places in cycles 3 to 23 with nothing
+  naming c3. In cycle 25 the scheduler dequeues c3, whose queue is empty, and
+  the dequeue marks it. The first check in cycle 27 finds c3 marked, and the
+  second in cycle 31 frees it a second time (assertion "the reclaim frees a
+  free context"). With the fix the dequeue changes nothing and the first
+  check finds c3 unmarked.
+
+  Testbench: dequeue the reclaim's candidate while it is free, between the
+  end of its observation pass and its second check. ``RECLAIM_COUNT`` must
+  not rise, ``FREE_CTX`` must stay at or below 512, and the dequeue must
+  return no cell.
+
+With the evicted entry compared in C4, the pipeline model's ``FIX_PREFETCH``
+run now stops one cycle earlier than the trace given for release 1.0.1. The
+sweep removes K2 from W0 in cycle 23 while the mover decides to evict its
+stale copy of K2, and a lookup of K2 hits that copy in cycle 24 (assertion
+"hit on a retired flow").
+
+Findings of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No passing run found a fault in the design of release 1.4. The model and the
+runs by hand show the following.
+
+Two flows lost in a row that reads good with zeros
+  The bound of two contexts held in every run, but not by the count that the
+  specification gives, which is the entry that the row held and one flow
+  placed after the first scrub. The first stuck-bit run, whose counter then
+  counted lost entries rather than contexts, found this. K1 holds W0 with c0,
+  its queue is empty, and the sweep reads W0 in cycle 11. The bit sticks in
+  W0 after cycle 14, and K1's entry reads bad. The removal of cycle 15 goes
+  ahead, since the row read good, writes W0 with zeros and frees c0. W0 then
+  reads good without a scrub, so the row-fault list does not see it. The
+  mover writes K2 into W0 in cycle 21, where c3 is lost, the first scrub in
+  cycle 27 watches the row, and K2, learned again with c1, is written into W0
+  in cycle 33 and lost. A second scrub would then disable the row. The row
+  cost two contexts, c3 and c1, but through two flows placed into it, one
+  before its first scrub and one after, while the entry that it held was
+  retiring and its context was freed. A testbench that counts lost flows or
+  learns must allow for this case.
+
+Stash entry kept waiting by a row that a fault blocked
+  In release 1.4 a blocked row makes paths fail into the stash, and a failed
+  retry takes one from the budget. In a run by hand with the exemption of
+  release 1.1, the upset strikes the empty W0 after cycle 3. The sweep reads
+  W0 in cycles 11, 23 and 43, and each scrub is dropped four cycles later
+  because a path start had read W0 in between. A removal in cycle 23
+  reloads the budget while W0 is still blocked. The retry of K1 that starts
+  in cycle 45 evicts K2 from W1, and K2 goes into the stash at the blocked W0
+  in cycle 53, which empties the budget. The scrub in cycle 55 then frees W0
+  with K2 in the stash, the insert queue empty and no retry allowed, so the
+  stash entry waits for the next removal anywhere in the table (invariant
+  "the mover never waits with work queued and a row free", 499,866 states,
+  27 s). This is F44 again, made more likely now that a blocked row fails
+  paths. K2 still hits in the stash and no context is lost. The model now
+  exempts the row until a removal reloads the budget while the row reads
+  good.
+
+The lookup-result event and the second check are not shown to be needed
+  Two runs by hand took out, one at a time, the naming by a lookup result and
+  the second check through the queue side, so that the reclaim freed at its
+  first check a context that was marked and named by no stage. Both passed
+  both reclaim runs: 900,107 and 1,905,903 states without the lookup event,
+  870,321 and 1,829,502 states with one check. A lookup can name a lost
+  context only from read data taken before the loss. The sweep's read of that
+  row in the observed pass comes after the loss, or else it names the
+  context, and the check comes at least one frame after that read, so by then
+  the lookup is in a stage that the queue side sees, or its cell is queued.
+  The model cannot show either part to be needed at these sizes. A mutant of
+  the RTL that removes one of them is therefore likely to survive the
+  testbench.
+
+Scrubs dropped at a blocked row
+  The trace above also shows that a blocked row in way 0 is read by every
+  path start of its bucket pair, so its scrub is dropped whenever a path
+  start falls between the sweep's read and its check (F38). Until the scrub
+  commits, every insert into that bucket pair that finds way 1 taken ends in
+  the stash. The model cannot bound how long this lasts.
+
+Scrub dropped for a mover copy (``FIX_SCRUB_PENDING``), again
+  As in release 1.1, two runs by hand with this test switched off found no
+  error, and only the cover of a scrub dropped for a mover copy went unhit
+  (their state counts were not kept). A row that went bad after the mover
+  read it is either evicted, and so written, or its copy is dropped at the
+  decision, and a row that the mover read bad is never written by it. The test still only
+  delays scrubs.
+
+The review of the release 1.4 RTL
+  The design review's findings F61 to F69 came after the model and change
+  it as follows. The model decides at the edges that F61 settles, so the
+  lookup that reads at edge 2 meets the evicted entry. The rotation that F62
+  adds to the naming events names the candidate in the model too, but the
+  reclaim runs have at most three keys and so never rotate the insert queue
+  behind a blocked head, and could not have found F62. The ages of F63, the
+  register writes of F65 and F66 and the age bit that F64 is about are not in
+  the model (see below). F69 needs an empty dequeue that writes the mark, and
+  the model has taken an empty dequeue as a step that changes nothing since
+  release 1.0.1, which hid it. The fault run ``FIX_EMPTY_DEQUEUE`` now gives
+  the dequeue of an empty queue the mark of release 1.3 and shows F69.
+
+What the 1.4 model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* More than one fault in a run: two upsets, an upset and a stuck bit, stuck
+  bits in both rows, or faults in both ways. So the list's replacement of a
+  watched entry and the ages that guard it, ``ROW_FAULT_FULL``, a row that
+  is already watched when its bit sticks, and the condition of the bound on
+  the watched entry are not checked.
+* Register writes that free a row-fault entry, and every counter and status
+  bit (``SCRUB_COUNT``, ``RECLAIM_COUNT``, ``PARITY_COUNT``, ``STATUS``).
+* The sweep's age bit, which the models leave out since release 1.0.1, and
+  with it the effect of the reclaim's first check on a live flow (F64).
+* A rotation of the insert queue in the reclaim runs, which needs a fourth
+  key.
+* The reclaim's schedule: the candidate's round robin, the pass count, the
+  bound of 1,027 passes and the number of free check cycles in a real pass.
+  The model lets any context be the candidate at any time and checks only
+  that the reclaim frees no context in use and can free a lost one.
+* Open packets in the pipeline model, so the rule that a context whose packet
+  was open is never freed by the reclaim is not checked.
+* The reclaim with three keys and an upset, and the reclaim with a stuck bit.
+* A stuck value that matches an entry's bit, with which the row serves that
+  entry like a good row.
+* Upsets of the stash, the insert queue, the carried entry and the mover's
+  copies, which are registers without parity.
+* The drain liveness, left out since release 1.1.
+
+Decisions the writer had to make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* When a flow whose row went bad after the mover's read is lost: at the
+  mover's decision, if the mover does not evict it, and not at the upset.
+  Taken at the upset, the checker would also accept a learn while the mover
+  still holds the entry, which is the fault of release 1.3.
+* Which data a write into a stuck row forwards: the data written, as the
+  design forwards from its write register and not from the row.
+* Whether a path that goes into the stash at a blocked row takes from the
+  retry budget. We count it as a failed path.
+* What the sweep's read sees in the cycle of its own removal. The design
+  removes at edge 2 and reads at edge 3, so the model now reads after its
+  removal. The earlier order let the sweep read an insert-queue entry in one
+  slot while its own removal shifted it to the other, and a model with a
+  blocked row reached that as a false counterexample.
+* Where the observed pass starts. Any sweep cycle may start it, and during it
+  the sweep reads the places in order, one or none per sweep cycle, which
+  covers any number of rows between the two table rows of the model.
+* The retire mark of a lost context. The model used to clear it once nothing
+  could name the context, to save states, and now keeps it, because the
+  reclaim's checks read it.
+* The valid bit of a row with bad parity. The model erases the row's bits
+  and leaves the valid bit's value open where the mover's pick of the next
+  key depends on it.
+* The row that a path start read and that a late read will read again. It
+  stays held for the sweep until the path ends or writes it, as the
+  specification's rule for a copy read at the start of a path says.

@@ -2,14 +2,32 @@
 # The checker is the Debian package rumur: apt-get install -y rumur
 
 MODEL_DIR = $(BUILD)/model
-MODEL_SOURCES = model/murphi/table_messages.m model/murphi/table_pipeline.m
 MODEL_THREADS = 4
+MODEL_FAULT_THREADS = 1
 MODEL_TIME_LIMIT = 300
+MODEL_FAULT_TIME_LIMIT = 900
 MODEL_CC = cc -std=c11 -O2 -mcx16
+
+# A run names a model and, after a colon, the constants that it changes, joined by +.
+# NAME=VALUE sets a constant, and a bare NAME turns a fix switch off.
+# The pipeline model checks one fault case per run, since together they take longer than five minutes.
+MODEL_RUNS = \
+	table_messages \
+	table_pipeline:KEYS=4+UPSETS=0 \
+	table_pipeline \
+	table_pipeline:UPSET_WAY=1 \
+	table_pipeline:UPSETS=0+STUCK_BIT=true+CONTEXTS=3 \
+	table_pipeline:UPSETS=0+STUCK_BIT=true+CONTEXTS=3+STUCK_WAY=1 \
+	table_pipeline:UPSETS=0+STUCK_BIT=true+CONTEXTS=3+STUCK_ZEROS_GOOD=false \
+	table_pipeline:UPSETS=0+STUCK_BIT=true+CONTEXTS=3+STUCK_ZEROS_GOOD=false+STUCK_WAY=1 \
+	table_pipeline:RECLAIM=true+UPSETS=0 \
+	table_pipeline:RECLAIM=true+KEYS=2
 
 # Each fault run turns the listed fixes off and must end in a counterexample.
 # The stash-full retry hides the R3 fault with a one-entry stash, so its run turns both off.
 # The open-packet run also turns on packets of two cells, which the passing run leaves out.
+# The fault runs search on one thread, which prints the shortest trace and the same one every
+# time, and take up to four minutes here, so they get a longer limit.
 MODEL_FAULTS = \
 	table_messages:FIX_R3+FIX_STASH_FULL \
 	table_messages:FIX_R4 \
@@ -22,26 +40,49 @@ MODEL_FAULTS = \
 	table_messages:FIX_PROBE_FREE \
 	table_messages:FIX_PROBE_SWEEP \
 	table_messages:FIX_DROP_CONTEXT \
-	table_pipeline:FIX_FORWARD \
-	table_pipeline:FIX_ALLOC_MASK \
-	table_pipeline:FIX_R3+FIX_STASH_FULL \
-	table_pipeline:FIX_R4 \
-	table_pipeline:FIX_IN_FLIGHT \
-	table_pipeline:FIX_STASH_FULL \
-	table_pipeline:FIX_PREFETCH \
-	table_pipeline:FIX_PROBE_FREE \
-	table_pipeline:FIX_PROBE_SWEEP \
-	table_pipeline:FIX_DROP_CONTEXT
+	table_pipeline:KEYS=4+UPSETS=0+FIX_FORWARD \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_ALLOC_MASK \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_R3+FIX_STASH_FULL \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_R4 \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_IN_FLIGHT \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_STASH_FULL \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_PREFETCH \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_PROBE_FREE \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_PROBE_SWEEP \
+	table_pipeline:KEYS=4+UPSETS=0+FIX_DROP_CONTEXT \
+	table_pipeline:FIX_SCRUB_WRITTEN \
+	table_pipeline:FIX_EVICTED_COMPARE \
+	table_pipeline:UPSETS=0+STUCK_BIT=true+FIX_BLOCKED \
+	table_pipeline:UPSETS=0+STUCK_BIT=true+FIX_ROW_FAULT \
+	table_pipeline:RECLAIM=true+UPSETS=0+FIX_NAMED_MOVES \
+	table_pipeline:RECLAIM=true+KEYS=2+FIX_RECLAIM_QUEUE \
+	table_pipeline:RECLAIM=true+UPSETS=0+FIX_EMPTY_DEQUEUE
 
-# model_check(source, name): generate, compile and run one verifier, keep its log
-define model_check
-	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_DIR)/$(2).c $(1)
-	$(MODEL_CC) -o $(MODEL_DIR)/$(2) $(MODEL_DIR)/$(2).c -lpthread
-	/usr/bin/time -f "elapsed %e s" timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/$(2) > $(MODEL_DIR)/$(2).log 2>&1; \
-	  echo "exit $$?" >> $(MODEL_DIR)/$(2).log
+# model_source(run, name): copy the run's model into MODEL_DIR with its constants set
+MODEL_SOURCE = $(word 1,$(subst :, ,$(1)))
+MODEL_SETTINGS = $(subst +, ,$(word 2,$(subst :, ,$(1))))
+MODEL_NAME = $(subst =,_,$(subst :,-,$(subst +,-,$(1))))
+MODEL_KEY = $(word 1,$(subst =, ,$(1)))
+MODEL_VALUE = $(or $(word 2,$(subst =, ,$(1))),false)
+
+define model_source
+	sed -e '' $(foreach setting,$(call MODEL_SETTINGS,$(1)),-e 's/^\( *$(call MODEL_KEY,$(setting)):\) *[A-Za-z0-9]*;/\1 $(call MODEL_VALUE,$(setting));/') \
+	  model/murphi/$(call MODEL_SOURCE,$(1)).m > $(MODEL_DIR)/$(2).m
+	@for setting in $(call MODEL_SETTINGS,$(1)); do \
+	  key=$${setting%%=*}; value=$${setting#*=}; [ "$$value" = "$$setting" ] && value=false; \
+	  grep -q "^ *$$key: $$value;" $(MODEL_DIR)/$(2).m || { echo "constant $$key not found"; exit 1; }; \
+	done
 endef
 
-.PHONY: model model-faults model-tool
+# model_check(name, threads, limit): generate, compile and run one verifier, keep its log
+define model_check
+	rumur --threads $(2) --deadlock-detection stuck --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	$(MODEL_CC) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	/usr/bin/time -f "elapsed %e s" timeout $(3) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; \
+	  echo "exit $$?" >> $(MODEL_DIR)/$(1).log
+endef
+
+.PHONY: model model-faults model-tool model-run model-fault-run
 
 model-tool:
 	@command -v rumur > /dev/null || { echo "rumur is not installed (apt-get install -y rumur)"; exit 1; }
@@ -50,17 +91,17 @@ model-tool:
 # A run passes only when the verifier exits 0 inside the time limit, which also
 # needs every cover statement to be hit.
 model: model-tool
-	@for name in table_messages table_pipeline; do \
-	  $(MAKE) --no-print-directory model-run MODEL_NAME=$$name || exit 1; \
+	@for run in $(MODEL_RUNS); do \
+	  $(MAKE) --no-print-directory model-run MODEL_RUN=$$run || exit 1; \
 	done
 
-.PHONY: model-run
 model-run:
-	$(call model_check,model/murphi/$(MODEL_NAME).m,$(MODEL_NAME))
-	@grep -E "states, .* rules fired|cover|elapsed" $(MODEL_DIR)/$(MODEL_NAME).log | grep -v "states explored"
-	@grep -q "^exit 0$$" $(MODEL_DIR)/$(MODEL_NAME).log || { \
-	  grep -v "states explored\|liveness constraints" $(MODEL_DIR)/$(MODEL_NAME).log | tail -40; \
-	  echo "model $(MODEL_NAME) failed or ran past $(MODEL_TIME_LIMIT) s"; exit 1; }
+	$(call model_source,$(MODEL_RUN),$(call MODEL_NAME,$(MODEL_RUN)))
+	$(call model_check,$(call MODEL_NAME,$(MODEL_RUN)),$(MODEL_THREADS),$(MODEL_TIME_LIMIT))
+	@grep -E "states, .* rules fired|cover|elapsed" $(MODEL_DIR)/$(call MODEL_NAME,$(MODEL_RUN)).log | grep -v "states explored"
+	@grep -q "^exit 0$$" $(MODEL_DIR)/$(call MODEL_NAME,$(MODEL_RUN)).log || { \
+	  grep -v "states explored\|liveness constraints" $(MODEL_DIR)/$(call MODEL_NAME,$(MODEL_RUN)).log | tail -40; \
+	  echo "model $(MODEL_RUN) failed or ran past $(MODEL_TIME_LIMIT) s"; exit 1; }
 
 # A fault run passes only when the verifier stops with an error trace.
 model-faults: model-tool
@@ -68,19 +109,11 @@ model-faults: model-tool
 	  $(MAKE) --no-print-directory model-fault-run MODEL_FAULT=$$fault || exit 1; \
 	done
 
-MODEL_FAULT_SOURCE = $(word 1,$(subst :, ,$(MODEL_FAULT)))
-MODEL_FAULT_FIXES = $(subst +, ,$(word 2,$(subst :, ,$(MODEL_FAULT))))
-MODEL_FAULT_NAME = $(MODEL_FAULT_SOURCE)-$(subst +,-,$(word 2,$(subst :, ,$(MODEL_FAULT))))
-
-.PHONY: model-fault-run
 model-fault-run:
-	sed $(foreach fix,$(MODEL_FAULT_FIXES),-e 's/^\( *$(fix):\) *true;/\1 false;/') \
-	  model/murphi/$(MODEL_FAULT_SOURCE).m > $(MODEL_DIR)/$(MODEL_FAULT_NAME).m
-	@for fix in $(MODEL_FAULT_FIXES); do \
-	  grep -q "^ *$$fix: false;" $(MODEL_DIR)/$(MODEL_FAULT_NAME).m || { echo "switch $$fix not found"; exit 1; }; \
-	done
-	$(call model_check,$(MODEL_DIR)/$(MODEL_FAULT_NAME).m,$(MODEL_FAULT_NAME))
-	@grep -q "^exit 1$$" $(MODEL_DIR)/$(MODEL_FAULT_NAME).log \
-	  && grep -q "error trace for the error" $(MODEL_DIR)/$(MODEL_FAULT_NAME).log || { \
-	  tail -20 $(MODEL_DIR)/$(MODEL_FAULT_NAME).log; echo "fault run $(MODEL_FAULT) found no counterexample"; exit 1; }
-	@echo "$(MODEL_FAULT): $$(grep -m1 -A2 'error trace for the error' $(MODEL_DIR)/$(MODEL_FAULT_NAME).log | tail -1 | sed 's/^[[:space:]]*//')"
+	$(call model_source,$(MODEL_FAULT),$(call MODEL_NAME,$(MODEL_FAULT)))
+	$(call model_check,$(call MODEL_NAME,$(MODEL_FAULT)),$(MODEL_FAULT_THREADS),$(MODEL_FAULT_TIME_LIMIT))
+	@grep -q "^exit 1$$" $(MODEL_DIR)/$(call MODEL_NAME,$(MODEL_FAULT)).log \
+	  && grep -q "error trace for the error" $(MODEL_DIR)/$(call MODEL_NAME,$(MODEL_FAULT)).log || { \
+	  tail -20 $(MODEL_DIR)/$(call MODEL_NAME,$(MODEL_FAULT)).log; \
+	  echo "fault run $(MODEL_FAULT) found no counterexample"; exit 1; }
+	@echo "$(MODEL_FAULT): $$(grep -m1 -A2 'error trace for the error' $(MODEL_DIR)/$(call MODEL_NAME,$(MODEL_FAULT)).log | tail -1 | sed 's/^[[:space:]]*//')"
