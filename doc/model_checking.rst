@@ -1071,15 +1071,16 @@ We cut the sizes as follows:
 Fault runs
 ~~~~~~~~~~
 
-The fault runs of ``make model-faults`` now search on one thread, so that
-each prints its shortest trace, and the same one at every run. They get a
-limit of 15 minutes, because one thread needs up to seven minutes for some
-of them. The stuck-bit fault runs keep four contexts. The pipeline runs for the fixes of release 1.0.1 run again with four
-keys and no fault, as they were written, and ``FIX_PROBE_SWEEP`` of the
-pipeline model ends in a counterexample again (with three keys it had found
-none since release 1.1). The traces given above for release 1.0.1 were
-printed by four threads and may differ in detail from what a run prints now.
-All 29 fault runs stopped with an error trace. The new and changed ones are:
+The fault runs of ``make model-faults`` now search on one thread, so that each
+prints its shortest trace, and the same one at every run. They get a limit of
+15 minutes, because one thread needs up to seven minutes for some of them. The
+stuck-bit fault runs keep four contexts. The pipeline runs for the fixes of
+release 1.0.1 run again with four keys and no fault, as they were written, and
+``FIX_PROBE_SWEEP`` of the pipeline model ends in a counterexample again (with
+three keys it had found none since release 1.1). The traces given above for
+release 1.0.1 were printed by four threads and may differ in detail from what
+a run prints now. All 29 fault runs stopped with an error trace. The new and
+changed ones are:
 
 .. list-table::
    :header-rows: 1
@@ -1162,8 +1163,8 @@ Upset between the mover's read and its eviction (``FIX_EVICTED_COMPARE``)
   it at the start of a path that evicts F, and send a descriptor of F whose
   lookup reads the row at the next phase A edge. That cell must go to F's own
   context and be dequeued from it with F's other cells, ``LEARN_COUNT`` and
-  ``FREE_CTX`` must not change, ``PARITY_COUNT`` rises by one, and every later
-  cell of F goes to the same context.
+  ``FREE_CTX`` must not change, ``PARITY_COUNT`` counts that lookup, and
+  every later cell of F goes to the same context.
 
 Scrub after an upset of a row that the mover read empty (``FIX_SCRUB_WRITTEN``)
   K1 learns c0 in cycle 3, and in cycle 5 the mover takes K1 and reads both
@@ -1205,11 +1206,11 @@ Stuck row never disabled (``FIX_ROW_FAULT``)
   that only zeros read good, and c0 is lost. The sweep reads W0 in cycle 11
   and scrubs it in cycle 15, when a descriptor of K1 accepted in cycle 12
   learns c3. Without the row-fault list W0 is back in service, K1 is written
-  into it in cycle 21 and reads bad, and c3 is lost. The scrub of cycle 27 puts W0 back
-  in service again, and K1, learned with c2 in cycle 25, is lost in W0 in
-  cycle 33. Every pass of the sweep costs one more context. With the fix the
-  scrub of cycle 15 watches W0 and that of cycle 27 disables it, so K1 goes
-  into W1 and the row has cost two contexts, c0 and c3.
+  into it in cycle 21 and reads bad, and c3 is lost. The scrub of cycle 27
+  puts W0 back in service again, and K1, learned with c2 in cycle 25, is lost
+  in W0 in cycle 33. Every pass of the sweep costs one more context. With the
+  fix the scrub of cycle 15 watches W0 and that of cycle 27 disables it, so
+  K1 goes into W1 and the row has cost two contexts, c0 and c3.
 
   Testbench: stick a bit of the key field in the row of a live flow F, so
   that zeros read good, and keep sending F's packets. F must be learned twice
@@ -1305,26 +1306,26 @@ Two flows lost in a row that reads good with zeros
 Stash entry kept waiting by a row that a fault blocked
   In release 1.4 a blocked row makes paths fail into the stash, and a failed
   retry takes one from the budget. In a run by hand with the exemption of
-  release 1.1, the upset strikes the empty W0 after cycle 3. The sweep reads
-  W0 in cycles 11, 23 and 43, and each scrub is dropped four cycles later
-  because a path start had read W0 in between. A removal in cycle 23
-  reloads the budget while W0 is still blocked. The retry of K1 that starts
-  in cycle 45 evicts K2 from W1, and K2 goes into the stash at the blocked W0
-  in cycle 53, which empties the budget. The scrub in cycle 55 then frees W0
-  with K2 in the stash, the insert queue empty and no retry allowed, so the
-  stash entry waits for the next removal anywhere in the table (invariant
-  "the mover never waits with work queued and a row free", 499,866 states,
-  27 s). This is F44 again, made more likely now that a blocked row fails
-  paths. K2 still hits in the stash and no context is lost. The model now
-  exempts the row until a removal reloads the budget while the row reads
-  good.
+  release 1.1, the upset strikes the empty W0 before cycle 3. The sweep reads
+  W0 in cycles 3, 15, 23, 31, 43 and 51, and each scrub is dropped because a
+  path start had read W0 since. A removal in cycle 15 reloads the budget
+  while W0 is still blocked. The retry that starts in cycle 41 evicts the
+  entry in W1, and that victim, K1, goes into the stash at the blocked W0 in
+  cycle 53, which empties the budget. The scrub in cycle 55 then frees W0
+  with K1 in the stash and no retry allowed (invariant "the mover never waits
+  with work queued and a row free", 541,866 states, 22 s). A probe will place
+  the queued K2 into W0, and K1 waits in the stash for the next removal
+  anywhere in the table. This is F44 again, made more likely now that a
+  blocked row fails paths. K1 still hits in the stash and no context is
+  lost. The model now exempts the row until a removal reloads the budget
+  while the row reads good.
 
 The lookup-result event and the second check are not shown to be needed
   Two runs by hand took out, one at a time, the naming by a lookup result and
   the second check through the queue side, so that the reclaim freed at its
   first check a context that was marked and named by no stage. Both passed
-  both reclaim runs: 900,107 and 1,905,903 states without the lookup event,
-  870,321 and 1,829,502 states with one check. A lookup can name a lost
+  both reclaim runs: 900,107 and 2,222,811 states without the lookup event,
+  870,321 and 2,125,128 states with one check. A lookup can name a lost
   context only from read data taken before the loss. The sweep's read of that
   row in the observed pass comes after the loss, or else it names the
   context, and the check comes at least one frame after that read, so by then
@@ -1334,19 +1335,20 @@ The lookup-result event and the second check are not shown to be needed
   testbench.
 
 Scrubs dropped at a blocked row
-  The trace above also shows that a blocked row in way 0 is read by every
-  path start of its bucket pair, so its scrub is dropped whenever a path
-  start falls between the sweep's read and its check (F38). Until the scrub
-  commits, every insert into that bucket pair that finds way 1 taken ends in
-  the stash. The model cannot bound how long this lasts.
+  The trace of the waiting stash entry also shows that a blocked row in way 0
+  is read by every path start of its bucket pair, so its scrub is dropped
+  whenever a path start falls between the sweep's read and its check (F38).
+  Until the scrub commits, every insert into that bucket pair that finds way
+  1 taken ends in the stash. The model cannot bound how long this lasts.
 
 Scrub dropped for a mover copy (``FIX_SCRUB_PENDING``), again
   As in release 1.1, two runs by hand with this test switched off found no
   error, and only the cover of a scrub dropped for a mover copy went unhit
-  (their state counts were not kept). A row that went bad after the mover
-  read it is either evicted, and so written, or its copy is dropped at the
-  decision, and a row that the mover read bad is never written by it. The test still only
-  delays scrubs.
+  (3,302,160 states and 259 s with the upset in W0, 3,337,963 states and
+  266 s in W1). A row that went bad after the mover read it is either
+  evicted, and so written, or its copy is dropped at the decision, and a row
+  that the mover read bad is never written by it. The test still only delays
+  scrubs.
 
 The review of the release 1.4 RTL
   The design review's findings F61 to F69 came after the model and change

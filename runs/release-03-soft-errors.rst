@@ -321,10 +321,10 @@ switched off stopped on "no key is held twice" after 639,838 states (27 s),
 with the trace of F43. The 1.4 model takes upsets of a row at any time and
 stuck bits of both kinds, with one fix switch for each change. ``make model``
 runs ten verifiers, each under the 300 s limit with four threads, and all
-passed (one run on this machine: 951 s in all, the longest 209 s, while other
-jobs shared the machine). So the whole target takes about 16 minutes, and
-only each verifier keeps to five minutes. ``make model-faults`` turns each
-fix off in turn and got a counterexample from every one, the new switches
+passed (951 s in all in one run and about 19 minutes in another, the longest
+verifier 209 s, while other jobs shared the machine). So only each verifier
+keeps to five minutes, not the whole target. ``make model-faults`` turns each
+fix off in turn and got a counterexample from all 29 runs, the new switches
 included (evicted-entry compare, blocked rows, row-fault list, naming moves,
 two checks, empty dequeue). What the models leave out and their findings are
 in Model checking of the table protocol; among them, a blocked row in way 0

@@ -118,7 +118,7 @@ Open:
 - A context lost with an open packet is never freed, by design (specification,
   Soft errors in the flow table).
 - Model checking: `make model` runs ten verifiers, each within the five-minute
-  limit, about 16 minutes in all; a blocked row in way 0 can put off its own
+  limit, 16 to 19 minutes in all on a shared machine; a blocked row in way 0 can put off its own
   scrub while path starts keep reading it, which the model cannot bound, and
   no model run shows the reclaim's lookup-result event or its second check to
   be needed (doc/model_checking.rst).
