@@ -618,15 +618,27 @@ Sweep
   frees the context three cycles after it. The release reaches ``FREE_CTX``
   and ``RETIRE_COUNT`` within five more cycles. A marked context is therefore
   freed at most 2 x 4 x (1,024 + 2 x ``STASH_DEPTH`` + 1) + 12 cycles after
-  the later of the two events, 8,388 cycles at depth 11. A move does not
-  clear the age bit, so a flow whose entry is carried across the sweep after
-  it was aged is freed within one pass after it lands, and a flow whose entry
-  keeps being moved is not freed until the moves stop. An entry that
-  rotates in the insert queue behind a blocked head is such an entry, and
-  with a full stash it is freed only when the rotation carries it to a place
-  that the sweep reaches (up to three passes at depth 11 in the table unit
-  bench, and more at depths that divide 512). The testbench holds this bound in run ``table``, with a flow
-  carried across the sweep and after its random traffic.
+  the later of the two events, 8,388 cycles at depth 11. The testbench holds
+  this bound in run ``table``, with a flow carried across the sweep and after
+  its random traffic.
+
+  Every move that puts an entry into another place clears the age bit of its
+  context, one edge after the move: a mover write into a table row (a
+  placement, the write of an eviction, a probe's placement), a push of the
+  carried entry into the stash (a path that failed, or a stash retry put back
+  at the tail), and a rotation that writes the insert-queue head into another
+  slot. A rotation in a full insert queue leaves the entry in its slot and
+  clears nothing. The sweep visits every place once in each pass, so the
+  visit that frees a context comes at least one pass (4,188 cycles at depth
+  11) after the later of its last decision and its last move, and a flow whose
+  packets come closer than one pass keeps its context however the mover moves
+  its entry. Without the clear, an entry that was aged at one place and moved
+  to a place that the sweep reaches later in the same pass was freed there
+  after a fraction of a pass (releases 1.0.1 to 1.4). An entry that is moved
+  more often than once a pass is not freed until the moves stop: one that
+  rotates in an insert queue that is not full, behind a head that the probe
+  cannot place, or one in the stash whose retries the table releases keep
+  reloading.
 
 Context life
 ------------
@@ -647,7 +659,9 @@ state (open, and within open, discard), a retire mark and an age bit.
 * A sweep visit that finds the context marked and its age bit clear only sets
   the age bit. The context is freed at a later visit that finds it marked and
   aged, so it must stay idle, with no decision naming it, from one visit to
-  the next. A flow whose packets come closer than one sweep pass (29.9 us)
+  the next. A move of its entry into another place clears the age bit too
+  (section Sweep), so both visits are of the place where the entry stays, one
+  pass apart. A flow whose packets come closer than one sweep pass (29.9 us)
   therefore keeps its context and its table entry between packets. Without
   the age bit, a flow that sends one two-cell packet every 17.4 us (512 flows
   at 29.4 M packets per second) has an empty queue at most sweep visits, and
@@ -1702,7 +1716,8 @@ where the gate's enable is wider than that register's load condition.
      - 16
      - a mark write (every enqueue-side commit that names a context, drops
        included, every dequeue-side commit, or the late dequeue write), a
-       clear, or a sweep check, whose context lies in the group
+       clear, a sweep check or an age restart, whose context lies in the
+       group
    * - insert queue, one entry's key and context
      - 11 x 57
      - 11
