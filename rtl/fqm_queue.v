@@ -20,6 +20,8 @@ module fqm_queue (
   output wire         sw_check_ok,
   input  wire         sw_free,
   input  wire [8:0]   sw_free_ctx,
+  input  wire         age_restart,
+  input  wire [8:0]   age_restart_ctx,
 
   // CONTROL
   output reg          queue_init_done,
@@ -325,6 +327,8 @@ module fqm_queue (
     .check         (sw_check),
     .check_ctx     (sw_check_ctx),
     .check_mark    (check_mark),
+    .restart       (age_restart),
+    .restart_ctx   (age_restart_ctx),
     .marks         ()
   );
 

@@ -18,7 +18,11 @@ module fqm_retire_map (
   input  wire         check,
   input  wire [8:0]   check_ctx,
   output wire         check_mark,      // marked, and already marked at an earlier sweep visit
-  output reg  [511:0] marks
+  output reg  [511:0] marks,
+
+  // ENTRY MOVED TO A NEW PLACE
+  input  wire         restart,
+  input  wire [8:0]   restart_ctx
 );
 
   // ONE WRITE PER EDGE
@@ -37,7 +41,9 @@ module fqm_retire_map (
   // A context is released only at the second sweep visit that finds it marked
   // with no enqueue, drop or dequeue decision between, so a flow that pauses
   // between packets for less than a pass keeps its context. The first visit
-  // only sets the age bit, and every mark write or release clears it.
+  // only sets the age bit, and every mark write, release or move of the entry
+  // clears it. A moved entry can meet the sweep again well within a pass, so
+  // both visits must be of the place where it now stays.
   reg  [511:0] aged;
 
   assign check_mark = marks[check_ctx] & aged[check_ctx];
@@ -66,9 +72,12 @@ module fqm_retire_map (
   wire [7:0]  check_low = 8'd1 << check_ctx[2:0];
   wire [7:0]  check_mid = 8'd1 << check_ctx[5:3];
   wire [7:0]  check_high = check ? (8'd1 << check_ctx[8:6]) : 8'd0;
+  wire [7:0]  restart_low = 8'd1 << restart_ctx[2:0];
+  wire [7:0]  restart_mid = 8'd1 << restart_ctx[5:3];
+  wire [7:0]  restart_high = restart ? (8'd1 << restart_ctx[8:6]) : 8'd0;
 
   // CLOCK GATES, ONE PER GROUP OF 32 CONTEXTS
-  // A mark or age changes only at a write, clear or check of its own context. The gates also
+  // A mark or age changes only at a write, clear, check or restart of its own context. The gates also
   // open in reset, as those of the free map do.
   wire [15:0] group_load;
   wire [15:0] group_clk;
@@ -77,7 +86,7 @@ module fqm_retire_map (
   generate
     for (q = 0; q < 16; q = q + 1) begin : g_group
       assign group_load[q] = (write_valid && (write_ctx[8:5] == q)) || (clear && (clear_ctx[8:5] == q))
-                             || (check && (check_ctx[8:5] == q)) || !rst_n;
+                             || (check && (check_ctx[8:5] == q)) || (restart && (restart_ctx[8:5] == q)) || !rst_n;
 
       fqm_clock_gate u_gate (
         .clk         (clk),
@@ -94,6 +103,7 @@ module fqm_retire_map (
       wire hit_write = write_high[g/64] & write_mid[(g/8)%8] & write_low[g%8];
       wire hit_clear = clear_high[g/64] & clear_mid[(g/8)%8] & clear_low[g%8];
       wire hit_check = check_high[g/64] & check_mid[(g/8)%8] & check_low[g%8];
+      wire hit_restart = restart_high[g/64] & restart_mid[(g/8)%8] & restart_low[g%8];
 
       always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
@@ -108,7 +118,7 @@ module fqm_retire_map (
       always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
           aged[g] <= 1'b0;
-        end else if (hit_clear || hit_write) begin
+        end else if (hit_clear || hit_write || hit_restart) begin
           aged[g] <= 1'b0;
         end else if (hit_check && marks[g]) begin
           aged[g] <= 1'b1;

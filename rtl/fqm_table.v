@@ -28,6 +28,8 @@ module fqm_table #(
   input  wire         sw_check_ok,
   output wire         sw_free,
   output wire [8:0]   sw_free_ctx,
+  output reg          age_restart,    // an entry was moved to a new place
+  output reg  [8:0]   age_restart_ctx,
 
   // INITIALIZATION
   input  wire         queue_init_done,
@@ -608,6 +610,21 @@ module fqm_table #(
     .free           (reclaim_free),
     .ev_reclaim     (ev_reclaim)
   );
+
+  // AGE RESTART
+  // Every mover write of an entry into a new place restarts its context's idle
+  // age, so the sweep frees the context only one whole pass after the move. A
+  // rotation in a full insert queue writes the head slot over itself and
+  // leaves the age alone.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_restart <= 1'b0;
+      age_restart_ctx <= 9'd0;
+    end else begin
+      age_restart <= (|mover_wen) || stash_push || (iq_rotate && (iq_used != DEPTH));
+      age_restart_ctx <= carry_ctx;
+    end
+  end
 
   // STATUS
   assign ev_parity_tbl = lookup_parity || mover_parity;

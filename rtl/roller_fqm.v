@@ -128,6 +128,8 @@ module roller_fqm #(
   wire       sw_check_ok;
   wire       sw_free;
   wire [8:0] sw_free_ctx;
+  wire       age_restart;
+  wire [8:0] age_restart_ctx;
   wire       table_init_done;
   wire       queue_init_done;
 
@@ -260,6 +262,8 @@ module roller_fqm #(
     .sw_check_ok     (sw_check_ok),
     .sw_free         (sw_free),
     .sw_free_ctx     (sw_free_ctx),
+    .age_restart     (age_restart),
+    .age_restart_ctx (age_restart_ctx),
     .table_init_done (table_init_done),
     .queue_init_done (queue_init_done),
     .cfg_seed0       (cfg_seed0),
@@ -308,6 +312,8 @@ module roller_fqm #(
     .sw_check_ok      (sw_check_ok),
     .sw_free          (sw_free),
     .sw_free_ctx      (sw_free_ctx),
+    .age_restart      (age_restart),
+    .age_restart_ctx  (age_restart_ctx),
     .queue_init_done  (queue_init_done),
     .cfg_queue_limit  (cfg_queue_limit),
     .bw_valid         (bw_valid),

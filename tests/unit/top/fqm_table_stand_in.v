@@ -22,6 +22,8 @@ module fqm_table #(
   input  wire         sw_check_ok,
   output wire         sw_free,
   output wire [8:0]   sw_free_ctx,
+  output wire         age_restart,
+  output wire [8:0]   age_restart_ctx,
   output wire         table_init_done,
   input  wire         queue_init_done,
   input  wire [31:0]  cfg_seed0,
@@ -97,6 +99,8 @@ module fqm_table #(
   assign sw_check_ctx = 9'd0;
   assign sw_free = 1'b0;
   assign sw_free_ctx = 9'd0;
+  assign age_restart = 1'b0;
+  assign age_restart_ctx = 9'd0;
   assign table_init_done = init_done_q;
   assign tbl_empty = 1'b1;
   assign row_fault = 48'd0;
