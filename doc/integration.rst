@@ -243,6 +243,9 @@ need no relation, because every signal between them crosses through a
 synchronizer or a qualified hold inside the block. They may come from
 unrelated sources, and the chip must not balance them against each other. Setup
 uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode.
+``clk_reg`` may be stopped, or not yet started, while ``clk_core`` runs. The
+datapath does not use it, and the register port answers once ``clk_reg``
+runs.
 
 Each clock has its own tree inside the block, and the model gives its insertion
 delay as minimum and maximum clock tree paths. The memories are clocked about
@@ -312,8 +315,9 @@ The memory BIST tests all 14 macros in parallel at ``clk_core``:
    valid with it and is 1 if any macro failed. ``BIST_STATUS`` names the
    failing macros over the register port.
 3. Lower ``mbist_en`` once ``mbist_done`` has been seen. The datapath leaves
-   reset four edges later and runs the initialization sweep before its ports
-   open again.
+   reset four edges later, or nine after a run abandoned by an early fall,
+   and runs the initialization sweep before its ports open again (Roller-FQM
+   interface, section Memory BIST, gives the edge of the first ready).
 
 ``mbist_done`` and ``mbist_fail`` are levels that hold until the next run or
 ``rst_core_n``.

@@ -393,6 +393,8 @@ A dequeue is accepted at every edge at which ``sch_deq_valid`` and
 ``sch_deq_ready`` are both 1. ``sch_deq_ready`` is 1 in every second cycle,
 from the cycle after the initialization sweep ends, while the core is out of
 reset and the memory BIST is not running. ``CONTROL.LOOKUP_EN`` does not stop dequeues.
+The scheduler may change or withdraw a dequeue request that has not been
+accepted, as the classifier may a descriptor.
 
 Every accepted dequeue of context c has exactly one response cycle, at latency
 ``L_DQ``. If the queue holds a cell, ``sch_cell_valid`` = 1 and ``sch_cell``,
@@ -413,9 +415,11 @@ dequeue when d <= a + 6.
 An event is given for every change of a queue's length from 0 to 1
 (``sch_evt_nonempty`` = 1) and from 1 to 0 (``sch_evt_nonempty`` = 0), in that
 order. For each context the events alternate and start with a non-empty event.
-At most one event is given per cycle. Their latency is not fixed, and a
-dequeue that finds the queue empty costs only its slot, so the scheduler may
-act on an event at once.
+At most one event is given per cycle. An event is sampled at the second or
+third ``clk_core`` edge after the commit that causes it, that is at edge d + 5
+or d + 6 for a dequeue accepted at edge d and at edge a + 11 or a + 12 for an
+enqueue accepted at edge a. A dequeue that finds the queue empty costs only
+its slot, so the scheduler may act on an event at once.
 
 A context whose queue is empty and whose packet is closed can be retired by the
 table sweep and then given to a new flow. After a context's empty event the
@@ -441,13 +445,13 @@ The port uses a four-phase level handshake on ``clk_reg``.
 4. The block lowers ``reg_ack``. The master may raise the next request only
    after it has seen ``reg_ack`` = 0.
 
-The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers two
-synchronizer stages in each direction and the access. At 120 MHz and 30 MHz
-(release 1.2.1's grade; not run again at 140 MHz, where the core's stages take
-less time) the top unit bench sees ``reg_ack`` rise four ``clk_reg`` edges after the block
-first samples ``reg_req`` at 1, and fall four edges after it first samples 0,
-so a master that answers each change at its next edge completes one access
-every ten ``clk_reg`` cycles (333 ns). After ``rst_core_n`` the port stays
+The time from ``reg_req`` to ``reg_ack`` covers two synchronizer stages in
+each direction and the access. At 140 MHz and 30 MHz, with the port open,
+``reg_ack`` rises at the fourth ``clk_reg`` edge after the block first samples
+``reg_req`` = 1 and falls at the fourth after it first samples 0, one edge
+later where a level meets a synchronizer's sampling edge. A master that
+answers each change at its next edge therefore completes one access in ten to
+twelve ``clk_reg`` cycles (333 to 400 ns). After ``rst_core_n`` the port stays
 closed until the first initialization sweep has ended, and a request waits for
 that, so a master must wait with no time-out shorter than the reset minimum
 plus ``INIT_CYCLES`` core cycles. Every access is done whole or not at all. A
@@ -510,7 +514,8 @@ read-only register are ignored and acknowledged.
      - ``DESC_COUNT``
      - RW0
      - 0
-     - descriptors accepted
+     - descriptors accepted, each counted at its hit decision (edge a + 5
+       for a descriptor accepted at edge a)
    * - 0x104
      - ``HIT_COUNT``
      - RW0
@@ -647,10 +652,12 @@ gives the number of live flows. The macro numbers of ``BIST_STATUS`` are 0 to 3 
 table, 5 for the tail table and 6 to 13 for the link macros 0 to 7.
 
 After ``rst_core_n`` the register port opens when the first initialization
-sweep has ended, so the first ``STATUS`` read returns 0x00000002 in release
-1.0.1, 0x01000002 in releases 1.1 to 1.3 and 0x02000002 in release 1.4, or at
-once
-if ``mbist_en`` is 1 when the reset ends and a BIST run holds the datapath.
+sweep has ended, or at once if ``mbist_en`` is 1 when the reset ends and a
+BIST run holds the datapath. When no descriptor has been accepted since the
+reset, the first ``STATUS`` read after the sweep returns 0x02000002 in release
+1.4 (0x00000002 in release 1.0.1, 0x01000002 in releases 1.1 to 1.3).
+``TABLE_EMPTY`` reads 0 while a descriptor is in the lookup stages, so a
+descriptor accepted at the first ready can make that read 0x02000000.
 The port then stays open through every BIST run and the sweep that follows it,
 during which ``INIT_BUSY`` reads 1. Address bits 11:2 are decoded in full, so
 no register has an alias.
@@ -707,17 +714,26 @@ Memory BIST
 The memory BIST is started by raising ``mbist_en``, which is synchronized into
 ``clk_core``. While the synchronized ``mbist_en`` is 1 the datapath is held in
 reset, so ``cls_ready`` and ``sch_deq_ready`` are 0 and every flow, queue and
-cell is lost. Descriptors that were accepted and have not had their
-``bw_valid`` cycle get none, and the events that they would have counted,
-learn drops included, are not counted. The controller then tests all 14 macros in parallel at the core
+cell is lost. Counted from the first ``clk_core`` edge that samples
+``mbist_en`` = 1, descriptors accepted at the seventh edge before it or later
+get no ``bw_valid``. Those accepted from the seventh to the fourth edge before
+it have counted ``DESC_COUNT`` and their table-side event (``HIT_COUNT``,
+``LEARN_COUNT``, ``DROP_COUNT`` or ``LEARN_DROP_COUNT``), which are counted at
+the hit decision, and later ones count in no counter. The controller then tests all 14 macros in parallel at the core
 clock, sets ``BIST_STATUS``, raises ``mbist_done`` and, if a macro failed,
 ``mbist_fail``. ``mbist_done`` rises at the 6,664th ``clk_core`` edge after the
 first edge that samples ``mbist_en`` = 1, about 47.6 us. ``mbist_en`` must
-stay 1 until ``mbist_done`` is seen.
+stay 1 until ``mbist_done`` is seen. It must stay 1 for at least two
+``clk_core`` periods to be seen at all, and a shorter pulse may be missed or
+start a run that is abandoned at once.
 
-When ``mbist_en`` falls, the datapath leaves reset four edges after the pin
-and runs the initialization sweep, and ``cls_ready`` and ``sch_deq_ready`` rise
-again only after it.
+When ``mbist_en`` falls after a run has ended, the datapath leaves reset four
+edges after the pin and runs the initialization sweep, and ``cls_ready`` and
+``sch_deq_ready`` are first sampled at 1 at the 518th ``clk_core`` edge after
+the pin (``INIT_CYCLES`` + 2 edges after the datapath release). After an
+abandoned run the controller first drains the macros, so the datapath leaves
+reset nine edges after the pin and the readies come at the 523rd. Each is one
+edge later where the pin meets a synchronizer's sampling edge.
 ``mbist_done`` and ``mbist_fail`` keep their values until the next run starts
 or ``rst_core_n`` clears them. The register port keeps working during the run,
 and ``BIST_STATUS`` [17] shows it running.
@@ -727,7 +743,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. In ``test_mode`` the synchronizers are bypassed,
-so scan controls reset directly. Both resets may be asserted in any order and
+so scan controls reset directly. With ``test_mode`` = 1 the datapath reset
+follows ``rst_core_n`` without synchronizer or start-up wait, so the readies
+first rise at the 514th edge after the pin. Both resets may be asserted in any order and
 overlap in any way. Each must stay low for at least the reset minimum above.
 
 ``rst_core_n`` alone
@@ -741,7 +759,10 @@ overlap in any way. Each must stay low for at least the reset minimum above.
 * The core end of the register handshake is cleared, and so is the
   ``clk_reg`` end, through a copy of the reset synchronized into ``clk_reg``.
 * The datapath reset releases six ``clk_core`` edges after the pin, and the
-  initialization sweep then runs for ``INIT_CYCLES``. In the first cycle after
+  initialization sweep then runs for ``INIT_CYCLES``. ``cls_ready`` and
+  ``sch_deq_ready`` are first sampled at 1 at the 520th ``clk_core`` edge after
+  ``rst_core_n`` rises, one edge later where the pin meets a synchronizer's
+  sampling edge. In the first cycle after
   the reset ends no port accepts anything. A descriptor or dequeue held valid
   from that cycle on is accepted at the first edge at which its ready rises,
   after the sweep. A register request held from that cycle on is done after
@@ -874,9 +895,14 @@ Requests that meet
      - As for ``rst_core_n`` on the datapath: transfers without a response
        get none, and all flows and queues are lost. Registers are kept.
    * - ``mbist_en`` lowered before ``mbist_done``
-     - The run is abandoned, ``mbist_done`` and ``mbist_fail`` stay 0,
-       ``BIST_STATUS`` [13:0] keeps the fails found so far, and the datapath
-       runs its sweep and opens again.
+     - Counted from the first edge that samples ``mbist_en`` = 1, a run
+       whose ``mbist_en`` is first sampled 0 at edge 6,658 or earlier is
+       abandoned: ``mbist_done`` and ``mbist_fail`` stay 0, ``BIST_STATUS``
+       [13:0] keeps the fails found so far, and the datapath runs its sweep
+       and opens again (Memory BIST gives the edges). A run whose
+       ``mbist_en`` is first sampled 0 at edge 6,659 or later has issued
+       every March operation and ends normally, with ``mbist_done`` at edge
+       6,664, and the readies come 518 to 522 edges after the pin.
    * - ``mbist_en`` at 1 when ``rst_core_n`` ends
      - The run starts straight out of reset, the register port opens, and the
        datapath stays in reset until the run has ended and ``mbist_en`` has

@@ -1301,10 +1301,8 @@ A held bus is loaded at the same edge as the level that qualifies it, and it
 is used no earlier than two edges of the receiving clock after that level
 arrives, so the core uses it at least 21.4 ns after it was launched and the
 register side at least 66.7 ns after. The 8 ns bound leaves 13.4 ns of margin
-at 140 MHz. The top unit bench measures ``reg_ack`` high four ``clk_reg`` edges
-after the block first samples ``reg_req`` at 1, and low four edges after it
-samples 0, at 120 MHz and 30 MHz (release 1.2.1's grade, not run again at
-140 MHz).
+at 140 MHz. The round trip at the rated clocks is given in the Roller-FQM
+interface, section Register port.
 
 Floorplan
 ---------
