@@ -1596,7 +1596,11 @@ Clock distribution
 
 The ``clk_core`` trunk runs from the root buffer up a TopMetal1 spine and along
 Metal5 branches to the last buffer level, under a non-default rule of twice the
-minimum width and spacing. Leaf nets use the normal rules.
+minimum width and spacing. The ``clk_reg`` tree is left to the tree builder,
+and its nets from the root to the last buffer level take the same rule once
+the tree is built, in place of the builder's own rule, which doubles only the
+spacing. Leaf nets of both clocks use the normal rules, and the trunk check
+judges both clocks.
 
 The trunk is built by the flow before the tree builder runs. The root buffer
 sits at the ``clk_core`` pin on the south edge. Four spine columns stand at the

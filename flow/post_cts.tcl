@@ -172,17 +172,20 @@ dict for {memory pins} $memory_pins {
 }
 
 # TRUNK RULE
-# Every clk_core net from the root to the last buffer level gets twice the minimum width and
-# spacing on the layers it may use. Nets that reach a register or memory pin keep the normal
-# rules.
+# Every net of both clocks from the root to the last buffer level gets twice the minimum width
+# and spacing on the layers it may use, clk_reg's upper tree levels too, in place of the tree
+# builder's own rule, which doubles only the spacing. Nets that reach a register or memory pin
+# keep the normal rules.
 create_ndr -name clock_trunk -width {Metal1:TopMetal1 *2} -spacing {Metal1:TopMetal1 *2}
-set trunk_nets 0
-foreach {net trunk} [clock_nets $block clk_core] {
-    if {!$trunk} continue
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
+foreach clock {clk_core clk_reg} {
+    set trunk_nets 0
+    foreach {net trunk} [clock_nets $block $clock] {
+        if {!$trunk} continue
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+    utl::info FLW 964 "Clock trunk rule on $trunk_nets nets of $clock"
 }
-utl::info FLW 964 "Clock trunk rule on $trunk_nets nets"
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now, so the SDC was read

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds every clk_core net from the root buffer to the last buffer level of a routed DEF to twice
-the technology LEF's minimum width and spacing, from its non-default rule and its routed wires."""
+"""Holds every net of each functional clock, from its root buffer to the last buffer level of a
+routed DEF, to twice the technology LEF's minimum width and spacing, from its non-default rule and
+its routed wires."""
 import argparse
 import collections
 import re
@@ -15,6 +16,7 @@ IGNORED_CELL = re.compile(r"^sg13g2_(antenna|fill|decap)")
 # seen was 3.6 um). Patches (RECT) fill out minimum area at vias and are not wires.
 TAPER_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 TAPER_MAX_UM = 4.0
+CLOCK_PORTS = ("clk_core", "clk_reg")
 
 
 class Fault(Exception):
@@ -123,20 +125,20 @@ def segments(wiring, units):
     return found
 
 
-def trunk_nets(nets, masters):
+def trunk_nets(nets, masters, port):
     by_pin = {}
     for name, net in nets.items():
         for instance, pin in net["pins"]:
             by_pin[(instance, pin)] = name
-    ports = [name for name, net in nets.items() if ("PIN", "clk_core") in net["pins"]]
+    ports = [name for name, net in nets.items() if ("PIN", port) in net["pins"]]
     if len(ports) != 1:
-        raise Fault("no net of the clk_core port in the DEF")
+        raise Fault(f"no net of the {port} port in the DEF")
     # The trunk starts at the root buffer: the net from the port into it is reported apart.
     roots = [by_pin[(instance, out)] for instance, pin in nets[ports[0]]["pins"]
              if TREE_CELL.match(masters.get(instance, "")) and pin in TREE_INPUTS
              for out in TREE_OUTPUTS if (instance, out) in by_pin]
     if not roots:
-        raise Fault("the clk_core port drives no root buffer")
+        raise Fault(f"the {port} port drives no root buffer")
     trunks, leaves, queue, seen = [], 0, list(roots), set()
     while queue:
         name = queue.pop()
@@ -174,13 +176,24 @@ def main():
         masters = dict(re.findall(r"^\s*- (\S+) (\S+)", found["COMPONENTS"], re.M))
         rules = read_rules(found["NONDEFAULTRULES"], units)
         nets = read_nets(found["NETS"])
-        trunks, leaves, port_net = trunk_nets(nets, masters)
-        if not trunks:
-            raise Fault("clk_core has no trunk net")
+        trees = {}
+        for port in CLOCK_PORTS:
+            trees[port] = trunk_nets(nets, masters, port)
+            if not trees[port][0]:
+                raise Fault(f"{port} has no trunk net")
     except (OSError, Fault, KeyError, IndexError, ValueError) as error:
         print(f"FAIL inputs {error}")
         return 1
 
+    total = 0
+    for port in CLOCK_PORTS:
+        total += judge(port, *trees[port], nets, rules, lef, units)
+    print(f"{'FAIL' if total else 'PASS'} clock_trunk {total} faults")
+    return 1 if total else 0
+
+
+def judge(port, trunks, leaves, port_net, nets, rules, lef, units):
+    """Prints one clock's trunk wire and faults, and returns the number of faults."""
     faults, lengths, taper_total = [], collections.Counter(), 0.0
     for name in trunks:
         net = nets[name]
@@ -219,15 +232,14 @@ def main():
     port_taper = sum(length for layer, taper, length, kind in segments(nets[port_net]["wiring"], units)
                      if taper and kind == "wire")
     unique = sorted(set(faults))
-    print(f"clk_core: {len(trunks)} trunk nets, {leaves} leaf nets; trunk wire "
+    print(f"{port}: {len(trunks)} trunk nets, {leaves} leaf nets, {len(unique)} faults; trunk wire "
           + ", ".join(f"{layer} {length:.0f} um" for layer, length in sorted(lengths.items()))
           + f"; {taper_total:.0f} um of pin access at the default width")
     print(f"  port net {port_net} (into the root buffer, not judged): rule {nets[port_net]['rule']}, "
           f"{port_taper:.1f} um at the default width")
     for fault in unique[:20]:
         print(f"  {fault}")
-    print(f"{'FAIL' if unique else 'PASS'} clock_trunk {len(unique)} faults")
-    return 1 if unique else 0
+    return len(unique)
 
 
 if __name__ == "__main__":

@@ -49,7 +49,16 @@ def trunk_cases(routed):
         (f"rule taken off {trunk}", unruled, rf"{re.escape(trunk)} has no non-default rule"),
         ("no DEF", None, r"^FAIL inputs"),
     ]
+    # The register clock's tree is judged apart from the core clock's: its rule taken off one
+    # trunk net fails on its own line.
+    register = re.search(r"^    - (clknet_\S*clk_reg\S*) .*\+ NONDEFAULTRULE clock_trunk", text, re.M)
+    if register:
+        name = register.group(1)
+        unruled = re.sub(rf"(^    - {re.escape(name)} .*?) \+ NONDEFAULTRULE clock_trunk", r"\1", text, 1, re.M)
+        cases.append((f"rule taken off {name}", unruled, rf"^clk_reg: .* [1-9]\d* faults;(.|\n)*{re.escape(name)} has no non-default rule"))
     results = []
+    if not register:
+        results.append(("clock trunk, a clk_reg trunk net to spoil", False, 0, "no clk_reg net under the rule in the routed DEF"))
     check = os.path.join(PROJECT, "scripts", "check_clock_trunk.py")
     with tempfile.TemporaryDirectory() as folder:
         for title, content, pattern in cases:
