@@ -623,22 +623,28 @@ Sweep
   its random traffic.
 
   Every move that puts an entry into another place clears the age bit of its
-  context, one edge after the move: a mover write into a table row (a
-  placement, the write of an eviction, a probe's placement), a push of the
-  carried entry into the stash (a path that failed, or a stash retry put back
-  at the tail), and a rotation that writes the insert-queue head into another
-  slot. A rotation in a full insert queue leaves the entry in its slot and
-  clears nothing. The sweep visits every place once in each pass, so the
-  visit that frees a context comes at least one pass (4,188 cycles at depth
-  11) after the later of its last decision and its last move, and a flow whose
-  packets come closer than one pass keeps its context however the mover moves
-  its entry. Without the clear, an entry that was aged at one place and moved
-  to a place that the sweep reaches later in the same pass was freed there
-  after a fraction of a pass (releases 1.0.1 to 1.4). An entry that is moved
-  more often than once a pass is not freed until the moves stop: one that
-  rotates in an insert queue that is not full, behind a head that the probe
-  cannot place, or one in the stash whose retries the table releases keep
-  reloading.
+  context (section Context life gives the bits): taking it into the carry (a
+  path start or an eviction) and pushing the carried entry into the stash (a
+  path that failed, or a stash retry put back at the tail) clear it at the
+  next edge, a rotation that writes the insert-queue head into another slot
+  at the next edge too, and a mover write into a table row (a placement, the
+  write of an eviction, a probe's placement) one edge later. Each clear lands
+  before the sweep can check the entry at its new place. A rotation in a full
+  insert queue leaves the entry in its slot and clears nothing. So an aged
+  context is freed only at the next visit of the same place, one pass later.
+
+  Moves cannot hold a context for ever. An entry that the mover keeps moving
+  more often than once a pass, one in the stash whose retries the table
+  releases keep reloading, the entries of its cuckoo path, or one that
+  rotates in an insert queue that is not full, is freed by its pass bit
+  instead: at the first visit of its place after the second pass start since
+  its last decision, at most 3 x 4 x (1,024 + 2 x ``STASH_DEPTH`` + 1) + 12
+  cycles (12,576 at depth 11) after that decision, unless a move carries it
+  across the sweep's position in that pass.
+
+  Either way the visit that frees a context comes at least one pass (4,188
+  cycles at depth 11) after its last decision, and a flow whose packets come
+  closer than one pass keeps its context however the mover moves its entry.
 
 Context life
 ------------
@@ -661,8 +667,15 @@ state (open, and within open, discard), a retire mark and an age bit.
   aged, so it must stay idle, with no decision naming it, from one visit to
   the next. A move of its entry into another place clears the age bit too
   (section Sweep), so both visits are of the place where the entry stays, one
-  pass apart. A flow whose packets come closer than one sweep pass (29.9 us)
-  therefore keeps its context and its table entry between packets. Without
+  pass apart.
+* Each context also has a pass bit, which the first pass start after its
+  last decision sets while it is marked. At the second pass start a marked
+  context with the pass bit set becomes mark 0, age 1 and pass 1. That state
+  counts as marked and aged for every rule below, no move clears it, and a
+  decision or release clears all three bits. Two pass starts lie more than one
+  pass apart, so this frees no context earlier than the age bit does.
+* A flow whose packets come closer than one sweep pass (29.9 us) therefore
+  keeps its context and its table entry between packets. Without
   the age bit, a flow that sends one two-cell packet every 17.4 us (512 flows
   at 29.4 M packets per second) has an empty queue at most sweep visits, and
   nearly every active flow would be freed and learned again once per pass,
@@ -1713,13 +1726,14 @@ where the gate's enable is wider than that register's load condition.
      - 16
      - ``alloc`` with ``free_index`` [8:5] on the group, or ``release_valid``
        with ``release_ctx`` [8:5] on the group
-   * - retire map, ``marks`` and ``aged`` in 16 groups of 32 contexts
-     - 1,024
+   * - retire map, ``marks``, ``aged`` and ``passed`` in 16 groups of 32
+       contexts
+     - 1,536
      - 16
      - a mark write (every enqueue-side commit that names a context, drops
        included, every dequeue-side commit, or the late dequeue write), a
        clear, a sweep check or an age restart, whose context lies in the
-       group
+       group, and the start of a sweep pass
    * - insert queue, one entry's key and context
      - 11 x 57
      - 11
