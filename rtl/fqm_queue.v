@@ -22,6 +22,7 @@ module fqm_queue (
   input  wire [8:0]   sw_free_ctx,
   input  wire         age_restart,
   input  wire [8:0]   age_restart_ctx,
+  input  wire         sweep_pass,
 
   // CONTROL
   output reg          queue_init_done,
@@ -329,6 +330,7 @@ module fqm_queue (
     .check_mark    (check_mark),
     .restart       (age_restart),
     .restart_ctx   (age_restart_ctx),
+    .pass_start    (sweep_pass),
     .marks         ()
   );
 

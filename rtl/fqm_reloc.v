@@ -55,6 +55,10 @@ module fqm_reloc #(
   output wire [47:0]  evict_key,
   output wire [8:0]   evict_ctx,
 
+  // ENTRY TAKEN INTO THE CARRY AT THIS EDGE
+  output wire         take_valid,
+  output wire [8:0]   take_ctx,
+
   output wire         busy,
   output wire         retry_carried,   // the carried entry came from the stash and is not placed yet
   output reg          ev_move,
@@ -412,6 +416,8 @@ module fqm_reloc #(
   assign iq_rotate = commit && (action == ROTATE);
   assign stash_take = do_start && start_stash;
   assign stash_push = commit && (action == TO_STASH);
+  assign take_valid = do_start || do_evict;
+  assign take_ctx = next_ctx;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

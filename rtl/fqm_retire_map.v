@@ -20,9 +20,10 @@ module fqm_retire_map (
   output wire         check_mark,      // marked, and already marked at an earlier sweep visit
   output reg  [511:0] marks,
 
-  // ENTRY MOVED TO A NEW PLACE
+  // ENTRY MOVED TO ANOTHER PLACE, START OF A SWEEP PASS
   input  wire         restart,
-  input  wire [8:0]   restart_ctx
+  input  wire [8:0]   restart_ctx,
+  input  wire         pass_start
 );
 
   // ONE WRITE PER EDGE
@@ -38,15 +39,19 @@ module fqm_retire_map (
   wire        write_mark = enqueue_valid ? enqueue_mark : (dequeue_valid ? dequeue_mark : late_mark);
 
   // IDLE AGE
-  // A context is released only at the second sweep visit that finds it marked
-  // with no enqueue, drop or dequeue decision between, so a flow that pauses
-  // between packets for less than a pass keeps its context. The first visit
-  // only sets the age bit, and every mark write, release or move of the entry
-  // clears it. A moved entry can meet the sweep again well within a pass, so
-  // both visits must be of the place where it now stays.
+  // A context is released only after a whole pass with no enqueue, drop or
+  // dequeue decision, so a flow that pauses between packets for less than a
+  // pass keeps its context. Either the sweep visits its entry twice at one
+  // place, where the first visit sets the age bit and a move of the entry
+  // clears it, or two pass starts go by. The pass bit records the first pass
+  // start. At the second, a marked context with the pass bit set turns to mark
+  // 0, age 1 and pass 1, which still counts as marked and which no move
+  // clears, so the mover cannot hold off for ever a context whose entry it
+  // keeps moving, such as a stash entry that retries keep failing to place.
   reg  [511:0] aged;
+  reg  [511:0] passed;
 
-  assign check_mark = marks[check_ctx] & aged[check_ctx];
+  assign check_mark = aged[check_ctx] & (marks[check_ctx] | passed[check_ctx]);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,8 +82,8 @@ module fqm_retire_map (
   wire [7:0]  restart_high = restart ? (8'd1 << restart_ctx[8:6]) : 8'd0;
 
   // CLOCK GATES, ONE PER GROUP OF 32 CONTEXTS
-  // A mark or age changes only at a write, clear, check or restart of its own context. The gates also
-  // open in reset, as those of the free map do.
+  // A mark or age changes only at a write, clear, check or restart of its own context, or at
+  // the start of a pass. The gates also open in reset, as those of the free map do.
   wire [15:0] group_load;
   wire [15:0] group_clk;
   genvar q;
@@ -86,7 +91,8 @@ module fqm_retire_map (
   generate
     for (q = 0; q < 16; q = q + 1) begin : g_group
       assign group_load[q] = (write_valid && (write_ctx[8:5] == q)) || (clear && (clear_ctx[8:5] == q))
-                             || (check && (check_ctx[8:5] == q)) || (restart && (restart_ctx[8:5] == q)) || !rst_n;
+                             || (check && (check_ctx[8:5] == q)) || (restart && (restart_ctx[8:5] == q))
+                             || pass_start || !rst_n;
 
       fqm_clock_gate u_gate (
         .clk         (clk),
@@ -105,6 +111,8 @@ module fqm_retire_map (
       wire hit_check = check_high[g/64] & check_mid[(g/8)%8] & check_low[g%8];
       wire hit_restart = restart_high[g/64] & restart_mid[(g/8)%8] & restart_low[g%8];
 
+      wire ripen = pass_start & marks[g] & passed[g];
+
       always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
           marks[g] <= 1'b0;
@@ -112,16 +120,28 @@ module fqm_retire_map (
           marks[g] <= 1'b0;
         end else if (hit_write) begin
           marks[g] <= write_mark;
+        end else if (ripen) begin
+          marks[g] <= 1'b0;
         end
       end
 
       always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
           aged[g] <= 1'b0;
-        end else if (hit_clear || hit_write || hit_restart) begin
+        end else if (hit_clear || hit_write) begin
           aged[g] <= 1'b0;
-        end else if (hit_check && marks[g]) begin
-          aged[g] <= 1'b1;
+        end else begin
+          aged[g] <= ((aged[g] | (hit_check & marks[g])) & ~(hit_restart & marks[g])) | ripen;
+        end
+      end
+
+      always @(posedge group_clk[g/32] or negedge rst_n) begin
+        if (!rst_n) begin
+          passed[g] <= 1'b0;
+        end else if (hit_clear || hit_write) begin
+          passed[g] <= 1'b0;
+        end else if (pass_start & (marks[g] | aged[g])) begin
+          passed[g] <= 1'b1;
         end
       end
     end

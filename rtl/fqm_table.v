@@ -28,8 +28,9 @@ module fqm_table #(
   input  wire         sw_check_ok,
   output wire         sw_free,
   output wire [8:0]   sw_free_ctx,
-  output reg          age_restart,    // an entry was moved to a new place
-  output reg  [8:0]   age_restart_ctx,
+  output wire         age_restart,    // an entry was moved to another place
+  output wire [8:0]   age_restart_ctx,
+  output reg          sweep_pass,     // the sweep started a pass
 
   // INITIALIZATION
   input  wire         queue_init_done,
@@ -224,6 +225,8 @@ module fqm_table #(
   wire [8:0]            evict_ctx;
   wire                  mover_busy;
   wire                  retry_carried;
+  wire                  take_valid;
+  wire [8:0]            take_ctx;
   wire                  iq_take;
   wire                  iq_rotate;
   wire                  stash_take;
@@ -499,6 +502,8 @@ module fqm_table #(
     .evict_valid       (evict_valid),
     .evict_key         (evict_key),
     .evict_ctx         (evict_ctx),
+    .take_valid        (take_valid),
+    .take_ctx          (take_ctx),
     .busy              (mover_busy),
     .retry_carried     (retry_carried),
     .ev_move           (ev_move),
@@ -612,19 +617,44 @@ module fqm_table #(
   );
 
   // AGE RESTART
-  // Every mover write of an entry into a new place restarts its context's idle
-  // age, so the sweep frees the context only one whole pass after the move. A
-  // rotation in a full insert queue writes the head slot over itself and
-  // leaves the age alone.
+  // Every move of an entry into another place restarts its context's idle age,
+  // so the sweep's two visits that free a context are of one place, a pass
+  // apart. An entry taken into the carry, pushed into the stash or rotated
+  // into another slot restarts at the next edge, before the sweep can check it
+  // there. A row write restarts one edge later, which is still before the
+  // sweep can read the row back, because an eviction or a chained start takes
+  // another entry into the carry at the same commit. A rotation in a full
+  // insert queue writes the head slot over itself and restarts nothing.
+  reg       restart_next;
+  reg [8:0] restart_next_ctx;
+  reg       row_written;
+  reg [8:0] row_written_ctx;
+  reg       row_restart;
+  reg [8:0] row_restart_ctx;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age_restart <= 1'b0;
-      age_restart_ctx <= 9'd0;
+      restart_next <= 1'b0;
+      restart_next_ctx <= 9'd0;
+      row_written <= 1'b0;
+      row_written_ctx <= 9'd0;
+      row_restart <= 1'b0;
+      row_restart_ctx <= 9'd0;
+      sweep_pass <= 1'b0;
     end else begin
-      age_restart <= (|mover_wen) || stash_push || (iq_rotate && (iq_used != DEPTH));
-      age_restart_ctx <= carry_ctx;
+      restart_next <= take_valid || stash_push || (iq_rotate && (iq_used != DEPTH));
+      restart_next_ctx <= take_valid ? take_ctx : carry_ctx;
+      row_written <= |mover_wen;
+      row_written_ctx <= carry_ctx;
+      row_restart <= row_written;
+      row_restart_ctx <= row_written_ctx;
+      sweep_pass <= pass_start;
     end
   end
+
+  // Commits come every fourth edge at most, so the two never meet.
+  assign age_restart = restart_next || row_restart;
+  assign age_restart_ctx = restart_next ? restart_next_ctx : row_restart_ctx;
 
   // STATUS
   assign ev_parity_tbl = lookup_parity || mover_parity;

@@ -130,6 +130,7 @@ module roller_fqm #(
   wire [8:0] sw_free_ctx;
   wire       age_restart;
   wire [8:0] age_restart_ctx;
+  wire       sweep_pass;
   wire       table_init_done;
   wire       queue_init_done;
 
@@ -264,6 +265,7 @@ module roller_fqm #(
     .sw_free_ctx     (sw_free_ctx),
     .age_restart     (age_restart),
     .age_restart_ctx (age_restart_ctx),
+    .sweep_pass      (sweep_pass),
     .table_init_done (table_init_done),
     .queue_init_done (queue_init_done),
     .cfg_seed0       (cfg_seed0),
@@ -314,6 +316,7 @@ module roller_fqm #(
     .sw_free_ctx      (sw_free_ctx),
     .age_restart      (age_restart),
     .age_restart_ctx  (age_restart_ctx),
+    .sweep_pass       (sweep_pass),
     .queue_init_done  (queue_init_done),
     .cfg_queue_limit  (cfg_queue_limit),
     .bw_valid         (bw_valid),

@@ -59,7 +59,7 @@ module tb_queue;
     .clk (clk), .rst_n (rst_n),
     .lk_valid (lk_valid), .lk_drop (lk_drop), .lk_new (1'b0), .lk_ctx (lk_ctx), .lk_sop (lk_sop), .lk_eop (lk_eop),
     .sw_check (sw_check), .sw_check_ctx (sw_check_ctx), .sw_check_ok (sw_check_ok),
-    .sw_free (sw_free), .sw_free_ctx (sw_free_ctx), .age_restart (1'b0), .age_restart_ctx (9'd0),
+    .sw_free (sw_free), .sw_free_ctx (sw_free_ctx), .age_restart (1'b0), .age_restart_ctx (9'd0), .sweep_pass (1'b0),
     .queue_init_done (queue_init_done), .cfg_queue_limit (cfg_queue_limit),
     .bw_valid (bw_valid), .bw_cell (bw_cell), .bw_drop (bw_drop),
     .sch_deq_valid (sch_deq_valid), .sch_deq_ready (sch_deq_ready), .sch_deq_ctx (sch_deq_ctx),

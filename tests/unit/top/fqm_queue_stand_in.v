@@ -16,6 +16,7 @@ module fqm_queue (
   input  wire [8:0]   sw_free_ctx,
   input  wire         age_restart,
   input  wire [8:0]   age_restart_ctx,
+  input  wire         sweep_pass,
   output wire [511:0] retire_map,
   output wire         queue_init_done,
   input  wire [12:0]  cfg_queue_limit,
@@ -174,7 +175,7 @@ module fqm_queue (
   assign ln_b_din = 128'd0;
   assign ln_b_bm = {128{1'b1}};
 
-  wire unused_inputs = ^{lk_valid, lk_drop, lk_new, lk_ctx, lk_sop, lk_eop, sw_check, sw_check_ctx, sw_free, sw_free_ctx, age_restart, age_restart_ctx,
+  wire unused_inputs = ^{lk_valid, lk_drop, lk_new, lk_ctx, lk_sop, lk_eop, sw_check, sw_check_ctx, sw_free, sw_free_ctx, age_restart, age_restart_ctx, sweep_pass,
                          cfg_queue_limit, sch_deq_ctx, hd_a_dout, hd_b_dout, tl_a_dout, tl_b_dout, ln_a_dout, ln_b_dout};
 
 endmodule

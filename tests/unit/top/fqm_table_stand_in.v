@@ -24,6 +24,7 @@ module fqm_table #(
   output wire [8:0]   sw_free_ctx,
   output wire         age_restart,
   output wire [8:0]   age_restart_ctx,
+  output wire         sweep_pass,
   output wire         table_init_done,
   input  wire         queue_init_done,
   input  wire [31:0]  cfg_seed0,
@@ -101,6 +102,7 @@ module fqm_table #(
   assign sw_free_ctx = 9'd0;
   assign age_restart = 1'b0;
   assign age_restart_ctx = 9'd0;
+  assign sweep_pass = 1'b0;
   assign table_init_done = init_done_q;
   assign tbl_empty = 1'b1;
   assign row_fault = 48'd0;
