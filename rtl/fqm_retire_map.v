@@ -44,14 +44,16 @@ module fqm_retire_map (
   // pass keeps its context. Either the sweep visits its entry twice at one
   // place, where the first visit sets the age bit and a move of the entry
   // clears it, or two pass starts go by. The pass bit records the first pass
-  // start. At the second, a marked context with the pass bit set turns to mark
-  // 0, age 1 and pass 1, which still counts as marked and which no move
-  // clears, so the mover cannot hold off for ever a context whose entry it
-  // keeps moving, such as a stash entry that retries keep failing to place.
+  // start. At the second the mark falls and the pass bit alone stands for the
+  // release, which no move clears, so the mover cannot hold off for ever a
+  // context whose entry it keeps moving, such as a stash entry that retries
+  // keep failing to place. A visit sets the age bit of any context, since it
+  // counts only while the mark is set.
   reg  [511:0] aged;
   reg  [511:0] passed;
+  wire [511:0] ripe;
 
-  assign check_mark = aged[check_ctx] & (marks[check_ctx] | passed[check_ctx]);
+  assign check_mark = ripe[check_ctx];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +113,7 @@ module fqm_retire_map (
       wire hit_check = check_high[g/64] & check_mid[(g/8)%8] & check_low[g%8];
       wire hit_restart = restart_high[g/64] & restart_mid[(g/8)%8] & restart_low[g%8];
 
-      wire ripen = pass_start & marks[g] & passed[g];
+      assign ripe[g] = marks[g] ? aged[g] : passed[g];
 
       always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
@@ -120,7 +122,7 @@ module fqm_retire_map (
           marks[g] <= 1'b0;
         end else if (hit_write) begin
           marks[g] <= write_mark;
-        end else if (ripen) begin
+        end else if (pass_start && passed[g]) begin
           marks[g] <= 1'b0;
         end
       end
@@ -128,10 +130,10 @@ module fqm_retire_map (
       always @(posedge group_clk[g/32] or negedge rst_n) begin
         if (!rst_n) begin
           aged[g] <= 1'b0;
-        end else if (hit_clear || hit_write) begin
+        end else if (hit_clear || hit_write || hit_restart) begin
           aged[g] <= 1'b0;
-        end else begin
-          aged[g] <= ((aged[g] | (hit_check & marks[g])) & ~(hit_restart & marks[g])) | ripen;
+        end else if (hit_check) begin
+          aged[g] <= 1'b1;
         end
       end
 
@@ -140,7 +142,7 @@ module fqm_retire_map (
           passed[g] <= 1'b0;
         end else if (hit_clear || hit_write) begin
           passed[g] <= 1'b0;
-        end else if (pass_start & (marks[g] | aged[g])) begin
+        end else if (pass_start && marks[g]) begin
           passed[g] <= 1'b1;
         end
       end
