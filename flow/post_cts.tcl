@@ -113,6 +113,29 @@ set ::setup_uncertainty 0.25
 set early_floor 0.3
 set estimate_margin 0.25
 
+# Capture flops of one output pin. Placement repair can put a buffer between the pin and its
+# flops, so buffers and inverters are followed for a few levels.
+proc capture_clock_pins {pin} {
+    set found {}
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    for {set level 0} {$level < 4 && [llength $loads]} {incr level} {
+        set next {}
+        foreach load $loads {
+            set instance [get_property $load instance]
+            set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
+            if {[llength $clock_pin]} {
+                lappend found $clock_pin
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [get_property $instance ref_name]]} {
+                foreach output [get_pins -quiet [get_full_name $instance]/* -filter "direction == output"] {
+                    lappend next {*}[get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+                }
+            }
+        }
+        set loads $next
+    }
+    return $found
+}
+
 proc memory_read_budget {memory period} {
     global capture_setup stub_wire setup_uncertainty
     set clock_arrival [pin_arrival $memory/[lindex [dict get $::memory_pins $memory] 0]]
@@ -120,11 +143,11 @@ proc memory_read_budget {memory period} {
     set capture_arrival {}
     foreach pin [get_pins $memory/*_DOUT*] {
         set output_arrival [expr {max($output_arrival, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-            set clock_pin [get_pins -quiet [get_full_name [get_property $load instance]]/CLK]
-            if {[llength $clock_pin]} { lappend capture_arrival [get_property $clock_pin arrival_max_rise] }
+        foreach clock_pin [capture_clock_pins $pin] {
+            lappend capture_arrival [get_property $clock_pin arrival_max_rise]
         }
     }
+    if {![llength $capture_arrival]} { utl::error FLW 969 "$memory: no capture flop found behind its outputs" }
     set clock_to_output [expr {$output_arrival - $clock_arrival}]
     set early [expr {$clock_to_output + $capture_setup + $stub_wire + $setup_uncertainty - $period}]
     list $clock_to_output $early [tcl::mathfunc::min {*}$capture_arrival]
