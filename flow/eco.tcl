@@ -144,11 +144,40 @@ if {[llength $antenna_pins]} {
     utl::info FLW 943 "ECO: $index antenna diodes on [llength $protected] nets"
 }
 
+# CLOCK TRUNK NETS
+# The router can leave a stretch of a trunk net's Metal5 at the default width where it jogs
+# round a supply pad, with the Via4 blockages of the main routing in place (9.5 um on one
+# branch net, run record Release 04). Each net that the trunk check lists on the routed
+# database loses its wires and is routed again alone, with those blockages back for the time.
+set trunk_nets {}
+if {[info exists ::env(TRUNK_NETS)] && [file exists $::env(TRUNK_NETS)]} {
+    set stream [open $::env(TRUNK_NETS)]
+    while {[gets $stream line] >= 0} {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        set net [$block findNet $line]
+        if {$net eq "NULL"} { utl::error FLW 939 "ECO: no trunk net $line" }
+        lappend trunk_nets $net
+    }
+    close $stream
+}
+if {[llength $trunk_nets]} {
+    source [file join [file dirname [file normalize [info script]]] pad_blockages.tcl]
+    set blockages [supply_pad_blockages]
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    destroy_wires $trunk_nets
+    global_route -end_incremental
+    detailed_route_eco
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    utl::info FLW 938 "ECO: [llength $trunk_nets] clock trunk nets routed again"
+}
+
 # PARASITICS
 # The sign-off run's own parasitics judge the database when they are newer than it and no edit
 # has changed a net. Otherwise the flow's rules extract it, once for both corners.
 set signoff_spef {}
-if {![llength $edits] && ![llength $antenna_pins] && [info exists ::env(ECO_SPEF_DIR)]} {
+if {![llength $edits] && ![llength $antenna_pins] && ![llength $trunk_nets] && [info exists ::env(ECO_SPEF_DIR)]} {
     foreach corner $::env(CORNERS) {
         set matches [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
         if {[llength $matches] == 1 && [file mtime [lindex $matches 0]] > [file mtime $start_db]} {
@@ -230,7 +259,7 @@ if {$setup < 0 || $hold < $delay_cell_margin} {
 
 # RESULT
 # With nothing to do the routed database passes on as it is, byte for byte.
-if {[llength $edits] || [llength $antenna_pins] || $repaired} {
+if {[llength $edits] || [llength $antenna_pins] || [llength $trunk_nets] || $repaired} {
     write_db $result_db
 } else {
     file copy -force $start_db $result_db

@@ -168,6 +168,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("tech_lef")
+    parser.add_argument("--faulty-nets", help="file to list the trunk nets with a fault in, one a line")
     args = parser.parse_args()
     try:
         lef = read_lef(args.tech_lef)
@@ -185,17 +186,22 @@ def main():
         print(f"FAIL inputs {error}")
         return 1
 
-    total = 0
+    total, faulty = 0, set()
     for port in CLOCK_PORTS:
-        total += judge(port, *trees[port], nets, rules, lef, units)
+        total += judge(port, *trees[port], nets, rules, lef, units, faulty)
+    if args.faulty_nets:
+        with open(args.faulty_nets, "w") as stream:
+            stream.writelines(f"{name}\n" for name in sorted(faulty))
     print(f"{'FAIL' if total else 'PASS'} clock_trunk {total} faults")
     return 1 if total else 0
 
 
-def judge(port, trunks, leaves, port_net, nets, rules, lef, units):
-    """Prints one clock's trunk wire and faults, and returns the number of faults."""
+def judge(port, trunks, leaves, port_net, nets, rules, lef, units, faulty):
+    """Prints one clock's trunk wire and faults, adds the nets with a fault to faulty, and
+    returns the number of faults."""
     faults, lengths, taper_total = [], collections.Counter(), 0.0
     for name in trunks:
+        count = len(faults)
         net = nets[name]
         rule = rules.get(net["rule"])
         if rule is None:
@@ -229,6 +235,8 @@ def judge(port, trunks, leaves, port_net, nets, rules, lef, units):
             taper_total += length
             if length > TAPER_MAX_UM * len(net["pins"]):
                 faults.append(f"{name} has {length:g} um at the default width on {layer}, more than pin access")
+        if len(faults) > count:
+            faulty.add(name)
     port_taper = sum(length for layer, taper, length, kind in segments(nets[port_net]["wiring"], units)
                      if taper and kind == "wire")
     unique = sorted(set(faults))
