@@ -71,9 +71,9 @@ $(FLOW_STAMPS)/cts.sha: FORCE
 $(FLOW_STAMPS)/grt.sha: FORCE
 	$(call content_stamp,$@,flow/fastroute.tcl flow/clock_fence.tcl flow/antennas.tcl)
 $(FLOW_STAMPS)/route.sha: FORCE
-	$(call content_stamp,$@,flow/clock_preroute.tcl flow/clock_postroute.tcl)
+	$(call content_stamp,$@,flow/clock_preroute.tcl flow/clock_postroute.tcl flow/pad_blockages.tcl)
 $(FLOW_STAMPS)/eco.sha: FORCE
-	$(call content_stamp,$@,flow/eco.tcl flow/antenna_pins.tcl $(ECO_EDITS))
+	$(call content_stamp,$@,flow/eco.tcl flow/antenna_pins.tcl flow/pad_blockages.tcl scripts/check_clock_trunk.py $(ECO_EDITS))
 $(FLOW_STAMPS)/finish.sha: FORCE
 	$(call content_stamp,$@,flow/fill.json)
 
@@ -111,6 +111,10 @@ ECO_EDIT_LIST ?= eco/metal_edits.txt
 ANTENNA_DEF = $(FLOW_WORK)/$(FLOW_VARIANT)/5_3_fillcell.def
 ANTENNA_PINS = $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_pins.txt
 
+# The clock trunk nets that the trunk check finds at fault on the same DEF are routed again
+# by the ECO stage. A check that cannot read its inputs stops the stage.
+TRUNK_NETS = $(FLOW_WORK)/$(FLOW_VARIANT)/trunk_nets.txt
+
 ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco.sha
 	rm -f $@ $(ANTENNA_PINS)
@@ -123,9 +127,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/eco
 		openroad -no_init -threads $(THREADS) -exit flow/antenna_pins.tcl > $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.log 2>&1 \
 		|| { tail -20 $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.log; exit 1; }
 	grep '^ANTENNA PINS' $(FLOW_WORK)/$(FLOW_VARIANT)/antenna_check.log
+	rm -f $(TRUNK_NETS)
+	$(PYTHON) scripts/check_clock_trunk.py $(ANTENNA_DEF) $(TECH_LEF) --faulty-nets $(TRUNK_NETS) \
+		> $(FLOW_WORK)/$(FLOW_VARIANT)/trunk_check.log || true
+	grep -E '^(PASS|FAIL) clock_trunk' $(FLOW_WORK)/$(FLOW_VARIANT)/trunk_check.log || { cat $(FLOW_WORK)/$(FLOW_VARIANT)/trunk_check.log; exit 1; }
+	test -f $(TRUNK_NETS)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		LAYOUT_SDC=$(abspath constraints/layout.sdc) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-		ANTENNA_PINS=$(ANTENNA_PINS)
+		ANTENNA_PINS=$(ANTENNA_PINS) TRUNK_NETS=$(TRUNK_NETS)
 	test -s $@ && test $@ -nt $<
 else
 $(FLOW_STAMPS)/eco_metal.sha: FORCE
