@@ -206,9 +206,11 @@ def judge(port, trunks, leaves, port_net, nets, rules, lef, units, faulty):
         rule = rules.get(net["rule"])
         if rule is None:
             faults.append(f"{name} has no non-default rule")
+            faulty.add(name)
             continue
         if not net["wiring"]:
             faults.append(f"{name} is not routed")
+            faulty.add(name)
             continue
         taper_run = collections.Counter()
         for layer, taper, length, kind in segments(net["wiring"], units):

@@ -66,8 +66,14 @@ def trunk_cases(routed):
             if content is not None:
                 with open(path, "w") as stream:
                     stream.write(content)
-            got, output = run([sys.executable, check, path, TECH_LEF])
-            results.append((f"clock trunk, {title}", got == 1 and re.search(pattern, output, re.M), got, output))
+            listed = os.path.join(folder, "faulty.txt")
+            got, output = run([sys.executable, check, path, TECH_LEF, "--faulty-nets", listed])
+            good = got == 1 and re.search(pattern, output, re.M)
+            # The spoiled net must be in the list that the ECO stage routes again.
+            if content is not None and title.startswith("rule taken off "):
+                with open(listed) as stream:
+                    good = good and title.split()[-1] in stream.read().split()
+            results.append((f"clock trunk, {title}", good, got, output))
     return results
 
 
