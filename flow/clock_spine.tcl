@@ -577,8 +577,26 @@ foreach gate $gates {
             set tap_inst [new_buffer $tap_name $tap_cell A $tap_x [free_row $tap_y 1 [list $tap_x] 8 $stretch]]
             [$tap_inst findITerm A] connect $run_net
             set tap_net [new_net $tap_name $tap_inst]
-            foreach sink $cluster { [lindex $sink 2] connect $tap_net }
-            if {[llength $cluster] > 8} { lappend tap_nets $tap_net }
+            lappend gate_taps $tap_net
+            if {[llength $cluster] <= 8} {
+                foreach sink $cluster { [lindex $sink 2] connect $tap_net }
+            } else {
+                # A larger tap takes leaf buffers over compact groups of up to eight, as a unit
+                # gate's tap does. Left to the tree builder, such a tap along a memory's pin edge
+                # got a chain of nine buffer levels, and its registers came 0.61 ns after the mean
+                # arrival (run record Release 04).
+                set leaf 0
+                foreach leaf_group [compact_groups $cluster $gated_leaf_span 8 8] {
+                    set leaf_name ${tap_name}_leaf_$leaf
+                    set leaf_inst [new_buffer $leaf_name $leaf_cell A [median [lmap member $leaf_group { lindex $member 0 }]] \
+                        [median [lmap member $leaf_group { lindex $member 1 }]] 0]
+                    [$leaf_inst findITerm A] connect $tap_net
+                    set leaf_net [new_net $leaf_name $leaf_inst]
+                    foreach member $leaf_group { [lindex $member 2] connect $leaf_net }
+                    lappend gate_taps $leaf_net
+                    incr leaf
+                }
+            }
             incr tap
         }
         incr total [llength $groups]
