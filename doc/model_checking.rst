@@ -1374,7 +1374,11 @@ What the 1.4 model leaves out
 * Register writes that free a row-fault entry, and every counter and status
   bit (``SCRUB_COUNT``, ``RECLAIM_COUNT``, ``PARITY_COUNT``, ``STATUS``).
 * The sweep's age bit, which the models leave out since release 1.0.1, and
-  with it the effect of the reclaim's first check on a live flow (F64).
+  with it the effect of the reclaim's first check on a live flow (F64), and
+  the age restart on moves and the pass bit of release 1.4.1 (F70 to F72),
+  which rest on the testbench alone. The message model lets the sweep free a
+  marked context at any visit, which includes every release that those bits
+  allow. The models were not changed or run again for release 1.4.1.
 * A rotation of the insert queue in the reclaim runs, which needs a fourth
   key.
 * The reclaim's schedule: the candidate's round robin, the pass count, the

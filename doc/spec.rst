@@ -2129,5 +2129,9 @@ run.
      - 2,409.12 x 1,504.44
      - 36.48, 22.68
 
+Release 1.4.1 adds the age restart on moves and the pass bit, for review F70
+to F72 (commits c44b4b8, e532503 and d6c3f82, 512 flops and about 4,000
+cells in all).
+
 The workload's power comes from the sign-off power run and replaces the
 grid's estimate.
