@@ -570,3 +570,4 @@
   `include "fqm_tb_stuck.svh"
   `include "fqm_tb_rotation.svh"
   `include "fqm_tb_stuck_rows.svh"
+  `include "fqm_tb_age.svh"
