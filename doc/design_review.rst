@@ -1348,3 +1348,84 @@ The review found the three serious cases and five minor ones below.
        print the same lines on the 1.4 RTL as on the 1.3 RTL. No run
        dequeues the reclaim's candidate while it is free; that case was not
        run.
+
+Review of the idle age of release 1.4.1
+---------------------------------------
+
+Release 1.4.1 changes when the sweep may free an idle context (Sweep and
+Context life, in the specification): a move of the entry clears its age bit,
+and a pass bit frees a context that the mover keeps moving. The change of
+commit f599efe was read against the requirements, the plan, the
+specification, the interface and this table, with the RTL of the retire map,
+the table unit, the mover, the sweep and the entry queue for the edges.
+Nothing was run. These held: a landing in a row or slot that the sweep checks
+in the same frame is refused or finds the age bit cleared, a rotation in a
+full queue moves no entry, a probe's head stays in its slot until its write,
+the reclaim's first check cannot age a live flow because every move sets its
+flag, and the clears fall only at mover accesses that the 8,388-cycle bound
+already counts. F70 and F73 were found after release 1.4, F71 and F72 by the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F70
+     - A move leaves the age bit set. Flow A (one cell) sits in way 0 at
+       row 7 and is aged by the sweep after its cell is dequeued. 655 cycles
+       after the dequeue a new flow's path evicts A into its way-1 row 150,
+       which the sweep reaches later in the same pass and frees A. A's next
+       packet, 3,254 cycles (0.78 pass) after the dequeue, is learned again.
+       Rotations into another insert-queue slot and stash retries put back at
+       the tail do the same.
+     - serious
+     - Every move of an entry into another place clears its context's age
+       bit, so the two visits that free it are of one place, a pass apart.
+     - Run ``table``, phase age: on the release 1.4 RTL 3 of 3 evictions,
+       3 of 14 packets of a rotating flow and 3 of 42 packets of stashed
+       flows found their flow retired and learned again; on release 1.4.1
+       none did.
+   * - F71
+     - With F70's fix alone, dead flows that the mover keeps moving are never
+       freed. Three dead flows share buckets A and B, one in each and one in
+       the stash. Any retirement elsewhere reloads the retry budget, so the
+       stashed flow is retried at least once a pass, and each failed path
+       moves all three and clears their age bits. Under steady churn the
+       contexts and the stash slot stay taken, and eleven such groups fill
+       the stash (review R3 again).
+     - serious
+     - A pass bit per context: at the second pass start after its last
+       decision a marked context turns to a state that every visit frees and
+       no move clears, at most 12,576 cycles after that decision. 512 flops.
+     - Run ``table``, phase age_liveness: three dead flows whose rows took
+       464 writes are freed 6,824 to 11,033 cycles after their last
+       decision.
+   * - F72
+     - The sweep can free a carried entry. Idle flow V, aged at its row, is
+       taken into the carry by an eviction at the edge that starts the frame
+       in which the sweep visits the carried entry; the check finds V marked
+       and aged and frees it about 100 cycles after its ageing. The
+       specification's sentence that the sweep never frees a carried flow
+       was wrong.
+     - minor
+     - Taking an entry into the carry (a path start or an eviction) also
+       clears its age bit, one edge after the take. Row landings clear one
+       edge later, so one restart port serves both.
+     - Run ``table``, phase age_liveness: four aged victims taken into the
+       carry in the frame of the sweep's visit there; none is retired.
+   * - F73
+     - The trunk rule of the requirements names no clock, and the plan gave
+       it to ``clk_core`` alone. The ``clk_reg`` tree's upper levels kept the
+       tree builder's rule, which doubles only the spacing, and the trunk
+       check walked ``clk_core`` only. Read again on the release 1.4 layout,
+       the check finds 37 faults on 21 ``clk_reg`` trunk nets.
+     - minor
+     - The tree hook gives the doubled rule to every net of both clocks from
+       the root to the last buffer level, and the check judges both clocks.
+     - The trunk check on the release 1.4.1 layout: 0 faults on both clocks
+       (run record Release 04). Its test spoils a ``clk_reg`` trunk net.
