@@ -34,9 +34,12 @@ OVER_MACROS = {"Metal5"}
 
 # Signal wires are the top cell's own shapes narrower than the 0.44 um Metal1 rail, the
 # narrowest supply wire. Fill keeps 1.5 um off them, because at 1.0 um it cost the worst setup
-# path 75 ps. A 2.0 um space failed the window density of Metal2 and Metal3.
+# path 75 ps. A 2.0 um space failed the window density of Metal2 and Metal3. Metal2 keeps
+# 1.25 um, because at 1.5 um the routing of release 1.4.1 left its global density at 34.7%,
+# under the kit's 35% (36.1% at 1.25 um; a finer fill grid gave 32.9%).
 SIGNAL_WIDTH = 0.44
-SIGNAL_SPACE = 1.5
+SIGNAL_SPACE = {"Metal2": 1.25}
+SIGNAL_SPACE_OTHER = 1.5
 
 # Nets with a non-default rule are the clock trunk. Fill keeps off them on their own layer and
 # off their outline on the layers above and below.
@@ -201,7 +204,7 @@ def fill_tile(box):
         blocked = drawn.sized(um(setting["space"])) + (state["trunk"][name] & window_region)
         wires = layer_shapes(number, [0], window, depth=0)
         wires.merged_semantics = False
-        blocked += wires.with_bbox_min(0, um(SIGNAL_WIDTH)).sized(um(SIGNAL_SPACE))
+        blocked += wires.with_bbox_min(0, um(SIGNAL_WIDTH)).sized(um(SIGNAL_SPACE.get(name, SIGNAL_SPACE_OTHER)))
         blocked += layer_shapes(number, [NOFILL_DATATYPE], window)
         blocked += layer_shapes(NO_METAL_FILL[0], [NO_METAL_FILL[1]], window)
         if name not in OVER_MACROS:
