@@ -1404,7 +1404,9 @@ review.
        no move clears, at most 12,576 cycles after that decision. 512 flops.
      - Run ``table``, phase age_liveness: three dead flows whose rows took
        464 writes are freed 6,824 to 11,033 cycles after their last
-       decision.
+       decision. With the restart alone (commit c44b4b8) none is freed
+       within 12,627 cycles, and the release 1.4 RTL frees one after 3,210
+       cycles, under one pass.
    * - F72
      - The sweep can free a carried entry. Idle flow V, aged at its row, is
        taken into the carry by an eviction at the edge that starts the frame
@@ -1417,7 +1419,9 @@ review.
        clears its age bit, one edge after the take. Row landings clear one
        edge later, so one restart port serves both.
      - Run ``table``, phase age_liveness: four aged victims taken into the
-       carry in the frame of the sweep's visit there; none is retired.
+       carry in the frame of the sweep's visit there; none is retired. On
+       the release 1.4 RTL and on commit c44b4b8 all four are retired and
+       learned again.
    * - F73
      - The trunk rule of the requirements names no clock, and the plan gave
        it to ``clk_core`` alone. The ``clk_reg`` tree's upper levels kept the
