@@ -1,6 +1,11 @@
 set failed 0
+set open_keys {}
 proc rule {name ok detail} {
-    global failed
+    global failed open_keys
+    if {!$ok && $name in $open_keys} {
+        puts [format "%-4s %-22s %s (listed in signoff/pending)" OPEN $name $detail]
+        return
+    }
     puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
     if {!$ok} { set failed 1 }
 }
@@ -12,6 +17,21 @@ proc setting {text name} {
 # INPUTS
 set project [file dirname [file dirname [file normalize [info script]]]]
 set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$project/flow/config.mk"}]
+
+# A miss that signoff/pending lists under the rule's name, as the first word of a row without a
+# colon, is printed as OPEN and does not fail the check.
+set pending_file [expr {[info exists ::env(LAYOUT_PENDING)] ? $::env(LAYOUT_PENDING) : "$project/signoff/pending"}]
+if {[catch {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+        set key [lindex [regexp -inline {^\S+} $line] 0]
+        if {$key ne "" && [string first : $key] < 0} { lappend open_keys $key }
+    }
+    close $stream
+} message]} {
+    rule inputs 0 "pending list not read: $message"
+    exit 1
+}
 if {![info exists ::env(LAYOUT_DEF)] || ![file readable $::env(LAYOUT_DEF)]} {
     rule inputs 0 "no readable DEF in LAYOUT_DEF"
     exit 1

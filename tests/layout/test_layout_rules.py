@@ -10,13 +10,16 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file
 CHECK = os.path.join(PROJECT, "scripts", "check_layout_rules.tcl")
 
 
-def run_check(def_path, config_path=None):
+def run_check(def_path, config_path=None, pending_path=None):
     env = dict(os.environ, LAYOUT_DEF=def_path)
     if config_path:
         env["FLOW_CONFIG"] = config_path
+    if pending_path:
+        env["LAYOUT_PENDING"] = pending_path
     result = subprocess.run(["openroad", "-no_init", "-exit", CHECK], env=env, capture_output=True, text=True)
     failed = set(re.findall(r"^FAIL (\S+)", result.stdout, re.M))
-    return result.returncode, failed
+    opened = set(re.findall(r"^OPEN (\S+)", result.stdout, re.M))
+    return result.returncode, failed, opened
 
 
 def move_pin(text, name):
@@ -43,21 +46,32 @@ def change_frozen_core(config_text):
     return spoiled
 
 
+def change_utilization_target(config_text):
+    """Gives the settings a utilization target far under the layout's."""
+    spoiled, count = re.subn(r"^export CORE_UTILIZATION_TARGET = .*$", "export CORE_UTILIZATION_TARGET = 0.40", config_text, 1, re.M)
+    assert count == 1
+    return spoiled
+
+
 def main():
     placed = sys.argv[1]
     with open(placed) as handle:
         text = handle.read()
     with open(os.path.join(PROJECT, "flow", "config.mk")) as handle:
         config = handle.read()
+    # Each case: title, DEF text, settings or None, pending list or None (the project's own),
+    # the rules expected to fail and those expected open.
     cases = [
-        ("placed layout", text, None, set()),
-        ("classifier pin on the east edge", move_pin(text, "cls_valid"), None, {"pin_sides"}),
-        ("flow-table bank turned by 180 degrees", rotate_macro(text, "u_ft_w0b0.u_macro"), None, {"macro_orientation"}),
-        ("frozen core changed in the settings", text, change_frozen_core(config), {"frozen_outline"}),
+        ("placed layout", text, None, None, set(), None),
+        ("classifier pin on the east edge", move_pin(text, "cls_valid"), None, None, {"pin_sides"}, None),
+        ("flow-table bank turned by 180 degrees", rotate_macro(text, "u_ft_w0b0.u_macro"), None, None, {"macro_orientation"}, None),
+        ("frozen core changed in the settings", text, change_frozen_core(config), None, {"frozen_outline"}, None),
+        ("utilization off target, not listed", text, change_utilization_target(config), "", {"utilization"}, set()),
+        ("utilization off target, listed", text, change_utilization_target(config), "utilization  listed for this test\n", set(), {"utilization"}),
     ]
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for title, content, config_text, expected in cases:
+        for title, content, config_text, pending_text, expected, expected_open in cases:
             path = os.path.join(folder, "case.def")
             with open(path, "w") as handle:
                 handle.write(content)
@@ -66,9 +80,17 @@ def main():
                 config_path = os.path.join(folder, "config.mk")
                 with open(config_path, "w") as handle:
                     handle.write(config_text)
-            code, rules = run_check(path, config_path)
+            pending_path = None
+            if pending_text is not None:
+                pending_path = os.path.join(folder, "pending")
+                with open(pending_path, "w") as handle:
+                    handle.write(pending_text)
+            code, rules, opened = run_check(path, config_path, pending_path)
             good = rules == expected and (code != 0) == bool(expected)
-            print("%s: %s (exit %d, failed rules: %s)" % ("ok" if good else "WRONG", title, code, ", ".join(sorted(rules)) or "none"))
+            if expected_open is not None:
+                good = good and opened == expected_open
+            print("%s: %s (exit %d, failed rules: %s, open: %s)" % ("ok" if good else "WRONG", title, code,
+                  ", ".join(sorted(rules)) or "none", ", ".join(sorted(opened)) or "none"))
             passed += good
             failed += not good
     print("%d passed, %d failed" % (passed, failed))
