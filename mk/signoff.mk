@@ -35,6 +35,6 @@ signoff-checks:
 	$(call own_check,check-clock-trunk,clock_trunk)
 	$(call own_check,check-em,em)
 	$(MAKE) --no-print-directory scan-sim mbist-sim x-check FLOW_VARIANT=$(SIGNOFF_VARIANT)
-	$(MAKE) --no-print-directory equiv-release
+	$(call own_check,equiv-release,equiv_release)
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad
 	$(MAKE) --no-print-directory power-idle
