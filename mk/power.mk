@@ -40,12 +40,13 @@ power-breakdown-bad:
 # WINDOW WITHOUT TRAFFIC
 # The workload counts cycles, so its times scale with the period. At 8.333 ns an RTL run's last
 # classifier and scheduler transfers ended at 384.97 us and the run at 477.43 us; at 7.143 ns
-# they end at 330.0 us, and the sign-off's netlist run ends at 403.36 us. Between them the sweep
+# they end at 330.0 us, and the sign-off's netlist run ends at 398.10 us (403.36 us in release
+# 1.4, whose sweep freed the last flows sooner). Between them the sweep
 # retires the flows that are left, and the testbench polls FREE_CTX over the register port. The copy of the configuration changes only the window of its
 # [power] table, so the workload, netlist, parasitics and corner stay those of the sign-off.
 POWER_CONFIG ?= signoff/roller_fqm.toml
 POWER_IDLE_FROM_NS ?= 331000
-POWER_IDLE_TO_NS ?= 403000
+POWER_IDLE_TO_NS ?= 398000
 POWER_IDLE_JOBS ?= 3
 POWER_IDLE_OUT ?= $(BUILD)/signoff/power_idle
 POWER_IDLE_CONFIG = $(BUILD)/power_idle/$(basename $(notdir $(POWER_CONFIG)))_idle.toml
