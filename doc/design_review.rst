@@ -1406,7 +1406,10 @@ review.
        464 writes are freed 6,824 to 11,033 cycles after their last
        decision. With the restart alone (commit c44b4b8) none is freed
        within 12,627 cycles, and the release 1.4 RTL frees one after 3,210
-       cycles, under one pass.
+       cycles, under one pass. The mutants of the pass bit's own release
+       (111 and 112 of the clean run of 6bed335) survive: the phase's moves
+       come in bursts, and its flows are freed through the age bit between
+       them, so no test yet shows a release by the pass bit.
    * - F72
      - The sweep can free a carried entry. Idle flow V, aged at its row, is
        taken into the carry by an eviction at the edge that starts the frame

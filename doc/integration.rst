@@ -7,11 +7,27 @@ one supply pair. These notes give what the chip team needs beyond the views.
 The port behaviour is in the Roller-FQM interface and the design in the
 Roller-FQM specification. The figures of the current layout stand in the tables
 at the end, which ``make integration-figures`` writes from the last hand-off.
-They come from the whole sign-off run of release 1.4, made by ``make
-signoff`` from a clean checkout of commit e2d7b53 (run record Release 03), and
-from the views that the same run built. Those of releases 1.3, 1.2.1, 1.2,
-1.1.1 and 1.0.1 are in run records Speed 02, Power 03, Power 02, ECO 02 and
-Release 02. They must be written again after each new sign-off run.
+They come from the whole sign-off run of release 1.4.1, made by ``make
+signoff`` from a clean checkout of commit 6bed335 (run record Release 04), and
+from the views built from the same run. Those of releases 1.4, 1.3, 1.2.1,
+1.2, 1.1.1 and 1.0.1 are in run records Release 03, Speed 02, Power 03,
+Power 02, ECO 02 and Release 02. They must be written again after each new sign-off run.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 replaces release 1.4 with the same ports, port budgets,
+registers, outline, pins and supply taps, so a chip floorplan made for 1.4
+takes it unchanged. Only the time at which the sweep frees an idle context
+changes (Roller-FQM specification, Sweep and Context life): no context is
+freed less than one pass after its last decision, so a flow whose packets
+come closer than one pass keeps its context also when the mover moves its
+entry. The ``clk_reg`` tree's upper levels now have the doubled trunk rule.
+The cells, the clock tree, the routing and the timing model differ. The
+workload power is 74.2 mW, and the block's own static drop is 0.658% on VDD
+and 0.792% on VSS. The setup margin of the core clock is +0.059 ns and the
+hold margin +0.049 ns at the fast corner. Release 1.4 is rebuilt from its
+tag.
 
 Release 1.4
 -----------
@@ -206,9 +222,9 @@ and neither was analysed.
 The block's own static drop is given in the tables at the end, with the ideal
 supply at the ten taps. Drops of the levels add, so the chip grid's share is
 the specification's 2% at 1.25 times the workload power less the block's own
-drop at that power. With the figures of release 1.4 the chip may drop 1.19% on
-VDD and 1.11% on VSS up to the taps at 1.25 times the power, or 0.95% and
-0.89% at the workload power itself.
+drop at that power. With the figures of release 1.4.1 the chip may drop 1.18%
+on VDD and 1.01% on VSS up to the taps at 1.25 times the power, or 0.94% and
+0.81% at the workload power itself.
 
 The tap currents and drops rest on the power of the sign-off run, which is
 taken at the typical corner from the insert-storm workload with the memories'
@@ -295,7 +311,7 @@ scan-enable ``scan_en`` and ``test_mode`` held at 1 in both scan modes:
      - pins
    * - 0 to 6
      - ``clk_core``
-     - 891 or 892
+     - 1,081 or 1,082
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
    * - 7
      - ``clk_reg``

@@ -76,6 +76,13 @@ stuck-bit BIST test           d70b8eb  design check    n/a     n/a     n/a      
 1.4, working build            1151741  sign-off [22]   +0.106  0       +0.018   362       n/a  63%            release-03-soft-errors.rst
 1.4, clean checkout           e2d7b53  sign-off        +0.106  0       +0.018   362       0    63%            release-03-soft-errors.rst
 1.4, release bars             e2d7b53  sign-off        +0.106  0       +0.018   362       0    63%            release-03-soft-errors.rst
+1.4.1 a, age restart only     7a7445a  sign-off [23]   +0.073  0       +0.028   n/a       n/a  n/a            release-04-idle-age.rst
+1.4.1 b, pass bit first form  e532503  sign-off [23]   -0.004  -0.004  n/a      n/a       n/a  n/a            release-04-idle-age.rst
+1.4.1 c, pass bit             6df5e4d  sign-off [23]   +0.131  0       +0.043   n/a       n/a  64%            release-04-idle-age.rst
+1.4.1 d, BIST tap leaves      d42cff2  sign-off [24]   +0.059  0       +0.049   779       0    64.6%          release-04-idle-age.rst
+1.4.1, clean checkout         57b161e  fill [25]       n/a     n/a     n/a      779       n/a  64.6%          release-04-idle-age.rst
+1.4.1, clean checkout         6bed335  sign-off [26]   +0.059  0       +0.049   779       0    64.6%          release-04-idle-age.rst
+1.4.1, release bars           6bed335  sign-off        +0.059  0       +0.049   779       0    64.6%          release-04-idle-age.rst
 ============================  =======  ==============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -138,6 +145,16 @@ build, the configuration as committed; the clock trunk check on its DEF gave
 but design, bench, coverage, mutants and drc, on the working build of the
 committed RTL; its gatesim failed on a testbench phase that was being written
 in the work tree at the time, and record on the moved figures.
+
+[23] ``signoff run --only slack,clocks,electrical -j 4`` on the working
+build; clocks failed on port skew in mbist mode (0.720 and 0.608 ns against
+0.5) where it ran, and the first form of the pass bit missed setup.
+[24] the same, then every check but the function checks, drc and the record
+on the working build (LVS left out for want of a GDS); all passed.
+[25] stopped at the density fill: Metal2 34.69% against the kit's 35%.
+[26] SIGNOFF PASS, 29 checks; our equiv-release then stopped on its
+wrong-bank bad copy (INCONCLUSIVE), which is listed, and the power and
+hand-off steps were run by hand on the same build.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.

@@ -3,19 +3,19 @@ roller_fqm,bench_cycles_per_cell,2
 roller_fqm,bench_latency_cycles,10
 roller_fqm,bench_window_end_ns,325456
 roller_fqm,bench_window_start_ns,296880
-roller_fqm,cell_area_um2,896005
+roller_fqm,cell_area_um2,960977
 roller_fqm,core_area_um2,3.62438e+06
 roller_fqm,die_area_um2,3.84673e+06
-roller_fqm,excepted_endpoints,14686
+roller_fqm,excepted_endpoints,16854
 roller_fqm,exceptions,16
-roller_fqm,hold_slack_ns,0.018449
+roller_fqm,hold_slack_ns,0.049238
 roller_fqm,max_delays_ns,14.893
 roller_fqm,period_ns,7.143
-roller_fqm,power_mw,73.3334
-roller_fqm,setup_slack_ns,0.105621
-roller_fqm,synth_cells,34320
-roller_fqm,timed_endpoints,83836
-roller_fqm,wire_length_um,3.94843e+06
+roller_fqm,power_mw,74.1705
+roller_fqm,setup_slack_ns,0.059313
+roller_fqm,synth_cells,38352
+roller_fqm,timed_endpoints,90928
+roller_fqm,wire_length_um,4.27786e+06
 roller_fqm_eco,bench_cycles_per_cell,2
 roller_fqm_eco,bench_latency_cycles,10
 roller_fqm_eco,bench_window_end_ns,378685
