@@ -28,7 +28,8 @@ made from a clean checkout of commit 6bed335, with the kit's whole DRC deck,
 and the project's own checks in that run (run record
 runs/release-04-idle-age.rst). The commits after 6bed335 up to the tag change documents, records,
 the pending list, the layout rule check (which may now print a listed rule
-as OPEN) and make signoff's handling of `equiv-release`, none of which the
+as OPEN), make signoff's handling of `equiv-release` and the window of the
+power check without traffic (used by hand in that run), none of which the
 layout or the sign-off command reads.
 
 What changed for software (doc/interface.rst, Register map and Scheduler
@@ -67,7 +68,7 @@ port):
 | clock trunk, root to last buffer level, both clocks | >= 2x minimum width and spacing | `clk_core` 0 faults on 448 trunk nets, `clk_reg` 0 faults on 32 trunk nets (the ECO stage routed 2 `clk_core` nets again) | met (1.4: `clk_reg` not held to it; read again, 37 faults on 21 nets) |
 | signal layers | Metal1 to Metal5 | routing check passes | met |
 | DRC, LVS | no marker, no waiver | 0 markers under the kit's whole deck (862 rules); LVS pass | met |
-| equivalence | final netlist equal to the RTL | `make equiv-release`: the final netlist is EQUIVALENT to the 1.4.1 RTL and NOT-EQUIVALENT to the 1.3 RTL; the sign-off's equiv check passes | met |
+| equivalence | final netlist equal to the RTL | `make equiv-release`: the final netlist is EQUIVALENT to the 1.4.1 RTL and NOT-EQUIVALENT to the 1.3 RTL; the sign-off's equiv check passes; our bad copy that reads the wrong link bank ended INCONCLUSIVE, not NOT-EQUIVALENT | met; the bad-copy check is missed and listed |
 | testbench, coverage, mutants | the sign-off's bars | 16 of 16 at 7.143 ns; lines 99.5%, branches 98.4%; mutants 26 of 30 and 15 of 20 | met |
 | scan shift, memory BIST at 140 MHz, four-state, final netlist | pass | scan: 8 chains shift, capture and unload; BIST at 7.143 ns: done at edge 6664, all 14 macros pass; four-state: 9 control outputs known on RTL and netlist | met |
 
