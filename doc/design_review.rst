@@ -1401,7 +1401,8 @@ review.
      - serious
      - A pass bit per context: at the second pass start after its last
        decision a marked context turns to a state that every visit frees and
-       no move clears, at most 12,576 cycles after that decision. 512 flops.
+       no move clears. It is freed at most 12,576 cycles after that decision
+       if no move carries its entry across the sweep's position. 512 flops.
      - Run ``table``, phase age_liveness: three dead flows whose rows took
        464 writes are freed 6,824 to 11,033 cycles after their last
        decision. With the restart alone (commit c44b4b8) none is freed

@@ -639,10 +639,11 @@ Sweep
   rotates in an insert queue that is not full, is freed by its pass bit
   instead: at the first visit of its place after the second pass start since
   its last decision, at most 3 x 4 x (1,024 + 2 x ``STASH_DEPTH`` + 1) + 12
-  cycles (12,576 at depth 11) after that decision, unless a move carries it
-  across the sweep's position in that pass. Such a move is common: a stash
-  retry often places its entry into a row that the sweep has already passed,
-  and the release then comes up to one pass later.
+  cycles (12,576 at depth 11) after that decision if no move carries it
+  across the sweep's position in that pass. No bound is given while moves
+  keep carrying it across. A stash retry often places its entry into a row
+  that the sweep has already passed, and rotations in an insert queue that is
+  not full can carry it across for many passes in a row at depths such as 32.
 
   Either way the visit that frees a context comes at least one pass (4,188
   cycles at depth 11) after its last decision, and a flow whose packets come

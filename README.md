@@ -25,12 +25,12 @@ and the `clk_reg` clock tree was outside the clock-trunk rule and its check.
 Release 1.2.1 (tag `v1.2.1`, commit 78640a8) stays the 120 MHz grade.
 Figures come from the sign-off run that `make signoff SIGNOFF_FLAGS=--record`
 made from a clean checkout of commit 6bed335, with the kit's whole DRC deck,
-and the project's own checks in that run (run record
-runs/release-04-idle-age.rst). The commits after 6bed335 up to the tag change documents, records,
-the pending list, the layout rule check (which may now print a listed rule
-as OPEN), make signoff's handling of `equiv-release` and the window of the
-power check without traffic (used by hand in that run), none of which the
-layout or the sign-off command reads.
+and the project's own checks in that run (run record Release 04). The
+commits after 6bed335 up to the tag change documents, records, the pending
+list, the layout rule check (which may now print a listed rule as OPEN),
+make signoff's handling of `equiv-release` and the window of the power check
+without traffic (used by hand in that run), none of which the layout or the
+sign-off command reads. The commits after the tag change documents alone.
 
 What changed for software (doc/interface.rst, Register map and Scheduler
 port):
@@ -40,8 +40,9 @@ port):
 - A context is freed no earlier than one pass after its last enqueue, drop
   or dequeue, and normally within 8,388 cycles (59.9 us). A flow that the
   mover keeps moving is freed within 12,576 cycles (89.8 us) of its last
-  decision, or one pass later where a move carries its entry across the
-  sweep's position.
+  decision if no move carries its entry across the sweep's position. No
+  release time is given while moves keep carrying it across, as rotations
+  in an insert queue that is not full can for many passes.
 - Every register keeps its address, reset value and meaning; `STATUS`
   [31:24] still reads 0x02.
 - The interface now states the edges of the first ready after each reset
@@ -115,10 +116,12 @@ Open:
 - The global route exceeds the derated capacity by 779 tracks (1.4:
   362); the detailed route is clean.
 - Workload power is 74.2 mW against the goal of 74.6 mW.
-- A flow whose entry moves across the sweep's position has no fixed release
-  bound; a stash retry into a row that the sweep has passed is common, and
-  the release then comes up to one pass after the 12,576 cycles. The
-  testbench allows eight passes for entries rotating in the insert queue.
+- A flow whose entry the mover keeps carrying across the sweep's position
+  has no release bound. Stash retries into rows that the sweep has passed
+  are common, and rotations in an insert queue that is not full can carry
+  an entry across for many passes in a row at depths such as 32 (run record
+  Release 04, section Release time at depth 32). The testbench allows eight
+  passes for entries rotating in the insert queue at depth 11.
 - The testbench's read that rotating flows are held one pass after their
   dequeues also passes on the 1.4 RTL; the rotation and stash-retry cases
   fail on 1.4 only in some packets with the run's seed, and the existing
