@@ -101,6 +101,58 @@ are held at least a pass and freed by their pass bit, and a wait of three
 passes still failed once, because rotations carry entries across the sweep's
 position. It now allows eight passes, a margin chosen by us.
 
+Release time at depth 32
+------------------------
+
+Release 1.4.1's specification and README gave the pass bit's release as
+12,576 cycles after the last decision at depth 11, or up to one pass later
+where a move carries the entry across the sweep's position. At
+``STASH_DEPTH`` = 32 (a pass of 4,356 cycles, bound as written 13,080 cycles,
+plus one pass 17,436) that is false for a flow that rotates in an insert
+queue that is not full. The case, simulated on the release 1.4.1 RTL with
+reset seeds outside the committed testbench:
+
+* 34 flows whose way-0 and way-1 buckets are the same pair fill both buckets
+  and the stash.
+* Three more flows of that pair are learned with one cell each and wait in
+  the insert queue (3 of 32 slots). Every probe of the head finds no room and
+  rotates it into the tail slot, which is another slot.
+* The cell of one of the three is dequeued. The other two then get a
+  continuation cell in every slot, and the third gets nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - runs (differing timing)
+     - idle context freed after its dequeue
+     - bound as written
+   * - 32
+     - 14
+     - 8 runs: 21,808 to 122,179 cycles (5.0 to 28.0 passes); 6 runs: 8,810
+       to 9,020 cycles
+     - 17,436 cycles
+   * - 11
+     - 14
+     - 12,366 to 16,692 cycles
+     - 16,764 cycles
+
+A rotation moves the three entries one slot forward about every eight
+cycles, and the sweep reads one slot every four cycles. At depth 32 a pass
+holds 544.5 rotations, so the offset between the entries and the sweep
+changes by half a slot per pass, and the sweep can miss them for many passes
+in a row. A trace of one run shows the context reaching the released state
+(mark 0, pass 1) at a pass start, the sweep's insert-queue visits of the next
+four passes meeting none of the three entries, and the first visit that met
+the idle flow's entry freeing it. In every run the context was freed and no
+cell was lost.
+
+The requirements set no release time, so the RTL stays as it is. The
+specification (Insert, move, stash and sweep, Sweep) now gives no bound
+while moves keep carrying the entry across, and the README's software notes
+and open list say the same. The runs were not repeated for this correction,
+and the case was not added to the testbench.
+
 Clock trunk of ``clk_reg``
 --------------------------
 
@@ -237,7 +289,8 @@ Not checked or still open
 * The rotation and stash-retry cases fail on release 1.4 in 3 of 14 and 3 of
   42 packets with the seed of the run; other seeds were not run.
 * The existing rotation phase still accepts a retired waiting flow.
-* An entry that moves keep carrying across the sweep's position has no fixed
-  release bound; the testbench allows eight passes for the rotating case.
+* An entry that the mover keeps carrying across the sweep's position has no
+  release bound. The testbench allows eight passes for the rotating case at
+  depth 11, and the depth 32 case above is not in the testbench.
 * The Murphi models leave the age and pass bits out and were not run again.
 * ``make model`` and the unit benches were not run for this release.
