@@ -83,6 +83,7 @@ stuck-bit BIST test           d70b8eb  design check    n/a     n/a     n/a      
 1.4.1, clean checkout         57b161e  fill [25]       n/a     n/a     n/a      779       n/a  64.6%          release-04-idle-age.rst
 1.4.1, clean checkout         6bed335  sign-off [26]   +0.059  0       +0.049   779       0    64.6%          release-04-idle-age.rst
 1.4.1, release bars           6bed335  sign-off        +0.059  0       +0.049   779       0    64.6%          release-04-idle-age.rst
+reg_rdata over resets         13fc8d6  function [27]   n/a     n/a     n/a      n/a       n/a  n/a            bench-01-read-data.rst
 ============================  =======  ==============  ======  ======  =======  ========  ===  =============  ===========================
 
 [1] synthesis area less the memories (2,066,109 - 1,381,875 um2), an estimate
@@ -155,6 +156,10 @@ on the working build (LVS left out for want of a GDS); all passed.
 [26] SIGNOFF PASS, 29 checks; our equiv-release then stopped on its
 wrong-bank bad copy (INCONCLUSIVE), which is listed, and the power and
 hand-off steps were run by hand on the same build.
+
+[27] ``signoff run --only design,bench,gatesim,coverage,mutants -j 6`` with
+the testbench of 13fc8d6 on a layout rebuilt from ac691fc; all five passed.
+The layout's own figures were not read.
 
 Runs marked "(none)" used a private synthesis of the working RTL before it
 was committed; they are kept because they decided a change.

@@ -30,7 +30,11 @@ commits after 6bed335 up to the tag change documents, records, the pending
 list, the layout rule check (which may now print a listed rule as OPEN),
 make signoff's handling of `equiv-release` and the window of the power check
 without traffic (used by hand in that run), none of which the layout or the
-sign-off command reads. The commits after the tag change documents alone.
+sign-off command reads. The commits after the tag change documents and,
+in 13fc8d6, the testbench, which now checks `reg_rdata` over each reset
+(run record Bench 01). With it, the sign-off's design, bench, gate-level
+simulation, coverage and mutant checks passed on a layout rebuilt from the
+release's RTL and flow; the whole sign-off was not run again.
 
 What changed for software (doc/interface.rst, Register map and Scheduler
 port):
@@ -70,7 +74,7 @@ port):
 | signal layers | Metal1 to Metal5 | routing check passes | met |
 | DRC, LVS | no marker, no waiver | 0 markers under the kit's whole deck (862 rules); LVS pass | met |
 | equivalence | final netlist equal to the RTL | `make equiv-release`: the final netlist is EQUIVALENT to the 1.4.1 RTL and NOT-EQUIVALENT to the 1.3 RTL; the sign-off's equiv check passes; our bad copy that reads the wrong link bank ended INCONCLUSIVE, not NOT-EQUIVALENT | met; the bad-copy check is missed and listed |
-| testbench, coverage, mutants | the sign-off's bars | 16 of 16 at 7.143 ns; lines 99.5%, branches 98.4%; mutants 26 of 30 and 15 of 20 | met |
+| testbench, coverage, mutants | the sign-off's bars | 16 of 16 at 7.143 ns; lines 99.5%, branches 98.4%; mutants 26 of 30 and 15 of 20 (testbench of 13fc8d6: branches 98.6%, the same mutants, run record Bench 01) | met |
 | scan shift, memory BIST at 140 MHz, four-state, final netlist | pass | scan: 8 chains shift, capture and unload; BIST at 7.143 ns: done at edge 6664, all 14 macros pass; four-state: 9 control outputs known on RTL and netlist | met |
 
 ## What is closed and what is open
@@ -126,6 +130,9 @@ Open:
   dequeues also passes on the 1.4 RTL; the rotation and stash-retry cases
   fail on 1.4 only in some packets with the run's seed, and the existing
   rotation phase still accepts a retired waiting flow.
+- The testbench does not look at `reg_rdata` after start-up before the
+  first read, over a BIST run, in `test_mode`, or when `rst_core_n` meets a
+  read in flight (run record Bench 01).
 - The Murphi models leave out the age and pass bits; they were not changed
   or run again for 1.4.1.
 - The density fill keeps 1.25 um off Metal2 signal wires (1.5 um on the
